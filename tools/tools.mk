@@ -1,0 +1,7 @@
+# Tool commands for the Makefile; the only place that names them
+SIM ?= poppy sim
+VERILATE ?= poppy verilate
+SYNTH ?= gatesyn
+PNR ?= laypnr
+EQUIV ?= eqcheck
+THREADS ?= 4
