@@ -1,0 +1,61 @@
+// Descriptor RAM, one port, on RM_IHPSG13_1P_256x64_c2_bm_bist
+module lzs_sram_1p_256x64 (
+  input  logic        clk,
+  input  logic        en,
+  input  logic        write,
+  input  logic [7:0]  address,
+  input  logic [63:0] wdata,
+  output logic [63:0] rdata,
+  input  logic        bist_en,
+  input  logic        bist_mem_en,
+  input  logic        bist_write,
+  input  logic [7:0]  bist_address,
+  input  logic [63:0] bist_wdata
+);
+
+  // Read enable is the inverse of write, so write-through is never used
+  RM_IHPSG13_1P_256x64_c2_bm_bist u_macro (
+    .A_CLK(clk),
+    .A_MEN(en),
+    .A_WEN(write),
+    .A_REN(~write),
+    .A_ADDR(address),
+    .A_DIN(wdata),
+    .A_DLY(1'b1),
+    .A_DOUT(rdata),
+    .A_BM({64{1'b1}}),
+    .A_BIST_CLK(clk),
+    .A_BIST_EN(bist_en),
+    .A_BIST_MEN(bist_mem_en),
+    .A_BIST_WEN(bist_write),
+    .A_BIST_REN(~bist_write),
+    .A_BIST_ADDR(bist_address),
+    .A_BIST_DIN(bist_wdata),
+    .A_BIST_BM({64{1'b1}})
+  );
+
+`ifndef SYNTHESIS
+  // Quiet cycles around a BIST enable edge
+  logic any_enable;
+  logic bist_en_last;
+  logic enable_last;
+  logic edge_last;
+  logic bist_edge;
+
+  assign any_enable = en | bist_mem_en;
+  assign bist_edge = (bist_en === 1'b1 && bist_en_last === 1'b0) || (bist_en === 1'b0 && bist_en_last === 1'b1);
+
+  always @(posedge clk) begin
+    bist_en_last <= bist_en;
+    enable_last <= any_enable;
+    edge_last <= bist_edge;
+    if (bist_edge && (any_enable !== 1'b0 || enable_last !== 1'b0)) begin
+      $error("%m: memory enabled in the cycle before or at a BIST enable edge");
+    end
+    if (edge_last && any_enable !== 1'b0) begin
+      $error("%m: memory enabled in the cycle after a BIST enable edge");
+    end
+  end
+`endif
+
+endmodule

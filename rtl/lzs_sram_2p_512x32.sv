@@ -1,0 +1,117 @@
+// Swap staging RAM, two ports, on RM_IHPSG13_2P_512x32_c2_bm_bist
+module lzs_sram_2p_512x32 (
+  input  logic       clk,
+  input  logic       a_en,
+  input  logic       a_write,
+  input  logic [8:0] a_address,
+  input  logic [31:0] a_wdata,
+  output logic [31:0] a_rdata,
+  input  logic       b_en,
+  input  logic       b_write,
+  input  logic [8:0] b_address,
+  input  logic [31:0] b_wdata,
+  output logic [31:0] b_rdata,
+  input  logic       bist_en,
+  input  logic       bist_a_en,
+  input  logic       bist_a_write,
+  input  logic [8:0] bist_a_address,
+  input  logic [31:0] bist_a_wdata,
+  input  logic       bist_b_en,
+  input  logic       bist_b_write,
+  input  logic [8:0] bist_b_address,
+  input  logic [31:0] bist_b_wdata
+);
+
+  // Read enable is the inverse of write, so write-through is never used
+  RM_IHPSG13_2P_512x32_c2_bm_bist u_macro (
+    .A_CLK(clk),
+    .A_MEN(a_en),
+    .A_WEN(a_write),
+    .A_REN(~a_write),
+    .A_ADDR(a_address),
+    .A_DIN(a_wdata),
+    .A_DLY(1'b1),
+    .A_DOUT(a_rdata),
+    .A_BM({32{1'b1}}),
+    .A_BIST_CLK(clk),
+    .A_BIST_EN(bist_en),
+    .A_BIST_MEN(bist_a_en),
+    .A_BIST_WEN(bist_a_write),
+    .A_BIST_REN(~bist_a_write),
+    .A_BIST_ADDR(bist_a_address),
+    .A_BIST_DIN(bist_a_wdata),
+    .A_BIST_BM({32{1'b1}}),
+    .B_CLK(clk),
+    .B_MEN(b_en),
+    .B_WEN(b_write),
+    .B_REN(~b_write),
+    .B_ADDR(b_address),
+    .B_DIN(b_wdata),
+    .B_DLY(1'b1),
+    .B_DOUT(b_rdata),
+    .B_BM({32{1'b1}}),
+    .B_BIST_CLK(clk),
+    .B_BIST_EN(bist_en),
+    .B_BIST_MEN(bist_b_en),
+    .B_BIST_WEN(bist_b_write),
+    .B_BIST_REN(~bist_b_write),
+    .B_BIST_ADDR(bist_b_address),
+    .B_BIST_DIN(bist_b_wdata),
+    .B_BIST_BM({32{1'b1}})
+  );
+
+`ifndef SYNTHESIS
+  // Access seen by the array
+  logic       a_writes;
+  logic       b_writes;
+  logic       a_reads;
+  logic       b_reads;
+  logic [8:0] a_used;
+  logic [8:0] b_used;
+  logic       any_enable;
+
+  assign a_writes = bist_en ? (bist_a_en & bist_a_write) : (a_en & a_write);
+  assign b_writes = bist_en ? (bist_b_en & bist_b_write) : (b_en & b_write);
+  assign a_reads = bist_en ? (bist_a_en & ~bist_a_write) : (a_en & ~a_write);
+  assign b_reads = bist_en ? (bist_b_en & ~bist_b_write) : (b_en & ~b_write);
+  assign a_used = bist_en ? bist_a_address : a_address;
+  assign b_used = bist_en ? bist_b_address : b_address;
+  assign any_enable = a_en | b_en | bist_a_en | bist_b_en;
+
+  // Port conflicts
+  // The macro has no same-address conflict handling. A read of the word that the other port
+  // writes is undefined in silicon, while the model returns the old word and would hide it.
+  always @(posedge clk) begin
+    if (a_writes === 1'b1 && b_reads === 1'b1 && a_used === b_used) begin
+      $error("%m: port B reads address %0d while port A writes it", b_used);
+    end
+    if (b_writes === 1'b1 && a_reads === 1'b1 && a_used === b_used) begin
+      $error("%m: port A reads address %0d while port B writes it", a_used);
+    end
+    if (a_writes === 1'b1 && b_writes === 1'b1 && a_used === b_used) begin
+      $error("%m: both ports write address %0d", a_used);
+    end
+  end
+
+  // Quiet cycles around a BIST enable edge
+  logic bist_en_last;
+  logic enable_last;
+  logic edge_last;
+  logic bist_edge;
+
+  assign bist_edge = (bist_en === 1'b1 && bist_en_last === 1'b0) || (bist_en === 1'b0 && bist_en_last === 1'b1);
+
+  always @(posedge clk) begin
+    bist_en_last <= bist_en;
+    enable_last <= any_enable;
+    edge_last <= bist_edge;
+    if (bist_edge && (any_enable !== 1'b0 || enable_last !== 1'b0)) begin
+      $error("%m: memory enabled in the cycle before or at a BIST enable edge");
+    end
+    if (edge_last && any_enable !== 1'b0) begin
+      $error("%m: memory enabled in the cycle after a BIST enable edge");
+    end
+  end
+`endif
+
+endmodule

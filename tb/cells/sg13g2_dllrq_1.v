@@ -1,0 +1,17 @@
+// Functional model of the kit's low-transparent latch cell, for simulators that can't run the kit's model
+module sg13g2_dllrq_1 (
+  output reg Q,
+  input      D,
+  input      GATE_N,
+  input      RESET_B
+);
+
+  always @(*) begin
+    if (!RESET_B) begin
+      Q = 1'b0;
+    end else if (!GATE_N) begin
+      Q = D;
+    end
+  end
+
+endmodule

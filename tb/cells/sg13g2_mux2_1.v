@@ -1,0 +1,11 @@
+// Functional model of the kit's two-input mux cell, for simulators that can't run the kit's model
+module sg13g2_mux2_1 (
+  output X,
+  input  A0,
+  input  A1,
+  input  S
+);
+
+  assign X = S ? A1 : A0;
+
+endmodule
