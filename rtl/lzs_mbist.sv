@@ -237,8 +237,8 @@ module lzs_mbist #(
         fail[r] <= 1'b0;
       end else if (start && (state == STATE_IDLE || state == STATE_DONE)) begin
         fail[r] <= 1'b0;
-      end else if (check_second[r] && mismatch) begin
-        fail[r] <= 1'b1;
+      end else begin
+        fail[r] <= fail[r] | (check_second[r] & mismatch);
       end
     end
   end
