@@ -66,7 +66,8 @@ module lzs_part_control (
     .reg_address(reg_address),
     .reg_wdata(reg_wdata),
     .reg_rdata(reg_rdata),
-    .reg_error(reg_error)
+    .reg_error(reg_error),
+    .reg_retry(1'b0)
   );
 
   // Status snapshot

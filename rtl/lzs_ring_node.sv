@@ -2,7 +2,7 @@
 // A frame is four bytes, with the frame marker on the header only: header (hop count [3:0], write [4]),
 // address, data and status. Every node decrements the hop count, so the node that sees zero is the
 // target. It performs the access, puts read data into the data byte and sets the status byte's
-// acknowledge and error bits, so the ring master sees the answer when the frame comes back.
+// acknowledge, error and retry bits, so the ring master sees the answer when the frame comes back.
 module lzs_ring_node (
   input  logic       ring_clk,
   input  logic       ring_rst_n,
@@ -15,7 +15,8 @@ module lzs_ring_node (
   output logic [7:0] reg_address,
   output logic [7:0] reg_wdata,
   input  logic [7:0] reg_rdata,
-  input  logic       reg_error
+  input  logic       reg_error,
+  input  logic       reg_retry
 );
 
   typedef enum logic [2:0] {
@@ -34,6 +35,7 @@ module lzs_ring_node (
   logic       write_operation;
   logic [7:0] address;
   logic       access_error;
+  logic       access_retry;
   logic [7:0] out_next;
 
   // Input register
@@ -69,6 +71,7 @@ module lzs_ring_node (
       write_operation <= 1'b0;
       address <= 8'd0;
       access_error <= 1'b0;
+      access_retry <= 1'b0;
     end else begin
       last_position <= position;
       if (position == POSITION_HEADER) begin
@@ -80,6 +83,7 @@ module lzs_ring_node (
       end
       if (position == POSITION_DATA) begin
         access_error <= reg_error;
+        access_retry <= reg_retry;
       end
     end
   end
@@ -104,6 +108,7 @@ module lzs_ring_node (
         if (target) begin
           out_next[0] = 1'b1;
           out_next[1] = in_data[1] | access_error;
+          out_next[2] = in_data[2] | access_retry;
         end
       end
       default: out_next = in_data;

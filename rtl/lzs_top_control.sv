@@ -51,6 +51,8 @@ module lzs_top_control (
   logic [7:0]           reg_wdata;
   logic [7:0]           reg_rdata;
   logic                 reg_error;
+  logic                 reg_retry;
+  logic                 refreshed;
 
   logic                 exchange_ready;
   logic [REQUEST_W-1:0] exchange_request;
@@ -104,7 +106,8 @@ module lzs_top_control (
     .reg_address(reg_address),
     .reg_wdata(reg_wdata),
     .reg_rdata(reg_rdata),
-    .reg_error(reg_error)
+    .reg_error(reg_error),
+    .reg_retry(reg_retry)
   );
 
   // Exchange with the core
@@ -163,6 +166,11 @@ module lzs_top_control (
   assign rule_clear = reg_write && (reg_address == ADDRESS_RULE_LOW || reg_address == ADDRESS_RULE_HIGH);
   assign axi_clear = reg_write && (reg_address == ADDRESS_AXI_LOW || reg_address == ADDRESS_AXI_HIGH);
 
+  // After a ring reset the copies of core values are stale until the first exchange returns
+  assign reg_retry = reg_read && !refreshed && (reg_address == ADDRESS_CONTROL || reg_address == ADDRESS_BASE_LOW ||
+                                                reg_address == ADDRESS_BASE_HIGH || reg_address == ADDRESS_STATUS ||
+                                                (reg_address >= ADDRESS_MBIST_FAIL0 && reg_address <= ADDRESS_MBIST_FAIL3));
+
   // Register reads
   always_comb begin
     reg_rdata = 8'h00;
@@ -219,6 +227,7 @@ module lzs_top_control (
       status_fail <= 28'd0;
       scratch <= 8'd0;
       count_high <= 8'd0;
+      refreshed <= 1'b0;
     end else begin
       if (exchange_ready) begin
         pending <= 3'd0;
@@ -227,6 +236,7 @@ module lzs_top_control (
 
       // Core values, except bytes written since the exchange started
       if (exchange_done) begin
+        refreshed <= 1'b1;
         if (!pending[0]) begin
           ring_enable <= exchange_result[43];
         end
