@@ -36,11 +36,11 @@ module lzs_sram_1p_512x64 (
 
 `ifndef SYNTHESIS
   // Quiet cycles around a BIST enable edge
-  logic any_enable;
-  logic bist_en_last;
-  logic enable_last;
-  logic edge_last;
-  logic bist_edge;
+  logic       any_enable;
+  logic       bist_en_last;
+  logic       enable_last;
+  logic       edge_last;
+  logic       bist_edge;
 
   assign any_enable = en | bist_mem_en;
   assign bist_edge = (bist_en === 1'b1 && bist_en_last === 1'b0) || (bist_en === 1'b0 && bist_en_last === 1'b1);

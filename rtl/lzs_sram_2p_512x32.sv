@@ -1,24 +1,24 @@
 // Swap staging RAM, two ports, on RM_IHPSG13_2P_512x32_c2_bm_bist
 module lzs_sram_2p_512x32 (
-  input  logic       clk,
-  input  logic       a_en,
-  input  logic       a_write,
-  input  logic [8:0] a_address,
+  input  logic        clk,
+  input  logic        a_en,
+  input  logic        a_write,
+  input  logic [8:0]  a_address,
   input  logic [31:0] a_wdata,
   output logic [31:0] a_rdata,
-  input  logic       b_en,
-  input  logic       b_write,
-  input  logic [8:0] b_address,
+  input  logic        b_en,
+  input  logic        b_write,
+  input  logic [8:0]  b_address,
   input  logic [31:0] b_wdata,
   output logic [31:0] b_rdata,
-  input  logic       bist_en,
-  input  logic       bist_a_en,
-  input  logic       bist_a_write,
-  input  logic [8:0] bist_a_address,
+  input  logic        bist_en,
+  input  logic        bist_a_en,
+  input  logic        bist_a_write,
+  input  logic [8:0]  bist_a_address,
   input  logic [31:0] bist_a_wdata,
-  input  logic       bist_b_en,
-  input  logic       bist_b_write,
-  input  logic [8:0] bist_b_address,
+  input  logic        bist_b_en,
+  input  logic        bist_b_write,
+  input  logic [8:0]  bist_b_address,
   input  logic [31:0] bist_b_wdata
 );
 
@@ -94,10 +94,10 @@ module lzs_sram_2p_512x32 (
   end
 
   // Quiet cycles around a BIST enable edge
-  logic bist_en_last;
-  logic enable_last;
-  logic edge_last;
-  logic bist_edge;
+  logic       bist_en_last;
+  logic       enable_last;
+  logic       edge_last;
+  logic       bist_edge;
 
   assign bist_edge = (bist_en === 1'b1 && bist_en_last === 1'b0) || (bist_en === 1'b0 && bist_en_last === 1'b1);
 
