@@ -79,13 +79,10 @@ module lzs_swap
   // staging RAMs' BIST ports, RAM 0 even and RAM 1 odd
   input  logic        bist_en,
   input  logic [1:0]  bist_a_en,
-  input  logic [1:0]  bist_a_write,
-  input  logic [17:0] bist_a_address,
-  input  logic [63:0] bist_a_wdata,
   input  logic [1:0]  bist_b_en,
-  input  logic [1:0]  bist_b_write,
-  input  logic [17:0] bist_b_address,
-  input  logic [63:0] bist_b_wdata,
+  input  logic        bist_write,
+  input  logic [8:0]  bist_address,
+  input  logic [31:0] bist_wdata,
   output logic [63:0] bist_a_rdata,
   output logic [63:0] bist_b_rdata
 );
@@ -484,7 +481,8 @@ module lzs_swap
     end
   end
 
-  // Staging RAMs: even words low, odd words high; outputs registered at the pins
+  // Staging RAMs: even words low, odd words high. The output registers load in every cycle, as the
+  // BIST controller expects.
   logic [31:0] even_a_rdata;
   logic [31:0] odd_a_rdata;
   logic [31:0] even_b_rdata;
@@ -506,13 +504,13 @@ module lzs_swap
     .b_rdata(even_b_rdata),
     .bist_en(bist_en),
     .bist_a_en(bist_a_en[0]),
-    .bist_a_write(bist_a_write[0]),
-    .bist_a_address(bist_a_address[8:0]),
-    .bist_a_wdata(bist_a_wdata[31:0]),
+    .bist_a_write(bist_write),
+    .bist_a_address(bist_address),
+    .bist_a_wdata(bist_wdata),
     .bist_b_en(bist_b_en[0]),
-    .bist_b_write(bist_b_write[0]),
-    .bist_b_address(bist_b_address[8:0]),
-    .bist_b_wdata(bist_b_wdata[31:0])
+    .bist_b_write(bist_write),
+    .bist_b_address(bist_address),
+    .bist_b_wdata(bist_wdata)
   );
 
   lzs_sram_2p_512x32 u_staging_odd (
@@ -529,13 +527,13 @@ module lzs_swap
     .b_rdata(odd_b_rdata),
     .bist_en(bist_en),
     .bist_a_en(bist_a_en[1]),
-    .bist_a_write(bist_a_write[1]),
-    .bist_a_address(bist_a_address[17:9]),
-    .bist_a_wdata(bist_a_wdata[63:32]),
+    .bist_a_write(bist_write),
+    .bist_a_address(bist_address),
+    .bist_a_wdata(bist_wdata),
     .bist_b_en(bist_b_en[1]),
-    .bist_b_write(bist_b_write[1]),
-    .bist_b_address(bist_b_address[17:9]),
-    .bist_b_wdata(bist_b_wdata[63:32])
+    .bist_b_write(bist_write),
+    .bist_b_address(bist_address),
+    .bist_b_wdata(bist_wdata)
   );
 
   always_ff @(posedge clk) begin
