@@ -36,26 +36,15 @@ module lzs_sram_1p_512x64 (
 
 `ifndef SYNTHESIS
   // Quiet cycles around a BIST enable edge
-  logic       any_enable;
-  logic       bist_en_last;
-  logic       enable_last;
-  logic       edge_last;
-  logic       bist_edge;
+  bist_edge: assert property (@(posedge clk)
+    ((bist_en === 1'b1 && $past(bist_en) === 1'b0) || (bist_en === 1'b0 && $past(bist_en) === 1'b1))
+    |-> ((en | bist_mem_en) === 1'b0 && $past(en | bist_mem_en) === 1'b0))
+    else $error("%m: memory enabled in the cycle before or at a BIST enable edge");
 
-  assign any_enable = en | bist_mem_en;
-  assign bist_edge = (bist_en === 1'b1 && bist_en_last === 1'b0) || (bist_en === 1'b0 && bist_en_last === 1'b1);
-
-  always @(posedge clk) begin
-    bist_en_last <= bist_en;
-    enable_last <= any_enable;
-    edge_last <= bist_edge;
-    if (bist_edge && (any_enable !== 1'b0 || enable_last !== 1'b0)) begin
-      $error("%m: memory enabled in the cycle before or at a BIST enable edge");
-    end
-    if (edge_last && any_enable !== 1'b0) begin
-      $error("%m: memory enabled in the cycle after a BIST enable edge");
-    end
-  end
+  bist_edge_after: assert property (@(posedge clk)
+    (($past(bist_en) === 1'b1 && $past(bist_en, 2) === 1'b0) || ($past(bist_en) === 1'b0 && $past(bist_en, 2) === 1'b1))
+    |-> ((en | bist_mem_en) === 1'b0))
+    else $error("%m: memory enabled in the cycle after a BIST enable edge");
 `endif
 
 endmodule

@@ -61,57 +61,34 @@ module lzs_sram_2p_256x32 (
   );
 
 `ifndef SYNTHESIS
-  // Access seen by the array
-  logic       a_writes;
-  logic       b_writes;
-  logic       a_reads;
-  logic       b_reads;
-  logic [7:0] a_used;
-  logic [7:0] b_used;
-  logic       any_enable;
-
-  assign a_writes = bist_en ? (bist_a_en & bist_a_write) : (a_en & a_write);
-  assign b_writes = bist_en ? (bist_b_en & bist_b_write) : (b_en & b_write);
-  assign a_reads = bist_en ? (bist_a_en & ~bist_a_write) : (a_en & ~a_write);
-  assign b_reads = bist_en ? (bist_b_en & ~bist_b_write) : (b_en & ~b_write);
-  assign a_used = bist_en ? bist_a_address : a_address;
-  assign b_used = bist_en ? bist_b_address : b_address;
-  assign any_enable = a_en | b_en | bist_a_en | bist_b_en;
-
   // Port conflicts
   // The macro has no same-address conflict handling. A read of the word that the other port
   // writes is undefined in silicon, while the model returns the old word and would hide it.
-  always @(posedge clk) begin
-    if (a_writes === 1'b1 && b_reads === 1'b1 && a_used === b_used) begin
-      $error("%m: port B reads address %0d while port A writes it", b_used);
-    end
-    if (b_writes === 1'b1 && a_reads === 1'b1 && a_used === b_used) begin
-      $error("%m: port A reads address %0d while port B writes it", a_used);
-    end
-    if (a_writes === 1'b1 && b_writes === 1'b1 && a_used === b_used) begin
-      $error("%m: both ports write address %0d", a_used);
-    end
-  end
+  a_write_b_read: assert property (@(posedge clk)
+    (bist_en ? (bist_a_en && bist_a_write && bist_b_en && !bist_b_write && bist_a_address == bist_b_address)
+             : (a_en && a_write && b_en && !b_write && a_address == b_address)) !== 1'b1)
+    else $error("%m: port B reads address %0d while port A writes it", $sampled(bist_en ? bist_b_address : b_address));
+
+  b_write_a_read: assert property (@(posedge clk)
+    (bist_en ? (bist_b_en && bist_b_write && bist_a_en && !bist_a_write && bist_a_address == bist_b_address)
+             : (b_en && b_write && a_en && !a_write && a_address == b_address)) !== 1'b1)
+    else $error("%m: port A reads address %0d while port B writes it", $sampled(bist_en ? bist_a_address : a_address));
+
+  both_write: assert property (@(posedge clk)
+    (bist_en ? (bist_a_en && bist_a_write && bist_b_en && bist_b_write && bist_a_address == bist_b_address)
+             : (a_en && a_write && b_en && b_write && a_address == b_address)) !== 1'b1)
+    else $error("%m: both ports write address %0d", $sampled(bist_en ? bist_a_address : a_address));
 
   // Quiet cycles around a BIST enable edge
-  logic       bist_en_last;
-  logic       enable_last;
-  logic       edge_last;
-  logic       bist_edge;
+  bist_edge: assert property (@(posedge clk)
+    ((bist_en === 1'b1 && $past(bist_en) === 1'b0) || (bist_en === 1'b0 && $past(bist_en) === 1'b1))
+    |-> ((a_en | b_en | bist_a_en | bist_b_en) === 1'b0 && $past(a_en | b_en | bist_a_en | bist_b_en) === 1'b0))
+    else $error("%m: memory enabled in the cycle before or at a BIST enable edge");
 
-  assign bist_edge = (bist_en === 1'b1 && bist_en_last === 1'b0) || (bist_en === 1'b0 && bist_en_last === 1'b1);
-
-  always @(posedge clk) begin
-    bist_en_last <= bist_en;
-    enable_last <= any_enable;
-    edge_last <= bist_edge;
-    if (bist_edge && (any_enable !== 1'b0 || enable_last !== 1'b0)) begin
-      $error("%m: memory enabled in the cycle before or at a BIST enable edge");
-    end
-    if (edge_last && any_enable !== 1'b0) begin
-      $error("%m: memory enabled in the cycle after a BIST enable edge");
-    end
-  end
+  bist_edge_after: assert property (@(posedge clk)
+    (($past(bist_en) === 1'b1 && $past(bist_en, 2) === 1'b0) || ($past(bist_en) === 1'b0 && $past(bist_en, 2) === 1'b1))
+    |-> ((a_en | b_en | bist_a_en | bist_b_en) === 1'b0))
+    else $error("%m: memory enabled in the cycle after a BIST enable edge");
 `endif
 
 endmodule

@@ -1,4 +1,4 @@
-// SRAM wrapper checks: a clean access passes; +conflict, +both_write and +edge must end in an error
+// SRAM wrapper checks: a clean access passes; +conflict, +both_write, +edge and +edge_after must end in an error
 module sram_tb;
 
   logic        clk = 1'b0;
@@ -105,6 +105,14 @@ module sram_tb;
       @(negedge clk);
       a_en = 1'b0;
       b_en = 1'b0;
+    end
+    if ($test$plusargs("edge_after")) begin
+      @(negedge clk);
+      bist_en = 1'b1;
+      @(negedge clk);
+      en = 1'b1;
+      @(negedge clk);
+      en = 1'b0;
     end
     if ($test$plusargs("edge")) begin
       @(negedge clk);
