@@ -1,0 +1,557 @@
+// Dispatcher: cycle 1 of the job pipeline, the open-jobs table and the resident table.
+// Each head beat is matched against the open jobs by tunnel and sequence number. A first
+// beat of a resident tunnel with nothing parked is checked against the resident table and
+// goes straight to its engine's lane register; any other first beat opens a descriptor in
+// the park, and the tunnel-state sequencer checks it later. The engine table also counts
+// jobs in flight, lane credits and the engines' use order for the LRU choice.
+module lzs_dispatch
+  import lzs_pkg::*;
+#(
+  parameter int OPEN_JOBS = NUM_ENGINES + 4,
+  parameter int DESCRIPTORS = 8
+) (
+  input  logic                                 clk,
+  input  logic                                 rst_n,
+  input  logic                                 initialize,
+
+  // Head beat
+  input  logic                                 beat_valid,
+  input  logic [63:0]                          beat_data,
+  input  logic [TUNNEL_W-1:0]                  beat_tunnel,
+  input  logic [SEQ_W-1:0]                     beat_seq,
+  input  logic [LEN_W-1:0]                     beat_len,
+  output logic                                 beat_take,
+
+  // Descriptors
+  input  logic                                 desc_hit,
+  input  logic                                 desc_free,
+  input  logic [2:0]                           desc_free_index,
+  input  logic [DESCRIPTORS-1:0]               desc_rejected,
+  input  logic [DESCRIPTORS-1:0]               desc_region_full,
+  input  logic [NUM_ENGINES-1:0]               engine_desc_bound,
+  output logic                                 desc_alloc,
+  output logic                                 desc_alloc_reject,
+  output logic                                 desc_alloc_open,
+  output logic                                 park_write,
+  output logic [2:0]                           park_desc,
+  output logic [63:0]                          park_data,
+  output logic                                 desc_close,
+  output logic [2:0]                           desc_close_index,
+
+  // Drain issue and drained beats
+  input  logic                                 drain_issue,
+  input  logic [2:0]                           drain_issue_engine,
+  input  logic                                 drain_issue_first,
+  input  logic                                 drain_issue_record,
+  input  logic [LEN_W-1:0]                     drain_issue_len,
+  input  logic                                 drain_valid,
+  input  logic [2:0]                           drain_engine,
+  input  logic [63:0]                          drain_data,
+  input  logic [3:0]                           drain_count,
+  input  logic                                 drain_first,
+  input  logic                                 drain_last,
+  input  logic [TUNNEL_W-1:0]                  drain_tunnel,
+  input  logic [SEQ_W-1:0]                     drain_seq,
+  input  logic [1:0]                           drain_status,
+
+  // Sequencer commands
+  input  logic                                 bind_valid,
+  input  logic [2:0]                           bind_engine,
+  input  logic [TUNNEL_W-1:0]                  bind_tunnel,
+  input  logic                                 state_write,
+  input  logic [2:0]                           state_engine,
+  input  logic [SEQ_W-1:0]                     state_next_seq,
+  input  logic                                 state_synced,
+  input  logic [POS_W-1:0]                     state_position,
+  input  logic [HLEN_W-1:0]                    state_length,
+  input  logic                                 state_hreset,
+  input  logic                                 seq_write,
+  input  logic [2:0]                           seq_engine,
+  input  logic [SEQ_W-1:0]                     seq_next,
+  input  logic [NUM_ENGINES-1:0]               reserved,
+  input  logic [NUM_ENGINES-1:0]               lru_mask,
+  output logic [NUM_ENGINES-1:0]               lru_pick,
+
+  // Swap results and output merger
+  input  logic                                 load_done,
+  input  logic [2:0]                           load_engine,
+  input  logic                                 load_error,
+  input  logic [NUM_ENGINES-1:0]               job_left,
+
+  // Engine table
+  output logic [NUM_ENGINES-1:0]               engine_bound,
+  output logic [NUM_ENGINES-1:0][TUNNEL_W-1:0] engine_tunnel,
+  output logic [NUM_ENGINES-1:0]               engine_loading,
+  output logic [NUM_ENGINES-1:0][SEQ_W-1:0]    engine_next_seq,
+  output logic [NUM_ENGINES-1:0]               engine_synced,
+  output logic [NUM_ENGINES-1:0][POS_W-1:0]    engine_position,
+  output logic [NUM_ENGINES-1:0][HLEN_W-1:0]   engine_length,
+  output logic [NUM_ENGINES-1:0]               engine_hreset,
+  output logic [NUM_ENGINES-1:0]               engine_lane_open,
+  output logic [NUM_ENGINES-1:0]               engine_credit,
+  output logic [NUM_ENGINES-1:0]               engine_idle,
+  output logic [NUM_ENGINES-1:0]               engine_claim,
+
+  // Events
+  output logic                                 seq_error,
+  output logic                                 rule_error,
+  output logic                                 no_open_job,
+
+  // Lanes
+  output logic [NUM_ENGINES-1:0]               job_valid,
+  output logic [NUM_ENGINES-1:0][63:0]         job_data,
+  output logic [NUM_ENGINES-1:0][3:0]          job_count,
+  output logic [NUM_ENGINES-1:0]               job_first,
+  output logic [NUM_ENGINES-1:0]               job_last,
+  output logic [NUM_ENGINES-1:0][TUNNEL_W-1:0] job_tunnel,
+  output logic [NUM_ENGINES-1:0][SEQ_W-1:0]    job_seq,
+  output logic [NUM_ENGINES-1:0][1:0]          job_status,
+  input  logic [NUM_ENGINES-1:0]               job_credit
+);
+
+  localparam int N = NUM_ENGINES;
+  localparam int J = OPEN_JOBS;
+  localparam int DROP_ENTRIES = OPEN_JOBS - NUM_ENGINES;
+  localparam int CREDIT_W = $clog2(IN_BUFFER_BEATS + 1);
+  localparam int FLIGHT_W = 6;
+  localparam int COUNT_W = $clog2(OPEN_JOBS + 1);
+
+  localparam logic [1:0] MODE_LANE = 2'd0;
+  localparam logic [1:0] MODE_PARK = 2'd1;
+  localparam logic [1:0] MODE_DROP = 2'd2;
+
+  // Open-jobs table
+  logic [J-1:0]               open_valid;
+  logic [TUNNEL_W-1:0]        open_tunnel [J];
+  logic [SEQ_W-1:0]           open_seq [J];
+  logic [LEN_W-1:0]           open_remaining [J];
+  logic [1:0]                 open_mode [J];
+  logic [2:0]                 open_target [J];
+
+  // Engine table
+  logic [N-1:0]               bound;
+  logic [TUNNEL_W-1:0]        tunnel [N];
+  logic [N-1:0]               loading;
+  logic [SEQ_W-1:0]           next_seq [N];
+  logic [N-1:0]               synced;
+  logic [POS_W-1:0]           position [N];
+  logic [HLEN_W-1:0]          length [N];
+  logic [N-1:0]               hreset;
+  logic [N-1:0]               lane_open;
+  logic [FLIGHT_W-1:0]        flight [N];
+  logic [CREDIT_W-1:0]        credit [N];
+  logic [N-1:0][N-1:0]        older;
+
+  // Lookup results
+  logic [J-1:0]               tunnel_match;
+  logic [J-1:0]               job_match;
+  logic                       hit;
+  logic                       tunnel_busy;
+  logic [LEN_W-1:0]           hit_remaining;
+  logic [1:0]                 hit_mode;
+  logic [2:0]                 hit_target;
+  logic [J-1:0]               free_entry;
+  logic [$clog2(J)-1:0]       free_index;
+  logic                       entry_free;
+  logic [COUNT_W-1:0]         live_count;
+  logic [COUNT_W-1:0]         drop_count;
+  logic [N-1:0]               engine_match;
+  logic                       engine_hit;
+  logic [2:0]                 engine_index;
+
+  // Beat decision
+  logic [LEN_W-1:0]           total;
+  logic [3:0]                 count;
+  logic                       last;
+  logic                       first;
+  logic                       len_zero;
+  logic                       rule_reject;
+  logic                       fast_ok;
+  logic                       seq_ok;
+  logic                       fast_job;
+  logic                       fast_record;
+  logic                       new_desc;
+  logic                       lane_beat;
+  logic                       park_beat;
+  logic                       to_lane;
+  logic [2:0]                 lane_engine;
+  logic                       stall;
+  logic                       need_entry;
+  logic                       drop_entry_ok;
+  logic [1:0]                 entry_mode;
+  logic [2:0]                 entry_target;
+  logic [1:0]                 record_status;
+  logic [POS_W-1:0]           job_position;
+  logic [HLEN_W-1:0]          job_length;
+  logic [LEN_W:0]             length_sum;
+  logic [POS_W-1:0]           drain_position;
+  logic [HLEN_W-1:0]          drain_length;
+  logic [LEN_W:0]             drain_sum;
+
+  // Open-jobs lookup
+  always_comb begin
+    hit_remaining = '0;
+    hit_mode = '0;
+    hit_target = '0;
+    live_count = '0;
+    drop_count = '0;
+    for (int j = 0; j < J; j++) begin
+      tunnel_match[j] = open_valid[j] & (open_tunnel[j] == beat_tunnel);
+      job_match[j] = tunnel_match[j] & (open_seq[j] == beat_seq);
+      if (job_match[j]) begin
+        hit_remaining = hit_remaining | open_remaining[j];
+        hit_mode = hit_mode | open_mode[j];
+        hit_target = hit_target | open_target[j];
+      end
+      if (open_valid[j] && open_mode[j] != MODE_DROP) begin
+        live_count = live_count + 1'b1;
+      end
+      if (open_valid[j] && open_mode[j] == MODE_DROP) begin
+        drop_count = drop_count + 1'b1;
+      end
+    end
+  end
+
+  assign hit = |job_match;
+  assign tunnel_busy = |tunnel_match;
+
+  // Lowest free entry
+  always_comb begin
+    free_entry = '0;
+    free_index = '0;
+    entry_free = 1'b0;
+    for (int j = J - 1; j >= 0; j--) begin
+      if (!open_valid[j]) begin
+        free_index = j[$clog2(J)-1:0];
+        entry_free = 1'b1;
+      end
+    end
+    free_entry[free_index] = entry_free;
+  end
+
+  // Resident lookup
+  always_comb begin
+    engine_index = '0;
+    for (int n = 0; n < N; n++) begin
+      engine_match[n] = bound[n] & (tunnel[n] == beat_tunnel);
+      if (engine_match[n]) begin
+        engine_index = engine_index | n[2:0];
+      end
+    end
+  end
+
+  assign engine_hit = |engine_match;
+  assign engine_claim = engine_match & {N{beat_valid}};
+
+  // Byte count of this beat
+  assign first = ~hit;
+  assign total = hit ? hit_remaining : beat_len;
+  assign count = (total >= LEN_W'(8)) ? 4'd8 : total[3:0];
+  assign last = (total <= LEN_W'(8));
+  assign len_zero = (beat_len == '0);
+
+  // Input rules and the fast path
+  assign rule_reject = first & (len_zero | tunnel_busy | (live_count >= COUNT_W'(N)));
+  assign fast_ok = engine_hit & ~loading[engine_index] & ~reserved[engine_index] & ~desc_hit
+                   & ~engine_desc_bound[engine_index] & ~lane_open[engine_index];
+  assign seq_ok = ~synced[engine_index] | (beat_seq == next_seq[engine_index]);
+
+  assign fast_job = first & fast_ok & ~rule_reject & seq_ok;
+  assign fast_record = first & fast_ok & (rule_reject | ~seq_ok);
+  assign new_desc = first & ~fast_ok;
+  assign lane_beat = hit & (hit_mode == MODE_LANE);
+  assign park_beat = hit & (hit_mode == MODE_PARK) & ~desc_rejected[hit_target];
+
+  assign to_lane = fast_job | fast_record | lane_beat;
+  assign lane_engine = hit ? hit_target : engine_index;
+  assign record_status = rule_reject ? STATUS_REJECT_RULE : STATUS_REJECT_SEQUENCE;
+
+  // A beat waits for a lane credit, a free descriptor or room in its park region
+  assign stall = (to_lane & (credit[lane_engine] == '0))
+                 | (new_desc & ~desc_free)
+                 | (park_beat & desc_region_full[hit_target]);
+  assign beat_take = beat_valid & ~stall;
+
+  // New open-jobs entry
+  assign drop_entry_ok = (drop_count < COUNT_W'(DROP_ENTRIES));
+  always_comb begin
+    entry_mode = MODE_DROP;
+    entry_target = '0;
+    if (fast_job) begin
+      entry_mode = MODE_LANE;
+      entry_target = engine_index;
+    end else if (new_desc && !rule_reject) begin
+      entry_mode = MODE_PARK;
+      entry_target = desc_free_index;
+    end
+  end
+  assign need_entry = beat_take & first & ~last & ((entry_mode != MODE_DROP) | drop_entry_ok);
+
+  // Descriptor requests
+  assign desc_alloc = beat_take & new_desc;
+  assign desc_alloc_reject = rule_reject;
+  assign desc_alloc_open = ~last & ~rule_reject;
+  assign park_write = beat_take & ((new_desc & ~rule_reject) | park_beat);
+  assign park_desc = hit ? hit_target : desc_free_index;
+  assign park_data = beat_data;
+  assign desc_close = beat_take & hit & last & (hit_mode == MODE_PARK);
+  assign desc_close_index = hit_target;
+
+  // Events
+  assign seq_error = beat_take & fast_record & ~rule_reject;
+  assign rule_error = beat_take & first & rule_reject;
+  assign no_open_job = ~|open_valid;
+
+  // Open-jobs table update
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      open_valid <= '0;
+      for (int j = 0; j < J; j++) begin
+        open_tunnel[j] <= '0;
+        open_seq[j] <= '0;
+        open_remaining[j] <= '0;
+        open_mode[j] <= '0;
+        open_target[j] <= '0;
+      end
+    end else begin
+      for (int j = 0; j < J; j++) begin
+        if (beat_take && job_match[j]) begin
+          open_remaining[j] <= total - LEN_W'(count);
+          if (last) begin
+            open_valid[j] <= 1'b0;
+          end
+        end
+        if (need_entry && free_entry[j]) begin
+          open_valid[j] <= 1'b1;
+          open_tunnel[j] <= beat_tunnel;
+          open_seq[j] <= beat_seq;
+          open_remaining[j] <= total - LEN_W'(count);
+          open_mode[j] <= entry_mode;
+          open_target[j] <= entry_target;
+        end
+      end
+    end
+  end
+
+  // History position and length after a job
+  assign length_sum = {1'b0, LEN_W'(length[engine_index])} + {1'b0, beat_len};
+  assign job_position = position[engine_index] + beat_len[POS_W-1:0];
+  assign job_length = (length_sum >= (LEN_W+1)'(2048)) ? HLEN_W'(2048) : length_sum[HLEN_W-1:0];
+  assign drain_sum = {1'b0, LEN_W'(length[drain_issue_engine])} + {1'b0, drain_issue_len};
+  assign drain_position = position[drain_issue_engine] + drain_issue_len[POS_W-1:0];
+  assign drain_length = (drain_sum >= (LEN_W+1)'(2048)) ? HLEN_W'(2048) : drain_sum[HLEN_W-1:0];
+
+  // Engine table update
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bound <= '0;
+      loading <= '0;
+      synced <= '0;
+      hreset <= '0;
+      lane_open <= '0;
+      for (int n = 0; n < N; n++) begin
+        tunnel[n] <= '0;
+        next_seq[n] <= '0;
+        position[n] <= '0;
+        length[n] <= '0;
+        flight[n] <= '0;
+      end
+    end else begin
+      for (int n = 0; n < N; n++) begin
+        // Fast path
+        if (beat_take && fast_ok && first && engine_index == n[2:0]) begin
+          if (!rule_reject) begin
+            next_seq[n] <= beat_seq + 1'b1;
+            synced[n] <= 1'b1;
+          end
+          if (fast_job) begin
+            position[n] <= job_position;
+            length[n] <= job_length;
+            hreset[n] <= 1'b0;
+            lane_open[n] <= ~last;
+          end
+        end
+        if (beat_take && lane_beat && last && hit_target == n[2:0]) begin
+          lane_open[n] <= 1'b0;
+        end
+
+        // First beat of a drained job
+        if (drain_issue && drain_issue_first && !drain_issue_record && drain_issue_engine == n[2:0]) begin
+          position[n] <= drain_position;
+          length[n] <= drain_length;
+          hreset[n] <= 1'b0;
+        end
+
+        // Jobs in flight
+        flight[n] <= flight[n]
+                     + FLIGHT_W'(beat_take && (fast_job || fast_record) && engine_index == n[2:0])
+                     + FLIGHT_W'(drain_issue && drain_issue_first && drain_issue_engine == n[2:0])
+                     - FLIGHT_W'(job_left[n]);
+
+        // Sequencer writes
+        if (bind_valid && bind_engine == n[2:0]) begin
+          bound[n] <= 1'b1;
+          tunnel[n] <= bind_tunnel;
+          loading[n] <= 1'b1;
+        end
+        if (state_write && state_engine == n[2:0]) begin
+          next_seq[n] <= state_next_seq;
+          synced[n] <= state_synced;
+          position[n] <= state_position;
+          length[n] <= state_length;
+          hreset[n] <= state_hreset;
+        end
+        if (seq_write && seq_engine == n[2:0]) begin
+          next_seq[n] <= seq_next;
+          synced[n] <= 1'b1;
+        end
+
+        // A failed load leaves an empty history
+        if (load_done && load_engine == n[2:0]) begin
+          loading[n] <= 1'b0;
+          if (load_error) begin
+            length[n] <= '0;
+            hreset[n] <= 1'b1;
+          end
+        end
+
+        if (initialize) begin
+          bound[n] <= 1'b0;
+          loading[n] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // Lane credits
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int n = 0; n < N; n++) begin
+        credit[n] <= CREDIT_W'(IN_BUFFER_BEATS);
+      end
+    end else begin
+      for (int n = 0; n < N; n++) begin
+        credit[n] <= credit[n]
+                     + CREDIT_W'(job_credit[n])
+                     - CREDIT_W'(beat_take && to_lane && lane_engine == n[2:0])
+                     - CREDIT_W'(drain_issue && drain_issue_engine == n[2:0]);
+      end
+    end
+  end
+
+  // Use order: older[i][j] is set while engine i was used less recently than engine j
+  logic [N-1:0] touch;
+  always_comb begin
+    touch = '0;
+    for (int n = 0; n < N; n++) begin
+      touch[n] = (beat_take && (fast_job || fast_record) && engine_index == n[2:0])
+                 || (drain_issue && drain_issue_first && drain_issue_engine == n[2:0])
+                 || (bind_valid && bind_engine == n[2:0]);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int i = 0; i < N; i++) begin
+        for (int j = 0; j < N; j++) begin
+          older[i][j] <= (i < j);
+        end
+      end
+    end else begin
+      for (int i = 0; i < N; i++) begin
+        for (int j = 0; j < N; j++) begin
+          if (touch[i] && !touch[j]) begin
+            older[i][j] <= 1'b0;
+          end else if (touch[j] && !touch[i]) begin
+            older[i][j] <= (i != j);
+          end
+        end
+      end
+    end
+  end
+
+  // Least recently used engine in the mask
+  always_comb begin
+    for (int i = 0; i < N; i++) begin
+      lru_pick[i] = lru_mask[i];
+      for (int j = 0; j < N; j++) begin
+        if (j != i && lru_mask[j] && !older[i][j]) begin
+          lru_pick[i] = 1'b0;
+        end
+      end
+    end
+  end
+
+  // Lane registers at the partition edge
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      job_valid <= '0;
+      job_data <= '0;
+      job_count <= '0;
+      job_first <= '0;
+      job_last <= '0;
+      job_tunnel <= '0;
+      job_seq <= '0;
+      job_status <= '0;
+    end else begin
+      for (int n = 0; n < N; n++) begin
+        job_valid[n] <= 1'b0;
+        if (beat_take && to_lane && lane_engine == n[2:0]) begin
+          job_valid[n] <= 1'b1;
+          job_data[n] <= fast_record ? 64'd0 : beat_data;
+          job_count[n] <= fast_record ? 4'd0 : count;
+          job_first[n] <= first;
+          job_last[n] <= fast_record | last;
+          job_tunnel[n] <= beat_tunnel;
+          job_seq[n] <= beat_seq;
+          job_status[n] <= fast_record ? record_status : (hreset[n] ? STATUS_HISTORY_RESET : STATUS_DONE);
+        end
+        if (drain_valid && drain_engine == n[2:0]) begin
+          job_valid[n] <= 1'b1;
+          job_data[n] <= drain_data;
+          job_count[n] <= drain_count;
+          job_first[n] <= drain_first;
+          job_last[n] <= drain_last;
+          job_tunnel[n] <= drain_tunnel;
+          job_seq[n] <= drain_seq;
+          job_status[n] <= drain_status;
+        end
+      end
+    end
+  end
+
+  // Engine table views
+  always_comb begin
+    for (int n = 0; n < N; n++) begin
+      engine_tunnel[n] = tunnel[n];
+      engine_next_seq[n] = next_seq[n];
+      engine_position[n] = position[n];
+      engine_length[n] = length[n];
+      engine_credit[n] = (credit[n] != '0);
+      engine_idle[n] = (flight[n] == '0) & ~lane_open[n] & ~engine_desc_bound[n] & ~loading[n];
+    end
+  end
+
+  assign engine_bound = bound;
+  assign engine_loading = loading;
+  assign engine_synced = synced;
+  assign engine_hreset = hreset;
+  assign engine_lane_open = lane_open;
+
+`ifndef SYNTHESIS
+  lane_sources_apart: assert property (@(posedge clk) disable iff (!rst_n)
+    !(beat_take && to_lane && drain_valid && lane_engine == drain_engine));
+  live_entry_available: assert property (@(posedge clk) disable iff (!rst_n)
+    !(need_entry && !entry_free));
+  credit_never_negative: assert property (@(posedge clk) disable iff (!rst_n)
+    !(drain_issue && credit[drain_issue_engine] == '0));
+`endif
+
+`ifndef SYNTHESIS
+  for (genvar n = 0; n < N; n++) begin : g_flight_check
+    flight_never_negative: assert property (@(posedge clk) disable iff (!rst_n)
+      !(job_left[n] && flight[n] == '0));
+  end
+`endif
+
+endmodule
