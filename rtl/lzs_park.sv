@@ -1,0 +1,501 @@
+// Park for beats of jobs that wait for an engine, with their descriptors.
+// Each of the eight descriptors owns a 32-beat region of the descriptor RAM, used as a
+// ring, and records the job's tunnel, sequence number, length and state. A descriptor is
+// checked by the sequencer, then bound to an engine, and its parked beats drain into that
+// engine's lane through the RAM and its output register. A rejected job keeps its
+// descriptor as a zero-length record until the record has left and the job is closed.
+module lzs_park
+  import lzs_pkg::*;
+#(
+  parameter int DESCRIPTORS = 8
+) (
+  input  logic                                 clk,
+  input  logic                                 rst_n,
+  input  logic                                 initialize,
+  input  logic                                 bist_active,
+
+  // Dispatcher side
+  input  logic [TUNNEL_W-1:0]                  lookup_tunnel,
+  input  logic [SEQ_W-1:0]                     lookup_seq,
+  input  logic [LEN_W-1:0]                     lookup_len,
+  output logic                                 desc_hit,
+  output logic                                 desc_free,
+  output logic [2:0]                           desc_free_index,
+  output logic [DESCRIPTORS-1:0]               desc_rejected,
+  output logic [DESCRIPTORS-1:0]               desc_region_full,
+  output logic [NUM_ENGINES-1:0]               engine_desc_bound,
+  input  logic                                 desc_alloc,
+  input  logic                                 desc_alloc_reject,
+  input  logic                                 desc_alloc_open,
+  input  logic                                 park_write,
+  input  logic [2:0]                           park_desc,
+  input  logic [63:0]                          park_data,
+  input  logic                                 desc_close,
+  input  logic [2:0]                           desc_close_index,
+
+  // Sequence check
+  output logic                                 check_valid,
+  output logic [2:0]                           check_index,
+  output logic [TUNNEL_W-1:0]                  check_tunnel,
+  output logic [SEQ_W-1:0]                     check_seq,
+  input  logic                                 check_done,
+  input  logic [2:0]                           check_done_index,
+  input  logic                                 check_pass,
+
+  // Service of the oldest unblocked descriptor
+  output logic                                 service_valid,
+  output logic [2:0]                           service_index,
+  output logic [TUNNEL_W-1:0]                  service_tunnel,
+  output logic [SEQ_W-1:0]                     service_seq,
+  output logic                                 service_record,
+  output logic [1:0]                           service_status,
+  input  logic                                 service_bind,
+  input  logic [2:0]                           service_bind_index,
+  input  logic [2:0]                           service_engine,
+  input  logic                                 service_direct,
+  input  logic [2:0]                           service_direct_index,
+
+  // Engines
+  input  logic [NUM_ENGINES-1:0]               engine_loading,
+  input  logic [NUM_ENGINES-1:0]               engine_lane_open,
+  input  logic [NUM_ENGINES-1:0]               engine_credit,
+  input  logic [NUM_ENGINES-1:0]               engine_hreset,
+
+  // Drain issue
+  output logic                                 drain_issue,
+  output logic [2:0]                           drain_issue_engine,
+  output logic                                 drain_issue_first,
+  output logic                                 drain_issue_record,
+  output logic [LEN_W-1:0]                     drain_issue_len,
+
+  // Drained beats
+  output logic                                 drain_valid,
+  output logic [2:0]                           drain_engine,
+  output logic [63:0]                          drain_data,
+  output logic [3:0]                           drain_count,
+  output logic                                 drain_first,
+  output logic                                 drain_last,
+  output logic [TUNNEL_W-1:0]                  drain_tunnel,
+  output logic [SEQ_W-1:0]                     drain_seq,
+  output logic [1:0]                           drain_status,
+
+  // Memory BIST
+  input  logic                                 bist_en,
+  input  logic                                 bist_mem_en,
+  input  logic                                 bist_write,
+  input  logic [7:0]                           bist_address,
+  input  logic [63:0]                          bist_wdata,
+  output logic [63:0]                          bist_rdata,
+
+  output logic                                 empty
+);
+
+  localparam int D = DESCRIPTORS;
+  localparam int REGION = 256 / DESCRIPTORS;
+  localparam int PTR_W = $clog2(REGION);
+
+  localparam logic [2:0] STATE_FREE = 3'd0;
+  localparam logic [2:0] STATE_CHECK = 3'd1;
+  localparam logic [2:0] STATE_WAIT = 3'd2;
+  localparam logic [2:0] STATE_REJECT = 3'd3;
+  localparam logic [2:0] STATE_BOUND = 3'd4;
+  localparam logic [2:0] STATE_DONE = 3'd5;
+
+  // Descriptor fields
+  logic [2:0]          state [D];
+  logic [TUNNEL_W-1:0] tunnel [D];
+  logic [SEQ_W-1:0]    seq [D];
+  logic [LEN_W-1:0]    len [D];
+  logic [1:0]          status [D];
+  logic [D-1:0]        record;
+  logic [D-1:0]        open;
+  logic [2:0]          engine [D];
+  logic [PTR_W-1:0]    write_ptr [D];
+  logic [PTR_W-1:0]    read_ptr [D];
+  logic [PTR_W:0]      parked [D];
+  logic [LEN_W-1:0]    remaining [D];
+  logic [D-1:0]        started;
+  logic [D-1:0]        blockers [D];
+  logic [D-1:0][D-1:0] older;
+
+  logic [D-1:0]        valid;
+  logic [D-1:0]        tunnel_match;
+  logic [D-1:0]        alloc_hot;
+  logic [D-1:0]        retire;
+  logic [D-1:0]        check_set;
+  logic [D-1:0]        service_set;
+  logic [D-1:0]        check_hot;
+  logic [D-1:0]        service_hot;
+  logic [D-1:0]        ready;
+  logic [D-1:0]        issue_hot;
+  logic [2:0]          issue_index;
+
+  // Write register in front of the RAM port
+  logic                write_valid;
+  logic [7:0]          write_address;
+  logic [63:0]         write_data;
+
+  // Drain pipe: RAM access stage and output-register stage
+  logic                pipe1_valid;
+  logic [2:0]          pipe1_desc;
+  logic [2:0]          pipe1_engine;
+  logic [3:0]          pipe1_count;
+  logic                pipe1_first;
+  logic                pipe1_last;
+  logic                pipe1_record;
+  logic [TUNNEL_W-1:0] pipe1_tunnel;
+  logic [SEQ_W-1:0]    pipe1_seq;
+  logic [1:0]          pipe1_status;
+  logic                pipe2_valid;
+  logic [2:0]          pipe2_desc;
+  logic                pipe2_record;
+  logic [63:0]         ram_rdata;
+  logic [63:0]         rdata_q;
+
+  logic                ram_en;
+  logic                ram_write;
+  logic [7:0]          ram_address;
+
+  always_comb begin
+    for (int d = 0; d < D; d++) begin
+      valid[d] = (state[d] != STATE_FREE);
+      tunnel_match[d] = valid[d] & (tunnel[d] == lookup_tunnel);
+      desc_rejected[d] = record[d];
+      desc_region_full[d] = (parked[d] == (PTR_W+1)'(REGION));
+    end
+  end
+
+  assign desc_hit = |tunnel_match;
+
+  // Lowest free descriptor
+  always_comb begin
+    desc_free_index = '0;
+    desc_free = 1'b0;
+    for (int d = D - 1; d >= 0; d--) begin
+      if (!valid[d]) begin
+        desc_free_index = d[2:0];
+        desc_free = 1'b1;
+      end
+    end
+  end
+
+  always_comb begin
+    for (int d = 0; d < D; d++) begin
+      alloc_hot[d] = desc_alloc & (desc_free_index == d[2:0]);
+    end
+  end
+
+  // Oldest checkable and oldest serviceable descriptors
+  always_comb begin
+    for (int d = 0; d < D; d++) begin
+      check_set[d] = (state[d] == STATE_CHECK);
+      service_set[d] = ((state[d] == STATE_WAIT) | (state[d] == STATE_REJECT)) & (blockers[d] == '0);
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < D; i++) begin
+      check_hot[i] = check_set[i];
+      service_hot[i] = service_set[i];
+      for (int j = 0; j < D; j++) begin
+        if (j != i && check_set[j] && older[j][i]) begin
+          check_hot[i] = 1'b0;
+        end
+        if (j != i && service_set[j] && older[j][i]) begin
+          service_hot[i] = 1'b0;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    check_index = '0;
+    service_index = '0;
+    for (int d = 0; d < D; d++) begin
+      if (check_hot[d]) begin
+        check_index = check_index | d[2:0];
+      end
+      if (service_hot[d]) begin
+        service_index = service_index | d[2:0];
+      end
+    end
+  end
+
+  assign check_valid = |check_set;
+  assign check_tunnel = tunnel[check_index];
+  assign check_seq = seq[check_index];
+  assign service_valid = |service_set;
+  assign service_tunnel = tunnel[service_index];
+  assign service_seq = seq[service_index];
+  assign service_record = record[service_index];
+  assign service_status = status[service_index];
+
+  // Engines with a bound descriptor
+  always_comb begin
+    engine_desc_bound = '0;
+    for (int d = 0; d < D; d++) begin
+      if (state[d] == STATE_BOUND) begin
+        engine_desc_bound[engine[d]] = 1'b1;
+      end
+    end
+  end
+
+  // Drain choice: lowest ready descriptor, in cycles the write register leaves free
+  always_comb begin
+    for (int d = 0; d < D; d++) begin
+      ready[d] = (state[d] == STATE_BOUND)
+                 & ~engine_loading[engine[d]]
+                 & ~engine_lane_open[engine[d]]
+                 & engine_credit[engine[d]]
+                 & (record[d] ? ~started[d] : (parked[d] != '0));
+    end
+  end
+
+  always_comb begin
+    issue_hot = '0;
+    issue_index = '0;
+    for (int d = D - 1; d >= 0; d--) begin
+      if (ready[d]) begin
+        issue_index = d[2:0];
+      end
+    end
+    issue_hot[issue_index] = ~write_valid & |ready;
+  end
+
+  assign drain_issue = |issue_hot;
+  assign drain_issue_engine = engine[issue_index];
+  assign drain_issue_first = ~started[issue_index];
+  assign drain_issue_record = record[issue_index];
+  assign drain_issue_len = len[issue_index];
+
+  // Retire once closed, drained and clear of the pipe
+  always_comb begin
+    for (int d = 0; d < D; d++) begin
+      retire[d] = ~open[d]
+                  & ~(pipe1_valid & (pipe1_desc == d[2:0]))
+                  & ~(pipe2_valid & (pipe2_desc == d[2:0]))
+                  & (((state[d] == STATE_BOUND) & (record[d] ? started[d] : (parked[d] == '0)))
+                     | (state[d] == STATE_DONE));
+    end
+  end
+
+  // Descriptor update
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      record <= '0;
+      open <= '0;
+      started <= '0;
+      for (int d = 0; d < D; d++) begin
+        state[d] <= STATE_FREE;
+        tunnel[d] <= '0;
+        seq[d] <= '0;
+        len[d] <= '0;
+        status[d] <= '0;
+        engine[d] <= '0;
+        write_ptr[d] <= '0;
+        read_ptr[d] <= '0;
+        parked[d] <= '0;
+        remaining[d] <= '0;
+        blockers[d] <= '0;
+      end
+    end else begin
+      for (int d = 0; d < D; d++) begin
+        // Allocation by the dispatcher
+        if (alloc_hot[d]) begin
+          state[d] <= desc_alloc_reject ? STATE_REJECT : STATE_CHECK;
+          tunnel[d] <= lookup_tunnel;
+          seq[d] <= lookup_seq;
+          len[d] <= lookup_len;
+          status[d] <= STATUS_REJECT_RULE;
+          record[d] <= desc_alloc_reject;
+          open[d] <= desc_alloc_open;
+          started[d] <= 1'b0;
+          remaining[d] <= lookup_len;
+          blockers[d] <= tunnel_match;
+        end
+
+        // Parked beats in and out
+        if (park_write && park_desc == d[2:0]) begin
+          write_ptr[d] <= write_ptr[d] + 1'b1;
+        end
+        if (issue_hot[d] && !record[d]) begin
+          read_ptr[d] <= read_ptr[d] + 1'b1;
+          remaining[d] <= remaining[d] - LEN_W'(drain_beat_count(remaining[d]));
+        end
+        parked[d] <= parked[d]
+                     + (PTR_W+1)'(park_write && park_desc == d[2:0])
+                     - (PTR_W+1)'(issue_hot[d] && !record[d]);
+        if (issue_hot[d]) begin
+          started[d] <= 1'b1;
+        end
+        if (desc_close && desc_close_index == d[2:0]) begin
+          open[d] <= 1'b0;
+        end
+
+        // Sequence check result; a failed job drops what it parked
+        if (check_done && check_done_index == d[2:0]) begin
+          if (check_pass) begin
+            state[d] <= STATE_WAIT;
+          end else begin
+            state[d] <= STATE_REJECT;
+            status[d] <= STATUS_REJECT_SEQUENCE;
+            record[d] <= 1'b1;
+            parked[d] <= '0;
+            read_ptr[d] <= write_ptr[d] + PTR_W'(park_write && park_desc == d[2:0]);
+          end
+        end
+
+        // Service
+        if (service_bind && service_bind_index == d[2:0]) begin
+          state[d] <= STATE_BOUND;
+          engine[d] <= service_engine;
+        end
+        if (service_direct && service_direct_index == d[2:0]) begin
+          state[d] <= STATE_DONE;
+        end
+
+        if (retire[d]) begin
+          state[d] <= STATE_FREE;
+        end
+        for (int j = 0; j < D; j++) begin
+          if (retire[j]) begin
+            blockers[d][j] <= 1'b0;
+          end
+        end
+
+        if (initialize) begin
+          state[d] <= STATE_FREE;
+        end
+      end
+    end
+  end
+
+  // Age order: older[i][j] is set while descriptor i was opened before descriptor j
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      older <= '0;
+    end else begin
+      for (int i = 0; i < D; i++) begin
+        for (int j = 0; j < D; j++) begin
+          if (alloc_hot[j] && i != j) begin
+            older[i][j] <= valid[i];
+          end
+          if (alloc_hot[i]) begin
+            older[i][j] <= 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  // Park write register
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_valid <= 1'b0;
+      write_address <= '0;
+      write_data <= '0;
+    end else begin
+      write_valid <= park_write;
+      write_address <= {park_desc, write_ptr[park_desc]};
+      write_data <= park_data;
+    end
+  end
+
+  // RAM port: parked writes first, drain reads in the free cycles
+  assign ram_en = (write_valid | drain_issue) & ~bist_active;
+  assign ram_write = write_valid;
+  assign ram_address = write_valid ? write_address : {issue_index, read_ptr[issue_index]};
+
+  lzs_sram_1p_256x64 u_ram (
+    .clk(clk),
+    .en(ram_en),
+    .write(ram_write),
+    .address(ram_address),
+    .wdata(write_data),
+    .rdata(ram_rdata),
+    .bist_en(bist_en),
+    .bist_mem_en(bist_mem_en),
+    .bist_write(bist_write),
+    .bist_address(bist_address),
+    .bist_wdata(bist_wdata)
+  );
+
+  assign bist_rdata = rdata_q;
+
+  // RAM output register, with nothing between it and the macro pins
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rdata_q <= '0;
+    end else begin
+      rdata_q <= ram_rdata;
+    end
+  end
+
+  // Drain pipe tags
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pipe1_valid <= 1'b0;
+      pipe1_desc <= '0;
+      pipe1_engine <= '0;
+      pipe1_count <= '0;
+      pipe1_first <= 1'b0;
+      pipe1_last <= 1'b0;
+      pipe1_record <= 1'b0;
+      pipe1_tunnel <= '0;
+      pipe1_seq <= '0;
+      pipe1_status <= '0;
+      pipe2_valid <= 1'b0;
+      pipe2_desc <= '0;
+      pipe2_record <= 1'b0;
+      drain_engine <= '0;
+      drain_count <= '0;
+      drain_first <= 1'b0;
+      drain_last <= 1'b0;
+      drain_tunnel <= '0;
+      drain_seq <= '0;
+      drain_status <= '0;
+    end else begin
+      pipe1_valid <= drain_issue;
+      pipe1_desc <= issue_index;
+      pipe1_engine <= engine[issue_index];
+      pipe1_count <= record[issue_index] ? 4'd0 : drain_beat_count(remaining[issue_index]);
+      pipe1_first <= ~started[issue_index];
+      pipe1_last <= record[issue_index] | (remaining[issue_index] <= LEN_W'(8));
+      pipe1_record <= record[issue_index];
+      pipe1_tunnel <= tunnel[issue_index];
+      pipe1_seq <= seq[issue_index];
+      if (record[issue_index]) begin
+        pipe1_status <= status[issue_index];
+      end else begin
+        pipe1_status <= engine_hreset[engine[issue_index]] ? STATUS_HISTORY_RESET : STATUS_DONE;
+      end
+      pipe2_valid <= pipe1_valid;
+      pipe2_desc <= pipe1_desc;
+      pipe2_record <= pipe1_record;
+      drain_engine <= pipe1_engine;
+      drain_count <= pipe1_count;
+      drain_first <= pipe1_first;
+      drain_last <= pipe1_last;
+      drain_tunnel <= pipe1_tunnel;
+      drain_seq <= pipe1_seq;
+      drain_status <= pipe1_status;
+    end
+  end
+
+  assign drain_valid = pipe2_valid;
+  assign drain_data = pipe2_record ? 64'd0 : rdata_q;
+
+  assign empty = (valid == '0) & ~write_valid & ~pipe1_valid & ~pipe2_valid;
+
+  function automatic logic [3:0] drain_beat_count(input logic [LEN_W-1:0] bytes);
+    drain_beat_count = (bytes >= LEN_W'(8)) ? 4'd8 : bytes[3:0];
+  endfunction
+
+`ifndef SYNTHESIS
+  park_never_overflows: assert property (@(posedge clk) disable iff (!rst_n)
+    !(park_write && desc_region_full[park_desc]));
+  alloc_only_when_free: assert property (@(posedge clk) disable iff (!rst_n)
+    !(desc_alloc && !desc_free));
+`endif
+
+endmodule
