@@ -8,7 +8,7 @@ package lzs_pkg;
 
   // Flow control depths
   localparam int IN_BUFFER_BEATS = 16;
-  localparam int OUT_CREDITS = 4;
+  localparam int OUT_CREDITS = 2;
 
   // Field widths
   localparam int TUNNEL_W = 9;
