@@ -1,4 +1,4 @@
-// Shift FIFO whose head register drives an AXI channel's pins
+// FIFO whose head register drives an AXI channel's pins
 module lzs_axi_fifo #(
   parameter int WIDTH = 8,
   parameter int DEPTH = 2
@@ -14,40 +14,66 @@ module lzs_axi_fifo #(
 );
 
   localparam int COUNT_W = $clog2(DEPTH+1);
+  localparam int STORE = DEPTH - 1;
+  localparam int POINTER_W = (STORE > 1) ? $clog2(STORE) : 1;
 
-  logic [WIDTH-1:0] entry [DEPTH];
-  logic             pop;
-  logic [COUNT_W-1:0] kept;
+  // Only the head register and the pointers depend on the ready input, which arrives late from the
+  // pins. Every push writes the entry at the write pointer, which moves on only when the push did
+  // not go straight to the head.
+  logic [WIDTH-1:0]     entry [STORE];
+  logic [POINTER_W-1:0] read_pointer;
+  logic [POINTER_W-1:0] write_pointer;
+  logic [COUNT_W-1:0]   stored;
+  logic                 head_free;
+  logic                 refill;
+  logic                 bypass;
+  logic                 store_push;
 
-  assign pop = m_valid & m_ready;
-  assign kept = count - COUNT_W'(pop);
-  assign m_data = entry[0];
+  assign head_free = !m_valid || m_ready;
+  assign refill = head_free && stored != '0;
+  assign bypass = head_free && stored == '0 && push;
+  assign store_push = push && !bypass;
 
-  // Occupancy
+  function automatic logic [POINTER_W-1:0] next_pointer(input logic [POINTER_W-1:0] pointer);
+    next_pointer = (pointer == POINTER_W'(STORE - 1)) ? '0 : pointer + POINTER_W'(1);
+  endfunction
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      count <= '0;
       m_valid <= 1'b0;
+      read_pointer <= '0;
+      write_pointer <= '0;
+      stored <= '0;
+      count <= '0;
     end else begin
-      count <= kept + COUNT_W'(push);
-      m_valid <= (kept != '0) | push;
+      if (head_free) begin
+        m_valid <= refill || push;
+      end
+      if (refill) begin
+        read_pointer <= next_pointer(read_pointer);
+      end
+      if (store_push) begin
+        write_pointer <= next_pointer(write_pointer);
+      end
+      stored <= stored + COUNT_W'(store_push) - COUNT_W'(refill);
+      count <= count + COUNT_W'(push) - COUNT_W'(m_valid && m_ready);
     end
   end
 
-  // Entries move towards the head on a pop; a push lands behind the kept ones
   always_ff @(posedge clk) begin
-    for (int i = 0; i < DEPTH; i++) begin
-      if (push && kept == COUNT_W'(i)) begin
-        entry[i] <= push_data;
-      end else if (pop && i < DEPTH-1) begin
-        entry[i] <= entry[(i < DEPTH-1) ? i+1 : i];
-      end
+    if (refill) begin
+      m_data <= entry[read_pointer];
+    end else if (bypass) begin
+      m_data <= push_data;
+    end
+    if (push) begin
+      entry[write_pointer] <= push_data;
     end
   end
 
   // A push into a full FIFO is lost
   property no_overflow;
-    @(posedge clk) disable iff (!rst_n) push |-> (kept < COUNT_W'(DEPTH));
+    @(posedge clk) disable iff (!rst_n) push |-> count < COUNT_W'(DEPTH) || (m_valid && m_ready);
   endproperty
   assert property (no_overflow);
 

@@ -51,7 +51,6 @@ module lzs_out_merge
   logic [SOURCES-1:0]  request;
   logic [SOURCES-1:0]  grant;
   logic [SOURCE_W-1:0] grant_index;
-  logic [SOURCE_W-1:0] last_grant;
   logic [SOURCE_W-1:0] out_source;
   logic [WORD_W-1:0]   word [SOURCES];
   logic [WORD_W-1:0]   chosen;
@@ -134,20 +133,20 @@ module lzs_out_merge
     end
   end
 
-  // Round robin: the first requester after the last grant
+  // Round robin: the lowest requester above the last grant, else the lowest of all
+  logic [SOURCES-1:0] above;
+  logic [SOURCES-1:0] masked;
+  logic [SOURCES-1:0] pick_from;
+
+  assign masked = request & above;
+  assign pick_from = (masked != '0) ? masked : request;
+  assign grant = pick_from & (~pick_from + SOURCES'(1));
+
   always_comb begin
-    grant = '0;
     grant_index = '0;
-    for (int step = SOURCES; step >= 1; step--) begin
-      logic [SOURCE_W:0] candidate;
-      candidate = {1'b0, last_grant} + (SOURCE_W+1)'(step);
-      if (candidate >= (SOURCE_W+1)'(SOURCES)) begin
-        candidate = candidate - (SOURCE_W+1)'(SOURCES);
-      end
-      if (request[candidate[SOURCE_W-1:0]]) begin
-        grant = '0;
-        grant[candidate[SOURCE_W-1:0]] = 1'b1;
-        grant_index = candidate[SOURCE_W-1:0];
+    for (int i = 0; i < SOURCES; i++) begin
+      if (grant[i]) begin
+        grant_index = SOURCE_W'(i);
       end
     end
   end
@@ -170,13 +169,13 @@ module lzs_out_merge
       out_seq <= '0;
       out_status <= '0;
       out_source <= '0;
-      last_grant <= SOURCE_W'(SOURCES - 1);
+      above <= '0;
     end else begin
       if (advance) begin
         out_valid <= 1'b1;
         {out_data, out_last, out_bytes, out_tunnel, out_seq, out_status} <= chosen;
         out_source <= grant_index;
-        last_grant <= grant_index;
+        above <= ~((grant << 1) - SOURCES'(1));
       end else if (out_ready) begin
         out_valid <= 1'b0;
       end

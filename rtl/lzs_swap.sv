@@ -340,7 +340,7 @@ module lzs_swap
       end
       axi_rready <= beats_left != '0 && !r_taken;
       high_word <= r_taken;
-      if (r_taken) begin
+      if (axi_rready) begin
         beat_resp <= axi_rresp;
       end
     end
@@ -386,8 +386,10 @@ module lzs_swap
     end
   end
 
+  // The data registers load whenever RREADY is high, valid or not, so that RVALID, which comes late
+  // from the pins, drives only the few control flops.
   always_ff @(posedge clk) begin
-    if (r_taken) begin
+    if (axi_rready) begin
       write_data <= axi_rdata[63:0];
       high_data <= axi_rdata[127:64];
     end else if (high_word) begin
