@@ -286,10 +286,20 @@ package lzs_ref_pkg;
       length = new_length;
     endfunction
 
+    // Age of a position: 1 for the newest byte, up to 2048 for P itself
+    function int age(input int q);
+      int value;
+      value = (position - q + 2 * REF_HISTORY) % REF_HISTORY;
+      return value == 0 ? REF_HISTORY : value;
+    endfunction
+
     function bit in_valid_history(input int q);
-      int age;
-      age = (position - 1 - q + 2 * REF_HISTORY) % REF_HISTORY;
-      return age < length;
+      return age(q) <= length;
+    endfunction
+
+    // A rebuilt head needs its pair inside the history, so the newest byte gets none (as the last byte of a job)
+    function bit rebuilds(input int q);
+      return age(q) >= 2 && age(q) <= length;
     endfunction
 
     // swap_write: one history word, with the heads of positions 8w and 8w+4
@@ -306,8 +316,8 @@ package lzs_ref_pkg;
       if (!rebuild) return;
 
       q = 8 * address;
-      write_low = in_valid_history(q) && in_valid_history(q + 1);
-      write_high = in_valid_history(q + 4) && in_valid_history(q + 5);
+      write_low = rebuilds(q);
+      write_high = rebuilds(q + 4);
       hash_low = ref_hash(history[q], history[q + 1]);
       hash_high = ref_hash(history[q + 4], history[q + 5]);
 
@@ -458,33 +468,21 @@ package lzs_ref_pkg;
   endclass
 
   // Word addresses of a load, as the swap unit writes them: the 16-byte blocks that cover the valid
-  // history, oldest first, in two bursts where it wraps
+  // history, each once, from the block of the oldest byte upwards with wrap
   function automatic void ref_load_order(input int position, input int length, ref int addresses[$]);
     int oldest;
-    int newest;
     int first_block;
-    int last_block;
+    int blocks;
 
     addresses.delete();
     if (length == 0) return;
     oldest = (position - length + REF_HISTORY) % REF_HISTORY;
-    newest = (position - 1 + REF_HISTORY) % REF_HISTORY;
     first_block = oldest / 16;
-    last_block = newest / 16;
-    if (oldest + length <= REF_HISTORY) begin
-      for (int b = first_block; b <= last_block; b++) begin
-        addresses.push_back(2 * b);
-        addresses.push_back(2 * b + 1);
-      end
-    end else begin
-      for (int b = first_block; b < REF_HISTORY / 16; b++) begin
-        addresses.push_back(2 * b);
-        addresses.push_back(2 * b + 1);
-      end
-      for (int b = 0; b <= last_block; b++) begin
-        addresses.push_back(2 * b);
-        addresses.push_back(2 * b + 1);
-      end
+    blocks = (oldest + length - 1) / 16 - first_block + 1;
+    if (blocks > REF_HISTORY / 16) blocks = REF_HISTORY / 16;
+    for (int i = 0; i < blocks; i++) begin
+      addresses.push_back(2 * ((first_block + i) % (REF_HISTORY / 16)));
+      addresses.push_back(2 * ((first_block + i) % (REF_HISTORY / 16)) + 1);
     end
   endfunction
 

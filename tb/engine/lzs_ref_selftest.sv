@@ -246,6 +246,27 @@ module lzs_ref_selftest;
     text_bytes("ABZ", data);
     check_job("head of 8w+4 kept", engine, data, {match_bits(4, "00"), literal_bits("Z"), END_MARKER});
 
+    // Full history: the newest byte (P-1 = 8) gets no head, although P is valid too
+    engine = new();
+    engine.load_start(9, 2048);
+    for (int w = 0; w < 256; w++) engine.load_word(w, w == 1 ? 64'h5858 : 64'h0);
+    engine.load_done(1'b0);
+    text_bytes("XXX", data);
+    check_job("no head for the newest byte", engine, data, {literal_bits("X"), match_bits(1, "00"), END_MARKER});
+
+    // Load order: every covering block once, from the oldest byte's block
+    begin
+      int addresses[$];
+      ref_load_order(9, 2048, addresses);
+      report("load order, full history", (addresses.size() == 256 && addresses[0] == 0 && addresses[255] == 255)
+             ? "" : $sformatf("%0d words from %0d", addresses.size(), addresses[0]));
+      ref_load_order(4, 2040, addresses);
+      report("load order, one shared block", (addresses.size() == 256 && addresses[0] == 0) ? "" : "wrong");
+      ref_load_order(100, 200, addresses);
+      report("load order, wrapping", (addresses.size() == 28 && addresses[0] == 242 && addresses[27] == 13)
+             ? "" : $sformatf("%0d words from %0d to %0d", addresses.size(), addresses[0], addresses[$]));
+    end
+
     // Generation 31: the load sweeps and skips the rebuild
     engine = new();
     for (int i = 0; i < 30; i++) begin

@@ -84,17 +84,15 @@ class Case:
 
 
 def load_order(position, length):
-    """Word addresses of a load: 16-byte blocks over the valid history, oldest first."""
+    """Word addresses of a load: 16-byte blocks over the valid history, each once, from the oldest byte's block."""
     if length == 0:
         return []
     oldest = (position - length) % HISTORY
-    newest = (position - 1) % HISTORY
-    if oldest + length <= HISTORY:
-        blocks = list(range(oldest // 16, newest // 16 + 1))
-    else:
-        blocks = list(range(oldest // 16, HISTORY // 16)) + list(range(0, newest // 16 + 1))
+    first = oldest // 16
+    blocks = min((oldest + length - 1) // 16 - first + 1, HISTORY // 16)
     words = []
-    for block in blocks:
+    for i in range(blocks):
+        block = (first + i) % (HISTORY // 16)
         words += [2 * block, 2 * block + 1]
     return words
 
