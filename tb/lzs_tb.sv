@@ -1,0 +1,908 @@
+// Top-level testbench of the LZS subsystem
+`timescale 1ns/1ps
+
+module lzs_tb;
+  import lzs_tb_pkg::*;
+  import lzs_tb_board_pkg::*;
+
+  // Clocks and resets
+  logic clk = 1'b0;
+  logic ring_clk = 1'b0;
+  logic scan_clk_top = 1'b0;
+  logic scan_clk_p0 = 1'b0;
+  logic scan_clk_p1 = 1'b0;
+  logic scan_clk_p2 = 1'b0;
+  logic scan_clk_p3 = 1'b0;
+  logic rst_n = 1'b0;
+  logic ring_rst_n = 1'b0;
+  real period_ns = 8.0;
+
+  // Ports
+  logic        in_valid;
+  logic        in_ready;
+  logic [63:0] in_data;
+  logic [8:0]  in_tunnel;
+  logic [15:0] in_seq;
+  logic [13:0] in_len;
+  logic        out_valid;
+  logic        out_ready;
+  logic [63:0] out_data;
+  logic [8:0]  out_tunnel;
+  logic [15:0] out_seq;
+  logic [15:0] out_bytes;
+  logic        out_last;
+  logic [1:0]  out_status;
+  logic [31:0] axi_araddr;
+  logic [7:0]  axi_arlen;
+  logic [2:0]  axi_arsize;
+  logic [1:0]  axi_arburst;
+  logic        axi_arvalid;
+  logic        axi_arready;
+  logic [127:0] axi_rdata;
+  logic [1:0]  axi_rresp;
+  logic        axi_rlast;
+  logic        axi_rvalid;
+  logic        axi_rready;
+  logic [31:0] axi_awaddr;
+  logic [7:0]  axi_awlen;
+  logic [2:0]  axi_awsize;
+  logic [1:0]  axi_awburst;
+  logic        axi_awvalid;
+  logic        axi_awready;
+  logic [127:0] axi_wdata;
+  logic [15:0] axi_wstrb;
+  logic        axi_wlast;
+  logic        axi_wvalid;
+  logic        axi_wready;
+  logic [1:0]  axi_bresp;
+  logic        axi_bvalid;
+  logic        axi_bready;
+  logic [7:0]  ring_in_data;
+  logic        ring_in_frame;
+  logic [7:0]  ring_out_data;
+  logic        ring_out_frame;
+  logic [31:0] scan_in = '0;
+  logic [31:0] scan_out;
+  logic        scan_en = 1'b0;
+  logic        scan_mode = 1'b0;
+
+  lzs_top dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .ring_clk(ring_clk),
+    .ring_rst_n(ring_rst_n),
+    .in_valid(in_valid),
+    .in_ready(in_ready),
+    .in_data(in_data),
+    .in_tunnel(in_tunnel),
+    .in_seq(in_seq),
+    .in_len(in_len),
+    .out_valid(out_valid),
+    .out_ready(out_ready),
+    .out_data(out_data),
+    .out_tunnel(out_tunnel),
+    .out_seq(out_seq),
+    .out_bytes(out_bytes),
+    .out_last(out_last),
+    .out_status(out_status),
+    .axi_araddr(axi_araddr),
+    .axi_arlen(axi_arlen),
+    .axi_arsize(axi_arsize),
+    .axi_arburst(axi_arburst),
+    .axi_arvalid(axi_arvalid),
+    .axi_arready(axi_arready),
+    .axi_rdata(axi_rdata),
+    .axi_rresp(axi_rresp),
+    .axi_rlast(axi_rlast),
+    .axi_rvalid(axi_rvalid),
+    .axi_rready(axi_rready),
+    .axi_awaddr(axi_awaddr),
+    .axi_awlen(axi_awlen),
+    .axi_awsize(axi_awsize),
+    .axi_awburst(axi_awburst),
+    .axi_awvalid(axi_awvalid),
+    .axi_awready(axi_awready),
+    .axi_wdata(axi_wdata),
+    .axi_wstrb(axi_wstrb),
+    .axi_wlast(axi_wlast),
+    .axi_wvalid(axi_wvalid),
+    .axi_wready(axi_wready),
+    .axi_bresp(axi_bresp),
+    .axi_bvalid(axi_bvalid),
+    .axi_bready(axi_bready),
+    .ring_in_data(ring_in_data),
+    .ring_in_frame(ring_in_frame),
+    .ring_out_data(ring_out_data),
+    .ring_out_frame(ring_out_frame),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .scan_en(scan_en),
+    .scan_mode(scan_mode),
+    .scan_clk_top(scan_clk_top),
+    .scan_clk_p0(scan_clk_p0),
+    .scan_clk_p1(scan_clk_p1),
+    .scan_clk_p2(scan_clk_p2),
+    .scan_clk_p3(scan_clk_p3)
+  );
+
+  lzs_tb_source u_source (
+    .clk(clk),
+    .rst_n(rst_n),
+    .in_valid(in_valid),
+    .in_ready(in_ready),
+    .in_data(in_data),
+    .in_tunnel(in_tunnel),
+    .in_seq(in_seq),
+    .in_len(in_len)
+  );
+
+  lzs_tb_sink u_sink (
+    .clk(clk),
+    .rst_n(rst_n),
+    .out_valid(out_valid),
+    .out_ready(out_ready),
+    .out_data(out_data),
+    .out_tunnel(out_tunnel),
+    .out_seq(out_seq),
+    .out_bytes(out_bytes),
+    .out_last(out_last),
+    .out_status(out_status)
+  );
+
+  lzs_tb_axi u_axi (
+    .clk(clk),
+    .rst_n(rst_n),
+    .araddr(axi_araddr),
+    .arlen(axi_arlen),
+    .arsize(axi_arsize),
+    .arburst(axi_arburst),
+    .arvalid(axi_arvalid),
+    .arready(axi_arready),
+    .rdata(axi_rdata),
+    .rresp(axi_rresp),
+    .rlast(axi_rlast),
+    .rvalid(axi_rvalid),
+    .rready(axi_rready),
+    .awaddr(axi_awaddr),
+    .awlen(axi_awlen),
+    .awsize(axi_awsize),
+    .awburst(axi_awburst),
+    .awvalid(axi_awvalid),
+    .awready(axi_awready),
+    .wdata(axi_wdata),
+    .wstrb(axi_wstrb),
+    .wlast(axi_wlast),
+    .wvalid(axi_wvalid),
+    .wready(axi_wready),
+    .bresp(axi_bresp),
+    .bvalid(axi_bvalid),
+    .bready(axi_bready)
+  );
+
+  lzs_tb_ring u_ring (
+    .ring_clk(ring_clk),
+    .ring_rst_n(ring_rst_n),
+    .ring_in_data(ring_in_data),
+    .ring_in_frame(ring_in_frame),
+    .ring_out_data(ring_out_data),
+    .ring_out_frame(ring_out_frame)
+  );
+
+
+  // Ring registers of the top node (hop 0)
+  localparam int HOP_TOP = 0;
+  localparam int REGISTER_ID = 'h00;
+  localparam int REGISTER_CONTROL = 'h01;
+  localparam int REGISTER_BASE_LOW = 'h02;
+  localparam int REGISTER_BASE_HIGH = 'h03;
+  localparam int REGISTER_STATUS = 'h04;
+  localparam int REGISTER_MBIST_START = 'h05;
+  localparam int REGISTER_MBIST_FAIL = 'h08;
+  localparam int REGISTER_SEQUENCE_ERRORS = 'h10;
+  localparam int REGISTER_RULE_ERRORS = 'h12;
+  localparam int REGISTER_AXI_ERRORS = 'h14;
+  localparam int REGISTER_SCRATCH = 'h1f;
+  localparam int TOP_ID = 'h54;
+  localparam int STATUS_IDLE = 0;
+  localparam int STATUS_ENABLED = 1;
+  localparam int STATUS_RUNNING = 2;
+  localparam int STATUS_DONE = 3;
+  localparam int STATUS_REFUSED = 4;
+  localparam int STATUS_FAILED = 5;
+
+  Board board;
+  Random stimulus;
+  string test_name;
+  int seed;
+  longint cycle_limit;
+  bit checks_armed;
+  bit core_quiet;
+  bit finished;
+  logic [11:0] history_base;
+
+  // Clocks; the ring clock runs at an odd phase to the core clock
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 8.0;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    #13.7;
+    forever #20.0 ring_clk = ~ring_clk;
+  end
+
+  task automatic end_run(bit passed);
+    if (finished)
+      return;
+    finished = 1;
+    board.report();
+    $display("FIGURE cycles %0d", board.cycle);
+    if (passed && board.error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %s", board.first_error);
+    end
+    $finish;
+  endtask
+
+  // Cycle count, watchdogs and the reset checks
+  always @(posedge clk) begin
+    if (board != null && !finished) begin
+      board.cycle++;
+      if (core_quiet && (in_ready || out_valid || axi_arvalid || axi_awvalid || axi_wvalid || axi_rready || axi_bready))
+        board.fail($sformatf("port active while in reset or not enabled: in_ready %0d out_valid %0d arvalid %0d awvalid %0d wvalid %0d rready %0d bready %0d",
+                             in_ready, out_valid, axi_arvalid, axi_awvalid, axi_wvalid, axi_rready, axi_bready));
+      if (checks_armed && rst_n && !scan_mode
+          && $isunknown({in_ready, out_valid, axi_arvalid, axi_awvalid, axi_wvalid, axi_rready, axi_bready}))
+        board.fail("control output unknown after reset");
+      if (board.cycle > cycle_limit)
+        board.fail($sformatf("watchdog: run still going after %0d cycles", cycle_limit));
+      if ((u_source.busy() || board.pending() > 0) && board.cycle - board.last_progress > 20000)
+        board.fail($sformatf("no progress for 20000 cycles with %0d jobs waiting for output", board.pending()));
+      if (board.error_count > 0)
+        end_run(0);
+    end
+  end
+
+  task automatic cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  // Ring access
+  task automatic ring_write(int hop, int address, int data);
+    u_ring.write(hop, address, data);
+  endtask
+
+  task automatic ring_read(int hop, int address, output int data);
+    u_ring.read(hop, address, data);
+  endtask
+
+  task automatic read_counter(int address, output int value);
+    int low;
+    int high;
+    ring_read(HOP_TOP, address, low);
+    ring_read(HOP_TOP, address + 1, high);
+    value = 256 * high + low;
+  endtask
+
+  task automatic wait_status(int bit_index, bit value, int attempts, string what);
+    int status;
+    for (int i = 0; i < attempts; i++) begin
+      ring_read(HOP_TOP, REGISTER_STATUS, status);
+      if (status[bit_index] == value)
+        return;
+      cycles(40);
+    end
+    board.fail($sformatf("ring status bit %0d never became %0d: %s", bit_index, value, what));
+  endtask
+
+  // History base and enable; the ports may move once the enable write starts
+  task automatic configure();
+    ring_write(HOP_TOP, REGISTER_BASE_LOW, int'(history_base[7:0]));
+    ring_write(HOP_TOP, REGISTER_BASE_HIGH, int'(history_base[11:8]));
+    board.base = history_base;
+    core_quiet = 0;
+    ring_write(HOP_TOP, REGISTER_CONTROL, 1);
+    wait_status(STATUS_ENABLED, 1, 20, "enable after configuration");
+  endtask
+
+  task automatic disable_traffic();
+    ring_write(HOP_TOP, REGISTER_CONTROL, 0);
+    wait_status(STATUS_ENABLED, 0, 20, "disable");
+  endtask
+
+  // Both resets together, then configuration
+  task automatic start_up();
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    core_quiet = 1;
+    cycles(10);
+    @(negedge clk);
+    ring_rst_n = 1'b1;
+    rst_n = 1'b1;
+    checks_armed = 1;
+    board.core_reset();
+    cycles(4);
+    configure();
+  endtask
+
+  // Core reset alone: every tunnel empty and unsynchronized, open jobs lost
+  task automatic core_reset(int length);
+    #(period_ns * 0.37);
+    rst_n = 1'b0;
+    core_quiet = 1;
+    u_source.abandon();
+    board.core_reset();
+    cycles(length);
+    @(negedge clk);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic wait_drained(longint limit, string what);
+    longint start = board.cycle;
+    while (u_source.busy() || board.pending() > 0) begin
+      @(posedge clk);
+      if (board.cycle - start > limit) begin
+        board.fail($sformatf("%s not done after %0d cycles: %0d jobs queued, %0d waiting for output", what, limit,
+                             u_source.waiting.size() + u_source.open_jobs.size(), board.pending()));
+        return;
+      end
+    end
+  endtask
+
+  // Stimulus data
+  function automatic bytes_t random_data(int count);
+    bytes_t data;
+    repeat (count)
+      data.push_back(stimulus.octet());
+    return data;
+  endfunction
+
+  // Literals mixed with copies from earlier in the job (about 60% of the input size)
+  function automatic bytes_t compressible_data(int count, int copy_percent);
+    bytes_t data;
+    while (data.size() < count) begin
+      if (data.size() > 32 && stimulus.chance(copy_percent)) begin
+        int distance = stimulus.range(1, (data.size() < 1500) ? data.size() : 1500);
+        int length = stimulus.range(4, 30);
+        for (int k = 0; k < length && data.size() < count; k++)
+          data.push_back(data[data.size() - distance]);
+      end else begin
+        data.push_back(stimulus.octet());
+      end
+    end
+    return data;
+  endfunction
+
+  // Prefix of random bytes, then a pattern repeating with the given period
+  function automatic bytes_t periodic_data(int prefix, int period, int count);
+    bytes_t data;
+    bytes_t pattern;
+    repeat (period)
+      pattern.push_back(stimulus.octet());
+    repeat (prefix)
+      data.push_back(stimulus.octet());
+    while (data.size() < count)
+      data.push_back(pattern[(data.size() - prefix) % period]);
+    return data;
+  endfunction
+
+  function automatic Job add_job(int tunnel, bytes_t data);
+    return u_source.add(tunnel, data);
+  endfunction
+
+  // Jobs on eight fresh tunnels at once, so every engine takes a new tunnel
+  task automatic evict_all(int first_tunnel, int length);
+    for (int t = 0; t < ENGINE_COUNT; t++)
+      void'(add_job(first_tunnel + t, random_data(length)));
+    wait_drained(100000, "eviction jobs");
+  endtask
+
+  task automatic expect_reloaded(Job job, string what);
+    if (!job.after_load)
+      board.fail($sformatf("bench: %s: tunnel %0d job %0d ran without a load from memory", what, job.tunnel, job.id));
+  endtask
+
+  task automatic check_counter(int address, int expected, string what);
+    int value;
+    read_counter(address, value);
+    if (value != expected)
+      board.fail($sformatf("ring %s counter reads %0d, expected %0d", what, value, expected));
+  endtask
+
+  // Power workload: eight engines on random data while the top swaps histories
+  task automatic test_workload();
+    u_axi.stall_percent = 10;
+    u_sink.ready_percent = 100;
+    start_up();
+    $display("FIGURE workload_start_ns %0d", $time);
+    for (int i = 0; i < 64; i++)
+      void'(add_job(100 + stimulus.range(0, 11), random_data(stimulus.range(256, 1536))));
+    wait_drained(100000, "workload");
+    $display("FIGURE workload_end_ns %0d", $time);
+  endtask
+
+  // Eight resident tunnels on 2,048-byte jobs that compress to 8/9 or less
+  task automatic test_throughput();
+    localparam int JOBS = 6;
+    localparam int ROUND = ENGINE_COUNT * 2048;
+    longint start_cycle;
+    longint start_bytes;
+    longint figure;
+    Job jobs[$];
+    u_axi.stall_percent = 0;
+    u_sink.ready_percent = 100;
+    u_source.round_robin = 1;
+    start_up();
+    for (int j = 0; j < JOBS; j++)
+      for (int t = 0; t < ENGINE_COUNT; t++)
+        jobs.push_back(add_job(t, compressible_data(2048, 45)));
+
+    // Steady state: from the end of the first round to the end of the last but one
+    while (u_source.accepted_bytes < ROUND && !finished)
+      @(posedge clk);
+    start_cycle = board.cycle;
+    start_bytes = u_source.accepted_bytes;
+    while (u_source.accepted_bytes < (JOBS - 1) * ROUND && !finished)
+      @(posedge clk);
+    figure = (u_source.accepted_bytes - start_bytes) * 1000 / (board.cycle - start_cycle);
+    wait_drained(100000, "throughput");
+    foreach (jobs[i])
+      if (9 * jobs[i].compressed.size() > 8 * jobs[i].length)
+        board.fail($sformatf("bench: throughput job %0d compressed to %0d bytes, over 8/9 of %0d", jobs[i].id,
+                             jobs[i].compressed.size(), jobs[i].length));
+    $display("FIGURE bytes_per_kcycle %0d", figure);
+  endtask
+
+  // History swaps: reload with matches into the loaded history, positions, streaming, starvation
+  task automatic test_swap();
+    bytes_t repeated;
+    Job again;
+    Job swapping;
+    Job waiting_job;
+    Job last_round[$];
+    int resident_lengths[5] = '{2048 + 333, 700, 2048 + 1111, 1500, 2048 + 5};
+    longint window_start;
+    longint bytes_start;
+    longint window_cycles;
+    longint resident_bytes;
+    longint latest_input;
+    u_axi.latency_max = 32;
+    u_axi.stall_percent = 20;
+    u_sink.ready_percent = 80;
+    start_up();
+
+    // Job, eviction, reload and the same data again
+    repeated = random_data(200);
+    void'(add_job(20, repeated));
+    wait_drained(20000, "first job");
+    evict_all(30, 1024);
+    again = add_job(20, repeated);
+    wait_drained(20000, "reloaded job");
+    expect_reloaded(again, "repeated data after eviction");
+    if (again.history_matches == 0)
+      board.fail($sformatf("reloaded tunnel 20 found no match into its loaded history (%0d bytes out)",
+                           again.compressed.size()));
+
+    // Histories at different positions and lengths cross in swaps
+    for (int i = 0; i < 5; i++)
+      void'(add_job(40 + i, random_data(resident_lengths[i])));
+    wait_drained(40000, "position setup");
+    evict_all(50, 2048 + 517);
+    for (int i = 0; i < 5; i++)
+      void'(add_job(40 + i, compressible_data(300, 40)));
+    for (int i = 0; i < 3; i++)
+      void'(add_job(50 + i, compressible_data(700, 40)));
+    wait_drained(40000, "swaps across positions");
+
+    // Seven resident tunnels stream while an eighth job swaps in
+    void'(add_job(77, random_data(64)));
+    wait_drained(20000, "streaming setup");
+    for (int t = 70; t < 77; t++)
+      void'(add_job(t, random_data(64)));
+    wait_drained(20000, "streaming setup");
+    u_sink.ready_percent = 100;
+    u_axi.stall_percent = 0;
+    u_source.round_robin = 1;
+    for (int t = 70; t < 77; t++)
+      void'(add_job(t, compressible_data(1024, 40)));
+    swapping = add_job(41, compressible_data(2048, 40));
+    for (int j = 0; j < 2; j++)
+      for (int t = 70; t < 77; t++)
+        void'(add_job(t, compressible_data(1024, 40)));
+    while (swapping.first_cycle == 0 && !finished)
+      @(posedge clk);
+    window_start = board.cycle;
+    bytes_start = u_source.accepted_bytes - u_source.tunnel_bytes[41];
+    while (swapping.first_output_cycle < 0 && !finished)
+      @(posedge clk);
+    window_cycles = board.cycle - window_start;
+    resident_bytes = u_source.accepted_bytes - u_source.tunnel_bytes[41] - bytes_start;
+    wait_drained(40000, "streaming");
+    expect_reloaded(swapping, "job swapped in beside seven resident tunnels");
+    $display("swap window %0d cycles, seven resident tunnels took %0d bytes (%0d per 1000 cycles per engine)",
+             window_cycles, resident_bytes, resident_bytes * 1000 / (7 * window_cycles));
+    if (window_cycles < 100)
+      board.fail($sformatf("bench: swap window only %0d cycles", window_cycles));
+    if (resident_bytes * 100 < 95 * 7 * window_cycles)
+      board.fail($sformatf("seven resident tunnels took %0d bytes in a %0d-cycle swap, below 0.95 byte a cycle each",
+                           resident_bytes, window_cycles));
+
+    // A waiting job is served while eight resident tunnels stay busy
+    u_source.round_robin = 0;
+    for (int t = 80; t < 88; t++)
+      void'(add_job(t, random_data(64)));
+    wait_drained(20000, "starvation setup");
+    for (int t = 80; t < 88; t++)
+      void'(add_job(t, random_data(512)));
+    waiting_job = add_job(42, random_data(512));
+    for (int j = 0; j < 5; j++)
+      for (int t = 80; t < 88; t++)
+        last_round.push_back(add_job(t, random_data(512)));
+    wait_drained(60000, "starvation");
+    latest_input = 0;
+    foreach (last_round[i])
+      if (last_round[i].last_cycle > latest_input)
+        latest_input = last_round[i].last_cycle;
+    $display("waiting job: first beat at %0d, first output at %0d, resident input ended at %0d",
+             waiting_job.first_cycle, waiting_job.first_output_cycle, latest_input);
+    if (waiting_job.done_cycle > latest_input)
+      board.fail($sformatf("job of tunnel 42 waited behind eight busy resident tunnels until cycle %0d, after their input ended at %0d",
+                           waiting_job.done_cycle, latest_input));
+  endtask
+
+  // SLVERR and DECERR on loads and write-backs
+  task automatic test_axi_errors();
+    Job failed_read[2];
+    Job failed_write[2];
+    Job after[4];
+    int responses;
+    u_axi.latency_max = 32;
+    u_axi.stall_percent = 20;
+    u_sink.ready_percent = 80;
+    start_up();
+
+    // Errors on the load: the job runs on an empty history and says so
+    for (int t = 1; t <= 4; t++)
+      void'(add_job(t, compressible_data(900, 40)));
+    wait_drained(20000, "error setup");
+    evict_all(20, 1024);
+    u_axi.read_error_next[1] = 2'b10;
+    u_axi.read_error_next[2] = 2'b11;
+    failed_read[0] = add_job(1, compressible_data(400, 40));
+    failed_read[1] = add_job(2, compressible_data(400, 40));
+    void'(add_job(3, compressible_data(400, 40)));
+    void'(add_job(4, compressible_data(400, 40)));
+    wait_drained(20000, "failed loads");
+    foreach (failed_read[i])
+      if (failed_read[i].status != 1)
+        board.fail($sformatf("bench: job after a failed load of tunnel %0d not seen with history reset", i + 1));
+
+    // Errors on the write-back: the next job needs no read and says so
+    u_axi.write_error_next[3] = 2'b10;
+    u_axi.write_error_next[4] = 2'b11;
+    evict_all(30, 1024);
+    failed_write[0] = add_job(3, compressible_data(400, 40));
+    failed_write[1] = add_job(4, compressible_data(400, 40));
+    for (int t = 1; t <= 4; t++)
+      after[t - 1] = add_job(t, compressible_data(300, 40));
+    wait_drained(20000, "failed write-backs");
+    foreach (failed_write[i])
+      if (failed_write[i].status != 1)
+        board.fail($sformatf("bench: job after a failed write-back of tunnel %0d not seen with history reset", i + 3));
+    foreach (after[i])
+      if (after[i].status != 0)
+        board.fail($sformatf("bench: second job after an error on tunnel %0d kept the history-reset status", i + 1));
+
+    // Random errors on every kind of burst
+    u_axi.read_error_percent = 8;
+    u_axi.write_error_percent = 8;
+    u_axi.gap_percent = 10;
+    for (int i = 0; i < 48; i++)
+      void'(add_job(200 + stimulus.range(0, 11), compressible_data(stimulus.range(64, 1200), 40)));
+    wait_drained(80000, "random errors");
+    u_axi.read_error_percent = 0;
+    u_axi.write_error_percent = 0;
+    cycles(200);
+    responses = board.read_errors + board.write_errors;
+    if (board.read_errors < 2 || board.write_errors < 2)
+      board.fail($sformatf("bench: only %0d read and %0d write errors injected", board.read_errors, board.write_errors));
+    check_counter(REGISTER_AXI_ERRORS, responses, "AXI error");
+  endtask
+
+  // Each reset alone in mid-traffic, and an access right after it
+  task automatic test_resets();
+    int value;
+    int result;
+    bit acknowledged;
+    bit error;
+    longint release_cycle;
+    u_axi.latency_max = 32;
+    u_axi.stall_percent = 20;
+    u_sink.ready_percent = 70;
+    start_up();
+    for (int i = 0; i < 40; i++)
+      void'(add_job(300 + stimulus.range(0, 9), compressible_data(stimulus.range(64, 1500), 40)));
+    cycles(1500);
+
+    // Core reset alone; the source keeps its numbering and offers a beat in the first cycle after
+    core_reset(20);
+    release_cycle = board.cycle;
+    @(posedge clk);
+    if (!in_valid)
+      board.fail("bench: no beat offered in the first cycle after the core reset");
+    cycles(700);
+    if (u_source.last_accept_cycle >= release_cycle)
+      board.fail("input accepted after a core reset before the ring enabled the subsystem");
+    if (u_axi.last_burst_cycle >= release_cycle)
+      board.fail("AXI burst after a core reset before the ring enabled the subsystem");
+    ring_read(HOP_TOP, REGISTER_CONTROL, value);
+    if (value[0] != 0)
+      board.fail("enable still set after a core reset");
+    ring_read(HOP_TOP, REGISTER_BASE_LOW, value);
+    if (value != 0)
+      board.fail($sformatf("history base low byte %h after a core reset, expected 0", value));
+    configure();
+    for (int i = 0; i < 24; i++)
+      void'(add_job(300 + stimulus.range(0, 9), compressible_data(stimulus.range(64, 1500), 40)));
+    cycles(1500);
+
+    // Ring reset alone: traffic runs on, configuration stays
+    @(posedge ring_clk);
+    #7.3;
+    ring_rst_n = 1'b0;
+    repeat (3) @(posedge ring_clk);
+    @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    u_ring.access(HOP_TOP, 0, REGISTER_ID, 0, result, acknowledged, error);
+    if (acknowledged && result != TOP_ID)
+      board.fail($sformatf("ring read in the first cycle after a ring reset returned %h", result));
+    cycles(100);
+    ring_read(HOP_TOP, REGISTER_CONTROL, value);
+    if (value[0] != 1)
+      board.fail("enable lost on a ring reset");
+    ring_read(HOP_TOP, REGISTER_BASE_LOW, value);
+    if (value != int'(history_base[7:0]))
+      board.fail($sformatf("history base low byte %h after a ring reset, expected %h", value, history_base[7:0]));
+    ring_read(HOP_TOP, REGISTER_BASE_HIGH, value);
+    if (value != int'(history_base[11:8]))
+      board.fail($sformatf("history base high byte %h after a ring reset, expected %h", value, history_base[11:8]));
+    wait_drained(80000, "traffic after the resets");
+    for (int i = 0; i < 16; i++)
+      void'(add_job(300 + stimulus.range(0, 9), compressible_data(stimulus.range(64, 800), 40)));
+    wait_drained(40000, "traffic after the ring reset");
+  endtask
+
+  // Sequence errors and input-rule rejects
+  task automatic test_sequence();
+    bytes_t empty;
+    Job job;
+    int sequence_errors = 0;
+    int rule_errors = 0;
+    u_axi.latency_max = 32;
+    u_axi.stall_percent = 20;
+    u_sink.ready_percent = 60;
+    start_up();
+    for (int t = 1; t <= 4; t++)
+      void'(add_job(t, compressible_data(300, 40)));
+    wait_drained(20000, "sequence setup");
+
+    // Error record behind a long job of a resident tunnel
+    void'(add_job(1, compressible_data(1500, 40)));
+    void'(u_source.add(1, random_data(8), board.tunnels[1].source_seq + 6));
+    void'(add_job(1, compressible_data(200, 40)));
+    sequence_errors++;
+
+    // A dropped number
+    void'(add_job(2, compressible_data(200, 40)));
+    void'(u_source.add(2, random_data(100), board.tunnels[2].source_seq + 1));
+    void'(add_job(2, compressible_data(200, 40)));
+    sequence_errors++;
+    wait_drained(20000, "sequence errors of resident tunnels");
+
+    // Error record behind a parked job of a tunnel that is not resident
+    evict_all(20, 1024);
+    job = add_job(3, compressible_data(800, 40));
+    void'(u_source.add(3, random_data(16), board.tunnels[3].source_seq + 3));
+    void'(add_job(3, compressible_data(200, 40)));
+    sequence_errors++;
+    wait_drained(20000, "sequence error behind a parked job");
+    expect_reloaded(job, "parked job ahead of an error record");
+
+    // A ninth open job
+    for (int t = 40; t < 48; t++)
+      void'(add_job(t, random_data(600)));
+    job = u_source.add(48, random_data(8), board.tunnels[48].source_seq, 0);
+    job.over_limit = 1;
+    rule_errors++;
+    wait_drained(20000, "ninth open job");
+
+    // A second open job of one tunnel
+    void'(add_job(50, random_data(800)));
+    job = u_source.add(50, random_data(5), board.tunnels[50].source_seq, 0);
+    job.second_open = 1;
+    rule_errors++;
+    wait_drained(20000, "second open job");
+
+    // Zero length
+    void'(u_source.add(4, empty, board.tunnels[4].source_seq, 0));
+    rule_errors++;
+    wait_drained(20000, "zero-length job");
+
+    // Numbering goes on after every reject
+    foreach (board.tunnels[t])
+      if (t >= 1 && t <= 4 || t == 48 || t == 50)
+        void'(add_job(t, compressible_data(100, 40)));
+    wait_drained(20000, "jobs after the rejects");
+    check_counter(REGISTER_SEQUENCE_ERRORS, sequence_errors, "sequence error");
+    check_counter(REGISTER_RULE_ERRORS, rule_errors, "input-rule");
+  endtask
+
+  // Every ring node, memory BIST between traffic, and a start while busy
+  task automatic test_ring_mbist();
+    int value;
+    int result;
+    bit acknowledged;
+    bit error;
+    u_axi.stall_percent = 10;
+    u_sink.ready_percent = 90;
+    start_up();
+
+    // Top node and the four partitions by hop count
+    ring_read(HOP_TOP, REGISTER_ID, value);
+    if (value != TOP_ID)
+      board.fail($sformatf("top node identifies as %h", value));
+    ring_write(HOP_TOP, REGISTER_SCRATCH, 'hA5);
+    ring_read(HOP_TOP, REGISTER_SCRATCH, value);
+    if (value != 'hA5)
+      board.fail($sformatf("top scratch register reads %h after writing a5", value));
+    for (int hop = 1; hop <= 4; hop++) begin
+      u_ring.access(hop, 0, 0, 0, result, acknowledged, error);
+      if (!acknowledged)
+        board.fail($sformatf("no node answered at hop %0d", hop));
+    end
+    u_ring.access(5, 0, 0, 0, result, acknowledged, error);
+    if (acknowledged)
+      board.fail("a node answered at hop 5, past the last partition");
+
+    // A start while traffic runs is refused
+    for (int i = 0; i < 24; i++)
+      void'(add_job(400 + i % 8, compressible_data(stimulus.range(200, 1200), 40)));
+    cycles(800);
+    ring_write(HOP_TOP, REGISTER_MBIST_START, 1);
+    cycles(100);
+    ring_read(HOP_TOP, REGISTER_STATUS, value);
+    if (value[STATUS_RUNNING] || !value[STATUS_REFUSED])
+      board.fail($sformatf("memory BIST start during traffic not refused (status %h)", value));
+    wait_drained(40000, "traffic before memory BIST");
+
+    // Disabled and idle: memory BIST runs and ends with the reset initialization
+    disable_traffic();
+    wait_status(STATUS_IDLE, 1, 40, "idle before memory BIST");
+    ring_write(HOP_TOP, REGISTER_STATUS, 'h10);
+    core_quiet = 1;
+    ring_write(HOP_TOP, REGISTER_MBIST_START, 1);
+    wait_status(STATUS_RUNNING, 1, 10, "memory BIST running");
+    wait_status(STATUS_DONE, 1, 400, "memory BIST done");
+    ring_read(HOP_TOP, REGISTER_STATUS, value);
+    if (value[STATUS_REFUSED] || value[STATUS_FAILED])
+      board.fail($sformatf("memory BIST status %h", value));
+    for (int i = 0; i < 4; i++) begin
+      ring_read(HOP_TOP, REGISTER_MBIST_FAIL + i, value);
+      if (value != 0)
+        board.fail($sformatf("memory BIST fail flags %0d..%0d read %h", 8 * i, 8 * i + 7, value));
+    end
+    board.core_reset();
+
+    // Traffic again, from empty histories
+    configure();
+    for (int i = 0; i < 24; i++)
+      void'(add_job(400 + i % 10, compressible_data(stimulus.range(200, 1200), 40)));
+    wait_drained(40000, "traffic after memory BIST");
+  endtask
+
+  // Scan shift with random fill on five staggered clocks
+  task automatic test_shift();
+    start_up();
+    @(negedge clk);
+    scan_mode = 1'b1;
+    scan_en = 1'b1;
+    for (int period = 0; period < 200; period++) begin
+      scan_clk_top = 1'b1;
+      #4 scan_clk_p0 = 1'b1;
+      #4 scan_clk_p1 = 1'b1;
+      #4 scan_clk_p2 = 1'b1;
+      #4 scan_clk_p3 = 1'b1;
+      #4 scan_clk_top = 1'b0;
+      #4 scan_clk_p0 = 1'b0;
+      scan_in = stimulus.word();
+      #4 scan_clk_p1 = 1'b0;
+      #4 scan_clk_p2 = 1'b0;
+      #4 scan_clk_p3 = 1'b0;
+      if ($isunknown(scan_out) || $isunknown({ring_out_frame, out_valid, in_ready, axi_arvalid, axi_awvalid, axi_wvalid}))
+        board.fail($sformatf("outputs unknown in shift after %0d scan cycles", period + 1));
+      #4;
+    end
+    scan_en = 1'b0;
+    scan_mode = 1'b0;
+  endtask
+
+  // Repeat periods at every alignment, a job over 4 KB, loaded words of zeros
+  task automatic test_directed();
+    bytes_t zeros;
+    bytes_t mixed;
+    bytes_t block;
+    bytes_t long_job;
+    Job reloaded;
+    u_axi.stall_percent = 10;
+    u_sink.ready_percent = 90;
+    start_up();
+
+    // Loaded words of zeros: both rebuild positions of a word hash alike
+    repeat (600)
+      zeros.push_back(8'h00);
+    void'(add_job(5, zeros));
+    wait_drained(20000, "zeros");
+    evict_all(30, 1024);
+    repeat (100)
+      mixed.push_back(8'h00);
+    mixed = {mixed, random_data(50)};
+    repeat (100)
+      mixed.push_back(8'h00);
+    reloaded = add_job(5, mixed);
+    wait_drained(20000, "zeros reloaded");
+    expect_reloaded(reloaded, "history of zeros");
+
+    // Periods 1 to 12 starting at every byte of a beat, on tunnels at different positions
+    for (int period = 1; period <= 12; period++)
+      for (int alignment = 0; alignment < 8; alignment++)
+        void'(add_job(10 + (period + alignment) % 8, periodic_data(alignment, period, alignment + 8 * period + 24)));
+    wait_drained(40000, "repeat periods");
+
+    // Over 4 KB: a block again 2,053 bytes later aliases to offset 5 in the heads
+    block = random_data(2053);
+    long_job = {block, block, compressible_data(900, 40)};
+    void'(add_job(9, long_job));
+    for (int i = 0; i < 8; i++)
+      void'(add_job(10 + i, compressible_data(600, 40)));
+    wait_drained(40000, "job over 4 KB");
+  endtask
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    history_base = 12'h5A3;
+    board = new();
+    board.verbose = $test$plusargs("verbose");
+    stimulus = new(longint'(seed) * 1000 + 1);
+    u_source.board = board;
+    u_source.random = new(longint'(seed) * 1000 + 2);
+    u_sink.board = board;
+    u_sink.random = new(longint'(seed) * 1000 + 3);
+    u_axi.board = board;
+    u_axi.random = new(longint'(seed) * 1000 + 4);
+    u_ring.board = board;
+    cycle_limit = 200000;
+    $display("test %s, seed %0d, clock period %0.3f ns", test_name, seed, period_ns);
+
+    case (test_name)
+      "workload": test_workload();
+      "throughput": test_throughput();
+      "swap": test_swap();
+      "axi_errors": test_axi_errors();
+      "resets": test_resets();
+      "sequence": test_sequence();
+      "ring_mbist": test_ring_mbist();
+      "shift": test_shift();
+      "directed": test_directed();
+      default: board.fail($sformatf("unknown test %s", test_name));
+    endcase
+    if (u_ring.timeouts != 0 && test_name != "resets")
+      board.fail($sformatf("%0d ring frames never came back", u_ring.timeouts));
+    end_run(1);
+  end
+
+endmodule
