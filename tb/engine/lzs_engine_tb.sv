@@ -202,7 +202,7 @@ module lzs_engine_tb;
 
     always @(posedge clk) begin
       tok_credit[e] <= 1'b0;
-      foreach (credit_queue[e][i]) credit_queue[e][i]--;
+      for (int i = 0; i < credit_queue[e].size(); i++) credit_queue[e][i]--;
       if (credit_queue[e].size() != 0 && credit_queue[e][0] <= 0) begin
         void'(credit_queue[e].pop_front());
         tok_credit[e] <= 1'b1;

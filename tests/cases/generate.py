@@ -289,6 +289,24 @@ def head_loop(rng):
     case.write()
 
 
+def partial_words(rng):
+    case = Case("partial_words", "History read back after jobs that end inside a word, and after a reload on top of them")
+    case.load(0, 0)
+    for count in range(1, 17):
+        case.job(random_bytes(rng, count))
+        case.idle(10)
+        case.readback()
+    content = {address: rng.randrange(256) for address in range(HISTORY)}
+    for position, length in [(16, 16), (case.position, case.length), (1000, 2048)]:
+        case.load(position, length, content)
+        case.idle(10)
+        case.readback()
+        case.job(random_bytes(rng, 5))
+        case.idle(10)
+        case.readback()
+    case.write()
+
+
 def main():
     rng = random.Random(SEED)
     periods(rng)
@@ -300,6 +318,7 @@ def main():
     random_jobs(rng)
     compressible(rng)
     head_loop(rng)
+    partial_words(rng)
 
 
 if __name__ == "__main__":
