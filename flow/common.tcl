@@ -1,0 +1,85 @@
+# Shared set-up for the stages of both levels
+set level $::env(FLOW_LEVEL)
+set build $::env(FLOW_BUILD)
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set flow_dir [file dirname [file normalize [info script]]]
+set_thread_count $::env(FLOW_THREADS)
+source $flow_dir/$level/settings.tcl
+
+# Liberty file names of the kit's corners
+array set cell_corner {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
+array set sram_corner {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C}
+
+# Physical views of cells, SRAMs and hardened blocks
+proc read_lefs {} {
+  global kit macros blocks
+  read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+  read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+  foreach macro $macros {
+    read_lef $kit/sg13g2_sram/lef/$macro.lef
+  }
+  foreach {block views} $blocks {
+    read_lef $views/$block.lef
+  }
+}
+
+# Timing views, one corner at a time
+proc read_libs {corner} {
+  global kit macros blocks cell_corner sram_corner
+  read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner($corner).lib
+  foreach macro $macros {
+    read_liberty $kit/sg13g2_sram/lib/${macro}_$sram_corner($corner).lib
+  }
+  foreach {block views} $blocks {
+    read_liberty $views/${block}_$corner.lib
+  }
+}
+
+# Wire values for estimates before extraction, from the platform's correlation
+proc set_wire_values {} {
+  source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+}
+
+# Database of an earlier stage, with its constraints
+proc load_stage {stage {corner slow}} {
+  global build
+  read_db $build/$stage.odb
+  read_libs $corner
+  read_sdc $::constraints
+  set_wire_values
+}
+
+proc save_stage {stage} {
+  global build
+  write_db $build/$stage.odb
+}
+
+# The placed database, under the level's name, as the later stages and checks expect it
+proc save_level {} {
+  global build level
+  write_db $build/$level.odb
+  write_def $build/$level.def
+}
+
+# Instances of SRAMs and blocks, by master name pattern
+proc instances_of {pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $pattern [[$inst getMaster] getName]]} {
+      lappend found $inst
+    }
+  }
+  return [lsort -command compare_names $found]
+}
+
+proc compare_names {a b} {
+  string compare [$a getName] [$b getName]
+}
+
+proc um {dbu} {
+  expr {double($dbu) / [[ord::get_db_tech] getDbUnitsPerMicron]}
+}
+
+proc dbu {um} {
+  expr {round($um * [[ord::get_db_tech] getDbUnitsPerMicron])}
+}

@@ -1,0 +1,26 @@
+# Placement stage: global placement, port buffers, repair, detailed placement and timing
+source [file dirname [info script]]/common.tcl
+
+load_stage grid
+set_dont_use $repair_dont_use
+
+global_placement -timing_driven -routability_driven -density $place_density
+estimate_parasitics -placement
+
+# Every port that switches gets its own buffer at the pin.
+buffer_ports
+repair_design
+repair_timing -setup -skip_pin_swap
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+set reports $build/reports
+file mkdir $reports
+report_worst_slack -max -digits 3 > $reports/place_wns.txt
+report_tns -digits 3 >> $reports/place_wns.txt
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -digits 3 > $reports/place_setup.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_electrical.txt
+report_design_area > $reports/place_area.txt
+
+save_level

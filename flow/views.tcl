@@ -1,0 +1,34 @@
+# Views of the placed partition for the top: abstract LEF and one Liberty file per corner.
+# Each corner runs in a session of its own, because with several loaded every view would take
+# the slow corner's clock-to-output.
+source [file dirname [info script]]/common.tcl
+
+set corner $::env(FLOW_CORNER)
+set views $::env(FLOW_VIEWS)
+file mkdir $views
+read_db $build/$level.odb
+read_libs $corner
+
+# Port drivers would name the slow library in every view.
+set views_without_drivers 1
+read_sdc $constraints
+set_wire_values
+estimate_parasitics -placement
+
+write_timing_model -library_name ${level}_$corner $views/${level}_$corner.lib
+# Metal1 to Metal5 are closed to the top. TopMetal1 is open between the supply straps, which the
+# abstract states as pins, so its obstruction over the whole block comes out again.
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $views/$level.lef.full
+  set source [open $views/$level.lef.full]
+  set text [read $source]
+  close $source
+  set obstruction [string last "\n  OBS" $text]
+  set kept [string range $text 0 $obstruction]
+  set rest [string range $text [expr {$obstruction + 1}] end]
+  regsub {\n *LAYER TopMetal1 ;\n *RECT[^\n]*;} $rest {} rest
+  set text $kept$rest
+  set target [open $views/$level.lef w]
+  puts -nonewline $target $text
+  close $target
+}
