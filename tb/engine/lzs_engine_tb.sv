@@ -122,6 +122,7 @@ module lzs_engine_tb;
   int stall = 0;
   real min_rate = 0.0;
   int max_job_overhead = -1;
+  int verbose = 0;
   longint timeout_cycles = 3000000;
   string case_file[E];
   string test_name = "cases";
@@ -466,6 +467,7 @@ module lzs_engine_tb;
     void'($value$plusargs("job_gap=%d", job_gap));
     void'($value$plusargs("stall=%d", stall));
     void'($value$plusargs("max_job_overhead=%d", max_job_overhead));
+    void'($value$plusargs("verbose=%d", verbose));
     void'($value$plusargs("timeout=%d", timeout_cycles));
     if ($value$plusargs("min_rate=%s", text)) min_rate = text.atoreal();
     for (int e = 0; e < E; e++) begin
@@ -547,6 +549,10 @@ module lzs_engine_tb;
         if (job_end_cycle[e].exists(j) && job_end_cycle[e].exists(j - 1) && job_bytes[e].exists(j)) begin
           int overhead;
           overhead = int'(job_end_cycle[e][j] - job_end_cycle[e][j - 1]) - job_bytes[e][j];
+          if (verbose && overhead > max_job_overhead) begin
+            $display("engine %0d job %0d of %0d bytes: %0d cycles after the previous end marker", e, j, job_bytes[e][j],
+                     job_end_cycle[e][j] - job_end_cycle[e][j - 1]);
+          end
           if (overhead > overhead_max[e]) overhead_max[e] = overhead;
         end
       end
