@@ -317,8 +317,10 @@ module lzs_swap
     .m_data({axi_araddr, axi_arlen})
   );
 
-  // Read data at the pins: RREADY drops for a cycle after every beat
+  // Read data at the pins: RREADY drops for a cycle after every beat. It rises two cycles after the
+  // read-out starts, so that every engine write trails the read of its word by two cycles or more.
   logic [7:0]  beats_left;
+  logic        reading;
   logic        r_taken;
   logic        high_word;
   logic [63:0] high_data;
@@ -329,16 +331,18 @@ module lzs_swap
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       beats_left <= '0;
+      reading <= 1'b0;
       axi_rready <= 1'b0;
       high_word <= 1'b0;
       beat_resp <= '0;
     end else begin
+      reading <= phase == PHASE_RUN;
       if (phase == PHASE_BURSTS) begin
         beats_left <= b_blocks;
       end else if (r_taken) begin
         beats_left <= beats_left - 8'd1;
       end
-      axi_rready <= beats_left != '0 && !r_taken;
+      axi_rready <= beats_left != '0 && !r_taken && reading;
       high_word <= r_taken;
       if (axi_rready) begin
         beat_resp <= axi_rresp;
