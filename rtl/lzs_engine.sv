@@ -160,7 +160,7 @@ module lzs_engine
   logic             absorbed;
   logic             token_pop;
   logic [POS_W-1:0] stream_position;
-  logic [TUNNEL_W-1:0] lane_tunnel;
+  logic [TUNNEL_W-1:0] slot_tunnel;
 
   lzs_engine_input u_input (
     .clk(clk),
@@ -170,6 +170,7 @@ module lzs_engine
     .job_count(job_count),
     .job_first(job_first),
     .job_last(job_last),
+    .job_tunnel(job_tunnel),
     .job_seq(job_seq),
     .job_status(job_status),
     .job_credit(job_credit),
@@ -180,20 +181,12 @@ module lzs_engine
     .slot_next(slot_next),
     .slot_head(slot_head),
     .slot_first(slot_first),
+    .slot_tunnel(slot_tunnel),
     .slot_seq(slot_seq),
     .slot_status(slot_status),
     .slot_take(slot_take),
     .buffer_busy(buffer_busy)
   );
-
-  // Every job in the buffer belongs to the tunnel the engine holds
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      lane_tunnel <= '0;
-    end else if (job_valid && job_first) begin
-      lane_tunnel <= job_tunnel;
-    end
-  end
 
   assign slot_take = slot_valid && running && reserved < 5'(TOKEN_ROOM) && (!slot_first || header_room);
 
@@ -684,7 +677,7 @@ module lzs_engine
     .token_remainder(token_remainder),
     .token_pop(token_pop),
     .header_push(slot_take && slot_first),
-    .header_tunnel(lane_tunnel),
+    .header_tunnel(slot_tunnel),
     .header_seq(slot_seq),
     .header_status(slot_status),
     .header_room(header_room),

@@ -16,6 +16,7 @@ module lzs_engine_input
   input  logic [3:0]       job_count,
   input  logic             job_first,
   input  logic             job_last,
+  input  logic [TUNNEL_W-1:0] job_tunnel,
   input  logic [SEQ_W-1:0] job_seq,
   input  logic [1:0]       job_status,
   output logic             job_credit,
@@ -28,6 +29,7 @@ module lzs_engine_input
   output logic [7:0]       slot_next,
   output logic             slot_head,
   output logic             slot_first,
+  output logic [TUNNEL_W-1:0] slot_tunnel,
   output logic [SEQ_W-1:0] slot_seq,
   output logic [1:0]       slot_status,
   input  logic             slot_take,
@@ -36,7 +38,7 @@ module lzs_engine_input
 );
 
   localparam int QUEUE_DEPTH = IN_BUFFER_BEATS - 1;
-  localparam int ENTRY_W = 64 + 4 + 2 + SEQ_W + 2;
+  localparam int ENTRY_W = 64 + 4 + 2 + TUNNEL_W + SEQ_W + 2;
 
   // Beat queue
   logic [ENTRY_W-1:0] queue [QUEUE_DEPTH];
@@ -48,7 +50,7 @@ module lzs_engine_input
   logic [ENTRY_W-1:0] queue_head;
   logic [ENTRY_W-1:0] lane_entry;
 
-  assign lane_entry = {job_data, job_count, job_first, job_last, job_seq, job_status};
+  assign lane_entry = {job_data, job_count, job_first, job_last, job_tunnel, job_seq, job_status};
   assign queue_head = queue[read_pointer];
 
   // Current beat
@@ -57,6 +59,7 @@ module lzs_engine_input
   logic [3:0]       current_count;
   logic             current_first;
   logic             current_last;
+  logic [TUNNEL_W-1:0] current_tunnel;
   logic [SEQ_W-1:0] current_seq;
   logic [1:0]       current_status;
   logic [2:0]       current_index;
@@ -85,6 +88,7 @@ module lzs_engine_input
     slot_next = beat_ends ? following_byte : current_data[8*next_index +: 8];
     slot_head = 1'b0;
     slot_first = 1'b0;
+    slot_tunnel = current_tunnel;
     slot_seq = current_seq;
     slot_status = current_status;
     if (end_pending) begin
@@ -139,13 +143,14 @@ module lzs_engine_input
       current_count <= '0;
       current_first <= 1'b0;
       current_last <= 1'b0;
+      current_tunnel <= '0;
       current_seq <= '0;
       current_status <= '0;
     end else if (current_free) begin
       if (queue_count != 4'd0) begin
-        {current_data, current_count, current_first, current_last, current_seq, current_status} <= queue_head;
+        {current_data, current_count, current_first, current_last, current_tunnel, current_seq, current_status} <= queue_head;
       end else if (job_valid) begin
-        {current_data, current_count, current_first, current_last, current_seq, current_status} <= lane_entry;
+        {current_data, current_count, current_first, current_last, current_tunnel, current_seq, current_status} <= lane_entry;
       end
     end
   end
