@@ -7,10 +7,10 @@ set constraints constraints/lzs_part.func.sdc
 
 # Floorplan
 # The top's plan fixes the width. The height follows from the cell area: 66% utilization after
-# routing, where scan, the clock tree and repair add about a quarter to the synthesized area.
+# routing, where scan, the clock tree and repair add about a third to the synthesized area.
 set die_width 1350.0
 set utilization 0.66
-set growth 1.25
+set growth 1.35
 set core_margin 3.78
 set macro_halo 20.0
 set history_channel 120.0
@@ -24,8 +24,14 @@ set pin_layers {Metal2 Metal4}
 set pin_span {20.0 560.0}
 set pin_order {control swap engine0 engine1}
 
+# Floorplan and scan targets
+set utilization_limit 0.66
+set pin_rules [list * north 0 [lindex $pin_span 1]]
+set chains 8
+set top_signal_layer Metal5
+
 # Grid
-set signal_layers {Metal2 Metal5}
+set signal_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
 set strap_width 5.0
 set strap_pitch 60.0
 set macro_strap_pitch 30.0

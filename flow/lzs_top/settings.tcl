@@ -21,6 +21,18 @@ set staging_south_channel 90.0
 set pin_layers_vertical {Metal2 Metal4}
 set pin_layers_horizontal {Metal3 Metal5}
 
+# Floorplan and scan targets
+set channel_limit 25.0
+set pin_rules {
+  {in_*} west {$street_south} {$street_north}
+  {out_*} east {$street_south} {$street_north}
+  {axi_*} north {$spine_west} {$spine_east}
+  {ring_* scan_* clk rst_n ring_clk ring_rst_n} south {$spine_west} {$spine_east}
+}
+set chains 32
+set signal_layers {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1}
+set top_signal_layer TopMetal1
+
 # Grid
 set strap_width 5.0
 set strap_pitch 60.0
