@@ -1,8 +1,8 @@
 // Output merger: token words of all engines, and the dispatcher's error records, onto out_*.
 // Each engine owns an OUT_CREDITS-word buffer that its partition fills only with a credit, and every word
-// leaving a buffer returns one. A round robin over the buffers and the record register loads the output
-// register whenever it is empty or being accepted, so out_* carries a word in every cycle that out_ready
-// allows. Per-tunnel order is not the merger's job: a tunnel leaves an engine only after its last word.
+// leaving a buffer returns one. The record register goes first, the buffers follow in round robin, and the
+// output register loads whenever it is empty or being accepted, so out_* carries a word in every cycle that
+// out_ready allows. Per-tunnel order across engines is kept by the dispatcher's idle rule.
 module lzs_out_merge
   import lzs_pkg::*;
 (
@@ -133,14 +133,18 @@ module lzs_out_merge
     end
   end
 
-  // Round robin: the lowest requester above the last grant, else the lowest of all
-  logic [SOURCES-1:0] above;
-  logic [SOURCES-1:0] masked;
-  logic [SOURCES-1:0] pick_from;
+  // A held record goes first. The dispatcher frees its tunnel once the record is here, so the tunnel's
+  // next job may already be queued in an engine buffer behind it.
+  // Engines in round robin: the lowest requester above the last grant, else the lowest of all.
+  logic [NUM_ENGINES-1:0] above;
+  logic [NUM_ENGINES-1:0] masked;
+  logic [NUM_ENGINES-1:0] pick_from;
+  logic [NUM_ENGINES-1:0] engine_grant;
 
-  assign masked = request & above;
-  assign pick_from = (masked != '0) ? masked : request;
-  assign grant = pick_from & (~pick_from + SOURCES'(1));
+  assign masked = request[NUM_ENGINES-1:0] & above;
+  assign pick_from = (masked != '0) ? masked : request[NUM_ENGINES-1:0];
+  assign engine_grant = pick_from & (~pick_from + NUM_ENGINES'(1));
+  assign grant = record_valid ? {1'b1, {NUM_ENGINES{1'b0}}} : {1'b0, engine_grant};
 
   always_comb begin
     grant_index = '0;
@@ -175,7 +179,9 @@ module lzs_out_merge
         out_valid <= 1'b1;
         {out_data, out_last, out_bytes, out_tunnel, out_seq, out_status} <= chosen;
         out_source <= grant_index;
-        above <= ~((grant << 1) - SOURCES'(1));
+        if (!record_valid) begin
+          above <= ~((engine_grant << 1) - NUM_ENGINES'(1));
+        end
       end else if (out_ready) begin
         out_valid <= 1'b0;
       end
