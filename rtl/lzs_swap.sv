@@ -317,8 +317,9 @@ module lzs_swap
     .m_data({axi_araddr, axi_arlen})
   );
 
-  // Read data at the pins: RREADY drops for a cycle after every beat. It rises two cycles after the
-  // read-out starts, so that every engine write trails the read of its word by two cycles or more.
+  // Read data at the pins: RREADY drops for a cycle after every beat. It rises only in the cycle after
+  // the first read of the read-out, so that every engine write trails the read of its word by two
+  // cycles or more.
   logic [7:0]  beats_left;
   logic        reading;
   logic        r_taken;
@@ -561,9 +562,9 @@ module lzs_swap
     .job_slot(slot),
     .job_tunnel(a_tunnel),
     .job_base(base),
-    .job_first_beat(a_first_block),
-    .job_first_beats(a_first_blocks),
-    .job_second_beats(a_second_blocks),
+    .job_first_block(a_first_block),
+    .job_first_blocks(a_first_blocks),
+    .job_second_blocks(a_second_blocks),
     .wb_done(wb_done),
     .wb_slot(wb_slot),
     .wb_tunnel(wb_tunnel),

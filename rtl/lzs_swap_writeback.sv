@@ -14,9 +14,9 @@ module lzs_swap_writeback
   input  logic        job_slot,
   input  logic [TUNNEL_W-1:0] job_tunnel,
   input  logic [11:0] job_base,
-  input  logic [6:0]  job_first_beat,
-  input  logic [7:0]  job_first_beats,
-  input  logic [7:0]  job_second_beats,
+  input  logic [6:0]  job_first_block,
+  input  logic [7:0]  job_first_blocks,
+  input  logic [7:0]  job_second_blocks,
 
   // result
   output logic        wb_done,
@@ -62,12 +62,12 @@ module lzs_swap_writeback
   logic             head_slot;
   logic [TUNNEL_W-1:0] head_tunnel;
   logic [11:0]      head_base;
-  logic [6:0]       head_first_beat;
-  logic [7:0]       head_first_beats;
-  logic [7:0]       head_second_beats;
+  logic [6:0]       head_first_block;
+  logic [7:0]       head_first_blocks;
+  logic [7:0]       head_second_blocks;
   logic [1:0]       job_kept;
 
-  assign {head_slot, head_tunnel, head_base, head_first_beat, head_first_beats, head_second_beats} = job_entry[0];
+  assign {head_slot, head_tunnel, head_base, head_first_block, head_first_blocks, head_second_blocks} = job_entry[0];
   assign job_kept = job_count - 2'(job_pop);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -80,12 +80,12 @@ module lzs_swap_writeback
 
   always_ff @(posedge clk) begin
     if (job_push && job_kept == 2'd0) begin
-      job_entry[0] <= {job_slot, job_tunnel, job_base, job_first_beat, job_first_beats, job_second_beats};
+      job_entry[0] <= {job_slot, job_tunnel, job_base, job_first_block, job_first_blocks, job_second_blocks};
     end else if (job_pop) begin
       job_entry[0] <= job_entry[1];
     end
     if (job_push && job_kept == 2'd1) begin
-      job_entry[1] <= {job_slot, job_tunnel, job_base, job_first_beat, job_first_beats, job_second_beats};
+      job_entry[1] <= {job_slot, job_tunnel, job_base, job_first_block, job_first_blocks, job_second_blocks};
     end
   end
 
@@ -120,15 +120,15 @@ module lzs_swap_writeback
 
   always_comb begin
     aw_push = 1'b0;
-    aw_payload = {head_base, head_tunnel, head_first_beat, 4'd0, head_first_beats - 8'd1};
+    aw_payload = {head_base, head_tunnel, head_first_block, 4'd0, head_first_blocks - 8'd1};
     record_last = 1'b0;
     if (step == STEP_FIRST_ADDRESS && aw_count != 2'd2) begin
       aw_push = 1'b1;
-      record_last = head_second_beats == 8'd0;
+      record_last = head_second_blocks == 8'd0;
     end
     if (step == STEP_SECOND_ADDRESS && aw_count != 2'd2) begin
       aw_push = 1'b1;
-      aw_payload = {head_base, head_tunnel, 11'd0, head_second_beats - 8'd1};
+      aw_payload = {head_base, head_tunnel, 11'd0, head_second_blocks - 8'd1};
       record_last = 1'b1;
     end
   end
@@ -151,11 +151,11 @@ module lzs_swap_writeback
         end
         STEP_FIRST_ADDRESS: begin
           if (aw_push) begin
-            step <= (head_second_beats == 8'd0) ? STEP_BEATS : STEP_SECOND_ADDRESS;
-            beat <= head_first_beat;
-            beats_left <= head_first_beats + head_second_beats;
-            burst_left <= head_first_beats;
-                  half <= 1'b0;
+            step <= (head_second_blocks == 8'd0) ? STEP_BEATS : STEP_SECOND_ADDRESS;
+            beat <= head_first_block;
+            beats_left <= head_first_blocks + head_second_blocks;
+            burst_left <= head_first_blocks;
+            half <= 1'b0;
           end
         end
         STEP_SECOND_ADDRESS: begin
@@ -172,7 +172,7 @@ module lzs_swap_writeback
             beats_left <= beats_left - 8'd1;
             burst_left <= burst_left - 8'd1;
             if (burst_left == 8'd1) begin
-              burst_left <= head_second_beats;
+              burst_left <= head_second_blocks;
             end
           end
           if (job_pop) begin
