@@ -123,6 +123,7 @@ module lzs_engine_tb;
   real min_rate = 0.0;
   int max_job_overhead = -1;
   int verbose = 0;
+  int jitter = 0;
   longint timeout_cycles = 3000000;
   string case_file[E];
   string test_name = "cases";
@@ -160,6 +161,9 @@ module lzs_engine_tb;
   longint          last_end_cycle[E];
   bit              finished[E];
   logic [63:0]     readback_data[$];
+  longint          read_issue_cycle[$];
+  int              read_latency_min = 1000;
+  int              read_latency_max = -1;
 
   int     errors = 0;
   int     word_errors[E];
@@ -371,6 +375,9 @@ module lzs_engine_tb;
         repeat (a) @(posedge clk);
       end else if (word == "readback") begin
         readback(e);
+      end else if (word == "exchange") begin
+        void'($sscanf(line, "%s %d %d", word, a, b));
+        exchange(e, file, a, b);
       end else begin
         fail($sformatf("%s:%0d: unknown line %s", path, line_number, line));
       end
@@ -411,8 +418,111 @@ module lzs_engine_tb;
       send_beat(e, value, count, i == 0, i == beats - 1, tunnel, seq, 0);
       // Paced lanes give the engine one byte a cycle, so no byte waits for an earlier one
       if (pace) repeat (count - 1) @(posedge clk);
+      if (jitter > 0) repeat ($urandom_range(0, jitter)) @(posedge clk);
     end
     if (job_gap > 0) repeat (job_gap) @(posedge clk);
+  endtask
+
+  // Read-out of the outgoing history while the incoming one loads, as the swap unit does it: reads in the
+  // load's word order first, one a cycle, and each write two cycles after the read of its word
+  task automatic exchange(input int e, input int file, input int position, input int length);
+    lzs_ref_engine previous;
+    int write_addresses[$];
+    logic [63:0] write_data[$];
+    int read_addresses[$];
+    bit listed[256];
+    string line;
+    string word;
+    int address;
+    int error;
+    logic [63:0] value;
+
+    forever begin
+      void'($fgets(line, file));
+      void'($sscanf(line, "%s", word));
+      if (word == "word") begin
+        void'($sscanf(line, "%s %d %h", word, address, value));
+        write_addresses.push_back(address);
+        write_data.push_back(value);
+      end else begin
+        void'($sscanf(line, "%s %d", word, error));
+        break;
+      end
+    end
+    if (word != "done") fail($sformatf("engine %0d: exchange without done", e));
+
+    foreach (listed[i]) listed[i] = 1'b0;
+    foreach (write_addresses[i]) begin
+      read_addresses.push_back(write_addresses[i]);
+      listed[write_addresses[i]] = 1'b1;
+    end
+    for (int w = 0; w < 256; w++) if (!listed[w]) read_addresses.push_back(w);
+
+    wait_idle(e);
+    swap_lock.get(1);
+    previous = new();
+    previous.history = model[e].history;
+    previous.position = model[e].position;
+    previous.length = model[e].length;
+    readback_data.delete();
+
+    @(posedge clk);
+    swap_engine <= 1'(e);
+    swap_start <= 1'b1;
+    swap_position <= 11'(position);
+    swap_length <= 12'(length);
+    model[e].load_start(position, length);
+    @(posedge clk);
+    swap_start <= 1'b0;
+    @(posedge clk);
+    for (int i = 0; i < read_addresses.size() + 2; i++) begin
+      swap_read <= i < read_addresses.size();
+      if (i < read_addresses.size()) swap_read_address <= 8'(read_addresses[i]);
+      swap_write <= i >= 2 && i - 2 < write_addresses.size();
+      if (i >= 2 && i - 2 < write_addresses.size()) begin
+        swap_write_address <= 8'(write_addresses[i - 2]);
+        swap_write_data <= write_data[i - 2];
+        model[e].load_word(write_addresses[i - 2], write_data[i - 2]);
+      end
+      @(posedge clk);
+    end
+    swap_read <= 1'b0;
+    swap_write <= 1'b0;
+    for (int i = read_addresses.size(); i < write_addresses.size() + 2; i++) begin
+      swap_write <= 1'b1;
+      swap_write_address <= 8'(write_addresses[i - 2]);
+      swap_write_data <= write_data[i - 2];
+      model[e].load_word(write_addresses[i - 2], write_data[i - 2]);
+      @(posedge clk);
+    end
+    swap_write <= 1'b0;
+    swap_done <= 1'b1;
+    swap_error <= 1'(error);
+    model[e].load_done(1'(error));
+    @(posedge clk);
+    swap_done <= 1'b0;
+    swap_error <= 1'b0;
+    repeat (8) @(posedge clk);
+
+    readbacks[e]++;
+    if (readback_data.size() != read_addresses.size()) begin
+      readback_errors[e]++;
+      fail($sformatf("engine %0d: %0d read words for %0d reads", e, readback_data.size(), read_addresses.size()));
+    end else begin
+      foreach (read_addresses[i]) begin
+        logic [63:0] want;
+        want = previous.read_word(read_addresses[i]);
+        for (int k = 0; k < 8; k++) begin
+          if (previous.in_valid_history(8 * read_addresses[i] + k)
+              && readback_data[i][8 * k +: 8] !== want[8 * k +: 8]) begin
+            readback_errors[e]++;
+            fail($sformatf("engine %0d: outgoing history byte %0d is %02h, expected %02h", e,
+                           8 * read_addresses[i] + k, readback_data[i][8 * k +: 8], want[8 * k +: 8]));
+          end
+        end
+      end
+    end
+    swap_lock.put(1);
   endtask
 
   // Outgoing history through port B, checked in the valid range
@@ -450,7 +560,14 @@ module lzs_engine_tb;
   endtask
 
   always @(posedge clk) begin
-    if (swap_read_valid) readback_data.push_back(swap_read_data);
+    if (swap_read) read_issue_cycle.push_back(cycle);
+    if (swap_read_valid) begin
+      int latency;
+      readback_data.push_back(swap_read_data);
+      latency = read_issue_cycle.size() != 0 ? int'(cycle - read_issue_cycle.pop_front()) : -1;
+      if (latency < read_latency_min) read_latency_min = latency;
+      if (latency > read_latency_max) read_latency_max = latency;
+    end
   end
 
   function automatic void report(input string name, input bit pass, input string figures);
@@ -468,6 +585,7 @@ module lzs_engine_tb;
     void'($value$plusargs("stall=%d", stall));
     void'($value$plusargs("max_job_overhead=%d", max_job_overhead));
     void'($value$plusargs("verbose=%d", verbose));
+    void'($value$plusargs("jitter=%d", jitter));
     void'($value$plusargs("timeout=%d", timeout_cycles));
     if ($value$plusargs("min_rate=%s", text)) min_rate = text.atoreal();
     for (int e = 0; e < E; e++) begin
@@ -525,6 +643,10 @@ module lzs_engine_tb;
       end
       $display("engine %0d loads %0d, sweeps %0d, heads rebuilt %0d, rebuild writes given way %0d", e,
                model[e].loads, model[e].sweeps, model[e].rebuild_writes, model[e].rebuild_suppressed);
+    end
+    if (read_latency_max >= 0) begin
+      report("swap read latency fixed", read_latency_min == read_latency_max && read_latency_min > 0,
+             $sformatf("swap_read to swap_read_valid %0d to %0d cycles", read_latency_min, read_latency_max));
     end
     report("no other errors", errors == 0, $sformatf("%0d errors in the run", errors));
 

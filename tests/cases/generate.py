@@ -3,6 +3,7 @@
 
 Each case is a list of engine events, one a line:
   load P L              swap_start with position P and valid length L
+  exchange P L          the same, with the outgoing history read out while the words load
   word A HEX            swap_write of history word A (16 hex digits, byte 0 in the low bits)
   done E                swap_done, with swap_error = E
   job T S N             a job of N bytes on tunnel T with sequence number S, followed by its beats
@@ -35,14 +36,15 @@ class Case:
         self.length = 0
         self.sequence = 0
 
-    def load(self, position, length, content=None, error=False, order=None):
-        """Load a tunnel: content maps history positions to bytes; other bytes keep their value."""
+    def load(self, position, length, content=None, error=False, order=None, exchange=False):
+        """Load a tunnel: content maps history positions to bytes; other bytes keep their value.
+        An exchange reads the outgoing history out while the new one loads."""
         if content:
             for address, value in content.items():
                 self.history[address % HISTORY] = value
         self.position = position % HISTORY
         self.length = length
-        self.lines.append("load %d %d" % (self.position, length))
+        self.lines.append("%s %d %d" % ("exchange" if exchange else "load", self.position, length))
         for word in (order if order is not None else load_order(self.position, length)):
             value = 0
             for k in range(8):
@@ -307,6 +309,52 @@ def partial_words(rng):
     case.write()
 
 
+def mixed(rng):
+    case = Case("mixed", "Loads, failed loads, read-backs, records and jobs in random order; the tunnel changes only with a load")
+    tunnel = rng.randrange(512)
+    case.load(0, 0)
+    for step in range(150):
+        choice = rng.randrange(10)
+        if choice == 0:
+            tunnel = rng.randrange(512)
+            position = rng.randrange(HISTORY)
+            length = rng.choice([0, 1, 7, 8, 9, 100, 2047, 2048, rng.randrange(HISTORY + 1)])
+            content = {address: rng.choice([0, 0x61, rng.randrange(256)]) for address in range(HISTORY)}
+            case.load(position, length, content, error=(rng.randrange(8) == 0), exchange=rng.randrange(2) == 1)
+        elif choice == 1:
+            case.readback()
+        elif choice == 2:
+            case.record(rng.choice([2, 3]), tunnel)
+        elif choice == 3:
+            case.idle(rng.randrange(1, 30))
+        else:
+            data = []
+            while len(data) < rng.randrange(1, 400):
+                if case.length and rng.randrange(2):
+                    offset = rng.randrange(1, case.length + 1)
+                    start = (case.position - offset) % HISTORY
+                    data += [case.history[(start + i) % HISTORY] for i in range(min(offset, rng.randrange(2, 20)))]
+                else:
+                    data += text_like(rng, rng.randrange(1, 30))
+            case.job(data[:16383], tunnel)
+    case.readback()
+    case.write()
+
+
+def exchanges(rng):
+    case = Case("exchange", "Outgoing history read out while the next one loads, each write two cycles behind the read of its word")
+    case.load(0, 0)
+    case.job(text_like(rng, 2048))
+    for trial in range(10):
+        position = rng.randrange(HISTORY)
+        length = rng.choice([2048, 2048, 1000, 17, 0])
+        content = {address: rng.randrange(256) for address in range(HISTORY)}
+        case.load(position, length, content, exchange=True)
+        case.job(text_like(rng, rng.randrange(1, 3000)))
+    case.readback()
+    case.write()
+
+
 def main():
     rng = random.Random(SEED)
     periods(rng)
@@ -319,6 +367,8 @@ def main():
     compressible(rng)
     head_loop(rng)
     partial_words(rng)
+    mixed(rng)
+    exchanges(rng)
 
 
 if __name__ == "__main__":
