@@ -46,8 +46,10 @@ set_output_delay {*}$ring_edge -max 20.0 [get_ports ring_out_*]
 set_output_delay {*}$ring_edge -min 0.0 [get_ports ring_out_*]
 
 # Asynchronous resets
-# rst_n and ring_rst_n assert at any time and release through two-flop synchronizers, so their
-# paths get a bound of one core period instead of a clocked budget, and no hold check.
+# rst_n and ring_rst_n assert at any time and release through two-flop synchronizers. Each port is
+# referred to its own clock, and its paths are bounded by one core period in place of a budget.
+set_input_delay {*}$core_edge 0.0 [get_ports rst_n]
+set_input_delay {*}$ring_edge 0.0 [get_ports ring_rst_n]
 set_max_delay 8.0 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 # Bounded above; hold has no meaning on an asynchronous input.
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]

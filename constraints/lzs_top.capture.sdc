@@ -29,7 +29,7 @@ if {![info exists ::views_without_drivers]} {
 # ports and the chains' inputs, and scan_clk_pk for the chains that leave partition k.
 source /opt/signoff/sdc.tcl
 set test_edge [at_mean_arrival scan_clk_top]
-set test_inputs [get_ports -filter "direction == input" {in_* out_ready axi_* ring_in_* scan_in* rst_n ring_rst_n}]
+set test_inputs [get_ports -filter "direction == input" {in_* out_ready axi_* ring_in_* scan_in* rst_n ring_rst_n clk ring_clk}]
 set test_outputs [get_ports -filter "direction == output" {in_ready out_* axi_* ring_out_*}]
 set_input_delay {*}$test_edge -max 18.0 $test_inputs
 set_input_delay {*}$test_edge -min 0.0 $test_inputs

@@ -41,9 +41,9 @@ set_input_delay {*}$core_edge -min 0.0 [get_ports -filter "direction == input" a
 set_output_delay {*}$core_edge -max 4.4 [get_ports -filter "direction == output" axi_*]
 set_output_delay {*}$core_edge -min 0.0 [get_ports -filter "direction == output" axi_*]
 
-# Scan data is idle in this mode. Half a period on each side keeps the ports timed.
-set_input_delay {*}$core_edge -max 4.0 [get_ports scan_in*]
-set_input_delay {*}$core_edge -min 0.0 [get_ports scan_in*]
+# Scan data and the scan clocks are idle in this mode. Half a period on each side keeps the ports timed.
+set_input_delay {*}$core_edge -max 4.0 [get_ports {scan_in* scan_clk_*}]
+set_input_delay {*}$core_edge -min 0.0 [get_ports {scan_in* scan_clk_*}]
 set_output_delay {*}$core_edge -max 4.0 [get_ports scan_out*]
 set_output_delay {*}$core_edge -min 0.0 [get_ports scan_out*]
 
@@ -55,8 +55,10 @@ set_output_delay {*}$ring_edge -max 18.0 [get_ports ring_out_*]
 set_output_delay {*}$ring_edge -min 0.0 [get_ports ring_out_*]
 
 # Asynchronous resets
-# rst_n and ring_rst_n assert at any time and release through two-flop synchronizers in each
-# level, so their paths get a bound of one core period instead of a clocked budget, and no hold check.
+# rst_n and ring_rst_n assert at any time and release through two-flop synchronizers. Each port is
+# referred to its own clock, and its paths are bounded by one core period in place of a budget.
+set_input_delay {*}$core_edge 0.0 [get_ports rst_n]
+set_input_delay {*}$ring_edge 0.0 [get_ports ring_rst_n]
 set_max_delay 8.0 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 # Bounded above; hold has no meaning on an asynchronous input.
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]

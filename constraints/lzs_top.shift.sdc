@@ -17,6 +17,8 @@ set_clock_uncertainty -hold 0.05 [get_clocks scan_clk_*]
 set_case_analysis 1 [get_ports scan_mode]
 # Shift: every scan flop takes its scan input.
 set_case_analysis 1 [get_ports scan_en]
+# Shift: the resets stay released, so every flop shifts.
+set_case_analysis 1 [get_ports {rst_n ring_rst_n}]
 
 # Drive and load
 set_load 0.020 [all_outputs]
@@ -30,7 +32,7 @@ if {![info exists ::views_without_drivers]} {
 # ports and the chains' inputs, and scan_clk_pk for the chains that leave partition k.
 source /opt/signoff/sdc.tcl
 set test_edge [at_mean_arrival scan_clk_top]
-set test_inputs [get_ports -filter "direction == input" {in_* out_ready axi_* ring_in_* scan_in* rst_n ring_rst_n}]
+set test_inputs [get_ports -filter "direction == input" {in_* out_ready axi_* ring_in_* scan_in* clk ring_clk}]
 set test_outputs [get_ports -filter "direction == output" {in_ready out_* axi_* ring_out_*}]
 set_input_delay {*}$test_edge -max 18.0 $test_inputs
 set_input_delay {*}$test_edge -min 0.0 $test_inputs
@@ -42,6 +44,13 @@ foreach partition {0 1 2 3} {
   set_output_delay {*}$partition_edge -max 18.0 $chains
   set_output_delay {*}$partition_edge -min 0.0 $chains
 }
+
+# Partition inputs
+# In shift every register behind a partition's functional inputs takes its scan input, so what the
+# top's registers send there on its shift edge is never captured. Only the chains, through the
+# lockup latches, carry data from the top's edge to a partition's, and they stay timed.
+set functional_inputs [get_pins -filter "direction == input" {u_part*/job_* u_part*/tok_credit* u_part*/swap_* u_part*/mbist_* u_part*/ring_in_*}]
+set_false_path -setup -from [get_clocks scan_clk_top] -to $functional_inputs
 
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay
