@@ -41,6 +41,7 @@ module lzs_axi_fifo #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       m_valid <= 1'b0;
+      m_data <= '0;
       read_pointer <= '0;
       write_pointer <= '0;
       stored <= '0;
@@ -57,15 +58,15 @@ module lzs_axi_fifo #(
       end
       stored <= stored + COUNT_W'(store_push) - COUNT_W'(refill);
       count <= count + COUNT_W'(push) - COUNT_W'(m_valid && m_ready);
+      if (refill) begin
+        m_data <= entry[read_pointer];
+      end else if (bypass) begin
+        m_data <= push_data;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (refill) begin
-      m_data <= entry[read_pointer];
-    end else if (bypass) begin
-      m_data <= push_data;
-    end
     if (push) begin
       entry[write_pointer] <= push_data;
     end

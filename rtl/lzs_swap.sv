@@ -393,8 +393,11 @@ module lzs_swap
 
   // The data registers load whenever RREADY is high, valid or not, so that RVALID, which comes late
   // from the pins, drives only the few control flops.
-  always_ff @(posedge clk) begin
-    if (axi_rready) begin
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_data <= '0;
+      high_data <= '0;
+    end else if (axi_rready) begin
       write_data <= axi_rdata[63:0];
       high_data <= axi_rdata[127:64];
     end else if (high_word) begin
