@@ -247,12 +247,23 @@ package lzs_ref_pkg;
     int          rebuild_suppressed;
     ref_token_t  tokens[$];
 
+    // Event counts, to show what a case exercised
+    longint      stream_bytes;
+    longint      written_at[REF_HEADS];
+    int          candidates;
+    int          aliased_candidates;
+    int          false_candidates;
+    int          match_count;
+    int          long_offsets;
+    int          long_lengths;
+
     function new();
       reset();
     endfunction
 
     function void sweep();
       foreach (heads[i]) heads[i] = 16'h0000;
+      foreach (written_at[i]) written_at[i] = -1;
       sweeps++;
     endfunction
 
@@ -328,10 +339,12 @@ package lzs_ref_pkg;
       end
       if (write_low) begin
         heads[hash_low] = {generation, 11'(q)};
+        written_at[hash_low] = -1;
         rebuild_writes++;
       end
       if (write_high) begin
         heads[hash_high] = {generation, 11'(q + 4)};
+        written_at[hash_high] = -1;
         rebuild_writes++;
       end
     endfunction
@@ -399,9 +412,12 @@ package lzs_ref_pkg;
           limit = (start_length + i < REF_HISTORY - 1) ? start_length + i : REF_HISTORY - 1;
           if (offset >= 1 && offset <= limit) begin
             distance[i] = offset;
+            candidates++;
+            if (written_at[hash] >= 0 && stream_bytes + i - written_at[hash] >= REF_HISTORY) aliased_candidates++;
           end
         end
         heads[hash] = {generation, 11'(here)};
+        written_at[hash] = stream_bytes + i;
       end
 
       // Greedy tokens
@@ -415,6 +431,9 @@ package lzs_ref_pkg;
                  && source(data, start, j + match_length, distance[j]) == data[j + match_length]) begin
             match_length++;
           end
+          match_count++;
+          if (distance[j] >= 128) long_offsets++;
+          if (match_length >= 23) long_lengths++;
           token.kind = REF_TOKEN_MATCH;
           token.offset = distance[j];
           token.length = match_length;
@@ -422,6 +441,7 @@ package lzs_ref_pkg;
           token.last_byte = j + match_length - 1;
           j += match_length;
         end else begin
+          if (j + 1 < count && distance[j] != 0) false_candidates++;
           token.kind = REF_TOKEN_LITERAL;
           token.offset = 0;
           token.length = 1;
@@ -442,6 +462,8 @@ package lzs_ref_pkg;
         ref_put_token(stream, tokens[i]);
       end
       ref_pack_words(stream, tunnel, seq, status, words);
+
+      stream_bytes += count;
 
       // History after the job
       for (int i = 0; i < count; i++) begin

@@ -643,6 +643,9 @@ module lzs_engine_tb;
       end
       $display("engine %0d loads %0d, sweeps %0d, heads rebuilt %0d, rebuild writes given way %0d", e,
                model[e].loads, model[e].sweeps, model[e].rebuild_writes, model[e].rebuild_suppressed);
+      $display("engine %0d candidates %0d (aliased past 2 KB %0d, failing the byte check %0d), matches %0d (offset 128 or more %0d, length 23 or more %0d)",
+               e, model[e].candidates, model[e].aliased_candidates, model[e].false_candidates, model[e].match_count,
+               model[e].long_offsets, model[e].long_lengths);
     end
     if (read_latency_max >= 0) begin
       report("swap read latency fixed", read_latency_min == read_latency_max && read_latency_min > 0,
