@@ -7,7 +7,7 @@ package lzs_pkg;
   localparam int NUM_ENGINES = PARTITIONS * ENGINES_PER_PART;
 
   // Flow control depths
-  localparam int IN_BUFFER_BEATS = 16;
+  localparam int IN_BUFFER_BEATS = 8;
   localparam int OUT_CREDITS = 2;
 
   // Field widths
