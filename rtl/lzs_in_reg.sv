@@ -1,7 +1,7 @@
-// Job input register with a two-beat skid behind it.
-// The pins feed the input register directly, and in_ready comes from a flop. A beat
-// the dispatcher cannot take moves into the skid, and in_ready stays low until the skid
-// is empty again, so a beat accepted in the cycle after a stall is never lost.
+// Job input register with a one-beat skid behind it.
+// The pins feed the input register directly, and in_ready comes from a flop. A beat the
+// dispatcher cannot take moves into the skid while the pins load the next one; in_ready is
+// then low, so the input register holds its beat until the skid has been taken.
 module lzs_in_reg
   import lzs_pkg::*;
 (
@@ -30,79 +30,46 @@ module lzs_in_reg
 
   logic              pin_valid;
   logic [BEAT_W-1:0] pin_beat;
-  logic [1:0]        skid_count;
-  logic [BEAT_W-1:0] skid_beat [2];
-  logic [BEAT_W-1:0] head;
-  logic              skid_pop;
-  logic              skid_push;
-  logic [1:0]        skid_count_next;
+  logic              skid_valid;
+  logic [BEAT_W-1:0] skid_beat;
+  logic              skid_valid_next;
 
-  // Pin register
+  // Input register, loaded from the pins while in_ready is high. With in_ready low and the
+  // skid empty its beat is the head, which leaves this cycle, taken or into the skid.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pin_valid <= 1'b0;
-    end else begin
-      pin_valid <= in_valid & in_ready;
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
       pin_beat <= '0;
     end else if (in_ready) begin
+      pin_valid <= in_valid;
       pin_beat <= {in_data, in_tunnel, in_seq, in_len};
+    end else if (!skid_valid) begin
+      pin_valid <= 1'b0;
     end
   end
 
-  // Head of the queue
-  assign head = (skid_count != 2'd0) ? skid_beat[0] : pin_beat;
-  assign beat_valid = (skid_count != 2'd0) | pin_valid;
-  assign {beat_data, beat_tunnel, beat_seq, beat_len} = head;
+  // The skid comes first
+  assign beat_valid = skid_valid | pin_valid;
+  assign {beat_data, beat_tunnel, beat_seq, beat_len} = skid_valid ? skid_beat : pin_beat;
 
-  // Skid
-  assign skid_pop = beat_take & (skid_count != 2'd0);
-  assign skid_push = pin_valid & ~(beat_take & (skid_count == 2'd0));
-  assign skid_count_next = skid_count + {1'b0, skid_push} - {1'b0, skid_pop};
+  // In_ready is high exactly while the skid is empty, so the input register only moves on
+  // when its beat is taken or goes into the skid.
+  assign skid_valid_next = skid_valid ? ~beat_take : (pin_valid & ~beat_take);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      skid_count <= 2'd0;
-    end else begin
-      skid_count <= skid_count_next;
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      skid_beat[0] <= '0;
-      skid_beat[1] <= '0;
-    end else begin
-      if (skid_pop) begin
-        skid_beat[0] <= skid_beat[1];
-      end
-      if (skid_push) begin
-        if (skid_count_next == 2'd1) begin
-          skid_beat[0] <= pin_beat;
-        end else begin
-          skid_beat[1] <= pin_beat;
-        end
-      end
-    end
-  end
-
-  // Ready only with an empty skid, so at most two beats wait behind a stall
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+      skid_valid <= 1'b0;
+      skid_beat <= '0;
       in_ready <= 1'b0;
     end else begin
-      in_ready <= accept & (skid_count_next == 2'd0);
+      skid_valid <= skid_valid_next;
+      if (!skid_valid) begin
+        skid_beat <= pin_beat;
+      end
+      in_ready <= accept & ~skid_valid_next;
     end
   end
 
-  assign empty = ~pin_valid & (skid_count == 2'd0);
-
-`ifndef SYNTHESIS
-  skid_never_overflows: assert property (@(posedge clk) disable iff (!rst_n) !(skid_count == 2'd2 && skid_push && !skid_pop));
-`endif
+  assign empty = ~skid_valid & ~pin_valid;
 
 endmodule
