@@ -26,12 +26,13 @@ module lzs_dispatch
   input  logic                                 desc_hit,
   input  logic                                 desc_free,
   input  logic [2:0]                           desc_free_index,
+  input  logic                                 record_free,
   input  logic [DESCRIPTORS-1:0]               desc_rejected,
   input  logic [DESCRIPTORS-1:0]               desc_region_full,
   input  logic [NUM_ENGINES-1:0]               engine_desc_bound,
   output logic                                 desc_alloc,
-  output logic                                 desc_alloc_reject,
   output logic                                 desc_alloc_open,
+  output logic                                 record_alloc,
   output logic                                 park_write,
   output logic [2:0]                           park_desc,
   output logic [63:0]                          park_data,
@@ -116,9 +117,11 @@ module lzs_dispatch
   localparam int FLIGHT_W = 6;
   localparam int COUNT_W = $clog2(OPEN_JOBS + 1);
 
+  // A job dropped for a sequence error still counts as open; one rejected by a rule does not
   localparam logic [1:0] MODE_LANE = 2'd0;
   localparam logic [1:0] MODE_PARK = 2'd1;
   localparam logic [1:0] MODE_DROP = 2'd2;
+  localparam logic [1:0] MODE_SKIP = 2'd3;
 
   // Open-jobs table
   logic [J-1:0]               open_valid;
@@ -266,9 +269,11 @@ module lzs_dispatch
   assign lane_engine = hit ? hit_target : engine_index;
   assign record_status = rule_reject ? STATUS_REJECT_RULE : STATUS_REJECT_SEQUENCE;
 
-  // A beat waits for a lane credit, a free descriptor or room in its park region
+  // A beat waits for a lane credit, a free job descriptor or room in its park region. A
+  // record finds no record descriptor only when four records already wait, and is then
+  // counted but not sent, so that a stream of rejected jobs never stalls the input.
   assign stall = (to_lane & (credit[lane_engine] == '0))
-                 | (new_desc & ~desc_free)
+                 | (new_desc & ~rule_reject & ~desc_free)
                  | (park_beat & desc_region_full[hit_target]);
   assign beat_take = beat_valid & ~stall;
 
@@ -280,6 +285,8 @@ module lzs_dispatch
     if (fast_job) begin
       entry_mode = MODE_LANE;
       entry_target = engine_index;
+    end else if (fast_record && !rule_reject) begin
+      entry_mode = MODE_SKIP;
     end else if (new_desc && !rule_reject) begin
       entry_mode = MODE_PARK;
       entry_target = desc_free_index;
@@ -288,9 +295,9 @@ module lzs_dispatch
   assign need_entry = beat_take & first & ~last & ((entry_mode != MODE_DROP) | drop_entry_ok);
 
   // Descriptor requests
-  assign desc_alloc = beat_take & new_desc;
-  assign desc_alloc_reject = rule_reject;
-  assign desc_alloc_open = ~last & ~rule_reject;
+  assign desc_alloc = beat_take & new_desc & ~rule_reject;
+  assign desc_alloc_open = ~last;
+  assign record_alloc = beat_take & new_desc & rule_reject & record_free;
   assign park_write = beat_take & ((new_desc & ~rule_reject) | park_beat);
   assign park_desc = hit ? hit_target : desc_free_index;
   assign park_data = beat_data;
@@ -482,41 +489,56 @@ module lzs_dispatch
     end
   end
 
-  // Lane registers at the partition edge
+  // Lane registers: one for the fast path and the park's output register for drained beats.
+  // At most one beat of each leaves per cycle, so every lane takes its fields from one of the
+  // two and only the valid bits are per engine.
+  logic [N-1:0]        fast_hot;
+  logic [63:0]         fast_data;
+  logic [3:0]          fast_count;
+  logic                fast_first;
+  logic                fast_last;
+  logic [TUNNEL_W-1:0] fast_tunnel;
+  logic [SEQ_W-1:0]    fast_seq;
+  logic [1:0]          fast_status;
+  logic [N-1:0]        drain_hot;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      job_valid <= '0;
-      job_data <= '0;
-      job_count <= '0;
-      job_first <= '0;
-      job_last <= '0;
-      job_tunnel <= '0;
-      job_seq <= '0;
-      job_status <= '0;
+      fast_hot <= '0;
+      fast_data <= '0;
+      fast_count <= '0;
+      fast_first <= 1'b0;
+      fast_last <= 1'b0;
+      fast_tunnel <= '0;
+      fast_seq <= '0;
+      fast_status <= '0;
     end else begin
       for (int n = 0; n < N; n++) begin
-        job_valid[n] <= 1'b0;
-        if (beat_take && to_lane && lane_engine == n[2:0]) begin
-          job_valid[n] <= 1'b1;
-          job_data[n] <= fast_record ? 64'd0 : beat_data;
-          job_count[n] <= fast_record ? 4'd0 : count;
-          job_first[n] <= first;
-          job_last[n] <= fast_record | last;
-          job_tunnel[n] <= beat_tunnel;
-          job_seq[n] <= beat_seq;
-          job_status[n] <= fast_record ? record_status : (hreset[n] ? STATUS_HISTORY_RESET : STATUS_DONE);
-        end
-        if (drain_valid && drain_engine == n[2:0]) begin
-          job_valid[n] <= 1'b1;
-          job_data[n] <= drain_data;
-          job_count[n] <= drain_count;
-          job_first[n] <= drain_first;
-          job_last[n] <= drain_last;
-          job_tunnel[n] <= drain_tunnel;
-          job_seq[n] <= drain_seq;
-          job_status[n] <= drain_status;
-        end
+        fast_hot[n] <= beat_take & to_lane & (lane_engine == n[2:0]);
       end
+      if (beat_take && to_lane) begin
+        fast_data <= beat_data;
+        fast_count <= fast_record ? 4'd0 : count;
+        fast_first <= first;
+        fast_last <= fast_record | last;
+        fast_tunnel <= beat_tunnel;
+        fast_seq <= beat_seq;
+        fast_status <= fast_record ? record_status : (hreset[lane_engine] ? STATUS_HISTORY_RESET : STATUS_DONE);
+      end
+    end
+  end
+
+  always_comb begin
+    for (int n = 0; n < N; n++) begin
+      drain_hot[n] = drain_valid & (drain_engine == n[2:0]);
+      job_valid[n] = fast_hot[n] | drain_hot[n];
+      job_data[n] = drain_hot[n] ? drain_data : fast_data;
+      job_count[n] = drain_hot[n] ? drain_count : fast_count;
+      job_first[n] = drain_hot[n] ? drain_first : fast_first;
+      job_last[n] = drain_hot[n] ? drain_last : fast_last;
+      job_tunnel[n] = drain_hot[n] ? drain_tunnel : fast_tunnel;
+      job_seq[n] = drain_hot[n] ? drain_seq : fast_seq;
+      job_status[n] = drain_hot[n] ? drain_status : fast_status;
     end
   end
 
@@ -540,7 +562,7 @@ module lzs_dispatch
 
 `ifndef SYNTHESIS
   lane_sources_apart: assert property (@(posedge clk) disable iff (!rst_n)
-    !(beat_take && to_lane && drain_valid && lane_engine == drain_engine));
+    (fast_hot & drain_hot) == '0);
   live_entry_available: assert property (@(posedge clk) disable iff (!rst_n)
     !(need_entry && !entry_free));
   credit_never_negative: assert property (@(posedge clk) disable iff (!rst_n)
