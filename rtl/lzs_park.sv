@@ -1,13 +1,16 @@
 // Park for beats of jobs that wait for an engine, with their descriptors.
-// Each of the eight descriptors owns a 32-beat region of the descriptor RAM, used as a
+// Each of the eight job descriptors owns a 32-beat region of the descriptor RAM, used as a
 // ring, and records the job's tunnel, sequence number, length and state. A descriptor is
 // checked by the sequencer, then bound to an engine, and its parked beats drain into that
-// engine's lane through the RAM and its output register. A rejected job keeps its
-// descriptor as a zero-length record until the record has left and the job is closed.
+// engine's lane through the RAM and its output register. A job that fails its check keeps
+// its descriptor as a zero-length record until the record has left and the job is closed.
+// Records of jobs rejected on arrival take one of four record descriptors, which hold no
+// region, so that a record waiting behind an open job never keeps a job out of the park.
 module lzs_park
   import lzs_pkg::*;
 #(
-  parameter int DESCRIPTORS = 8
+  parameter int DESCRIPTORS = 8,
+  parameter int RECORDS = 4
 ) (
   input  logic                                 clk,
   input  logic                                 rst_n,
@@ -24,9 +27,10 @@ module lzs_park
   output logic [DESCRIPTORS-1:0]               desc_rejected,
   output logic [DESCRIPTORS-1:0]               desc_region_full,
   output logic [NUM_ENGINES-1:0]               engine_desc_bound,
+  output logic                                 record_free,
   input  logic                                 desc_alloc,
-  input  logic                                 desc_alloc_reject,
   input  logic                                 desc_alloc_open,
+  input  logic                                 record_alloc,
   input  logic                                 park_write,
   input  logic [2:0]                           park_desc,
   input  logic [63:0]                          park_data,
@@ -35,25 +39,26 @@ module lzs_park
 
   // Sequence check
   output logic                                 check_valid,
-  output logic [2:0]                           check_index,
+  output logic [3:0]                           check_index,
   output logic [TUNNEL_W-1:0]                  check_tunnel,
   output logic [SEQ_W-1:0]                     check_seq,
   input  logic                                 check_done,
-  input  logic [2:0]                           check_done_index,
+  input  logic [3:0]                           check_done_index,
   input  logic                                 check_pass,
 
   // Service of the oldest unblocked descriptor
   output logic                                 service_valid,
-  output logic [2:0]                           service_index,
+  output logic [3:0]                           service_index,
   output logic [TUNNEL_W-1:0]                  service_tunnel,
   output logic [SEQ_W-1:0]                     service_seq,
   output logic                                 service_record,
   output logic [1:0]                           service_status,
   input  logic                                 service_bind,
-  input  logic [2:0]                           service_bind_index,
+  input  logic [3:0]                           service_bind_index,
   input  logic [2:0]                           service_engine,
   input  logic                                 service_direct,
-  input  logic [2:0]                           service_direct_index,
+  input  logic [3:0]                           service_direct_index,
+  input  logic                                 direct_busy,
 
   // Engines
   input  logic [NUM_ENGINES-1:0]               engine_loading,
@@ -91,6 +96,7 @@ module lzs_park
 );
 
   localparam int D = DESCRIPTORS;
+  localparam int A = DESCRIPTORS + RECORDS;
   localparam int REGION = 256 / DESCRIPTORS;
   localparam int PTR_W = $clog2(REGION);
 
@@ -102,33 +108,36 @@ module lzs_park
   localparam logic [2:0] STATE_DONE = 3'd5;
 
   // Descriptor fields
-  logic [2:0]          state [D];
-  logic [TUNNEL_W-1:0] tunnel [D];
-  logic [SEQ_W-1:0]    seq [D];
+  logic [2:0]          state [A];
+  logic [TUNNEL_W-1:0] tunnel [A];
+  logic [SEQ_W-1:0]    seq [A];
+  logic [1:0]          status [A];
+  logic [A-1:0]        record;
+  logic [A-1:0]        open;
+  logic [2:0]          engine [A];
+  logic [A-1:0]        started;
+  logic [A-1:0]        blockers [A];
+  logic [A-1:0][A-1:0] older;
   logic [LEN_W-1:0]    len [D];
-  logic [1:0]          status [D];
-  logic [D-1:0]        record;
-  logic [D-1:0]        open;
-  logic [2:0]          engine [D];
   logic [PTR_W-1:0]    write_ptr [D];
   logic [PTR_W-1:0]    read_ptr [D];
   logic [PTR_W:0]      parked [D];
   logic [LEN_W-1:0]    remaining [D];
-  logic [D-1:0]        started;
-  logic [D-1:0]        blockers [D];
-  logic [D-1:0][D-1:0] older;
 
-  logic [D-1:0]        valid;
-  logic [D-1:0]        tunnel_match;
-  logic [D-1:0]        alloc_hot;
-  logic [D-1:0]        retire;
-  logic [D-1:0]        check_set;
-  logic [D-1:0]        service_set;
-  logic [D-1:0]        check_hot;
-  logic [D-1:0]        service_hot;
-  logic [D-1:0]        ready;
-  logic [D-1:0]        issue_hot;
-  logic [2:0]          issue_index;
+  logic [A-1:0]        valid;
+  logic [A-1:0]        tunnel_match;
+  logic [A-1:0]        alloc_hot;
+  logic [A-1:0]        retire;
+  logic [A-1:0]        check_set;
+  logic [A-1:0]        service_set;
+  logic [A-1:0]        check_hot;
+  logic [A-1:0]        service_hot;
+  logic [A-1:0]        ready;
+  logic [A-1:0]        issue_hot;
+  logic [3:0]          issue_index;
+  logic [2:0]          issue_job;
+  logic [3:0]          record_free_index;
+  logic [A-1:0]        drained;
 
   // Write register in front of the RAM port
   logic                write_valid;
@@ -137,18 +146,16 @@ module lzs_park
 
   // Drain pipe: RAM access stage and output-register stage
   logic                pipe1_valid;
-  logic [2:0]          pipe1_desc;
+  logic [3:0]          pipe1_desc;
   logic [2:0]          pipe1_engine;
   logic [3:0]          pipe1_count;
   logic                pipe1_first;
   logic                pipe1_last;
-  logic                pipe1_record;
   logic [TUNNEL_W-1:0] pipe1_tunnel;
   logic [SEQ_W-1:0]    pipe1_seq;
   logic [1:0]          pipe1_status;
   logic                pipe2_valid;
-  logic [2:0]          pipe2_desc;
-  logic                pipe2_record;
+  logic [3:0]          pipe2_desc;
   logic [63:0]         ram_rdata;
   logic [63:0]         rdata_q;
 
@@ -157,17 +164,23 @@ module lzs_park
   logic [7:0]          ram_address;
 
   always_comb begin
-    for (int d = 0; d < D; d++) begin
+    for (int d = 0; d < A; d++) begin
       valid[d] = (state[d] != STATE_FREE);
       tunnel_match[d] = valid[d] & (tunnel[d] == lookup_tunnel);
+    end
+    for (int d = 0; d < D; d++) begin
       desc_rejected[d] = record[d];
       desc_region_full[d] = (parked[d] == (PTR_W+1)'(REGION));
+      drained[d] = (parked[d] == '0);
+    end
+    for (int d = D; d < A; d++) begin
+      drained[d] = 1'b1;
     end
   end
 
   assign desc_hit = |tunnel_match;
 
-  // Lowest free descriptor
+  // Lowest free job descriptor and lowest free record descriptor
   always_comb begin
     desc_free_index = '0;
     desc_free = 1'b0;
@@ -177,27 +190,36 @@ module lzs_park
         desc_free = 1'b1;
       end
     end
+    record_free_index = '0;
+    record_free = 1'b0;
+    for (int d = A - 1; d >= D; d--) begin
+      if (!valid[d]) begin
+        record_free_index = d[3:0];
+        record_free = 1'b1;
+      end
+    end
   end
 
   always_comb begin
-    for (int d = 0; d < D; d++) begin
-      alloc_hot[d] = desc_alloc & (desc_free_index == d[2:0]);
+    for (int d = 0; d < A; d++) begin
+      alloc_hot[d] = (desc_alloc & (d < D) & (desc_free_index == d[2:0]))
+                     | (record_alloc & (record_free_index == d[3:0]));
     end
   end
 
   // Oldest checkable and oldest serviceable descriptors
   always_comb begin
-    for (int d = 0; d < D; d++) begin
+    for (int d = 0; d < A; d++) begin
       check_set[d] = (state[d] == STATE_CHECK);
       service_set[d] = ((state[d] == STATE_WAIT) | (state[d] == STATE_REJECT)) & (blockers[d] == '0);
     end
   end
 
   always_comb begin
-    for (int i = 0; i < D; i++) begin
+    for (int i = 0; i < A; i++) begin
       check_hot[i] = check_set[i];
       service_hot[i] = service_set[i];
-      for (int j = 0; j < D; j++) begin
+      for (int j = 0; j < A; j++) begin
         if (j != i && check_set[j] && older[j][i]) begin
           check_hot[i] = 1'b0;
         end
@@ -211,12 +233,12 @@ module lzs_park
   always_comb begin
     check_index = '0;
     service_index = '0;
-    for (int d = 0; d < D; d++) begin
+    for (int d = 0; d < A; d++) begin
       if (check_hot[d]) begin
-        check_index = check_index | d[2:0];
+        check_index = check_index | d[3:0];
       end
       if (service_hot[d]) begin
-        service_index = service_index | d[2:0];
+        service_index = service_index | d[3:0];
       end
     end
   end
@@ -233,7 +255,7 @@ module lzs_park
   // Engines with a bound descriptor
   always_comb begin
     engine_desc_bound = '0;
-    for (int d = 0; d < D; d++) begin
+    for (int d = 0; d < A; d++) begin
       if (state[d] == STATE_BOUND) begin
         engine_desc_bound[engine[d]] = 1'b1;
       end
@@ -242,40 +264,42 @@ module lzs_park
 
   // Drain choice: lowest ready descriptor, in cycles the write register leaves free
   always_comb begin
-    for (int d = 0; d < D; d++) begin
+    for (int d = 0; d < A; d++) begin
       ready[d] = (state[d] == STATE_BOUND)
                  & ~engine_loading[engine[d]]
                  & ~engine_lane_open[engine[d]]
                  & engine_credit[engine[d]]
-                 & (record[d] ? ~started[d] : (parked[d] != '0));
+                 & (record[d] ? ~started[d] : ~drained[d]);
     end
   end
 
   always_comb begin
     issue_hot = '0;
     issue_index = '0;
-    for (int d = D - 1; d >= 0; d--) begin
+    for (int d = A - 1; d >= 0; d--) begin
       if (ready[d]) begin
-        issue_index = d[2:0];
+        issue_index = d[3:0];
       end
     end
     issue_hot[issue_index] = ~write_valid & |ready;
   end
 
+  assign issue_job = issue_index[2:0];
   assign drain_issue = |issue_hot;
   assign drain_issue_engine = engine[issue_index];
   assign drain_issue_first = ~started[issue_index];
   assign drain_issue_record = record[issue_index];
-  assign drain_issue_len = len[issue_index];
+  assign drain_issue_len = len[issue_job];
 
-  // Retire once closed, drained and clear of the pipe
+  // Retire once closed, drained and clear of the pipe. A direct record must have reached
+  // the output merger first, so that no later job of its tunnel can overtake it.
   always_comb begin
-    for (int d = 0; d < D; d++) begin
+    for (int d = 0; d < A; d++) begin
       retire[d] = ~open[d]
-                  & ~(pipe1_valid & (pipe1_desc == d[2:0]))
-                  & ~(pipe2_valid & (pipe2_desc == d[2:0]))
-                  & (((state[d] == STATE_BOUND) & (record[d] ? started[d] : (parked[d] == '0)))
-                     | (state[d] == STATE_DONE));
+                  & ~(pipe1_valid & (pipe1_desc == d[3:0]))
+                  & ~(pipe2_valid & (pipe2_desc == d[3:0]))
+                  & (((state[d] == STATE_BOUND) & (record[d] ? started[d] : drained[d]))
+                     | ((state[d] == STATE_DONE) & ~direct_busy));
     end
   end
 
@@ -285,79 +309,59 @@ module lzs_park
       record <= '0;
       open <= '0;
       started <= '0;
-      for (int d = 0; d < D; d++) begin
+      for (int d = 0; d < A; d++) begin
         state[d] <= STATE_FREE;
         tunnel[d] <= '0;
         seq[d] <= '0;
-        len[d] <= '0;
         status[d] <= '0;
         engine[d] <= '0;
-        write_ptr[d] <= '0;
-        read_ptr[d] <= '0;
-        parked[d] <= '0;
-        remaining[d] <= '0;
         blockers[d] <= '0;
       end
     end else begin
-      for (int d = 0; d < D; d++) begin
+      for (int d = 0; d < A; d++) begin
         // Allocation by the dispatcher
         if (alloc_hot[d]) begin
-          state[d] <= desc_alloc_reject ? STATE_REJECT : STATE_CHECK;
+          state[d] <= record_alloc ? STATE_REJECT : STATE_CHECK;
           tunnel[d] <= lookup_tunnel;
           seq[d] <= lookup_seq;
-          len[d] <= lookup_len;
           status[d] <= STATUS_REJECT_RULE;
-          record[d] <= desc_alloc_reject;
-          open[d] <= desc_alloc_open;
+          record[d] <= record_alloc;
+          open[d] <= desc_alloc & desc_alloc_open;
           started[d] <= 1'b0;
-          remaining[d] <= lookup_len;
           blockers[d] <= tunnel_match;
         end
 
-        // Parked beats in and out
-        if (park_write && park_desc == d[2:0]) begin
-          write_ptr[d] <= write_ptr[d] + 1'b1;
-        end
-        if (issue_hot[d] && !record[d]) begin
-          read_ptr[d] <= read_ptr[d] + 1'b1;
-          remaining[d] <= remaining[d] - LEN_W'(drain_beat_count(remaining[d]));
-        end
-        parked[d] <= parked[d]
-                     + (PTR_W+1)'(park_write && park_desc == d[2:0])
-                     - (PTR_W+1)'(issue_hot[d] && !record[d]);
         if (issue_hot[d]) begin
           started[d] <= 1'b1;
         end
-        if (desc_close && desc_close_index == d[2:0]) begin
+        if (desc_close && desc_close_index == d[2:0] && d < D) begin
           open[d] <= 1'b0;
         end
 
-        // Sequence check result; a failed job drops what it parked
-        if (check_done && check_done_index == d[2:0]) begin
+        // Sequence check result
+        if (check_done && check_done_index == d[3:0]) begin
           if (check_pass) begin
             state[d] <= STATE_WAIT;
           end else begin
             state[d] <= STATE_REJECT;
             status[d] <= STATUS_REJECT_SEQUENCE;
             record[d] <= 1'b1;
-            parked[d] <= '0;
-            read_ptr[d] <= write_ptr[d] + PTR_W'(park_write && park_desc == d[2:0]);
           end
         end
 
         // Service
-        if (service_bind && service_bind_index == d[2:0]) begin
+        if (service_bind && service_bind_index == d[3:0]) begin
           state[d] <= STATE_BOUND;
           engine[d] <= service_engine;
         end
-        if (service_direct && service_direct_index == d[2:0]) begin
+        if (service_direct && service_direct_index == d[3:0]) begin
           state[d] <= STATE_DONE;
         end
 
         if (retire[d]) begin
           state[d] <= STATE_FREE;
         end
-        for (int j = 0; j < D; j++) begin
+        for (int j = 0; j < A; j++) begin
           if (retire[j]) begin
             blockers[d][j] <= 1'b0;
           end
@@ -370,13 +374,51 @@ module lzs_park
     end
   end
 
+  // Regions of the job descriptors; a job that fails its check drops what it parked
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int d = 0; d < D; d++) begin
+        len[d] <= '0;
+        write_ptr[d] <= '0;
+        read_ptr[d] <= '0;
+        parked[d] <= '0;
+        remaining[d] <= '0;
+      end
+    end else begin
+      for (int d = 0; d < D; d++) begin
+        if (desc_alloc && desc_free_index == d[2:0]) begin
+          len[d] <= lookup_len;
+          remaining[d] <= lookup_len;
+        end
+        if (park_write && park_desc == d[2:0]) begin
+          write_ptr[d] <= write_ptr[d] + 1'b1;
+        end
+        if (issue_hot[d] && !record[d]) begin
+          read_ptr[d] <= read_ptr[d] + 1'b1;
+          remaining[d] <= remaining[d] - LEN_W'(drain_beat_count(remaining[d]));
+        end
+        parked[d] <= parked[d]
+                     + (PTR_W+1)'(park_write && park_desc == d[2:0])
+                     - (PTR_W+1)'(issue_hot[d] && !record[d]);
+        if (check_done && check_done_index == {1'b0, d[2:0]} && !check_pass) begin
+          parked[d] <= '0;
+          read_ptr[d] <= write_ptr[d] + PTR_W'(park_write && park_desc == d[2:0]);
+        end
+        if (initialize) begin
+          parked[d] <= '0;
+          read_ptr[d] <= write_ptr[d];
+        end
+      end
+    end
+  end
+
   // Age order: older[i][j] is set while descriptor i was opened before descriptor j
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       older <= '0;
     end else begin
-      for (int i = 0; i < D; i++) begin
-        for (int j = 0; j < D; j++) begin
+      for (int i = 0; i < A; i++) begin
+        for (int j = 0; j < A; j++) begin
           if (alloc_hot[j] && i != j) begin
             older[i][j] <= valid[i];
           end
@@ -402,9 +444,9 @@ module lzs_park
   end
 
   // RAM port: parked writes first, drain reads in the free cycles
-  assign ram_en = (write_valid | drain_issue) & ~bist_active;
+  assign ram_en = (write_valid | (drain_issue & ~record[issue_index])) & ~bist_active;
   assign ram_write = write_valid;
-  assign ram_address = write_valid ? write_address : {issue_index, read_ptr[issue_index]};
+  assign ram_address = write_valid ? write_address : {issue_job, read_ptr[issue_job]};
 
   lzs_sram_1p_256x64 u_ram (
     .clk(clk),
@@ -440,13 +482,11 @@ module lzs_park
       pipe1_count <= '0;
       pipe1_first <= 1'b0;
       pipe1_last <= 1'b0;
-      pipe1_record <= 1'b0;
       pipe1_tunnel <= '0;
       pipe1_seq <= '0;
       pipe1_status <= '0;
       pipe2_valid <= 1'b0;
       pipe2_desc <= '0;
-      pipe2_record <= 1'b0;
       drain_engine <= '0;
       drain_count <= '0;
       drain_first <= 1'b0;
@@ -458,10 +498,9 @@ module lzs_park
       pipe1_valid <= drain_issue;
       pipe1_desc <= issue_index;
       pipe1_engine <= engine[issue_index];
-      pipe1_count <= record[issue_index] ? 4'd0 : drain_beat_count(remaining[issue_index]);
+      pipe1_count <= record[issue_index] ? 4'd0 : drain_beat_count(remaining[issue_job]);
       pipe1_first <= ~started[issue_index];
-      pipe1_last <= record[issue_index] | (remaining[issue_index] <= LEN_W'(8));
-      pipe1_record <= record[issue_index];
+      pipe1_last <= record[issue_index] | (remaining[issue_job] <= LEN_W'(8));
       pipe1_tunnel <= tunnel[issue_index];
       pipe1_seq <= seq[issue_index];
       if (record[issue_index]) begin
@@ -471,7 +510,6 @@ module lzs_park
       end
       pipe2_valid <= pipe1_valid;
       pipe2_desc <= pipe1_desc;
-      pipe2_record <= pipe1_record;
       drain_engine <= pipe1_engine;
       drain_count <= pipe1_count;
       drain_first <= pipe1_first;
@@ -483,7 +521,7 @@ module lzs_park
   end
 
   assign drain_valid = pipe2_valid;
-  assign drain_data = pipe2_record ? 64'd0 : rdata_q;
+  assign drain_data = rdata_q;
 
   assign empty = (valid == '0) & ~write_valid & ~pipe1_valid & ~pipe2_valid;
 
@@ -495,7 +533,7 @@ module lzs_park
   park_never_overflows: assert property (@(posedge clk) disable iff (!rst_n)
     !(park_write && desc_region_full[park_desc]));
   alloc_only_when_free: assert property (@(posedge clk) disable iff (!rst_n)
-    !(desc_alloc && !desc_free));
+    !(desc_alloc && !desc_free) && !(record_alloc && !record_free));
 `endif
 
 endmodule
