@@ -73,6 +73,7 @@ module lzs_top
   localparam int E = ENGINES_PER_PART;
   localparam int OPEN_JOBS = NUM_ENGINES + 4;
   localparam int DESCRIPTORS = 8;
+  localparam int RECORDS = 4;
 
   // Clocks and resets
   logic                         core_clk;
@@ -129,9 +130,10 @@ module lzs_top
   logic [DESCRIPTORS-1:0]       desc_rejected;
   logic [DESCRIPTORS-1:0]       desc_region_full;
   logic [N-1:0]                 engine_desc_bound;
+  logic                         record_free;
   logic                         desc_alloc;
-  logic                         desc_alloc_reject;
   logic                         desc_alloc_open;
+  logic                         record_alloc;
   logic                         park_write;
   logic [2:0]                   park_desc;
   logic [63:0]                  park_data;
@@ -155,23 +157,23 @@ module lzs_top
 
   // Sequencer
   logic                         check_valid;
-  logic [2:0]                   check_index;
+  logic [3:0]                   check_index;
   logic [TUNNEL_W-1:0]          check_tunnel;
   logic [SEQ_W-1:0]             check_seq;
   logic                         check_done;
-  logic [2:0]                   check_done_index;
+  logic [3:0]                   check_done_index;
   logic                         check_pass;
   logic                         service_valid;
-  logic [2:0]                   service_index;
+  logic [3:0]                   service_index;
   logic [TUNNEL_W-1:0]          service_tunnel;
   logic [SEQ_W-1:0]             service_seq;
   logic                         service_record;
   logic [1:0]                   service_status;
   logic                         service_bind;
-  logic [2:0]                   service_bind_index;
+  logic [3:0]                   service_bind_index;
   logic [2:0]                   service_engine;
   logic                         service_direct;
-  logic [2:0]                   service_direct_index;
+  logic [3:0]                   service_direct_index;
   logic                         bind_valid;
   logic [2:0]                   bind_engine;
   logic [TUNNEL_W-1:0]          bind_tunnel;
@@ -377,9 +379,10 @@ module lzs_top
     .desc_rejected(desc_rejected),
     .desc_region_full(desc_region_full),
     .engine_desc_bound(engine_desc_bound),
+    .record_free(record_free),
     .desc_alloc(desc_alloc),
-    .desc_alloc_reject(desc_alloc_reject),
     .desc_alloc_open(desc_alloc_open),
+    .record_alloc(record_alloc),
     .park_write(park_write),
     .park_desc(park_desc),
     .park_data(park_data),
@@ -447,7 +450,8 @@ module lzs_top
 
   // Park and descriptors
   lzs_park #(
-    .DESCRIPTORS(DESCRIPTORS)
+    .DESCRIPTORS(DESCRIPTORS),
+    .RECORDS(RECORDS)
   ) u_park (
     .clk(core_clk),
     .rst_n(core_rst_n),
@@ -462,9 +466,10 @@ module lzs_top
     .desc_rejected(desc_rejected),
     .desc_region_full(desc_region_full),
     .engine_desc_bound(engine_desc_bound),
+    .record_free(record_free),
     .desc_alloc(desc_alloc),
-    .desc_alloc_reject(desc_alloc_reject),
     .desc_alloc_open(desc_alloc_open),
+    .record_alloc(record_alloc),
     .park_write(park_write),
     .park_desc(park_desc),
     .park_data(park_data),
@@ -488,6 +493,7 @@ module lzs_top
     .service_engine(service_engine),
     .service_direct(service_direct),
     .service_direct_index(service_direct_index),
+    .direct_busy(direct_valid),
     .engine_loading(engine_loading),
     .engine_lane_open(engine_lane_open),
     .engine_credit(engine_credit),

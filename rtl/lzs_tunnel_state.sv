@@ -17,25 +17,25 @@ module lzs_tunnel_state
 
   // Sequence check
   input  logic                                 check_valid,
-  input  logic [2:0]                           check_index,
+  input  logic [3:0]                           check_index,
   input  logic [TUNNEL_W-1:0]                  check_tunnel,
   input  logic [SEQ_W-1:0]                     check_seq,
   output logic                                 check_done,
-  output logic [2:0]                           check_done_index,
+  output logic [3:0]                           check_done_index,
   output logic                                 check_pass,
 
   // Descriptor service
   input  logic                                 service_valid,
-  input  logic [2:0]                           service_index,
+  input  logic [3:0]                           service_index,
   input  logic [TUNNEL_W-1:0]                  service_tunnel,
   input  logic [SEQ_W-1:0]                     service_seq,
   input  logic                                 service_record,
   input  logic [1:0]                           service_status,
   output logic                                 service_bind,
-  output logic [2:0]                           service_bind_index,
+  output logic [3:0]                           service_bind_index,
   output logic [2:0]                           service_engine,
   output logic                                 service_direct,
-  output logic [2:0]                           service_direct_index,
+  output logic [3:0]                           service_direct_index,
 
   // Engine table
   input  logic [NUM_ENGINES-1:0]               engine_bound,
@@ -125,7 +125,7 @@ module lzs_tunnel_state
   // Operation registers
   logic [TUNNEL_W-1:0] op_tunnel;
   logic [SEQ_W-1:0]    op_seq;
-  logic [2:0]          op_index;
+  logic [3:0]          op_index;
   logic [2:0]          op_engine;
   logic                out_valid;
   logic [TUNNEL_W-1:0] out_tunnel;
@@ -323,7 +323,7 @@ module lzs_tunnel_state
                                    engine_hreset[pick_engine]);
             reserved <= '0;
             step <= engine_bound[pick_engine] ? ASSIGN_WRITE : ASSIGN_READ;
-          end else if (want_reserve && !any_idle && reserved == '0) begin
+          end else if (want_reserve && reserved == '0) begin
             reserved <= lru_pick;
           end else if (!want_reserve) begin
             reserved <= '0;
