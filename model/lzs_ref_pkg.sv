@@ -516,6 +516,7 @@ package lzs_ref_pkg;
     bit            synchronized[REF_TUNNELS];
     logic [15:0]   next_seq[REF_TUNNELS];
     bit            reset_pending[REF_TUNNELS];
+    logic [7:0]    memory[REF_TUNNELS * REF_HISTORY];
     int            history_resets;
     int            sequence_errors;
     int            rule_errors;
@@ -649,6 +650,33 @@ package lzs_ref_pkg;
       if (swept[tunnel] != null) begin
         swept[tunnel].compress(data, 9'(tunnel), seq, status, words_swept);
       end
+    endfunction
+
+    // Chip memory as written back: offset from the history base, 16-byte beats
+    function string write_beat(input int offset, input logic [127:0] data);
+      int tunnel;
+      int address;
+      string fault;
+      fault = "";
+      tunnel = (offset / REF_HISTORY) % REF_TUNNELS;
+      address = offset % REF_HISTORY;
+      for (int k = 0; k < 16; k++) begin
+        memory[tunnel * REF_HISTORY + address + k] = data[8 * k +: 8];
+        if (history_valid(tunnel, address + k) && data[8 * k +: 8] !== history_byte(tunnel, address + k)
+            && fault == "") begin
+          fault = $sformatf("tunnel %0d byte %0d written back as %02h, history holds %02h", tunnel, address + k,
+                            data[8 * k +: 8], history_byte(tunnel, address + k));
+        end
+      end
+      return fault;
+    endfunction
+
+    function logic [127:0] read_beat(input int offset);
+      logic [127:0] data;
+      for (int k = 0; k < 16; k++) begin
+        data[8 * k +: 8] = memory[(offset % (REF_TUNNELS * REF_HISTORY)) + k];
+      end
+      return data;
     endfunction
 
     // The bench saw which variant the design produced

@@ -371,6 +371,20 @@ module lzs_ref_selftest;
     tunnels.settle(9, 1'b0);
     report("settled", (!tunnels.ambiguous(9) && tunnels.length(9) == 21) ? "" : "still ambiguous");
 
+    // Write-back beats against the tunnel's history
+    begin
+      string fault;
+      logic [127:0] beat;
+      fault = tunnels.write_beat(9 * 2048, 128'h504f4e4d4c4b4a494847464544434241);
+      report("write-back beat", fault);
+      beat = tunnels.read_beat(9 * 2048);
+      report("memory read", beat[7:0] == 8'h41 ? "" : "wrong byte");
+      fault = tunnels.write_beat(9 * 2048 + 32, 128'h0);
+      report("write-back outside valid history", fault);
+      fault = tunnels.write_beat(9 * 2048, 128'h504f4e4d4c4b4a4948474645444342ff);
+      report("wrong write-back byte seen", fault != "" ? "" : "not seen");
+    end
+
     $display("FIGURE selftest_checks %0d", checks);
     if (failures != 0) begin
       $display("BENCH FAIL %0d of %0d checks", failures, checks);
