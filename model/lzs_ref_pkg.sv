@@ -555,9 +555,8 @@ package lzs_ref_pkg;
       return swept[tunnel] != null;
     endfunction
 
-    // Sequence and input rules, at the first beat; returns the job's status
+    // Sequence and input rules, at the first beat: done (accepted) or a rejection
     function logic [1:0] admit(input int tunnel, input logic [15:0] seq, input int job_length);
-      logic [1:0] status;
       if (job_length == 0) begin
         rule_errors++;
         return REF_STATUS_REJECT_RULE;
@@ -569,6 +568,13 @@ package lzs_ref_pkg;
       end
       synchronized[tunnel] = 1'b1;
       next_seq[tunnel] = seq + 16'd1;
+      return REF_STATUS_DONE;
+    endfunction
+
+    // Status of an accepted job, taken when it is compressed: the first job compressed after the history was
+    // emptied carries the reset, which after a failed load is the job the load was for
+    function logic [1:0] take_status(input int tunnel);
+      logic [1:0] status;
       status = reset_pending[tunnel] ? REF_STATUS_HISTORY_RESET : REF_STATUS_DONE;
       reset_pending[tunnel] = 1'b0;
       return status;

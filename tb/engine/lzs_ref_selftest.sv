@@ -350,10 +350,12 @@ module lzs_ref_selftest;
     report("resynchronized", status == REF_STATUS_DONE ? "" : $sformatf("status %0d", status));
     status = tunnels.admit(7, 16'd105, 0);
     report("zero length rejected", status == REF_STATUS_REJECT_RULE ? "" : $sformatf("status %0d", status));
-    tunnels.history_reset(7);
     status = tunnels.admit(7, 16'd105, 10);
+    report("accepted after a rule reject", status == REF_STATUS_DONE ? "" : $sformatf("status %0d", status));
+    tunnels.history_reset(7);
+    status = tunnels.take_status(7);
     report("history reset status", status == REF_STATUS_HISTORY_RESET ? "" : $sformatf("status %0d", status));
-    status = tunnels.admit(7, 16'd106, 10);
+    status = tunnels.take_status(7);
     report("history reset once", status == REF_STATUS_DONE ? "" : $sformatf("status %0d", status));
 
     // Reload: rebuilt and swept variants differ until the output settles them
