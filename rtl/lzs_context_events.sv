@@ -12,14 +12,33 @@ module lzs_context_events (
   output logic event_axi
 );
 
+  logic       sequence_a_q;
+  logic       sequence_b_q;
+  logic       axi_a_q;
+  logic       axi_b_q;
   logic [3:0] sequence_backlog;
   logic [3:0] axi_backlog;
   logic [4:0] sequence_total;
   logic [4:0] axi_total;
 
+  // Pulses are registered first, since the sequencer's check result arrives late in the cycle
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sequence_a_q <= 1'b0;
+      sequence_b_q <= 1'b0;
+      axi_a_q <= 1'b0;
+      axi_b_q <= 1'b0;
+    end else begin
+      sequence_a_q <= sequence_a;
+      sequence_b_q <= sequence_b;
+      axi_a_q <= axi_a;
+      axi_b_q <= axi_b;
+    end
+  end
+
   // Two sources may fire in one cycle, so the second pulse waits in a backlog
-  assign sequence_total = {1'b0, sequence_backlog} + 5'(sequence_a) + 5'(sequence_b);
-  assign axi_total = {1'b0, axi_backlog} + 5'(axi_a) + 5'(axi_b);
+  assign sequence_total = {1'b0, sequence_backlog} + 5'(sequence_a_q) + 5'(sequence_b_q);
+  assign axi_total = {1'b0, axi_backlog} + 5'(axi_a_q) + 5'(axi_b_q);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
