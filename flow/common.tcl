@@ -10,13 +10,23 @@ source $flow_dir/$level/settings.tcl
 array set cell_corner {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
 array set sram_corner {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C}
 
-# Physical views of cells, SRAMs and hardened blocks
+# Physical views of cells, SRAMs and hardened blocks. The technology, the cells and the SRAMs that
+# the platform carries come from the platform, as sign-off reads them; the other SRAMs from the kit.
+set platform_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef
+proc macro_lef {macro} {
+  global kit platform_lef
+  if {[file exists $platform_lef/$macro.lef]} {
+    return $platform_lef/$macro.lef
+  }
+  return $kit/sg13g2_sram/lef/$macro.lef
+}
+
 proc read_lefs {} {
-  global kit macros blocks
-  read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-  read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+  global macros blocks platform_lef
+  read_lef $platform_lef/sg13g2_tech.lef
+  read_lef $platform_lef/sg13g2_stdcell.lef
   foreach macro $macros {
-    read_lef $kit/sg13g2_sram/lef/$macro.lef
+    read_lef [macro_lef $macro]
   }
   foreach {block views} $blocks {
     read_lef $views/$block.lef

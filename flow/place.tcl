@@ -12,6 +12,12 @@ buffer_ports
 repair_design
 repair_timing -setup -skip_pin_swap
 detailed_placement
+
+# Legalizing moves cells off the paths that repair has just closed, so repair once more on the
+# legal placement and legalize again.
+estimate_parasitics -placement
+repair_timing -setup -skip_pin_swap
+detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 
