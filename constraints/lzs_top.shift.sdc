@@ -47,10 +47,11 @@ foreach partition {0 1 2 3} {
 
 # Partition inputs
 # In shift every register behind a partition's functional inputs takes its scan input, so what the
-# top's registers send there on its shift edge is never captured. Only the chains, through the
-# lockup latches, carry data from the top's edge to a partition's, and they stay timed.
+# top's registers send there on its shift edge is never captured, and the 4 to 16 ns to the
+# partition's edge need not hold. Those paths keep a bound of half the shift period and their hold
+# check. Only the chains, through the lockup latches, carry data that is captured.
 set functional_inputs [get_pins -filter "direction == input" {u_part*/job_* u_part*/tok_credit* u_part*/swap_* u_part*/mbist_* u_part*/ring_in_*}]
-set_false_path -setup -from [get_clocks scan_clk_top] -to $functional_inputs
+set_max_delay 20.0 -ignore_clock_latency -from [get_clocks scan_clk_top] -to $functional_inputs
 
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay
