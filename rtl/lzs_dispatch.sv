@@ -244,7 +244,6 @@ module lzs_dispatch
   end
 
   assign engine_hit = |engine_match;
-  assign engine_claim = engine_match & {N{beat_valid}};
 
   // Byte count of this beat
   assign first = ~hit;
@@ -258,6 +257,10 @@ module lzs_dispatch
   assign fast_ok = engine_hit & ~loading[engine_index] & ~reserved[engine_index] & ~desc_hit
                    & ~engine_desc_bound[engine_index] & ~lane_open[engine_index];
   assign seq_ok = ~synced[engine_index] | (beat_seq == next_seq[engine_index]);
+
+  // An engine whose tunnel's first beat may take the fast path this cycle is not free for a
+  // swap in the same cycle. Other beats claim nothing, so a stalled beat cannot hold an engine.
+  assign engine_claim = engine_match & {N{beat_valid & first & fast_ok}};
 
   assign fast_job = first & fast_ok & ~rule_reject & seq_ok;
   assign fast_record = first & fast_ok & (rule_reject | ~seq_ok);
