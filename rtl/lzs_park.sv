@@ -135,6 +135,13 @@ module lzs_park
   logic [A-1:0]        ready;
   logic [A-1:0]        issue_hot;
   logic [3:0]          issue_index;
+  logic [A-1:0]        issue_pick;
+  logic [2:0]          issue_engine;
+  logic                issue_started;
+  logic                issue_record;
+  logic [TUNNEL_W-1:0] issue_tunnel;
+  logic [SEQ_W-1:0]    issue_seq;
+  logic [1:0]          issue_status;
   logic [2:0]          issue_job;
   logic [3:0]          record_free_index;
   logic [A-1:0]        drained;
@@ -244,13 +251,29 @@ module lzs_park
   end
 
   assign check_valid = |check_set;
-  assign check_tunnel = tunnel[check_index];
-  assign check_seq = seq[check_index];
   assign service_valid = |service_set;
-  assign service_tunnel = tunnel[service_index];
-  assign service_seq = seq[service_index];
-  assign service_record = record[service_index];
-  assign service_status = status[service_index];
+
+  // Fields of the chosen descriptors, selected one-hot so that no index passes the tables
+  always_comb begin
+    check_tunnel = '0;
+    check_seq = '0;
+    service_tunnel = '0;
+    service_seq = '0;
+    service_record = 1'b0;
+    service_status = '0;
+    for (int d = 0; d < A; d++) begin
+      if (check_hot[d]) begin
+        check_tunnel = check_tunnel | tunnel[d];
+        check_seq = check_seq | seq[d];
+      end
+      if (service_hot[d]) begin
+        service_tunnel = service_tunnel | tunnel[d];
+        service_seq = service_seq | seq[d];
+        service_record = service_record | record[d];
+        service_status = service_status | status[d];
+      end
+    end
+  end
 
   // Engines with a bound descriptor
   always_comb begin
@@ -274,21 +297,42 @@ module lzs_park
   end
 
   always_comb begin
-    issue_hot = '0;
+    issue_pick = '0;
     issue_index = '0;
     for (int d = A - 1; d >= 0; d--) begin
       if (ready[d]) begin
+        issue_pick = '0;
+        issue_pick[d] = 1'b1;
         issue_index = d[3:0];
       end
     end
-    issue_hot[issue_index] = ~write_valid & |ready;
+    issue_hot = issue_pick & {A{~write_valid}};
+  end
+
+  always_comb begin
+    issue_engine = '0;
+    issue_started = 1'b0;
+    issue_record = 1'b0;
+    issue_tunnel = '0;
+    issue_seq = '0;
+    issue_status = '0;
+    for (int d = 0; d < A; d++) begin
+      if (issue_pick[d]) begin
+        issue_engine = issue_engine | engine[d];
+        issue_started = issue_started | started[d];
+        issue_record = issue_record | record[d];
+        issue_tunnel = issue_tunnel | tunnel[d];
+        issue_seq = issue_seq | seq[d];
+        issue_status = issue_status | status[d];
+      end
+    end
   end
 
   assign issue_job = issue_index[2:0];
   assign drain_issue = |issue_hot;
-  assign drain_issue_engine = engine[issue_index];
-  assign drain_issue_first = ~started[issue_index];
-  assign drain_issue_record = record[issue_index];
+  assign drain_issue_engine = issue_engine;
+  assign drain_issue_first = ~issue_started;
+  assign drain_issue_record = issue_record;
   assign drain_issue_len = len[issue_job];
 
   // Retire once closed, drained and clear of the pipe. A direct record must have reached
@@ -444,7 +488,7 @@ module lzs_park
   end
 
   // RAM port: parked writes first, drain reads in the free cycles
-  assign ram_en = (write_valid | (drain_issue & ~record[issue_index])) & ~bist_active;
+  assign ram_en = (write_valid | (drain_issue & ~issue_record)) & ~bist_active;
   assign ram_write = write_valid;
   assign ram_address = write_valid ? write_address : {issue_job, read_ptr[issue_job]};
 
@@ -497,16 +541,16 @@ module lzs_park
     end else begin
       pipe1_valid <= drain_issue;
       pipe1_desc <= issue_index;
-      pipe1_engine <= engine[issue_index];
-      pipe1_count <= record[issue_index] ? 4'd0 : drain_beat_count(remaining[issue_job]);
-      pipe1_first <= ~started[issue_index];
-      pipe1_last <= record[issue_index] | (remaining[issue_job] <= LEN_W'(8));
-      pipe1_tunnel <= tunnel[issue_index];
-      pipe1_seq <= seq[issue_index];
-      if (record[issue_index]) begin
-        pipe1_status <= status[issue_index];
+      pipe1_engine <= issue_engine;
+      pipe1_count <= issue_record ? 4'd0 : drain_beat_count(remaining[issue_job]);
+      pipe1_first <= ~issue_started;
+      pipe1_last <= issue_record | (remaining[issue_job] <= LEN_W'(8));
+      pipe1_tunnel <= issue_tunnel;
+      pipe1_seq <= issue_seq;
+      if (issue_record) begin
+        pipe1_status <= issue_status;
       end else begin
-        pipe1_status <= engine_hreset[engine[issue_index]] ? STATUS_HISTORY_RESET : STATUS_DONE;
+        pipe1_status <= engine_hreset[issue_engine] ? STATUS_HISTORY_RESET : STATUS_DONE;
       end
       pipe2_valid <= pipe1_valid;
       pipe2_desc <= pipe1_desc;
