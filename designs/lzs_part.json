@@ -1,0 +1,113 @@
+{
+  "top": "lzs_part",
+  "files": [
+    "rtl/lzs_pkg.sv",
+    "rtl/lzs_sync.sv",
+    "rtl/lzs_reset_sync.sv",
+    "rtl/lzs_clock_gate.sv",
+    "rtl/lzs_sram_2p_256x32.sv",
+    "rtl/lzs_sram_2p_512x16.sv",
+    "rtl/lzs_ring_counter.sv",
+    "rtl/lzs_ring_handshake.sv",
+    "rtl/lzs_ring_node.sv",
+    "rtl/lzs_part_control.sv",
+    "rtl/lzs_mbist.sv",
+    "rtl/lzs_engine_fifo.sv",
+    "rtl/lzs_engine_input.sv",
+    "rtl/lzs_engine_prefetch.sv",
+    "rtl/lzs_engine_load.sv",
+    "rtl/lzs_engine_packer.sv",
+    "rtl/lzs_engine.sv",
+    "rtl/lzs_part.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 8.0,
+      "target_ns": 8.0
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "lzs_tb",
+    "files": [
+      "rtl/lzs_axi_fifo.sv",
+      "rtl/lzs_clock_mux.sv",
+      "rtl/lzs_context_events.sv",
+      "rtl/lzs_dispatch.sv",
+      "rtl/lzs_in_reg.sv",
+      "rtl/lzs_lockup.sv",
+      "rtl/lzs_out_merge.sv",
+      "rtl/lzs_park.sv",
+      "rtl/lzs_sram_1p_256x64.sv",
+      "rtl/lzs_sram_1p_512x64.sv",
+      "rtl/lzs_sram_2p_512x32.sv",
+      "rtl/lzs_swap.sv",
+      "rtl/lzs_swap_writeback.sv",
+      "rtl/lzs_top_control.sv",
+      "rtl/lzs_tunnel_state.sv",
+      "rtl/lzs_top.sv",
+      "model/lzs_ref_pkg.sv",
+      "tb/lzs_tb_pkg.sv",
+      "tb/lzs_tb_board.sv",
+      "tb/lzs_tb_source.sv",
+      "tb/lzs_tb_sink.sv",
+      "tb/lzs_tb_axi.sv",
+      "tb/lzs_tb_ring.sv",
+      "tb/lzs_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "instance": "dut.u_part0",
+    "plusargs": [
+      "+test=workload",
+      "+test=throughput",
+      "+test=swap",
+      "+test=axi_errors",
+      "+test=resets",
+      "+test=sequence",
+      "+test=ring_mbist",
+      "+test=shift",
+      "+test=directed"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/lzs_ref_pkg.sv",
+  "macros": [
+    "RM_IHPSG13_2P_256x32_c2_bm_bist",
+    "RM_IHPSG13_2P_512x16_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/lzs_part/settings.tcl",
+    "sdc": [
+      "constraints/lzs_part.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_bytes_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
