@@ -1,0 +1,51 @@
+#!/usr/bin/env bash
+# Landing checks: every step runs, and the last line counts them
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+passed=0
+failed=0
+failures=()
+
+step() {
+    local name=$1
+    shift
+    local log=build/ci/$name.log
+    local start=$SECONDS
+    if "$@" >"$log" 2>&1; then
+        passed=$((passed + 1))
+        echo "PASS  $name ($((SECONDS - start)) s)"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "FAIL  $name ($((SECONDS - start)) s), last lines of $log:"
+        tail -n 25 "$log" | sed 's/^/    /'
+    fi
+}
+
+# Sources: lock, design rules and the bench at both levels
+step bench-part make bench-part
+step bench-top make bench-top
+
+# Engine-level latency, head loop and byte rate
+step engine-check make engine-check
+
+# Flow at full size, as far as it goes
+step synth-part make synth-part
+step place-part make place-part
+step check-floorplan-part make check-floorplan-part
+step early-part make early-part
+step views-part make views-part
+step synth-top make synth-top
+step place-top make place-top
+step check-floorplan-top make check-floorplan-top
+step early-top make early-top
+
+# Last netlist against the RTL
+step equiv-part make equiv-part
+step equiv-top make equiv-top
+
+for name in "${failures[@]}"; do
+    echo "failed: $name"
+done
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
