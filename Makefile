@@ -1,6 +1,8 @@
 # Fernleybrook-LZC: LZS compression subsystem, partition lzs_part and top lzs_top
 
 include tools/tools.mk
+include tools/sim.mk
+-include tools/equiv.mk
 -include flow/flow.mk
 
 SHELL := /bin/bash
@@ -16,11 +18,6 @@ ci:
 # Protocol models (outside CI)
 model:
 	scripts/model.sh
-
-# Engine-level checks: latency, head loop, byte rate
-engine-check:
-	mkdir -p build/engine-check
-	$(SIM_ENGINE_CHECK)
 
 # Sign-off groups that need only the sources
 bench-part:

@@ -26,8 +26,9 @@ step() {
 step bench-part make bench-part
 step bench-top make bench-top
 
-# Engine-level latency, head loop and byte rate
+# Engine-level latency, head loop and byte rate; unit benches and the model's self-test
 step engine-check make engine-check
+step unit-check make unit-check
 
 # Flow at full size, as far as it goes
 step synth-part make synth-part
