@@ -323,7 +323,8 @@ module lzs_tb;
     rst_n = 1'b1;
     checks_armed = 1;
     board.core_reset();
-    cycles(4);
+    repeat (4)
+      @(posedge ring_clk);
     configure();
   endtask
 
@@ -425,10 +426,13 @@ module lzs_tb;
 
   // Eight resident tunnels on 2,048-byte jobs that compress to 8/9 or less
   task automatic test_throughput();
-    localparam int JOBS = 6;
+    localparam int JOBS = 7;
+    localparam int WARM_UP = 3;
     localparam int ROUND = ENGINE_COUNT * 2048;
     longint start_cycle;
     longint start_bytes;
+    longint start_stalls;
+    longint start_idle;
     longint figure;
     Job jobs[$];
     u_axi.stall_percent = 0;
@@ -439,19 +443,28 @@ module lzs_tb;
       for (int t = 0; t < ENGINE_COUNT; t++)
         jobs.push_back(add_job(t, compressible_data(2048, 45)));
 
-    // Steady state: from the end of the first round to the end of the last but one
-    while (u_source.accepted_bytes < ROUND && !finished)
+    // Steady state: the rounds after the first swaps have settled, up to the last round
+    while (u_source.accepted_bytes < WARM_UP * ROUND && !finished)
       @(posedge clk);
     start_cycle = board.cycle;
     start_bytes = u_source.accepted_bytes;
+    start_stalls = u_source.stalled_cycles;
+    start_idle = u_source.idle_cycles;
     while (u_source.accepted_bytes < (JOBS - 1) * ROUND && !finished)
       @(posedge clk);
     figure = (u_source.accepted_bytes - start_bytes) * 1000 / (board.cycle - start_cycle);
+    $display("steady state over %0d cycles: %0d bytes, input stalled %0d cycles, source idle %0d cycles",
+             board.cycle - start_cycle, u_source.accepted_bytes - start_bytes, u_source.stalled_cycles - start_stalls,
+             u_source.idle_cycles - start_idle);
     wait_drained(100000, "throughput");
     foreach (jobs[i])
       if (9 * jobs[i].compressed.size() > 8 * jobs[i].length)
         board.fail($sformatf("bench: throughput job %0d compressed to %0d bytes, over 8/9 of %0d", jobs[i].id,
                              jobs[i].compressed.size(), jobs[i].length));
+    if (board.verbose)
+      foreach (jobs[i])
+        $display("job %0d tunnel %0d: input %0d..%0d, output %0d..%0d", jobs[i].id, jobs[i].tunnel, jobs[i].first_cycle,
+                 jobs[i].last_cycle, jobs[i].first_output_cycle, jobs[i].done_cycle);
     $display("FIGURE bytes_per_kcycle %0d", figure);
   endtask
 
@@ -834,6 +847,9 @@ module lzs_tb;
     bytes_t mixed;
     bytes_t block;
     bytes_t long_job;
+    bytes_t phrase;
+    int loads_before;
+    int swept_before;
     Job reloaded;
     u_axi.stall_percent = 10;
     u_sink.ready_percent = 90;
@@ -859,6 +875,29 @@ module lzs_tb;
       for (int alignment = 0; alignment < 8; alignment++)
         void'(add_job(10 + (period + alignment) % 8, periodic_data(alignment, period, alignment + 8 * period + 24)));
     wait_drained(40000, "repeat periods");
+
+    // Generation wrap: sixteen tunnels in strict turn on eight engines, each job sent after the tunnel's last
+    // one has left, load on almost every job, so each engine passes its 31st load. A phrase common to all jobs
+    // matches into the loaded history only where the load rebuilt.
+    phrase = random_data(12);
+    u_axi.latency_max = 4;
+    u_axi.stall_percent = 0;
+    loads_before = board.loads_seen;
+    swept_before = board.swept_jobs;
+    u_source.after_output = 1;
+    u_source.in_order = 1;
+    for (int j = 0; j < 32; j++)
+      for (int t = 0; t < 16; t++)
+        void'(add_job(60 + t, {phrase, random_data(4)}));
+    wait_drained(100000, "generation wrap");
+    u_source.after_output = 0;
+    u_source.in_order = 0;
+    $display("generation wrap: %0d loads, %0d jobs matching only the swept variant", board.loads_seen - loads_before,
+             board.swept_jobs - swept_before);
+    if (board.swept_jobs == swept_before)
+      board.fail($sformatf("no load among %0d showed the sweep of the generation wrap", board.loads_seen - loads_before));
+    u_axi.latency_max = 32;
+    u_axi.stall_percent = 10;
 
     // Over 4 KB: a block again 2,053 bytes later aliases to offset 5 in the heads
     block = random_data(2053);

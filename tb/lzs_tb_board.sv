@@ -61,7 +61,8 @@ package lzs_tb_board_pkg;
     int open_limit;
     logic [11:0] base;
 
-    // Generation advances since reset, counted from above; past 30 a load may be the sweep
+    // Generation advances of all engines since reset, counted from above: loads seen on AXI, jobs
+    // that may have loaded an empty tunnel, and failed reads. From the 31st on, a load may be the sweep.
     int advances;
 
     // Failures end the run
@@ -161,7 +162,10 @@ package lzs_tb_board_pkg;
         end else begin
           job.kind = KIND_NORMAL;
           t.synced = 1;
-          advances++;
+
+          // An empty tunnel may load without a read, which the bench cannot see
+          if (t.history.length == 0 || t.emptied)
+            advances++;
         end
         t.next_seq = (job.seq + 1) % 65536;
         if (job.beats() > 1) begin
@@ -351,12 +355,12 @@ package lzs_tb_board_pkg;
           end
         if (difference == "") begin
           kept.push_back(t.variants[v]);
-          if (v > 0)
-            swept_jobs++;
         end else if (mismatch == "") begin
           mismatch = difference;
         end
       end
+      if (t.variants.size() > 1 && kept.size() == 1 && kept[0] == t.variants[1])
+        swept_jobs++;
       if (kept.size() == 0)
         fail($sformatf("tunnel %0d seq %0d (job %0d, %0d bytes, %s): output differs from the model: %s", t.number,
                        job.seq, job.id, job.length, t.reloaded ? "after a load" : "resident", mismatch));
@@ -427,6 +431,7 @@ package lzs_tb_board_pkg;
         fail($sformatf("read of tunnel %0d with no job waiting for it", tunnel));
       check_not_held("read", t);
       if (!t.reloaded) begin
+        advances++;
         t.reloaded = 1;
         t.reload_ambiguous = advances >= 31;
         loads_seen++;
@@ -485,12 +490,13 @@ package lzs_tb_board_pkg;
         t.writes_outstanding--;
       if (error) begin
         t.emptied = 1;
+        advances++;
         write_errors++;
       end
     endfunction
 
     function void report();
-      $display("jobs in %0d, checked %0d (exact %0d, against two variants %0d, swept %0d), records %0d, dropped by reset %0d",
+      $display("jobs in %0d, checked %0d (exact %0d, against two variants %0d, only the swept one matching %0d), records %0d, dropped by reset %0d",
                jobs_in, jobs_checked, exact_jobs, two_variant_jobs, swept_jobs, records_checked, dropped_jobs);
       $display("loads seen %0d (possibly swept %0d), jobs matching into history %0d, AXI errors read %0d write %0d",
                loads_seen, ambiguous_loads, history_match_jobs, read_errors, write_errors);

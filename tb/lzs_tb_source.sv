@@ -21,6 +21,8 @@ module lzs_tb_source (
   bit round_robin = 0;
   int open_limit = ENGINE_COUNT;
   bit hold = 0;
+  bit after_output = 0;
+  bit in_order = 0;
 
   Job waiting[$];
   Job open_jobs[$];
@@ -32,6 +34,8 @@ module lzs_tb_source (
   longint accepted_bytes;
   longint tunnel_bytes[int];
   longint last_accept_cycle = -1;
+  longint stalled_cycles;
+  longint idle_cycles;
 
   // Queue a job with the tunnel's next number, or a given one; a rule-breaking job leaves the numbering
   function automatic Job add(int tunnel, bytes_t data, int seq = -1, bit advance = 1);
@@ -58,15 +62,13 @@ module lzs_tb_source (
     return waiting.size() != 0 || open_jobs.size() != 0 || current != null;
   endfunction
 
-  // Open the oldest jobs whose tunnels are free; a rule-breaking job goes when its turn comes
+  // Open the oldest jobs whose tunnels are free, in strict order if asked, and if asked only once the
+  // tunnel's last job has left on the output; a rule-breaking job goes when its turn comes
   function automatic void open_more();
+    bit blocked[int];
     int index = 0;
-    while (index < waiting.size()) begin
+    while (index < waiting.size() && index < 64) begin
       Job job = waiting[index];
-      bit earlier = 0;
-      for (int i = 0; i < index; i++)
-        if (waiting[i].tunnel == job.tunnel)
-          earlier = 1;
       if (job.over_limit || job.second_open) begin
         if (index != 0)
           break;
@@ -80,11 +82,15 @@ module lzs_tb_source (
       end
       if (open_jobs.size() >= open_limit)
         break;
-      if (!earlier && !tunnel_open(job.tunnel)) begin
+      if (!blocked.exists(job.tunnel) && !tunnel_open(job.tunnel)
+          && !(after_output && board.tunnels[job.tunnel].expected.size() != 0)) begin
         open_jobs.push_back(job);
         waiting.delete(index);
         continue;
       end
+      if (in_order)
+        break;
+      blocked[job.tunnel] = 1;
       index++;
     end
   endfunction
@@ -135,6 +141,11 @@ module lzs_tb_source (
 
   always @(posedge clk) begin
     if (board != null) begin
+
+      if (in_valid && !in_ready)
+        stalled_cycles++;
+      if (!in_valid && busy())
+        idle_cycles++;
 
       // Accepted beat
       if (in_valid && in_ready && current != null) begin
