@@ -31,6 +31,85 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_2P_512x16_c2_bm_bist"
 
+# Port budgets. The top's lane, swap and token registers face these pins, so the wire between the levels takes
+# most of the period: 5.6 ns outside and 2.4 ns inside the partition. The ring gets half its period.
+[[timing.port]]
+name = "job_*"
+modes = ["func", "mbist"]
+input_ns = [0.0, 5.6]
+output_ns = [0.0, 5.6]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "tok_*"
+modes = ["func", "mbist"]
+input_ns = [0.0, 5.6]
+output_ns = [0.0, 5.6]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "swap_*"
+modes = ["func", "mbist"]
+input_ns = [0.0, 5.6]
+output_ns = [0.0, 5.6]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "mbist_*"
+modes = ["func", "mbist"]
+input_ns = [0.0, 5.6]
+output_ns = [0.0, 5.6]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "ring_in*"
+modes = ["func", "mbist"]
+input_ns = [0.0, 20.0]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "ring_out*"
+modes = ["func", "mbist"]
+output_ns = [0.0, 20.0]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+# Scan data is static in the functional modes; resets and clocks get only their driver
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "mbist"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "*rst_n"
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.0]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "*clk"
+modes = ["func", "mbist"]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+# In shift and capture every port is timed on the scan clocks with 18 ns outside, as at the top
+[[timing.port]]
+name = "*"
+modes = ["shift", "capture"]
+input_ns = [0.0, 18.0]
+output_ns = [0.0, 18.0]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
