@@ -31,6 +31,16 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_2P_512x16_c2_bm_bist"
 
+# The top's SRAMs, for the bench that tests the partition where it stands
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
 # Port budgets. The top's lane, swap and token registers face these pins, so the wire between the levels takes
 # most of the period: 5.6 ns outside and 2.4 ns inside the partition. The ring gets half its period.
 [[timing.port]]
