@@ -1,0 +1,17 @@
+Runs
+====
+
+One row per level and run. Slack is at the slow corner with 5% derates and the specification's
+uncertainty; hold is the fast corner's where a clock tree exists. Records of the runs that decided something
+are beside this file.
+
+====  ========  =========  ==========  ========  =========  ========  ========  =====  ============  ========
+run   commit    level      stage       WNS (ns)  TNS (ns)   hold (ns) overflow  DRC    die (um)      cells
+====  ========  =========  ==========  ========  =========  ========  ========  =====  ============  ========
+R01   e422d22   lzs_part   placement   +0.235    0          n/a       n/a       n/a    1350 x 1342   33,979
+R01   e422d22   lzs_top    placement   -0.219    -4.32      n/a       n/a       n/a    2850 x 3164   34,774
+R02   396b282   lzs_part   placement   +0.717    0          n/a       n/a       n/a    1350 x 1157   26,767
+R02   396b282   lzs_top    placement   -0.099    -0.397     n/a       n/a       n/a    2850 x 2793   34,747
+====  ========  =========  ==========  ========  =========  ========  ========  =====  ============  ========
+
+Records: R02-first-placement.rst (R01 and R02).
