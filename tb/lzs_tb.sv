@@ -190,6 +190,7 @@ module lzs_tb;
 
 
   // Ring registers of the top node (hop 0)
+  // Register addresses are those of the top (hop 0) unless marked as a partition's (hops 1 to 4)
   localparam int HOP_TOP = 0;
   localparam int REGISTER_ID = 'h00;
   localparam int REGISTER_CONTROL = 'h01;
@@ -202,7 +203,9 @@ module lzs_tb;
   localparam int REGISTER_RULE_ERRORS = 'h12;
   localparam int REGISTER_AXI_ERRORS = 'h14;
   localparam int REGISTER_SCRATCH = 'h1f;
+  localparam int REGISTER_JOBS = 'h10;
   localparam int TOP_ID = 'h54;
+  localparam int PARTITION_ID = 'h50;
   localparam int STATUS_IDLE = 0;
   localparam int STATUS_ENABLED = 1;
   localparam int STATUS_RUNNING = 2;
@@ -278,12 +281,17 @@ module lzs_tb;
     u_ring.read(hop, address, data);
   endtask
 
-  task automatic read_counter(int address, output int value);
+  // Reading the low byte takes the high byte for the next read
+  task automatic read_node_counter(int hop, int address, output int value);
     int low;
     int high;
-    ring_read(HOP_TOP, address, low);
-    ring_read(HOP_TOP, address + 1, high);
+    ring_read(hop, address, low);
+    ring_read(hop, address + 1, high);
     value = 256 * high + low;
+  endtask
+
+  task automatic read_counter(int address, output int value);
+    read_node_counter(HOP_TOP, address, value);
   endtask
 
   task automatic wait_status(int bit_index, bit value, int attempts, string what);
@@ -418,8 +426,10 @@ module lzs_tb;
     u_sink.ready_percent = 100;
     start_up();
     $display("FIGURE workload_start_ns %0d", $time);
-    for (int i = 0; i < 64; i++)
-      void'(add_job(100 + stimulus.range(0, 11), random_data(stimulus.range(256, 1536))));
+    for (int i = 0; i < 64; i++) begin
+      int tunnel = 100 + stimulus.range(0, 11);
+      void'(add_job(tunnel, random_data(stimulus.range(256, 1536))));
+    end
     wait_drained(100000, "workload");
     $display("FIGURE workload_end_ns %0d", $time);
   endtask
@@ -570,7 +580,6 @@ module lzs_tb;
     Job failed_read[2];
     Job failed_write[2];
     Job after[4];
-    int responses;
     u_axi.latency_max = 32;
     u_axi.stall_percent = 20;
     u_sink.ready_percent = 80;
@@ -612,16 +621,17 @@ module lzs_tb;
     u_axi.read_error_percent = 8;
     u_axi.write_error_percent = 8;
     u_axi.gap_percent = 10;
-    for (int i = 0; i < 48; i++)
-      void'(add_job(200 + stimulus.range(0, 11), compressible_data(stimulus.range(64, 1200), 40)));
+    for (int i = 0; i < 48; i++) begin
+      int tunnel = 200 + stimulus.range(0, 11);
+      void'(add_job(tunnel, compressible_data(stimulus.range(64, 1200), 40)));
+    end
     wait_drained(80000, "random errors");
     u_axi.read_error_percent = 0;
     u_axi.write_error_percent = 0;
     cycles(200);
-    responses = board.read_errors + board.write_errors;
     if (board.read_errors < 2 || board.write_errors < 2)
       board.fail($sformatf("bench: only %0d read and %0d write errors injected", board.read_errors, board.write_errors));
-    check_counter(REGISTER_AXI_ERRORS, responses, "AXI error");
+    check_counter(REGISTER_AXI_ERRORS, board.failed_swaps, "AXI error");
   endtask
 
   // Each reset alone in mid-traffic, and an access right after it
@@ -635,8 +645,10 @@ module lzs_tb;
     u_axi.stall_percent = 20;
     u_sink.ready_percent = 70;
     start_up();
-    for (int i = 0; i < 40; i++)
-      void'(add_job(300 + stimulus.range(0, 9), compressible_data(stimulus.range(64, 1500), 40)));
+    for (int i = 0; i < 40; i++) begin
+      int tunnel = 300 + stimulus.range(0, 9);
+      void'(add_job(tunnel, compressible_data(stimulus.range(64, 1500), 40)));
+    end
     cycles(1500);
 
     // Core reset alone; the source keeps its numbering and offers a beat in the first cycle after
@@ -657,8 +669,10 @@ module lzs_tb;
     if (value != 0)
       board.fail($sformatf("history base low byte %h after a core reset, expected 0", value));
     configure();
-    for (int i = 0; i < 24; i++)
-      void'(add_job(300 + stimulus.range(0, 9), compressible_data(stimulus.range(64, 1500), 40)));
+    for (int i = 0; i < 24; i++) begin
+      int tunnel = 300 + stimulus.range(0, 9);
+      void'(add_job(tunnel, compressible_data(stimulus.range(64, 1500), 40)));
+    end
     cycles(1500);
 
     // Ring reset alone: traffic runs on, configuration stays
@@ -682,8 +696,10 @@ module lzs_tb;
     if (value != int'(history_base[11:8]))
       board.fail($sformatf("history base high byte %h after a ring reset, expected %h", value, history_base[11:8]));
     wait_drained(80000, "traffic after the resets");
-    for (int i = 0; i < 16; i++)
-      void'(add_job(300 + stimulus.range(0, 9), compressible_data(stimulus.range(64, 800), 40)));
+    for (int i = 0; i < 16; i++) begin
+      int tunnel = 300 + stimulus.range(0, 9);
+      void'(add_job(tunnel, compressible_data(stimulus.range(64, 800), 40)));
+    end
     wait_drained(40000, "traffic after the ring reset");
   endtask
 
@@ -756,32 +772,63 @@ module lzs_tb;
   task automatic test_ring_mbist();
     int value;
     int result;
+    int jobs;
+    int expected_jobs;
     bit acknowledged;
     bit error;
     u_axi.stall_percent = 10;
     u_sink.ready_percent = 90;
     start_up();
 
-    // Top node and the four partitions by hop count
+    // Each node by hop count: identity, its own scratch value, errors for a read-only and a missing register
     ring_read(HOP_TOP, REGISTER_ID, value);
     if (value != TOP_ID)
       board.fail($sformatf("top node identifies as %h", value));
-    ring_write(HOP_TOP, REGISTER_SCRATCH, 'hA5);
-    ring_read(HOP_TOP, REGISTER_SCRATCH, value);
-    if (value != 'hA5)
-      board.fail($sformatf("top scratch register reads %h after writing a5", value));
     for (int hop = 1; hop <= 4; hop++) begin
-      u_ring.access(hop, 0, 0, 0, result, acknowledged, error);
-      if (!acknowledged)
-        board.fail($sformatf("no node answered at hop %0d", hop));
+      ring_read(hop, REGISTER_ID, value);
+      if (value != PARTITION_ID)
+        board.fail($sformatf("node at hop %0d identifies as %h", hop, value));
     end
-    u_ring.access(5, 0, 0, 0, result, acknowledged, error);
+    for (int hop = 0; hop <= 4; hop++)
+      ring_write(hop, REGISTER_SCRATCH, 'hA0 + hop);
+    for (int hop = 0; hop <= 4; hop++) begin
+      ring_read(hop, REGISTER_SCRATCH, value);
+      if (value != 'hA0 + hop)
+        board.fail($sformatf("scratch register at hop %0d reads %h, written %h", hop, value, 'hA0 + hop));
+    end
+    for (int hop = 0; hop <= 4; hop++) begin
+      u_ring.access(hop, 1, REGISTER_ID, 'h11, result, acknowledged, error);
+      if (!acknowledged || !error)
+        board.fail($sformatf("write to the identity register at hop %0d: acknowledge %0d error %0d", hop,
+                             acknowledged, error));
+      u_ring.access(hop, 0, 'h3C, 0, result, acknowledged, error);
+      if (!acknowledged || !error)
+        board.fail($sformatf("read of a missing register at hop %0d: acknowledge %0d error %0d", hop,
+                             acknowledged, error));
+    end
+    u_ring.access(5, 0, REGISTER_ID, 0, result, acknowledged, error);
     if (acknowledged)
       board.fail("a node answered at hop 5, past the last partition");
 
-    // A start while traffic runs is refused
+    // A start while enabled is refused even when idle; writing 1 clears the refused bit
+    ring_write(HOP_TOP, REGISTER_MBIST_START, 1);
+    cycles(100);
+    ring_read(HOP_TOP, REGISTER_STATUS, value);
+    if (value[STATUS_RUNNING] || !value[STATUS_REFUSED])
+      board.fail($sformatf("memory BIST start while enabled not refused (status %h)", value));
+    ring_write(HOP_TOP, REGISTER_STATUS, 'h10);
+    ring_read(HOP_TOP, REGISTER_STATUS, value);
+    if (value[STATUS_REFUSED])
+      board.fail("refused bit not cleared by writing 1");
+
+    // Traffic on all engines; a start meanwhile is refused
+    for (int hop = 1; hop <= 4; hop++) begin
+      ring_write(hop, REGISTER_JOBS, 0);
+      ring_write(hop, REGISTER_JOBS + 2, 0);
+    end
     for (int i = 0; i < 24; i++)
       void'(add_job(400 + i % 8, compressible_data(stimulus.range(200, 1200), 40)));
+    expected_jobs = 24;
     cycles(800);
     ring_write(HOP_TOP, REGISTER_MBIST_START, 1);
     cycles(100);
@@ -789,6 +836,17 @@ module lzs_tb;
     if (value[STATUS_RUNNING] || !value[STATUS_REFUSED])
       board.fail($sformatf("memory BIST start during traffic not refused (status %h)", value));
     wait_drained(40000, "traffic before memory BIST");
+    cycles(200);
+
+    // Every job is counted by exactly one engine of one partition
+    jobs = 0;
+    for (int hop = 1; hop <= 4; hop++)
+      for (int engine = 0; engine < 2; engine++) begin
+        read_node_counter(hop, REGISTER_JOBS + 2 * engine, value);
+        jobs += value;
+      end
+    if (jobs != expected_jobs)
+      board.fail($sformatf("partition job counters add up to %0d, %0d jobs ran", jobs, expected_jobs));
 
     // Disabled and idle: memory BIST runs and ends with the reset initialization
     disable_traffic();
@@ -799,12 +857,20 @@ module lzs_tb;
     wait_status(STATUS_RUNNING, 1, 10, "memory BIST running");
     wait_status(STATUS_DONE, 1, 400, "memory BIST done");
     ring_read(HOP_TOP, REGISTER_STATUS, value);
-    if (value[STATUS_REFUSED] || value[STATUS_FAILED])
+    if (value[STATUS_REFUSED] || value[STATUS_FAILED] || value[STATUS_RUNNING])
       board.fail($sformatf("memory BIST status %h", value));
     for (int i = 0; i < 4; i++) begin
       ring_read(HOP_TOP, REGISTER_MBIST_FAIL + i, value);
       if (value != 0)
         board.fail($sformatf("memory BIST fail flags %0d..%0d read %h", 8 * i, 8 * i + 7, value));
+    end
+    for (int hop = 1; hop <= 4; hop++) begin
+      ring_read(hop, REGISTER_STATUS, value);
+      if (value[3:2] != 2'b10 || value[4])
+        board.fail($sformatf("partition at hop %0d status %h after memory BIST", hop, value));
+      ring_read(hop, REGISTER_MBIST_FAIL, value);
+      if (value != 0)
+        board.fail($sformatf("partition at hop %0d memory BIST fail flags %h", hop, value));
     end
     board.core_reset();
 

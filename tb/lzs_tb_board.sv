@@ -85,6 +85,7 @@ package lzs_tb_board_pkg;
     int ambiguous_loads;
     int read_errors;
     int write_errors;
+    int failed_swaps;
     int bytes_in;
     int bytes_out;
 
@@ -361,9 +362,11 @@ package lzs_tb_board_pkg;
       end
       if (t.variants.size() > 1 && kept.size() == 1 && kept[0] == t.variants[1])
         swept_jobs++;
-      if (kept.size() == 0)
+      if (kept.size() == 0) begin
+        string placement = t.reloaded ? "after a load" : "resident";
         fail($sformatf("tunnel %0d seq %0d (job %0d, %0d bytes, %s): output differs from the model: %s", t.number,
-                       job.seq, job.id, job.length, t.reloaded ? "after a load" : "resident", mismatch));
+                       job.seq, job.id, job.length, placement, mismatch));
+      end
       t.variants = kept;
 
       // History after the job
@@ -453,7 +456,10 @@ package lzs_tb_board_pkg;
         end
     endfunction
 
+    // A load or write-back that fails counts once, however many of its responses were errors
     function void axi_read_error(int tunnel);
+      if (!tunnels[tunnel].emptied)
+        failed_swaps++;
       tunnels[tunnel].emptied = 1;
       advances++;
       read_errors++;
@@ -489,6 +495,8 @@ package lzs_tb_board_pkg;
       if (t.writes_outstanding > 0)
         t.writes_outstanding--;
       if (error) begin
+        if (!t.emptied)
+          failed_swaps++;
         t.emptied = 1;
         advances++;
         write_errors++;
