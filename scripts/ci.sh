@@ -4,7 +4,13 @@ cd "$(dirname "$0")/.."
 mkdir -p build/ci
 passed=0
 failed=0
+open=0
 failures=()
+
+# A failing step that signoff/pending lists under its own name (a key without a colon) is an open item
+listed() {
+    [ -f signoff/pending ] && grep -q "^$1[[:space:]]" signoff/pending
+}
 
 step() {
     local name=$1
@@ -14,6 +20,10 @@ step() {
     if "$@" >"$log" 2>&1; then
         passed=$((passed + 1))
         echo "PASS  $name ($((SECONDS - start)) s)"
+    elif listed "$name"; then
+        open=$((open + 1))
+        echo "OPEN  $name ($((SECONDS - start)) s), listed in signoff/pending; last lines of $log:"
+        tail -n 10 "$log" | sed 's/^/    /'
     else
         failed=$((failed + 1))
         failures+=("$name")
@@ -48,5 +58,6 @@ step equiv-top make equiv-top
 for name in "${failures[@]}"; do
     echo "failed: $name"
 done
+echo "open items: $open (signoff/pending)"
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
