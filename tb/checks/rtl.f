@@ -1,0 +1,3 @@
+rtl/lzs_pkg.sv
+-y rtl
++libext+.sv
