@@ -1,4 +1,5 @@
-# The project's own checks that run the simulator: four-state reset, scan shift and their bad inputs
+# The project's own checks: four-state reset and scan shift in the simulator, flat timing in the
+# router, chain lengths, hold-buffer area and swap time, each with its bad input
 
 CHECKS := build/checks
 CHECKS_THREADS ?= $(THREADS)
@@ -13,9 +14,11 @@ SCAN_PART_CHAINS ?= build/lzs_part/scan/chains.txt
 SCAN_TOP_CHAINS ?= build/lzs_top/scan/chains.txt
 
 .PHONY: checks check-reset-part check-reset-top check-chain-lengths check-scan-part check-scan-top
-.PHONY: checks-bad check-reset-bad check-scan-bad check-chain-lengths-bad
+.PHONY: check-hold-area check-flat-timing
+.PHONY: checks-bad check-reset-bad check-scan-bad check-chain-lengths-bad check-hold-area-bad
 
-checks: check-reset-part check-reset-top check-chain-lengths check-scan-part check-scan-top
+checks: check-reset-part check-reset-top check-chain-lengths check-scan-part check-scan-top check-hold-area \
+  check-flat-timing
 
 # One run of the simulator, judged by its exit and its PASS line
 # $(1) run name, $(2) words
@@ -96,4 +99,44 @@ check-scan-bad: $(CHECKS)/stitched/lzs_part.v $(CHECKS)/stitched/lzs_top.v
 	$(call checks_sim,scan_top_stitched,$(CHECKS_GATES) -f tb/checks/kit_top.f $(CHECKS)/stitched/lzs_top.v $(CHECKS)/stitched/lzs_part.v tb/checks/scan_top_tb.sv -f $(CHECKS)/stitched/scan_top.args --top scan_top_tb +label=lzs_top/stitched-here)
 	$(call checks_sim_bad,scan_top_no_lockup,$(CHECKS_GATES) -f tb/checks/kit_top.f $(CHECKS)/stitched/lzs_top_no_lockup.v $(CHECKS)/stitched/lzs_part.v tb/checks/scan_top_tb.sv -f $(CHECKS)/stitched/scan_top.args --top scan_top_tb +label=lzs_top/no-lockup)
 
-checks-bad: check-reset-bad check-chain-lengths-bad check-scan-bad
+# Hold-buffer area of each routed level
+HOLD_STAGE ?= final
+HOLD_LEF ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
+HOLD_AREA = python3 scripts/check_hold_area.py --lef $(HOLD_LEF)
+
+check-hold-area:
+	@$(HOLD_AREA) --level lzs_part --def build/lzs_part/$(HOLD_STAGE)/lzs_part.def; part=$$?; \
+	$(HOLD_AREA) --level lzs_top --def build/lzs_top/$(HOLD_STAGE)/lzs_top.def; top=$$?; \
+	exit $$((part | top))
+
+# The placed partition with every small buffer turned into a delay cell
+check-hold-area-bad: build/lzs_part/place/lzs_part.def
+	@mkdir -p $(CHECKS)
+	sed '/^COMPONENTS/,/^END COMPONENTS/ s/ sg13g2_buf_[12] / sg13g2_dlygate4sd3_1 /' $< > $(CHECKS)/lzs_part_delay_cells.def
+	! $(HOLD_AREA) --level lzs_part --def $(CHECKS)/lzs_part_delay_cells.def
+	@echo "PASS check-hold-area-bad: the check failed its bad input"
+
+# Flat timing across the hierarchy, one router session for each mode and corner
+FLAT_STAGE ?= final
+FLAT_MODES ?= func shift capture mbist
+FLAT_CORNERS ?= slow fast
+FLAT_TOP_NETLIST ?= build/lzs_top/$(FLAT_STAGE)/lzs_top.v
+FLAT_PART_NETLIST ?= build/lzs_part/$(FLAT_STAGE)/lzs_part.v
+FLAT_SPEF ?= build/$$level/$(FLAT_STAGE)/$${level}_$$corner.spef
+
+check-flat-timing:
+	@mkdir -p $(CHECKS)/flat; failed=0; \
+	for mode in $(FLAT_MODES); do \
+	  for corner in $(FLAT_CORNERS); do \
+	    log=$(CHECKS)/flat/$${mode}_$$corner.log; \
+	    level=lzs_top; top_spef=$(FLAT_SPEF); level=lzs_part; part_spef=$(FLAT_SPEF); \
+	    FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_PART_NETLIST=$(FLAT_PART_NETLIST) \
+	      FLAT_TOP_SPEF=$$top_spef FLAT_PART_SPEF=$$part_spef FLAT_REPORTS=$(CHECKS)/flat FLAT_THREADS=$(CHECKS_THREADS) \
+	      $(PNR) -exit scripts/check_flat_timing.tcl > $$log 2>&1 || failed=$$((failed + 1)); \
+	    grep -h -e '^PASS' -e '^FAIL' $$log || echo "FAIL flat timing $$mode/$$corner: no verdict, see $$log"; \
+	  done; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "FAIL flat timing: $$failed runs failed"; exit 1; fi; \
+	echo "PASS flat timing: every mode at every corner"
+
+checks-bad: check-reset-bad check-chain-lengths-bad check-scan-bad check-hold-area-bad
