@@ -14,18 +14,18 @@ SCAN_PART_CHAINS ?= build/lzs_part/scan/chains.txt
 SCAN_TOP_CHAINS ?= build/lzs_top/scan/chains.txt
 
 .PHONY: checks check-reset-part check-reset-top check-chain-lengths check-scan-part check-scan-top
-.PHONY: check-hold-area check-flat-timing
-.PHONY: checks-bad check-reset-bad check-scan-bad check-chain-lengths-bad check-hold-area-bad
+.PHONY: check-hold-area check-flat-timing check-swap-time
+.PHONY: checks-bad check-reset-bad check-scan-bad check-chain-lengths-bad check-hold-area-bad check-swap-time-bad
 
 checks: check-reset-part check-reset-top check-chain-lengths check-scan-part check-scan-top check-hold-area \
-  check-flat-timing
+  check-flat-timing check-swap-time
 
 # One run of the simulator, judged by its exit and its PASS line
 # $(1) run name, $(2) words
 define checks_sim
 	@mkdir -p $(CHECKS)
 	@$(CHECKS_SIM) $(2) > $(CHECKS)/$(1).log 2>&1; status=$$?; \
-	grep -h -e '^PASS' -e '^FAIL' -e 'FAIL ' -e '^unknown' -e '^chain' -e '^note' $(CHECKS)/$(1).log; \
+	grep -h -e '^PASS' -e '^FAIL' -e 'FAIL ' -e '^unknown' -e '^chain' -e '^swap' -e '^note' $(CHECKS)/$(1).log; \
 	if [ $$status -ne 0 ] || ! grep -q '^PASS' $(CHECKS)/$(1).log; then \
 	  echo "FAIL $(1): exit $$status, see $(CHECKS)/$(1).log"; exit 1; fi
 endef
@@ -139,4 +139,14 @@ check-flat-timing:
 	if [ $$failed -ne 0 ]; then echo "FAIL flat timing: $$failed runs failed"; exit 1; fi; \
 	echo "PASS flat timing: every mode at every corner"
 
-checks-bad: check-reset-bad check-chain-lengths-bad check-scan-bad check-hold-area-bad
+# Swap time at the top, on the RTL, against chip memory at the latency the budget assumes
+SWAP_TIME = -f tb/checks/kit_top.f -f tb/checks/rtl.f tb/checks/swap_axi.sv tb/checks/swap_time_tb.sv --top swap_time_tb
+
+check-swap-time:
+	$(call checks_sim,swap_time,$(SWAP_TIME) +swaps=8)
+
+# Chip memory slower than the budget assumes
+check-swap-time-bad:
+	$(call checks_sim_bad,swap_time_bad,$(SWAP_TIME) +swaps=2 +latency=64)
+
+checks-bad: check-reset-bad check-chain-lengths-bad check-scan-bad check-hold-area-bad check-swap-time-bad
