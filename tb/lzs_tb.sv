@@ -583,6 +583,7 @@ module lzs_tb;
     u_axi.latency_max = 32;
     u_axi.stall_percent = 20;
     u_sink.ready_percent = 80;
+    u_source.gap_percent = 15;
     start_up();
 
     // Errors on the load: the job runs on an empty history and says so
@@ -644,6 +645,7 @@ module lzs_tb;
     u_axi.latency_max = 32;
     u_axi.stall_percent = 20;
     u_sink.ready_percent = 70;
+    u_source.gap_percent = 25;
     start_up();
     for (int i = 0; i < 40; i++) begin
       int tunnel = 300 + stimulus.range(0, 9);
@@ -652,11 +654,13 @@ module lzs_tb;
     cycles(1500);
 
     // Core reset alone; the source keeps its numbering and offers a beat in the first cycle after
+    u_source.gap_percent = 0;
     core_reset(20);
     release_cycle = board.cycle;
     @(posedge clk);
     if (!in_valid)
       board.fail("bench: no beat offered in the first cycle after the core reset");
+    u_source.gap_percent = 25;
     cycles(700);
     if (u_source.last_accept_cycle >= release_cycle)
       board.fail("input accepted after a core reset before the ring enabled the subsystem");
@@ -919,6 +923,7 @@ module lzs_tb;
     Job reloaded;
     u_axi.stall_percent = 10;
     u_sink.ready_percent = 90;
+    u_source.gap_percent = 10;
     start_up();
 
     // Loaded words of zeros: both rebuild positions of a word hash alike
