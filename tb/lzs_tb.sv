@@ -217,10 +217,10 @@ module lzs_tb;
   Random stimulus;
   string test_name;
   int seed;
-  longint cycle_limit;
-  bit checks_armed;
-  bit core_quiet;
-  bit finished;
+  longint cycle_limit = 200000;
+  bit checks_armed = 0;
+  bit core_quiet = 1;
+  bit finished = 0;
   logic [11:0] history_base;
 
   // Clocks; the ring clock runs at an odd phase to the core clock

@@ -54,7 +54,7 @@ module lzs_tb_axi (
   int write_error_percent = 0;
   logic [1:0] read_error_next[int];
   logic [1:0] write_error_next[int];
-  bit error_kind;
+  bit error_kind = 0;
 
   logic [127:0] memory[int];
   burst_t reads[$];
@@ -62,16 +62,16 @@ module lzs_tb_axi (
   burst_t responses[$];
   longint response_time[$];
   logic [144:0] write_data[$];
-  int read_bursts;
+  int read_bursts = 0;
   longint last_burst_cycle = -1;
-  int write_bursts;
+  int write_bursts = 0;
 
   // Held requests must stay stable
-  logic        ar_held;
+  logic        ar_held = 1'b0;
   logic [42:0] ar_last;
-  logic        aw_held;
+  logic        aw_held = 1'b0;
   logic [42:0] aw_last;
-  logic        w_held;
+  logic        w_held = 1'b0;
   logic [144:0] w_last;
 
   function automatic logic [127:0] fill(logic [31:0] address);

@@ -5,23 +5,23 @@ package lzs_tb_board_pkg;
   import lzs_ref_pkg::*;
 
   class Tunnel;
-    int number;
+    int number = 0;
     History history;
     lzs_ref_engine variants[$];
-    bit synced;
-    int next_seq;
-    int source_seq;
+    bit synced = 0;
+    int next_seq = 0;
+    int source_seq = 0;
     Job expected[$];
-    bit open;
+    bit open = 0;
 
     // Load seen on AXI since the tunnel's last job
-    bit reloaded;
-    bit reload_ambiguous;
+    bit reloaded = 0;
+    bit reload_ambiguous = 0;
     int read_blocks[$];
 
     // An AXI error emptied the history since the last job
-    bit emptied;
-    int writes_outstanding;
+    bit emptied = 0;
+    int writes_outstanding = 0;
 
     function new(int value);
       number = value;
@@ -56,38 +56,38 @@ package lzs_tb_board_pkg;
   class Board;
     Tunnel tunnels[TUNNEL_COUNT];
     Decoder decoder = new();
-    longint cycle;
-    int open_jobs;
-    int open_limit;
+    longint cycle = 0;
+    int open_jobs = 0;
+    int open_limit = 0;
     logic [11:0] base;
 
     // Generation advances of all engines since reset, counted from above: loads seen on AXI, jobs
     // that may have loaded an empty tunnel, and failed reads. From the 31st on, a load may be the sweep.
-    int advances;
+    int advances = 0;
 
     // Failures end the run
-    int error_count;
+    int error_count = 0;
     string first_error;
-    bit verbose;
-    longint last_progress;
+    bit verbose = 0;
+    longint last_progress = 0;
 
     // Coverage of the comparison
-    int jobs_in;
-    int jobs_checked;
-    int exact_jobs;
-    int two_variant_jobs;
-    int swept_jobs;
-    int history_match_jobs;
-    int records_checked;
-    int dropped_jobs;
-    int words_out;
-    int loads_seen;
-    int ambiguous_loads;
-    int read_errors;
-    int write_errors;
-    int failed_swaps;
-    int bytes_in;
-    int bytes_out;
+    int jobs_in = 0;
+    int jobs_checked = 0;
+    int exact_jobs = 0;
+    int two_variant_jobs = 0;
+    int swept_jobs = 0;
+    int history_match_jobs = 0;
+    int records_checked = 0;
+    int dropped_jobs = 0;
+    int words_out = 0;
+    int loads_seen = 0;
+    int ambiguous_loads = 0;
+    int read_errors = 0;
+    int write_errors = 0;
+    int failed_swaps = 0;
+    int bytes_in = 0;
+    int bytes_out = 0;
 
     function new();
       for (int t = 0; t < TUNNEL_COUNT; t++)

@@ -51,8 +51,8 @@ package lzs_tb_pkg;
   // History of one tunnel as the bench knows it from the job input
   class History;
     logic [7:0] data[HISTORY_BYTES];
-    int position;
-    int length;
+    int position = 0;
+    int length = 0;
 
     function new();
       clear();
@@ -96,17 +96,17 @@ package lzs_tb_pkg;
   class Decoded;
     string error;
     bytes_t data;
-    int literal_count;
-    int match_count;
-    int history_matches;
-    int longest;
-    int bits;
+    int literal_count = 0;
+    int match_count = 0;
+    int history_matches = 0;
+    int longest = 0;
+    int bits = 0;
   endclass
 
   // Independent LZS decoder; reads the stream MSB first, bit 7 of each byte first
   class Decoder;
     bytes_t stream;
-    int bit_index;
+    int bit_index = 0;
 
     function int remaining();
       return stream.size() * 8 - bit_index;
@@ -259,31 +259,31 @@ package lzs_tb_pkg;
   } job_kind_t;
 
   class Job;
-    int id;
-    int tunnel;
-    int seq;
-    int length;
+    int id = 0;
+    int tunnel = 0;
+    int seq = 0;
+    int length = 0;
     bytes_t data;
 
     // Deliberate input-rule breaks, which the source then sends on purpose
-    bit second_open;
-    bit over_limit;
+    bit second_open = 0;
+    bit over_limit = 0;
 
     // Filled when the first beat is accepted
     job_kind_t kind;
-    bit order_free;
-    longint first_cycle;
-    longint last_cycle;
-    int beats_sent;
+    bit order_free = 0;
+    longint first_cycle = 0;
+    longint last_cycle = 0;
+    int beats_sent = 0;
 
     // Output as received
     bytes_t compressed;
-    int words;
-    int status;
-    longint first_output_cycle;
-    longint done_cycle;
-    bit after_load;
-    int history_matches;
+    int words = 0;
+    int status = 0;
+    longint first_output_cycle = 0;
+    longint done_cycle = 0;
+    bit after_load = 0;
+    int history_matches = 0;
 
     function new(int id_value, int tunnel_value, int seq_value, const ref bytes_t bytes);
       id = id_value;

@@ -13,10 +13,10 @@ module lzs_tb_ring (
   localparam int NODES = 5;
 
   Board board;
-  int frames;
-  int timeouts;
-  int retries;
-  bit retry;
+  int frames = 0;
+  int timeouts = 0;
+  int retries = 0;
+  bit retry = 0;
 
   initial begin
     ring_in_data = 8'h00;

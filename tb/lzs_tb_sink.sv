@@ -21,8 +21,8 @@ module lzs_tb_sink (
   // Settings from the test
   int ready_percent = 100;
 
-  logic        held;
-  logic [107:0] held_word;
+  logic        held = 1'b0;
+  logic [107:0] held_word = '0;
 
   initial out_ready = 1'b0;
 
@@ -35,7 +35,7 @@ module lzs_tb_sink (
       held <= out_valid && !out_ready && rst_n;
       held_word <= {out_data, out_tunnel, out_seq, out_bytes, out_last, out_status};
 
-      if (out_valid && out_ready) begin
+      if (out_valid && out_ready && rst_n) begin
         board.note($sformatf("word tunnel %0d seq %0d bytes %0d last %0d", out_tunnel, out_seq, out_bytes, out_last));
         if ($isunknown({out_data, out_tunnel, out_seq, out_bytes, out_last, out_status}))
           board.fail("output word has unknown bits");

@@ -27,15 +27,15 @@ module lzs_tb_source (
   Job waiting[$];
   Job open_jobs[$];
   Job current;
-  int current_beat;
-  int turn;
+  int current_beat = 0;
+  int turn = 0;
   int next_id = 1;
-  longint accepted_beats;
-  longint accepted_bytes;
+  longint accepted_beats = 0;
+  longint accepted_bytes = 0;
   longint tunnel_bytes[int];
   longint last_accept_cycle = -1;
-  longint stalled_cycles;
-  longint idle_cycles;
+  longint stalled_cycles = 0;
+  longint idle_cycles = 0;
 
   // Queue a job with the tunnel's next number, or a given one; a rule-breaking job leaves the numbering
   function automatic Job add(int tunnel, bytes_t data, int seq = -1, bit advance = 1);
@@ -137,7 +137,7 @@ module lzs_tb_source (
     current = null;
   endfunction
 
-  int bytes;
+  int bytes = 0;
 
   always @(posedge clk) begin
     if (board != null) begin
