@@ -3,6 +3,7 @@
 include tools/tools.mk
 include tools/sim.mk
 -include tools/equiv.mk
+-include tools/checks.mk
 -include flow/flow.mk
 
 SHELL := /bin/bash
