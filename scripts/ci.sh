@@ -51,6 +51,16 @@ step place-top make place-top
 step check-floorplan-top make check-floorplan-top
 step early-top make early-top
 
+# The project's own checks: reset from X, scan shift through every chain, chain lengths, swap time,
+# and each of them on a bad input
+step check-reset-part make check-reset-part
+step check-reset-top make check-reset-top
+step check-chain-lengths make check-chain-lengths
+step check-scan-part make check-scan-part
+step check-scan-top make check-scan-top
+step check-swap-time make check-swap-time
+step checks-bad make checks-bad
+
 # Last netlist against the RTL
 step equiv-part make equiv-part
 step equiv-top make equiv-top
