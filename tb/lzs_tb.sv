@@ -13,8 +13,8 @@ module lzs_tb;
   logic scan_clk_p1 = 1'b0;
   logic scan_clk_p2 = 1'b0;
   logic scan_clk_p3 = 1'b0;
-  logic rst_n = 1'b0;
-  logic ring_rst_n = 1'b0;
+  logic rst_n = 1'b1;
+  logic ring_rst_n = 1'b1;
   real period_ns = 8.0;
 
   // Ports
@@ -320,8 +320,9 @@ module lzs_tb;
     wait_status(STATUS_ENABLED, 0, 20, "disable");
   endtask
 
-  // Both resets together, then configuration
+  // Both resets fall after time 0, so asynchronous resets act before the first clock edge
   task automatic start_up();
+    #1;
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
     core_quiet = 1;
