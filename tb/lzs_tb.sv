@@ -369,7 +369,7 @@ module lzs_tb;
     return data;
   endfunction
 
-  // Literals mixed with copies from earlier in the job (about 60% of the input size)
+  // Literals mixed with copies from earlier in the job, well under 8/9 of the input once compressed
   function automatic bytes_t compressible_data(int count, int copy_percent);
     bytes_t data;
     while (data.size() < count) begin
@@ -486,6 +486,9 @@ module lzs_tb;
     Job swapping;
     Job waiting_job;
     Job last_round[$];
+    int writebacks[ENGINE_COUNT];
+    int outgoing_writes;
+    bytes_t through_history;
     int resident_lengths[5] = '{2048 + 333, 700, 2048 + 1111, 1500, 2048 + 5};
     longint window_start;
     longint bytes_start;
@@ -519,6 +522,43 @@ module lzs_tb;
     for (int i = 0; i < 3; i++)
       void'(add_job(50 + i, compressible_data(700, 40)));
     wait_drained(40000, "swaps across positions");
+
+    // One engine reads a full history at P 1000 out while it loads one at P 8, then the outgoing tunnel's
+    // next job runs through its whole history
+    void'(add_job(91, random_data(2048 + 8)));
+    wait_drained(20000, "incoming history");
+    evict_all(100, 64);
+    foreach (writebacks[t])
+      writebacks[t] = board.tunnels[100 + t].write_bursts;
+    void'(add_job(90, random_data(2048 + 1000)));
+    wait_drained(20000, "outgoing history");
+    for (int t = 0; t < ENGINE_COUNT; t++)
+      if (board.tunnels[100 + t].write_bursts == writebacks[t])
+        void'(add_job(100 + t, random_data(16)));
+    wait_drained(20000, "engines touched");
+    outgoing_writes = board.tunnels[90].write_bursts;
+    void'(add_job(91, random_data(16)));
+    wait_drained(20000, "swap on one engine");
+    if (board.tunnels[90].write_bursts == outgoing_writes)
+      board.fail("bench: tunnel 91 did not take the engine of tunnel 90");
+    through_history.delete();
+    for (int distance = 2047; distance >= 1; distance--)
+      through_history.push_back(board.tunnels[90].history.data[(board.tunnels[90].history.position - distance + 2048) % 2048]);
+    again = add_job(90, through_history);
+    wait_drained(20000, "job through the outgoing history");
+    expect_reloaded(again, "job through the outgoing history");
+
+    // A late write response: the tunnel's next job must not load before it
+    u_axi.response_min = 600;
+    u_axi.response_max = 600;
+    evict_all(110, 64);
+    again = add_job(90, compressible_data(200, 40));
+    wait_drained(20000, "job behind a late write response");
+    u_axi.response_min = 1;
+    u_axi.response_max = 8;
+    expect_reloaded(again, "job behind a late write response");
+    if (again.first_cycle > board.tunnels[90].last_response_cycle)
+      board.fail("bench: the write response of tunnel 90 came before its next job");
 
     // Seven resident tunnels stream while an eighth job swaps in
     void'(add_job(77, random_data(64)));
@@ -743,6 +783,18 @@ module lzs_tb;
     sequence_errors++;
     wait_drained(20000, "sequence error behind a parked job");
     expect_reloaded(job, "parked job ahead of an error record");
+
+    // A direct record held at the output while the tunnel's next job is loaded and compressed behind it
+    void'(add_job(6, compressible_data(200, 40)));
+    wait_drained(20000, "direct record setup");
+    evict_all(60, 256);
+    u_sink.ready_percent = 0;
+    void'(u_source.add(6, random_data(8), board.tunnels[6].source_seq + 4));
+    void'(add_job(6, compressible_data(100, 40)));
+    sequence_errors++;
+    cycles(1500);
+    u_sink.ready_percent = 60;
+    wait_drained(20000, "direct record ahead of a later job");
 
     // A ninth open job
     for (int t = 40; t < 48; t++)

@@ -50,6 +50,8 @@ module lzs_tb_axi (
   int latency_max = 32;
   int stall_percent = 20;
   int gap_percent = 0;
+  int response_min = 1;
+  int response_max = 8;
   int read_error_percent = 0;
   int write_error_percent = 0;
   logic [1:0] read_error_next[int];
@@ -226,7 +228,7 @@ module lzs_tb_axi (
         writes[0].sent++;
         if (final_beat) begin
           responses.push_back(writes[0]);
-          response_time.push_back(board.cycle + longint'(random.range(1, 8)));
+          response_time.push_back(board.cycle + longint'(random.range(response_min, response_max)));
           void'(writes.pop_front());
         end
       end

@@ -22,6 +22,8 @@ package lzs_tb_board_pkg;
     // An AXI error emptied the history since the last job
     bit emptied = 0;
     int writes_outstanding = 0;
+    int write_bursts = 0;
+    longint last_response_cycle = 0;
 
     function new(int value);
       number = value;
@@ -469,6 +471,7 @@ package lzs_tb_board_pkg;
       Tunnel t = tunnels[tunnel];
       check_not_held("write-back", t);
       t.writes_outstanding++;
+      t.write_bursts++;
     endfunction
 
     function void axi_write_beat(int tunnel, int block, logic [127:0] data, logic [15:0] strobe);
@@ -492,6 +495,7 @@ package lzs_tb_board_pkg;
 
     function void axi_write_response(int tunnel, bit error);
       Tunnel t = tunnels[tunnel];
+      t.last_response_cycle = cycle;
       if (t.writes_outstanding > 0)
         t.writes_outstanding--;
       if (error) begin
