@@ -30,12 +30,16 @@ module lzs_dispatch
   input  logic [DESCRIPTORS-1:0]               desc_rejected,
   input  logic [DESCRIPTORS-1:0]               desc_region_full,
   input  logic [NUM_ENGINES-1:0]               engine_desc_bound,
+  input  logic [DESCRIPTORS-1:0]               desc_pass_ready,
+  input  logic [DESCRIPTORS-1:0][2:0]          desc_engine,
+  input  logic                                 drain_wanted,
   output logic                                 desc_alloc,
   output logic                                 desc_alloc_open,
   output logic                                 record_alloc,
   output logic                                 park_write,
   output logic [2:0]                           park_desc,
   output logic [63:0]                          park_data,
+  output logic                                 park_pass,
   output logic                                 desc_close,
   output logic [2:0]                           desc_close_index,
 
@@ -176,6 +180,8 @@ module lzs_dispatch
   logic                       new_desc;
   logic                       lane_beat;
   logic                       park_beat;
+  logic                       pass_beat;
+  logic [2:0]                 pass_engine;
   logic                       to_lane;
   logic [2:0]                 lane_engine;
   logic                       stall;
@@ -268,16 +274,23 @@ module lzs_dispatch
   assign lane_beat = hit & (hit_mode == MODE_LANE);
   assign park_beat = hit & (hit_mode == MODE_PARK) & ~desc_rejected[hit_target];
 
+  // A parked job that has caught up sends its beat to the lane when the engine has a credit;
+  // without one the beat is parked as before, so passing never stalls the input.
+  assign pass_engine = desc_engine[hit_target];
+  assign pass_beat = park_beat & desc_pass_ready[hit_target] & (credit[pass_engine] != '0);
+
   assign to_lane = fast_job | fast_record | lane_beat;
   assign lane_engine = hit ? hit_target : engine_index;
   assign record_status = rule_reject ? STATUS_REJECT_RULE : STATUS_REJECT_SEQUENCE;
 
-  // A beat waits for a lane credit, a free job descriptor or room in its park region. A
-  // record finds no record descriptor only when four records already wait, and is then
-  // counted but not sent, so that a stream of rejected jobs never stalls the input.
+  // A beat waits for a lane credit, a free job descriptor or room in its park region, and a
+  // beat to be parked also waits while a drain wants the RAM port. A record finds no record
+  // descriptor only when four records already wait, and is then counted but not sent, so
+  // that a stream of rejected jobs never stalls the input.
   assign stall = (to_lane & (credit[lane_engine] == '0))
                  | (new_desc & ~rule_reject & ~desc_free)
-                 | (park_beat & desc_region_full[hit_target]);
+                 | (park_beat & desc_region_full[hit_target])
+                 | (drain_wanted & ((new_desc & ~rule_reject) | (park_beat & ~desc_pass_ready[hit_target])));
   assign beat_take = beat_valid & ~stall;
 
   // New open-jobs entry
@@ -301,7 +314,8 @@ module lzs_dispatch
   assign desc_alloc = beat_take & new_desc & ~rule_reject;
   assign desc_alloc_open = ~last;
   assign record_alloc = beat_take & new_desc & rule_reject & record_free;
-  assign park_write = beat_take & ((new_desc & ~rule_reject) | park_beat);
+  assign park_write = beat_take & ((new_desc & ~rule_reject) | (park_beat & ~pass_beat));
+  assign park_pass = beat_take & pass_beat;
   assign park_desc = hit ? hit_target : desc_free_index;
   assign park_data = beat_data;
   assign desc_close = beat_take & hit & last & (hit_mode == MODE_PARK);
@@ -444,6 +458,7 @@ module lzs_dispatch
         credit[n] <= credit[n]
                      + CREDIT_W'(job_credit[n])
                      - CREDIT_W'(beat_take && to_lane && lane_engine == n[2:0])
+                     - CREDIT_W'(beat_take && pass_beat && pass_engine == n[2:0])
                      - CREDIT_W'(drain_issue && drain_issue_engine == n[2:0]);
       end
     end
@@ -517,9 +532,9 @@ module lzs_dispatch
       fast_status <= '0;
     end else begin
       for (int n = 0; n < N; n++) begin
-        fast_hot[n] <= beat_take & to_lane & (lane_engine == n[2:0]);
+        fast_hot[n] <= beat_take & ((to_lane & (lane_engine == n[2:0])) | (pass_beat & (pass_engine == n[2:0])));
       end
-      if (beat_take && to_lane) begin
+      if (beat_take && (to_lane || pass_beat)) begin
         fast_data <= beat_data;
         fast_count <= fast_record ? 4'd0 : count;
         fast_first <= first;

@@ -2,8 +2,9 @@
 // Each of the eight job descriptors owns a 32-beat region of the descriptor RAM, used as a
 // ring, and records the job's tunnel, sequence number, length and state. A descriptor is
 // checked by the sequencer, then bound to an engine, and its parked beats drain into that
-// engine's lane through the RAM and its output register. A job that fails its check keeps
-// its descriptor as a zero-length record until the record has left and the job is closed.
+// engine's lane through the RAM and its output register; once none is left, the job's later
+// beats pass straight to the lane. A job that fails its check keeps its descriptor as a
+// zero-length record until the record has left and the job is closed.
 // Records of jobs rejected on arrival take one of four record descriptors, which hold no
 // region, so that a record waiting behind an open job never keeps a job out of the park.
 module lzs_park
@@ -27,6 +28,9 @@ module lzs_park
   output logic [DESCRIPTORS-1:0]               desc_rejected,
   output logic [DESCRIPTORS-1:0]               desc_region_full,
   output logic [NUM_ENGINES-1:0]               engine_desc_bound,
+  output logic [DESCRIPTORS-1:0]               desc_pass_ready,
+  output logic [DESCRIPTORS-1:0][2:0]          desc_engine,
+  output logic                                 drain_wanted,
   output logic                                 record_free,
   input  logic                                 desc_alloc,
   input  logic                                 desc_alloc_open,
@@ -34,6 +38,7 @@ module lzs_park
   input  logic                                 park_write,
   input  logic [2:0]                           park_desc,
   input  logic [63:0]                          park_data,
+  input  logic                                 park_pass,
   input  logic                                 desc_close,
   input  logic [2:0]                           desc_close_index,
 
@@ -123,6 +128,8 @@ module lzs_park
   logic [PTR_W-1:0]    read_ptr [D];
   logic [PTR_W:0]      parked [D];
   logic [LEN_W-1:0]    remaining [D];
+  logic [D-1:0]        pass_ready;
+  logic                drain_ready_q;
 
   logic [A-1:0]        valid;
   logic [A-1:0]        tunnel_match;
@@ -441,6 +448,9 @@ module lzs_park
           read_ptr[d] <= read_ptr[d] + 1'b1;
           remaining[d] <= remaining[d] - LEN_W'(drain_beat_count(remaining[d]));
         end
+        if (park_pass && park_desc == d[2:0]) begin
+          remaining[d] <= remaining[d] - LEN_W'(drain_beat_count(remaining[d]));
+        end
         parked[d] <= parked[d]
                      + (PTR_W+1)'(park_write && park_desc == d[2:0])
                      - (PTR_W+1)'(issue_hot[d] && !record[d]);
@@ -453,6 +463,48 @@ module lzs_park
           read_ptr[d] <= write_ptr[d];
         end
       end
+    end
+  end
+
+  // Pass-through. Once a bound job has drained every parked beat, its later beats go
+  // straight to the lane and skip the RAM, so a tunnel that waited for its swap costs no
+  // RAM cycles once it has caught up. The flag is registered, and it is set only when no
+  // beat of the job is parked, being written or in the drain pipe's first stage, so the
+  // passed beat reaches the lane after every drained one.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pass_ready <= '0;
+    end else begin
+      for (int d = 0; d < D; d++) begin
+        pass_ready[d] <= (state[d] == STATE_BOUND)
+                         & ~record[d]
+                         & ~retire[d]
+                         & ~initialize
+                         & drained[d]
+                         & ~(park_write & (park_desc == d[2:0]))
+                         & ~issue_hot[d]
+                         & ~engine_loading[engine[d]]
+                         & ~engine_lane_open[engine[d]];
+      end
+    end
+  end
+
+  // A bound job with parked beats and a credit asks the dispatcher to hold back parked
+  // beats for a cycle, so that feeding an engine wins the RAM port over parking more input.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drain_ready_q <= 1'b0;
+    end else begin
+      drain_ready_q <= |ready;
+    end
+  end
+
+  assign drain_wanted = drain_ready_q;
+
+  always_comb begin
+    for (int d = 0; d < D; d++) begin
+      desc_pass_ready[d] = pass_ready[d];
+      desc_engine[d] = engine[d];
     end
   end
 
@@ -576,6 +628,8 @@ module lzs_park
 `ifndef SYNTHESIS
   park_never_overflows: assert property (@(posedge clk) disable iff (!rst_n)
     !(park_write && desc_region_full[park_desc]));
+  pass_only_when_drained: assert property (@(posedge clk) disable iff (!rst_n)
+    !(park_pass && (park_write || !drained[{1'b0, park_desc}] || state[{1'b0, park_desc}] != STATE_BOUND)));
   alloc_only_when_free: assert property (@(posedge clk) disable iff (!rst_n)
     !(desc_alloc && !desc_free) && !(record_alloc && !record_free));
 `endif

@@ -130,6 +130,9 @@ module lzs_top
   logic [DESCRIPTORS-1:0]       desc_rejected;
   logic [DESCRIPTORS-1:0]       desc_region_full;
   logic [N-1:0]                 engine_desc_bound;
+  logic [DESCRIPTORS-1:0]       desc_pass_ready;
+  logic [DESCRIPTORS-1:0][2:0]  desc_engine;
+  logic                         drain_wanted;
   logic                         record_free;
   logic                         desc_alloc;
   logic                         desc_alloc_open;
@@ -137,6 +140,7 @@ module lzs_top
   logic                         park_write;
   logic [2:0]                   park_desc;
   logic [63:0]                  park_data;
+  logic                         park_pass;
   logic                         desc_close;
   logic [2:0]                   desc_close_index;
   logic                         drain_issue;
@@ -379,6 +383,9 @@ module lzs_top
     .desc_rejected(desc_rejected),
     .desc_region_full(desc_region_full),
     .engine_desc_bound(engine_desc_bound),
+    .desc_pass_ready(desc_pass_ready),
+    .desc_engine(desc_engine),
+    .drain_wanted(drain_wanted),
     .record_free(record_free),
     .desc_alloc(desc_alloc),
     .desc_alloc_open(desc_alloc_open),
@@ -386,6 +393,7 @@ module lzs_top
     .park_write(park_write),
     .park_desc(park_desc),
     .park_data(park_data),
+    .park_pass(park_pass),
     .desc_close(desc_close),
     .desc_close_index(desc_close_index),
     .drain_issue(drain_issue),
@@ -466,6 +474,9 @@ module lzs_top
     .desc_rejected(desc_rejected),
     .desc_region_full(desc_region_full),
     .engine_desc_bound(engine_desc_bound),
+    .desc_pass_ready(desc_pass_ready),
+    .desc_engine(desc_engine),
+    .drain_wanted(drain_wanted),
     .record_free(record_free),
     .desc_alloc(desc_alloc),
     .desc_alloc_open(desc_alloc_open),
@@ -473,6 +484,7 @@ module lzs_top
     .park_write(park_write),
     .park_desc(park_desc),
     .park_data(park_data),
+    .park_pass(park_pass),
     .desc_close(desc_close),
     .desc_close_index(desc_close_index),
     .check_valid(check_valid),
