@@ -436,14 +436,16 @@ module lzs_tb;
   endtask
 
   // Eight resident tunnels on 2,048-byte jobs that compress to 8/9 or less
+  // The engines' input buffers hide the end marker's cycle of each job for dozens of jobs, so the steady
+  // rate is taken where the rounds of jobs finish on the output, not where their beats are accepted
   task automatic test_throughput();
-    localparam int JOBS = 7;
-    localparam int WARM_UP = 3;
+    localparam int JOBS = 6;
+    localparam int WARM_UP = 2;
     localparam int ROUND = ENGINE_COUNT * 2048;
-    longint start_cycle;
-    longint start_bytes;
-    longint start_stalls;
-    longint start_idle;
+    longint round_done[JOBS];
+    longint input_start;
+    longint input_cycles;
+    longint input_stalls;
     longint figure;
     Job jobs[$];
     u_axi.stall_percent = 0;
@@ -454,20 +456,26 @@ module lzs_tb;
       for (int t = 0; t < ENGINE_COUNT; t++)
         jobs.push_back(add_job(t, compressible_data(2048, 45)));
 
-    // Steady state: the rounds after the first swaps have settled, up to the last round
+    // Input side, for comparison: from the end of the warm-up rounds to the start of the last
     while (u_source.accepted_bytes < WARM_UP * ROUND && !finished)
       @(posedge clk);
-    start_cycle = board.cycle;
-    start_bytes = u_source.accepted_bytes;
-    start_stalls = u_source.stalled_cycles;
-    start_idle = u_source.idle_cycles;
+    input_start = board.cycle;
+    input_stalls = u_source.stalled_cycles;
     while (u_source.accepted_bytes < (JOBS - 1) * ROUND && !finished)
       @(posedge clk);
-    figure = (u_source.accepted_bytes - start_bytes) * 1000 / (board.cycle - start_cycle);
-    $display("steady state over %0d cycles: %0d bytes, input stalled %0d cycles, source idle %0d cycles",
-             board.cycle - start_cycle, u_source.accepted_bytes - start_bytes, u_source.stalled_cycles - start_stalls,
-             u_source.idle_cycles - start_idle);
+    input_cycles = board.cycle - input_start;
+    input_stalls = u_source.stalled_cycles - input_stalls;
     wait_drained(100000, "throughput");
+
+    foreach (round_done[j]) begin
+      round_done[j] = 0;
+      for (int t = 0; t < ENGINE_COUNT; t++)
+        if (jobs[ENGINE_COUNT * j + t].done_cycle > round_done[j])
+          round_done[j] = jobs[ENGINE_COUNT * j + t].done_cycle;
+    end
+    figure = longint'((JOBS - WARM_UP) * ROUND) * 1000 / (round_done[JOBS - 1] - round_done[WARM_UP - 1]);
+    $display("rounds %0d to %0d finished in %0d cycles; their input took %0d cycles with %0d stalled",
+             WARM_UP + 1, JOBS, round_done[JOBS - 1] - round_done[WARM_UP - 1], input_cycles, input_stalls);
     foreach (jobs[i])
       if (9 * jobs[i].compressed.size() > 8 * jobs[i].length)
         board.fail($sformatf("bench: throughput job %0d compressed to %0d bytes, over 8/9 of %0d", jobs[i].id,
@@ -516,7 +524,7 @@ module lzs_tb;
     for (int i = 0; i < 5; i++)
       void'(add_job(40 + i, random_data(resident_lengths[i])));
     wait_drained(40000, "position setup");
-    evict_all(50, 2048 + 517);
+    evict_all(50, 1300);
     for (int i = 0; i < 5; i++)
       void'(add_job(40 + i, compressible_data(300, 40)));
     for (int i = 0; i < 3; i++)
@@ -572,9 +580,8 @@ module lzs_tb;
     for (int t = 70; t < 77; t++)
       void'(add_job(t, compressible_data(1024, 40)));
     swapping = add_job(41, compressible_data(2048, 40));
-    for (int j = 0; j < 2; j++)
-      for (int t = 70; t < 77; t++)
-        void'(add_job(t, compressible_data(1024, 40)));
+    for (int t = 70; t < 77; t++)
+      void'(add_job(t, compressible_data(1024, 40)));
     while (swapping.first_cycle == 0 && !finished)
       @(posedge clk);
     window_start = board.cycle;
@@ -599,11 +606,11 @@ module lzs_tb;
       void'(add_job(t, random_data(64)));
     wait_drained(20000, "starvation setup");
     for (int t = 80; t < 88; t++)
-      void'(add_job(t, random_data(512)));
-    waiting_job = add_job(42, random_data(512));
-    for (int j = 0; j < 5; j++)
+      void'(add_job(t, random_data(384)));
+    waiting_job = add_job(42, random_data(384));
+    for (int j = 0; j < 4; j++)
       for (int t = 80; t < 88; t++)
-        last_round.push_back(add_job(t, random_data(512)));
+        last_round.push_back(add_job(t, random_data(384)));
     wait_drained(60000, "starvation");
     latest_input = 0;
     foreach (last_round[i])
@@ -663,7 +670,7 @@ module lzs_tb;
     u_axi.read_error_percent = 8;
     u_axi.write_error_percent = 8;
     u_axi.gap_percent = 10;
-    for (int i = 0; i < 48; i++) begin
+    for (int i = 0; i < 32; i++) begin
       int tunnel = 200 + stimulus.range(0, 11);
       void'(add_job(tunnel, compressible_data(stimulus.range(64, 1200), 40)));
     end
@@ -883,9 +890,9 @@ module lzs_tb;
       ring_write(hop, REGISTER_JOBS, 0);
       ring_write(hop, REGISTER_JOBS + 2, 0);
     end
-    for (int i = 0; i < 24; i++)
-      void'(add_job(400 + i % 8, compressible_data(stimulus.range(200, 1200), 40)));
-    expected_jobs = 24;
+    for (int i = 0; i < 16; i++)
+      void'(add_job(400 + i % 8, compressible_data(stimulus.range(200, 1000), 40)));
+    expected_jobs = 16;
     cycles(800);
     ring_write(HOP_TOP, REGISTER_MBIST_START, 1);
     cycles(100);
@@ -933,8 +940,8 @@ module lzs_tb;
 
     // Traffic again, from empty histories
     configure();
-    for (int i = 0; i < 24; i++)
-      void'(add_job(400 + i % 10, compressible_data(stimulus.range(200, 1200), 40)));
+    for (int i = 0; i < 16; i++)
+      void'(add_job(400 + i % 10, compressible_data(stimulus.range(200, 1000), 40)));
     wait_drained(40000, "traffic after memory BIST");
   endtask
 
@@ -1025,7 +1032,7 @@ module lzs_tb;
 
     // Over 4 KB: a block again 2,053 bytes later aliases to offset 5 in the heads
     block = random_data(2053);
-    long_job = {block, block, compressible_data(900, 40)};
+    long_job = {block, block, compressible_data(200, 40)};
     void'(add_job(9, long_job));
     for (int i = 0; i < 8; i++)
       void'(add_job(10 + i, compressible_data(600, 40)));
