@@ -79,11 +79,12 @@ module reset_part_tb;
     .scan_mode(1'b0)
   );
 
-  // Control outputs and the data outputs that the RTL resets are checked; the rest are reported
+  // Control outputs and the data outputs that the RTL resets are checked. The others are
+  // reported, scan_out among them, because a stitched netlist ends each chain on any flop.
   string checked_name[$] =
     '{"job_credit", "tok_valid", "swap_read_valid", "mbist_done", "ring_out_frame", "tok_data", "tok_last",
-      "tok_bytes", "swap_read_data", "mbist_fail", "ring_out_data", "scan_out"};
-  string open_name[$] = '{"tok_tunnel", "tok_seq", "tok_status"};
+      "tok_bytes", "swap_read_data", "mbist_fail", "ring_out_data"};
+  string open_name[$] = '{"tok_tunnel", "tok_seq", "tok_status", "scan_out"};
 
   function automatic bit checked_unknown(int index);
     case (index)
@@ -98,7 +99,6 @@ module reset_part_tb;
       8: return $isunknown(swap_read_data);
       9: return $isunknown(mbist_fail);
       10: return $isunknown(ring_out_data);
-      11: return $isunknown(scan_out);
       default: return 1'b1;
     endcase
   endfunction
@@ -108,6 +108,7 @@ module reset_part_tb;
       0: return $isunknown(tok_tunnel);
       1: return $isunknown(tok_seq);
       2: return $isunknown(tok_status);
+      3: return $isunknown(scan_out);
       default: return 1'b1;
     endcase
   endfunction

@@ -101,13 +101,14 @@ module reset_top_tb;
     .scan_clk_p3(1'b0)
   );
 
-  // Control outputs and the data outputs that the RTL resets are checked; the rest are reported
+  // Control outputs and the data outputs that the RTL resets are checked. The others are
+  // reported, scan_out among them, because a stitched netlist ends each chain on any flop.
   string checked_name[$] =
     '{"in_ready", "out_valid", "axi_arvalid", "axi_rready", "axi_awvalid", "axi_wvalid", "axi_bready",
       "ring_out_frame", "out_data", "out_tunnel", "out_seq", "out_bytes", "out_last", "out_status", "axi_araddr",
       "axi_arlen", "axi_arsize", "axi_arburst", "axi_awaddr", "axi_awlen", "axi_awsize", "axi_awburst", "axi_wdata",
-      "axi_wstrb", "axi_wlast", "ring_out_data", "scan_out"};
-  string open_name[$];
+      "axi_wstrb", "axi_wlast", "ring_out_data"};
+  string open_name[$] = '{"scan_out"};
 
   function automatic bit checked_unknown(int index);
     case (index)
@@ -137,13 +138,15 @@ module reset_top_tb;
       23: return $isunknown(axi_wstrb);
       24: return $isunknown(axi_wlast);
       25: return $isunknown(ring_out_data);
-      26: return $isunknown(scan_out);
       default: return 1'b1;
     endcase
   endfunction
 
   function automatic bit open_unknown(int index);
-    return 1'b0;
+    case (index)
+      0: return $isunknown(scan_out);
+      default: return 1'b1;
+    endcase
   endfunction
 
   `include "reset_watch.svh"
