@@ -143,7 +143,6 @@ package lzs_tb_board_pkg;
     function void job_first(Job job);
       Tunnel t = tunnels[job.tunnel];
       job.first_cycle = cycle;
-      job.order_free = 0;
       last_progress = cycle;
       jobs_in++;
       if (job.length == 0 || job.second_open || job.over_limit) begin
@@ -154,7 +153,6 @@ package lzs_tb_board_pkg;
         if (job.over_limit && open_jobs < open_limit)
           fail($sformatf("bench: job over the limit sent with only %0d jobs open", open_jobs));
         job.kind = KIND_RULE;
-        job.order_free = job.second_open;
       end else begin
         if (t.open)
           fail($sformatf("bench: source opened a second job of tunnel %0d", job.tunnel));
@@ -195,7 +193,6 @@ package lzs_tb_board_pkg;
     function void word(logic [63:0] data, int tunnel, int seq, int bytes, bit last, int status);
       Tunnel t;
       Job job;
-      int index = 0;
       words_out++;
       last_progress = cycle;
       if (tunnel < 0 || tunnel >= TUNNEL_COUNT) begin
@@ -203,19 +200,11 @@ package lzs_tb_board_pkg;
         return;
       end
       t = tunnels[tunnel];
-
-      // A record whose order is free may pass the tunnel's open job
-      if (last && bytes == 0 && status == 3)
-        foreach (t.expected[i])
-          if (t.expected[i].order_free && t.expected[i].seq == seq) begin
-            index = i;
-            break;
-          end
       if (t.expected.size() == 0) begin
         fail($sformatf("output word for tunnel %0d seq %0d with no job of it waiting", tunnel, seq));
         return;
       end
-      job = t.expected[index];
+      job = t.expected[0];
       if (job.seq != seq) begin
         fail($sformatf("tunnel %0d: output word carries seq %0d, next job in order is seq %0d (job %0d)",
                        tunnel, seq, job.seq, job.id));
@@ -232,16 +221,12 @@ package lzs_tb_board_pkg;
                          tunnel, seq, status, last, bytes, data, expected_status));
         job.status = status;
         job.done_cycle = cycle;
-        t.expected.delete(index);
+        t.expected.delete(0);
         records_checked++;
         return;
       end
 
       // Compressed words
-      if (index != 0) begin
-        fail("bench: order-free record matched a compressed word");
-        return;
-      end
       if (job.words == 0) begin
         job.compressed.delete();
         job.status = status;

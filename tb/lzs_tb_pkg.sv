@@ -271,7 +271,6 @@ package lzs_tb_pkg;
 
     // Filled when the first beat is accepted
     job_kind_t kind;
-    bit order_free = 0;
     longint first_cycle = 0;
     longint last_cycle = 0;
     int beats_sent = 0;
