@@ -63,6 +63,7 @@ parser.add_argument("--top-netlist")
 parser.add_argument("--part-args", help="plusargs for the partition's scan shift simulation")
 parser.add_argument("--top-args", help="plusargs for the top's scan shift simulation")
 parser.add_argument("--tolerance", type=float, default=0.10)
+parser.add_argument("--lengths-only", action="store_true", help="write the plusargs and judge only the definitions")
 arguments = parser.parse_args()
 
 problems = []
@@ -91,28 +92,26 @@ part_lengths = [part[c]["length"] for c in sorted(part)]
 if arguments.part_args and len(part_lengths) == PART_CHAINS:
     with open(arguments.part_args, "w") as plusargs:
         plusargs.write("".join(f"+length{c}={length}\n" for c, length in enumerate(part_lengths)))
+if part_lengths:
+    print(f"lzs_part: {len(part_lengths)} chains of {min(part_lengths)} to {max(part_lengths)} flops")
 
+# Full chains: the top's segment, its lockup latch, then segment c mod 8 of partition c / 8
+lengths = part_lengths
 if arguments.top:
+    top_lengths = [top[c]["length"] for c in sorted(top)]
     lengths = [top[c]["length"] + part[c % PART_CHAINS]["length"] for c in sorted(top) if c % PART_CHAINS in part]
-    if len(lengths) == TOP_CHAINS:
-        if arguments.top_args:
-            with open(arguments.top_args, "w") as plusargs:
-                plusargs.write("".join(f"+length{c}={length}\n" for c, length in enumerate(lengths)))
-        top_lengths = [top[c]["length"] for c in sorted(top)]
-        print(f"lzs_top: segments of {min(top_lengths)} to {max(top_lengths)} flops ahead of the lockup latches")
-        print(f"lzs_part: segments of {min(part_lengths)} to {max(part_lengths)} flops")
-        figure = spread(lengths)
-        verdict = "PASS" if figure <= arguments.tolerance and not problems else "FAIL"
-        print(f"{verdict} chain lengths: {TOP_CHAINS} chains of {min(lengths)} to {max(lengths)} flops, "
-              f"{100 * figure:.1f}% apart (limit {100 * arguments.tolerance:.0f}%)")
-        if figure > arguments.tolerance:
-            problems.append("chain lengths apart by more than the limit")
-elif part_lengths:
-    figure = spread(part_lengths) if min(part_lengths) > 0 else float("inf")
-    print(f"{'PASS' if figure <= arguments.tolerance and not problems else 'FAIL'} chain lengths: "
-          f"{PART_CHAINS} chains of {min(part_lengths)} to {max(part_lengths)} flops, {100 * figure:.1f}% apart")
+    if top_lengths:
+        print(f"lzs_top: {len(top_lengths)} segments of {min(top_lengths)} to {max(top_lengths)} flops ahead of the lockup latches")
+    if arguments.top_args and len(lengths) == TOP_CHAINS:
+        with open(arguments.top_args, "w") as plusargs:
+            plusargs.write("".join(f"+length{c}={length}\n" for c, length in enumerate(lengths)))
+
+if not arguments.lengths_only and lengths and min(lengths) > 0:
+    figure = spread(lengths)
     if figure > arguments.tolerance:
-        problems.append("chain lengths apart by more than the limit")
+        problems.append(f"chains apart by {100 * figure:.1f}%, over the limit of {100 * arguments.tolerance:.0f}%")
+    print(f"{'FAIL' if problems else 'PASS'} chain lengths: {len(lengths)} chains of {min(lengths)} to {max(lengths)} "
+          f"flops, {100 * figure:.1f}% apart (limit {100 * arguments.tolerance:.0f}%)")
 
 for problem in problems:
     print(f"  {problem}")
