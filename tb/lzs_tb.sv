@@ -811,9 +811,9 @@ module lzs_tb;
     rule_errors++;
     wait_drained(20000, "ninth open job");
 
-    // A second open job of one tunnel
+    // A second open job of one tunnel, three beats long, all of them dropped
     void'(add_job(50, random_data(800)));
-    job = u_source.add(50, random_data(5), board.tunnels[50].source_seq, 0);
+    job = u_source.add(50, random_data(20), board.tunnels[50].source_seq, 0);
     job.second_open = 1;
     rule_errors++;
     wait_drained(20000, "second open job");
@@ -830,6 +830,12 @@ module lzs_tb;
     wait_drained(20000, "jobs after the rejects");
     check_counter(REGISTER_SEQUENCE_ERRORS, sequence_errors, "sequence error");
     check_counter(REGISTER_RULE_ERRORS, rule_errors, "input-rule");
+
+    // Writing a counter clears it
+    ring_write(HOP_TOP, REGISTER_SEQUENCE_ERRORS, 0);
+    ring_write(HOP_TOP, REGISTER_RULE_ERRORS + 1, 0);
+    check_counter(REGISTER_SEQUENCE_ERRORS, 0, "cleared sequence error");
+    check_counter(REGISTER_RULE_ERRORS, 0, "cleared input-rule");
   endtask
 
   // Every ring node, memory BIST between traffic, and a start while busy
@@ -880,6 +886,11 @@ module lzs_tb;
     ring_read(HOP_TOP, REGISTER_STATUS, value);
     if (value[STATUS_RUNNING] || !value[STATUS_REFUSED])
       board.fail($sformatf("memory BIST start while enabled not refused (status %h)", value));
+    ring_write(HOP_TOP, REGISTER_STATUS, 'h00);
+    ring_write(HOP_TOP, REGISTER_MBIST_START, 0);
+    ring_read(HOP_TOP, REGISTER_STATUS, value);
+    if (!value[STATUS_REFUSED] || value[STATUS_RUNNING])
+      board.fail($sformatf("status %h after writing 0 to the refused bit and to the start", value));
     ring_write(HOP_TOP, REGISTER_STATUS, 'h10);
     ring_read(HOP_TOP, REGISTER_STATUS, value);
     if (value[STATUS_REFUSED])
