@@ -1,0 +1,695 @@
+LZS compression subsystem: specification
+=========================================
+
+The subsystem compresses VPN tunnel payloads with stateful LZS (Stac LZS as in RFC 1974, with the history kept
+across the packets of a tunnel). Eight engines each compress one byte per cycle at 125 MHz, which is the byte
+rate of a 1 Gb/s port. A tunnel's 2 KB history stays in the engine that last served it, and it is swapped with
+chip memory over AXI4 when another tunnel needs that engine. Heads (the hash table that finds match
+candidates) are never saved: each load starts a new heads generation and rebuilds the heads from the loaded
+history.
+
+The design has two levels. ``lzs_part`` is a hardened partition with two engines and six SRAMs, placed four
+times. ``lzs_top`` is the context manager: it owns the job input, the dispatcher with the tunnel state, the park
+for waiting jobs, the history swap unit, the output merger, the control ring node and the top's four SRAMs.
+Ports and registers are listed in the interface document, and the integration notes give what the chip must
+provide.
+
+.. list-table:: Main figures
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - item
+     - value
+     - where it comes from
+   * - core clock ``clk``
+     - 8.0 ns
+     - byte rate of a 1 Gb/s port
+   * - engines
+     - 8 (4 partitions x 2)
+     - sizing parameter ``ENGINES_PER_PART`` = 2, accepted 1 to 2
+   * - tunnels
+     - 512
+     - 9-bit tunnel number
+   * - history per tunnel
+     - 2,048 bytes
+     - 11-bit positions
+   * - cells (plan)
+     - 26,000 per partition, 20,000 in the top, about 124,000
+     - requirements
+   * - SRAMs
+     - 6 per partition, 4 in the top, 28 in all
+     - section Memories
+   * - throughput
+     - 8 bytes a cycle on 2,048-byte jobs, goal 7,960 bytes per 1,000 cycles
+     - section Throughput
+   * - latency
+     - 13 cycles, byte to token register
+     - section Pipeline and latency
+   * - history swap
+     - 300 cycles
+     - section History swap
+
+Job flow
+--------
+
+A job is one packet of one tunnel. Its beats arrive on ``in_*``, 8 bytes a beat, interleaved with the beats of
+other jobs, and every beat carries the job's tunnel, 16-bit sequence number and length (1 to 16,383 bytes).
+A job of ``len`` bytes has ``ceil(len / 8)`` beats, and its last beat holds ``((len - 1) mod 8) + 1`` bytes in its
+low bytes. Byte ``k`` of a beat is in bits ``[8k+7:8k]``. There is no last-beat flag: the dispatcher counts the
+bytes of every open job in its open-jobs table.
+
+The source keeps two rules. It never interleaves two jobs of one tunnel and sends a tunnel's jobs in sequence
+order, and it keeps at most eight jobs open (first beat sent, last not yet). Under these rules some engine always
+empties without further input, so the input cannot deadlock. The top enforces both: a first beat that would
+open a second job of a tunnel (a beat of an open tunnel with another sequence number), a ninth open job, and a
+job of length 0 are rejected with status 3 ("input rule"). These checks come before the sequence check and change
+no sequence state.
+
+The dispatcher keeps the state of the eight resident tunnels in flip-flops (the resident table) and the state of
+all 512 tunnels in the tunnel-state RAM. A first beat whose tunnel is resident, whose engine is neither loading
+nor reserved, and that has no job of its tunnel parked, takes the fast path: it is sequence-checked against the
+resident row and goes down its engine's lane in the next cycle. Every other job is parked. Its descriptor
+(tunnel, sequence number, length, parked beats) waits in age order, and its beats are written into the
+descriptor RAM, which holds 8 regions of 32 beats, so beats of resident tunnels pass them. A small sequencer then
+checks the parked job's sequence number, finds it an engine and drains its beats into the engine once the load
+has ended.
+
+A job that needs an engine takes the least recently used idle engine. An engine is idle when no job of its
+tunnel is in flight (first beat sent, ``job_left`` not yet seen), no fast-path job is open on it, no descriptor
+is bound to it and it is not loading. ``job_left`` comes the cycle after the job's last word was accepted on
+``out_*``, so a tunnel leaves an engine only after all its output has left the subsystem, and per-tunnel output
+order follows. As soon as the oldest parked job waits for a swap, the least recently used engine that is not
+loading is reserved: its tunnel's new jobs are parked behind the waiting job, so that engine empties. The
+waiting job takes whichever engine goes idle first. Without the reservation, two or more resident tunnels that
+keep sending jobs starve the waiting job, which the message model shows (section Protocol models).
+
+After a core reset every tunnel is unsynchronized, and its first job sets its sequence number. Later, a job
+whose number is not its tunnel's next is rejected with status 2: its beats are consumed and dropped, one record
+goes out, the tunnel's next number becomes the rejected one plus one, and a ring counter counts it. So one lost
+packet costs one rejected job. A record is placed exactly like a job of its tunnel, so it never overtakes an
+earlier job of the tunnel:
+
+* down the tunnel's lane as a zero-length job, if the tunnel is resident, its engine is loaded and not reserved,
+  and nothing of the tunnel is parked;
+* into the park behind the tunnel's jobs, if any job of the tunnel is parked or its engine is loading or
+  reserved (four record descriptors, which hold no beats);
+* straight to the output merger otherwise, where it is sent ahead of every engine word, because the tunnel's
+  next job may already be loaded and compressed while the record waits for ``out_ready``.
+
+Each engine packs its tokens into 64-bit words tagged with tunnel, sequence number, status and running byte
+count. The output merger sends a held record first and otherwise serves the eight engines round robin, one
+word a cycle on ``out_*``. A job's last word carries its compressed byte count in ``out_bytes``. A rejected job
+is one word with data 0, ``out_bytes`` 0 and ``out_last`` 1.
+
+Status 1 ("history reset") goes on the first accepted job of a tunnel that is compressed after its history was
+emptied by a failed AXI transfer. For a failed load that is the job the load was for, and for a failed
+write-back it is the tunnel's next accepted job. Records never take it, and a core reset empties every history
+without giving status 1.
+
+Engine
+------
+
+Each engine holds the history of its resident tunnel in two 256x32 RAMs (even and odd 32-bit words of each
+64-bit history word), so any two adjacent words, which an unaligned candidate needs, are read in one cycle. Its
+heads are one 512x16 RAM: entry ``h`` holds ``{gen[4:0], pos[10:0]}``. Port A of the history RAMs writes the
+history and, in its free cycles, prefetches words for match extension. Port B reads the candidate words of every
+byte. Bytes too recent to be in the RAM (the last 16) come from the engine's recent-byte register, and so does
+every byte of the word that port A writes in a cycle, because the RAMs have no same-address conflict handling.
+The history wrapper asserts in simulation that port B never reads the word port A writes, and that the two ports
+never write one address.
+
+Compression rules
+~~~~~~~~~~~~~~~~~
+
+These rules are normative for the reference model and the engine, bit for bit. Per engine there is a generation
+``gen`` (5 bits, 1 to 31, 0 marks an empty head), ``heads[512]``, the history ring ``hist[2048]``, the tunnel's
+next write position ``P`` (11 bits) and its valid length ``L`` (0 to 2,048). The hash of bytes ``a`` (byte ``i``)
+and ``b`` (byte ``i+1``) is 9 bits::
+
+   H(a, b) = {a, 1'b0} ^ {1'b0, b} ^ {b[3:0], 5'b0}
+
+A job of ``n`` bytes ``b[0..n-1]`` starts with ``P0 = P`` and ``L0 = L``, and byte ``j`` sits at position
+``pos_j = (P0 + j) mod 2048``.
+
+1. For every ``j`` in 0 to ``n-2``: ``h = H(b[j], b[j+1])``, the candidate is ``heads[h]`` as it was before
+   position ``j`` wrote it (a write by position ``j-1`` to the same head is seen), and then
+   ``heads[h] := {gen, pos_j}``. The last byte of a job gets no head and no candidate, and pairs never span two
+   jobs.
+2. A candidate is valid if and only if its generation equals ``gen`` and ``d = (pos_j - cand.pos) mod 2048``
+   satisfies ``1 <= d <= min(L0 + j, 2047)``. Positions are 11 bits, so a head older than 2 KB aliases to a recent
+   position. Its candidate still lies in valid history and is checked byte by byte, so this is allowed.
+3. Greedy encoding from ``j = 0``. Let ``src(k)`` be the byte ``d`` positions before byte ``k``, from the history
+   or from this job (``src(k) = b[k-d]`` when ``k - d >= 0``, overlap allowed as in LZ77). If ``j <= n-2``, the
+   candidate of ``j`` is valid with distance ``d``, ``src(j) = b[j]`` and ``src(j+1) = b[j+1]``, a match of
+   length 2 starts and extends while ``j + len < n`` and ``src(j+len) = b[j+len]``; then ``match(d, len)`` is
+   emitted and ``j += len``. Otherwise literal ``b[j]`` is emitted and ``j += 1``. Heads are written for every
+   position, inside matches too, and a match may run to the end of the job.
+4. Tokens, bits sent most significant first. Literal: 0, then the 8-bit byte. Match: 1, then the offset (1 and
+   7 bits for ``d < 128``, else 0 and 11 bits), then the length: 2 is 00, 3 is 01, 4 is 10, 5 is 1100, 6 is
+   1101, 7 is 1110; for ``len >= 8`` with ``N = len - 8``, 1111, then 1111 while ``N >= 15`` (with ``N -= 15``),
+   then ``N`` in 4 bits. For example 8 is 1111 0000, 22 is 1111 1110, 23 is 1111 1111 0000.
+5. The job ends with the end marker 110000000 (match flag, short-offset flag, offset 0) and zero bits to the next
+   byte boundary.
+6. The bit stream is cut into bytes, first bit in bit 7. Output word ``w`` holds stream bytes ``8w`` to ``8w+7``
+   with byte ``k`` in bits ``[8k+7:8k]``, and unused bytes of the last word are 0.
+7. After the job ``P = (P0 + n) mod 2048`` and ``L = min(L0 + n, 2048)``, and every byte is in ``hist`` at its
+   position.
+
+Loads. Every placement of a tunnel on an engine is a load, the first after reset and a load of an empty history
+included. If ``gen`` is 31, every head is swept to 0 (256 cycles, both ports), ``gen`` becomes 1, and this load
+has no rebuild. Otherwise ``gen`` advances by one, and the heads are rebuilt as the history arrives: for each
+loaded 64-bit word ``w``, in arrival order, the positions ``q = 8w`` and then ``q = 8w+4`` get
+``heads[H(hist[q], hist[q+1])] := {gen, q}`` when ``2 <= age(q) <= L``, with ``age(q) = (P - q) mod 2048`` taken
+in 1 to 2,048. The newest pair ``(P-1, P)`` therefore gets no head, just as a job's last byte gets none. When both
+positions of a word hash to the same head, only ``8w+4`` is written, so the two ports never write one heads
+address in a cycle. A load whose AXI read fails ends with ``swap_error``: the engine sets ``L := 0`` and advances
+the generation once more (with the sweep rule). After a reset every engine sweeps, ``gen`` is 1, and every tunnel
+has ``P = 0`` and ``L = 0``.
+
+Pipeline and latency
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 60 30
+
+   * - cycle
+     - step
+     - level
+   * - 0
+     - beat accepted into the input register
+     - top
+   * - 1
+     - open-jobs match, input rules, resident-table match, sequence check, lane select
+     - top
+   * - 2
+     - lane register at the partition edge
+     - top
+   * - 3
+     - engine input buffer, written through when empty
+     - engine
+   * - 4
+     - byte window (``i``, ``i+1``)
+     - engine
+   * - 5
+     - hash, heads read address
+     - engine
+   * - 6
+     - heads RAM read, registered head
+     - engine
+   * - 7
+     - head loop: generation compare, forwarding of the previous head write, valid-history check; history read
+       address
+     - engine
+   * - 8
+     - history RAM read, registered words
+     - engine
+   * - 9
+     - compare; match start, extension or end
+     - engine
+   * - 10
+     - token encode
+     - engine
+   * - 11
+     - token register (``token_valid``, ``token_kind``, ``token_offset``, ``token_length``, ``token_literal``)
+     - engine
+
+The head loop of cycle 7 closes in one cycle. Every RAM output is registered next to its pins with no logic in
+between, because the macros' slow clock-to-output leaves little of the period (section Memories).
+
+Latency counting rule. The engine takes one byte a cycle, so byte ``k`` of a beat cannot start before cycle
+``k``. Each byte is therefore counted from its beat's acceptance on ``in_*`` plus ``k``, the cycle in which it
+would enter without contention. A byte that ends a literal or a match must reach the token register at most 13
+cycles after that. No contention means that the engine is idle when the job's first beat arrives and its token
+credits are free. Back-to-back jobs on one engine add one cycle per job, because the end marker takes a token
+cycle. The packer and the output merger come after the count. For example, a one-beat job ``ABCDEFGH`` accepted
+in cycle 100 has byte ``E`` (``k = 4``) counted from cycle 104, and its literal must be in the token register by
+cycle 117. The engine-level check measures 11 cycles for every byte, so the table leaves two cycles of margin
+(one of them because a match ends one cycle after its last byte).
+
+Throughput
+----------
+
+An engine takes one byte a cycle on a resident tunnel, and eight engines match the 8-byte input bus. What the
+subsystem reaches depends on the framing of jobs, so the throughput run uses 2,048-byte jobs of data that
+compresses, framing included, to 8/9 or less. The bounds for such jobs are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 45 30
+
+   * - resource
+     - cost of one 2,048-byte job
+     - bound for eight engines
+   * - input bus
+     - 256 whole beats, no partial last beat
+     - 8 bytes a cycle
+   * - engine
+     - 2,048 byte cycles plus 1 end-marker cycle
+     - 8 x 2,048 / 2,049 = 7.996 bytes a cycle
+   * - output bus
+     - at 8/9: at most 1,820 bytes with marker and padding, 228 words
+     - 8 x 228 = 1,824 words in 2,049 cycles, 89% of the output
+   * - output, incompressible data
+     - 2,048 x 9 + 9 bits = 2,306 bytes, 289 words
+     - 64 / 9 bits: 7.09 bytes a cycle
+
+So 7,996 bytes per 1,000 cycles is the ceiling on this traffic, against the goal of 7,960 (0.45% margin, for the
+merger's round robin and the input rounds). The output limits the subsystem only when a job compresses to more
+than 2,049 bytes, one word per engine cycle. Short jobs cost more: a 41-byte job uses 48 bytes of input bus
+(85%), and a 64-byte job at exactly 8/9 needs 9 output words for its 8 input beats. Such traffic is outside the
+throughput target.
+
+History swap
+------------
+
+The swap unit serves one swap at a time. For engine ``e`` leaving tunnel ``A`` and loading tunnel ``B`` it
+starts the load (``swap_start`` with B's ``P`` and ``L``), reads B's history from chip memory in one or two AXI
+read bursts and writes it into the engine through port A, one 64-bit word a cycle, pacing ``RREADY`` (one 16-byte
+beat every two cycles). At the same time it reads A's history out through port B into a free slot of the staging
+RAMs. Once A is in the slot it is written back in one or two AXI write bursts, while the engine already runs B.
+Tunnel ``T``'s history lives at ``{base[31:20], T[8:0], 11'b0}``, so a block never crosses 4 KB.
+
+Only whole 16-byte blocks that cover the valid range are moved. The first block is ``((P - L) mod 2048) / 16``
+and the count is ``ceil((((P - L) mod 16) + L) / 16)``, at most 128. Blocks go upward from the block of the
+oldest valid byte and wrap from 127 to 0, which takes a second burst. Each block moves once: with ``L = 2048`` and
+``P`` not a multiple of 16, the block holding ``P`` comes first, so its newest bytes are rebuilt first. An empty
+history moves nothing.
+
+Read-out before load. A and B share one engine RAM, each at its own positions, so A's word ``w`` must be read
+before B's word ``w`` is written. The read-out follows B's write order: it starts at B's first word when A holds
+that word, else at A's first word, and runs through A's words with wrap. Reads go out one a cycle from the fourth
+cycle after the request, and writes start two cycles after the first read at the earliest, so every read of a
+word leaves at least two cycles before its write and never in the same cycle. The partition delays
+``swap_read`` and ``swap_write`` alike (its read data returns 4 cycles after ``swap_read``). Staging is indexed
+by word, so the read-out order does not matter there.
+
+A's write-back is pending from the cycle after the request until the cycle after ``wb_done`` (every BRESP in),
+and A is not loaded before that, because AXI does not order a read after a write. Any response other than OKAY
+empties that tunnel's history: a failed load gives ``load_error`` and the engine sets ``L := 0``, and a failed
+write-back gives ``wb_error`` and the dispatcher sets ``L := 0`` in the tunnel state before the tunnel can load
+again. The tunnel's next accepted job carries status 1, and a ring counter counts the failure once per load or
+write-back. An empty history is always safe, because every offset then points into the current job.
+
+Swap budget. The swap time is counted from the swap start (the engine idle and B's chip-memory copy current) to
+the first byte of B taken by the engine, and it must be at most 300 cycles. Chip memory is assumed to give the
+first read beat within 32 cycles of the address handshake and one beat a cycle after that. For B and A both full:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 15 30
+
+   * - part
+     - cycles
+     - owner
+   * - swap start to request handshake
+     - 4
+     - dispatcher budget
+   * - request to first AR handshake
+     - 3
+     - swap unit
+   * - first R beat
+     - 32
+     - chip memory
+   * - 127 further beats, one per two cycles (two engine words each)
+     - 254
+     - engine write rate
+   * - last beat to ``load_done``
+     - 3
+     - swap unit
+   * - ``load_done`` to the byte in the engine (lane register, partition input, engine buffer)
+     - 4
+     - dispatcher budget
+   * - total
+     - 300
+     -
+
+The read-out of a full A ends after 256 + 7 + 4 = 267 cycles, inside the load. Both histories empty give
+``load_done`` 4 cycles after the request. The swap unit meets its 292 cycles. The dispatcher as built takes 11
+cycles from the job's arrival to the request (7 from the BRESP that makes B current) and 4 after ``load_done``,
+so the measured swap is 303 to 307 cycles. The dispatcher must start the request within 4 cycles of the swap
+start, which is open work.
+
+A request with a non-empty A needs a free staging slot (two slots of 2 KB). The slot is freed the cycle after
+``wb_done``. A write-back sends one W beat every two cycles, so it keeps pace with loads in steady state, but
+after a run of short loads with full outgoing histories a request can wait up to about 270 cycles for a slot.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 16 10 12 10
+
+   * - use
+     - macro
+     - size (um)
+     - count
+     - area (mm2)
+     - slow clock-to-output (ns)
+   * - history, even and odd
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - 702.8 x 137.0
+     - 4 per partition
+     - 0.385
+     - 5.25
+   * - heads
+     - RM_IHPSG13_2P_512x16_c2_bm_bist
+     - 402.6 x 219.8
+     - 2 per partition
+     - 0.177
+     - 6.36
+   * - tunnel state
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - 784.5 x 191.3
+     - 1 in the top
+     - 0.150
+     - 6.42
+   * - descriptors (park)
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - 784.5 x 118.8
+     - 1 in the top
+     - 0.093
+     - 5.15
+   * - swap staging, even and odd
+     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - 685.5 x 219.8
+     - 2 in the top
+     - 0.301
+     - 6.56
+
+That is 0.562 mm2 of SRAM in each partition and 0.545 mm2 in the top. Every SRAM sits behind a wrapper that ties
+the bit masks to all ones, ``A_DLY`` and ``B_DLY`` high, and its BIST clock to the functional clock net.
+
+Read margin. A RAM output is taken by a register next to the pins, so the path is the clock-to-output, the
+register's setup (about 0.15 ns), the setup uncertainty of 0.24 ns and the 5% late derate on the macro. With the
+SRAM clock pins 0.8 ns ahead of the flops (section Clock tree):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 25 25
+
+   * - RAM
+     - clock-to-output (ns)
+     - margin, same clock (ns)
+     - margin, early branch (ns)
+   * - descriptors
+     - 5.15
+     - 2.20
+     - 3.00
+   * - history
+     - 5.25
+     - 2.10
+     - 2.90
+   * - heads
+     - 6.36
+     - 0.93
+     - 1.73
+   * - tunnel state
+     - 6.42
+     - 0.87
+     - 1.67
+   * - staging
+     - 6.56
+     - 0.72
+     - 1.52
+
+These margins rest on the macros' data sheet figures and an assumed register setup, so they are estimates until
+sign-off timing reports them. They are why no logic may sit between a RAM output and its register.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - clock
+     - period
+     - use
+   * - ``clk``
+     - 8.0 ns
+     - core clock; AXI is synchronous to it
+   * - ``ring_clk``
+     - 40 ns
+     - control ring, asynchronous to ``clk``
+   * - ``scan_clk_top``, ``scan_clk_p0`` to ``scan_clk_p3``
+     - 40 ns
+     - test clocks from the chip's test controller, asynchronous to ``clk``
+
+In test (``scan_mode`` high) a clock mux in the top (``lzs_clock_mux``) gives each group its own scan clock: the
+top's core and ring flops take ``scan_clk_top``, and both clock pins of partition ``k`` take ``scan_clk_pk``. A
+partition sees only ``clk`` and ``ring_clk`` at its pins. Clock gates are ``lzs_clock_gate`` on
+sg13g2_slgcp_1, with the test enable on ``scan_en``.
+
+``rst_n`` resets the core domain and ``ring_rst_n`` the ring domain. Both assert asynchronously and are released
+through a two-flop synchronizer (``lzs_reset_sync``) in each level and domain. In test the synchronizers are
+bypassed, so the pins drive the resets. A core reset clears the configuration to disabled, discards every
+history (every tunnel empty and unsynchronized), clears the resident table, the open-jobs table and the
+descriptors, and sweeps the heads (256 cycles) and the tunnel-state RAM (512 cycles). Until the sweep ends and the
+ring sets the enable again, no port of the core domain accepts or offers a transfer. A ring reset alone clears
+only the ring's transport, handshakes and counters. It changes no configuration and traffic goes on. The
+interface document gives what every port does in each case. The source must resume at a job boundary after a
+core reset: jobs open at the reset are lost and give no output.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 15 55
+
+   * - mode
+     - ``scan_mode``
+     - ``scan_en``
+     - clocks timed
+   * - ``func``
+     - 0
+     - 0
+     - ``clk``, ``ring_clk``
+   * - ``shift``
+     - 1
+     - 1
+     - five scan clocks, rising at 0, 4, 8, 12 and 16 ns (top, p0 to p3)
+   * - ``capture``
+     - 1
+     - 0
+     - five scan clocks, all rising at 0 ns
+   * - ``mbist``
+     - 0
+     - 0
+     - ``clk``, ``ring_clk``, with the SRAMs' BIST enables high
+
+Test
+----
+
+Full scan with 32 chains from the chip's test controller. Chain ``c`` starts at ``scan_in[c]``, runs through its
+segment of top flops, a lockup latch (sg13g2_dllrq_1 behind ``lzs_lockup``, transparent while its clock is low),
+then segment ``c mod 8`` of partition ``c / 8``, and ends at ``scan_out[c]``. The top shifts 4 to 16 ns before the
+partitions, and every staggered edge lies in the first half of the 40 ns period, which a latch transparent on the
+low phase covers. The latch is clocked from the top's muxed core clock, so it is timed in every mode. Scan is
+inserted after the floorplan and stitched by location after a first global placement.
+
+Chain lengths follow from the flop counts. At the first synthesis the partition has 5,937 flops, 8 segments of
+742 or 743, and the top 7,525 flops, 32 segments of 235 or 236. A full chain is then 978 to 980 flops with its
+lockup latch, so the chains agree to within 0.3%, well inside the 10% target. One scan load takes about 980
+shifts, 39 us at 25 MHz.
+
+MBIST. Each level has one controller (``lzs_mbist``) that runs March C- through the SRAMs' BIST ports at 125 MHz,
+twice over every word: through port A with background 0, then through port B (port A for a one-port RAM) with
+the alternating background 0x5555. All RAMs of a level run in parallel, which takes 10,268 cycles (82 us). The
+top controls every start. The ring's start register is accepted only while the subsystem is disabled and idle
+(no job, swap or AXI transfer outstanding), and the top then pulses ``mbist_start`` to its own controller and all
+four partitions in one cycle. The SRAMs' functional enables stay low for a cycle on each side of every BIST
+enable edge, as the macro's data sheet requires. After BIST every level runs its core-reset initialization
+(partition: heads sweep of each engine; top: tables cleared and the tunnel-state sweep), because the March
+pattern overwrites every table. Done and fail flags per SRAM reach ring registers through synchronizers.
+
+Control ring
+------------
+
+The ring carries 8 data bits and a frame marker per ``ring_clk`` cycle from ``ring_in_*`` through the top's node
+(hop 0) and the nodes of partitions 0 to 3 (hops 1 to 4) to ``ring_out_*``. A frame is four bytes and addresses a
+node by hop count, which every node decrements, so the four identical partitions need no strapping. Each node owns
+its registers: configuration, MBIST, error counters and status in the top, status, MBIST flags and job counters
+in a partition. Configuration lives in core-domain registers, written from the ring by a request and
+acknowledge handshake on synchronized bits with the data held stable. Core events cross as 4-bit Gray counts into
+16-bit saturating ring counters. The frame and every register are in the interface document.
+
+Floorplan
+---------
+
+The top is a rectangle at 1.25:1. A horizontal street crosses the middle and holds the top's logic and four
+SRAMs: from west to east the input register, dispatcher and park with the tunnel-state and descriptor RAMs, then
+the swap unit with the staging RAMs, then the output merger. Partitions P0 and P2 sit above the street, P1 and P3
+below, each turned so that its pin edge faces the street. An AXI spine between P0 and P2 carries the AXI bus from
+the north edge down to the swap unit through a register slice, and a test spine between P1 and P3 brings ring,
+scan, clocks and resets up from the south edge. Every other channel is a plain channel of at most 25 um. The job
+input enters on the west edge, the output leaves on the east edge.
+
+Partition. Its cells are about 26,000 at about 16.2 um2 each, 0.42 mm2, and at 66% utilization (cell area over
+core area less SRAM area) they need 0.636 mm2. With 0.562 mm2 of SRAM that is 1.198 mm2, which a 1,350 x 900 um
+outline (1.215 mm2) holds with 1.4% for halos. 1,350 um is the smallest width that takes one 702.8 um history RAM
+beside a logic column, and two history RAMs do not fit side by side in one row with their halos. The SRAMs block
+Metal1 to Metal4, and Metal5 is the only signal layer over them, so every SRAM faces its pins toward its engine's
+logic, no two RAM strips close a vertical path between logic areas, and the head loop and the history reads stay
+inside one logic area. All pins are on the long edge toward the street.
+
+Top. The width is two partitions and the AXI spine, 1,350 + 140 + 1,350 = 2,840 um, plus two edge channels of
+5 um: 2,850 um. The street is as tall as the two west RAMs facing each other across the dispatcher channel,
+191.3 + 118.8 um, plus a 100 um logic channel and halos: 440 um. The height is 900 + 440 + 900 = 2,240 um plus
+two edge channels of 20 um: 2,280 um. That is 2,850 x 2,280 um, 6.5 mm2 at 1.25:1, 3% over the 6.3 mm2
+estimate. The street's 1.254 mm2 holds the 0.545 mm2 of top SRAM and 0.709 mm2 for the top's 20,000 cells
+(0.33 mm2), 47%, which leaves room for the register slice and the partition pins' buffers.
+
+The AXI bus is about 380 wires. Metal2 and Metal4 give 140 / 0.48 = 291 vertical tracks each and TopMetal1
+about 40 more, so a 140 um spine has about 620 tracks and the bus uses 61% of them (an 80 um spine had 356 and was
+too narrow). The test spine needs about 100 wires (64 scan data, five scan clocks, scan controls, 18 ring wires,
+clocks and resets), which 50 um (about 220 tracks) carries at 45%. Because the partitions stand in two columns,
+the channel between P1 and P3 is as wide as the AXI spine above it, and the test signals use 50 um of it.
+
+The outline is fixed from the first synthesis and placement. At the first synthesis the partition has 26,767
+cells (0.478 mm2) and the top 34,747 (about 0.59 mm2, 74% over plan). The flow sizes the partition for a third of
+growth after synthesis (scan flops, tree and repair), which gives 1,350 x 1,157 um and a top of 2,850 x 2,793 um
+(1.02:1). Either the top's logic shrinks to its plan or the 1.25:1 outline moves. The runs record which.
+
+Power
+-----
+
+The partition grid is Metal5 and TopMetal1: Metal1 rails join TopMetal1 straps (5 um wide at 60 um pitch) by
+via stacks, and Metal5 straps cross the SRAMs' Metal4 supply pins. The TopMetal1 straps are the partition's supply
+pins, at a pitch that leaves TopMetal1 tracks free between them. The top grid is Metal5, TopMetal1 and TopMetal2.
+TopMetal2 runs east to west and joins each partition's TopMetal1 pins. Current from the taps must run north to
+south, so the top adds its own TopMetal1 straps between the partitions' pins and keeps at least 20% of TopMetal1
+per rail over the partitions. Supply enters at six taps per rail, three on the north edge and three on the south
+edge, and these taps are the top's sources in the drop analysis.
+
+IR budget. Static drop must stay within 2% per rail at 1.25 times the functional peak. Drop scales with current,
+so that is 2% / 1.25 = 1.6% at the measured peak, 17.3 mV of 1.08 V. The levels' drops add, and the budget is
+shared by where the drop arises: the partition is fed all over its area through its TopMetal1 pins and drops
+about 0.1% by estimate, while the top carries about 0.3 W from six point taps across half the die on TopMetal1
+alone, about 1% by estimate. So the partition gets 0.3% (3.2 mV) and the top 1.3% (14.0 mV). The functional peak
+is the bench's workload run: eight engines on random data while the top swaps histories. The shift case is random
+fill at 25 MHz with the five staggered edges, signed off as a second configuration of each level with the power
+mode ``shift`` and the bench's shift run.
+
+Clock tree
+----------
+
+At the slow corner the SRAMs need up to 0.98 ns of hold on their inputs, and their outputs leave under 1 ns of the
+period. The SRAM clock pins therefore hang on an early branch, about 0.8 ns ahead of the flops at the slow corner.
+The early clock moves the RAM's capture ahead of the flops' launch, which covers most of the hold, and moves the
+RAM's output earlier, which adds 0.8 ns to every read margin above. Without it about 280 functional and 280 BIST
+inputs per partition need a delay cell each, about 10,800 um2 against a hold-buffer budget of about 8,400 um2 (2%
+of 0.42 mm2). With it the flow's first hold repair after the tree used 0.02% of the cell area. The top drives each
+partition's ``clk`` pin early by the insertion delay in the partition's timing view, so that the partition's
+flops line up with the top's.
+
+Sign-off plan
+-------------
+
+Two levels, ``lzs_part`` and ``lzs_top``, each with its sign-off configuration that includes the locked limits,
+in modes ``func``, ``shift``, ``capture`` and ``mbist``, at the slow corner (1.08 V, 125 C) with 5% OCV and at the
+fast corner for hold. A second configuration of each level signs off the shift-mode IR drop. The partition is
+tested where it stands, by the top's testbench. The project's own scripts cover what the sign-off command does not
+measure:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - target
+     - check
+   * - scan shift through every chain
+     - shift simulation of the stitched netlists at both levels
+   * - no unknown control output after reset
+     - four-state reset simulation of RTL and netlists
+   * - timing across the hierarchy
+     - flat timing of both routed netlists with both SPEFs, every mode and corner
+   * - utilization, channels, pin sides, macro orientation, layers
+     - floorplan check of each placed level
+   * - 32 chains within 10%
+     - chain-length check of the definitions
+   * - hold buffers under 2% of cell area per level
+     - hold-buffer area of each routed level
+   * - 13-cycle latency, one-cycle head loop, one byte a cycle
+     - engine-level checks (runs ``latency``, ``head_loop``, ``throughput``)
+   * - 300-cycle swap
+     - swap-time harness at top level
+   * - throughput on 2,048-byte jobs
+     - bench run ``throughput`` (figure ``bytes_per_kcycle``)
+   * - protocol ownership, order, data, deadlock
+     - protocol models (``make model``), outside CI
+
+Protocol models
+---------------
+
+Tunnel ownership, the write-back order and the dispatcher's read-modify-write of tunnel state were model-checked
+in Murphi before the dispatcher and swap RTL was written (``model/murphi``, run by ``make model``). Each model must
+finish within 5 minutes, so both run at the smallest size where requests collide: two engines and three tunnels.
+Each fix below is a constant in its model, and setting it false brings back the failing case.
+
+The message model (``lzs_messages.m``) has the source, the dispatcher, the engines, the swap unit, the output
+merger and chip memory exchanging dispatch, swap, read-out, load, write-back, RRESP and BRESP, ``load_done``,
+``wb_done``, ``job_left`` and core reset. A message that its receiver does not expect in its state is an error.
+Histories have two words, each copy of a word carries its owner and whether it is the latest, and chip memory
+does not order a read after a write. Size: 5 jobs, one sequence error, one job beyond the open-job limit, one AXI
+error (R or B) and one core reset per run. It explores 2,765,955 states in 73 s with no error.
+
+The pipeline model (``lzs_pipeline.m``) is the dispatcher cycle by cycle: input register and skid, open-jobs
+table, fast path with its sequence check against the resident row, descriptors in age order with same-tunnel
+blockers, the sequencer with the tunnel-state RAM's read, compare and write, the swap handshake and its settle
+cycle, reservation, drain, the direct-record register, ``load_done``, ``wb_done``, the write-back flags and
+``job_left``. Each rule is one clock cycle, and the sequencer reads the registers as they were at the start of the
+cycle, so it meets the fast path on one row as the RTL does. It runs twice: 3 jobs with one sequence error, one
+job beyond the limit, one AXI error and one core reset (1,768,510 states, 55 s), and 4 jobs without errors or
+reset (1,299,328 states, 45 s). To finish in time it leaves out lane and token credits (an engine takes a beat in
+the cycle it is sent), the descriptor RAM's drain pipe (one parked beat drains a cycle), more than one
+environment event per cycle (``load_done`` and ``wb_done`` never coincide), MBIST, and starvation, which needs
+five jobs and is checked in the message model.
+
+Both models check that a tunnel is resident in at most one engine and never with its write-back pending, that
+every job runs on the latest copy of its history or on an empty one after an error or reset, that status 1 goes
+on exactly the right job, per-tunnel output order with records, and freedom from deadlock (the message model also
+checks that every state can drain). The pipeline model also checks every sequence verdict against the rule
+applied in arrival order, and that an engine holds jobs of its own tunnel only.
+
+.. list-table:: Counterexamples and the decisions they forced
+   :header-rows: 1
+   :widths: 18 47 35
+
+   * - model, fix
+     - failing case without the fix
+     - decision
+   * - messages, ``FIX_READOUT_ORDER``
+     - A's oldest word is 0 and B's is 1. The first swap step reads A's word 0 and writes B's first word into word
+       1 before A's word 1 is read, so A is written back with B's bytes.
+     - The read-out follows the load's word order.
+   * - messages, ``FIX_WB_PENDING``
+     - A leaves an engine, its next job arrives and another engine is idle: A is loaded while its write-back is
+       pending, and the read may return the older copy.
+     - No load of a tunnel whose write-back is pending or whose write-back error is queued.
+   * - messages, ``FIX_RECORD_PARK``
+     - Job k of a non-resident tunnel is parked and job k+1 has a sequence error: its record goes straight out and
+       leaves first.
+     - A record is placed like a job of its tunnel (section Job flow).
+   * - messages, ``FIX_DIRECT_FIRST``
+     - A direct record waits for ``out_ready``; the tunnel's next job is loaded, compressed and wins the round
+       robin.
+     - The merger sends a held record ahead of every engine word.
+   * - messages, ``FIX_VICTIM``
+     - Two resident tunnels keep sending jobs, each down its lane, so no engine goes idle and a third tunnel's
+       job waits for ever.
+     - The oldest waiting job reserves the least recently used engine.
+   * - pipeline, ``FIX_PARKED_BLOCKS_FAST``
+     - Job k of tunnel T is parked; T is loaded for it, and job k+1 arrives just after ``load_done`` and takes the
+       fast path before k's beats drain, or is checked against a row that k's check has not yet updated.
+     - A tunnel with any descriptor sends its later jobs to the park.
+   * - pipeline, ``FIX_ENGINE_CLAIM``
+     - The fast path sends A's next job down idle engine n's lane in the cycle the sequencer, reading n as idle,
+       binds n to B: A's job sits in an engine loading B.
+     - The engine that the cycle-1 beat targets is excluded from the sequencer's choice in that cycle.
+   * - pipeline, ``FIX_SETTLE``
+     - A is evicted, its write-back flag is visible two cycles after the handshake, and in the cycle between the
+       sequencer swaps A's next job onto another idle engine.
+     - The sequencer waits one cycle after the handshake before its next operation.
+
+Each counterexample is a case of the top-level testbench (runs ``swap`` and ``sequence``), listed in the design
+review.
