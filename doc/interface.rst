@@ -562,9 +562,10 @@ the ring's from the assertion of ``ring_rst_n`` until its synchronizer releases.
    * - both
      - as both rows together
 
-A transfer may be offered in the first cycle after a reset ends: the ring accepts a frame in the first ring cycle
-after its synchronizer releases (a frame sent in that very cycle may be lost, never answered wrongly), and a core
-port accepts a beat in the first cycle in which the subsystem is enabled and ``in_ready`` is high.
+A transfer may be offered in the first cycle after a reset ends. The ring serves every frame whose header arrives
+after its synchronizer has released; a frame sent in the first ring cycle after ``ring_rst_n`` rises may be lost
+(no acknowledge), but is never answered wrongly. A core port accepts a beat in the first cycle in which
+``in_ready`` is high again, after the sweep and the ring's enable write.
 
 Where requests meet
 -------------------
