@@ -487,8 +487,8 @@ partitions, and every staggered edge lies in the first half of the 40 ns period,
 low phase covers. The latch is clocked from the top's muxed core clock, so it is timed in every mode. Scan is
 inserted after the floorplan and stitched by location after a first global placement.
 
-Chain lengths follow from the flop counts. At the first synthesis the partition has 5,937 flops, 8 segments of
-742 or 743, and the top 7,525 flops, 32 segments of 235 or 236. A full chain is then 978 to 980 flops with its
+Chain lengths follow from the flop counts. At run R02 the partition has 5,937 flops, 8 segments of 742 or 743,
+and the top 7,525 flops, 32 segments of 235 or 236. A full chain is then 978 to 980 flops with its
 lockup latch, so the chains agree to within 0.3%, well inside the 10% target. One scan load takes about 980
 shifts, 39 us at 25 MHz.
 
@@ -526,8 +526,8 @@ input enters on the west edge, the output leaves on the east edge.
 
 Partition. Its cells are about 26,000 at about 16.2 um2 each, 0.42 mm2, and at 66% utilization (cell area over
 core area less SRAM area) they need 0.636 mm2. With 0.562 mm2 of SRAM that is 1.198 mm2, which a 1,350 x 900 um
-outline (1.215 mm2) holds with 1.4% for halos. 1,350 um is the smallest width that takes one 702.8 um history RAM
-beside a logic column, and two history RAMs do not fit side by side in one row with their halos. The SRAMs block
+outline (1.215 mm2) holds with 1.4% for halos. Two 702.8 um history RAMs do not fit side by side in one row of
+that width with their halos, so they are never placed in one row. The SRAMs block
 Metal1 to Metal4, and Metal5 is the only signal layer over them, so every SRAM faces its pins toward its engine's
 logic, no two RAM strips close a vertical path between logic areas, and the head loop and the history reads stay
 inside one logic area. All pins are on the long edge toward the street.
@@ -545,8 +545,8 @@ too narrow). The test spine needs about 100 wires (64 scan data, five scan clock
 clocks and resets), which 50 um (about 220 tracks) carries at 45%. Because the partitions stand in two columns,
 the channel between P1 and P3 is as wide as the AXI spine above it, and the test signals use 50 um of it.
 
-The outline is fixed from the first synthesis and placement. At the first synthesis the partition has 26,767
-cells (0.478 mm2) and the top 34,747 (about 0.59 mm2, 74% over plan). The flow sizes the partition for a third of
+The outline is fixed from the first synthesis and placement. At run R02 the partition has 26,767 cells
+(0.478 mm2) and the top 34,747 (about 0.59 mm2, 74% over plan). The flow sizes the partition for a third of
 growth after synthesis (scan flops, tree and repair), which gives 1,350 x 1,157 um and a top of 2,850 x 2,793 um
 (1.02:1). Either the top's logic shrinks to its plan or the 1.25:1 outline moves. The runs record which.
 
@@ -578,7 +578,8 @@ period. The SRAM clock pins therefore hang on an early branch, about 0.8 ns ahea
 The early clock moves the RAM's capture ahead of the flops' launch, which covers most of the hold, and moves the
 RAM's output earlier, which adds 0.8 ns to every read margin above. Without it about 280 functional and 280 BIST
 inputs per partition need a delay cell each, about 10,800 um2 against a hold-buffer budget of about 8,400 um2 (2%
-of 0.42 mm2). With it the flow's first hold repair after the tree used 0.02% of the cell area. The top drives each
+of 0.42 mm2). With it, a first trial of the partition's tree and hold repair used 0.02% of the cell area; the
+routed figure is the hold-buffer check's. The top drives each
 partition's ``clk`` pin early by the insertion delay in the partition's timing view, so that the partition's
 flops line up with the top's.
 
