@@ -562,10 +562,11 @@ per rail over the partitions. Supply enters at six taps per rail, three on the n
 edge, and these taps are the top's sources in the drop analysis.
 
 IR budget. Static drop must stay within 2% per rail at 1.25 times the functional peak. Drop scales with current,
-so that is 2% / 1.25 = 1.6% at the measured peak, 17.3 mV of 1.08 V. The levels' drops add, and the budget is
+so that is 2% / 1.25 = 1.6% at the measured peak. The levels' drops add, and the budget is
 shared by where the drop arises: the partition is fed all over its area through its TopMetal1 pins and drops
 about 0.1% by estimate, while the top carries about 0.3 W from six point taps across half the die on TopMetal1
-alone, about 1% by estimate. So the partition gets 0.3% (3.2 mV) and the top 1.3% (14.0 mV). The functional peak
+alone, about 1% by estimate. So the partition gets 0.3% and the top 1.3%. At 1.2 V, 0.3 W is about 0.25 A per rail,
+about 42 mA per tap. The functional peak
 is the bench's workload run: eight engines on random data while the top swaps histories. The shift case is random
 fill at 25 MHz with the five staggered edges, signed off as a second configuration of each level with the power
 mode ``shift`` and the bench's shift run.
@@ -579,7 +580,9 @@ The early clock moves the RAM's capture ahead of the flops' launch, which covers
 RAM's output earlier, which adds 0.8 ns to every read margin above. Without it about 280 functional and 280 BIST
 inputs per partition need a delay cell each, about 10,800 um2 against a hold-buffer budget of about 8,400 um2 (2%
 of 0.42 mm2). With it, a first trial of the partition's tree and hold repair used 0.02% of the cell area; the
-routed figure is the hold-buffer check's. The top drives each
+routed figure is the hold-buffer check's. The hold-buffer budget is 2% of each level's cell area: about 8,400 um2
+in the partition and 6,600 um2 in the top at their planned sizes, or 9,550 um2 and 11,800 um2 at the cell areas of
+run R02. One delay cell is about 19 um2, so the partition's budget is about 500 delay cells. The top drives each
 partition's ``clk`` pin early by the insertion delay in the partition's timing view, so that the partition's
 flops line up with the top's.
 
