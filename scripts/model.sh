@@ -76,7 +76,11 @@ if [ $# -gt 0 ]; then
     pipeline) deadlock=stuttering ;;
     *) echo "model: unknown model $model (messages, pipeline)"; exit 1 ;;
   esac
-  check "$model-$(echo "$*" | tr ' =' '-_')" lzs_$model $deadlock "$@" || failed=1
+  name=$model
+  if [ $# -gt 0 ]; then
+    name=$model-$(echo "$*" | tr ' =' '-_')
+  fi
+  check "$name" lzs_$model $deadlock "$@" || failed=1
 else
   check messages lzs_messages stuck || failed=1
   check pipeline lzs_pipeline stuttering || failed=1

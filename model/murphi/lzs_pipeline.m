@@ -216,13 +216,13 @@ begin
   return n;
 end;
 
-function oldest(state_mask_wait: boolean; var found: desc_t): boolean;
+function oldest(waiting: boolean; var found: desc_t): boolean;
 begin
   for age: 0..DESCRIPTORS-1 do
     for d: desc_t do
       if desc_valid[d] & !desc_fresh[d] & desc_age[d] = age then
-        if (state_mask_wait & (desc_state[d] = Wait | desc_state[d] = Reject))
-           | (!state_mask_wait & desc_state[d] = Check) then
+        if (waiting & (desc_state[d] = Wait | desc_state[d] = Reject))
+           | (!waiting & desc_state[d] = Check) then
           -- an older descriptor of the same tunnel blocks it
           if !exists o: desc_t do desc_valid[o] & desc_tunnel[o] = desc_tunnel[d]
                 & desc_age[o] < desc_age[d] endexists then
@@ -565,7 +565,7 @@ end;
 
 -- the sequencer: one operation at a time, on the registers of the cycle start
 
-procedure sequencer(claim_valid: boolean; claim: engine_t; load_free: boolean);
+procedure sequencer(claim_valid: boolean; claim: engine_t);
 var
   d: desc_t;
   n: engine_t;
@@ -787,9 +787,6 @@ var
   accept: boolean;
   t: tunnel_t;
   n: engine_t;
-  s: slot_t;
-  freed: boolean;
-  old_seq_op: seq_op_t;
 begin
   -- source: a new beat offered on in_*
   if !held_valid & source_kind != 0 then
@@ -942,7 +939,7 @@ begin
   endfor;
 
   -- sequencer, with the engine that the fast path used this cycle excluded
-  sequencer(fast_valid, fast_engine, true);
+  sequencer(fast_valid, fast_engine);
 
   -- swap unit results, seen by the dispatcher at the next edge
   if swap_busy & load_event != None then
