@@ -635,7 +635,9 @@ merger and chip memory exchanging dispatch, swap, read-out, load, write-back, RR
 ``wb_done``, ``job_left`` and core reset. A message that its receiver does not expect in its state is an error.
 Histories have two words, each copy of a word carries its owner and whether it is the latest, and chip memory
 does not order a read after a write. Size: 5 jobs, one sequence error, one job beyond the open-job limit, one AXI
-error (R or B) and one core reset per run. It explores 2,765,955 states in 73 s with no error.
+error (R or B) and one core reset per run. It explores 2,765,955 states in 73 s with no error. It leaves out
+timing (the pipeline model takes that up), partly valid histories (a history is empty or full), lane and token
+credits, more than one AXI error or reset per run, MBIST and the ring.
 
 The pipeline model (``lzs_pipeline.m``) is the dispatcher cycle by cycle: input register and skid, open-jobs
 table, fast path with its sequence check against the resident row, descriptors in age order with same-tunnel
