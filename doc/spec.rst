@@ -113,8 +113,9 @@ Each engine holds the history of its resident tunnel in two 256x32 RAMs (even an
 64-bit history word), so any two adjacent words, which an unaligned candidate needs, are read in one cycle. Its
 heads are one 512x16 RAM: entry ``h`` holds ``{gen[4:0], pos[10:0]}``. Port A of the history RAMs writes the
 history and, in its free cycles, prefetches words for match extension. Port B reads the candidate words of every
-byte. Bytes too recent to be in the RAM (the last 16) come from the engine's recent-byte register, and so does
-every byte of the word that port A writes in a cycle, because the RAMs have no same-address conflict handling.
+byte. Candidate bytes less than 16 positions back come from the engine's 16-byte recent-byte register, and so
+does every byte of the word that port A writes in a cycle, because the RAMs have no same-address conflict
+handling.
 The history wrapper asserts in simulation that port B never reads the word port A writes, and that the two ports
 never write one address.
 
