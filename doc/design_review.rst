@@ -3,8 +3,8 @@ Design review
 
 Before any design work the plan was reviewed against the requirements by reviewers who had no part in it. They
 worked concrete cases through it and reported only faults they could show. The plan was then fixed. Findings
-DR-01 to DR-19 come from the first review of the plan, and DR-20 to DR-25 from the second review, which covered
-the changes the first one caused. Bench runs are those of the top-level testbench (``make bench-top``),
+DR-01 to DR-19 come from the first review of the plan, and DR-20 to DR-25 from a second reading of the plan
+and the requirements, in which nothing was run. Bench runs are those of the top-level testbench (``make bench-top``),
 engine-level runs those of ``make engine-check``, and the protocol models run with ``make model``.
 
 .. list-table::
