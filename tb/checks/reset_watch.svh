@@ -47,7 +47,7 @@
         failures++;
       end
     foreach (open_name[i])
-      $display("note: %s is not reset, unknown in %0d of %0d cycles", open_name[i], open_bad_cycles[i], WATCH_CYCLES);
+      $display("note: %s, not checked, unknown in %0d of %0d cycles", open_name[i], open_bad_cycles[i], WATCH_CYCLES);
     if (failures == 0)
       $display("PASS reset %s: %0d outputs known in all %0d cycles after release", label, checked_name.size(), WATCH_CYCLES);
     else
