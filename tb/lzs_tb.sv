@@ -791,11 +791,14 @@ module lzs_tb;
     wait_drained(20000, "sequence error behind a parked job");
     expect_reloaded(job, "parked job ahead of an error record");
 
-    // A direct record held at the output while the tunnel's next job is loaded and compressed behind it
+    // A direct record held in the merger, behind a word of another tunnel at the pins, while the tunnel's
+    // next job is loaded and compressed
     void'(add_job(6, compressible_data(200, 40)));
     wait_drained(20000, "direct record setup");
     evict_all(60, 256);
     u_sink.ready_percent = 0;
+    void'(add_job(60, compressible_data(100, 40)));
+    cycles(100);
     void'(u_source.add(6, random_data(8), board.tunnels[6].source_seq + 4));
     void'(add_job(6, compressible_data(100, 40)));
     sequence_errors++;
