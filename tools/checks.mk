@@ -58,18 +58,19 @@ check-reset-bad: $(CHECKS_TOP_NETLIST) $(CHECKS_PART_NETLIST)
 	$(call checks_sim_bad,reset_top_bad,$(CHECKS_GATES) -f tb/checks/kit_top.f $(CHECKS)/lzs_top_reset_fault.v $(CHECKS_PART_NETLIST) tb/checks/reset_top_tb.sv --top reset_top_tb +label=lzs_top/bad)
 
 # Chain lengths from the definitions of both levels
-CHECKS_CHAINS = python3 scripts/check_chains.py --part $(SCAN_PART_CHAINS) --top $(SCAN_TOP_CHAINS) \
-  --part-netlist $(SCAN_PART_NETLIST) --top-netlist $(SCAN_TOP_NETLIST) \
-  --part-args $(CHECKS)/scan_part.args --top-args $(CHECKS)/scan_top.args
+CHECKS_CHAINS_PART = python3 scripts/check_chains.py --part $(SCAN_PART_CHAINS) --part-netlist $(SCAN_PART_NETLIST) \
+  --part-args $(CHECKS)/scan_part.args
+CHECKS_CHAINS = $(CHECKS_CHAINS_PART) --top $(SCAN_TOP_CHAINS) --top-netlist $(SCAN_TOP_NETLIST) \
+  --top-args $(CHECKS)/scan_top.args
 
 check-chain-lengths: $(SCAN_PART_NETLIST:.v=.def) $(SCAN_TOP_NETLIST:.v=.def)
 	@mkdir -p $(CHECKS)
 	$(CHECKS_CHAINS)
 
 # Scan shift through every chain of the stitched netlists, each chain expected at its defined length
-check-scan-part: $(SCAN_PART_NETLIST:.v=.def) $(SCAN_TOP_NETLIST:.v=.def)
+check-scan-part: $(SCAN_PART_NETLIST:.v=.def)
 	@mkdir -p $(CHECKS)
-	$(CHECKS_CHAINS) --lengths-only
+	$(CHECKS_CHAINS_PART) --lengths-only
 	$(call checks_sim,scan_part,$(CHECKS_GATES) -f tb/checks/kit_part.f $(SCAN_PART_NETLIST) tb/checks/scan_part_tb.sv -f $(CHECKS)/scan_part.args --top scan_part_tb +label=lzs_part)
 
 check-scan-top: $(SCAN_PART_NETLIST:.v=.def) $(SCAN_TOP_NETLIST:.v=.def)
