@@ -69,6 +69,7 @@ proc save_level {} {
   global build level
   write_db $build/$level.odb
   write_def $build/$level.def
+  write_verilog $build/$level.v
 }
 
 # Instances of SRAMs and blocks, by master name pattern

@@ -1,70 +1,159 @@
 # Synthesis, layout and early checks of the partition and the top
+#
+# Every stage runs in a session of its own and saves its database. A stage is redone only when the
+# content of its inputs changes: each has a stamp holding the hash of its inputs, and the stamp is
+# rewritten only when that hash differs, so a rebuilt but equal netlist stops the chain there.
 
 FLOW_THREADS ?= $(THREADS)
 RTL ?= rtl/lzs_pkg.sv $(filter-out rtl/lzs_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 KIT_LEF = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
-STAGES = floorplan scan grid place
 CORNERS = slow typ fast
-FLOW_COMMON = flow/common.tcl $(addprefix flow/,$(addsuffix .tcl,$(STAGES))) scripts/scan_swap.tcl
-
-PART = build/lzs_part
-TOP = build/lzs_top
+BUILD ?= build
+PART ?= $(BUILD)/lzs_part
+TOP ?= $(BUILD)/lzs_top
 PART_VIEWS = $(PART)/views
+TOP_VIEWS = $(PART_VIEWS)/lzs_part.lef $(foreach corner,$(CORNERS),$(PART_VIEWS)/lzs_part_$(corner).lib)
 PART_SDC = $(foreach mode,func shift capture mbist,constraints/lzs_part.$(mode).sdc)
 TOP_SDC = $(foreach mode,func shift capture mbist,constraints/lzs_top.$(mode).sdc)
 
-.PHONY: synth-part place-part views-part synth-top place-top
+FLOW_COMMON = flow/common.tcl flow/die_plan.tcl
+PLACE_SCRIPTS = $(FLOW_COMMON) flow/floorplan.tcl flow/scan.tcl flow/grid.tcl flow/place.tcl \
+  scripts/scan_swap.tcl scripts/scan_stitch.tcl
+ROUTE_SCRIPTS = $(FLOW_COMMON) flow/cts.tcl flow/early_branch.tcl flow/route.tcl
+FINAL_SCRIPTS = $(FLOW_COMMON) flow/final.tcl flow/gds.py flow/picture.tcl
+
+.PHONY: synth-part place-part cts-part route-part final-part views-part
+.PHONY: synth-top place-top cts-top route-top final-top
 .PHONY: check-floorplan-part check-floorplan-top early-part early-top pictures
+.PHONY: FORCE
+FORCE:
+
+# A stamp that changes only with the content of its inputs
+# $(1) stamp, $(2) input files, $(3) words that also count (variables of the recipe)
+define stamp
+$(1): $(2) FORCE
+	@mkdir -p $$(@D)
+	@{ sha256sum $(2); echo '$(3)'; } | sha256sum > $$@.next
+	@if cmp -s $$@.next $$@; then rm $$@.next; else mv $$@.next $$@; fi
+endef
 
 # Layout stages of one level, each in a session of its own
-# $(1) level, $(2) netlist, $(3) folder
+# $(1) level, $(2) folder, $(3) stages, $(4) netlist
 define run_stages
-	mkdir -p $(3)
-	for stage in $(STAGES); do \
-	  FLOW_LEVEL=$(1) FLOW_BUILD=$(3) FLOW_THREADS=$(FLOW_THREADS) FLOW_NETLIST=$(2) \
-	    $(PNR) -exit flow/$$stage.tcl > $(3)/$$stage.log 2>&1 || { tail -20 $(3)/$$stage.log; exit 1; }; \
+	mkdir -p $(2)/reports
+	for stage in $(3); do \
+	  FLOW_LEVEL=$(1) FLOW_BUILD=$(2) FLOW_THREADS=$(FLOW_THREADS) FLOW_NETLIST=$(4) FLOW_PART_VIEWS=$(PART_VIEWS) \
+	    $(PNR) -exit flow/$$stage.tcl > $(2)/$$stage.log 2>&1 || { tail -20 $(2)/$$stage.log; exit 1; }; \
 	done
-	grep -h "worst slack\|tns" $(3)/reports/place_wns.txt
 endef
+
+# GDS of a routed level: the DEF with the cells' and SRAMs' layouts, and the blocks' own
+# $(1) level, $(2) folder, $(3) blocks' GDS files, $(4) their LEF views
+define merge_gds
+	FLOW_LEVEL=$(1) GDS_DEF=$(2)/$(1).def GDS_OUT=$(2)/$(1).gds GDS_EXTRA="$(3)" GDS_LEFS="$(4)" \
+	  klayout -b -r flow/gds.py > $(2)/gds.log 2>&1 || { tail -20 $(2)/gds.log; exit 1; }
+endef
+
+# Picture of a level
+# $(1) DEF, $(2) PNG, $(3) macro views
+define picture
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(1) PICTURE_PNG=$(2) PICTURE_LEFS="$(strip $(3))" \
+	  openroad -no_init -exit flow/picture.tcl > $(basename $(2)).picture.log 2>&1
+endef
+
+PART_MACRO_LEFS = $(wildcard $(KIT_LEF)/RM_IHPSG13_2P_256x32*.lef $(KIT_LEF)/RM_IHPSG13_2P_512x16*.lef)
+TOP_MACRO_LEFS = $(wildcard $(KIT_LEF)/RM_IHPSG13_1P_*64*.lef $(KIT_LEF)/RM_IHPSG13_2P_512x32*.lef) $(PART_VIEWS)/lzs_part.lef
 
 # Partition
 synth-part: $(PART)/synth/lzs_part.v
-$(PART)/synth/lzs_part.v: tools/synth_part.tcl $(PART_SDC) $(RTL)
+$(eval $(call stamp,$(PART)/synth/inputs.sha,tools/synth_part.tcl $(PART_SDC) $(RTL),$(RTL)))
+$(PART)/synth/lzs_part.v: $(PART)/synth/inputs.sha
 	mkdir -p $(@D)
+	rm -rf $(@D)/stages
 	$(SYNTH) tools/synth_part.tcl netlist $@ sdc constraints/lzs_part.func.sdc reports $(@D)/reports \
-	  threads $(FLOW_THREADS) sources "$(RTL)" > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	  threads $(FLOW_THREADS) stages $(@D)/stages sources "$(RTL)" > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 	grep -h "FLOW-040" $(@D)/synth.log
 
 place-part: $(PART)/place/lzs_part.def
-$(PART)/place/lzs_part.def: $(PART)/synth/lzs_part.v $(FLOW_COMMON) $(wildcard flow/lzs_part/*.tcl)
-	$(call run_stages,lzs_part,$<,$(@D))
+$(eval $(call stamp,$(PART)/place/inputs.sha,$(PART)/synth/lzs_part.v $(PLACE_SCRIPTS) $(wildcard flow/lzs_part/*.tcl) constraints/lzs_part.func.sdc))
+$(PART)/place/lzs_part.def $(PART)/place/lzs_part.odb $(PART)/place/lzs_part.v &: $(PART)/place/inputs.sha
+	$(call run_stages,lzs_part,$(@D),floorplan scan grid place,$(PART)/synth/lzs_part.v)
+	grep -h "worst slack\|tns" $(@D)/reports/place_wns.txt
 
+cts-part: $(PART)/route/cts.odb
+$(eval $(call stamp,$(PART)/route/cts.sha,$(PART)/place/lzs_part.odb $(ROUTE_SCRIPTS) $(wildcard flow/lzs_part/*.tcl) constraints/lzs_part.func.sdc))
+$(PART)/route/cts.odb: $(PART)/route/cts.sha
+	$(call run_stages,lzs_part,$(@D),cts)
+	grep -h "worst slack\|tns" $(@D)/reports/cts_wns.txt
+
+route-part: $(PART)/route/route.odb
+$(eval $(call stamp,$(PART)/route/route.sha,$(PART)/route/cts.odb $(ROUTE_SCRIPTS) $(wildcard flow/lzs_part/*.tcl)))
+$(PART)/route/route.odb: $(PART)/route/route.sha
+	$(call run_stages,lzs_part,$(@D),route)
+	grep -h "worst slack\|tns" $(@D)/reports/route_wns.txt
+
+final-part: $(PART)/final/lzs_part.gds
+$(eval $(call stamp,$(PART)/final/inputs.sha,$(PART)/route/route.odb $(FINAL_SCRIPTS) $(wildcard flow/lzs_part/*.tcl)))
+$(PART)/final/lzs_part.gds $(PART)/final/lzs_part.odb $(PART)/final/lzs_part.def $(PART)/final/lzs_part.v &: $(PART)/final/inputs.sha
+	$(call run_stages,lzs_part,$(@D),final)
+	$(call merge_gds,lzs_part,$(@D),,)
+	$(call picture,$(@D)/lzs_part.def,$(@D)/lzs_part.png,$(PART_MACRO_LEFS))
+
+# Views of the partition for the top: abstract LEF and one Liberty file per corner, each corner in
+# a session of its own. VIEWS_STAGE=place gives a top that starts before the partition is routed,
+# whose clock tree then has no insertion delay to go by.
+VIEWS_STAGE ?= place
 views-part: $(PART_VIEWS)/lzs_part.lef
-$(PART_VIEWS)/lzs_part.lef: $(PART)/place/lzs_part.def flow/views.tcl
+$(eval $(call stamp,$(PART_VIEWS)/inputs.sha,$(PART)/$(VIEWS_STAGE)/lzs_part.odb flow/views.tcl $(FLOW_COMMON) $(PART_SDC),$(VIEWS_STAGE)))
+$(TOP_VIEWS) &: $(PART_VIEWS)/inputs.sha
 	mkdir -p $(@D)
 	for corner in $(CORNERS); do \
-	  FLOW_LEVEL=lzs_part FLOW_BUILD=$(PART)/place FLOW_THREADS=$(FLOW_THREADS) FLOW_CORNER=$$corner FLOW_VIEWS=$(@D) \
+	  FLOW_LEVEL=lzs_part FLOW_BUILD=$(PART)/$(VIEWS_STAGE) FLOW_THREADS=$(FLOW_THREADS) FLOW_CORNER=$$corner FLOW_VIEWS=$(@D) \
 	    $(PNR) -exit flow/views.tcl > $(@D)/$$corner.log 2>&1 || { tail -20 $(@D)/$$corner.log; exit 1; }; \
 	done
 
 # Top, with the partition as a black box on its views
 synth-top: $(TOP)/synth/lzs_top.v
-$(TOP)/synth/lzs_top.v: tools/synth_top.tcl $(TOP_SDC) $(RTL) $(PART_VIEWS)/lzs_part.lef
+$(eval $(call stamp,$(TOP)/synth/inputs.sha,tools/synth_top.tcl $(TOP_SDC) $(RTL) $(PART_VIEWS)/lzs_part.lef $(PART_VIEWS)/lzs_part_slow.lib,$(RTL)))
+$(TOP)/synth/lzs_top.v: $(TOP)/synth/inputs.sha
 	mkdir -p $(@D)
+	rm -rf $(@D)/stages
 	$(SYNTH) tools/synth_top.tcl netlist $@ sdc constraints/lzs_top.func.sdc reports $(@D)/reports \
-	  threads $(FLOW_THREADS) views $(PART_VIEWS) sources "$(RTL)" > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	  threads $(FLOW_THREADS) stages $(@D)/stages views $(PART_VIEWS) sources "$(RTL)" > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 	grep -h "FLOW-040" $(@D)/synth.log
 
 place-top: $(TOP)/place/lzs_top.def
-$(TOP)/place/lzs_top.def: $(TOP)/synth/lzs_top.v $(FLOW_COMMON) $(wildcard flow/lzs_top/*.tcl) $(PART_VIEWS)/lzs_part.lef
-	$(call run_stages,lzs_top,$<,$(@D))
+$(eval $(call stamp,$(TOP)/place/inputs.sha,$(TOP)/synth/lzs_top.v $(PLACE_SCRIPTS) $(wildcard flow/lzs_top/*.tcl) constraints/lzs_top.func.sdc $(TOP_VIEWS)))
+$(TOP)/place/lzs_top.def $(TOP)/place/lzs_top.odb $(TOP)/place/lzs_top.v &: $(TOP)/place/inputs.sha
+	$(call run_stages,lzs_top,$(@D),floorplan scan grid place,$(TOP)/synth/lzs_top.v)
+	grep -h "worst slack\|tns" $(@D)/reports/place_wns.txt
+
+cts-top: $(TOP)/route/cts.odb
+$(eval $(call stamp,$(TOP)/route/cts.sha,$(TOP)/place/lzs_top.odb $(ROUTE_SCRIPTS) $(wildcard flow/lzs_top/*.tcl) constraints/lzs_top.func.sdc $(TOP_VIEWS)))
+$(TOP)/route/cts.odb: $(TOP)/route/cts.sha
+	$(call run_stages,lzs_top,$(@D),cts)
+	grep -h "worst slack\|tns" $(@D)/reports/cts_wns.txt
+
+route-top: $(TOP)/route/route.odb
+$(eval $(call stamp,$(TOP)/route/route.sha,$(TOP)/route/cts.odb $(ROUTE_SCRIPTS) $(wildcard flow/lzs_top/*.tcl)))
+$(TOP)/route/route.odb: $(TOP)/route/route.sha
+	$(call run_stages,lzs_top,$(@D),route)
+	grep -h "worst slack\|tns" $(@D)/reports/route_wns.txt
+
+final-top: $(TOP)/final/lzs_top.gds
+$(eval $(call stamp,$(TOP)/final/inputs.sha,$(TOP)/route/route.odb $(FINAL_SCRIPTS) $(wildcard flow/lzs_top/*.tcl) $(PART)/final/lzs_part.gds))
+$(TOP)/final/lzs_top.gds $(TOP)/final/lzs_top.odb $(TOP)/final/lzs_top.def $(TOP)/final/lzs_top.v &: $(TOP)/final/inputs.sha
+	$(call run_stages,lzs_top,$(@D),final)
+	$(call merge_gds,lzs_top,$(@D),$(PART)/final/lzs_part.gds,$(PART_VIEWS)/lzs_part.lef)
+	$(call picture,$(@D)/lzs_top.def,$(@D)/lzs_top.png,$(TOP_MACRO_LEFS))
 
 # Floorplan and scan targets of each placed level
 check-floorplan-part: $(PART)/place/lzs_part.def
 	FLOW_LEVEL=lzs_part FLOW_BUILD=$(PART)/place FLOW_THREADS=1 $(PNR) -exit scripts/check_floorplan.tcl
 
 check-floorplan-top: $(TOP)/place/lzs_top.def
-	FLOW_LEVEL=lzs_top FLOW_BUILD=$(TOP)/place FLOW_THREADS=1 $(PNR) -exit scripts/check_floorplan.tcl
+	FLOW_LEVEL=lzs_top FLOW_BUILD=$(TOP)/place FLOW_THREADS=1 FLOW_PART_CHAINS=$(PART)/scan/chains.txt \
+	  $(PNR) -exit scripts/check_floorplan.tcl
 
 # Constraints and taps of the placed levels
 early-part: $(PART)/place/lzs_part.def
@@ -76,10 +165,7 @@ early-top: $(TOP)/place/lzs_top.def
 # Pictures of the placed levels
 pictures: $(PART)/place/lzs_part.png $(TOP)/place/lzs_top.png
 $(PART)/place/lzs_part.png: $(PART)/place/lzs_part.def flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_LEFS="$(wildcard $(KIT_LEF)/RM_IHPSG13_2P_*.lef)" \
-	  openroad -no_init -exit flow/picture.tcl > $(@D)/picture.log 2>&1
+	$(call picture,$<,$@,$(PART_MACRO_LEFS))
 
 $(TOP)/place/lzs_top.png: $(TOP)/place/lzs_top.def flow/picture.tcl $(PART_VIEWS)/lzs_part.lef
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ \
-	  PICTURE_LEFS="$(wildcard $(KIT_LEF)/RM_IHPSG13_1P_*64*.lef $(KIT_LEF)/RM_IHPSG13_2P_512x32*.lef) $(PART_VIEWS)/lzs_part.lef" \
-	  openroad -no_init -exit flow/picture.tcl > $(@D)/picture.log 2>&1
+	$(call picture,$<,$@,$(TOP_MACRO_LEFS))

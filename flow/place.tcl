@@ -1,10 +1,16 @@
-# Placement stage: global placement, port buffers, repair, detailed placement and timing
+# Placement stage: global placement, scan chains, port buffers, repair, detailed placement and timing
 source [file dirname [info script]]/common.tcl
 
 load_stage grid
 set_dont_use $repair_dont_use
 
 global_placement -timing_driven -routability_driven -density $place_density
+
+# Chains by location, on the first placement
+source scripts/scan_stitch.tcl
+set scan_dir [file join [file dirname $build] scan]
+file mkdir $scan_dir
+scan_stitch $chains $chain_sinks $chain_band $scan_dir/chains.txt
 estimate_parasitics -placement
 
 # Every port that switches gets its own buffer at the pin.

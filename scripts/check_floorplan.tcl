@@ -265,8 +265,10 @@ foreach inst [$block getInsts] {
 verdict [expr {$plain == 0 && $loose == 0}] scan-flops "$flops scan flops, $plain plain flops, $loose scan enables off scan_en"
 
 set lengths {}
+set indexes {}
 foreach bterm [$block getBTerms] {
-  if {![string match {scan_in*} [$bterm getName]]} continue
+  if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> index]} continue
+  lappend indexes $index
   set length 0
   set seen {}
   set flop [next_scan_flop [$bterm getNet]]
@@ -278,6 +280,28 @@ foreach bterm [$block getBTerms] {
   lappend lengths $length
 }
 set stitched [llength [lsearch -all -not -exact $lengths 0]]
+
+# At the top, a full chain c runs on through segment c mod 8 of a partition, whose lengths the
+# partition's chain file gives.
+if {[info exists ::env(FLOW_PART_CHAINS)] && $chain_sinks eq "lockup"} {
+  if {![file exists $::env(FLOW_PART_CHAINS)]} {
+    puts "FAIL chains: $::env(FLOW_PART_CHAINS) is missing"
+    exit 1
+  }
+  set segments {}
+  set source [open $::env(FLOW_PART_CHAINS)]
+  foreach line [split [read $source] \n] {
+    if {[regexp {^chain (\d+) .* length (\d+)} $line -> chain length]} {
+      dict set segments $chain $length
+    }
+  }
+  close $source
+  set full {}
+  foreach length $lengths chain $indexes {
+    lappend full [expr {$length + [dict get $segments [expr {$chain % [dict size $segments]}]]}]
+  }
+  set lengths $full
+}
 set longest [expr {[llength $lengths] ? [tcl::mathfunc::max {*}$lengths] : 0}]
 set shortest [expr {[llength $lengths] ? [tcl::mathfunc::min {*}$lengths] : 0}]
 verdict [expr {$stitched == $chains && $longest <= 1.1 * max($shortest, 1)}] chains \

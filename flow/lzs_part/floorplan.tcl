@@ -1,12 +1,11 @@
 # Partition floorplan from its data flow
 #
 # Lanes, tokens, swap and control enter on the north edge, at its west end, where the top's street
-# is free of the top's own SRAMs. The four history RAMs are too long for two to share a row, so they
-# stack against the east edge in facing pairs: each engine's even and odd RAMs face their pins into
-# a channel that holds its history reads and opens to the west. Engine 0's pair sits at the south
-# edge and engine 1's on top of it, back to back. The heads RAMs sit at the channels' mouths with
-# their pins up, so the head loop stays in one logic area. The west column and the north band are
-# logic from the south edge to the pins.
+# is free of the top's own SRAMs. The four history RAMs stack in the east half, engine 0 at the
+# south. Each faces its pins north into a band of its own, which opens to both sides, because a 2P
+# RAM has 372 signal pins and two facing into one channel overflowed its mouth. Each heads RAM sits
+# near the west edge at the height of its engine's history, pins up, so the head loop stays in its
+# engine's logic.
 
 # SRAMs of each engine by name: the history RAMs and the heads RAM of g_engine[e]
 proc engine_srams {} {
@@ -27,8 +26,12 @@ proc master_size {pattern} {
   }
 }
 
+# Outline from the core area and the die plan. With partitions of W x H, the top is
+# (2W + spine + 2 edge_x) x (2H + street + 2 edge_y), so its aspect ratio fixes W for each H, and
+# H is the least height whose core holds the SRAMs and the cells at the target utilization.
 proc outline {} {
-  global die_width utilization growth core_margin history_channel north_band_min
+  global utilization growth core_margin history_band_min
+  global die_aspect street spine edge_x edge_y
   set cell_area 0.0
   set sram_area 0.0
   foreach inst [[ord::get_db_block] getInsts] {
@@ -40,16 +43,31 @@ proc outline {} {
       set cell_area [expr {$cell_area + $area}]
     }
   }
+  set needed [expr {$sram_area + $cell_area * $growth / $utilization}]
   lassign [master_size RM_IHPSG13_2P_256x32*] history_width history_height
-  set core_width [expr {$die_width - 2 * $core_margin}]
-  set stack [expr {4 * $history_height + 2 * $history_channel + $north_band_min}]
-  set needed [expr {($sram_area + $cell_area * $growth / $utilization) / $core_width}]
-  set core_height [expr {max($stack, $needed)}]
+  set stack [expr {4 * ($history_height + $history_band_min) + 2 * $core_margin}]
+
+  set low $stack
+  set high 5000.0
+  while {$high - $low > 0.01} {
+    set height [expr {($low + $high) / 2}]
+    set width [expr {($die_aspect * (2 * $height + $street + 2 * $edge_y) - $spine - 2 * $edge_x) / 2}]
+    if {($width - 2 * $core_margin) * ($height - 2 * $core_margin) >= $needed} {
+      set high $height
+    } else {
+      set low $height
+    }
+  }
   set row 3.78
-  set core_height [expr {ceil($core_height / $row) * $row}]
+  set site 0.48
+  set core_height [expr {ceil(($high - 2 * $core_margin) / $row) * $row}]
   set die_height [expr {$core_height + 2 * $core_margin}]
-  puts [format "outline: cells %.0f um2, SRAMs %.0f um2, core %.1f x %.1f um, stack needs %.1f" \
-    $cell_area $sram_area $core_width $core_height $stack]
+  set width [expr {($die_aspect * (2 * $die_height + $street + 2 * $edge_y) - $spine - 2 * $edge_x) / 2}]
+  set core_width [expr {ceil(($width - 2 * $core_margin) / $site) * $site}]
+  set die_width [expr {$core_width + 2 * $core_margin}]
+  set free [expr {$core_width * $core_height - $sram_area}]
+  puts [format "outline: cells %.0f um2, SRAMs %.0f um2, die %.2f x %.2f um, %.1f%% of the free core at %.2f times the cells" \
+    $cell_area $sram_area $die_width $die_height [expr {100 * $cell_area * $growth / $free}] $growth]
   initialize_floorplan -site CoreSite -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
 }
@@ -73,34 +91,30 @@ proc place_ram {inst x y orientation} {
 }
 
 proc place_macros {} {
-  global history_channel macro_halo
+  global macro_halo east_column
   set core [[ord::get_db_block] getCoreArea]
   set south [um [$core yMin]]
+  set west [um [$core xMin]]
   set rams [engine_srams]
   lassign [master_size RM_IHPSG13_2P_256x32*] history_width history_height
-  lassign [master_size RM_IHPSG13_2P_512x16*] heads_width heads_height
-  set history_x [expr {floor(([um [$core xMax]] - $history_width) / 0.48) * 0.48}]
-  set heads_x [expr {floor(($history_x - 2 * $macro_halo - $heads_width) / 0.48) * 0.48}]
+  set history_x [expr {floor(([um [$core xMax]] - $east_column - $history_width) / 0.48) * 0.48}]
+  set band [expr {([um [$core dy]] - 4 * $history_height) / 4}]
 
-  # Pins of a macro lie on its south edge, so MX faces them north and R0 south.
+  # Pins of a macro lie on its south edge, so MX faces them north.
   set y $south
   set engines [lsort -integer -unique [lmap key [dict keys $rams] {lindex $key 0}]]
   foreach engine $engines {
-    set history [dict get $rams "$engine history"]
-    lassign $history even odd
-    foreach inst $history {
-      if {[string match *even* [$inst getName]]} {
-        set even $inst
-      } elseif {[string match *odd* [$inst getName]]} {
-        set odd $inst
-      }
-    }
     set heads [lindex [dict get $rams "$engine heads"] 0]
-    place_ram $even $history_x $y MX
-    place_ram $heads $heads_x $y MX
-    set y [expr {$y + $history_height + $history_channel}]
-    place_ram $odd $history_x $y R0
-    set y [expr {$y + $history_height}]
+    place_ram $heads [expr {$west + $macro_halo}] $y MX
+    foreach kind {even odd} {
+      foreach inst [dict get $rams "$engine history"] {
+        if {[string match *_$kind* [$inst getName]]} {
+          place_ram $inst $history_x $y MX
+        }
+      }
+      set y [expr {$y + $history_height + $band}]
+
+    }
   }
 }
 

@@ -6,15 +6,18 @@ set blocks {}
 set constraints constraints/lzs_part.func.sdc
 
 # Floorplan
-# The top's plan fixes the width. The height follows from the cell area: 66% utilization after
-# routing, where scan, the clock tree and repair add about a third to the synthesized area.
-set die_width 1350.0
+# The core holds the SRAMs and the cells at 66% utilization after routing. Scan flops and port
+# buffers add 29% to the synthesized cell area by placement, and the tree and hold buffers about
+# 4% more.
+source $flow_dir/die_plan.tcl
 set utilization 0.66
-set growth 1.35
+set growth 1.33
 set core_margin 3.78
 set macro_halo 20.0
-set history_channel 120.0
-set north_band_min 100.0
+set history_band_min 100.0
+# The history stack stands this far off the east edge, so that each band opens on both sides and
+# its SRAM's wires leave by two mouths.
+set east_column 250.0
 
 # Pins: all on the north edge, toward the top's street, by interface from west to east. Lane and
 # token buses carry engine e in slice e, so each engine's bits sit together over its logic. They
@@ -37,5 +40,27 @@ set strap_pitch 60.0
 set macro_strap_pitch 30.0
 
 # Placement
-set place_density 0.72
+set place_density 0.66
 set repair_dont_use {sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdf* sg13g2_df* sg13g2_dl*}
+
+# Scan chains, stitched after the first global placement
+set chain_sinks port
+set chain_band 40.0
+
+# Clock tree. Liberty's fanout limit of 8 holds on the clock nets too.
+set cts_cluster_size 8
+set cts_cluster_diameter 100.0
+set cts_max_skew 0.15
+set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set cts_root_buffer sg13g2_buf_16
+set block_clocks {}
+set early_buffer sg13g2_buf_4
+set sram_clock clk
+set sram_lead 0.8
+set setup_margin 0.05
+set hold_margin 0.05
+
+# Routing
+set route_layers Metal1-Metal5
+set layer_adjustments {Metal1 0.3 Metal2 0.2 Metal3 0.1 Metal4 0.05 Metal5 0.05}
+set fill_cells {sg13g2_fill_1 sg13g2_fill_2}

@@ -2,17 +2,13 @@
 
 # Views
 set macros {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist}
-set blocks [list lzs_part build/lzs_part/views]
+set blocks [list lzs_part [expr {[info exists ::env(FLOW_PART_VIEWS)] ? $::env(FLOW_PART_VIEWS) : {build/lzs_part/views}}]]
 set constraints constraints/lzs_top.func.sdc
 
 # Floorplan
-# The outline follows from the partitions: two columns split by the AXI spine, two rows split by
-# the street. The south pair stands under the north pair, so the test spine is as wide as the
-# AXI spine and every edge channel stays within the 25 um of a plain channel.
-set street 440.0
-set spine 140.0
-set edge_x 5.0
-set edge_y 20.0
+# The street holds the top's cells and its four SRAMs: about 0.82 mm2 of cells after the tree and
+# repair at 66% of the free area, with the SRAMs and the spines, over the die's width.
+source $flow_dir/die_plan.tcl
 set core_margin 3.78
 set macro_halo 10.0
 set staging_south_channel 90.0
@@ -41,3 +37,29 @@ set macro_strap_pitch 30.0
 # Placement
 set place_density 0.70
 set repair_dont_use {sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdf* sg13g2_df* sg13g2_dl*}
+
+# Scan segments from scan_in to the lockup latches, stitched after the first global placement
+set chain_sinks lockup
+set chain_band 40.0
+
+# Clock tree. Liberty's fanout limit of 8 holds on the clock nets too.
+set cts_cluster_size 8
+set cts_cluster_diameter 60.0
+set cts_max_skew 0.15
+set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set cts_root_buffer sg13g2_buf_16
+# Trees grow from the ports and from the muxes that give the top's own flops their clock. Each
+# partition's clock pin hangs on a tap of the top's tree chosen from its insertion delay.
+set tree_roots {clk ring_clk scan_clk_top scan_clk_p0 scan_clk_p1 scan_clk_p2 scan_clk_p3
+  u_core_clock_mux.u_cell u_ring_clock_mux.u_cell}
+set block_clocks {lzs_part clk clk u_core_clock_mux.u_cell}
+set early_buffer sg13g2_buf_4
+set sram_clock clk
+set sram_lead 0.8
+set setup_margin 0.05
+set hold_margin 0.05
+
+# Routing. Only TopMetal1 crosses the partitions, whose views close the layers below it.
+set route_layers Metal2-TopMetal1
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+set fill_cells {sg13g2_fill_1 sg13g2_fill_2}

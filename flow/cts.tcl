@@ -1,0 +1,73 @@
+# Clock tree stage: the tree, the SRAMs on an early branch, then timing and hold repair on it
+source [file dirname [info script]]/common.tcl
+
+read_db [file dirname $build]/place/$level.odb
+read_libs slow
+read_sdc $constraints
+set_wire_values
+set_dont_use $repair_dont_use
+
+# SRAM clock pins leave the tree while it is built, and come back on an early branch, so that
+# their inputs hold and their outputs have time left in the cycle.
+set sram_clocks {}
+foreach inst [instances_of RM_*] {
+  foreach iterm [$inst getITerms] {
+    if {[string match *CLK [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+      dict lappend sram_clocks [$inst getName] [list [[$iterm getMTerm] getName] [[$iterm getNet] getName]]
+      $iterm disconnect
+    }
+  }
+}
+
+# Trees on the named roots alone, where a level sets them: the nets behind them stay as they are.
+set roots {}
+if {[info exists tree_roots]} {
+  foreach name $tree_roots {
+    if {[set inst [[ord::get_db_block] findInst $name]] ne "NULL"} {
+      lappend roots [[$inst findITerm X] getNet]
+    } else {
+      lappend roots [[[ord::get_db_block] findBTerm $name] getNet]
+    }
+  }
+  set roots [list -clk_nets [lmap net $roots {$net getName}]]
+}
+clock_tree_synthesis -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
+  -max_skew $cts_max_skew -buf_list $cts_buffers -root_buf $cts_root_buffer -apply_ndr none {*}$roots
+estimate_parasitics -placement
+source $flow_dir/early_branch.tcl
+set sram_target [hang_early $sram_clocks $sram_clock $sram_lead $early_buffer]
+trim_early $sram_clocks $sram_target
+foreach {master pin clock root} $block_clocks {
+  drive_blocks $master $pin $clock $root [lindex $blocks 1]
+}
+
+# Constraints again on the built tree, so that port delays count from the registers' mean arrival
+set ::clock_tree_built 1
+read_sdc $constraints
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_early_branches $sram_clocks $sram_clock
+foreach {master pin clock root} $block_clocks {
+  report_block_clocks $master $pin $clock [lindex $blocks 1]
+}
+
+repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_early_branches $sram_clocks $sram_clock
+foreach {master pin clock root} $block_clocks {
+  report_block_clocks $master $pin $clock [lindex $blocks 1]
+}
+
+set reports $build/reports
+file mkdir $reports
+report_worst_slack -max -digits 3 > $reports/cts_wns.txt
+report_tns -digits 3 >> $reports/cts_wns.txt
+report_worst_slack -min -digits 3 >> $reports/cts_wns.txt
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -digits 3 > $reports/cts_setup.txt
+report_checks -path_delay min -group_path_count 20 -format full_clock_expanded -digits 3 > $reports/cts_hold.txt
+report_clock_skew -digits 3 > $reports/cts_skew.txt
+
+save_stage cts

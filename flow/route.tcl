@@ -1,0 +1,39 @@
+# Routing stage: global route without overflow, antenna repair, fill, detailed route
+source [file dirname [info script]]/common.tcl
+
+load_stage cts
+set_propagated_clock [all_clocks]
+set_dont_use $repair_dont_use
+
+# Layers and their capacity. Metal1 keeps to the rails and pin access. Crowding Metal2 slows the
+# detailed router most, so its global capacity is cut furthest.
+set_routing_layers -signal $route_layers -clock $route_layers
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_iterations 100 -congestion_report_file $build/reports/congestion.rpt -verbose -allow_congestion
+
+# Antennas on the global routes, then timing on the routes' wires
+repair_antennas sg13g2_antennanp -ratio_margin 30
+estimate_parasitics -global_routing
+repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -start_incremental
+global_route -end_incremental
+
+# Fill before detailed routing; decap cells break Metal1 spacing here.
+filler_placement $fill_cells
+global_connect
+detailed_route -output_drc $build/reports/route_drc.rpt -droute_end_iter 64 -verbose 1
+check_antennas
+
+set reports $build/reports
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3 > $reports/route_wns.txt
+report_tns -digits 3 >> $reports/route_wns.txt
+report_worst_slack -min -digits 3 >> $reports/route_wns.txt
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -digits 3 > $reports/route_setup.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/route_electrical.txt
+
+save_stage route
