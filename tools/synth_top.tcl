@@ -1,5 +1,5 @@
 # Top synthesis at the slow corner, with the partition as a black box on its placed views
-# Words: netlist FILE sdc FILE reports DIR threads N views DIR sources {FILES}
+# Words: netlist FILE sdc FILE reports DIR threads N stages DIR views DIR sources {FILES}
 set words [dict create {*}$argv]
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set_thread_count [dict get $words threads]
@@ -35,7 +35,7 @@ if {[llength $gates]} {
   set_dont_touch $gates
 }
 
-synthesize
+synthesize -stages [dict get $words stages]
 set reports [dict get $words reports]
 file mkdir $reports
 report_results > $reports/results.txt
