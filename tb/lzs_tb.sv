@@ -1023,7 +1023,9 @@ module lzs_tb;
 
     // Generation wrap: sixteen tunnels in strict turn on eight engines, each job sent after the tunnel's last
     // one has left, load on almost every job, so each engine passes its 31st load. A phrase common to all jobs
-    // matches into the loaded history only where the load rebuilt.
+    // matches into the loaded history only where the load rebuilt. Every tunnel gets the same jobs, so a head
+    // left over from an earlier placement would find its bytes in the current history and show as a match the
+    // model does not make. Odd lengths leave the newest history word part filled at every load.
     phrase = random_data(12);
     u_axi.latency_max = 4;
     u_axi.stall_percent = 0;
@@ -1031,16 +1033,19 @@ module lzs_tb;
     swept_before = board.swept_jobs;
     u_source.after_output = 1;
     u_source.in_order = 1;
-    for (int j = 0; j < 32; j++)
+    for (int j = 0; j < 36; j++) begin
+      bytes_t round_data = {phrase, random_data(stimulus.range(1, 7))};
       for (int t = 0; t < 16; t++)
-        void'(add_job(60 + t, {phrase, random_data(4)}));
+        void'(add_job(60 + t, round_data));
+    end
     wait_drained(100000, "generation wrap");
     u_source.after_output = 0;
     u_source.in_order = 0;
     $display("generation wrap: %0d loads, %0d jobs matching only the swept variant", board.loads_seen - loads_before,
              board.swept_jobs - swept_before);
-    if (board.swept_jobs == swept_before)
-      board.fail($sformatf("no load among %0d showed the sweep of the generation wrap", board.loads_seen - loads_before));
+    if (board.swept_jobs - swept_before < ENGINE_COUNT)
+      board.fail($sformatf("only %0d loads among %0d showed the sweep of the generation wrap, one per engine expected",
+                           board.swept_jobs - swept_before, board.loads_seen - loads_before));
     u_axi.latency_max = 32;
     u_axi.stall_percent = 10;
 
