@@ -1,7 +1,7 @@
-// Job input register with a one-beat skid behind it.
-// The pins feed the input register directly, and in_ready comes from a flop. A beat the
-// dispatcher cannot take moves into the skid while the pins load the next one; in_ready is
-// then low, so the input register holds its beat until the skid has been taken.
+// Job input register with a one-beat skid beside it.
+// The pins feed the head register, which the dispatcher reads directly, and in_ready comes
+// from a flop. A beat that arrives while the head is held goes into the skid; in_ready is
+// then low until the head has taken the skid's beat.
 module lzs_in_reg
   import lzs_pkg::*;
 (
@@ -30,31 +30,36 @@ module lzs_in_reg
 
   logic              pin_valid;
   logic [BEAT_W-1:0] pin_beat;
+  logic              head_valid;
+  logic [BEAT_W-1:0] head_beat;
+  logic              head_load;
   logic              skid_valid;
   logic [BEAT_W-1:0] skid_beat;
   logic              skid_valid_next;
 
-  // Input register, loaded from the pins while in_ready is high. With in_ready low and the
-  // skid empty its beat is the head, which leaves this cycle, taken or into the skid.
+  assign pin_valid = in_ready & in_valid;
+  assign pin_beat = {in_data, in_tunnel, in_seq, in_len};
+
+  // Head register: the skid's beat first, else the pins. The select is a flop, so the
+  // dispatcher's late take signal only enables the load.
+  assign head_load = ~head_valid | beat_take;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pin_valid <= 1'b0;
-      pin_beat <= '0;
-    end else if (in_ready) begin
-      pin_valid <= in_valid;
-      pin_beat <= {in_data, in_tunnel, in_seq, in_len};
-    end else if (!skid_valid) begin
-      pin_valid <= 1'b0;
+      head_valid <= 1'b0;
+      head_beat <= '0;
+    end else if (head_load) begin
+      head_valid <= skid_valid | pin_valid;
+      head_beat <= skid_valid ? skid_beat : pin_beat;
     end
   end
 
-  // The skid comes first
-  assign beat_valid = skid_valid | pin_valid;
-  assign {beat_data, beat_tunnel, beat_seq, beat_len} = skid_valid ? skid_beat : pin_beat;
+  assign beat_valid = head_valid;
+  assign {beat_data, beat_tunnel, beat_seq, beat_len} = head_beat;
 
-  // In_ready is high exactly while the skid is empty, so the input register only moves on
-  // when its beat is taken or goes into the skid.
-  assign skid_valid_next = skid_valid ? ~beat_take : (pin_valid & ~beat_take);
+  // Skid, filled from the pins while the head is held; in_ready is low exactly while it is
+  // full, so it never holds a beat that the pins could overwrite.
+  assign skid_valid_next = skid_valid ? ~head_load : (pin_valid & ~head_load);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -70,6 +75,6 @@ module lzs_in_reg
     end
   end
 
-  assign empty = ~skid_valid & ~pin_valid;
+  assign empty = ~skid_valid & ~head_valid;
 
 endmodule
