@@ -244,41 +244,67 @@ module lzs_park
     end
   end
 
+  // Fields of the chosen descriptors, selected one-hot so that no index passes the tables
+  logic [3:0]          check_index_next;
+  logic [TUNNEL_W-1:0] check_tunnel_next;
+  logic [SEQ_W-1:0]    check_seq_next;
+  logic [3:0]          service_index_next;
+  logic [TUNNEL_W-1:0] service_tunnel_next;
+  logic [SEQ_W-1:0]    service_seq_next;
+  logic                service_record_next;
+  logic [1:0]          service_status_next;
+
   always_comb begin
-    check_index = '0;
-    service_index = '0;
+    check_index_next = '0;
+    check_tunnel_next = '0;
+    check_seq_next = '0;
+    service_index_next = '0;
+    service_tunnel_next = '0;
+    service_seq_next = '0;
+    service_record_next = 1'b0;
+    service_status_next = '0;
     for (int d = 0; d < A; d++) begin
       if (check_hot[d]) begin
-        check_index = check_index | d[3:0];
+        check_index_next = check_index_next | d[3:0];
+        check_tunnel_next = check_tunnel_next | tunnel[d];
+        check_seq_next = check_seq_next | seq[d];
       end
       if (service_hot[d]) begin
-        service_index = service_index | d[3:0];
+        service_index_next = service_index_next | d[3:0];
+        service_tunnel_next = service_tunnel_next | tunnel[d];
+        service_seq_next = service_seq_next | seq[d];
+        service_record_next = service_record_next | record[d];
+        service_status_next = service_status_next | status[d];
       end
     end
   end
 
-  assign check_valid = |check_set;
-  assign service_valid = |service_set;
-
-  // Fields of the chosen descriptors, selected one-hot so that no index passes the tables
-  always_comb begin
-    check_tunnel = '0;
-    check_seq = '0;
-    service_tunnel = '0;
-    service_seq = '0;
-    service_record = 1'b0;
-    service_status = '0;
-    for (int d = 0; d < A; d++) begin
-      if (check_hot[d]) begin
-        check_tunnel = check_tunnel | tunnel[d];
-        check_seq = check_seq | seq[d];
-      end
-      if (service_hot[d]) begin
-        service_tunnel = service_tunnel | tunnel[d];
-        service_seq = service_seq | seq[d];
-        service_record = service_record | record[d];
-        service_status = service_status | status[d];
-      end
+  // The chosen descriptors go to the sequencer from registers, which keeps the age choice
+  // out of its one-cycle check. A descriptor that the sequencer acts on is withdrawn for
+  // the next cycle, since its state changes only then; it never stays chosen otherwise.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      check_valid <= 1'b0;
+      check_index <= '0;
+      check_tunnel <= '0;
+      check_seq <= '0;
+      service_valid <= 1'b0;
+      service_index <= '0;
+      service_tunnel <= '0;
+      service_seq <= '0;
+      service_record <= 1'b0;
+      service_status <= '0;
+    end else begin
+      check_valid <= (|check_set) & ~check_done & ~initialize;
+      check_index <= check_index_next;
+      check_tunnel <= check_tunnel_next;
+      check_seq <= check_seq_next;
+      service_valid <= (|service_set) & ~service_bind & ~service_direct & ~initialize;
+      service_index <= service_index_next;
+      service_tunnel <= service_tunnel_next;
+      service_seq <= service_seq_next;
+      service_record <= service_record_next;
+      service_status <= service_status_next;
     end
   end
 

@@ -159,8 +159,10 @@ module lzs_tunnel_state
   logic                check_bound;
   logic                service_bound;
   logic                service_blocked;
-  logic [N-1:0]        idle_mask;
+  logic [N-1:0]        pick;
+  logic [N-1:0]        pick_free;
   logic                any_idle;
+  logic                served;
   logic [2:0]          pick_engine;
   logic                fast_check;
   logic                start_error;
@@ -204,7 +206,7 @@ module lzs_tunnel_state
       if (service_match[n]) begin
         service_bound_engine = service_bound_engine | n[2:0];
       end
-      if (lru_pick[n]) begin
+      if (pick[n]) begin
         pick_engine = pick_engine | n[2:0];
       end
     end
@@ -212,9 +214,12 @@ module lzs_tunnel_state
 
   assign check_bound = |check_match;
   assign service_bound = |service_match;
-  assign idle_mask = engine_idle & ~engine_claim;
-  assign any_idle = |idle_mask;
-  assign lru_mask = any_idle ? idle_mask : ~engine_loading;
+  // The least recently used idle engine, or without one the least recently used engine that
+  // is not loading, is picked a cycle ahead from registers. It is taken only if it is still
+  // idle and the dispatcher's head beat does not claim it in that cycle.
+  assign lru_mask = (|engine_idle) ? engine_idle : ~engine_loading;
+  assign pick_free = pick & engine_idle & ~engine_claim;
+  assign any_idle = |pick_free;
 
   // A tunnel is not loaded while its write-back or its error update is outstanding
   assign service_blocked = (wb_pending_valid[0] & (wb_pending_tunnel[TUNNEL_W-1:0] == service_tunnel))
@@ -324,8 +329,8 @@ module lzs_tunnel_state
             reserved <= '0;
             step <= engine_bound[pick_engine] ? ASSIGN_WRITE : ASSIGN_READ;
           end else if (want_reserve && reserved == '0) begin
-            reserved <= lru_pick;
-          end else if (!want_reserve) begin
+            reserved <= pick;
+          end else if (!want_reserve && !served) begin
             reserved <= '0;
           end
         end
@@ -388,6 +393,17 @@ module lzs_tunnel_state
         reserved <= '0;
         req_valid <= 1'b0;
       end
+    end
+  end
+
+  // Engine pick, and the cycle after a service in which the park offers no descriptor
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pick <= '0;
+      served <= 1'b0;
+    end else begin
+      pick <= lru_pick;
+      served <= service_bind | service_direct;
     end
   end
 
