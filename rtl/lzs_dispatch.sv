@@ -154,8 +154,6 @@ module lzs_dispatch
   logic [J-1:0]               job_match;
   logic                       hit;
   logic                       tunnel_busy;
-  logic [LEN_W-1:0]           hit_remaining;
-  logic [1:0]                 hit_mode;
   logic [2:0]                 hit_target;
   logic [J-1:0]               free_entry;
   logic [$clog2(J)-1:0]       free_index;
@@ -163,11 +161,9 @@ module lzs_dispatch
   logic [COUNT_W-1:0]         live_count;
   logic [COUNT_W-1:0]         drop_count;
   logic [N-1:0]               engine_match;
-  logic                       engine_hit;
   logic [2:0]                 engine_index;
 
   // Beat decision
-  logic [LEN_W-1:0]           total;
   logic [3:0]                 count;
   logic                       last;
   logic                       first;
@@ -178,12 +174,9 @@ module lzs_dispatch
   logic                       fast_job;
   logic                       fast_record;
   logic                       new_desc;
-  logic                       lane_beat;
   logic                       park_beat;
   logic                       pass_beat;
-  logic [2:0]                 pass_engine;
   logic                       to_lane;
-  logic [2:0]                 lane_engine;
   logic                       stall;
   logic                       need_entry;
   logic                       drop_entry_ok;
@@ -197,20 +190,61 @@ module lzs_dispatch
   logic [HLEN_W-1:0]          drain_length;
   logic [LEN_W:0]             drain_sum;
 
+  // Per-entry and per-engine conditions, from registers only. The beat's own matches then
+  // select them one-hot, which keeps the stall decision a few gates behind the compares.
+  logic [N-1:0]               credit_ok;
+  logic [N-1:0]               engine_ready;
+  logic [N-1:0]               seq_match;
+  logic [J-1:0]               entry_lane;
+  logic [J-1:0]               entry_parked;
+  logic [J-1:0]               entry_park;
+  logic [J-1:0]               entry_credit;
+  logic [J-1:0]               entry_full;
+  logic [J-1:0]               entry_pass;
+  logic [J-1:0]               entry_last;
+  logic [3:0]                 entry_count [J];
+  logic [J-1:0][N-1:0]        entry_engine;
+  logic [N-1:0]               lane_hot;
+  logic [N-1:0]               lane_close;
+  logic                       fast_credit;
+  logic                       lane_stall;
+  logic                       region_stall;
+  logic                       park_hold;
+  logic [3:0]                 hit_count;
+  logic                       hit_last;
+
+  always_comb begin
+    for (int j = 0; j < J; j++) begin
+      entry_lane[j] = (open_mode[j] == MODE_LANE);
+      entry_parked[j] = (open_mode[j] == MODE_PARK);
+      entry_park[j] = entry_parked[j] & ~desc_rejected[open_target[j]];
+      entry_credit[j] = credit_ok[open_target[j]];
+      entry_full[j] = desc_region_full[open_target[j]];
+      entry_pass[j] = desc_pass_ready[open_target[j]] & credit_ok[desc_engine[open_target[j]]];
+      entry_last[j] = (open_remaining[j] <= LEN_W'(8));
+      entry_count[j] = entry_last[j] ? open_remaining[j][3:0] : 4'd8;
+      for (int n = 0; n < N; n++) begin
+        entry_engine[j][n] = (entry_lane[j] & (open_target[j] == n[2:0]))
+                             | (entry_park[j] & entry_pass[j] & (desc_engine[open_target[j]] == n[2:0]));
+      end
+    end
+    for (int n = 0; n < N; n++) begin
+      engine_ready[n] = ~loading[n] & ~reserved[n] & ~engine_desc_bound[n] & ~lane_open[n];
+    end
+  end
+
   // Open-jobs lookup
   always_comb begin
-    hit_remaining = '0;
-    hit_mode = '0;
     hit_target = '0;
+    hit_count = '0;
     live_count = '0;
     drop_count = '0;
     for (int j = 0; j < J; j++) begin
       tunnel_match[j] = open_valid[j] & (open_tunnel[j] == beat_tunnel);
       job_match[j] = tunnel_match[j] & (open_seq[j] == beat_seq);
       if (job_match[j]) begin
-        hit_remaining = hit_remaining | open_remaining[j];
-        hit_mode = hit_mode | open_mode[j];
         hit_target = hit_target | open_target[j];
+        hit_count = hit_count | entry_count[j];
       end
       if (open_valid[j] && open_mode[j] != MODE_DROP) begin
         live_count = live_count + 1'b1;
@@ -223,6 +257,7 @@ module lzs_dispatch
 
   assign hit = |job_match;
   assign tunnel_busy = |tunnel_match;
+  assign hit_last = |(job_match & entry_last);
 
   // Lowest free entry
   always_comb begin
@@ -243,54 +278,65 @@ module lzs_dispatch
     engine_index = '0;
     for (int n = 0; n < N; n++) begin
       engine_match[n] = bound[n] & (tunnel[n] == beat_tunnel);
+      seq_match[n] = ~synced[n] | (beat_seq == next_seq[n]);
       if (engine_match[n]) begin
         engine_index = engine_index | n[2:0];
       end
     end
   end
 
-  assign engine_hit = |engine_match;
-
   // Byte count of this beat
   assign first = ~hit;
-  assign total = hit ? hit_remaining : beat_len;
-  assign count = (total >= LEN_W'(8)) ? 4'd8 : total[3:0];
-  assign last = (total <= LEN_W'(8));
+  assign count = hit ? hit_count : ((beat_len >= LEN_W'(8)) ? 4'd8 : beat_len[3:0]);
+  assign last = hit ? hit_last : (beat_len <= LEN_W'(8));
   assign len_zero = (beat_len == '0);
 
-  // Input rules and the fast path
+  // Input rules and the fast path; a tunnel is bound to one engine at most
   assign rule_reject = first & (len_zero | tunnel_busy | (live_count >= COUNT_W'(N)));
-  assign fast_ok = engine_hit & ~loading[engine_index] & ~reserved[engine_index] & ~desc_hit
-                   & ~engine_desc_bound[engine_index] & ~lane_open[engine_index];
-  assign seq_ok = ~synced[engine_index] | (beat_seq == next_seq[engine_index]);
+  assign fast_ok = (|(engine_match & engine_ready)) & ~desc_hit;
+  assign seq_ok = |(engine_match & seq_match);
+  assign fast_credit = |(engine_match & credit_ok);
 
   // An engine whose tunnel's first beat may take the fast path this cycle is not free for a
   // swap in the same cycle. Other beats claim nothing, so a stalled beat cannot hold an engine.
-  assign engine_claim = engine_match & {N{beat_valid & first & fast_ok}};
+  assign engine_claim = engine_match & engine_ready & {N{beat_valid & first & ~desc_hit}};
 
   assign fast_job = first & fast_ok & ~rule_reject & seq_ok;
   assign fast_record = first & fast_ok & (rule_reject | ~seq_ok);
   assign new_desc = first & ~fast_ok;
-  assign lane_beat = hit & (hit_mode == MODE_LANE);
-  assign park_beat = hit & (hit_mode == MODE_PARK) & ~desc_rejected[hit_target];
+  assign park_beat = |(job_match & entry_park);
 
   // A parked job that has caught up sends its beat to the lane when the engine has a credit;
   // without one the beat is parked as before, so passing never stalls the input.
-  assign pass_engine = desc_engine[hit_target];
-  assign pass_beat = park_beat & desc_pass_ready[hit_target] & (credit[pass_engine] != '0);
+  assign pass_beat = |(job_match & entry_park & entry_pass);
 
-  assign to_lane = fast_job | fast_record | lane_beat;
-  assign lane_engine = hit ? hit_target : engine_index;
+  // Engine that takes the beat into its lane register
+  always_comb begin
+    for (int n = 0; n < N; n++) begin
+      lane_hot[n] = first & fast_ok & engine_match[n];
+      lane_close[n] = 1'b0;
+      for (int j = 0; j < J; j++) begin
+        lane_hot[n] = lane_hot[n] | (job_match[j] & entry_engine[j][n]);
+        lane_close[n] = lane_close[n] | (job_match[j] & entry_lane[j] & entry_last[j] & (open_target[j] == n[2:0]));
+      end
+    end
+  end
+
+  assign to_lane = |lane_hot;
   assign record_status = rule_reject ? STATUS_REJECT_RULE : STATUS_REJECT_SEQUENCE;
 
   // A beat waits for a lane credit, a free job descriptor or room in its park region, and a
   // beat to be parked also waits while a drain wants the RAM port. A record finds no record
   // descriptor only when four records already wait, and is then counted but not sent, so
   // that a stream of rejected jobs never stalls the input.
-  assign stall = (to_lane & (credit[lane_engine] == '0))
+  assign lane_stall = |(job_match & entry_lane & ~entry_credit);
+  assign region_stall = |(job_match & entry_park & entry_full);
+  assign park_hold = |(job_match & entry_park & ~entry_pass);
+  assign stall = (first & fast_ok & ~fast_credit)
+                 | lane_stall
                  | (new_desc & ~rule_reject & ~desc_free)
-                 | (park_beat & desc_region_full[hit_target])
-                 | (drain_wanted & ((new_desc & ~rule_reject) | (park_beat & ~desc_pass_ready[hit_target])));
+                 | region_stall
+                 | (drain_wanted & ((new_desc & ~rule_reject) | park_hold));
   assign beat_take = beat_valid & ~stall;
 
   // New open-jobs entry
@@ -318,7 +364,7 @@ module lzs_dispatch
   assign park_pass = beat_take & pass_beat;
   assign park_desc = hit ? hit_target : desc_free_index;
   assign park_data = beat_data;
-  assign desc_close = beat_take & hit & last & (hit_mode == MODE_PARK);
+  assign desc_close = beat_take & last & (|(job_match & entry_parked));
   assign desc_close_index = hit_target;
 
   // Events
@@ -340,7 +386,7 @@ module lzs_dispatch
     end else begin
       for (int j = 0; j < J; j++) begin
         if (beat_take && job_match[j]) begin
-          open_remaining[j] <= total - LEN_W'(count);
+          open_remaining[j] <= open_remaining[j] - LEN_W'(entry_count[j]);
           if (last) begin
             open_valid[j] <= 1'b0;
           end
@@ -349,7 +395,7 @@ module lzs_dispatch
           open_valid[j] <= 1'b1;
           open_tunnel[j] <= beat_tunnel;
           open_seq[j] <= beat_seq;
-          open_remaining[j] <= total - LEN_W'(count);
+          open_remaining[j] <= beat_len - LEN_W'(count);
           open_mode[j] <= entry_mode;
           open_target[j] <= entry_target;
         end
@@ -361,8 +407,27 @@ module lzs_dispatch
   assign length_sum = {1'b0, LEN_W'(length[engine_index])} + {1'b0, beat_len};
   assign job_position = position[engine_index] + beat_len[POS_W-1:0];
   assign job_length = (length_sum >= (LEN_W+1)'(2048)) ? HLEN_W'(2048) : length_sum[HLEN_W-1:0];
-  assign drain_sum = {1'b0, LEN_W'(length[drain_issue_engine])} + {1'b0, drain_issue_len};
-  assign drain_position = position[drain_issue_engine] + drain_issue_len[POS_W-1:0];
+
+  // A drained job's history moves a cycle after its first beat issues. Nothing reads the row
+  // of an engine with a bound descriptor, so the later update is never seen early.
+  logic                drain_start;
+  logic [2:0]          drain_start_engine;
+  logic [LEN_W-1:0]    drain_start_len;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drain_start <= 1'b0;
+      drain_start_engine <= '0;
+      drain_start_len <= '0;
+    end else begin
+      drain_start <= drain_issue & drain_issue_first & ~drain_issue_record;
+      drain_start_engine <= drain_issue_engine;
+      drain_start_len <= drain_issue_len;
+    end
+  end
+
+  assign drain_sum = {1'b0, LEN_W'(length[drain_start_engine])} + {1'b0, drain_start_len};
+  assign drain_position = position[drain_start_engine] + drain_start_len[POS_W-1:0];
   assign drain_length = (drain_sum >= (LEN_W+1)'(2048)) ? HLEN_W'(2048) : drain_sum[HLEN_W-1:0];
 
   // Engine table update
@@ -383,7 +448,7 @@ module lzs_dispatch
     end else begin
       for (int n = 0; n < N; n++) begin
         // Fast path
-        if (beat_take && fast_ok && first && engine_index == n[2:0]) begin
+        if (beat_take && fast_ok && first && engine_match[n]) begin
           if (!rule_reject) begin
             next_seq[n] <= beat_seq + 1'b1;
             synced[n] <= 1'b1;
@@ -395,12 +460,12 @@ module lzs_dispatch
             lane_open[n] <= ~last;
           end
         end
-        if (beat_take && lane_beat && last && hit_target == n[2:0]) begin
+        if (beat_take && lane_close[n]) begin
           lane_open[n] <= 1'b0;
         end
 
         // First beat of a drained job
-        if (drain_issue && drain_issue_first && !drain_issue_record && drain_issue_engine == n[2:0]) begin
+        if (drain_start && drain_start_engine == n[2:0]) begin
           position[n] <= drain_position;
           length[n] <= drain_length;
           hreset[n] <= 1'b0;
@@ -408,7 +473,7 @@ module lzs_dispatch
 
         // Jobs in flight
         flight[n] <= flight[n]
-                     + FLIGHT_W'(beat_take && (fast_job || fast_record) && engine_index == n[2:0])
+                     + FLIGHT_W'(beat_take && first && fast_ok && engine_match[n])
                      + FLIGHT_W'(drain_issue && drain_issue_first && drain_issue_engine == n[2:0])
                      - FLIGHT_W'(job_left[n]);
 
@@ -447,19 +512,28 @@ module lzs_dispatch
     end
   end
 
-  // Lane credits
+  // Lane credits, with a registered flag for any credit left
+  logic [CREDIT_W-1:0] credit_next [N];
+
+  always_comb begin
+    for (int n = 0; n < N; n++) begin
+      credit_next[n] = credit[n]
+                       + CREDIT_W'(job_credit[n])
+                       - CREDIT_W'(beat_take && lane_hot[n])
+                       - CREDIT_W'(drain_issue && drain_issue_engine == n[2:0]);
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      credit_ok <= '1;
       for (int n = 0; n < N; n++) begin
         credit[n] <= CREDIT_W'(IN_BUFFER_BEATS);
       end
     end else begin
       for (int n = 0; n < N; n++) begin
-        credit[n] <= credit[n]
-                     + CREDIT_W'(job_credit[n])
-                     - CREDIT_W'(beat_take && to_lane && lane_engine == n[2:0])
-                     - CREDIT_W'(beat_take && pass_beat && pass_engine == n[2:0])
-                     - CREDIT_W'(drain_issue && drain_issue_engine == n[2:0]);
+        credit[n] <= credit_next[n];
+        credit_ok[n] <= (credit_next[n] != '0);
       end
     end
   end
@@ -469,7 +543,7 @@ module lzs_dispatch
   always_comb begin
     touch = '0;
     for (int n = 0; n < N; n++) begin
-      touch[n] = (beat_take && (fast_job || fast_record) && engine_index == n[2:0])
+      touch[n] = (beat_take && first && fast_ok && engine_match[n])
                  || (drain_issue && drain_issue_first && drain_issue_engine == n[2:0])
                  || (bind_valid && bind_engine == n[2:0]);
     end
@@ -532,16 +606,16 @@ module lzs_dispatch
       fast_status <= '0;
     end else begin
       for (int n = 0; n < N; n++) begin
-        fast_hot[n] <= beat_take & ((to_lane & (lane_engine == n[2:0])) | (pass_beat & (pass_engine == n[2:0])));
+        fast_hot[n] <= beat_take & lane_hot[n];
       end
-      if (beat_take && (to_lane || pass_beat)) begin
+      if (beat_take && to_lane) begin
         fast_data <= beat_data;
         fast_count <= fast_record ? 4'd0 : count;
         fast_first <= first;
         fast_last <= fast_record | last;
         fast_tunnel <= beat_tunnel;
         fast_seq <= beat_seq;
-        fast_status <= fast_record ? record_status : (hreset[lane_engine] ? STATUS_HISTORY_RESET : STATUS_DONE);
+        fast_status <= fast_record ? record_status : ((|(lane_hot & hreset)) ? STATUS_HISTORY_RESET : STATUS_DONE);
       end
     end
   end
@@ -567,7 +641,7 @@ module lzs_dispatch
       engine_next_seq[n] = next_seq[n];
       engine_position[n] = position[n];
       engine_length[n] = length[n];
-      engine_credit[n] = (credit[n] != '0);
+      engine_credit[n] = credit_ok[n];
       engine_idle[n] = (flight[n] == '0) & ~lane_open[n] & ~engine_desc_bound[n] & ~loading[n];
     end
   end
