@@ -28,11 +28,17 @@ module lzs_axi_fifo #(
   logic                 refill;
   logic                 bypass;
   logic                 store_push;
+  logic [WIDTH-1:0]     head_next;
 
   assign head_free = !m_valid || m_ready;
   assign refill = head_free && stored != '0;
   assign bypass = head_free && stored == '0 && push;
   assign store_push = push && !bypass;
+
+  // The head's next word is chosen without the ready input, which then only enables the load.
+  // A free head loads in every cycle, also with nothing to load: its valid is then low, and
+  // the payload of an idle channel is free to change.
+  assign head_next = (stored != '0) ? entry[(STORE > 1) ? read_pointer : '0] : push_data;
 
   function automatic logic [POINTER_W-1:0] next_pointer(input logic [POINTER_W-1:0] pointer);
     next_pointer = (pointer == POINTER_W'(STORE - 1)) ? '0 : pointer + POINTER_W'(1);
@@ -58,17 +64,15 @@ module lzs_axi_fifo #(
       end
       stored <= stored + COUNT_W'(store_push) - COUNT_W'(refill);
       count <= count + COUNT_W'(push) - COUNT_W'(m_valid && m_ready);
-      if (refill) begin
-        m_data <= entry[read_pointer];
-      end else if (bypass) begin
-        m_data <= push_data;
+      if (head_free) begin
+        m_data <= head_next;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (push) begin
-      entry[write_pointer] <= push_data;
+      entry[(STORE > 1) ? write_pointer : '0] <= push_data;
     end
   end
 
