@@ -1,12 +1,12 @@
-# Routing stage: global route without overflow, antenna repair, fill, detailed route
+# Routing stage: global route, antenna repair, detailed route, repair on extracted wires, fill
 source [file dirname [info script]]/common.tcl
 
 load_stage cts
 set_propagated_clock [all_clocks]
 set_dont_use $repair_dont_use
 
-# Layers and their capacity. Metal1 keeps to the rails and pin access. Crowding Metal2 slows the
-# detailed router most, so its global capacity is cut furthest.
+# Layers and their capacity. Metal1 carries signals between its rails, so its capacity is cut
+# furthest, then that of Metal2, whose crowding slows the detailed router most.
 set_routing_layers -signal $route_layers -clock $route_layers
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
@@ -22,14 +22,21 @@ detailed_placement
 global_route -start_incremental
 global_route -end_incremental
 
-# Fill before detailed routing; decap cells break Metal1 spacing here.
+detailed_route -output_drc $build/reports/route_drc.rpt -droute_end_iter 64 -verbose 1
+
+# Timing on extracted wires, each round routed again
+set_extraction_rules_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+repair_routed_timing -setup_margin 0.0 -hold_margin $hold_margin -repair_args {-skip_pin_swap}
+
+# Fill, with no decap cells, whose Metal1 breaks spacing beside routed wires
 filler_placement $fill_cells
 global_connect
-detailed_route -output_drc $build/reports/route_drc.rpt -droute_end_iter 64 -verbose 1
+check_placement -verbose
 check_antennas
+detailed_route -check_only -output_drc $build/reports/route_drc.rpt
 
 set reports $build/reports
-estimate_parasitics -global_routing
+extract_parasitics -for_timing
 report_worst_slack -max -digits 3 > $reports/route_wns.txt
 report_tns -digits 3 >> $reports/route_wns.txt
 report_worst_slack -min -digits 3 >> $reports/route_wns.txt

@@ -1,4 +1,4 @@
-# Views of the placed partition for the top: abstract LEF and one Liberty file per corner.
+# Views of the partition for the top: abstract LEF and one Liberty file per corner.
 # Each corner runs in a session of its own, because with several loaded every view would take
 # the slow corner's clock-to-output.
 source [file dirname [info script]]/common.tcl
@@ -11,9 +11,19 @@ read_libs $corner
 
 # Port drivers would name the slow library in every view.
 set views_without_drivers 1
+set routed [expr {[file tail $build] eq "final"}]
+if {$routed} {
+  set ::clock_tree_built 1
+}
 read_sdc $constraints
 set_wire_values
-estimate_parasitics -placement
+if {$routed} {
+  set_propagated_clock [all_clocks]
+  set_extraction_rules_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+  extract_parasitics -for_timing
+} else {
+  estimate_parasitics -placement
+}
 
 write_timing_model -library_name ${level}_$corner $views/${level}_$corner.lib
 # Metal1 to Metal5 are closed to the top. TopMetal1 is open between the supply straps, which the

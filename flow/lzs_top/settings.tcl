@@ -30,8 +30,12 @@ set signal_layers {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1}
 set top_signal_layer TopMetal1
 
 # Grid
+# Each rail keeps 12.5 um of TopMetal1 in every 60 um over the partitions (21%), between the
+# partitions' own 5 um supply pins, which stand 30 um apart.
 set strap_width 5.0
 set strap_pitch 60.0
+set top_strap_width 12.5
+set strap_clearance 2.0
 set macro_strap_pitch 30.0
 
 # Placement
@@ -63,3 +67,6 @@ set hold_margin 0.05
 set route_layers Metal2-TopMetal1
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2}
+
+# Supply taps from the chip's grid, on the top's TopMetal2 straps nearest the north and south edges
+set tap_layer TopMetal2
