@@ -307,6 +307,55 @@ set shortest [expr {[llength $lengths] ? [tcl::mathfunc::min {*}$lengths] : 0}]
 verdict [expr {$stitched == $chains && $longest <= 1.1 * max($shortest, 1)}] chains \
   "$stitched of $chains chains stitched, lengths $shortest to $longest"
 
+# Supply: no strap of the level touches a block's supply pin of the other net
+proc block_supply_pins {block} {
+  set pins {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] || [string match RM_* [$master getName]]} continue
+    set width [$master getWidth]
+    set height [$master getHeight]
+    set origin [$inst getBBox]
+    set orientation [$inst getOrient]
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getSigType] ni {POWER GROUND}} continue
+      foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+          lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+          if {$orientation in {MY R180}} {
+            lassign [list [expr {$width - $x1}] [expr {$width - $x0}]] x0 x1
+          }
+          if {$orientation in {MX R180}} {
+            lassign [list [expr {$height - $y1}] [expr {$height - $y0}]] y0 y1
+          }
+          lappend pins [list [$mterm getName] [[$box getTechLayer] getName] \
+            [expr {[$origin xMin] + $x0}] [expr {[$origin yMin] + $y0}] [expr {[$origin xMin] + $x1}] [expr {[$origin yMin] + $y1}]]
+        }
+      }
+    }
+  }
+  return $pins
+}
+set pins [block_supply_pins $block]
+if {[llength $pins]} {
+  set shorts 0
+  foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia]} continue
+        set layer [[$box getTechLayer] getName]
+        foreach pin $pins {
+          lassign $pin name pin_layer x0 y0 x1 y1
+          if {$name ne $net && $layer eq $pin_layer && [$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+            incr shorts
+          }
+        }
+      }
+    }
+  }
+  verdict [expr {$shorts == 0}] supply-pins "$shorts straps over a block's supply pin of the other net"
+}
+
 # Routing layers: signal pins at or below the level's top signal layer, supply pins on its grid
 set tech [ord::get_db_tech]
 set top_level [[$tech findLayer $top_signal_layer] getRoutingLevel]
