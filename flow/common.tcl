@@ -6,6 +6,19 @@ set flow_dir [file dirname [file normalize [info script]]]
 set_thread_count $::env(FLOW_THREADS)
 source $flow_dir/$level/settings.tcl
 
+# Steps that the router does with commands of its own come from its hooks. Without them, the
+# common commands stand in.
+proc tree_options {} {
+  return {}
+}
+proc repair_on_extraction {setup_margin hold_margin} {
+  repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
+  repair_timing -hold -hold_margin $hold_margin
+}
+if {[info exists ::env(FLOW_HOOKS)] && $::env(FLOW_HOOKS) ne ""} {
+  source $::env(FLOW_HOOKS)
+}
+
 # Liberty file names of the kit's corners
 array set cell_corner {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
 array set sram_corner {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C}
@@ -93,4 +106,10 @@ proc um {dbu} {
 
 proc dbu {um} {
   expr {round($um * [[ord::get_db_tech] getDbUnitsPerMicron])}
+}
+
+# A placement blockage over a rectangle in microns
+proc keep_out_region {box} {
+  lassign [lmap value $box {dbu $value}] x0 y0 x1 y1
+  odb::dbBlockage_create [ord::get_db_block] $x0 $y0 $x1 $y1
 }

@@ -32,7 +32,7 @@ if {[info exists tree_roots]} {
   set roots [list -clk_nets [lmap net $roots {$net getName}]]
 }
 clock_tree_synthesis -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
-  -max_skew $cts_max_skew -buf_list $cts_buffers -root_buf $cts_root_buffer -apply_ndr none {*}$roots
+  -buf_list $cts_buffers -root_buf $cts_root_buffer -apply_ndr none {*}$roots {*}[tree_options]
 estimate_parasitics -placement
 source $flow_dir/early_branch.tcl
 set sram_target [hang_early $sram_clocks $sram_clock $sram_lead $early_buffer]

@@ -19,7 +19,7 @@ TOP_SDC = $(foreach mode,func shift capture mbist,constraints/lzs_top.$(mode).sd
 FLOW_COMMON = flow/common.tcl flow/die_plan.tcl
 PLACE_SCRIPTS = $(FLOW_COMMON) flow/floorplan.tcl flow/scan.tcl flow/grid.tcl flow/place.tcl \
   scripts/scan_swap.tcl scripts/scan_stitch.tcl
-ROUTE_SCRIPTS = $(FLOW_COMMON) flow/cts.tcl flow/early_branch.tcl flow/route.tcl
+ROUTE_SCRIPTS = $(FLOW_COMMON) flow/cts.tcl flow/early_branch.tcl flow/route.tcl $(PNR_HOOKS)
 FINAL_SCRIPTS = $(FLOW_COMMON) flow/final.tcl flow/gds.py flow/picture.tcl
 
 .PHONY: synth-part place-part cts-part route-part final-part views-part
@@ -42,7 +42,7 @@ endef
 define run_stages
 	mkdir -p $(2)/reports
 	for stage in $(3); do \
-	  FLOW_LEVEL=$(1) FLOW_BUILD=$(2) FLOW_THREADS=$(FLOW_THREADS) FLOW_NETLIST=$(4) FLOW_PART_VIEWS=$(PART_VIEWS) \
+	  FLOW_LEVEL=$(1) FLOW_BUILD=$(2) FLOW_THREADS=$(FLOW_THREADS) FLOW_NETLIST=$(4) FLOW_PART_VIEWS=$(PART_VIEWS) FLOW_HOOKS=$(PNR_HOOKS) \
 	    $(PNR) -exit flow/$$stage.tcl > $(2)/$$stage.log 2>&1 || { tail -20 $(2)/$$stage.log; exit 1; }; \
 	done
 endef

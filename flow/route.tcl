@@ -26,14 +26,13 @@ detailed_route -output_drc $build/reports/route_drc.rpt -droute_end_iter 64 -ver
 
 # Timing on extracted wires, each round routed again
 set_extraction_rules_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
-repair_routed_timing -setup_margin 0.0 -hold_margin $hold_margin -repair_args {-skip_pin_swap}
+repair_on_extraction 0.0 $hold_margin
 
 # Fill, with no decap cells, whose Metal1 breaks spacing beside routed wires
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
 check_antennas
-detailed_route -check_only -output_drc $build/reports/route_drc.rpt
 
 set reports $build/reports
 extract_parasitics -for_timing

@@ -80,7 +80,7 @@ proc keep_out {x y width height} {
   set y0 [expr {max([um [$core yMin]], $y - $macro_halo)}]
   set x1 [expr {min([um [$core xMax]], $x + $width + $macro_halo)}]
   set y1 [expr {min([um [$core yMax]], $y + $height + $macro_halo)}]
-  create_blockage -region [list $x0 $y0 $x1 $y1]
+  keep_out_region [list $x0 $y0 $x1 $y1]
 }
 
 proc place_ram {inst x y orientation} {

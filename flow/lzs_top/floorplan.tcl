@@ -59,14 +59,14 @@ proc place_macros {} {
   # Dispatcher RAMs at the west end of the street, against the partitions' edges, facing each other
   foreach inst [instances_of RM_IHPSG13_1P_512x64*] {
     place_fixed $inst [snap $core_west] $street_south MX
-    create_blockage -region [list $core_west $street_south [expr {$core_west + [um [[$inst getMaster] getWidth]] + $macro_halo}] \
+    keep_out_region [list $core_west $street_south [expr {$core_west + [um [[$inst getMaster] getWidth]] + $macro_halo}] \
       [expr {$street_south + [um [[$inst getMaster] getHeight]] + $macro_halo}]]
   }
   foreach inst [instances_of RM_IHPSG13_1P_256x64*] {
     set height [um [[$inst getMaster] getHeight]]
     set y [expr {floor(($street_north - $height) / 0.42) * 0.42}]
     place_fixed $inst [snap $core_west] $y R0
-    create_blockage -region [list $core_west [expr {$y - $macro_halo}] \
+    keep_out_region [list $core_west [expr {$y - $macro_halo}] \
       [expr {$core_west + [um [[$inst getMaster] getWidth]] + $macro_halo}] $street_north]
   }
 
@@ -78,7 +78,7 @@ proc place_macros {} {
     set x [expr {floor(($x - $width) / 0.48) * 0.48}]
     set y [expr {$street_south + $staging_south_channel}]
     place_fixed $inst $x $y MX
-    create_blockage -region [list [expr {$x - $macro_halo}] [expr {$y - $macro_halo}] \
+    keep_out_region [list [expr {$x - $macro_halo}] [expr {$y - $macro_halo}] \
       [expr {min($core_east, $x + $width + $macro_halo)}] [expr {$y + $height + $macro_halo}]]
   }
 }
