@@ -5,3 +5,4 @@ SYNTH ?= gatesyn
 PNR ?= laypnr
 EQUIV ?= eqcheck
 THREADS ?= 4
+PNR_HOOKS ?= tools/layout_hooks.tcl

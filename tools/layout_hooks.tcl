@@ -1,0 +1,12 @@
+# The router's own commands and options, for the layout scripts in flow/
+
+# Options of the tree builder beyond the common ones: a bound on skew, so that the tree does not
+# spend skew on timing
+proc tree_options {} {
+  list -max_skew $::cts_max_skew
+}
+
+# Timing, hold and electrical repair on extracted wires, each round routed again
+proc repair_on_extraction {setup_margin hold_margin} {
+  repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin -repair_args {-skip_pin_swap}
+}
