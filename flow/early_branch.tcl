@@ -183,13 +183,10 @@ proc block_insertion {library pin} {
   set start [string first "pin(\"$pin\")" $text]
   set end [string first "pin(" $text [expr {$start + 5}]]
   set body [string range $text $start $end]
+  # The first entry of each table, at the sharpest clock edge, as a buffer of the tree gives it
   set latest 0.0
   foreach {match values} [regexp -all -inline {max_clock_tree_path;[^v]*values\("([^"]*)"\)} $body] {
-    foreach value [split $values ", "] {
-      if {$value ne ""} {
-        set latest [expr {max($latest, $value)}]
-      }
-    }
+    set latest [expr {max($latest, [lindex [split $values ", "] 0])}]
   }
   return $latest
 }

@@ -10,7 +10,7 @@ global_placement -timing_driven -routability_driven -density $place_density
 source scripts/scan_stitch.tcl
 set scan_dir [file join [file dirname $build] scan]
 file mkdir $scan_dir
-scan_stitch $chains $chain_sinks $chain_band $scan_dir/chains.txt
+scan_stitch $chains $chain_sinks $chain_root $chain_band $scan_dir/chains.txt
 estimate_parasitics -placement
 
 # Every port that switches gets its own buffer at the pin.

@@ -4,7 +4,8 @@
 # many pieces as there are chains, so that no two chains differ by more than one flop. Each piece
 # then goes to the chain whose ports lie nearest its two ends, in whichever direction is shorter.
 # A chain starts at its scan_in port. It ends at its scan_out port, or where the level already
-# wires scan_in to a lockup latch, at that latch's D input, which then takes the last flop.
+# wires scan_in to a lockup latch, at that latch's D input, which then takes the last flop. Both
+# ends are flops of the core clock, named by its root.
 
 proc scan_flops {} {
   set flops {}
@@ -28,6 +29,54 @@ proc distance {a b} {
 # A synchronizer's first stage may take a metastable value, so no chain ends on one.
 proc synchronizer_first {inst} {
   string match {*_sync.first\[*} [$inst getName]
+}
+
+# The port or cell at the root of a flop's clock, through buffers, inverters and clock gates
+proc clock_root {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      return [[lindex [$net getBTerms] 0] getName]
+    }
+    set cell [$driver getInst]
+    set master [[$cell getMaster] getName]
+    if {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
+      set net [[$cell findITerm A] getNet]
+    } elseif {[string match sg13g2_*lgcp* $master]} {
+      set net [[$cell findITerm CLK] getNet]
+    } else {
+      return [$cell getName]
+    }
+  }
+  return ""
+}
+
+# The ports of a chain are timed on the core clock in the functional modes, so both ends of every
+# chain are core flops: the first one of the piece moves to its head, and the last one that is
+# no synchronizer's first stage to its tail.
+proc settle_ends {members root} {
+  set core [lmap flop $members {expr {[clock_root $flop] eq $root}}]
+  set first [lsearch -exact $core 1]
+  if {$first > 0} {
+    set flop [lindex $members $first]
+    set members [linsert [lreplace $members $first $first] 0 $flop]
+    set core [linsert [lreplace $core $first $first] 0 1]
+  }
+  set last [expr {[llength $members] - 1}]
+  while {$last > 0 && (![lindex $core $last] || [synchronizer_first [lindex $members $last]])} {
+    incr last -1
+  }
+  if {$last < [llength $members] - 1} {
+    set flop [lindex $members $last]
+    set members [linsert [lreplace $members $last $last] end $flop]
+  }
+  return $members
 }
 
 # Where chain c starts and ends: the scan_in net, and the sink that takes the last flop's Q, which
@@ -74,7 +123,7 @@ proc chain_ports {count sinks} {
   return $ports
 }
 
-proc scan_stitch {count sinks band report} {
+proc scan_stitch {count sinks root band report} {
   set block [ord::get_db_block]
   set band [dbu $band]
   set flops [scan_flops]
@@ -122,18 +171,8 @@ proc scan_stitch {count sinks band report} {
     dict set assigned $chain $members
   }
 
-  # Move a synchronizer's first stage off the end of its chain
   dict for {chain members} $assigned {
-    set position [expr {[llength $members] - 1}]
-    while {$position > 0 && [synchronizer_first [lindex $members $position]]} {
-      incr position -1
-    }
-    if {$position < [llength $members] - 1} {
-      set last [lindex $members $position]
-      set members [lreplace $members $position $position]
-      set members [linsert $members 0 $last]
-      dict set assigned $chain $members
-    }
+    dict set assigned $chain [settle_ends $members $root]
   }
 
   # Wire each chain: scan_in, SCD to the previous Q, and the sink to the last Q

@@ -46,6 +46,7 @@ set repair_dont_use {sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dfrbp_2 
 # Scan chains, stitched after the first global placement
 set chain_sinks port
 set chain_band 40.0
+set chain_root clk
 
 # Clock tree. Liberty's fanout limit of 8 holds on the clock nets too.
 set cts_cluster_size 8

@@ -45,6 +45,7 @@ set repair_dont_use {sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dfrbp_2 
 # Scan segments from scan_in to the lockup latches, stitched after the first global placement
 set chain_sinks lockup
 set chain_band 40.0
+set chain_root u_core_clock_mux.u_cell
 
 # Clock tree. Liberty's fanout limit of 8 holds on the clock nets too.
 set cts_cluster_size 8
