@@ -123,7 +123,6 @@ module lzs_park
   logic [A-1:0]        started;
   logic [A-1:0]        blockers [A];
   logic [A-1:0][A-1:0] older;
-  logic [LEN_W-1:0]    len [D];
   logic [PTR_W-1:0]    write_ptr [D];
   logic [PTR_W-1:0]    read_ptr [D];
   logic [PTR_W:0]      parked [D];
@@ -366,7 +365,9 @@ module lzs_park
   assign drain_issue_engine = issue_engine;
   assign drain_issue_first = ~issue_started;
   assign drain_issue_record = issue_record;
-  assign drain_issue_len = len[issue_job];
+
+  // A job's first beat issues before any of its bytes have drained, so what remains is its length
+  assign drain_issue_len = remaining[issue_job];
 
   // Retire once closed, drained and clear of the pipe. A direct record must have reached
   // the output merger first, so that no later job of its tunnel can overtake it.
@@ -455,7 +456,6 @@ module lzs_park
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int d = 0; d < D; d++) begin
-        len[d] <= '0;
         write_ptr[d] <= '0;
         read_ptr[d] <= '0;
         parked[d] <= '0;
@@ -464,7 +464,6 @@ module lzs_park
     end else begin
       for (int d = 0; d < D; d++) begin
         if (desc_alloc && desc_free_index == d[2:0]) begin
-          len[d] <= lookup_len;
           remaining[d] <= lookup_len;
         end
         if (park_write && park_desc == d[2:0]) begin
