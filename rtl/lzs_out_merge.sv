@@ -43,7 +43,7 @@ module lzs_out_merge
   localparam int WORD_W = 64 + 1 + BYTES_W + TUNNEL_W + SEQ_W + 2;
   localparam int SOURCES = NUM_ENGINES + 1;
   localparam int SOURCE_W = $clog2(SOURCES);
-  localparam int SLOT_W = $clog2(OUT_CREDITS);
+  localparam int SLOT_W = (OUT_CREDITS > 1) ? $clog2(OUT_CREDITS) : 1;
   localparam int COUNT_W = $clog2(OUT_CREDITS + 1);
 
   // Output register and the advance condition
@@ -57,8 +57,17 @@ module lzs_out_merge
 
   assign advance = (|request) && (!out_valid || out_ready);
 
-  // Engine buffers
-  logic [WORD_W-1:0]  buffer [NUM_ENGINES][OUT_CREDITS];
+  function automatic logic [SLOT_W-1:0] next_slot(input logic [SLOT_W-1:0] slot);
+    next_slot = (slot == SLOT_W'(OUT_CREDITS - 1)) ? '0 : slot + SLOT_W'(1);
+  endfunction
+
+  // Engine buffers. An engine takes a new tunnel only once its last word has left here, so
+  // the words in one buffer share a tunnel, which is kept once per engine.
+  localparam int ENTRY_W = WORD_W - TUNNEL_W;
+
+  logic [ENTRY_W-1:0]  buffer [NUM_ENGINES][OUT_CREDITS];
+  logic [TUNNEL_W-1:0] buffer_tunnel [NUM_ENGINES];
+  logic [ENTRY_W-1:0]  head_entry [NUM_ENGINES];
   logic [SLOT_W-1:0]  write_slot [NUM_ENGINES];
   logic [SLOT_W-1:0]  read_slot [NUM_ENGINES];
   logic [COUNT_W-1:0] fill [NUM_ENGINES];
@@ -70,7 +79,8 @@ module lzs_out_merge
     assign take = tok_valid[n];
     assign pop = advance && grant[n];
     assign request[n] = fill[n] != '0;
-    assign word[n] = buffer[n][read_slot[n]];
+    assign head_entry[n] = buffer[n][(OUT_CREDITS > 1) ? read_slot[n] : '0];
+    assign word[n] = {head_entry[n][ENTRY_W-1:SEQ_W+2], buffer_tunnel[n], head_entry[n][SEQ_W+1:0]};
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -80,10 +90,10 @@ module lzs_out_merge
         tok_credit[n] <= 1'b0;
       end else begin
         if (take) begin
-          write_slot[n] <= write_slot[n] + SLOT_W'(1);
+          write_slot[n] <= next_slot(write_slot[n]);
         end
         if (pop) begin
-          read_slot[n] <= read_slot[n] + SLOT_W'(1);
+          read_slot[n] <= next_slot(read_slot[n]);
         end
         fill[n] <= fill[n] + COUNT_W'(take) - COUNT_W'(pop);
         tok_credit[n] <= pop;
@@ -92,9 +102,9 @@ module lzs_out_merge
 
     always_ff @(posedge clk) begin
       if (take) begin
-        buffer[n][write_slot[n]] <= {tok_data[64*n +: 64], tok_last[n], tok_bytes[BYTES_W*n +: BYTES_W],
-                                     tok_tunnel[TUNNEL_W*n +: TUNNEL_W], tok_seq[SEQ_W*n +: SEQ_W],
-                                     tok_status[2*n +: 2]};
+        buffer[n][(OUT_CREDITS > 1) ? write_slot[n] : '0] <= {tok_data[64*n +: 64], tok_last[n], tok_bytes[BYTES_W*n +: BYTES_W],
+                                     tok_seq[SEQ_W*n +: SEQ_W], tok_status[2*n +: 2]};
+        buffer_tunnel[n] <= tok_tunnel[TUNNEL_W*n +: TUNNEL_W];
       end
     end
 
@@ -103,6 +113,12 @@ module lzs_out_merge
       @(posedge clk) disable iff (!rst_n) take |-> fill[n] != COUNT_W'(OUT_CREDITS) || pop;
     endproperty
     assert property (no_overflow);
+
+    property one_tunnel;
+      @(posedge clk) disable iff (!rst_n) take && fill[n] != '0 && !(pop && fill[n] == COUNT_W'(1))
+        |-> tok_tunnel[TUNNEL_W*n +: TUNNEL_W] == buffer_tunnel[n];
+    endproperty
+    assert property (one_tunnel);
   end
 
   // Record register for the dispatcher
