@@ -200,7 +200,8 @@ module lzs_engine_load
       if (loaded_valid && age[i] < 11'd16) begin
         recent_write[{loaded_address[0], 3'(i)}] = 1'b1;
       end
-      recent_wdata[64*loaded_address[0] + 8*i +: 8] = loaded_data[8*i +: 8];
+      recent_wdata[8*i +: 8] = loaded_data[8*i +: 8];
+      recent_wdata[64 + 8*i +: 8] = loaded_data[8*i +: 8];
     end
   end
 
@@ -257,7 +258,11 @@ module lzs_engine_load
     swap_read_data = {odd_b_data, even_b_data};
     for (int i = 0; i < 3; i++) begin
       if (read_2_address == open_position[10:3] && 2'(i) < open_position[1:0]) begin
-        swap_read_data[32*open_position[2] + 8*i +: 8] = open_word[8*i +: 8];
+        if (open_position[2]) begin
+          swap_read_data[32 + 8*i +: 8] = open_word[8*i +: 8];
+        end else begin
+          swap_read_data[8*i +: 8] = open_word[8*i +: 8];
+        end
       end
     end
   end
