@@ -397,8 +397,7 @@ arrived, while a job rejected by a rule does not. Every reject counts on the rin
 A source that breaks the rules can exceed what the top tracks. At most four rule-rejected multi-beat jobs are
 tracked at once, and the later beats of a further one are each read as the first beat of a new job. A record of a
 rule-rejected job that cannot go down its tunnel's lane waits in one of four record descriptors, and with all four
-taken a further record is counted on the ring but not sent. Neither
-happens while the source keeps the rules.
+taken a further record is counted on the ring but not sent. Neither happens while the source keeps the rules.
 
 Output
 ------
@@ -436,7 +435,7 @@ one.
    * - 3
      - Rejected, input rule (length 0, a second open job of a tunnel, or more than eight open jobs).
 
-A core reset empties every history without a status 1, because the receiver learns of the reset by other means.
+A core reset empties every history without giving status 1.
 Disabling the subsystem does not stop the output. Words already in the engines and the merger keep leaving.
 
 AXI4 master
@@ -447,8 +446,10 @@ The top is an AXI4 master with one ID, so it has no ID signals, and it uses only
 (BASE_HIGH and BASE_LOW). The 2 KB block of a tunnel never crosses a 4 KB boundary, so no burst does. Only whole
 16-byte blocks that cover the tunnel's valid history move. For next position ``P`` and valid length ``L`` the first
 block is ``((P - L) mod 2048) / 16`` and the count is ``ceil((((P - L) mod 16) + L) / 16)``, at most 128. Blocks
-go upward and wrap from block 127 to block 0, so a range that wraps takes two bursts. An empty history moves
-nothing.
+go upward and wrap from block 127 to block 0, so a range that wraps takes two bursts. Each block moves once, so
+with ``L`` = 2,048 and ``P`` not a multiple of 16 the block holding ``P`` comes first. An empty history moves
+nothing. For example, ``P`` = 8 and ``L`` = 2,047 give first block 0 and 128 blocks in one burst, and ``P`` = 40
+and ``L`` = 100 give first block 124 and 7 blocks, 4 in a first burst and 3 after the wrap.
 
 .. list-table:: Use of the channels
    :header-rows: 1
@@ -1081,20 +1082,21 @@ MBIST from the ring
 ~~~~~~~~~~~~~~~~~~~
 
 MBIST tests all 28 SRAMs with March C- through their BIST ports at ``clk``, twice over, first through port A with
-an all-zero background, then through port B (port A for a one-port RAM) with the background 0x5555. All SRAMs of a level run
-in parallel, 10,268 cycles from the start, and then every level runs the initialization of a core reset, so that
-every tunnel is empty and unsynchronized afterwards.
+an all-zero background, then through port B (port A for a one-port RAM) with the background 0x5555. All SRAMs of
+a level run in parallel, 10,268 cycles from the start, and then every level runs the initialization of a core
+reset, so that every tunnel is empty and unsynchronized afterwards.
 
 A start is requested by writing 1 to MBIST_START. The core accepts it only if CONTROL[0] is 0 (counting a CONTROL
 write carried by the same exchange), STATUS[0] idle is 1 and no MBIST is running. It then pulses ``mbist_start`` to
 its own controller and to all four partitions in one cycle, holds the enable low until all five levels report
-done, and clears STATUS[4]. Otherwise the start is refused, STATUS[4] is set and nothing else happens. A
-run is therefore:
+done, and clears STATUS[4]. Otherwise the start is refused, STATUS[4] is set and nothing else happens. A run goes
+like this:
 
-1. Write CONTROL 0, then read STATUS until ``[1]`` is 0 and ``[0]`` is 1.
-2. Write MBIST_START 1, and read STATUS until ``[2]`` is 0 and ``[3]`` is 1, which takes about 10,800 cycles
-   (86 us). If ``[4]`` is 1 instead, the start was refused.
-3. Read MBIST_FAIL0 to MBIST_FAIL3 and each partition's MBIST_FAIL, then write CONTROL 1.
+1. Write CONTROL 0 and STATUS 0x10, then read STATUS until ``[1]`` is 0 and ``[0]`` is 1.
+2. Write MBIST_START 1, then read STATUS until ``[2]`` is 1, or ``[4]`` is 1 if the start was refused.
+3. Read STATUS until ``[2]`` is 0 and ``[3]`` is 1. In simulation all five levels were done 10,761 cycles
+   (86 us) after the start pulse.
+4. Read MBIST_FAIL0 to MBIST_FAIL3 and each partition's MBIST_FAIL, then write CONTROL 1.
 
 Where requests meet
 -------------------
@@ -1164,7 +1166,9 @@ state that their order is free.
    * - ``swap_read`` of a word before ``swap_write`` of it
      - The old word is returned.
    * - ``swap_read`` of a word after ``swap_write`` of it
-     - The new word is returned.
+     - The new word is returned, except for the outgoing tunnel's newest bytes in its last, partly filled
+       32-bit half word, which come from the copy the engine took at ``swap_start``. The top never reads a word
+       after writing it.
    * - Both history ports write one word
      - Never. Port B only reads.
    * - A history write and a match-extension prefetch on port A
@@ -1298,7 +1302,8 @@ before it resets the core.
      - result
    * - ``rst_n``
      - beat on ``in_*``
-     - Not taken. ``in_ready`` rises no earlier than 512 cycles after the release, and only once enabled.
+     - Not taken. ``in_ready`` stays low through the 512-cycle sweep and until the core is enabled. With
+       CONTROL written 1 during the sweep it rose 515 cycles after ``rst_n`` rose in simulation.
    * - ``rst_n``
      - ``out_ready`` high
      - Nothing to take, because ``out_valid`` is low.
