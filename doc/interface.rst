@@ -293,7 +293,7 @@ column gives an output's value while its clock domain is in reset. Inputs are ig
      - 8
      - ``ring_clk``
      - 0
-     - Ring byte back to the master, 11 ring cycles after it entered.
+     - Ring byte back to the master.
    * - ``ring_out_frame``
      - out
      - 1
@@ -353,11 +353,11 @@ third.
 A beat that the top cannot pass on at once waits in a one-beat skid, and ``in_ready`` is low while the skid is
 full. The top stops taking beats only in these cases:
 
-* the beat's engine has no lane credit (its 8-beat input buffer is full),
+* the beat's engine has no lane credit, because its input buffer is full,
 * a job that must wait for an engine finds none of the 8 job descriptors free,
 * the job's 32-beat region of the park is full, or a drain of parked beats holds the park RAM,
 * the subsystem is disabled (CONTROL[0] is 0 or MBIST runs),
-* the tunnel-state sweep runs (512 cycles after a core reset or MBIST).
+* the tunnel-state sweep runs, after a core reset or MBIST.
 
 The source keeps two rules. It never interleaves two jobs of one tunnel and sends a tunnel's jobs in sequence
 order, and it keeps at most eight jobs open (first beat sent, last beat not yet sent). The top enforces both and
@@ -790,8 +790,7 @@ MBIST ports
 
 A pulse on ``mbist_start`` starts the partition's controller, which tests its six SRAMs through their BIST ports
 and then sweeps the heads of both engines as after a reset. ``mbist_done`` falls in the third cycle after
-``mbist_start`` and rises again when the run and the sweep have finished, 10,268 + 256 cycles and a few more after
-the start. ``mbist_fail`` is cleared with ``mbist_done`` and collects a sticky flag per SRAM. A start is taken only
+``mbist_start`` and rises again when the March run and the heads sweep have finished. ``mbist_fail`` is cleared with ``mbist_done`` and collects a sticky flag per SRAM. A start is taken only
 while the controller is idle or done, and the top sends it only while every engine is idle.
 
 Scan ports
@@ -1227,7 +1226,7 @@ state that their order is free.
    * - A counter clear and an event in one ring cycle
      - The event is counted after the clear.
    * - Frames to different nodes
-     - Order free for the nodes, each frame is served once by its target.
+     - Order free. Each frame is served once, by its target, in the order the frames were sent.
 
 .. list-table:: AXI
    :header-rows: 1
@@ -1302,7 +1301,7 @@ before it resets the core.
      - result
    * - ``rst_n``
      - beat on ``in_*``
-     - Not taken. ``in_ready`` stays low through the 512-cycle sweep and until the core is enabled. With
+     - Not taken. ``in_ready`` stays low through the tunnel-state sweep and until the core is enabled. With
        CONTROL written 1 during the sweep it rose 515 cycles after ``rst_n`` rose in simulation.
    * - ``rst_n``
      - ``out_ready`` high
@@ -1321,8 +1320,8 @@ before it resets the core.
    * - ``ring_rst_n``
      - ring frame
      - The nodes sample ``ring_in_*`` from the third rising edge after the pin rises. A frame whose header
-       comes earlier is lost and comes back without a marker, so the master resends it once 11 ring cycles have
-       passed. A later frame is served, with retry on the top's copies of core values until the first exchange
+       comes earlier is lost and comes back without a marker, so the master resends it when no answer has
+       come back. A later frame is served, with retry on the top's copies of core values until the first exchange
        returns.
    * - ``ring_rst_n``
      - job, output or AXI transfer
