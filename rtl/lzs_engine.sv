@@ -10,6 +10,7 @@ module lzs_engine
 (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                scan_en,
 
   // job lane
   input  logic                job_valid,
@@ -165,6 +166,7 @@ module lzs_engine
   lzs_engine_input u_input (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .job_valid(job_valid),
     .job_data(job_data),
     .job_count(job_count),
@@ -320,7 +322,11 @@ module lzs_engine
   logic             candidate_ok;
   logic             near;
   logic [8:0]       candidate_word;
-  logic             candidate_read;
+  logic [7:0]       even_candidate_address;
+  logic             even_candidate_read;
+  logic             odd_candidate_read;
+  logic             word_write;
+  logic [8:0]       word_number;
 
   assign candidate_generation = loop_forward ? generation : head_data[15:11];
   assign candidate_position = loop_forward ? loop_position - 11'd1 : head_data[10:0];
@@ -329,7 +335,13 @@ module lzs_engine
                      && distance <= available;
   assign near = distance[10:4] == 7'd0;
   assign candidate_word = candidate_position[10:2];
-  assign candidate_read = candidate_ok && !near;
+  assign even_candidate_address = candidate_word[8:1] + {7'd0, candidate_word[0]};
+
+  // Every byte with a head reads its candidate, whether valid or not, so that the RAM enables stay off the
+  // distance arithmetic. A read is dropped only on the word port A writes at the same edge, which no
+  // candidate at distance 16 or more reaches.
+  assign even_candidate_read = loop_head && !(word_write && !word_number[0] && even_candidate_address == word_number[8:1]);
+  assign odd_candidate_read = loop_head && !(word_write && word_number[0] && candidate_word[8:1] == word_number[8:1]);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -352,6 +364,8 @@ module lzs_engine
   logic             fetch_near;
   logic [POS_W-1:0] fetch_distance;
   logic [POS_W-1:0] fetch_source;
+  logic [3:0]       fetch_second_index;
+  logic             fetch_adjacent;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -365,6 +379,8 @@ module lzs_engine
       fetch_near <= 1'b0;
       fetch_distance <= '0;
       fetch_source <= '0;
+      fetch_second_index <= '0;
+      fetch_adjacent <= 1'b0;
     end else begin
       fetch_valid <= loop_valid;
       fetch_end <= loop_end;
@@ -376,6 +392,8 @@ module lzs_engine
       fetch_near <= near;
       fetch_distance <= distance;
       fetch_source <= candidate_position;
+      fetch_second_index <= candidate_position[3:0] + 4'd1;
+      fetch_adjacent <= distance == 11'd1;
     end
   end
 
@@ -390,6 +408,8 @@ module lzs_engine
   logic             compare_near;
   logic [POS_W-1:0] compare_distance;
   logic [POS_W-1:0] compare_source;
+  logic [3:0]       compare_second_index;
+  logic             compare_adjacent;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -403,6 +423,8 @@ module lzs_engine
       compare_near <= 1'b0;
       compare_distance <= '0;
       compare_source <= '0;
+      compare_second_index <= '0;
+      compare_adjacent <= 1'b0;
     end else begin
       compare_valid <= fetch_valid;
       compare_end <= fetch_end;
@@ -414,6 +436,8 @@ module lzs_engine
       compare_near <= fetch_near;
       compare_distance <= fetch_distance;
       compare_source <= fetch_source;
+      compare_second_index <= fetch_second_index;
+      compare_adjacent <= fetch_adjacent;
     end
   end
 
@@ -436,7 +460,7 @@ module lzs_engine
   always_comb begin
     if (compare_near) begin
       candidate_first = recent[recent_index];
-      candidate_second = compare_distance == 11'd1 ? compare_byte : recent[recent_index + 4'd1];
+      candidate_second = compare_adjacent ? compare_byte : recent[compare_second_index];
     end else begin
       candidate_first = window[8*window_index +: 8];
       candidate_second = window[8*(window_index + 3'd1) +: 8];
@@ -601,8 +625,6 @@ module lzs_engine
   end
 
   // Stream bytes into the recent-byte register, whole 32-bit words into the history
-  logic       word_write;
-  logic [8:0] word_number;
   logic [31:0] word_data;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -615,14 +637,26 @@ module lzs_engine
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < 16; i++) begin
-      if (byte_slot && compare_position[3:0] == 4'(i)) begin
-        recent[i] <= compare_byte;
-      end else if (refill_write[i]) begin
-        recent[i] <= refill_data[8*i +: 8];
-      end
+  for (genvar i = 0; i < 16; i++) begin : g_recent
+    logic streamed;
+    logic recent_clk;
+
+    assign streamed = byte_slot && compare_position[3:0] == 4'(i);
+
+    lzs_clock_gate u_gate (
+      .clk(clk),
+      .enable(streamed || refill_write[i]),
+      .test_enable(scan_en),
+      .gated_clk(recent_clk)
+    );
+
+    logic [7:0] value;
+
+    always_ff @(posedge recent_clk) begin
+      value <= streamed ? compare_byte : refill_data[8*i +: 8];
     end
+
+    assign recent[i] = value;
   end
 
   always_comb begin
@@ -644,11 +678,11 @@ module lzs_engine
   lzs_engine_prefetch u_prefetch (
     .clk(clk),
     .rst_n(rst_n),
+    .test_enable(scan_en),
     .start(prefetch_start),
     .stop(prefetch_stop),
     .start_word(compare_source[10:2]),
-    .start_first(first_word),
-    .start_second(second_word),
+    .start_window(window),
     .source_word(source[10:2]),
     .source_select(source[3:0]),
     .source_byte(prefetch_byte),
@@ -667,6 +701,7 @@ module lzs_engine
   lzs_engine_packer u_packer (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .token_push(token_valid || token_record),
     .token_code(token_record ? 2'd3 : token_kind),
     .token_literal(token_literal),
@@ -697,6 +732,7 @@ module lzs_engine
   lzs_engine_load u_load (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .swap_start(swap_start),
     .swap_position(swap_position),
     .swap_length(swap_length),
@@ -789,9 +825,9 @@ module lzs_engine
       odd_b_en = 1'b1;
       odd_b_address = load_history_read_address;
     end else begin
-      even_b_en = candidate_read;
-      even_b_address = candidate_word[8:1] + {7'd0, candidate_word[0]};
-      odd_b_en = candidate_read;
+      even_b_en = even_candidate_read;
+      even_b_address = even_candidate_address;
+      odd_b_en = odd_candidate_read;
       odd_b_address = candidate_word[8:1];
     end
     even_a_en = even_a_en && !bist_active;

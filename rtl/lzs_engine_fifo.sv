@@ -5,6 +5,7 @@ module lzs_engine_fifo #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             test_enable,
   input  logic             push,
   input  logic [WIDTH-1:0] push_data,
   input  logic             pop,
@@ -39,11 +40,24 @@ module lzs_engine_fifo #(
     end
   end
 
-  // Storage
-  always_ff @(posedge clk) begin
-    if (push) begin
-      storage[write_pointer] <= push_data;
+  // Storage, one clock gate an entry
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic entry_clk;
+
+    lzs_clock_gate u_gate (
+      .clk(clk),
+      .enable(push && write_pointer == POINTER_W'(i)),
+      .test_enable(test_enable),
+      .gated_clk(entry_clk)
+    );
+
+    logic [WIDTH-1:0] entry;
+
+    always_ff @(posedge entry_clk) begin
+      entry <= push_data;
     end
+
+    assign storage[i] = entry;
   end
 
   always_ff @(posedge clk) begin

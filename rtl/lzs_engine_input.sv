@@ -9,6 +9,7 @@ module lzs_engine_input
 (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
 
   // job lane from the partition's port register
   input  logic             job_valid,
@@ -38,13 +39,15 @@ module lzs_engine_input
 );
 
   localparam int QUEUE_DEPTH = IN_BUFFER_BEATS - 1;
+  localparam int POINTER_W = $clog2(QUEUE_DEPTH);
+  localparam int COUNT_W = $clog2(QUEUE_DEPTH + 1);
   localparam int ENTRY_W = 64 + 4 + 2 + TUNNEL_W + SEQ_W + 2;
 
   // Beat queue
   logic [ENTRY_W-1:0] queue [QUEUE_DEPTH];
-  logic [3:0]         write_pointer;
-  logic [3:0]         read_pointer;
-  logic [3:0]         queue_count;
+  logic [POINTER_W-1:0] write_pointer;
+  logic [POINTER_W-1:0] read_pointer;
+  logic [COUNT_W-1:0]   queue_count;
   logic               queue_push;
   logic               queue_pop;
   logic [ENTRY_W-1:0] queue_head;
@@ -77,8 +80,8 @@ module lzs_engine_input
   assign next_index = current_index + 3'd1;
   assign beat_ends = {1'b0, current_index} == current_count - 4'd1;
   assign job_ends = current_last & beat_ends;
-  assign following_ready = queue_count != 4'd0 || job_valid;
-  assign following_byte = queue_count != 4'd0 ? queue_head[ENTRY_W-64 +: 8] : job_data[7:0];
+  assign following_ready = queue_count != '0 || job_valid;
+  assign following_byte = queue_count != '0 ? queue_head[ENTRY_W-64 +: 8] : job_data[7:0];
 
   always_comb begin
     slot_valid = 1'b0;
@@ -113,8 +116,8 @@ module lzs_engine_input
   assign current_free = !current_valid || beat_taken;
   assign job_credit = beat_taken;
 
-  assign queue_pop = current_free && queue_count != 4'd0;
-  assign queue_push = job_valid && !(current_free && queue_count == 4'd0);
+  assign queue_pop = current_free && queue_count != '0;
+  assign queue_push = job_valid && !(current_free && queue_count == '0);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -131,13 +134,22 @@ module lzs_engine_input
         end
       end
       if (current_free) begin
-        current_valid <= queue_count != 4'd0 || job_valid;
+        current_valid <= queue_count != '0 || job_valid;
         current_index <= 3'd0;
       end
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic current_clk;
+
+  lzs_clock_gate u_current_gate (
+    .clk(clk),
+    .enable(current_free),
+    .test_enable(scan_en),
+    .gated_clk(current_clk)
+  );
+
+  always_ff @(posedge current_clk or negedge rst_n) begin
     if (!rst_n) begin
       current_data <= '0;
       current_count <= '0;
@@ -146,12 +158,10 @@ module lzs_engine_input
       current_tunnel <= '0;
       current_seq <= '0;
       current_status <= '0;
-    end else if (current_free) begin
-      if (queue_count != 4'd0) begin
-        {current_data, current_count, current_first, current_last, current_tunnel, current_seq, current_status} <= queue_head;
-      end else if (job_valid) begin
-        {current_data, current_count, current_first, current_last, current_tunnel, current_seq, current_status} <= lane_entry;
-      end
+    end else if (queue_count != '0) begin
+      {current_data, current_count, current_first, current_last, current_tunnel, current_seq, current_status} <= queue_head;
+    end else begin
+      {current_data, current_count, current_first, current_last, current_tunnel, current_seq, current_status} <= lane_entry;
     end
   end
 
@@ -163,19 +173,33 @@ module lzs_engine_input
       queue_count <= '0;
     end else begin
       if (queue_push) begin
-        write_pointer <= write_pointer == 4'(QUEUE_DEPTH - 1) ? 4'd0 : write_pointer + 4'd1;
+        write_pointer <= write_pointer == POINTER_W'(QUEUE_DEPTH - 1) ? '0 : write_pointer + 1'b1;
       end
       if (queue_pop) begin
-        read_pointer <= read_pointer == 4'(QUEUE_DEPTH - 1) ? 4'd0 : read_pointer + 4'd1;
+        read_pointer <= read_pointer == POINTER_W'(QUEUE_DEPTH - 1) ? '0 : read_pointer + 1'b1;
       end
-      queue_count <= queue_count + {3'd0, queue_push} - {3'd0, queue_pop};
+      queue_count <= queue_count + COUNT_W'(queue_push) - COUNT_W'(queue_pop);
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (queue_push) begin
-      queue[write_pointer] <= lane_entry;
+  // Queue entries, one clock gate each
+  for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_entry
+    logic entry_clk;
+
+    lzs_clock_gate u_gate (
+      .clk(clk),
+      .enable(queue_push && write_pointer == POINTER_W'(i)),
+      .test_enable(scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    logic [ENTRY_W-1:0] entry;
+
+    always_ff @(posedge entry_clk) begin
+      entry <= lane_entry;
     end
+
+    assign queue[i] = entry;
   end
 
   assign buffer_busy = current_valid || end_pending;
@@ -183,7 +207,7 @@ module lzs_engine_input
   // The top sends only with a credit, so the queue never overflows
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (!(queue_push && !queue_pop && queue_count == 4'(QUEUE_DEPTH)))
+      assert (!(queue_push && !queue_pop && queue_count == COUNT_W'(QUEUE_DEPTH)))
         else $error("%m: beat arrived without a credit");
     end
   end

@@ -9,6 +9,7 @@ module lzs_engine_load
 (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
 
   // swap port, already selected for this engine
   input  logic              swap_start,
@@ -133,18 +134,26 @@ module lzs_engine_load
   logic [7:0]  loaded_address;
   logic [63:0] loaded_data;
 
+  logic        loaded_clk;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       loaded_valid <= 1'b0;
-      loaded_address <= '0;
-      loaded_data <= '0;
     end else begin
       loaded_valid <= swap_write;
-      if (swap_write) begin
-        loaded_address <= swap_write_address;
-        loaded_data <= swap_write_data;
-      end
     end
+  end
+
+  lzs_clock_gate u_loaded_gate (
+    .clk(clk),
+    .enable(swap_write),
+    .test_enable(scan_en),
+    .gated_clk(loaded_clk)
+  );
+
+  always_ff @(posedge loaded_clk) begin
+    loaded_address <= swap_write_address;
+    loaded_data <= swap_write_data;
   end
 
   // Age of each loaded byte behind the newest valid position
@@ -173,8 +182,34 @@ module lzs_engine_load
   assign low_write = loaded_valid && rebuild && in_history[0] && in_history[1]
                   && !(high_write && low_hash == high_hash);
 
+  // Rebuild writes leave from registers, because the age compares are too deep to drive the RAM pins
+  logic              rebuild_valid;
+  logic              rebuild_low;
+  logic              rebuild_high;
+  logic [HASH_W-1:0] rebuild_low_hash;
+  logic [HASH_W-1:0] rebuild_high_hash;
+  logic [7:0]        rebuild_address;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rebuild_valid <= 1'b0;
+      rebuild_low <= 1'b0;
+      rebuild_high <= 1'b0;
+      rebuild_low_hash <= '0;
+      rebuild_high_hash <= '0;
+      rebuild_address <= '0;
+    end else begin
+      rebuild_valid <= loaded_valid;
+      rebuild_low <= low_write;
+      rebuild_high <= high_write;
+      rebuild_low_hash <= low_hash;
+      rebuild_high_hash <= high_hash;
+      rebuild_address <= loaded_address;
+    end
+  end
+
   always_comb begin
-    heads_active = sweeping || loaded_valid;
+    heads_active = sweeping || rebuild_valid;
     if (sweeping) begin
       heads_a_write = 1'b1;
       heads_a_address = {sweep_count, 1'b0};
@@ -183,12 +218,12 @@ module lzs_engine_load
       heads_b_address = {sweep_count, 1'b1};
       heads_b_wdata = '0;
     end else begin
-      heads_a_write = low_write;
-      heads_a_address = low_hash;
-      heads_a_wdata = {generation, loaded_address, 3'b000};
-      heads_b_write = high_write;
-      heads_b_address = high_hash;
-      heads_b_wdata = {generation, loaded_address, 3'b100};
+      heads_a_write = rebuild_low;
+      heads_a_address = rebuild_low_hash;
+      heads_a_wdata = {generation, rebuild_address, 3'b000};
+      heads_b_write = rebuild_high;
+      heads_b_address = rebuild_high_hash;
+      heads_b_wdata = {generation, rebuild_address, 3'b100};
     end
   end
 
@@ -267,6 +302,6 @@ module lzs_engine_load
     end
   end
 
-  assign running = !loading && !sweeping && !loaded_valid;
+  assign running = !loading && !sweeping && !loaded_valid && !rebuild_valid;
 
 endmodule

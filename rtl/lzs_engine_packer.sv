@@ -1,13 +1,14 @@
 // Token packer: LZS codes into 64-bit output words.
-// Tokens wait in a 16-entry queue behind the token register. Each cycle the packer appends one piece of up to
-// 32 bits to a 96-bit accumulator and sends a word once 64 bits are ready and a credit is held. A long match
-// length takes further pieces of eight 1111 nibbles. The end marker pads the job to a byte, after which the
-// packer sends the job's last word before it starts the next job.
+// Tokens wait in a 16-entry queue behind the token register, and each is coded into a piece register of up to
+// 32 bits (a long match length takes further pieces of eight 1111 nibbles). Each cycle the packer appends the
+// held piece to a 96-bit accumulator and sends a word once 64 bits are ready and a credit is held. The end
+// marker pads the job to a byte, and the job's last word leaves before the next job's first piece goes in.
 module lzs_engine_packer
   import lzs_pkg::*;
 (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                scan_en,
 
   // from the token register
   input  logic                token_push,
@@ -77,6 +78,7 @@ module lzs_engine_packer
   ) u_tokens (
     .clk(clk),
     .rst_n(rst_n),
+    .test_enable(scan_en),
     .push(token_push),
     .push_data(token_entry),
     .pop(token_pop),
@@ -103,6 +105,7 @@ module lzs_engine_packer
   ) u_headers (
     .clk(clk),
     .rst_n(rst_n),
+    .test_enable(scan_en),
     .push(header_push),
     .push_data({header_tunnel, header_seq, header_status}),
     .pop(header_pop),
@@ -114,11 +117,19 @@ module lzs_engine_packer
   assign header_room = header_count != 3'd4;
   assign {tok_tunnel, tok_seq, tok_status} = header_head;
 
+  // Piece register
+  logic        held_valid;
+  logic        held_record;
+  logic        held_ends;
+  logic [31:0] held_piece;
+  logic [5:0]  held_bits;
+
   // Accumulator state
   logic [95:0]        accumulator;
   logic [6:0]         fill;
   logic               flush;
-  logic [BYTES_W-1:0] job_bytes;
+  logic [BYTES_W-4:0] words_sent;
+  logic [BYTES_W-4:0] words_after;
   logic [2:0]         credits;
   logic               rest_active;
   logic [10:0]        rest_ones;
@@ -129,10 +140,9 @@ module lzs_engine_packer
   logic send_record;
   logic data_last;
 
-  assign data_last = flush && fill <= 7'd64;
-  assign send_data = credits != 3'd0 && (fill >= 7'd64 || (flush && fill != 7'd0));
-  assign send_record = credits != 3'd0 && token_ready && head_code == CODE_RECORD && fill == 7'd0
-                    && !flush && !rest_active;
+  assign data_last = flush && (!fill[6] || fill == 7'd64);
+  assign send_data = credits != 3'd0 && (fill[6] || (flush && fill != 7'd0));
+  assign send_record = credits != 3'd0 && held_valid && held_record && fill == 7'd0 && !flush;
 
   assign tok_valid = send_data || send_record;
   assign tok_last = send_record || data_last;
@@ -146,7 +156,8 @@ module lzs_engine_packer
       for (int k = 0; k < 8; k++) begin
         tok_data[8*k +: 8] = accumulator[95 - 8*k -: 8];
       end
-      tok_bytes = data_last ? job_bytes + {12'd0, fill[6:3]} : job_bytes + 16'd8;
+      // A short last word adds its bytes to a multiple of eight, so they only fill in the low bits
+      tok_bytes = data_last && fill != 7'd64 ? {words_sent, fill[5:3]} : {words_after, 3'd0};
     end
   end
 
@@ -163,8 +174,8 @@ module lzs_engine_packer
   logic [31:0] piece;
   logic [5:0]  piece_bits;
   logic        piece_valid;
-  logic        piece_pops;
   logic        piece_ends;
+  logic        piece_record;
   logic [12:0] offset_field;
   logic [3:0]  offset_bits;
   logic [15:0] length_field;
@@ -208,8 +219,8 @@ module lzs_engine_packer
     piece = '0;
     piece_bits = '0;
     piece_valid = 1'b0;
-    piece_pops = 1'b0;
     piece_ends = 1'b0;
+    piece_record = 1'b0;
     if (rest_active) begin
       piece_valid = 1'b1;
       if (rest_ones >= 11'd8) begin
@@ -219,9 +230,8 @@ module lzs_engine_packer
         piece = ~(32'hFFFF_FFFF >> {rest_nibbles, 2'b00}) | ({rest_remainder, 28'd0} >> {rest_nibbles, 2'b00});
         piece_bits = {rest_nibbles, 2'b00} + 6'd4;
       end
-    end else if (token_ready && head_code != CODE_RECORD) begin
+    end else if (token_ready) begin
       piece_valid = 1'b1;
-      piece_pops = 1'b1;
       case (head_code)
         CODE_LITERAL: begin
           piece = {1'b0, head_a[7:0], 23'd0};
@@ -236,41 +246,37 @@ module lzs_engine_packer
           piece_bits = 6'd9;
           piece_ends = 1'b1;
         end
+        CODE_RECORD: begin
+          piece_record = 1'b1;
+        end
         default: begin
         end
       endcase
     end
   end
 
-  // Append
+  // Append the held piece, and code the next one behind it
   logic        append;
+  logic        load;
   logic [6:0]  fill_sum;
 
-  assign append = piece_valid && !flush_after && fill_after < 7'd64;
-  assign token_pop = (append && piece_pops) || send_record;
-  assign fill_sum = fill_after + {1'b0, piece_bits};
+  assign append = held_valid && !held_record && !flush_after && (!fill[6] || send_data);
+  assign load = piece_valid && (!held_valid || append || send_record);
+  assign token_pop = load && !rest_active;
+  assign fill_sum = fill_after + {1'b0, held_bits};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      accumulator <= '0;
-      fill <= '0;
-      flush <= 1'b0;
-      job_bytes <= '0;
-      credits <= 3'(OUT_CREDITS);
+      held_valid <= 1'b0;
       rest_active <= 1'b0;
       rest_ones <= '0;
       rest_remainder <= '0;
     end else begin
-      accumulator <= append ? kept | ({piece, 64'd0} >> fill_after) : kept;
-      fill <= fill_after;
-      flush <= flush_after;
-      credits <= credits + {2'd0, tok_credit} - {2'd0, tok_valid};
-      if (send_data) begin
-        job_bytes <= data_last ? 16'd0 : job_bytes + 16'd8;
+      if (append || send_record) begin
+        held_valid <= 1'b0;
       end
-      if (append) begin
-        fill <= piece_ends ? {fill_sum[6:3] + {3'd0, fill_sum[2:0] != 3'd0}, 3'd0} : fill_sum;
-        flush <= piece_ends;
+      if (load) begin
+        held_valid <= 1'b1;
         if (rest_active) begin
           rest_active <= rest_ones >= 11'd8;
           rest_ones <= rest_ones - 11'd8;
@@ -283,6 +289,49 @@ module lzs_engine_packer
     end
   end
 
-  assign busy = fill != 7'd0 || flush || rest_active || token_ready || header_ready;
+  logic held_clk;
+
+  lzs_clock_gate u_held_gate (
+    .clk(clk),
+    .enable(load),
+    .test_enable(scan_en),
+    .gated_clk(held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    held_record <= piece_record;
+    held_ends <= piece_ends;
+    held_piece <= piece;
+    held_bits <= piece_bits;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      accumulator <= '0;
+      fill <= '0;
+      flush <= 1'b0;
+      words_sent <= '0;
+      words_after <= 13'd1;
+      credits <= 3'(OUT_CREDITS);
+    end else begin
+      accumulator <= append ? kept | ({held_piece, 64'd0} >> fill_after) : kept;
+      fill <= fill_after;
+      flush <= flush_after;
+      credits <= credits + {2'd0, tok_credit} - {2'd0, tok_valid};
+      if (send_data && data_last) begin
+        words_sent <= '0;
+        words_after <= 13'd1;
+      end else if (send_data) begin
+        words_sent <= words_after;
+        words_after <= words_after + 13'd1;
+      end
+      if (append) begin
+        fill <= held_ends ? {fill_sum[6:3] + {3'd0, fill_sum[2:0] != 3'd0}, 3'd0} : fill_sum;
+        flush <= held_ends;
+      end
+    end
+  end
+
+  assign busy = fill != 7'd0 || flush || held_valid || rest_active || token_ready || header_ready;
 
 endmodule

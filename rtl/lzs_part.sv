@@ -219,6 +219,7 @@ module lzs_part
     lzs_engine u_engine (
       .clk(clk),
       .rst_n(core_rst_n),
+      .scan_en(scan_en),
       .job_valid(job_valid_q[e]),
       .job_data(job_data_q[64*e +: 64]),
       .job_count(job_count_q[4*e +: 4]),
