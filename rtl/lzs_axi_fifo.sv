@@ -29,6 +29,7 @@ module lzs_axi_fifo #(
   logic                 bypass;
   logic                 store_push;
   logic [WIDTH-1:0]     head_next;
+  logic                 head_load;
 
   assign head_free = !m_valid || m_ready;
   assign refill = head_free && stored != '0;
@@ -36,9 +37,9 @@ module lzs_axi_fifo #(
   assign store_push = push && !bypass;
 
   // The head's next word is chosen without the ready input, which then only enables the load.
-  // A free head loads in every cycle, also with nothing to load: its valid is then low, and
-  // the payload of an idle channel is free to change.
+  // The head loads only a word that is there, so no unknown payload reaches the pins.
   assign head_next = (stored != '0) ? entry[(STORE > 1) ? read_pointer : '0] : push_data;
+  assign head_load = head_free && (stored != '0 || push);
 
   function automatic logic [POINTER_W-1:0] next_pointer(input logic [POINTER_W-1:0] pointer);
     next_pointer = (pointer == POINTER_W'(STORE - 1)) ? '0 : pointer + POINTER_W'(1);
@@ -64,7 +65,7 @@ module lzs_axi_fifo #(
       end
       stored <= stored + COUNT_W'(store_push) - COUNT_W'(refill);
       count <= count + COUNT_W'(push) - COUNT_W'(m_valid && m_ready);
-      if (head_free) begin
+      if (head_load) begin
         m_data <= head_next;
       end
     end
