@@ -398,6 +398,14 @@ module lzs_tb;
     return data;
   endfunction
 
+  // Compressible jobs on ten tunnels
+  task automatic add_random_jobs(int count, int longest);
+    for (int i = 0; i < count; i++) begin
+      int tunnel = 300 + stimulus.range(0, 9);
+      void'(add_job(tunnel, compressible_data(stimulus.range(64, longest), 40)));
+    end
+  endtask
+
   function automatic Job add_job(int tunnel, bytes_t data);
     return u_source.add(tunnel, data);
   endfunction
@@ -687,6 +695,7 @@ module lzs_tb;
   task automatic test_resets();
     int value;
     int result;
+    int jobs;
     bit acknowledged;
     bit error;
     longint release_cycle;
@@ -695,10 +704,7 @@ module lzs_tb;
     u_sink.ready_percent = 70;
     u_source.gap_percent = 25;
     start_up();
-    for (int i = 0; i < 40; i++) begin
-      int tunnel = 300 + stimulus.range(0, 9);
-      void'(add_job(tunnel, compressible_data(stimulus.range(64, 1500), 40)));
-    end
+    add_random_jobs(40, 1500);
     cycles(1500);
 
     // Core reset alone; the source keeps its numbering and offers a beat in the first cycle after
@@ -721,11 +727,32 @@ module lzs_tb;
     if (value != 0)
       board.fail($sformatf("history base low byte %h after a core reset, expected 0", value));
     configure();
-    for (int i = 0; i < 24; i++) begin
-      int tunnel = 300 + stimulus.range(0, 9);
-      void'(add_job(tunnel, compressible_data(stimulus.range(64, 1500), 40)));
-    end
-    cycles(1500);
+    add_random_jobs(24, 1500);
+    cycles(800);
+
+    // Core reset while write-backs queue behind held address and data handshakes; twelve new tunnels force
+    // evictions
+    u_axi.aw_hold = 1;
+    u_axi.w_hold = 1;
+    for (int t = 320; t < 332; t++)
+      void'(add_job(t, random_data(64)));
+    for (int i = 0; i < 4000 && !axi_awvalid; i++)
+      @(posedge clk);
+    if (!axi_awvalid)
+      board.fail("bench: no write-back to hold before the second core reset");
+    cycles(400);
+    core_reset(10);
+    u_axi.aw_hold = 0;
+    u_axi.w_hold = 0;
+    configure();
+    add_random_jobs(24, 1500);
+    cycles(900);
+
+    // A third core reset, later in a job
+    core_reset(15);
+    configure();
+    add_random_jobs(24, 1500);
+    cycles(1000);
 
     // Ring reset alone: traffic runs on, configuration stays
     @(posedge ring_clk);
@@ -748,11 +775,31 @@ module lzs_tb;
     if (value != int'(history_base[11:8]))
       board.fail($sformatf("history base high byte %h after a ring reset, expected %h", value, history_base[11:8]));
     wait_drained(80000, "traffic after the resets");
-    for (int i = 0; i < 16; i++) begin
-      int tunnel = 300 + stimulus.range(0, 9);
-      void'(add_job(tunnel, compressible_data(stimulus.range(64, 800), 40)));
+
+    // Ring reset with no traffic: scratch registers and job counters start again from zero
+    for (int hop = 0; hop <= 4; hop++)
+      ring_write(hop, REGISTER_SCRATCH, 'h30 + hop);
+    @(negedge ring_clk);
+    ring_rst_n = 1'b0;
+    repeat (2) @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    repeat (20) @(negedge ring_clk);
+    for (int hop = 0; hop <= 4; hop++) begin
+      ring_read(hop, REGISTER_SCRATCH, value);
+      if (value != 0)
+        board.fail($sformatf("scratch register at hop %0d reads %h after a ring reset", hop, value));
     end
+    add_random_jobs(16, 800);
     wait_drained(40000, "traffic after the ring reset");
+    cycles(200);
+    jobs = 0;
+    for (int hop = 1; hop <= 4; hop++)
+      for (int engine = 0; engine < 2; engine++) begin
+        read_node_counter(hop, REGISTER_JOBS + 2 * engine, value);
+        jobs += value;
+      end
+    if (jobs != 16)
+      board.fail($sformatf("partition job counters add up to %0d after a ring reset, 16 jobs ran since", jobs));
   endtask
 
   // Sequence errors and input-rule rejects

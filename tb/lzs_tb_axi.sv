@@ -50,6 +50,8 @@ module lzs_tb_axi (
   int latency_max = 32;
   int stall_percent = 20;
   int gap_percent = 0;
+  bit aw_hold = 0;
+  bit w_hold = 0;
   int response_min = 1;
   int response_max = 8;
   int read_error_percent = 0;
@@ -210,7 +212,7 @@ module lzs_tb_axi (
         write_bursts++;
         last_burst_cycle = board.cycle;
       end
-      awready <= !random.chance(stall_percent);
+      awready <= !aw_hold && !random.chance(stall_percent);
 
       // Write data, which may run ahead of its address
       if (wvalid && wready)
@@ -232,7 +234,7 @@ module lzs_tb_axi (
           void'(writes.pop_front());
         end
       end
-      wready <= !random.chance(stall_percent);
+      wready <= !w_hold && !random.chance(stall_percent);
 
       // Write responses, in order
       if (bvalid && bready) begin
