@@ -685,6 +685,7 @@ module lzs_engine
     .start_window(window),
     .source_word(source[10:2]),
     .source_select(source[3:0]),
+    .source_used(byte_slot && mode == MODE_EXTEND && !match_near),
     .source_byte(prefetch_byte),
     .even_busy(word_write && !word_number[0]),
     .odd_busy(word_write && word_number[0]),

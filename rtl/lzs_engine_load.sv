@@ -304,4 +304,12 @@ module lzs_engine_load
 
   assign running = !loading && !sweeping && !loaded_valid && !rebuild_valid;
 
+  // A rebuild would meet the sweep on both heads ports
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(swap_start && sweeping))
+        else $error("%m: load started while the heads sweep runs");
+    end
+  end
+
 endmodule

@@ -15,6 +15,7 @@ module lzs_engine_prefetch (
   input  logic [63:0] start_window,
   input  logic [8:0]  source_word,
   input  logic [3:0]  source_select,
+  input  logic        source_used,
   output logic [7:0]  source_byte,
 
   // port A of the history RAMs
@@ -123,5 +124,16 @@ module lzs_engine_prefetch (
   end
 
   assign source_byte = slot[source_select[3:2]][8*source_select[1:0] +: 8];
+
+  // A source byte in use comes from a word that was fetched and has landed in its slot
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!source_used || (lead >= 9'd1 && lead <= 9'd3))
+        else $error("%m: match source word not fetched");
+      assert (!source_used || !((flight_1 && flight_1_slot == source_word[1:0])
+                                || (flight_2 && flight_2_slot == source_word[1:0])))
+        else $error("%m: match source word still in flight");
+    end
+  end
 
 endmodule
