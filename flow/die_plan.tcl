@@ -6,7 +6,7 @@
 # snapped to the placement grid. The partition's outline is solved from its area and this plan,
 # so the top comes out at the aspect ratio.
 set die_aspect 1.25
-set street 500.0
+set street 610.0
 set spine 140.0
 set edge_x 24.5
 set edge_y 24.5

@@ -99,10 +99,11 @@ $(PART)/final/lzs_part.gds $(PART)/final/lzs_part.odb $(PART)/final/lzs_part.def
 	$(call merge_gds,lzs_part,$(@D),,)
 	$(call picture,$(@D)/lzs_part.def,$(@D)/lzs_part.png,$(PART_MACRO_LEFS))
 
-# Views of the partition for the top: abstract LEF and one Liberty file per corner, each corner in
-# a session of its own. VIEWS_STAGE=place gives a top that starts before the partition is routed,
-# whose clock tree then has no insertion delay to go by.
-VIEWS_STAGE ?= place
+# Views of the routed partition for the top: abstract LEF and one Liberty file per corner, each
+# corner in a session of its own. VIEWS_STAGE=place gives a top that starts before the partition
+# is routed, for a quick look only: its clock pin then carries the whole unbuilt tree's load, and
+# the top's tree has no insertion delay to go by.
+VIEWS_STAGE ?= final
 views-part: $(PART_VIEWS)/lzs_part.lef
 $(eval $(call stamp,$(PART_VIEWS)/inputs.sha,$(PART)/$(VIEWS_STAGE)/lzs_part.odb flow/views.tcl $(FLOW_COMMON) $(PART_SDC),$(VIEWS_STAGE)))
 $(TOP_VIEWS) &: $(PART_VIEWS)/inputs.sha

@@ -2,9 +2,10 @@
 #
 # The street across the middle holds the top's logic from west to east: the input register and the
 # dispatcher with the park between the tunnel-state and descriptor RAMs, then the lane registers
-# at the partitions' pins, the swap unit under the AXI spine, the staging RAMs and the output
-# merger. Partitions 0 and 2 sit north of the street and 1 and 3 south of it, each with its pin
-# edge toward the street and its pins toward the middle of the die, where the spines are.
+# at the partitions' pins, the swap unit under the AXI spine, and at the east end the staging RAMs
+# with the output merger between them. Partitions 0 and 2 sit north of the street and 1 and 3
+# south of it, each with its pin edge toward the street and its pins toward the middle of the die,
+# where the spines are.
 
 proc partition_index {inst} {
   regexp {u_part(\d+)} [$inst getName] -> index
@@ -33,7 +34,7 @@ proc place_fixed {inst x y orientation} {
 }
 
 proc place_macros {} {
-  global street spine edge_x edge_y macro_halo staging_south_channel
+  global street spine edge_x edge_y macro_halo
   set block [ord::get_db_block]
   set die [$block getDieArea]
   set die_width [um [$die xMax]]
@@ -70,17 +71,28 @@ proc place_macros {} {
       [expr {$core_west + [um [[$inst getMaster] getWidth]] + $macro_halo}] $street_north]
   }
 
-  # Staging RAMs side by side at the east end, their pins up toward the swap unit and the AXI spine
-  set x $core_east
-  foreach inst [lreverse [instances_of RM_IHPSG13_2P_512x32*]] {
+  # Staging RAMs stacked at the east end, clear of the partitions' pins, each facing its pins into
+  # the channel between them, where the swap unit's staging port and the output merger sit
+  set staging [instances_of RM_IHPSG13_2P_512x32*]
+  foreach inst $staging orientation {MX R0} {
     set width [um [[$inst getMaster] getWidth]]
     set height [um [[$inst getMaster] getHeight]]
-    set x [expr {floor(($x - $width) / 0.48) * 0.48}]
-    set y [expr {$street_south + $staging_south_channel}]
-    place_fixed $inst $x $y MX
+    set x [expr {floor(($core_east - $width) / 0.48) * 0.48}]
+    if {$orientation eq "MX"} {
+      set y [expr {$street_south + $macro_halo}]
+    } else {
+      set y [expr {floor(($street_north - $macro_halo - $height) / 0.42) * 0.42}]
+    }
+    place_fixed $inst $x $y $orientation
     keep_out_region [list [expr {$x - $macro_halo}] [expr {$y - $macro_halo}] \
       [expr {min($core_east, $x + $width + $macro_halo)}] [expr {$y + $height + $macro_halo}]]
   }
+}
+
+# The open span of a channel between two macros stacked in one column
+proc channel_between {lower upper} {
+  global macro_halo
+  list [expr {[um [[$lower getBBox] yMax]] + $macro_halo}] [expr {[um [[$upper getBBox] yMin]] - $macro_halo}]
 }
 
 # Pins spread evenly between two points of one edge, on tracks. The layers share each place, so a
@@ -134,11 +146,16 @@ proc place_io {} {
   set spine_west [expr {$edge_x + $width}]
   set spine_east [expr {$spine_west + $spine}]
 
-  # Jobs come in on the west edge into the dispatcher's channel, and leave on the east edge
-  set channel_south [expr {$street_south + 200.0}]
-  set channel_north [expr {$street_north - 130.0}]
-  spread_pins [ports_like {in_*}] west $channel_south $channel_north $pin_layers_horizontal
-  spread_pins [ports_like {out_*}] east [expr {$street_north - 120.0}] [expr {$street_north - 10.0}] $pin_layers_horizontal
+  # Jobs come in on the west edge into the dispatcher's channel, and leave on the east edge from the
+  # channel between the staging RAMs
+  lassign [channel_between [instances_of RM_IHPSG13_1P_512x64*] [instances_of RM_IHPSG13_1P_256x64*]] south north
+  spread_pins [ports_like {in_*}] west $south $north $pin_layers_horizontal
+  lassign [instances_of RM_IHPSG13_2P_512x32*] lower upper
+  if {[[$lower getBBox] yMin] > [[$upper getBBox] yMin]} {
+    lassign [list $upper $lower] lower upper
+  }
+  lassign [channel_between $lower $upper] south north
+  spread_pins [ports_like {out_*}] east $south $north $pin_layers_horizontal
 
   # AXI down the spine between partitions 0 and 2, ring, scan, clocks and resets up the one below
   spread_pins [ports_like {axi_*}] north [expr {$spine_west + 5.0}] [expr {$spine_east - 5.0}] $pin_layers_vertical

@@ -6,12 +6,11 @@ set blocks [list lzs_part [expr {[info exists ::env(FLOW_PART_VIEWS)] ? $::env(F
 set constraints constraints/lzs_top.func.sdc
 
 # Floorplan
-# The street holds the top's cells and its four SRAMs: about 0.82 mm2 of cells after the tree and
-# repair at 66% of the free area, with the SRAMs and the spines, over the die's width.
+# The street holds the top's cells and its four SRAMs. The staging RAMs stack at its east end, clear
+# of the partitions' pins, with a channel of 150 um between them, which sets the street at 610 um.
 source $flow_dir/die_plan.tcl
 set core_margin 3.78
 set macro_halo 10.0
-set staging_south_channel 90.0
 
 # Pins by interface and edge
 set pin_layers_vertical {Metal2 Metal4}
@@ -66,7 +65,7 @@ set hold_margin 0.05
 
 # Routing. Only TopMetal1 crosses the partitions, whose views close the layers below it.
 set route_layers Metal2-TopMetal1
-set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+set layer_adjustments {Metal2 0.3 Metal3 0.15 Metal4 0.05 Metal5 0.05 TopMetal1 0.05}
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2}
 
 # Supply taps from the chip's grid, on the top's TopMetal2 straps nearest the north and south edges
