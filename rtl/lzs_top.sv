@@ -78,7 +78,10 @@ module lzs_top
   // Clocks and resets
   logic                         core_clk;
   logic                         core_ring_clk;
+  // The simulation assertions sample the reset as a disable condition
+  /* verilator lint_off SYNCASYNCNET */
   logic                         core_rst_n;
+  /* verilator lint_on SYNCASYNCNET */
   logic                         core_ring_rst_n;
   logic [PARTITIONS-1:0]        part_clk;
   logic [PARTITIONS-1:0]        part_ring_clk;
@@ -102,7 +105,10 @@ module lzs_top
   logic [3:0]                   mbist_fail;
   logic                         bist_en;
   logic [3:0]                   bist_a_en;
+  // Port B exists only on the staging RAMs (bits 3:2)
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [3:0]                   bist_b_en;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic                         bist_write;
   logic [8:0]                   bist_address;
   logic [63:0]                  bist_wdata;
@@ -779,7 +785,9 @@ module lzs_top
     .init_busy(sweeping),
     .bist_active(bist_active),
     .init_request(init_request),
+    /* verilator lint_off PINCONNECTEMPTY */
     .running(),
+    /* verilator lint_on PINCONNECTEMPTY */
     .done(mbist_done),
     .fail(mbist_fail),
     .bist_en(bist_en),
