@@ -35,6 +35,7 @@ clock_tree_synthesis -sink_clustering_size $cts_cluster_size -sink_clustering_ma
   -buf_list $cts_buffers -root_buf $cts_root_buffer -apply_ndr none {*}$roots {*}[tree_options]
 estimate_parasitics -placement
 source $flow_dir/early_branch.tcl
+source $flow_dir/block_clocks.tcl
 set sram_target [hang_early $sram_clocks $sram_clock $sram_lead $early_buffer]
 trim_early $sram_clocks $sram_target
 foreach {master pin clock root} $block_clocks {

@@ -19,7 +19,7 @@ TOP_SDC = $(foreach mode,func shift capture mbist,constraints/lzs_top.$(mode).sd
 FLOW_COMMON = flow/common.tcl flow/die_plan.tcl
 PLACE_SCRIPTS = $(FLOW_COMMON) flow/floorplan.tcl flow/scan.tcl flow/grid.tcl flow/place.tcl \
   scripts/scan_swap.tcl scripts/scan_stitch.tcl
-ROUTE_SCRIPTS = $(FLOW_COMMON) flow/cts.tcl flow/early_branch.tcl flow/route.tcl $(PNR_HOOKS)
+ROUTE_SCRIPTS = $(FLOW_COMMON) flow/cts.tcl flow/early_branch.tcl flow/block_clocks.tcl flow/route.tcl $(PNR_HOOKS)
 FINAL_SCRIPTS = $(FLOW_COMMON) flow/final.tcl flow/gds.py flow/picture.tcl
 
 .PHONY: synth-part place-part cts-part route-part final-part views-part

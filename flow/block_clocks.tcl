@@ -1,0 +1,69 @@
+# Clock pins of hardened blocks, each driven early by the block's own insertion delay
+#
+# The clock mux in front of a block's pin takes its functional input from the tap of the level's
+# tree whose arrival, with the wire to the mux, comes nearest the level's mean register arrival
+# less the block's insertion delay. The port's own net stands in when even the tree's root is too
+# late. Taps come from the SRAMs' early branches (clock_taps, rise_arrival, center_of).
+
+# Insertion delay of a block's clock pin at the slow corner, from its timing view
+proc block_insertion {library pin} {
+  set source [open $library]
+  set text [read $source]
+  close $source
+  set start [string first "pin(\"$pin\")" $text]
+  set end [string first "pin(" $text [expr {$start + 5}]]
+  set body [string range $text $start $end]
+  # The first entry of each table, at the sharpest clock edge, as a buffer of the tree gives it
+  set latest 0.0
+  foreach {match values} [regexp -all -inline {max_clock_tree_path;[^v]*values\("([^"]*)"\)} $body] {
+    set latest [expr {max($latest, [lindex [split $values ", "] 0])}]
+  }
+  return $latest
+}
+
+proc drive_blocks {master pin clock root views} {
+  set block [ord::get_db_block]
+  set delay_per_um 0.0006
+  set mean [mean_register_arrival $clock]
+  set insertion [block_insertion $views/${master}_slow.lib $pin]
+  set taps [clock_taps [[[[$block findInst $root] findITerm X] getNet] getName]]
+  foreach inst [instances_of $master] {
+    set iterm [$inst findITerm $pin]
+    set driver ""
+    foreach candidate [[$iterm getNet] getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    set input [$driver findITerm A0]
+    set pass [expr {[rise_arrival [get_pins "[$inst getName]/$pin"]] - [rise_arrival [get_pins "[$driver getName]/A0"]]}]
+    set target [expr {$mean - $insertion - $pass}]
+    set best [list [expr {abs([rise_arrival [get_pins "[$driver getName]/A0"]] - $target)}] [$input getNet]]
+    set here [center_of $driver]
+    foreach tap $taps {
+      lassign $tap net time place
+      set far [expr {(abs([lindex $place 0] - [lindex $here 0]) + abs([lindex $place 1] - [lindex $here 1])) / 1000.0}]
+      set cost [expr {abs($time + $far * $delay_per_um - $target)}]
+      if {$cost < [lindex $best 0]} {
+        set best [list $cost $net]
+      }
+    }
+    set net [lindex $best 1]
+    if {$net ne [$input getNet]} {
+      $input disconnect
+      $input connect $net
+    }
+    puts [format "block clock: %s/%s from %s, aimed at %.3f ns for an insertion of %.3f ns and registers at %.3f ns" \
+      [$inst getName] $pin [$net getName] [expr {$target + $pass}] $insertion $mean]
+  }
+}
+
+proc report_block_clocks {master pin clock views} {
+  set mean [mean_register_arrival $clock]
+  set insertion [block_insertion $views/${master}_slow.lib $pin]
+  foreach inst [instances_of $master] {
+    set time [rise_arrival [get_pins "[$inst getName]/$pin"]]
+    puts [format "block clock: %s/%s at %.3f ns, its registers at %.3f ns against the level's %.3f ns" \
+      [$inst getName] $pin $time [expr {$time + $insertion}] $mean]
+  }
+}
