@@ -63,12 +63,17 @@ proc set_wire_values {} {
   source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 }
 
-# Database of an earlier stage, with its constraints
+# Database of an earlier stage, with its constraints. Once the tree is built, port delays count
+# from the registers' mean arrival, which the constraints find only with clock_tree_built set.
 proc load_stage {stage {corner slow}} {
   global build
   read_db $build/$stage.odb
   read_libs $corner
+  set ::clock_tree_built [expr {$stage ni {floorplan scan grid}}]
   read_sdc $::constraints
+  if {$::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
   set_wire_values
 }
 

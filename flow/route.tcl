@@ -2,7 +2,6 @@
 source [file dirname [info script]]/common.tcl
 
 load_stage cts
-set_propagated_clock [all_clocks]
 set_dont_use $repair_dont_use
 
 # Layers and their capacity. Metal1 carries signals between its rails, so its capacity is cut
