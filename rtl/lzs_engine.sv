@@ -1,10 +1,9 @@
-// LZS compression engine: one byte per cycle through hash, head loop, history read, compare and token.
-// Each byte hashes with its successor into the heads RAM; the head read back is checked against the
-// generation and the valid history, and the history at that position is read through port B. The compare
-// stage starts greedy matches and source_matches them byte by byte from the recent-byte register (distance below 16)
-// or from words that port A prefetches. A token leaves the token register the cycle after its last byte is
-// compared, and the packer turns tokens into 64-bit words. Slots enter only while the token queue has room
-// for everything in flight, so the pipeline itself never stalls.
+// LZS compression engine: each byte hashes with its successor into the heads RAM, the head read back is
+// checked against the generation and the valid history, and the candidate's history words are read through
+// port B, one byte a cycle. The compare stage starts greedy matches and extends them from the recent-byte
+// register (distance below 16) or from words that port A prefetches, and each token leaves the token register
+// the cycle after its last byte. Slots enter only while the token queue has room for all of them, so the
+// pipeline never stalls.
 module lzs_engine
   import lzs_pkg::*;
 (
@@ -147,6 +146,7 @@ module lzs_engine
   // Input buffer and slot issue (cycle 4)
   logic             slot_valid;
   logic             slot_end;
+  logic             slot_closes;
   logic             slot_record;
   logic [7:0]       slot_byte;
   logic [7:0]       slot_next;
@@ -162,6 +162,7 @@ module lzs_engine
   logic             token_pop;
   logic [POS_W-1:0] stream_position;
   logic [TUNNEL_W-1:0] slot_tunnel;
+  logic             merge_allowed;
 
   lzs_engine_input u_input (
     .clk(clk),
@@ -178,6 +179,7 @@ module lzs_engine
     .job_credit(job_credit),
     .slot_valid(slot_valid),
     .slot_end(slot_end),
+    .slot_closes(slot_closes),
     .slot_record(slot_record),
     .slot_byte(slot_byte),
     .slot_next(slot_next),
@@ -187,18 +189,22 @@ module lzs_engine
     .slot_seq(slot_seq),
     .slot_status(slot_status),
     .slot_take(slot_take),
+    .merge_allowed(merge_allowed),
     .buffer_busy(buffer_busy)
   );
 
-  assign slot_take = slot_valid && running && reserved < 5'(TOKEN_ROOM) && (!slot_first || header_room);
+  assign slot_take = slot_valid && running && reserved < 5'(TOKEN_ROOM) - {4'd0, slot_closes}
+                  && (!slot_first || header_room);
 
   // Each slot holds a token-queue entry from issue until its token leaves the queue, or until the compare
-  // stage absorbs it into a match
+  // stage absorbs it into a match. A slot that also closes the previous job holds a second one for its end
+  // marker.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       reserved <= '0;
     end else begin
-      reserved <= reserved + {4'd0, slot_take} - {4'd0, absorbed} - {4'd0, token_pop};
+      reserved <= reserved + {4'd0, slot_take} + {4'd0, slot_take && slot_closes} - {4'd0, absorbed}
+                - {4'd0, token_pop};
     end
   end
 
@@ -215,6 +221,7 @@ module lzs_engine
   // Hash stage (cycle 5): heads read address
   logic              hash_valid;
   logic              hash_end;
+  logic             hash_closes;
   logic              hash_record;
   logic [7:0]        hash_byte;
   logic [7:0]        hash_next;
@@ -226,6 +233,7 @@ module lzs_engine
     if (!rst_n) begin
       hash_valid <= 1'b0;
       hash_end <= 1'b0;
+      hash_closes <= 1'b0;
       hash_record <= 1'b0;
       hash_byte <= '0;
       hash_next <= '0;
@@ -235,6 +243,7 @@ module lzs_engine
     end else begin
       hash_valid <= slot_take;
       hash_end <= slot_end;
+      hash_closes <= slot_take && slot_closes;
       hash_record <= slot_record;
       hash_byte <= slot_byte;
       hash_next <= slot_next;
@@ -248,6 +257,7 @@ module lzs_engine
   // so that read is dropped and the head is forwarded instead
   logic              read_valid;
   logic              read_end;
+  logic             read_closes;
   logic              read_record;
   logic [7:0]        read_byte;
   logic [7:0]        read_next;
@@ -263,6 +273,7 @@ module lzs_engine
     if (!rst_n) begin
       read_valid <= 1'b0;
       read_end <= 1'b0;
+      read_closes <= 1'b0;
       read_record <= 1'b0;
       read_byte <= '0;
       read_next <= '0;
@@ -273,6 +284,7 @@ module lzs_engine
     end else begin
       read_valid <= hash_valid;
       read_end <= hash_end;
+      read_closes <= hash_closes;
       read_record <= hash_record;
       read_byte <= hash_byte;
       read_next <= hash_next;
@@ -286,6 +298,7 @@ module lzs_engine
   // Head loop stage (cycle 7): generation, forwarding, valid history, history read address
   logic              loop_valid;
   logic              loop_end;
+  logic             loop_closes;
   logic              loop_record;
   logic [7:0]        loop_byte;
   logic [7:0]        loop_next;
@@ -298,6 +311,7 @@ module lzs_engine
     if (!rst_n) begin
       loop_valid <= 1'b0;
       loop_end <= 1'b0;
+      loop_closes <= 1'b0;
       loop_record <= 1'b0;
       loop_byte <= '0;
       loop_next <= '0;
@@ -307,6 +321,7 @@ module lzs_engine
     end else begin
       loop_valid <= read_valid;
       loop_end <= read_end;
+      loop_closes <= read_closes;
       loop_record <= read_record;
       loop_byte <= read_byte;
       loop_next <= read_next;
@@ -356,6 +371,7 @@ module lzs_engine
   // History read stage (cycle 8)
   logic             fetch_valid;
   logic             fetch_end;
+  logic             fetch_closes;
   logic             fetch_record;
   logic [7:0]       fetch_byte;
   logic [7:0]       fetch_next;
@@ -371,6 +387,7 @@ module lzs_engine
     if (!rst_n) begin
       fetch_valid <= 1'b0;
       fetch_end <= 1'b0;
+      fetch_closes <= 1'b0;
       fetch_record <= 1'b0;
       fetch_byte <= '0;
       fetch_next <= '0;
@@ -384,6 +401,7 @@ module lzs_engine
     end else begin
       fetch_valid <= loop_valid;
       fetch_end <= loop_end;
+      fetch_closes <= loop_closes;
       fetch_record <= loop_record;
       fetch_byte <= loop_byte;
       fetch_next <= loop_next;
@@ -400,6 +418,7 @@ module lzs_engine
   // Compare stage (cycle 9)
   logic             compare_valid;
   logic             compare_end;
+  logic             compare_closes;
   logic             compare_record;
   logic [7:0]       compare_byte;
   logic [7:0]       compare_next;
@@ -415,6 +434,7 @@ module lzs_engine
     if (!rst_n) begin
       compare_valid <= 1'b0;
       compare_end <= 1'b0;
+      compare_closes <= 1'b0;
       compare_record <= 1'b0;
       compare_byte <= '0;
       compare_next <= '0;
@@ -428,6 +448,7 @@ module lzs_engine
     end else begin
       compare_valid <= fetch_valid;
       compare_end <= fetch_end;
+      compare_closes <= fetch_closes;
       compare_record <= fetch_record;
       compare_byte <= fetch_byte;
       compare_next <= fetch_next;
@@ -488,13 +509,16 @@ module lzs_engine
   logic             decides;
   logic             match_ends;
   logic             starts;
+  logic             closing;
 
   assign source_byte = match_near ? recent[source[3:0]] : prefetch_byte;
   assign source_matches = source_byte == compare_byte;
   assign byte_slot = compare_valid && !compare_end && !compare_record;
-  assign continues = byte_slot && ((mode == MODE_EXTEND && source_matches) || mode == MODE_SKIP);
+  assign closing = byte_slot && compare_closes;
+  assign continues = byte_slot && !closing && ((mode == MODE_EXTEND && source_matches) || mode == MODE_SKIP);
   assign decides = byte_slot && !continues;
-  assign match_ends = mode == MODE_EXTEND && ((byte_slot && !source_matches) || (compare_valid && compare_end));
+  assign match_ends = mode == MODE_EXTEND
+                   && ((byte_slot && (closing || !source_matches)) || (compare_valid && compare_end));
   assign starts = decides && start;
   assign absorbed = continues;
 
@@ -578,6 +602,49 @@ module lzs_engine
     end
   end
 
+  // Tokens of this cycle in stream order: the emitted one, then the end marker of a job that this slot closes.
+  // A second token waits in the skid register, which is empty whenever a closing slot arrives.
+  localparam int TOKEN_BITS = 1 + 2 + POS_W + LEN_W + 8 + 1 + 11 + 4;
+
+  logic [TOKEN_BITS-1:0] emitted;
+  logic [TOKEN_BITS-1:0] end_marker;
+  logic [TOKEN_BITS-1:0] skid;
+  logic [TOKEN_BITS-1:0] next_token;
+  logic                  skid_valid;
+  logic                  next_valid;
+  logic                  emitted_valid;
+
+  assign emitted_valid = emit || emit_record;
+  assign end_marker = {1'b0, TOKEN_END, {(TOKEN_BITS - 3){1'b0}}};
+
+  always_comb begin
+    emitted = '0;
+    emitted[TOKEN_BITS-1] = emit_record;
+    emitted[TOKEN_BITS-2 -: 2] = emit_kind;
+    if (emit && emit_kind == TOKEN_MATCH) begin
+      emitted[TOKEN_BITS-4 -: POS_W + LEN_W] = {match_offset, match_length};
+      emitted[15:0] = {match_long, match_quotient, match_remainder};
+    end
+    if (emit && emit_kind == TOKEN_LITERAL) begin
+      emitted[TOKEN_BITS-4 -: POS_W + LEN_W + 8] = {11'd0, 14'd1, pending_literal};
+    end
+  end
+
+  always_comb begin
+    next_valid = skid_valid || emitted_valid || closing;
+    next_token = skid_valid ? skid : emitted_valid ? emitted : end_marker;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      skid_valid <= 1'b0;
+      skid <= '0;
+    end else begin
+      skid_valid <= (skid_valid && (emitted_valid || closing)) || (emitted_valid && closing);
+      skid <= skid_valid && emitted_valid ? emitted : end_marker;
+    end
+  end
+
   // Token register (cycle 11)
   logic              token_valid;
   logic [1:0]        token_kind;
@@ -592,35 +659,27 @@ module lzs_engine
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       token_valid <= 1'b0;
+      token_record <= 1'b0;
       token_kind <= TOKEN_LITERAL;
       token_offset <= '0;
       token_length <= '0;
       token_literal <= '0;
-      token_record <= 1'b0;
       token_long <= 1'b0;
       token_quotient <= '0;
       token_remainder <= '0;
     end else begin
-      token_valid <= emit;
-      token_record <= emit_record;
-      token_kind <= emit_kind;
-      token_offset <= '0;
-      token_length <= '0;
-      token_literal <= '0;
-      token_long <= 1'b0;
-      token_quotient <= '0;
-      token_remainder <= '0;
-      if (emit && emit_kind == TOKEN_MATCH) begin
-        token_offset <= match_offset;
-        token_length <= match_length;
-        token_long <= match_long;
-        token_quotient <= match_quotient;
-        token_remainder <= match_remainder;
-      end
-      if (emit && emit_kind == TOKEN_LITERAL) begin
-        token_length <= 14'd1;
-        token_literal <= pending_literal;
-      end
+      token_valid <= next_valid && !next_token[TOKEN_BITS-1];
+      token_record <= next_valid && next_token[TOKEN_BITS-1];
+      {token_kind, token_offset, token_length, token_literal, token_long, token_quotient, token_remainder}
+        <= next_token[TOKEN_BITS-2:0];
+    end
+  end
+
+  // A closing slot needs the skid free; the issue stage lets no second one in while one is on its way
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(closing && skid_valid))
+        else $error("%m: end marker found the skid register full");
     end
   end
 
@@ -775,6 +834,8 @@ module lzs_engine
 
   assign init_busy = sweeping;
   assign busy = buffer_busy || reserved != 5'd0 || packer_busy || !running;
+  assign merge_allowed = !skid_valid && !hash_closes && !read_closes && !loop_closes && !fetch_closes
+                      && !compare_closes;
 
   // Heads RAM: port B reads for the hash stage, port A writes for the heads read stage
   always_comb begin

@@ -1,9 +1,7 @@
-// Engine input buffer and byte serializer.
-// Beats wait in a 15-entry queue in front of the current-beat register, which together hold the 16 beats
-// the top has credits for. A beat goes straight into the current-beat register when the queue is empty.
-// One slot leaves per cycle when the pipeline takes it: a byte, the end slot after a job's last byte, or
-// a zero-length record. A byte that ends a beat but not its job waits for the next beat, whose first byte
-// it needs for the hash.
+// Engine input buffer and byte serializer: a queue in front of the current-beat register holds the beats the
+// top has credits for, and a beat goes straight into the current-beat register when the queue is empty.
+// One slot leaves a cycle: a byte, the end slot after a job's last byte, or a zero-length record. A byte that
+// ends a beat but not its job waits for the next beat, whose first byte its hash needs.
 module lzs_engine_input
   import lzs_pkg::*;
 (
@@ -25,6 +23,7 @@ module lzs_engine_input
   // slot offered to the pipeline
   output logic             slot_valid,
   output logic             slot_end,
+  output logic             slot_closes,
   output logic             slot_record,
   output logic [7:0]       slot_byte,
   output logic [7:0]       slot_next,
@@ -34,6 +33,7 @@ module lzs_engine_input
   output logic [SEQ_W-1:0] slot_seq,
   output logic [1:0]       slot_status,
   input  logic             slot_take,
+  input  logic             merge_allowed,
 
   output logic             buffer_busy
 );
@@ -75,6 +75,7 @@ module lzs_engine_input
   logic [7:0] following_byte;
   logic       following_ready;
   logic [2:0] next_index;
+  logic       byte_ready;
 
   assign current_record = current_count == 4'd0;
   assign next_index = current_index + 3'd1;
@@ -82,10 +83,13 @@ module lzs_engine_input
   assign job_ends = current_last & beat_ends;
   assign following_ready = queue_count != '0 || job_valid;
   assign following_byte = queue_count != '0 ? queue_head[ENTRY_W-64 +: 8] : job_data[7:0];
+  assign byte_ready = current_valid && !current_record && (job_ends || !beat_ends || following_ready);
 
+  // After a job's last byte comes its end slot, unless the next job's first byte can close the job
   always_comb begin
     slot_valid = 1'b0;
     slot_end = 1'b0;
+    slot_closes = 1'b0;
     slot_record = 1'b0;
     slot_byte = current_data[8*current_index +: 8];
     slot_next = beat_ends ? following_byte : current_data[8*next_index +: 8];
@@ -94,7 +98,7 @@ module lzs_engine_input
     slot_tunnel = current_tunnel;
     slot_seq = current_seq;
     slot_status = current_status;
-    if (end_pending) begin
+    if (end_pending && !(merge_allowed && byte_ready)) begin
       slot_valid = 1'b1;
       slot_end = 1'b1;
     end else if (current_valid && current_record) begin
@@ -102,7 +106,8 @@ module lzs_engine_input
       slot_record = 1'b1;
       slot_first = 1'b1;
     end else if (current_valid) begin
-      slot_valid = job_ends || !beat_ends || following_ready;
+      slot_valid = byte_ready;
+      slot_closes = end_pending;
       slot_head = !job_ends;
       slot_first = current_first && current_index == 3'd0;
     end
@@ -112,7 +117,7 @@ module lzs_engine_input
   logic beat_taken;
   logic current_free;
 
-  assign beat_taken = slot_take && !end_pending && (current_record || beat_ends);
+  assign beat_taken = slot_take && !slot_end && (current_record || beat_ends);
   assign current_free = !current_valid || beat_taken;
   assign job_credit = beat_taken;
 
@@ -126,7 +131,7 @@ module lzs_engine_input
       end_pending <= 1'b0;
     end else begin
       if (slot_take) begin
-        if (end_pending) begin
+        if (slot_end) begin
           end_pending <= 1'b0;
         end else if (!current_record) begin
           current_index <= next_index;

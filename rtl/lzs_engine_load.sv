@@ -1,9 +1,7 @@
-// Engine side of a history swap, the heads rebuild and the heads sweep.
-// A load advances the generation and takes the tunnel's position and valid length. Each loaded word is
-// written through port A of both history RAMs, and one cycle later its positions 8w and 8w+4 write their
-// heads through the two heads ports, and bytes among the newest 16 positions refill the recent-byte
-// register. On the load where the generation wraps, and after reset or MBIST, a sweep clears the heads
-// instead, two entries a cycle for 256 cycles.
+// Engine side of a history swap, with the heads rebuild and the heads sweep. A load advances the generation
+// and takes the tunnel's position and valid length. Each loaded word goes into both history RAMs through
+// port A, and two cycles later its positions 8w and 8w+4 write their heads through the two heads ports. On
+// the load where the generation wraps, and after reset or MBIST, a sweep clears the heads instead.
 module lzs_engine_load
   import lzs_pkg::*;
 (

@@ -1,8 +1,7 @@
-// Token packer: LZS codes into 64-bit output words.
-// Tokens wait in a 16-entry queue behind the token register, and each is coded into a piece register of up to
-// 32 bits (a long match length takes further pieces of eight 1111 nibbles). Each cycle the packer appends the
-// held piece to a 96-bit accumulator and sends a word once 64 bits are ready and a credit is held. The end
-// marker pads the job to a byte, and the job's last word leaves before the next job's first piece goes in.
+// Token packer: tokens wait in a queue behind the token register, each is coded into a piece of up to 32 bits
+// (a long match length takes further pieces of eight 1111 nibbles), and pieces fill a 96-bit accumulator.
+// A word leaves once 64 bits are ready and a credit is held. The end marker pads the job to a byte, and the
+// job's last word leaves before the next job's first piece goes in.
 module lzs_engine_packer
   import lzs_pkg::*;
 (
@@ -260,10 +259,11 @@ module lzs_engine_packer
   logic        load;
   logic [6:0]  fill_sum;
 
-  assign append = held_valid && !held_record && !flush_after && (!fill[6] || send_data);
+  // No piece goes in while a job's last word is pending, so a piece always lands at fill mod 64
+  assign append = held_valid && !held_record && !flush && (!fill[6] || send_data);
   assign load = piece_valid && (!held_valid || append || send_record);
   assign token_pop = load && !rest_active;
-  assign fill_sum = fill_after + {1'b0, held_bits};
+  assign fill_sum = {1'b0, fill[5:0]} + {1'b0, held_bits};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -314,7 +314,7 @@ module lzs_engine_packer
       words_after <= 13'd1;
       credits <= 3'(OUT_CREDITS);
     end else begin
-      accumulator <= append ? kept | ({held_piece, 64'd0} >> fill_after) : kept;
+      accumulator <= append ? kept | ({held_piece, 64'd0} >> fill[5:0]) : kept;
       fill <= fill_after;
       flush <= flush_after;
       credits <= credits + {2'd0, tok_credit} - {2'd0, tok_valid};

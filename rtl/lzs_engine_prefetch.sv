@@ -1,8 +1,7 @@
-// Source bytes for a match extension at distance 16 or more.
-// Four 32-bit slots hold the history around the match source, indexed by word number. The cycle after a
-// match start, two slots take the words of the candidate read; port A of the history RAMs then fetches
-// each following word in a cycle when that RAM writes nothing, while the source is at most two words
-// behind it. A fetched word reaches its slot three cycles after the read is issued.
+// Source bytes for a match extension at distance 16 or more. Four 32-bit slots, indexed by word number, hold
+// the history around the match source: the cycle after a match start two of them take the candidate's words,
+// and port A then fetches each following word in a cycle when that RAM writes nothing, while the source is at
+// most two words behind it. A fetched word reaches its slot three cycles after the read is issued.
 module lzs_engine_prefetch (
   input  logic        clk,
   input  logic        rst_n,
