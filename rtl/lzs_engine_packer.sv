@@ -248,8 +248,6 @@ module lzs_engine_packer
         CODE_RECORD: begin
           piece_record = 1'b1;
         end
-        default: begin
-        end
       endcase
     end
   end
