@@ -27,7 +27,7 @@ bench-part:
 bench-top:
 	$(SIGNOFF) run signoff/lzs_top.toml --only $(BENCH_CHECKS) --out build/signoff-ci/lzs_top
 
-BENCH_CHECKS ?= lock,design,bench
+BENCH_CHECKS ?= lock,design,bench,mutants
 
 # Whole sign-off from a clean build
 signoff: signoff-part signoff-top
