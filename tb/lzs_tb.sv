@@ -888,6 +888,40 @@ module lzs_tb;
     check_counter(REGISTER_RULE_ERRORS, 0, "cleared input-rule");
   endtask
 
+  // One memory BIST run while disabled and idle: every level running at once, and no level done early, since
+  // a March C- pass over 512 words twice takes 10,240 cycles
+  task automatic run_mbist();
+    int value;
+    longint start;
+    start = board.cycle;
+    ring_write(HOP_TOP, REGISTER_MBIST_START, 1);
+    wait_status(STATUS_RUNNING, 1, 10, "memory BIST running");
+    for (int hop = 1; hop <= 4; hop++) begin
+      ring_read(hop, REGISTER_STATUS, value);
+      if (value[3:2] != 2'b01)
+        board.fail($sformatf("partition at hop %0d status %h while memory BIST runs", hop, value));
+    end
+    wait_status(STATUS_DONE, 1, 400, "memory BIST done");
+    if (board.cycle - start < 10240)
+      board.fail($sformatf("memory BIST done after %0d cycles, under the 10,240 of its March", board.cycle - start));
+    ring_read(HOP_TOP, REGISTER_STATUS, value);
+    if (value[STATUS_REFUSED] || value[STATUS_FAILED] || value[STATUS_RUNNING])
+      board.fail($sformatf("memory BIST status %h", value));
+    for (int i = 0; i < 4; i++) begin
+      ring_read(HOP_TOP, REGISTER_MBIST_FAIL + i, value);
+      if (value != 0)
+        board.fail($sformatf("memory BIST fail flags %0d..%0d read %h", 8 * i, 8 * i + 7, value));
+    end
+    for (int hop = 1; hop <= 4; hop++) begin
+      ring_read(hop, REGISTER_STATUS, value);
+      if (value[3:2] != 2'b10 || value[4])
+        board.fail($sformatf("partition at hop %0d status %h after memory BIST", hop, value));
+      ring_read(hop, REGISTER_MBIST_FAIL, value);
+      if (value != 0)
+        board.fail($sformatf("partition at hop %0d memory BIST fail flags %h", hop, value));
+    end
+  endtask
+
   // Every ring node, memory BIST between traffic, and a start while busy
   task automatic test_ring_mbist();
     int value;
@@ -952,9 +986,14 @@ module lzs_tb;
       ring_write(hop, REGISTER_JOBS + 2, 0);
     end
     for (int i = 0; i < 16; i++)
-      void'(add_job(400 + i % 8, compressible_data(stimulus.range(200, 1000), 40)));
+      void'(add_job(400 + i % 8, compressible_data((i < 8) ? 1500 : stimulus.range(200, 1000), 40)));
     expected_jobs = 16;
     cycles(800);
+    for (int hop = 1; hop <= 4; hop++) begin
+      ring_read(hop, REGISTER_STATUS, value);
+      if (value[1:0] != 2'b11)
+        board.fail($sformatf("partition at hop %0d shows engines busy %b while eight jobs run", hop, value[1:0]));
+    end
     ring_write(HOP_TOP, REGISTER_MBIST_START, 1);
     cycles(100);
     ring_read(HOP_TOP, REGISTER_STATUS, value);
@@ -972,31 +1011,19 @@ module lzs_tb;
       end
     if (jobs != expected_jobs)
       board.fail($sformatf("partition job counters add up to %0d, %0d jobs ran", jobs, expected_jobs));
+    for (int hop = 1; hop <= 4; hop++) begin
+      ring_read(hop, REGISTER_STATUS, value);
+      if (value[1:0] != 2'b00)
+        board.fail($sformatf("partition at hop %0d shows engines busy %b with no job", hop, value[1:0]));
+    end
 
     // Disabled and idle: memory BIST runs and ends with the reset initialization
     disable_traffic();
     wait_status(STATUS_IDLE, 1, 40, "idle before memory BIST");
     ring_write(HOP_TOP, REGISTER_STATUS, 'h10);
     core_quiet = 1;
-    ring_write(HOP_TOP, REGISTER_MBIST_START, 1);
-    wait_status(STATUS_RUNNING, 1, 10, "memory BIST running");
-    wait_status(STATUS_DONE, 1, 400, "memory BIST done");
-    ring_read(HOP_TOP, REGISTER_STATUS, value);
-    if (value[STATUS_REFUSED] || value[STATUS_FAILED] || value[STATUS_RUNNING])
-      board.fail($sformatf("memory BIST status %h", value));
-    for (int i = 0; i < 4; i++) begin
-      ring_read(HOP_TOP, REGISTER_MBIST_FAIL + i, value);
-      if (value != 0)
-        board.fail($sformatf("memory BIST fail flags %0d..%0d read %h", 8 * i, 8 * i + 7, value));
-    end
-    for (int hop = 1; hop <= 4; hop++) begin
-      ring_read(hop, REGISTER_STATUS, value);
-      if (value[3:2] != 2'b10 || value[4])
-        board.fail($sformatf("partition at hop %0d status %h after memory BIST", hop, value));
-      ring_read(hop, REGISTER_MBIST_FAIL, value);
-      if (value != 0)
-        board.fail($sformatf("partition at hop %0d memory BIST fail flags %h", hop, value));
-    end
+    run_mbist();
+    run_mbist();
     board.core_reset();
 
     // Traffic again, from empty histories

@@ -48,6 +48,7 @@ module lzs_tb_source (
     job = new(next_id, tunnel, seq, data);
     next_id++;
     waiting.push_back(job);
+    board.last_progress = board.cycle;
     return job;
   endfunction
 
