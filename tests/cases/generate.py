@@ -364,6 +364,20 @@ def exchanges(rng):
     case.write()
 
 
+def seam(rng):
+    case = Case("seam", "Full histories whose newest byte sits at 8w or 8w+4: the pair of the newest and the oldest byte gets no head")
+    for trial, position in enumerate([1, 5, 9, 13, 1029, 2045]):
+        value = 0x5a + trial
+        content = {address: rng.choice([b for b in range(256) if b != value]) for address in range(HISTORY)}
+        content[(position - 1) % HISTORY] = value
+        content[position % HISTORY] = value
+        case.comment("trial %d, P %d, L 2048, bytes P-1 and P both %02x" % (trial, position, value))
+        case.load(position, HISTORY, content)
+        case.job([value] * 16)
+        case.idle(30)
+    case.write()
+
+
 def main():
     if len(sys.argv) == 3:
         # Extra mixed cases for a longer regression: generate.py SEED FOLDER
@@ -384,6 +398,7 @@ def main():
     partial_words(rng)
     mixed(rng)
     exchanges(rng)
+    seam(random.Random(SEED + 1))
 
 
 if __name__ == "__main__":
