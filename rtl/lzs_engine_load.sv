@@ -168,7 +168,8 @@ module lzs_engine_load
     in_history[3] = {1'b0, age[5]} < load_length;
   end
 
-  // Rebuild: positions 8w (port A) and 8w+4 (port B), the older one gives way on one address
+  // Rebuild: positions 8w (port A) and 8w+4 (port B), the older one gives way on one address.
+  // The newest byte pairs with the oldest across the ring seam when L is 2048, so it gets no head.
   logic              low_write;
   logic              high_write;
   logic [HASH_W-1:0] low_hash;
@@ -176,8 +177,8 @@ module lzs_engine_load
 
   assign low_hash = lzs_hash(loaded_data[7:0], loaded_data[15:8]);
   assign high_hash = lzs_hash(loaded_data[39:32], loaded_data[47:40]);
-  assign high_write = loaded_valid && rebuild && in_history[2] && in_history[3];
-  assign low_write = loaded_valid && rebuild && in_history[0] && in_history[1]
+  assign high_write = loaded_valid && rebuild && in_history[2] && in_history[3] && age[4] != '0;
+  assign low_write = loaded_valid && rebuild && in_history[0] && in_history[1] && age[0] != '0
                   && !(high_write && low_hash == high_hash);
 
   // Rebuild writes leave from registers, because the age compares are too deep to drive the RAM pins
