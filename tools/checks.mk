@@ -129,16 +129,16 @@ FLAT_MODES ?= func shift capture mbist
 FLAT_CORNERS ?= slow fast
 FLAT_TOP_NETLIST ?= build/lzs_top/$(FLAT_STAGE)/lzs_top.v
 FLAT_PART_NETLIST ?= build/lzs_part/$(FLAT_STAGE)/lzs_part.v
-FLAT_SPEF ?= build/$$level/$(FLAT_STAGE)/$${level}_$$corner.spef
+FLAT_SPEF ?= build/$$level/$(FLAT_STAGE)/$${level}_$$corner.spef build/$$level/$(FLAT_STAGE)/$$level.spef
 
 check-flat-timing:
 	@mkdir -p $(CHECKS)/flat; failed=0; \
 	for mode in $(FLAT_MODES); do \
 	  for corner in $(FLAT_CORNERS); do \
 	    log=$(CHECKS)/flat/$${mode}_$$corner.log; \
-	    level=lzs_top; top_spef=$(FLAT_SPEF); level=lzs_part; part_spef=$(FLAT_SPEF); \
+	    level=lzs_top; top_spef="$(FLAT_SPEF)"; level=lzs_part; part_spef="$(FLAT_SPEF)"; \
 	    FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_PART_NETLIST=$(FLAT_PART_NETLIST) \
-	      FLAT_TOP_SPEF=$$top_spef FLAT_PART_SPEF=$$part_spef FLAT_REPORTS=$(CHECKS)/flat FLAT_THREADS=$(CHECKS_THREADS) \
+	      FLAT_TOP_SPEF="$$top_spef" FLAT_PART_SPEF="$$part_spef" FLAT_REPORTS=$(CHECKS)/flat FLAT_THREADS=$(CHECKS_THREADS) \
 	      $(PNR) -exit scripts/check_flat_timing.tcl > $$log 2>&1 || failed=$$((failed + 1)); \
 	    grep -h -e '^PASS' -e '^FAIL' $$log || echo "FAIL flat timing $$mode/$$corner: no verdict, see $$log"; \
 	  done; \
