@@ -861,12 +861,16 @@ module lzs_tb;
     rule_errors++;
     wait_drained(20000, "ninth open job");
 
-    // A second open job of one tunnel, three beats long, all of them dropped
-    void'(add_job(50, random_data(800)));
-    job = u_source.add(50, random_data(20), board.tunnels[50].source_seq, 0);
-    job.second_open = 1;
-    rule_errors++;
-    wait_drained(20000, "second open job");
+    // A second open job of one tunnel, three beats long, all of them dropped; with one to six other jobs
+    // open, so the open-jobs table holds the first job in different entries
+    for (int round = 0; round < 6; round++) begin
+      for (int t = 0; t <= round; t++)
+        void'(add_job(50 + t, random_data(400)));
+      job = u_source.add(50 + round, random_data(20), board.tunnels[50 + round].source_seq, 0);
+      job.second_open = 1;
+      rule_errors++;
+      wait_drained(20000, "second open job");
+    end
 
     // Zero length
     void'(u_source.add(4, empty, board.tunnels[4].source_seq, 0));
@@ -875,7 +879,7 @@ module lzs_tb;
 
     // Numbering goes on after every reject
     foreach (board.tunnels[t])
-      if (t >= 1 && t <= 4 || t == 48 || t == 50)
+      if (t >= 1 && t <= 4 || t == 48 || t >= 50 && t <= 55)
         void'(add_job(t, compressible_data(100, 40)));
     wait_drained(20000, "jobs after the rejects");
     check_counter(REGISTER_SEQUENCE_ERRORS, sequence_errors, "sequence error");
