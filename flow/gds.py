@@ -3,6 +3,7 @@
 # datatype, where the layout versus schematic check looks for the pins' names.
 import glob
 import os
+import sys
 
 import pya
 
@@ -61,7 +62,11 @@ for index in layout.layer_indexes():
         copied += 1
 print("gds: %s from %d layouts, %d pin shapes copied to the label datatype" % (level, len(libraries), copied))
 
-missing = [cell.name for cell in layout.each_cell() if cell.is_empty() and cell.cell_index() != top.cell_index()]
+# The SRAMs' own bit-cell kit has empty cells by design; any other empty cell lost its layout.
+missing = [cell.name for cell in layout.each_cell()
+           if cell.is_empty() and cell.cell_index() != top.cell_index() and "_BITKIT_" not in cell.name]
 if missing:
-    raise SystemExit("gds: cells without a layout: %s" % " ".join(missing[:10]))
+    sys.stderr.write("gds: cells without a layout: %s\n" % " ".join(missing[:10]))
+    sys.stderr.flush()
+    os._exit(1)
 layout.write(os.environ["GDS_OUT"])
