@@ -94,6 +94,7 @@ module lzs_dispatch
   output logic [NUM_ENGINES-1:0]               engine_hreset,
   output logic [NUM_ENGINES-1:0]               engine_lane_open,
   output logic [NUM_ENGINES-1:0]               engine_credit,
+  output logic [NUM_ENGINES-1:0]               engine_hungry,
   output logic [NUM_ENGINES-1:0]               engine_idle,
   output logic [NUM_ENGINES-1:0]               engine_claim,
 
@@ -193,6 +194,7 @@ module lzs_dispatch
   // Per-entry and per-engine conditions, from registers only. The beat's own matches then
   // select them one-hot, which keeps the stall decision a few gates behind the compares.
   logic [N-1:0]               credit_ok;
+  logic [N-1:0]               hungry;
   logic [N-1:0]               engine_ready;
   logic [N-1:0]               seq_match;
   logic [J-1:0]               entry_lane;
@@ -512,7 +514,8 @@ module lzs_dispatch
     end
   end
 
-  // Lane credits, with a registered flag for any credit left
+  // Lane credits, with registered flags for any credit left and for an engine that has at
+  // most two beats queued or on the way
   logic [CREDIT_W-1:0] credit_next [N];
 
   always_comb begin
@@ -527,6 +530,7 @@ module lzs_dispatch
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       credit_ok <= '1;
+      hungry <= '1;
       for (int n = 0; n < N; n++) begin
         credit[n] <= CREDIT_W'(IN_BUFFER_BEATS);
       end
@@ -534,6 +538,7 @@ module lzs_dispatch
       for (int n = 0; n < N; n++) begin
         credit[n] <= credit_next[n];
         credit_ok[n] <= (credit_next[n] != '0);
+        hungry[n] <= (credit_next[n] >= CREDIT_W'(IN_BUFFER_BEATS - 2));
       end
     end
   end
@@ -642,6 +647,7 @@ module lzs_dispatch
       engine_position[n] = position[n];
       engine_length[n] = length[n];
       engine_credit[n] = credit_ok[n];
+      engine_hungry[n] = hungry[n];
       engine_idle[n] = (flight[n] == '0) & ~lane_open[n] & ~engine_desc_bound[n] & ~loading[n];
     end
   end

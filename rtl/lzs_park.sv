@@ -69,6 +69,7 @@ module lzs_park
   input  logic [NUM_ENGINES-1:0]               engine_loading,
   input  logic [NUM_ENGINES-1:0]               engine_lane_open,
   input  logic [NUM_ENGINES-1:0]               engine_credit,
+  input  logic [NUM_ENGINES-1:0]               engine_hungry,
   input  logic [NUM_ENGINES-1:0]               engine_hreset,
 
   // Drain issue
@@ -514,13 +515,22 @@ module lzs_park
     end
   end
 
-  // A bound job with parked beats and a credit asks the dispatcher to hold back parked
-  // beats for a cycle, so that feeding an engine wins the RAM port over parking more input.
+  // A bound job with parked beats whose engine is about to run dry asks the dispatcher to
+  // hold back parked beats for a cycle, so that feeding that engine wins the RAM port over
+  // parking more input. Other drains take the cycles that writes leave free.
+  logic [A-1:0] starving;
+
+  always_comb begin
+    for (int d = 0; d < A; d++) begin
+      starving[d] = ready[d] & engine_hungry[engine[d]];
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       drain_ready_q <= 1'b0;
     end else begin
-      drain_ready_q <= |ready;
+      drain_ready_q <= |starving;
     end
   end
 

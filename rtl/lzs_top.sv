@@ -215,6 +215,7 @@ module lzs_top
   logic [N-1:0]                 engine_hreset;
   logic [N-1:0]                 engine_lane_open;
   logic [N-1:0]                 engine_credit;
+  logic [N-1:0]                 engine_hungry;
   logic [N-1:0]                 engine_idle;
   logic [N-1:0]                 engine_claim;
   logic                         fast_seq_error;
@@ -446,6 +447,7 @@ module lzs_top
     .engine_hreset(engine_hreset),
     .engine_lane_open(engine_lane_open),
     .engine_credit(engine_credit),
+    .engine_hungry(engine_hungry),
     .engine_idle(engine_idle),
     .engine_claim(engine_claim),
     .seq_error(fast_seq_error),
@@ -515,6 +517,7 @@ module lzs_top
     .engine_loading(engine_loading),
     .engine_lane_open(engine_lane_open),
     .engine_credit(engine_credit),
+    .engine_hungry(engine_hungry),
     .engine_hreset(engine_hreset),
     .drain_issue(drain_issue),
     .drain_issue_engine(drain_issue_engine),
