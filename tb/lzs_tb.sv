@@ -337,6 +337,15 @@ module lzs_tb;
     configure();
   endtask
 
+  // Ring reset alone between frames, then time for the counters to start again
+  task automatic ring_reset_at_rest();
+    @(negedge ring_clk);
+    ring_rst_n = 1'b0;
+    repeat (2) @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    repeat (20) @(negedge ring_clk);
+  endtask
+
   // Core reset alone: every tunnel empty and unsynchronized, open jobs lost
   task automatic core_reset(int length);
     #(period_ns * 0.37);
@@ -689,6 +698,10 @@ module lzs_tb;
     if (board.read_errors < 2 || board.write_errors < 2)
       board.fail($sformatf("bench: only %0d read and %0d write errors injected", board.read_errors, board.write_errors));
     check_counter(REGISTER_AXI_ERRORS, board.failed_swaps, "AXI error");
+
+    // A ring reset clears the counter, and no earlier error comes back into it
+    ring_reset_at_rest();
+    check_counter(REGISTER_AXI_ERRORS, 0, "AXI error after a ring reset");
   endtask
 
   // Each reset alone in mid-traffic, and an access right after it
@@ -779,11 +792,7 @@ module lzs_tb;
     // Ring reset with no traffic: scratch registers and job counters start again from zero
     for (int hop = 0; hop <= 4; hop++)
       ring_write(hop, REGISTER_SCRATCH, 'h30 + hop);
-    @(negedge ring_clk);
-    ring_rst_n = 1'b0;
-    repeat (2) @(negedge ring_clk);
-    ring_rst_n = 1'b1;
-    repeat (20) @(negedge ring_clk);
+    ring_reset_at_rest();
     for (int hop = 0; hop <= 4; hop++) begin
       ring_read(hop, REGISTER_SCRATCH, value);
       if (value != 0)
@@ -884,6 +893,25 @@ module lzs_tb;
     wait_drained(20000, "jobs after the rejects");
     check_counter(REGISTER_SEQUENCE_ERRORS, sequence_errors, "sequence error");
     check_counter(REGISTER_RULE_ERRORS, rule_errors, "input-rule");
+
+    // A core reset keeps the counters and adds nothing to them
+    core_reset(10);
+    configure();
+    cycles(100);
+    check_counter(REGISTER_SEQUENCE_ERRORS, sequence_errors, "sequence error after a core reset");
+    check_counter(REGISTER_RULE_ERRORS, rule_errors, "input-rule after a core reset");
+
+    // A ring reset clears the counters, and no earlier reject comes back into them
+    ring_reset_at_rest();
+    check_counter(REGISTER_SEQUENCE_ERRORS, 0, "sequence error after a ring reset");
+    check_counter(REGISTER_RULE_ERRORS, 0, "input-rule after a ring reset");
+    void'(add_job(1, random_data(30)));
+    void'(u_source.add(1, random_data(8), board.tunnels[1].source_seq + 2));
+    void'(u_source.add(4, empty, board.tunnels[4].source_seq, 0));
+    wait_drained(20000, "rejects after the ring reset");
+    cycles(100);
+    check_counter(REGISTER_SEQUENCE_ERRORS, 1, "sequence error after a ring reset");
+    check_counter(REGISTER_RULE_ERRORS, 1, "input-rule after a ring reset");
 
     // Writing a counter clears it
     ring_write(HOP_TOP, REGISTER_SEQUENCE_ERRORS, 0);
