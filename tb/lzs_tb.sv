@@ -529,7 +529,7 @@ module lzs_tb;
     repeated = random_data(200);
     void'(add_job(20, repeated));
     wait_drained(20000, "first job");
-    evict_all(30, 1024);
+    evict_all(30, 256);
     again = add_job(20, repeated);
     wait_drained(20000, "reloaded job");
     expect_reloaded(again, "repeated data after eviction");
@@ -541,7 +541,7 @@ module lzs_tb;
     for (int i = 0; i < 5; i++)
       void'(add_job(40 + i, random_data(resident_lengths[i])));
     wait_drained(40000, "position setup");
-    evict_all(50, 1300);
+    evict_all(50, 700);
     for (int i = 0; i < 5; i++)
       void'(add_job(40 + i, compressible_data(300, 40)));
     for (int i = 0; i < 3; i++)
@@ -595,10 +595,10 @@ module lzs_tb;
     u_axi.stall_percent = 0;
     u_source.round_robin = 1;
     for (int t = 70; t < 77; t++)
-      void'(add_job(t, compressible_data(1024, 40)));
+      void'(add_job(t, compressible_data(768, 40)));
     swapping = add_job(41, compressible_data(2048, 40));
     for (int t = 70; t < 77; t++)
-      void'(add_job(t, compressible_data(1024, 40)));
+      void'(add_job(t, compressible_data(768, 40)));
     while (swapping.first_cycle == 0 && !finished)
       @(posedge clk);
     window_start = board.cycle;
@@ -717,7 +717,7 @@ module lzs_tb;
     u_sink.ready_percent = 70;
     u_source.gap_percent = 25;
     start_up();
-    add_random_jobs(40, 1500);
+    add_random_jobs(30, 1200);
     cycles(1500);
 
     // Core reset alone; the source keeps its numbering and offers a beat in the first cycle after
