@@ -7,11 +7,11 @@ set constraints constraints/lzs_part.func.sdc
 
 # Floorplan
 # The core holds the SRAMs and the cells at 66% utilization after routing. Scan flops and port
-# buffers add 29% to the synthesized cell area by placement, and the tree and hold buffers about
-# 4% more.
+# buffers add 29% to the synthesized cell area by placement, and the tree, hold buffers and repair
+# on the routed wires 8% more (606,400 um2 routed from 443,600 synthesized).
 source $flow_dir/die_plan.tcl
 set utilization 0.66
-set growth 1.33
+set growth 1.37
 set core_margin 3.78
 set macro_halo 20.0
 set history_band_min 100.0
