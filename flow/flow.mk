@@ -19,7 +19,7 @@ TOP_SDC = $(foreach mode,func shift capture mbist,constraints/lzs_top.$(mode).sd
 FLOW_COMMON = flow/common.tcl flow/die_plan.tcl
 PLACE_SCRIPTS = $(FLOW_COMMON) flow/floorplan.tcl flow/scan.tcl flow/grid.tcl flow/place.tcl \
   scripts/scan_swap.tcl scripts/scan_stitch.tcl
-ROUTE_SCRIPTS = $(FLOW_COMMON) flow/cts.tcl flow/early_branch.tcl flow/block_clocks.tcl flow/route.tcl $(PNR_HOOKS)
+ROUTE_SCRIPTS = $(FLOW_COMMON) flow/cts.tcl flow/early_branch.tcl flow/block_clocks.tcl flow/cts_shift.tcl flow/route.tcl $(PNR_HOOKS)
 FINAL_SCRIPTS = $(FLOW_COMMON) flow/final.tcl flow/gds.py flow/picture.tcl
 
 .PHONY: synth-part place-part cts-part route-part final-part views-part
@@ -80,14 +80,14 @@ $(PART)/place/lzs_part.def $(PART)/place/lzs_part.odb $(PART)/place/lzs_part.v &
 	$(call run_stages,lzs_part,$(@D),floorplan scan grid place,$(PART)/synth/lzs_part.v)
 	grep -h "worst slack\|tns" $(@D)/reports/place_wns.txt
 
-cts-part: $(PART)/route/cts.odb
-$(eval $(call stamp,$(PART)/route/cts.sha,$(PART)/place/lzs_part.odb $(ROUTE_SCRIPTS) $(wildcard flow/lzs_part/*.tcl) constraints/lzs_part.func.sdc))
-$(PART)/route/cts.odb: $(PART)/route/cts.sha
-	$(call run_stages,lzs_part,$(@D),cts)
+cts-part: $(PART)/route/cts_shift.odb
+$(eval $(call stamp,$(PART)/route/cts.sha,$(PART)/place/lzs_part.odb $(ROUTE_SCRIPTS) $(wildcard flow/lzs_part/*.tcl) constraints/lzs_part.func.sdc constraints/lzs_part.shift.sdc))
+$(PART)/route/cts.odb $(PART)/route/cts_shift.odb &: $(PART)/route/cts.sha
+	$(call run_stages,lzs_part,$(@D),cts cts_shift)
 	grep -h "worst slack\|tns" $(@D)/reports/cts_wns.txt
 
 route-part: $(PART)/route/route.odb
-$(eval $(call stamp,$(PART)/route/route.sha,$(PART)/route/cts.odb $(ROUTE_SCRIPTS) $(wildcard flow/lzs_part/*.tcl)))
+$(eval $(call stamp,$(PART)/route/route.sha,$(PART)/route/cts_shift.odb $(ROUTE_SCRIPTS) $(wildcard flow/lzs_part/*.tcl)))
 $(PART)/route/route.odb: $(PART)/route/route.sha
 	$(call run_stages,lzs_part,$(@D),route)
 	grep -h "worst slack\|tns" $(@D)/reports/route_wns.txt
@@ -129,14 +129,14 @@ $(TOP)/place/lzs_top.def $(TOP)/place/lzs_top.odb $(TOP)/place/lzs_top.v &: $(TO
 	$(call run_stages,lzs_top,$(@D),floorplan scan grid place,$(TOP)/synth/lzs_top.v)
 	grep -h "worst slack\|tns" $(@D)/reports/place_wns.txt
 
-cts-top: $(TOP)/route/cts.odb
-$(eval $(call stamp,$(TOP)/route/cts.sha,$(TOP)/place/lzs_top.odb $(ROUTE_SCRIPTS) $(wildcard flow/lzs_top/*.tcl) constraints/lzs_top.func.sdc $(TOP_VIEWS)))
-$(TOP)/route/cts.odb: $(TOP)/route/cts.sha
-	$(call run_stages,lzs_top,$(@D),cts)
+cts-top: $(TOP)/route/cts_shift.odb
+$(eval $(call stamp,$(TOP)/route/cts.sha,$(TOP)/place/lzs_top.odb $(ROUTE_SCRIPTS) $(wildcard flow/lzs_top/*.tcl) constraints/lzs_top.func.sdc constraints/lzs_top.shift.sdc $(TOP_VIEWS)))
+$(TOP)/route/cts.odb $(TOP)/route/cts_shift.odb &: $(TOP)/route/cts.sha
+	$(call run_stages,lzs_top,$(@D),cts cts_shift)
 	grep -h "worst slack\|tns" $(@D)/reports/cts_wns.txt
 
 route-top: $(TOP)/route/route.odb
-$(eval $(call stamp,$(TOP)/route/route.sha,$(TOP)/route/cts.odb $(ROUTE_SCRIPTS) $(wildcard flow/lzs_top/*.tcl)))
+$(eval $(call stamp,$(TOP)/route/route.sha,$(TOP)/route/cts_shift.odb $(ROUTE_SCRIPTS) $(wildcard flow/lzs_top/*.tcl)))
 $(TOP)/route/route.odb: $(TOP)/route/route.sha
 	$(call run_stages,lzs_top,$(@D),route)
 	grep -h "worst slack\|tns" $(@D)/reports/route_wns.txt

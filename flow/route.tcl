@@ -1,7 +1,7 @@
 # Routing stage: global route, antenna repair, detailed route, repair on extracted wires, fill
 source [file dirname [info script]]/common.tcl
 
-load_stage cts
+load_stage cts_shift
 set_dont_use $repair_dont_use
 
 # Layers and their capacity. Metal1 carries signals between its rails, so its capacity is cut
@@ -25,7 +25,7 @@ detailed_route -output_drc $build/reports/route_drc.rpt -droute_end_iter 64 -ver
 
 # Timing on extracted wires, each round routed again
 set_extraction_rules_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
-repair_on_extraction 0.0 $hold_margin
+repair_on_extraction $routed_setup_margin $hold_margin
 
 # Fill, with no decap cells, whose Metal1 breaks spacing beside routed wires
 filler_placement $fill_cells

@@ -59,9 +59,15 @@ set early_buffer sg13g2_buf_4
 set sram_clock clk
 set sram_lead 0.8
 set setup_margin 0.05
-set hold_margin 0.05
+set hold_margin 0.1
+set shift_constraints constraints/lzs_part.shift.sdc
 
 # Routing
+# Repair on the routed wires aims 0.3 ns past the period, because sign-off extracts with the
+# maximum RC at the slow corner, about 11% over the flow's wires (0.7 ns on the partition's worst
+# path at first).
+set routed_setup_margin 0.3
+
 set route_layers Metal1-Metal5
 set layer_adjustments {Metal1 0.3 Metal2 0.2 Metal3 0.1 Metal4 0.05 Metal5 0.05}
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2}
