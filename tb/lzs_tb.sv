@@ -454,12 +454,14 @@ module lzs_tb;
 
   // Eight resident tunnels on 2,048-byte jobs that compress to 8/9 or less
   // The engines' input buffers hide the end marker's cycle of each job for dozens of jobs, so the steady
-  // rate is taken where the rounds of jobs finish on the output, not where their beats are accepted
+  // rate is taken where each tunnel's jobs finish on the output, not where their beats are accepted
   task automatic test_throughput();
     localparam int JOBS = 6;
     localparam int WARM_UP = 2;
     localparam int ROUND = ENGINE_COUNT * 2048;
-    longint round_done[JOBS];
+    longint slowest;
+    longint fastest;
+    longint spans;
     longint input_start;
     longint input_cycles;
     longint input_stalls;
@@ -484,15 +486,21 @@ module lzs_tb;
     input_stalls = u_source.stalled_cycles - input_stalls;
     wait_drained(100000, "throughput");
 
-    foreach (round_done[j]) begin
-      round_done[j] = 0;
-      for (int t = 0; t < ENGINE_COUNT; t++)
-        if (jobs[ENGINE_COUNT * j + t].done_cycle > round_done[j])
-          round_done[j] = jobs[ENGINE_COUNT * j + t].done_cycle;
+    // Each tunnel's span over the same rounds; their mean evens out where the merger put each last word
+    slowest = 0;
+    fastest = 0;
+    spans = 0;
+    for (int t = 0; t < ENGINE_COUNT; t++) begin
+      longint span = jobs[ENGINE_COUNT * (JOBS - 1) + t].done_cycle - jobs[ENGINE_COUNT * (WARM_UP - 1) + t].done_cycle;
+      spans += span;
+      if (span > slowest)
+        slowest = span;
+      if (fastest == 0 || span < fastest)
+        fastest = span;
     end
-    figure = longint'((JOBS - WARM_UP) * ROUND) * 1000 / (round_done[JOBS - 1] - round_done[WARM_UP - 1]);
-    $display("rounds %0d to %0d finished in %0d cycles; their input took %0d cycles with %0d stalled",
-             WARM_UP + 1, JOBS, round_done[JOBS - 1] - round_done[WARM_UP - 1], input_cycles, input_stalls);
+    figure = longint'((JOBS - WARM_UP) * ROUND) * 1000 * ENGINE_COUNT / spans;
+    $display("rounds %0d to %0d took %0d to %0d cycles on a tunnel; their input took %0d cycles with %0d stalled",
+             WARM_UP + 1, JOBS, fastest, slowest, input_cycles, input_stalls);
     foreach (jobs[i])
       if (9 * jobs[i].compressed.size() > 8 * jobs[i].length)
         board.fail($sformatf("bench: throughput job %0d compressed to %0d bytes, over 8/9 of %0d", jobs[i].id,
