@@ -13,9 +13,19 @@ file mkdir $scan_dir
 scan_stitch $chains $chain_sinks $chain_root $chain_band $scan_dir/chains.txt
 estimate_parasitics -placement
 
-# Every port that switches gets its own buffer at the pin.
+# Every port that switches gets its own buffer at the pin. The port buffers leave out inputs that
+# reach asynchronous resets, so those get theirs here.
 buffer_ports
-repair_design
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in $clock_ports || [$net getSigType] in {POWER GROUND}} continue
+  set loads [$net getITerms]
+  if {[llength $loads] == 1 && [string match sg13g2_buf_* [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
+  insert_buffer -buffer_cell sg13g2_buf_2 -net [$net getName] -buffer_name port_[$bterm getName] -net_name port_[$bterm getName]
+}
+
+# Slew and load limits with a margin, since sign-off extracts with the maximum RC
+repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
 repair_timing -setup -skip_pin_swap
 detailed_placement
 

@@ -40,6 +40,10 @@ set strap_pitch 60.0
 set macro_strap_pitch 30.0
 
 # Placement
+# Slew and load limits are kept 20% under Liberty's, for sign-off's maximum RC. Clock ports get the
+# tree's root buffer in place of a port buffer.
+set electrical_margin 20
+set clock_ports {clk ring_clk}
 set place_density 0.66
 set repair_dont_use {sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdf* sg13g2_df* sg13g2_dl*}
 

@@ -38,6 +38,10 @@ set strap_clearance 2.0
 set macro_strap_pitch 30.0
 
 # Placement
+# Slew and load limits are kept 20% under Liberty's, for sign-off's maximum RC. Clock ports get the
+# tree's root buffer in place of a port buffer.
+set electrical_margin 20
+set clock_ports {clk ring_clk scan_clk_top scan_clk_p0 scan_clk_p1 scan_clk_p2 scan_clk_p3}
 set place_density 0.70
 set repair_dont_use {sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdf* sg13g2_df* sg13g2_dl*}
 
