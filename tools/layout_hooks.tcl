@@ -10,5 +10,5 @@ proc tree_options {} {
 # for any gain: on the partition the default rounds stopped at -0.79 ns, these met with 0.26 ns.
 proc repair_on_extraction {setup_margin hold_margin} {
   repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin -repair_args {-skip_pin_swap} \
-    -all_gains -more_rounds -rounds 6
+    -design_args [list -slew_margin $::electrical_margin -cap_margin $::electrical_margin] -all_gains -more_rounds -rounds 6
 }
