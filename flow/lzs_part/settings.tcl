@@ -21,10 +21,10 @@ set east_column 250.0
 
 # Pins: all on the north edge, toward the top's street, by interface from west to east. Lane and
 # token buses carry engine e in slice e, so each engine's bits sit together over its logic. They
-# keep to the west end of the edge, because the top's dispatcher RAMs close the street over the
-# rest of the edge of partitions 0 and 1.
+# keep to the 740 um of the edge nearest the spines, because the top's dispatcher RAMs close the
+# street beyond that for partitions 0 and 1, and its staging RAMs for partitions 2 and 3.
 set pin_layers {Metal2 Metal4}
-set pin_span {20.0 560.0}
+set pin_span {20.0 740.0}
 set pin_order {control swap engine0 engine1}
 
 # Floorplan and scan targets
