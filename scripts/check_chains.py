@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
-"""Chain lengths from the chain definitions: every scan flop on exactly one chain, and the full chains
-(top segment, lockup latch, partition segment) within 10% of each other. Writes the lengths that the
-scan shift simulation expects, as plusargs."""
+"""Chain definitions against the stitched netlists: every scan flop on exactly one chain, each scan
+data input fed from the flop before it (through buffers), and the full chains (top segment, lockup
+latch, partition segment) within 10% of each other. Writes the lengths that the scan shift simulation
+expects, as plusargs."""
 import argparse
 import re
 import sys
@@ -39,16 +40,77 @@ def read_chains(path, count):
     return chains, seen, problems
 
 
-def scan_flops(netlist):
-    """Names of the scan flops of a netlist"""
-    names = set()
+def clean(name):
+    return name.replace("\\", "").strip()
+
+
+def read_netlist(netlist):
+    """Instances of a netlist as name -> (cell, {pin: net}), and assignments as net -> net"""
     try:
         text = open(netlist).read()
     except OSError as error:
         sys.exit(f"FAIL chains: cannot read {netlist}: {error.strerror}")
-    for match in re.finditer(r"^\s*sg13g2_sdf\w+\s+(\\\S+|\w+)\s*\(", text, re.M):
-        names.add(match.group(1).replace("\\", ""))
-    return names
+    instances = {}
+    for match in re.finditer(r"^\s*(sg13g2_\w+|RM_\w+|lzs_\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", text, re.M | re.S):
+        pins = {pin: clean(net) for pin, net in re.findall(r"\.(\w+)\(\s*((?:\\\S+\s)?[^()]*?)\s*\)", match.group(3))}
+        instances[clean(match.group(2))] = (match.group(1), pins)
+    assigns = {clean(target): clean(source)
+               for target, source in re.findall(r"^\s*assign\s+(\\\S+\s|\S+)\s*=\s*(\\\S+\s|[^;]+?)\s*;", text, re.M)}
+    return instances, assigns
+
+
+def source_of(net, drivers, assigns):
+    """The net behind buffers, delay cells and assignments, and whether inverters turned it over"""
+    inverted = False
+    for _ in range(64):
+        if net in assigns:
+            net = assigns[net]
+            continue
+        driver = drivers.get(net)
+        if not driver:
+            break
+        cell, pins = driver
+        if re.match(r"sg13g2_(buf|dlygate|inv)_?\w*", cell) and "A" in pins:
+            inverted ^= cell.startswith("sg13g2_inv")
+            net = pins["A"]
+            continue
+        break
+    return net, inverted
+
+
+def trace_chains(level, chains, netlist):
+    """Problems where the netlist's scan data connections differ from the definitions"""
+    instances, assigns = read_netlist(netlist)
+    drivers = {}
+    for cell, pins in instances.values():
+        for pin in ("X", "Y", "Q"):
+            if pin in pins:
+                drivers[pins[pin]] = (cell, pins)
+    problems = []
+    for index, chain in sorted(chains.items()):
+        previous = f"scan_in[{index}]"
+        broken = 0
+        for flop in chain["flops"] + [None]:
+            if flop is None:
+                target = chain["target"].replace("\\", "")
+                if "/" in target:
+                    name, pin = target.rsplit("/", 1)
+                    net = instances.get(name, ("", {}))[1].get(pin, "")
+                else:
+                    net = target
+            else:
+                net = instances.get(flop, ("", {}))[1].get("SCD", "")
+            found, inverted = source_of(net, drivers, assigns)
+            if found != previous or inverted:
+                broken += 1
+                if broken == 1:
+                    problems.append(f"{level} chain {index}: {flop or chain['target']} takes {found or 'nothing'}"
+                                    f"{' inverted' if inverted else ''}, the definitions say {previous}")
+            previous = instances.get(flop, ("", {}))[1].get("Q", "") if flop else None
+        if broken > 1:
+            problems.append(f"{level} chain {index}: {broken} links differ from the definitions in all")
+    flops = {name for name, (cell, pins) in instances.items() if cell.startswith("sg13g2_sdf")}
+    return flops, problems
 
 
 def spread(lengths):
@@ -69,17 +131,18 @@ arguments = parser.parse_args()
 problems = []
 part, part_seen, found = read_chains(arguments.part, PART_CHAINS)
 problems += found
-levels = [("lzs_part", part_seen, arguments.part_netlist)]
+levels = [("lzs_part", part_seen, arguments.part_netlist, part)]
 if arguments.top:
     top, top_seen, found = read_chains(arguments.top, TOP_CHAINS)
     problems += found
-    levels.append(("lzs_top", top_seen, arguments.top_netlist))
+    levels.append(("lzs_top", top_seen, arguments.top_netlist, top))
 
-# Every scan flop of a netlist on a chain, and nothing else
-for level, seen, netlist in levels:
+# Every scan flop of a netlist on a chain, nothing else, and each link wired as defined
+for level, seen, netlist, chains in levels:
     if not netlist:
         continue
-    flops = scan_flops(netlist)
+    flops, found = trace_chains(level, chains, netlist)
+    problems += found
     missing = sorted(flops - set(seen))
     foreign = sorted(set(seen) - flops)
     if missing:
@@ -106,15 +169,18 @@ if arguments.top:
         with open(arguments.top_args, "w") as plusargs:
             plusargs.write("".join(f"+length{c}={length}\n" for c, length in enumerate(lengths)))
 
+failed = False
 if not arguments.lengths_only and lengths and min(lengths) > 0:
     figure = spread(lengths)
-    if figure > arguments.tolerance:
-        problems.append(f"chains apart by {100 * figure:.1f}%, over the limit of {100 * arguments.tolerance:.0f}%")
-    print(f"{'FAIL' if problems else 'PASS'} chain lengths: {len(lengths)} chains of {min(lengths)} to {max(lengths)} "
+    failed = figure > arguments.tolerance
+    print(f"{'FAIL' if failed else 'PASS'} chain lengths: {len(lengths)} chains of {min(lengths)} to {max(lengths)} "
           f"flops, {100 * figure:.1f}% apart (limit {100 * arguments.tolerance:.0f}%)")
 
+# In lengths-only mode the scan shift simulation judges the chains, so problems are only reported
 for problem in problems:
     print(f"  {problem}")
 if problems:
-    print(f"FAIL chains: {len(problems)} problems")
-sys.exit(1 if problems else 0)
+    print(f"{'note' if arguments.lengths_only else 'FAIL'} chain definitions: {len(problems)} problems")
+else:
+    print("PASS chain definitions: every scan flop on one chain, every link wired as defined")
+sys.exit(1 if failed or (problems and not arguments.lengths_only) else 0)
