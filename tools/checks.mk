@@ -10,8 +10,8 @@ CHECKS_TOP_NETLIST ?= build/lzs_top/synth/lzs_top.v
 SCAN_STAGE ?= place
 SCAN_PART_NETLIST ?= build/lzs_part/$(SCAN_STAGE)/lzs_part.v
 SCAN_TOP_NETLIST ?= build/lzs_top/$(SCAN_STAGE)/lzs_top.v
-SCAN_PART_CHAINS ?= build/lzs_part/scan/chains.txt
-SCAN_TOP_CHAINS ?= build/lzs_top/scan/chains.txt
+SCAN_PART_CHAINS ?= $(firstword $(wildcard build/lzs_part/$(SCAN_STAGE)/lzs_part.chains) build/lzs_part/scan/chains.txt)
+SCAN_TOP_CHAINS ?= $(firstword $(wildcard build/lzs_top/$(SCAN_STAGE)/lzs_top.chains) build/lzs_top/scan/chains.txt)
 
 .PHONY: checks check-reset-part check-reset-top check-chain-lengths check-scan-part check-scan-top
 .PHONY: check-hold-area check-flat-timing check-swap-time
@@ -95,7 +95,8 @@ $(CHECKS)/stitched/lzs_top.v: $(CHECKS_TOP_NETLIST) tb/checks/stitch_netlist.py
 check-chain-lengths-bad: $(CHECKS)/stitched/lzs_part.v $(CHECKS)/stitched/lzs_top.v
 	! python3 scripts/check_chains.py --part $(CHECKS)/stitched/lzs_part.chains --top $(CHECKS)/stitched/lzs_top_uneven.chains \
 	  --top-netlist $(CHECKS)/stitched/lzs_top_uneven.v
-	@echo "PASS check-chain-lengths-bad: the check failed uneven chains"
+	! python3 scripts/check_chains.py --part $(CHECKS)/stitched/lzs_part.chains --part-netlist $(CHECKS)/stitched/lzs_part_broken.v
+	@echo "PASS check-chain-lengths-bad: the check failed uneven chains and a broken link"
 
 check-scan-bad: $(CHECKS)/stitched/lzs_part.v $(CHECKS)/stitched/lzs_top.v
 	python3 scripts/check_chains.py --part $(CHECKS)/stitched/lzs_part.chains --top $(CHECKS)/stitched/lzs_top.chains \
