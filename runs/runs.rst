@@ -2,16 +2,18 @@ Runs
 ====
 
 One row per level and run. Slack is at the slow corner with 5% derates and the specification's
-uncertainty; hold is the fast corner's where a clock tree exists. Records of the runs that decided something
-are beside this file.
+uncertainty; hold is the fast corner's where a clock tree exists. The cells are the synthesized netlist's.
+Records of the runs that decided something are beside this file.
 
-====  ========  =========  ==========  ========  =========  ========  ========  =====  ============  ========
-run   commit    level      stage       WNS (ns)  TNS (ns)   hold (ns) overflow  DRC    die (um)      cells
-====  ========  =========  ==========  ========  =========  ========  ========  =====  ============  ========
-R01   e422d22   lzs_part   placement   +0.235    0          n/a       n/a       n/a    1350 x 1342   33,979
-R01   e422d22   lzs_top    placement   -0.219    -4.32      n/a       n/a       n/a    2850 x 3164   34,774
-R02   396b282   lzs_part   placement   +0.717    0          n/a       n/a       n/a    1350 x 1157   26,767
-R02   396b282   lzs_top    placement   -0.099    -0.397     n/a       n/a       n/a    2850 x 2793   34,747
-====  ========  =========  ==========  ========  =========  ========  ========  =====  ============  ========
+=====  =========  ==========  ===========  ==========  ==========  ===========  ==========  =====  =============  ========
+run    commit     level       stage        WNS (ns)    TNS (ns)    hold (ns)    overflow    DRC    die (um)       cells
+=====  =========  ==========  ===========  ==========  ==========  ===========  ==========  =====  =============  ========
+R01    e422d22    lzs_part    placement    +0.235      0           n/a          n/a         n/a    1350 x 1342    33,979
+R01    e422d22    lzs_top     placement    -0.219      -4.32       n/a          n/a         n/a    2850 x 3164    34,774
+R02    396b282    lzs_part    placement    +0.717      0           n/a          n/a         n/a    1350 x 1157    26,767
+R02    396b282    lzs_top     placement    -0.099      -0.397      n/a          n/a         n/a    2850 x 2793    34,747
+R03    5a8a028    lzs_part    GDS          +0.197      0           +0.070       0           0      1527 x 968     20,243
+R03    5a8a028    lzs_top     placement    -0.030      -0.039      n/a          n/a         n/a    3243 x 2594    36,800
+=====  =========  ==========  ===========  ==========  ==========  ===========  ==========  =====  =============  ========
 
-Records: R02-first-placement.rst (R01 and R02).
+Records: R02-first-placement.rst (R01 and R02), R03-outline-scan-partition-route.rst.
