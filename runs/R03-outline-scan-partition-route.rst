@@ -30,7 +30,7 @@ die (um)                              1350 x 1157      1527 x 968       2850 x 2
 synthesized cells                     26,767           20,243           34,747           36,800
 setup WNS, slow corner (ns)           +0.717           +0.197 routed    -0.099           -0.030
 setup TNS (ns)                        0                0                -0.397           -0.039
-hold WNS (ns)                         n/a              +0.070 routed    n/a              n/a
+hold WNS, slow corner (ns)            n/a              +0.070 routed    n/a              n/a
 router DRC violations                 n/a              0                n/a              n/a
 antenna violations                    n/a              0                n/a              n/a
 utilization (cells over core less     61.4%            64.2% placed     71.1%            41.0% of core

@@ -2,7 +2,8 @@ Runs
 ====
 
 One row per level and run. Slack is at the slow corner with 5% derates and the specification's
-uncertainty; hold is the fast corner's where a clock tree exists. The cells are the synthesized netlist's.
+uncertainty. Hold is the flow's own report at the slow corner where a clock tree exists; the fast corner is
+not timed yet. The cells are the synthesized netlist's.
 Records of the runs that decided something are beside this file.
 
 =====  =========  ==========  ===========  ==========  ==========  ===========  ==========  =====  =============  ========
