@@ -7,27 +7,31 @@ levels: `lzs_part`, a partition with two engines and six SRAMs that is placed fo
 context manager with its four SRAMs. The design is **not signed off**: the open items are listed in
 `signoff/pending` and `tb/pending`.
 
-<img src="runs/pictures/R02-lzs_top-place.png" width="300" alt="lzs_top placed (run R02)">
+<img src="runs/pictures/R03-lzs_top-place.png" width="320" alt="lzs_top placed, run R03">
 
 ## Targets and results
 
-Figures come from commit 396b282 and the runs named in the table (records in `runs/`).
+Figures come from run R03 (commit 5a8a028, a clean checkout through `make ci`) unless the table names another
+source. Slack figures are the flow's own timing at the slow corner with 5% derates; sign-off's extraction and
+timing have not run on these layouts yet.
 
-| target | specification | measured | run |
+| target | specification | measured | source |
 |---|---|---|---|
-| core clock, slow corner with OCV | 8.0 ns, setup slack >= 0 | placed: +0.717 ns partition, -0.099 ns top | R02 |
-| hold at the fast corner | slack >= 0 | not measured: no clock tree yet | |
-| ring and scan clocks | 40 ns | constrained in every mode; not yet timed after routing | |
-| partition utilization | 66% | 61.4% at placement | R02 |
-| outline | about 6.3 mm2, 1.25:1 | 7.96 mm2, 1.02:1 | R02 |
-| cells | about 124,000 | 141,815 (4 x 26,767 + 34,747) | R02 |
-| SRAMs | 28 | 28 | R02 |
-| throughput | 7,960 bytes per 1,000 cycles | 7,996 | bench `test=throughput` |
-| latency, byte to token output | at most 13 cycles | 11 | `make engine-check` |
-| history swap | at most 300 cycles | 292 by analysis of the swap unit; top-level check not yet run | |
-| scan | 32 chains within 10% | not yet stitched | |
+| core clock, slow corner with OCV | 8.0 ns, setup slack >= 0 | partition routed +0.197 ns, top placed -0.030 ns | R03 |
+| hold | slack >= 0, fast corner too | partition routed +0.070 ns at the slow corner; fast corner not timed | R03 |
+| ring and scan clocks | 40 ns | constrained in every mode, early sign-off passes; not timed after routing | R03 |
+| partition utilization | 66% | 64.2% placed | R03 |
+| outline | about 6.3 mm2, 1.25:1 | 8.41 mm2 (3,243 x 2,594 um), 1.25:1 | R03 |
+| plain channels | at most 25 um | 24.5 um | R03 |
+| cells | about 124,000 | 117,772 (4 x 20,243 + 36,800 synthesized) | R03 |
+| SRAMs | 28 | 28 | R03 |
+| throughput | 7,960 bytes per 1,000 cycles | 7,996 | bench `test=throughput`, R03 |
+| latency, byte to token output | at most 13 cycles | 11 | `make engine-check`, R03 |
+| history swap | at most 300 cycles | 303 to 309 (open) | `make check-swap-time`, R03 |
+| scan | 32 chains within 10% | 32 chains of 1,008 to 1,010 flops | R03 |
 | static IR drop | 0.3% partition, 1.3% top | not measured | |
-| hold buffers | under 2% of cell area per level | not measured | |
+| hold buffers | under 2% of cell area per level | not measured on routed layouts | |
+| sign-off | SIGNOFF PASS at both levels | not run beyond lock, design, bench, mutants and early | R03 |
 
 ## Building and testing
 
@@ -42,8 +46,11 @@ is counted as open.
 | `make ci` | the landing checks above |
 | `make model` | the protocol models (outside CI) |
 | `make engine-check`, `make unit-check` | engine-level and unit benches |
-| `make synth-part place-part views-part` | partition synthesis, placement and timing views |
+| `make synth-part place-part` | partition synthesis and placement |
+| `make cts-part route-part final-part views-part` | partition clock tree, routing, GDS and timing views |
 | `make synth-top place-top` | top synthesis and placement |
+| `make check-reset-part`, `check-scan-top`, `check-swap-time` and the other `check-*` targets | the project's own checks |
+| `make equiv-part`, `make equiv-top` | equivalence of the last netlist with the RTL |
 | `make signoff` | every level from a clean build, then the sign-off command |
 
 The project needs the installed sign-off command `signoff`, whose verdict alone counts as signed off. The
