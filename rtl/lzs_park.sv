@@ -67,6 +67,9 @@ module lzs_park
 
   // Engines
   input  logic [NUM_ENGINES-1:0]               engine_loading,
+  input  logic                                 load_done,
+  input  logic [2:0]                           load_engine,
+  input  logic                                 load_error,
   input  logic [NUM_ENGINES-1:0]               engine_lane_open,
   input  logic [NUM_ENGINES-1:0]               engine_credit,
   input  logic [NUM_ENGINES-1:0]               engine_hungry,
@@ -282,6 +285,31 @@ module lzs_park
   // The chosen descriptors go to the sequencer from registers, which keeps the age choice
   // out of its one-cycle check. A descriptor that the sequencer acts on is withdrawn for
   // the next cycle, since its state changes only then; it never stays chosen otherwise.
+  // With nothing to choose from, a newly opened job goes straight in as the next check, and
+  // a job whose check ends with nothing older of its tunnel as the next service.
+  logic                checked_free;
+  logic [TUNNEL_W-1:0] checked_tunnel;
+  logic [SEQ_W-1:0]    checked_seq;
+  logic                checked_record;
+  logic [1:0]          checked_status;
+
+  always_comb begin
+    checked_free = 1'b0;
+    checked_tunnel = '0;
+    checked_seq = '0;
+    checked_record = 1'b0;
+    checked_status = '0;
+    for (int d = 0; d < A; d++) begin
+      if (check_done_index == d[3:0]) begin
+        checked_free = check_done & (blockers[d] == '0);
+        checked_tunnel = tunnel[d];
+        checked_seq = seq[d];
+        checked_record = record[d];
+        checked_status = status[d];
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       check_valid <= 1'b0;
@@ -295,16 +323,28 @@ module lzs_park
       service_record <= 1'b0;
       service_status <= '0;
     end else begin
-      check_valid <= (|check_set) & ~check_done & ~initialize;
+      check_valid <= ((|check_set) ? ~check_done : desc_alloc) & ~initialize;
       check_index <= check_index_next;
       check_tunnel <= check_tunnel_next;
       check_seq <= check_seq_next;
-      service_valid <= (|service_set) & ~service_bind & ~service_direct & ~initialize;
+      if (check_set == '0) begin
+        check_index <= {1'b0, desc_free_index};
+        check_tunnel <= lookup_tunnel;
+        check_seq <= lookup_seq;
+      end
+      service_valid <= ((|service_set) ? (~service_bind & ~service_direct) : checked_free) & ~initialize;
       service_index <= service_index_next;
       service_tunnel <= service_tunnel_next;
       service_seq <= service_seq_next;
       service_record <= service_record_next;
       service_status <= service_status_next;
+      if (service_set == '0) begin
+        service_index <= check_done_index;
+        service_tunnel <= checked_tunnel;
+        service_seq <= checked_seq;
+        service_record <= checked_record | ~check_pass;
+        service_status <= check_pass ? checked_status : STATUS_REJECT_SEQUENCE;
+      end
     end
   end
 
@@ -318,11 +358,13 @@ module lzs_park
     end
   end
 
-  // Drain choice: lowest ready descriptor, in cycles the write register leaves free
+  // Drain choice: lowest ready descriptor, in cycles the write register leaves free. A drain
+  // may issue in the cycle of its engine's load_done, since the beat reaches the engine three
+  // cycles later, after the partition has seen swap_done.
   always_comb begin
     for (int d = 0; d < A; d++) begin
       ready[d] = (state[d] == STATE_BOUND)
-                 & ~engine_loading[engine[d]]
+                 & (~engine_loading[engine[d]] | (load_done & (load_engine == engine[d])))
                  & ~engine_lane_open[engine[d]]
                  & engine_credit[engine[d]]
                  & (record[d] ? ~started[d] : ~drained[d]);
@@ -637,7 +679,8 @@ module lzs_park
       if (issue_record) begin
         pipe1_status <= issue_status;
       end else begin
-        pipe1_status <= engine_hreset[issue_engine] ? STATUS_HISTORY_RESET : STATUS_DONE;
+        pipe1_status <= (engine_hreset[issue_engine] | (load_done & load_error & (load_engine == issue_engine)))
+                        ? STATUS_HISTORY_RESET : STATUS_DONE;
       end
       pipe2_valid <= pipe1_valid;
       pipe2_desc <= pipe1_desc;

@@ -108,7 +108,6 @@ module lzs_tunnel_state
     CHECK_READ,
     CHECK_WAIT,
     CHECK_WRITE,
-    ASSIGN_WRITE,
     ASSIGN_READ,
     ASSIGN_WAIT,
     ASSIGN_FILL,
@@ -130,6 +129,9 @@ module lzs_tunnel_state
   logic                out_valid;
   logic [TUNNEL_W-1:0] out_tunnel;
   logic [63:0]         out_word;
+  logic                held_valid;
+  logic [POS_W-1:0]    held_in_position;
+  logic [HLEN_W-1:0]   held_in_length;
 
   // Failed write-backs waiting for their RAM update
   logic [1:0]          error_count;
@@ -292,15 +294,9 @@ module lzs_tunnel_state
       out_tunnel <= '0;
       out_word <= '0;
       reserved <= '0;
-      req_valid <= 1'b0;
-      req_engine <= '0;
-      req_out_valid <= 1'b0;
-      req_out_tunnel <= '0;
-      req_out_position <= '0;
-      req_out_length <= '0;
-      req_in_tunnel <= '0;
-      req_in_position <= '0;
-      req_in_length <= '0;
+      held_valid <= 1'b0;
+      held_in_position <= '0;
+      held_in_length <= '0;
     end else begin
       case (step)
         SWEEP: begin
@@ -327,7 +323,7 @@ module lzs_tunnel_state
                                    engine_position[pick_engine], engine_length[pick_engine],
                                    engine_hreset[pick_engine]);
             reserved <= '0;
-            step <= engine_bound[pick_engine] ? ASSIGN_WRITE : ASSIGN_READ;
+            step <= ASSIGN_READ;
           end else if (want_reserve && reserved == '0) begin
             reserved <= pick;
           end else if (!want_reserve && !served) begin
@@ -343,9 +339,6 @@ module lzs_tunnel_state
         CHECK_WRITE: begin
           step <= IDLE;
         end
-        ASSIGN_WRITE: begin
-          step <= ASSIGN_READ;
-        end
         ASSIGN_READ: begin
           step <= ASSIGN_WAIT;
         end
@@ -353,20 +346,14 @@ module lzs_tunnel_state
           step <= ASSIGN_FILL;
         end
         ASSIGN_FILL: begin
-          req_valid <= 1'b1;
-          req_engine <= op_engine;
-          req_out_valid <= out_valid;
-          req_out_tunnel <= out_tunnel;
-          req_out_position <= out_word[27:17];
-          req_out_length <= out_word[39:28];
-          req_in_tunnel <= op_tunnel;
-          req_in_position <= read_position;
-          req_in_length <= read_length;
-          step <= REQUEST;
+          held_valid <= ~req_ready;
+          held_in_position <= read_position;
+          held_in_length <= read_length;
+          step <= req_ready ? SETTLE : REQUEST;
         end
         REQUEST: begin
           if (req_ready) begin
-            req_valid <= 1'b0;
+            held_valid <= 1'b0;
             step <= SETTLE;
           end
         end
@@ -391,10 +378,23 @@ module lzs_tunnel_state
         step <= SWEEP;
         sweep_address <= '0;
         reserved <= '0;
-        req_valid <= 1'b0;
+        held_valid <= 1'b0;
       end
     end
   end
+
+  // Swap request: offered in the cycle the incoming tunnel's word leaves the RAM's output
+  // register, and held from there while the swap unit is busy. The outgoing row and the
+  // operation's registers stay put until the request is taken.
+  assign req_valid = (step == ASSIGN_FILL) | held_valid;
+  assign req_engine = op_engine;
+  assign req_out_valid = out_valid;
+  assign req_out_tunnel = out_tunnel;
+  assign req_out_position = out_word[27:17];
+  assign req_out_length = out_word[39:28];
+  assign req_in_tunnel = op_tunnel;
+  assign req_in_position = held_valid ? held_in_position : read_position;
+  assign req_in_length = held_valid ? held_in_length : read_length;
 
   // Engine pick, and the cycle after a service in which the park offers no descriptor
   always_ff @(posedge clk or negedge rst_n) begin
@@ -473,16 +473,16 @@ module lzs_tunnel_state
       CHECK_READ, ASSIGN_READ, ERROR_READ: begin
         ram_en = 1'b1;
       end
+      ASSIGN_WAIT: begin
+        ram_en = out_valid;
+        ram_write = 1'b1;
+        ram_address = out_tunnel;
+        ram_wdata = out_word;
+      end
       CHECK_WRITE: begin
         ram_en = 1'b1;
         ram_write = 1'b1;
         ram_wdata = state_word(op_seq + 1'b1, 1'b1, read_position, read_length, read_hreset);
-      end
-      ASSIGN_WRITE: begin
-        ram_en = 1'b1;
-        ram_write = 1'b1;
-        ram_address = out_tunnel;
-        ram_wdata = out_word;
       end
       ERROR_WRITE: begin
         ram_en = 1'b1;
@@ -520,7 +520,7 @@ module lzs_tunnel_state
   end
 
   assign sweeping = (step == SWEEP);
-  assign quiet = (step == IDLE) & ~req_valid & ~direct_valid & (error_count == 2'd0);
+  assign quiet = (step == IDLE) & ~held_valid & ~direct_valid & (error_count == 2'd0);
 
 `ifndef SYNTHESIS
   error_queue_bounded: assert property (@(posedge clk) disable iff (!rst_n)
