@@ -120,6 +120,31 @@ output_ns = [0.0, 18.0]
 driver = "sg13g2_buf_2"
 load_ff = 20
 
+# Clock-domain crossings between the ring and the core
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control.g_jobs[*].g_counter.u_counter.alive", "u_control.g_jobs[*].g_counter.u_counter.event_gray", "u_control.u_snapshot.acknowledge", "u_control.u_snapshot.request_bit"]
+reason = "Gray-coded event counts, the counters' alive bit and the handshake's request and acknowledge each pass a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.u_snapshot.result_word"]
+reason = "the core holds its result word stable while the acknowledge is up, and the ring takes it only after the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_reset_ring.u_sync.first", "u_reset_ring.u_sync.q"]
+modes = ["func", "mbist"]
+reason = "the ring reset asserts asynchronously and is released through its two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_core.u_sync.first", "u_reset_core.u_sync.q"]
+modes = ["func", "mbist"]
+reason = "the core reset asserts asynchronously and is released through its two-flop synchronizer"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
