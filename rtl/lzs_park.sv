@@ -47,6 +47,7 @@ module lzs_park
   output logic [3:0]                           check_index,
   output logic [TUNNEL_W-1:0]                  check_tunnel,
   output logic [SEQ_W-1:0]                     check_seq,
+  output logic                                 check_alone,
   input  logic                                 check_done,
   input  logic [3:0]                           check_done_index,
   input  logic                                 check_pass,
@@ -288,10 +289,20 @@ module lzs_park
   // With nothing to choose from, a newly opened job goes straight in as the next check, and
   // a job whose check ends with nothing older of its tunnel as the next service.
   logic                checked_free;
+  logic                check_alone_next;
   logic [TUNNEL_W-1:0] checked_tunnel;
   logic [SEQ_W-1:0]    checked_seq;
   logic                checked_record;
   logic [1:0]          checked_status;
+
+  always_comb begin
+    check_alone_next = 1'b1;
+    for (int d = 0; d < A; d++) begin
+      if (check_hot[d] && blockers[d] != '0) begin
+        check_alone_next = 1'b0;
+      end
+    end
+  end
 
   always_comb begin
     checked_free = 1'b0;
@@ -301,7 +312,7 @@ module lzs_park
     checked_status = '0;
     for (int d = 0; d < A; d++) begin
       if (check_done_index == d[3:0]) begin
-        checked_free = check_done & (blockers[d] == '0);
+        checked_free = check_done & ~service_bind & (blockers[d] == '0);
         checked_tunnel = tunnel[d];
         checked_seq = seq[d];
         checked_record = record[d];
@@ -313,6 +324,7 @@ module lzs_park
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       check_valid <= 1'b0;
+      check_alone <= 1'b0;
       check_index <= '0;
       check_tunnel <= '0;
       check_seq <= '0;
@@ -327,7 +339,9 @@ module lzs_park
       check_index <= check_index_next;
       check_tunnel <= check_tunnel_next;
       check_seq <= check_seq_next;
+      check_alone <= check_alone_next;
       if (check_set == '0) begin
+        check_alone <= ~(|tunnel_match);
         check_index <= {1'b0, desc_free_index};
         check_tunnel <= lookup_tunnel;
         check_seq <= lookup_seq;

@@ -170,6 +170,7 @@ module lzs_top
   logic [3:0]                   check_index;
   logic [TUNNEL_W-1:0]          check_tunnel;
   logic [SEQ_W-1:0]             check_seq;
+  logic                         check_alone;
   logic                         check_done;
   logic [3:0]                   check_done_index;
   logic                         check_pass;
@@ -499,6 +500,7 @@ module lzs_top
     .check_index(check_index),
     .check_tunnel(check_tunnel),
     .check_seq(check_seq),
+    .check_alone(check_alone),
     .check_done(check_done),
     .check_done_index(check_done_index),
     .check_pass(check_pass),
@@ -557,6 +559,7 @@ module lzs_top
     .check_index(check_index),
     .check_tunnel(check_tunnel),
     .check_seq(check_seq),
+    .check_alone(check_alone),
     .check_done(check_done),
     .check_done_index(check_done_index),
     .check_pass(check_pass),

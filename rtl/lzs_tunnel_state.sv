@@ -20,6 +20,7 @@ module lzs_tunnel_state
   input  logic [3:0]                           check_index,
   input  logic [TUNNEL_W-1:0]                  check_tunnel,
   input  logic [SEQ_W-1:0]                     check_seq,
+  input  logic                                 check_alone,
   output logic                                 check_done,
   output logic [3:0]                           check_done_index,
   output logic                                 check_pass,
@@ -172,6 +173,10 @@ module lzs_tunnel_state
   logic                start_bind;
   logic                start_direct;
   logic                start_assign;
+  logic                start_fused;
+  logic                fused;
+  logic                fused_fill;
+  logic                check_blocked;
   logic                want_reserve;
 
   // Tunnel-state word
@@ -228,11 +233,23 @@ module lzs_tunnel_state
                            | (wb_pending_valid[1] & (wb_pending_tunnel[2*TUNNEL_W-1:TUNNEL_W] == service_tunnel))
                            | ((error_count != 2'd0) & (error_tunnel[0] == service_tunnel))
                            | ((error_count == 2'd2) & (error_tunnel[1] == service_tunnel));
+  assign check_blocked = (wb_pending_valid[0] & (wb_pending_tunnel[TUNNEL_W-1:0] == check_tunnel))
+                         | (wb_pending_valid[1] & (wb_pending_tunnel[2*TUNNEL_W-1:TUNNEL_W] == check_tunnel))
+                         | ((error_count != 2'd0) & (error_tunnel[0] == check_tunnel))
+                         | ((error_count == 2'd2) & (error_tunnel[1] == check_tunnel));
 
   // Operation choice, in priority order
   assign start_error = (step == IDLE) & (error_count != 2'd0);
   assign fast_check = (step == IDLE) & ~start_error & check_valid & check_bound;
-  assign start_check = (step == IDLE) & ~start_error & check_valid & ~check_bound;
+  assign start_check = (step == IDLE) & ~start_error & check_valid & ~check_bound & ~start_fused;
+
+  // A job of a tunnel that is not resident, with nothing older of its tunnel and no job
+  // waiting for service, is checked and swapped in by one operation: the incoming word is
+  // read once, the request goes out with it, and the check's outcome only decides whether
+  // the bound descriptor carries the job or its record.
+  assign start_fused = (step == IDLE) & ~start_error & check_valid & ~check_bound & check_alone & ~service_valid
+                       & ~check_blocked & any_idle;
+  assign fused_fill = (step == ASSIGN_FILL) & fused;
   assign start_bind = (step == IDLE) & ~start_error & ~check_valid & service_valid & service_bound
                       & ~reserved[service_bound_engine];
   assign start_direct = (step == IDLE) & ~start_error & ~check_valid & service_valid & ~service_bound
@@ -255,7 +272,7 @@ module lzs_tunnel_state
       check_pass = ~engine_synced[check_engine] | (engine_next_seq[check_engine] == check_seq);
       seq_write = 1'b1;
     end
-    if (step == CHECK_WRITE) begin
+    if (step == CHECK_WRITE || fused_fill) begin
       check_done = 1'b1;
     end
   end
@@ -263,20 +280,20 @@ module lzs_tunnel_state
   assign seq_error = check_done & ~check_pass;
 
   // Descriptor service
-  assign service_bind = start_bind | start_assign;
-  assign service_bind_index = service_index;
-  assign service_engine = start_bind ? service_bound_engine : pick_engine;
+  assign service_bind = start_bind | start_assign | fused_fill;
+  assign service_bind_index = fused_fill ? op_index : service_index;
+  assign service_engine = fused_fill ? op_engine : (start_bind ? service_bound_engine : pick_engine);
   assign service_direct = start_direct;
   assign service_direct_index = service_index;
-  assign bind_valid = start_assign;
+  assign bind_valid = start_assign | start_fused;
   assign bind_engine = pick_engine;
-  assign bind_tunnel = service_tunnel;
+  assign bind_tunnel = start_fused ? check_tunnel : service_tunnel;
 
   // Loaded state into the resident table
   assign state_write = (step == ASSIGN_FILL);
   assign state_engine = op_engine;
-  assign state_next_seq = read_next_seq;
-  assign state_synced = read_synced;
+  assign state_next_seq = fused ? op_seq + 1'b1 : read_next_seq;
+  assign state_synced = fused | read_synced;
   assign state_position = read_position;
   assign state_length = read_length;
   assign state_hreset = read_hreset;
@@ -290,6 +307,7 @@ module lzs_tunnel_state
       op_seq <= '0;
       op_index <= '0;
       op_engine <= '0;
+      fused <= 1'b0;
       out_valid <= 1'b0;
       out_tunnel <= '0;
       out_word <= '0;
@@ -314,8 +332,11 @@ module lzs_tunnel_state
             op_seq <= check_seq;
             op_index <= check_index;
             step <= CHECK_READ;
-          end else if (start_assign) begin
-            op_tunnel <= service_tunnel;
+          end else if (start_assign || start_fused) begin
+            fused <= start_fused;
+            op_tunnel <= start_fused ? check_tunnel : service_tunnel;
+            op_seq <= check_seq;
+            op_index <= check_index;
             op_engine <= pick_engine;
             out_valid <= engine_bound[pick_engine];
             out_tunnel <= engine_tunnel[pick_engine];
