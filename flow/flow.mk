@@ -20,10 +20,13 @@ FLOW_COMMON = flow/common.tcl flow/die_plan.tcl
 PLACE_SCRIPTS = $(FLOW_COMMON) flow/floorplan.tcl flow/scan.tcl flow/grid.tcl flow/place.tcl \
   scripts/scan_swap.tcl scripts/scan_stitch.tcl
 ROUTE_SCRIPTS = $(FLOW_COMMON) flow/cts.tcl flow/early_branch.tcl flow/block_clocks.tcl flow/cts_shift.tcl flow/route.tcl $(PNR_HOOKS)
+PART_SETTINGS = flow/lzs_part/floorplan.tcl flow/lzs_part/grid.tcl flow/lzs_part/settings.tcl
+TOP_SETTINGS = flow/lzs_top/floorplan.tcl flow/lzs_top/grid.tcl flow/lzs_top/settings.tcl
+ECO_SCRIPTS = $(FLOW_COMMON) flow/eco_shift.tcl flow/eco.tcl $(PNR_HOOKS)
 FINAL_SCRIPTS = $(FLOW_COMMON) flow/final.tcl flow/gds.py flow/picture.tcl
 
-.PHONY: synth-part place-part cts-part route-part final-part views-part
-.PHONY: synth-top place-top cts-top route-top final-top
+.PHONY: synth-part place-part cts-part route-part eco-part final-part views-part
+.PHONY: synth-top place-top cts-top route-top eco-top final-top
 .PHONY: check-floorplan-part check-floorplan-top early-part early-top pictures
 .PHONY: FORCE
 FORCE:
@@ -75,25 +78,32 @@ $(PART)/synth/lzs_part.v: $(PART)/synth/inputs.sha
 	grep -h "FLOW-040" $(@D)/synth.log
 
 place-part: $(PART)/place/lzs_part.def
-$(eval $(call stamp,$(PART)/place/inputs.sha,$(PART)/synth/lzs_part.v $(PLACE_SCRIPTS) $(wildcard flow/lzs_part/*.tcl) constraints/lzs_part.func.sdc))
+$(eval $(call stamp,$(PART)/place/inputs.sha,$(PART)/synth/lzs_part.v $(PLACE_SCRIPTS) $(PART_SETTINGS) constraints/lzs_part.func.sdc))
 $(PART)/place/lzs_part.def $(PART)/place/lzs_part.odb $(PART)/place/lzs_part.v &: $(PART)/place/inputs.sha
 	$(call run_stages,lzs_part,$(@D),floorplan scan grid place,$(PART)/synth/lzs_part.v)
 	grep -h "worst slack\|tns" $(@D)/reports/place_wns.txt
 
 cts-part: $(PART)/route/cts_shift.odb
-$(eval $(call stamp,$(PART)/route/cts.sha,$(PART)/place/lzs_part.odb $(ROUTE_SCRIPTS) $(wildcard flow/lzs_part/*.tcl) constraints/lzs_part.func.sdc constraints/lzs_part.shift.sdc))
+$(eval $(call stamp,$(PART)/route/cts.sha,$(PART)/place/lzs_part.odb $(ROUTE_SCRIPTS) $(PART_SETTINGS) constraints/lzs_part.func.sdc constraints/lzs_part.shift.sdc))
 $(PART)/route/cts.odb $(PART)/route/cts_shift.odb &: $(PART)/route/cts.sha
 	$(call run_stages,lzs_part,$(@D),cts cts_shift)
 	grep -h "worst slack\|tns" $(@D)/reports/cts_wns.txt
 
 route-part: $(PART)/route/route.odb
-$(eval $(call stamp,$(PART)/route/route.sha,$(PART)/route/cts_shift.odb $(ROUTE_SCRIPTS) $(wildcard flow/lzs_part/*.tcl)))
+$(eval $(call stamp,$(PART)/route/route.sha,$(PART)/route/cts_shift.odb $(ROUTE_SCRIPTS) $(PART_SETTINGS)))
 $(PART)/route/route.odb: $(PART)/route/route.sha
 	$(call run_stages,lzs_part,$(@D),route)
 	grep -h "worst slack\|tns" $(@D)/reports/route_wns.txt
 
+# Repairs on the routed database, shift mode first: the router's own work is kept
+eco-part: $(PART)/route/eco.odb
+$(eval $(call stamp,$(PART)/route/eco.sha,$(PART)/route/route.odb $(ECO_SCRIPTS) $(PART_SETTINGS) flow/lzs_part/eco.tcl constraints/lzs_part.func.sdc constraints/lzs_part.shift.sdc))
+$(PART)/route/eco_shift.odb $(PART)/route/eco.odb &: $(PART)/route/eco.sha
+	$(call run_stages,lzs_part,$(@D),eco_shift eco)
+	grep -h "worst slack\|tns" $(@D)/reports/eco_wns.txt
+
 final-part: $(PART)/final/lzs_part.gds
-$(eval $(call stamp,$(PART)/final/inputs.sha,$(PART)/route/route.odb $(FINAL_SCRIPTS) $(wildcard flow/lzs_part/*.tcl)))
+$(eval $(call stamp,$(PART)/final/inputs.sha,$(PART)/route/eco.odb $(FINAL_SCRIPTS) $(PART_SETTINGS)))
 $(PART)/final/lzs_part.gds $(PART)/final/lzs_part.odb $(PART)/final/lzs_part.def $(PART)/final/lzs_part.v &: $(PART)/final/inputs.sha
 	$(call run_stages,lzs_part,$(@D),final)
 	$(call merge_gds,lzs_part,$(@D),,)
@@ -124,25 +134,32 @@ $(TOP)/synth/lzs_top.v: $(TOP)/synth/inputs.sha
 	grep -h "FLOW-040" $(@D)/synth.log
 
 place-top: $(TOP)/place/lzs_top.def
-$(eval $(call stamp,$(TOP)/place/inputs.sha,$(TOP)/synth/lzs_top.v $(PLACE_SCRIPTS) $(wildcard flow/lzs_top/*.tcl) constraints/lzs_top.func.sdc $(TOP_VIEWS)))
+$(eval $(call stamp,$(TOP)/place/inputs.sha,$(TOP)/synth/lzs_top.v $(PLACE_SCRIPTS) $(TOP_SETTINGS) constraints/lzs_top.func.sdc $(TOP_VIEWS)))
 $(TOP)/place/lzs_top.def $(TOP)/place/lzs_top.odb $(TOP)/place/lzs_top.v &: $(TOP)/place/inputs.sha
 	$(call run_stages,lzs_top,$(@D),floorplan scan grid place,$(TOP)/synth/lzs_top.v)
 	grep -h "worst slack\|tns" $(@D)/reports/place_wns.txt
 
 cts-top: $(TOP)/route/cts_shift.odb
-$(eval $(call stamp,$(TOP)/route/cts.sha,$(TOP)/place/lzs_top.odb $(ROUTE_SCRIPTS) $(wildcard flow/lzs_top/*.tcl) constraints/lzs_top.func.sdc constraints/lzs_top.shift.sdc $(TOP_VIEWS)))
+$(eval $(call stamp,$(TOP)/route/cts.sha,$(TOP)/place/lzs_top.odb $(ROUTE_SCRIPTS) $(TOP_SETTINGS) constraints/lzs_top.func.sdc constraints/lzs_top.shift.sdc $(TOP_VIEWS)))
 $(TOP)/route/cts.odb $(TOP)/route/cts_shift.odb &: $(TOP)/route/cts.sha
 	$(call run_stages,lzs_top,$(@D),cts cts_shift)
 	grep -h "worst slack\|tns" $(@D)/reports/cts_wns.txt
 
 route-top: $(TOP)/route/route.odb
-$(eval $(call stamp,$(TOP)/route/route.sha,$(TOP)/route/cts_shift.odb $(ROUTE_SCRIPTS) $(wildcard flow/lzs_top/*.tcl)))
+$(eval $(call stamp,$(TOP)/route/route.sha,$(TOP)/route/cts_shift.odb $(ROUTE_SCRIPTS) $(TOP_SETTINGS)))
 $(TOP)/route/route.odb: $(TOP)/route/route.sha
 	$(call run_stages,lzs_top,$(@D),route)
 	grep -h "worst slack\|tns" $(@D)/reports/route_wns.txt
 
+# Repairs on the routed database, shift mode first: the router's own work is kept
+eco-top: $(TOP)/route/eco.odb
+$(eval $(call stamp,$(TOP)/route/eco.sha,$(TOP)/route/route.odb $(ECO_SCRIPTS) $(TOP_SETTINGS) flow/lzs_top/eco.tcl constraints/lzs_top.func.sdc constraints/lzs_top.shift.sdc))
+$(TOP)/route/eco_shift.odb $(TOP)/route/eco.odb &: $(TOP)/route/eco.sha
+	$(call run_stages,lzs_top,$(@D),eco_shift eco)
+	grep -h "worst slack\|tns" $(@D)/reports/eco_wns.txt
+
 final-top: $(TOP)/final/lzs_top.gds
-$(eval $(call stamp,$(TOP)/final/inputs.sha,$(TOP)/route/route.odb $(FINAL_SCRIPTS) $(wildcard flow/lzs_top/*.tcl) $(PART)/final/lzs_part.gds))
+$(eval $(call stamp,$(TOP)/final/inputs.sha,$(TOP)/route/eco.odb $(FINAL_SCRIPTS) $(TOP_SETTINGS) $(PART)/final/lzs_part.gds))
 $(TOP)/final/lzs_top.gds $(TOP)/final/lzs_top.odb $(TOP)/final/lzs_top.def $(TOP)/final/lzs_top.v &: $(TOP)/final/inputs.sha
 	$(call run_stages,lzs_top,$(@D),final)
 	$(call merge_gds,lzs_top,$(@D),$(PART)/final/lzs_part.gds,$(PART_VIEWS)/lzs_part.lef)

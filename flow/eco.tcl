@@ -1,0 +1,28 @@
+# ECO on the routed level, functional mode: setup, hold and limits with the margins that sign-off's
+# maximum RC and fast corner ask for, after the shift-mode ECO
+source [file dirname [info script]]/common.tcl
+source $flow_dir/$level/eco.tcl
+
+read_db $build/eco_shift.odb
+read_libs slow
+set ::clock_tree_built 1
+read_sdc $constraints
+set_propagated_clock [all_clocks]
+set_wire_values
+set_dont_use $repair_dont_use
+set_extraction_rules_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+
+remove_fillers
+set ::electrical_margin $eco_electrical_margin
+repair_on_extraction $eco_setup_margin $eco_hold_margin
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+check_antennas
+
+set reports $build/reports
+extract_parasitics -for_timing
+report_worst_slack -max -digits 3 > $reports/eco_wns.txt
+report_tns -digits 3 >> $reports/eco_wns.txt
+report_worst_slack -min -digits 3 >> $reports/eco_wns.txt
+save_stage eco
