@@ -707,6 +707,12 @@ module lzs_tb;
       board.fail($sformatf("bench: only %0d read and %0d write errors injected", board.read_errors, board.write_errors));
     check_counter(REGISTER_AXI_ERRORS, board.failed_swaps, "AXI error");
 
+    // A core reset keeps the counter and adds nothing to it
+    core_reset(10);
+    configure();
+    cycles(100);
+    check_counter(REGISTER_AXI_ERRORS, board.failed_swaps, "AXI error after a core reset");
+
     // A ring reset clears the counter, and no earlier error comes back into it
     ring_reset_at_rest();
     check_counter(REGISTER_AXI_ERRORS, 0, "AXI error after a ring reset");
@@ -878,6 +884,26 @@ module lzs_tb;
     rule_errors++;
     wait_drained(20000, "ninth open job");
 
+    // A record right behind a job on every engine, with the output mostly held
+    u_sink.ready_percent = 25;
+    for (int t = 40; t < 48; t++) begin
+      void'(add_job(t, compressible_data(300, 40)));
+      void'(u_source.add(t, random_data(8), board.tunnels[t].source_seq + 2));
+      sequence_errors++;
+    end
+    wait_drained(20000, "records behind jobs on every engine");
+    u_sink.ready_percent = 60;
+
+    // Four second open jobs of three beats in flight beside eight open jobs fill the open-jobs table
+    for (int t = 40; t < 48; t++)
+      void'(add_job(t, random_data(600)));
+    for (int t = 40; t < 44; t++) begin
+      job = u_source.add(t, random_data(20), board.tunnels[t].source_seq, 0);
+      job.second_open = 1;
+      rule_errors++;
+    end
+    wait_drained(20000, "second open jobs beside eight open jobs");
+
     // A second open job of one tunnel, three beats long, all of them dropped; with one to six other jobs
     // open, so the open-jobs table holds the first job in different entries
     for (int round = 0; round < 6; round++) begin
@@ -936,10 +962,14 @@ module lzs_tb;
     start = board.cycle;
     ring_write(HOP_TOP, REGISTER_MBIST_START, 1);
     wait_status(STATUS_RUNNING, 1, 10, "memory BIST running");
-    for (int hop = 1; hop <= 4; hop++) begin
-      ring_read(hop, REGISTER_STATUS, value);
-      if (value[3:2] != 2'b01)
-        board.fail($sformatf("partition at hop %0d status %h while memory BIST runs", hop, value));
+    for (int check = 0; check < 2; check++) begin
+      for (int hop = 1; hop <= 4; hop++) begin
+        ring_read(hop, REGISTER_STATUS, value);
+        if (value[3:2] != 2'b01)
+          board.fail($sformatf("partition at hop %0d status %h while memory BIST runs", hop, value));
+      end
+      while (board.cycle - start < 9000)
+        @(posedge clk);
     end
     wait_status(STATUS_DONE, 1, 400, "memory BIST done");
     if (board.cycle - start < 10240)
@@ -1129,11 +1159,14 @@ module lzs_tb;
     wait_drained(20000, "zeros reloaded");
     expect_reloaded(reloaded, "history of zeros");
 
-    // Periods 1 to 12 starting at every byte of a beat, on tunnels at different positions
+    // Periods 1 to 12 starting at every byte of a beat, on tunnels at different positions, with the output
+    // mostly held
+    u_sink.ready_percent = 30;
     for (int period = 1; period <= 12; period++)
       for (int alignment = 0; alignment < 8; alignment++)
         void'(add_job(10 + (period + alignment) % 8, periodic_data(alignment, period, alignment + 8 * period + 24)));
     wait_drained(40000, "repeat periods");
+    u_sink.ready_percent = 90;
 
     // Generation wrap: sixteen tunnels in strict turn on eight engines, each job sent after the tunnel's last
     // one has left, load on almost every job, so each engine passes its 31st load. A phrase common to all jobs
