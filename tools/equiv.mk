@@ -7,7 +7,8 @@ THREADS ?= 4
 EQUIV_STAGE ?= place
 EQUIV_BUDGET ?= 1200
 EQUIV_THREADS ?= $(THREADS)
-EQUIV_RTL ?= rtl/lzs_pkg.sv $(filter-out rtl/lzs_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+# The sources that synthesis read, so that a flow run on other sources is checked against those
+EQUIV_RTL ?= $(or $(RTL),rtl/lzs_pkg.sv $(filter-out rtl/lzs_pkg.sv,$(sort $(wildcard rtl/*.sv))))
 
 EQUIV_PART_NETLIST ?= build/lzs_part/$(EQUIV_STAGE)/lzs_part.v
 EQUIV_PART_STAGES ?= build/lzs_part/synth/stages
@@ -38,9 +39,9 @@ equiv_space := $(subst ,, )
 equiv_list = $(subst $(equiv_space),$(equiv_comma) ,$(strip $(foreach item,$(1),'$(item)')))
 equiv_lib_flags = $(foreach lib,$(1),--lib $(lib))
 
-EQUIV_FILES = tools/equiv.mk tools/equiv_job.tmpl tools/equiv_netlist.py
-
-.PHONY: equiv-part equiv-top
+# Both checks run on every call, since a pass written for an overridden netlist must not stand for
+# the flow's own. build/equiv/<level>/pass only records the last pass.
+.PHONY: equiv-part equiv-top build/equiv/lzs_part/pass build/equiv/lzs_top/pass
 
 equiv-part: build/equiv/lzs_part/pass
 equiv-top: build/equiv/lzs_top/pass
@@ -74,8 +75,8 @@ define equiv_run
 	touch $$work/pass
 endef
 
-build/equiv/lzs_part/pass: $(EQUIV_PART_NETLIST) $(EQUIV_RTL) $(EQUIV_FILES)
+build/equiv/lzs_part/pass: $(EQUIV_PART_NETLIST)
 	$(call equiv_run,lzs_part,$(EQUIV_PART_NETLIST),$(EQUIV_PART_STAGES),$(EQUIV_PART_LIBS),$(EQUIV_PART_CLOCKS),,)
 
-build/equiv/lzs_top/pass: $(EQUIV_TOP_NETLIST) $(EQUIV_PART_VIEW) $(EQUIV_RTL) $(EQUIV_FILES)
+build/equiv/lzs_top/pass: $(EQUIV_TOP_NETLIST) $(EQUIV_PART_VIEW)
 	$(call equiv_run,lzs_top,$(EQUIV_TOP_NETLIST),$(EQUIV_TOP_STAGES),$(EQUIV_TOP_LIBS),$(EQUIV_TOP_CLOCKS),$(EQUIV_TOP_EDITS),$(EQUIV_PART_VIEW))
