@@ -45,6 +45,7 @@ step synth-part make synth-part
 step place-part make place-part
 step check-floorplan-part make check-floorplan-part
 step early-part make early-part
+step final-part make final-part
 step views-part make views-part
 step synth-top make synth-top
 step place-top make place-top
@@ -62,7 +63,7 @@ step check-swap-time make check-swap-time
 step checks-bad make checks-bad
 
 # Last netlist against the RTL
-step equiv-part make equiv-part
+step equiv-part make equiv-part EQUIV_STAGE=final
 step equiv-top make equiv-top
 
 for name in "${failures[@]}"; do
