@@ -10,7 +10,7 @@ SHELL := /bin/bash
 SIGNOFF ?= signoff
 LEVELS := lzs_part lzs_top
 
-.PHONY: ci model engine-check bench-part bench-top early signoff signoff-part signoff-top views clean
+.PHONY: ci model bench-part bench-top signoff signoff-part signoff-top views clean
 
 # What CI runs on every landing
 ci:
@@ -42,3 +42,21 @@ signoff-top: signoff-part final-top
 
 clean:
 	rm -rf build/lzs_part build/lzs_top build/signoff build/signoff-ci build/engine-check
+
+# Hand-off views of both routed levels under build/handoff: GDS, abstract LEF, Liberty and SPEF per corner,
+# the scan-inserted netlist with its chain definitions, and the SDC of every mode
+HANDOFF := build/handoff
+MODES := func shift capture mbist
+
+views: final-part final-top
+	for level in $(LEVELS); do \
+	  mkdir -p $(HANDOFF)/$$level; \
+	  cp build/$$level/final/$$level.gds build/$$level/final/$$level.v $(HANDOFF)/$$level/; \
+	  cp build/$$level/scan/chains.txt $(HANDOFF)/$$level/$$level.chains.txt; \
+	  for mode in $(MODES); do cp constraints/$$level.$$mode.sdc $(HANDOFF)/$$level/; done; \
+	  for corner in slow typ fast; do \
+	    FLOW_LEVEL=$$level FLOW_BUILD=build/$$level/final FLOW_THREADS=$(THREADS) FLOW_CORNER=$$corner \
+	      FLOW_HANDOFF=$(HANDOFF)/$$level $(PNR) -exit flow/handoff.tcl > $(HANDOFF)/$$level/$$corner.log 2>&1 \
+	      || { tail -20 $(HANDOFF)/$$level/$$corner.log; exit 1; }; \
+	  done; \
+	done
