@@ -5,7 +5,8 @@ Before any design work the plan was reviewed against the requirements by reviewe
 worked concrete cases through it and reported only faults they could show. The plan was then fixed. Findings
 DR-01 to DR-19 come from the first review of the plan, and DR-20 to DR-25 from a second reading of the plan
 and the requirements, in which nothing was run. Bench runs are those of the top-level testbench (``make bench-top``),
-engine-level runs those of ``make engine-check``, and the protocol models run with ``make model``.
+engine-level runs those of ``make engine-check``, and the protocol models run with ``make model``. Layout runs
+are those of the runs table, and sign-off checks are named as the sign-off command reports them.
 
 .. list-table::
    :header-rows: 1
@@ -31,7 +32,8 @@ engine-level runs those of ``make engine-check``, and the protocol models run wi
      - serious
      - Heads are rebuilt as the history loads, two a cycle (positions 8w and 8w+4 of each word) in arrival
        order. The one load in 31 that sweeps skips it.
-     - bench ``swap`` (bit-exact, at least one match into the loaded history); engine-level ``rebuild``
+     - bench ``swap`` (bit-exact, at least one match into the loaded history); engine-level ``rebuild`` and
+       ``seam`` (full histories whose newest byte starts a word)
    * - DR-03
      - MBIST started over live traffic switched the BIST enables during accesses, against the macro's data sheet,
        and left tunnel state and heads that the resident table still trusted, so later jobs were rejected or
@@ -110,38 +112,43 @@ engine-level runs those of ``make engine-check``, and the protocol models run wi
      - minor
      - None needed: the candidate lies inside valid history and is checked byte by byte, and the reference model
        aliases the same way.
-     - bench ``directed`` (4,957-byte job); engine-level ``long``
+     - bench ``directed`` (a 4,306-byte job that repeats a 2,053-byte block); engine-level ``long``
    * - DR-14
      - A lockup latch clocked from the ``scan_clk_top`` pin had no clock in ``func`` and ``mbist``, which left an
        unconstrained endpoint.
      - minor
      - The latch is clocked from the top's muxed core clock.
-     - early sign-off of the top (constrained check in every mode)
+     - early sign-off of the top at run R03 (``make early-top``), whose constrained check passes in every
+       mode
    * - DR-15
      - 1,400 + 80 + 1,400 um exceeded the 2,810 um die, and no 1.2 mm2 partition shape fitted beside a 480 um
        street.
      - serious
-     - The outline follows from its parts: partitions of about 1,350 x 900 um, a 440 um street, spines of 140 and
-       50 um, a die of about 2,850 x 2,280 um (6.5 mm2, 3% over the estimate).
-     - first placement of both levels and the floorplan check (runs R02)
+     - The outline follows from its parts. The flow solves the partition's outline from its cell area and the
+       die's 1.25:1 aspect (specification, section Floorplan).
+     - run R03 (die at 1.25:1) and the floorplan check of both placed levels (``make check-floorplan-part``,
+       ``make check-floorplan-top``)
    * - DR-16
      - At the slow corner the SRAM inputs need 0.85 to 0.98 ns of hold. About 280 functional and as many BIST
        inputs per partition, one delay cell each, came to about 10,800 um2 against the 2% limit of about 8,400.
      - serious
      - SRAM clock pins on an early branch about 0.8 ns ahead at the slow corner, and each partition's ``clk``
        driven early by its insertion delay. This also widens the SRAM read margin.
-     - hold-buffer area check of each routed level
+     - ``make check-hold-area``: the routed partition of run R03 passes at 0.06% of its cell area. The top has
+       not been routed yet, so its half of the check has not run.
    * - DR-17
      - 128-bit AXI4 needs about 380 wires, and an 80 um spine offers about 356 vertical tracks at full use.
      - serious
      - The AXI spine is about 140 um wide (about 620 tracks).
-     - global route of the top with no overflow in the spine (not yet run)
+     - global route of the top with no overflow in the spine. Not run yet: run R03 takes the top only to
+       placement.
    * - DR-18
      - Shift-mode IR drop had no measurement in the plan.
      - minor
      - A second sign-off configuration of each level sets the power mode to ``shift`` with the bench's shift run
        as its activity; the scan ports are in the RTL, so the bench drives them.
-     - sign-off of the shift configurations at both levels; bench ``shift``
+     - sign-off of the shift configurations of both levels, which has not run yet; bench ``shift`` gives
+       their activity
    * - DR-19
      - The partition is fed through its TopMetal1 pins over its whole area and drops about 0.1%, while the top
        carries about 0.3 W from six point taps on TopMetal1 alone and drops about 1%. An even 0.8/0.8 split put the
@@ -149,7 +156,8 @@ engine-level runs those of ``make engine-check``, and the protocol models run wi
      - minor
      - 0.3% in the partition and 1.3% in the top (1.6% at the measured peak is 2% at 1.25 times it). The top
        keeps at least 20% of TopMetal1 per rail over the partitions.
-     - sign-off ``ir`` at both levels, with the six taps as the top's sources; bench ``workload`` for the peak
+     - sign-off ``ir`` with bench ``workload`` as the peak. The partition passes it in the sign-off run at
+       run R03's commit. The top's, with the six taps as its sources, has not run yet.
    * - DR-20
      - A swap reads tunnel A out and loads tunnel B in one engine RAM. When A's oldest word is 0 and B's is 1, the
        first step reads A's word 0 and writes B's first beat into word 1 before A's word 1 is read, so A is
@@ -194,5 +202,5 @@ engine-level runs those of ``make engine-check``, and the protocol models run wi
        every candidate is checked, but it no longer matches the reference model.
      - minor
      - When both positions hash alike, the 8w write is suppressed and only 8w+4 is written.
-     - engine-level ``rebuild`` (2,088 suppressed writes against the model); wrapper assertion on two writes to
+     - engine-level ``rebuild`` (suppressed writes compared with the model); wrapper assertion on two writes to
        one address
