@@ -14,41 +14,6 @@ for waiting jobs, the history swap unit, the output merger, the control ring nod
 Ports and registers are listed in the interface document, and the integration notes give what the chip must
 provide.
 
-.. list-table:: Main figures
-   :header-rows: 1
-   :widths: 40 30 30
-
-   * - item
-     - value
-     - where it comes from
-   * - core clock ``clk``
-     - 8.0 ns
-     - byte rate of a 1 Gb/s port
-   * - engines
-     - 8 (4 partitions x 2)
-     - sizing parameter ``ENGINES_PER_PART`` = 2, accepted 1 to 2
-   * - tunnels
-     - 512
-     - 9-bit tunnel number
-   * - history per tunnel
-     - 2,048 bytes
-     - 11-bit positions
-   * - cells (plan)
-     - 26,000 per partition, 20,000 in the top, about 124,000
-     - requirements
-   * - SRAMs
-     - 6 per partition, 4 in the top, 28 in all
-     - section Memories
-   * - throughput
-     - 8 bytes a cycle on 2,048-byte jobs, goal 7,960 bytes per 1,000 cycles
-     - section Throughput
-   * - latency
-     - 13 cycles, byte to token register
-     - section Pipeline and latency
-   * - history swap
-     - 300 cycles
-     - section History swap
-
 Job flow
 --------
 
@@ -70,9 +35,25 @@ all 512 tunnels in the tunnel-state RAM. A first beat whose tunnel is resident, 
 nor reserved, and that has no job of its tunnel parked, takes the fast path: it is sequence-checked against the
 resident row and goes down its engine's lane in the next cycle. Every other job is parked. Its descriptor
 (tunnel, sequence number, length, parked beats) waits in age order, and its beats are written into the
-descriptor RAM, which holds 8 regions of 32 beats, so beats of resident tunnels pass them. A small sequencer then
-checks the parked job's sequence number, finds it an engine and drains its beats into the engine once the load
-has ended.
+descriptor RAM, which holds 8 regions of 32 beats, so beats of resident tunnels pass them. A small sequencer
+(the only user of the tunnel-state RAM, one operation at a time) then checks the parked job's sequence number
+and finds it an engine, and its beats drain into the engine once the load has ended.
+
+For example, a job of tunnel 7, which is not resident and has no write-back pending, arrives while an engine
+is idle, no other job waits for an engine and nothing older of tunnel 7 is parked. The sequencer checks it and
+swaps it in by one operation: it binds the engine, reads tunnel 7's state word once, and sends the swap request
+as the word leaves the RAM, 5 cycles after the job's first beat. The
+check only decides whether the bound descriptor then carries the job or its error record, so a rejected job of a
+non-resident tunnel may still cause a load. A drain may issue in the cycle of ``load_done``, and the first
+parked beat reaches the engine 3 cycles later. Once every parked beat of the job has drained, its later beats
+pass straight from the dispatcher to the lane and skip the RAM, and a beat is parked again only when the engine
+has no credit.
+
+The descriptor RAM has one port, and a park write normally takes it first. While a bound job has parked beats
+and its engine has two beats or fewer queued (lane credits at least ``IN_BUFFER_BEATS - 2``, seen a cycle late),
+a beat that would be parked waits in the input register instead, so the drain gets the port and a swapped-in
+tunnel catches up without starving its engine. ``in_ready`` can fall for this reason, besides a missing lane
+credit, no free descriptor and a full park region.
 
 A job that needs an engine takes the least recently used idle engine. An engine is idle when no job of its
 tunnel is in flight (first beat sent, ``job_left`` not yet seen), no fast-path job is open on it, no descriptor
@@ -115,8 +96,7 @@ heads are one 512x16 RAM: entry ``h`` holds ``{gen[4:0], pos[10:0]}``. Port A of
 history and, in its free cycles, prefetches words for match extension. Port B reads the candidate words of every
 byte. Candidate bytes less than 16 positions back come from the engine's 16-byte recent-byte register, and so
 does every byte of the word that port A writes in a cycle, because the RAMs have no same-address conflict
-handling.
-The history wrapper asserts in simulation that port B never reads the word port A writes, and that the two ports
+handling. The history wrapper asserts in simulation that port B never reads the word port A writes, and that the two ports
 never write one address.
 
 Compression rules
@@ -158,10 +138,15 @@ A job of ``n`` bytes ``b[0..n-1]`` starts with ``P0 = P`` and ``L0 = L``, and by
 
 Loads. Every placement of a tunnel on an engine is a load, the first after reset and a load of an empty history
 included. If ``gen`` is 31, every head is swept to 0 (256 cycles, both ports), ``gen`` becomes 1, and this load
-has no rebuild. Otherwise ``gen`` advances by one, and the heads are rebuilt as the history arrives: for each
-loaded 64-bit word ``w``, in arrival order, the positions ``q = 8w`` and then ``q = 8w+4`` get
-``heads[H(hist[q], hist[q+1])] := {gen, q}`` when ``2 <= age(q) <= L``, with ``age(q) = (P - q) mod 2048`` taken
-in 1 to 2,048. The newest pair ``(P-1, P)`` therefore gets no head, just as a job's last byte gets none. When both
+has no rebuild. Otherwise ``gen`` advances by one, and the heads are rebuilt as the history arrives. The history
+arrives in whole 16-byte blocks, starting with the block of the oldest valid byte (``P - L``), upward with wrap,
+each block once, the low 64-bit word of a block first. For each loaded word ``w`` the positions ``q = 8w`` and
+then ``q = 8w+4`` get ``heads[H(hist[q], hist[q+1])] := {gen, q}`` when ``2 <= age(q) <= L``, with
+``age(q) = (P - q) mod 2048`` taken in 1 to 2,048. The newest byte's pair ``(P-1, P)`` therefore never gets a
+head, just as a job's last byte gets none. This matters when ``L = 2048``: the pair would then reach across the
+ring seam from the newest byte to the oldest. Note that with ``L = 2048`` and ``P`` not a multiple of 16 the
+first block holds the newest bytes too, so they are rebuilt first and older positions may later overwrite their
+heads. When both
 positions of a word hash to the same head, only ``8w+4`` is written, so the two ports never write one heads
 address in a cycle. A load whose AXI read fails ends with ``swap_error``: the engine sets ``L := 0`` and advances
 the generation once more (with the sweep rule). After a reset every engine sweeps, ``gen`` is 1, and every tunnel
@@ -222,11 +207,16 @@ Latency counting rule. The engine takes one byte a cycle, so byte ``k`` of a bea
 ``k``. Each byte is therefore counted from its beat's acceptance on ``in_*`` plus ``k``, the cycle in which it
 would enter without contention. A byte that ends a literal or a match must reach the token register at most 13
 cycles after that. No contention means that the engine is idle when the job's first beat arrives and its token
-credits are free. Back-to-back jobs on one engine add one cycle per job, because the end marker takes a token
-cycle. The packer and the output merger come after the count. For example, a one-beat job ``ABCDEFGH`` accepted
-in cycle 100 has byte ``E`` (``k = 4``) counted from cycle 104, and its literal must be in the token register by
-cycle 117. The engine-level check measures 11 cycles for every byte, so the table leaves two cycles of margin
-(one of them because a match ends one cycle after its last byte).
+credits are free. The packer and the output merger come after the count. For example, a one-beat job
+``ABCDEFGH`` accepted in cycle 100 has byte ``E`` (``k = 4``) counted from cycle 104, and its literal must be in
+the token register by cycle 117. The engine-level run ``latency`` measures 11 cycles for every byte, so the table
+leaves two cycles of margin (one of them because a match ends one cycle after its last byte).
+
+Job boundaries cost no cycle on compressible data. When the next job's first byte is already waiting, its slot
+also closes the previous job, and the previous job's end marker waits a cycle in a skid register behind the
+token register. While the skid is full, later tokens are one cycle late. A job takes a separate end slot of one
+cycle only when no next byte waits, when the skid is still full, or on incompressible data, where every cycle
+has a token of its own.
 
 Throughput
 ----------
@@ -246,20 +236,24 @@ compresses, framing included, to 8/9 or less. The bounds for such jobs are:
      - 256 whole beats, no partial last beat
      - 8 bytes a cycle
    * - engine
-     - 2,048 byte cycles plus 1 end-marker cycle
-     - 8 x 2,048 / 2,049 = 7.996 bytes a cycle
+     - 2,048 byte cycles, closed by the next job's first byte
+     - 8 bytes a cycle
    * - output bus
      - at 8/9: at most 1,820 bytes with marker and padding, 228 words
-     - 8 x 228 = 1,824 words in 2,049 cycles, 89% of the output
+     - 8 x 228 = 1,824 words in 2,048 cycles, 89% of the output
    * - output, incompressible data
      - 2,048 x 9 + 9 bits = 2,306 bytes, 289 words
      - 64 / 9 bits: 7.09 bytes a cycle
 
-So 7,996 bytes per 1,000 cycles is the ceiling on this traffic, against the goal of 7,960 (0.45% margin, for the
-merger's round robin and the input rounds). The output limits the subsystem only when a job compresses to more
-than 2,049 bytes, one word per engine cycle. Short jobs cost more: a 41-byte job uses 48 bytes of input bus
-(85%), and a 64-byte job at exactly 8/9 needs 9 output words for its 8 input beats. Such traffic is outside the
-throughput target.
+So 8,000 bytes per 1,000 cycles is the ceiling on this traffic, against the goal of 7,960 (0.5% margin, for the
+merger's round robin and the input rounds). The engine-level run ``throughput`` takes 8,192 bytes in 8,201
+cycles, the 9 extra cycles being the pipeline's fill. The bench's run ``throughput`` measures at the output, over
+the rounds in which the tunnels finish their jobs, and reads 7,999 in the sign-off run at run R03's commit.
+
+The output limits the subsystem only when a job compresses to more than one word per engine cycle. Short jobs
+cost more: a 41-byte job uses 48 bytes of input bus (85%), and a 64-byte job at exactly 8/9 needs 9 output words
+for its 8 input beats. Incompressible data also costs its engine one end slot per job. Such traffic is outside
+the throughput target.
 
 History swap
 ------------
@@ -273,9 +267,8 @@ Tunnel ``T``'s history lives at ``{base[31:20], T[8:0], 11'b0}``, so a block nev
 
 Only whole 16-byte blocks that cover the valid range are moved. The first block is ``((P - L) mod 2048) / 16``
 and the count is ``ceil((((P - L) mod 16) + L) / 16)``, at most 128. Blocks go upward from the block of the
-oldest valid byte and wrap from 127 to 0, which takes a second burst. Each block moves once: with ``L = 2048`` and
-``P`` not a multiple of 16, the block holding ``P`` comes first, so its newest bytes are rebuilt first. An empty
-history moves nothing.
+oldest valid byte and wrap from 127 to 0, which takes a second burst. Each block moves once, in the order given
+for loads in section Engine, and an empty history moves nothing.
 
 Read-out before load. A and B share one engine RAM, each at its own positions, so A's word ``w`` must be read
 before B's word ``w`` is written. The read-out follows B's write order: it starts at B's first word when A holds
@@ -292,8 +285,8 @@ write-back gives ``wb_error`` and the dispatcher sets ``L := 0`` in the tunnel s
 again. The tunnel's next accepted job carries status 1, and a ring counter counts the failure once per load or
 write-back. An empty history is always safe, because every offset then points into the current job.
 
-Swap budget. The swap time is counted from the swap start (the engine idle and B's chip-memory copy current) to
-the first byte of B taken by the engine, and it must be at most 300 cycles. Chip memory is assumed to give the
+Swap budget. The swap time is counted from the swap start (the engine idle, B's job arrived and B's chip-memory
+copy current) to the first byte of B taken by the engine, and it must be at most 300 cycles. Chip memory is assumed to give the
 first read beat within 32 cycles of the address handshake and one beat a cycle after that. For B and A both full:
 
 .. list-table::
@@ -303,9 +296,9 @@ first read beat within 32 cycles of the address handshake and one beat a cycle a
    * - part
      - cycles
      - owner
-   * - swap start to request handshake
-     - 4
-     - dispatcher budget
+   * - swap start (job arrival, or the BRESP that makes B's copy current) to request handshake
+     - 5
+     - dispatcher
    * - request to first AR handshake
      - 3
      - swap unit
@@ -318,18 +311,22 @@ first read beat within 32 cycles of the address handshake and one beat a cycle a
    * - last beat to ``load_done``
      - 3
      - swap unit
-   * - ``load_done`` to the byte in the engine (lane register, partition input, engine buffer)
-     - 4
-     - dispatcher budget
+   * - ``load_done`` to the byte in the engine (drain issued in the ``load_done`` cycle, park RAM, lane
+       register, partition input register)
+     - 3
+     - dispatcher
    * - total
      - 300
      -
 
-The read-out of a full A ends after 256 + 7 + 4 = 267 cycles, inside the load. Both histories empty give
-``load_done`` 4 cycles after the request. The swap unit meets its 292 cycles. The dispatcher as built takes 11
-cycles from the job's arrival to the request (7 from the BRESP that makes B current) and 4 after ``load_done``,
-so the measured swap is 303 to 307 cycles. The dispatcher must start the request within 4 cycles of the swap
-start, which is open work.
+The swap unit's share is 292 = 3 + 32 + 254 + 3 cycles from request to ``load_done``, and the dispatcher's
+5 + 3. The read-out of a full A ends after 256 + 7 + 4 = 267 cycles, inside the load. Both histories empty give
+``load_done`` 4 cycles after the request.
+
+The budget has no margin. ``make check-swap-time`` runs the top's RTL against a chip memory at exactly the assumed
+latency and judges nine swaps after the setup loads. At commit 3605655 the eight swaps with both histories full
+take 300 cycles each and a swap of an empty history in 275. One more cycle of chip-memory latency, or of
+dispatcher delay, misses the target.
 
 A request with a non-empty A needs a free staging slot (two slots of 2 KB). The slot is freed the cycle after
 ``wb_done``. A write-back sends one W beat every two cycles, so it keeps pace with loads in steady state, but
@@ -449,8 +446,8 @@ bypassed, so the pins drive the resets. A core reset clears the configuration to
 history (every tunnel empty and unsynchronized), clears the resident table, the open-jobs table and the
 descriptors, and sweeps the heads (256 cycles) and the tunnel-state RAM (512 cycles). Until the sweep ends and the
 ring sets the enable again, no port of the core domain accepts or offers a transfer. A ring reset alone clears
-only the ring's transport, handshakes and counters. It changes no configuration and traffic goes on. The
-interface document gives what every port does in each case. The source must resume at a job boundary after a
+the ring's transport, handshakes, counters and ring-side registers. It changes no configuration and traffic goes
+on. The interface document gives what every port does in each case. The source must resume at a job boundary after a
 core reset: jobs open at the reset are lost and give no output.
 
 .. list-table::
@@ -488,10 +485,9 @@ partitions, and every staggered edge lies in the first half of the 40 ns period,
 low phase covers. The latch is clocked from the top's muxed core clock, so it is timed in every mode. Scan is
 inserted after the floorplan and stitched by location after a first global placement.
 
-Chain lengths follow from the flop counts. At run R02 the partition has 5,937 flops, 8 segments of 742 or 743,
-and the top 7,525 flops, 32 segments of 235 or 236. A full chain is then 978 to 980 flops with its
-lockup latch, so the chains agree to within 0.3%, well inside the 10% target. One scan load takes about 980
-shifts, 39 us at 25 MHz.
+Chain lengths follow from the flop counts, which the stitching step splits evenly. At run R03 the partition's 8
+chains hold 792 to 793 flops and the 32 full chains 1,008 to 1,010 (top segment, lockup latch and partition
+segment), 0.2% apart against the 10% target. One scan load takes about 1,010 shifts, 40 us at 25 MHz.
 
 MBIST. Each level has one controller (``lzs_mbist``) that runs March C- through the SRAMs' BIST ports at 125 MHz,
 twice over every word: through port A with background 0, then through port B (port A for a one-port RAM) with
@@ -517,39 +513,79 @@ acknowledge handshake on synchronized bits with the data held stable. Core event
 Floorplan
 ---------
 
-The top is a rectangle at 1.25:1. A horizontal street crosses the middle and holds the top's logic and four
-SRAMs: from west to east the input register, dispatcher and park with the tunnel-state and descriptor RAMs, then
-the swap unit with the staging RAMs, then the output merger. Partitions P0 and P2 sit above the street, P1 and P3
-below, each turned so that its pin edge faces the street. An AXI spine between P0 and P2 carries the AXI bus from
-the north edge down to the swap unit through a register slice, and a test spine between P1 and P3 brings ring,
-scan, clocks and resets up from the south edge. Every other channel is a plain channel of at most 25 um. The job
-input enters on the west edge, the output leaves on the east edge.
+The top is a rectangle at 1.25:1. Partitions P0 and P2 sit above a horizontal street and P1 and P3 below it, in
+two columns, each turned so that its pin edge faces the street. The street holds the top's logic and four SRAMs:
+from west to east the input register, the dispatcher and park with the tunnel-state and descriptor RAMs facing
+each other across the dispatcher channel, then the swap unit, and at the east end the two staging RAMs stacked
+with a 150 um channel between them for the output merger and the ``out_*`` pins. The job input enters on the west
+edge and the output leaves on the east edge. An AXI spine between P0 and P2 carries the AXI bus from the north
+edge down to the swap unit, and the channel between P1 and P3 brings ring, scan, clocks and resets up from the
+south edge. The edge channels are plain channels, and every plain channel is at most 25 um.
 
-Partition. Its cells are about 26,000 at about 16.2 um2 each, 0.42 mm2, and at 66% utilization (cell area over
-core area less SRAM area) they need 0.636 mm2. With 0.562 mm2 of SRAM that is 1.198 mm2, which a 1,350 x 900 um
-outline (1.215 mm2) holds with 1.4% for halos. Two 702.8 um history RAMs do not fit side by side in one row of
-that width with their halos, so they are never placed in one row. The SRAMs block
-Metal1 to Metal4, and Metal5 is the only signal layer over them, so every SRAM faces its pins toward its engine's
-logic, no two RAM strips close a vertical path between logic areas, and the head loop and the history reads stay
-inside one logic area. All pins are on the long edge toward the street.
+Channels. The street is as tall as the staging stack, 2 x 219.8 + 150 + 2 x 10 um of halo = 610 um. With the
+staging RAMs side by side in the street's middle (a 500 um street), they stood in front of partitions 2 and 3's
+pins and the top's global route overflowed. The AXI bus is about 380 wires. Metal2 and Metal4 give 140 / 0.48 =
+291 vertical tracks each and TopMetal1 about 40 more, so a 140 um spine has about 620 tracks and the bus uses 61%
+of them (an 80 um spine had 356 and was too narrow). The test signals need about 100 wires (64 scan data, five
+scan clocks, scan controls, 18 ring wires, clocks and resets), which the plan gave a 50 um spine. The partitions
+are one netlist and stand in two columns, so the south pair lies under the north pair and the test spine is
+140 um as well: a 50 um spine would shift the south row by 45 um and leave edge channels of 70 and 20 um. The
+edge channels are 24.5 um.
 
-Top. The width is two partitions and the AXI spine, 1,350 + 140 + 1,350 = 2,840 um, plus two edge channels of
-5 um: 2,850 um. The street is as tall as the two west RAMs facing each other across the dispatcher channel,
-191.3 + 118.8 um, plus a 100 um logic channel and halos: 440 um. The height is 900 + 440 + 900 = 2,240 um plus
-two edge channels of 20 um: 2,280 um. That is 2,850 x 2,280 um, 6.5 mm2 at 1.25:1, 3% over the 6.3 mm2
-estimate. The street's 1.254 mm2 holds the 0.545 mm2 of top SRAM and 0.709 mm2 for the top's 20,000 cells
-(0.33 mm2), 47%, which leaves room for the register slice and the partition pins' buffers.
+Partition. The four history RAMs are stacked 250 um off the east edge, engine 0 at the south, each facing its
+pins north into a band of logic of its own (about 100 um) that opens to both sides. Each heads RAM sits 20 um off
+the west edge at the height of its engine's history, pins up, so the head loop and the history reads stay in
+one logic area. Facing pairs of history RAMs overflowed their channel mouths in global routing (587 nets against
+374 tracks), which is why every RAM has its own band. The SRAMs block Metal1 to Metal4, Metal5 is the only
+signal layer over them, and Metal1 carries signals elsewhere. The pins are on the north edge, between x 20 and
+560 um at run R03, because the tunnel-state and descriptor RAMs close the street over the rest of partitions 0
+and 1's edge. The flow now spreads them to x 740 um.
 
-The AXI bus is about 380 wires. Metal2 and Metal4 give 140 / 0.48 = 291 vertical tracks each and TopMetal1
-about 40 more, so a 140 um spine has about 620 tracks and the bus uses 61% of them (an 80 um spine had 356 and was
-too narrow). The test spine needs about 100 wires (64 scan data, five scan clocks, scan controls, 18 ring wires,
-clocks and resets), which 50 um (about 220 tracks) carries at 45%. Because the partitions stand in two columns,
-the channel between P1 and P3 is as wide as the AXI spine above it, and the test signals use 50 um of it.
+Sizes. The die is two partitions wide and two high plus the spine, the street and the edge channels, so at
+1.25:1 a partition of height ``H`` is ``W = (1.25 (2H + 610 + 49) - 140 - 49) / 2 = 1.25 H + 317.4`` um wide. Its
+core must hold the six SRAMs and the cells at 66% after routing, with the cells grown from synthesis by scan
+flops, port buffers, the clock tree and repair. The flow solves ``H`` from the synthesized area:
 
-The outline is fixed from the first synthesis and placement. At run R02 the partition has 26,767 cells
-(0.478 mm2) and the top 34,747 (about 0.59 mm2, 74% over plan). The flow sizes the partition for a third of
-growth after synthesis (scan flops, tree and repair), which gives 1,350 x 1,157 um and a top of 2,850 x 2,793 um
-(1.02:1). Either the top's logic shrinks to its plan or the 1.25:1 outline moves. The runs record which.
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - plan
+     - run R03
+   * - partition cells (synthesized)
+     - 26,000, 0.42 mm2
+     - 20,243, 0.443 mm2
+   * - growth to routed cells
+     - not planned
+     - 1.33
+   * - partition core: SRAM + cells x growth / 0.66
+     - 1.198 mm2
+     - 1.455 mm2
+   * - partition outline (um)
+     - 1,350 x 900
+     - 1,527.24 x 967.68
+   * - street (um)
+     - 440
+     - 610
+   * - spines, AXI and test (um)
+     - 140 and 50
+     - 140 and 140
+   * - die (um)
+     - 2,850 x 2,280, 6.5 mm2
+     - 3,243.48 x 2,594.36, 8.41 mm2
+   * - top cells (synthesized)
+     - 20,000
+     - 36,800
+   * - cells in all
+     - about 124,000
+     - 117,772
+
+The R03 die is 33% over the 6.3 mm2 estimate of the requirements, because the partition's core is 21% larger
+than planned once growth after synthesis is counted, and the street grew for the staging RAMs. Its partition fills 65.7% of its free
+core at 1.33 times the synthesized cells, and its placed top takes 41.0% of the core left outside the
+partitions and SRAMs. The flow now sizes the partition for 1.37 times the synthesized cells, so the next run's
+outline moves with it.
 
 Power
 -----
@@ -566,11 +602,12 @@ IR budget. Static drop must stay within 2% per rail at 1.25 times the functional
 so that is 2% / 1.25 = 1.6% at the measured peak. The levels' drops add, and the budget is
 shared by where the drop arises: the partition is fed all over its area through its TopMetal1 pins and drops
 about 0.1% by estimate, while the top carries about 0.3 W from six point taps across half the die on TopMetal1
-alone, about 1% by estimate. So the partition gets 0.3% and the top 1.3%. At 1.2 V, 0.3 W is about 0.25 A per rail,
-about 42 mA per tap. The functional peak
-is the bench's workload run: eight engines on random data while the top swaps histories. The shift case is random
-fill at 25 MHz with the five staggered edges, signed off as a second configuration of each level with the power
-mode ``shift`` and the bench's shift run.
+alone, about 1% by estimate. So the partition gets 0.3% and the top 1.3%. At 1.2 V, 0.3 W is about 0.25 A per
+rail, about 42 mA per tap. The functional peak is the bench's workload run: eight engines on random data while
+the top swaps histories. The shift case is random fill at 25 MHz with the five staggered edges, signed off as a
+second configuration of each level with the power mode ``shift`` and the bench's shift run. The partition's
+static drop passes in the sign-off run at run R03's commit, with ideal supplies over its TopMetal1 pins. The
+top's drop has not been analysed yet.
 
 Clock tree
 ----------
@@ -579,13 +616,11 @@ At the slow corner the SRAMs need up to 0.98 ns of hold on their inputs, and the
 period. The SRAM clock pins therefore hang on an early branch, about 0.8 ns ahead of the flops at the slow corner.
 The early clock moves the RAM's capture ahead of the flops' launch, which covers most of the hold, and moves the
 RAM's output earlier, which adds 0.8 ns to every read margin above. Without it about 280 functional and 280 BIST
-inputs per partition need a delay cell each, about 10,800 um2 against a hold-buffer budget of about 8,400 um2 (2%
-of 0.42 mm2). With it, a first trial of the partition's tree and hold repair used 0.02% of the cell area; the
-routed figure is the hold-buffer check's. The hold-buffer budget is 2% of each level's cell area: about 8,400 um2
-in the partition and 6,600 um2 in the top at their planned sizes, or 9,550 um2 and 11,800 um2 at the cell areas of
-run R02. One delay cell is about 19 um2, so the partition's budget is about 500 delay cells. The top drives each
-partition's ``clk`` pin early by the insertion delay in the partition's timing view, so that the partition's
-flops line up with the top's.
+inputs per partition need a delay cell each, about 10,800 um2 against a hold-buffer budget of about 8,400 um2.
+The budget is 2% of each level's cell area, about 8,400 um2 in the partition and 6,600 um2 in the top at their
+planned sizes, and one delay cell is about 19 um2. With the early branch, the routed partition of run R03 has 44
+hold buffers of 336 um2, 0.06% of its 601,428 um2 of cells. The top drives each partition's ``clk`` pin early by
+the insertion delay in the partition's timing view, so that the partition's flops line up with the top's.
 
 Sign-off plan
 -------------
@@ -593,35 +628,83 @@ Sign-off plan
 Two levels, ``lzs_part`` and ``lzs_top``, each with its sign-off configuration that includes the locked limits,
 in modes ``func``, ``shift``, ``capture`` and ``mbist``, at the slow corner (1.08 V, 125 C) with 5% OCV and at the
 fast corner for hold. A second configuration of each level signs off the shift-mode IR drop. The partition is
-tested where it stands, by the top's testbench. The project's own scripts cover what the sign-off command does not
-measure:
+tested where it stands, by the top's testbench. ``make signoff`` rebuilds both levels and runs all four
+configurations. ``make ci`` runs on every landing: the sign-off checks of lock, design, bench and mutants at both
+levels, the engine-level and unit benches, the flow of the partition to GDS and of the top to placement, the
+floorplan check and early sign-off of both levels, the project's own checks below with each on its bad input
+(``make checks-bad``), and the equivalence of the last netlists with the RTL.
 
-.. list-table::
+.. list-table:: The project's own checks
    :header-rows: 1
-   :widths: 40 60
+   :widths: 28 34 38
 
    * - target
-     - check
+     - check (make target)
+     - state
    * - scan shift through every chain
-     - shift simulation of the stitched netlists at both levels
+     - shift simulation of the stitched netlists (``check-scan-part``, ``check-scan-top``)
+     - passes in ``make ci`` at run R03, on the placed netlists
    * - no unknown control output after reset
-     - four-state reset simulation of RTL and netlists
-   * - timing across the hierarchy
-     - flat timing of both routed netlists with both SPEFs, every mode and corner
-   * - utilization, channels, pin sides, macro orientation, layers
-     - floorplan check of each placed level
+     - four-state reset simulation of RTL and synthesized netlists (``check-reset-part``, ``check-reset-top``)
+     - passes in ``make ci`` at run R03
    * - 32 chains within 10%
-     - chain-length check of the definitions
+     - chain-length check of the definitions (``check-chain-lengths``)
+     - passes at run R03 (section Test)
+   * - utilization, channels, keep-outs, pin sides, macro orientation, chains, layers
+     - floorplan check of each placed level (``check-floorplan-part``, ``check-floorplan-top``)
+     - passes at run R03
    * - hold buffers under 2% of cell area per level
-     - hold-buffer area of each routed level
+     - hold-buffer area of each routed level (``check-hold-area``)
+     - partition passes at run R03 (section Clock tree); the top is not routed, so the check fails
+   * - timing across the hierarchy
+     - flat timing of both routed netlists with their SPEF, every mode, slow and fast (``check-flat-timing``)
+     - not run, and outside ``make ci``: the top is not routed
    * - 13-cycle latency, one-cycle head loop, one byte a cycle
-     - engine-level checks (runs ``latency``, ``head_loop``, ``throughput``)
+     - engine-level runs ``latency``, ``head_loop`` and ``throughput`` (``make engine-check``)
+     - pass in ``make ci`` at run R03
    * - 300-cycle swap
-     - swap-time harness at top level
+     - swap-time harness on the top's RTL (``check-swap-time``)
+     - passes at exactly 300 (section History swap)
    * - throughput on 2,048-byte jobs
-     - bench run ``throughput`` (figure ``bytes_per_kcycle``)
+     - bench run ``throughput``, figure ``bytes_per_kcycle``
+     - passes (section Throughput)
    * - protocol ownership, order, data, deadlock
      - protocol models (``make model``), outside CI
+     - pass (section Protocol models)
+
+Neither level has signed off. The one whole sign-off run so far is the partition's main configuration at run
+R03's commit. Its results:
+
+.. list-table:: Sign-off of ``lzs_part`` at commit 5a8a028
+   :header-rows: 1
+   :widths: 22 78
+
+   * - check
+     - result
+   * - design, size, equiv, placement, grid, routing, antenna, coverage, power, bench, macros, parasitics,
+       corners, rtl, ir
+     - pass
+   * - structure
+     - fail: ``scan_out[0]`` to ``[7]`` have drivers that can fight, because the RTL's tie-low of ``scan_out``
+       stays beside the stitched chain ends
+   * - drc, lvs
+     - error: no GDS file where the configuration looks for it
+   * - crossings
+     - fail: 26 crossings had no entry (both reset synchronizers, the ring counters' synchronizers and the held
+       result word of the status snapshot)
+   * - electrical
+     - fail: slew over the limit on 11 pins (2.679 ns against 2.507), capacitance on 7 pins (321.7 fF against 300),
+       and ``rst_n`` reaches logic without a port buffer
+   * - slack
+     - fail: setup in ``func`` at the slow corner -0.090 ns on 4 endpoints (input buffer count into a packer clock
+       gate), hold in ``shift`` and ``capture`` -0.82 ns slow and -0.37 ns fast on 25 chain links from ring-clock
+       flops into core-clock flops, and output hold on ``ring_out_data`` -0.47 ns
+
+The flow and constraints have changed since for the crossings, the port buffers, slew and load margins and hold
+in shift, and an ECO stage was added, but no sign-off run has checked them yet. The ``scan_out`` tie-low is still
+in the RTL. Not run at all: the top's clock tree, routing and sign-off, and the shift configurations of both
+levels. The sign-off's mutant scores (22 and 23 of 30 caught at top and partition, against 85%) stand in the list of
+open items.
 
 Protocol models
 ---------------
@@ -651,6 +734,10 @@ reset (1,299,328 states, 45 s). To finish in time it leaves out lane and token c
 the cycle it is sent), the descriptor RAM's drain pipe (one parked beat drains a cycle), more than one
 environment event per cycle (``load_done`` and ``wb_done`` never coincide), MBIST, and starvation, which needs
 five jobs and is checked in the message model.
+
+The pipeline model describes the dispatcher as it was first written. Three later changes are not in it: the
+fused check and swap of a job of a non-resident tunnel, the pass-through of a caught-up job's beats, and the
+drain's priority over new parked beats. The bench runs cover them, but no model has checked them.
 
 Both models check that a tunnel is resident in at most one engine and never with its write-back pending, that
 every job runs on the latest copy of its history or on an empty one after an error or reset, that status 1 goes
