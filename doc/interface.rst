@@ -355,7 +355,9 @@ full. The top stops taking beats only in these cases:
 
 * the beat's engine has no lane credit, because its input buffer is full,
 * a job that must wait for an engine finds none of the 8 job descriptors free,
-* the job's 32-beat region of the park is full, or a drain of parked beats holds the park RAM,
+* the job's 32-beat region of the park is full,
+* the beat would be parked while a waiting job drains into an engine that has two beats or fewer queued
+  (lane credits at least ``IN_BUFFER_BEATS - 2``), so that the drain takes the park RAM's one port,
 * the subsystem is disabled (CONTROL[0] is 0 or MBIST runs),
 * the tunnel-state sweep runs, after a core reset or MBIST.
 
@@ -763,7 +765,8 @@ below count from the cycle ``t`` in which a command is at the partition's pins.
        generation wraps (from 31 to 1) the heads are swept for 256 cycles from ``t+2`` instead of rebuilt.
    * - ``swap_write``
      - The word is in the history RAM at the end of ``t+1``, and the heads of positions ``8w`` and ``8w+4`` are
-       written at the end of ``t+2`` where both bytes of the pair lie in the valid history.
+       written at the end of ``t+2`` where ``2 <= age(q) <= L``, the specification's rebuild rule. With ``L`` =
+       2,048 the newest byte's pair, which would reach across the ring seam to the oldest byte, gets no head.
    * - ``swap_read``
      - ``swap_read_valid`` and ``swap_read_data`` in cycle ``t+4``. The data holds the tunnel's bytes at those
        positions, the newest ones taken from the engine's recent-byte register. Bytes outside the valid history
@@ -781,7 +784,9 @@ The partition relies on its user for the rest, and the top keeps every rule:
    win the RAM ports over the engine's own use, so in a job they would corrupt it.
 3. A word that must be read out is read at least one cycle before it is written, and never in the same cycle.
    The top reads every word at least two cycles ahead.
-4. Beats for the engine come only after ``swap_done``.
+4. Beats of the incoming tunnel never come before ``swap_start``, or they would be compressed against the
+   outgoing history. The engine holds beats that come earlier than ``swap_done`` in its input buffer until the
+   load ends. The top sends them only from its ``load_done``, so they reach the pins after ``swap_done``.
 5. No ``swap_start`` comes within 256 cycles after the partition's core reset ends, while the heads are swept. A
    load in that window still compresses correctly, but its heads are not rebuilt.
 
@@ -1121,7 +1126,11 @@ state that their order is free.
    * - A record held in the merger and engine words in the same cycle
      - The record goes first.
    * - A job whose tunnel is being loaded
-     - The job waits in the park and reaches the engine only after the load has ended.
+     - The job waits in the park. Its first parked beat may leave the park in the cycle of ``load_done`` and
+       reaches the engine 3 cycles later.
+   * - A beat of a job whose parked beats have all drained
+     - It goes straight down the lane when the engine has a credit, after every drained beat, and is parked
+       again when the engine has none.
    * - A job whose tunnel's write-back is outstanding
      - The tunnel is not loaded before the last write response. A failed write-back empties the history first,
        and the job then carries status 1.
@@ -1134,10 +1143,17 @@ state that their order is free.
      - Its parked beats are discarded, its later beats are dropped, and one record takes its place in the
        tunnel's order.
    * - A parked beat's write and a drain read on the descriptor RAM
-     - The write wins, and the drain uses the next cycle without a write.
+     - The write wins, and the drain uses the next cycle without a write. While a draining job's engine has two
+       beats or fewer queued, beats that would be parked wait in the input register, so the drain gets the port.
    * - Operations of the tunnel-state sequencer
      - One at a time, in this order of priority: the sweep, queued write-back errors, the sequence check of the
-       oldest parked job, the service of the oldest waiting job.
+       oldest parked job, the service of the oldest waiting job. A candidate it has acted on is withdrawn for
+       one cycle. A job of a tunnel that is not resident, with nothing older of its tunnel, no job waiting for
+       service, no write-back pending and an idle engine, is checked and swapped in by one operation, and the
+       swap request leaves 5 cycles after the job's first beat.
+   * - A sequence error on a job that the sequencer checks and swaps in by one operation
+     - The tunnel is loaded all the same, and the bound descriptor carries the job's record instead of the
+       job.
    * - The fast path and the sequencer on one resident row
      - Never in one cycle. A tunnel with any descriptor takes no fast path, and the engine the fast path targets
        is excluded from the sequencer's choice.
