@@ -21,9 +21,12 @@ proc block_insertion {library pin} {
   return $latest
 }
 
-proc drive_blocks {master pin clock root views} {
+proc drive_blocks {master pin clock root views buffer} {
   set block [ord::get_db_block]
+  set cell [[ord::get_db] findMaster $buffer]
+  set buffer_delay 0.15
   set delay_per_um 0.0006
+  set index 0
   set mean [mean_register_arrival $clock]
   set insertion [block_insertion $views/${master}_slow.lib $pin]
   set taps [clock_taps [[[[$block findInst $root] findITerm X] getNet] getName]]
@@ -38,21 +41,31 @@ proc drive_blocks {master pin clock root views} {
     set input [$driver findITerm A0]
     set pass [expr {[rise_arrival [get_pins "[$inst getName]/$pin"]] - [rise_arrival [get_pins "[$driver getName]/A0"]]}]
     set target [expr {$mean - $insertion - $pass}]
-    set best [list [expr {abs([rise_arrival [get_pins "[$driver getName]/A0"]] - $target)}] [$input getNet]]
+    set best [list [expr {abs([rise_arrival [get_pins "[$driver getName]/A0"]] - $target)}] [$input getNet] {}]
     set here [center_of $driver]
     foreach tap $taps {
       lassign $tap net time place
       set far [expr {(abs([lindex $place 0] - [lindex $here 0]) + abs([lindex $place 1] - [lindex $here 1])) / 1000.0}]
-      set cost [expr {abs($time + $far * $delay_per_um - $target)}]
+      set cost [expr {abs($time + $buffer_delay + $far * $delay_per_um - $target)}]
       if {$cost < [lindex $best 0]} {
-        set best [list $cost $net]
+        set best [list $cost $net $place]
       }
     }
-    set net [lindex $best 1]
+
+    # A tap of the tree feeds the mux through a buffer of its own beside the tap, so that the
+    # long wire to the mux loads that buffer and not the tree.
+    lassign $best cost net place
     if {$net ne [$input getNet]} {
+      set branch [odb::dbInst_create $block $cell "block_branch_$index"]
+      set branch_net [odb::dbNet_create $block "block_clock_$index"]
+      $branch setLocation [lindex $place 0] [lindex $place 1]
+      $branch setPlacementStatus PLACED
+      [$branch findITerm A] connect $net
+      [$branch findITerm X] connect $branch_net
       $input disconnect
-      $input connect $net
+      $input connect $branch_net
     }
+    incr index
     puts [format "block clock: %s/%s from %s, aimed at %.3f ns for an insertion of %.3f ns and registers at %.3f ns" \
       [$inst getName] $pin [$net getName] [expr {$target + $pass}] $insertion $mean]
   }

@@ -39,7 +39,7 @@ source $flow_dir/block_clocks.tcl
 set sram_target [hang_early $sram_clocks $sram_clock $sram_lead $early_buffer]
 trim_early $sram_clocks $sram_target
 foreach {master pin clock root} $block_clocks {
-  drive_blocks $master $pin $clock $root [lindex $blocks 1]
+  drive_blocks $master $pin $clock $root [lindex $blocks 1] $block_buffer
 }
 
 # Constraints again on the built tree, so that port delays count from the registers' mean arrival

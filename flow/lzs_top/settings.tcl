@@ -61,6 +61,7 @@ set cts_root_buffer sg13g2_buf_16
 set tree_roots {clk ring_clk scan_clk_top scan_clk_p0 scan_clk_p1 scan_clk_p2 scan_clk_p3
   u_core_clock_mux.u_cell u_ring_clock_mux.u_cell}
 set block_clocks {lzs_part clk clk u_core_clock_mux.u_cell}
+set block_buffer sg13g2_buf_8
 set early_buffer sg13g2_buf_4
 set sram_clock clk
 set sram_lead 0.8
