@@ -49,8 +49,9 @@ write strobes set, and never crosses a 4 KB boundary. Tunnel ``T`` owns the 2 KB
 must belong to the subsystem alone.
 
 The swap budget assumes that chip memory returns the first read beat within 32 cycles of the address handshake
-and can deliver one beat a cycle after that (the top takes one every two cycles). A slower memory makes swaps
-slower but never wrong. The top never reads a tunnel's block while a write-back of it is outstanding, so chip
+and can deliver one beat a cycle after that (the top takes one every two cycles). The budget has no margin, so
+every cycle of extra read latency adds a cycle to the 300-cycle swap. A slower memory makes swaps slower but
+never wrong. The top never reads a tunnel's block while a write-back of it is outstanding, so chip
 memory needs no ordering between its read and write channels. Any response other than OKAY empties that
 tunnel's history, marks its next job with status 1 and counts on the ring. The AXI slave must be reset together
 with the core domain (``rst_n``), because a core reset drops every transfer in flight.
@@ -58,29 +59,19 @@ with the core domain (``rst_n``), because a core reset drops every transfer in f
 Throughput
 ----------
 
-The target is 7,960 input bytes per 1,000 cycles with eight tunnels resident. The input bus carries 8 bytes a
-cycle and each engine takes one byte a cycle, so eight engines can at most match the bus. What the subsystem
-reaches depends on the framing, and the target holds for traffic that meets all three conditions below, which
-the throughput run uses:
-
-- Whole beats. A job of ``n`` bytes takes ``ceil(n / 8)`` beats, so a partial last beat wastes bus cycles (a
-  41-byte job uses 48 bytes of bus). Jobs of 2,048 bytes are 256 whole beats.
-- One token cycle per job. The end marker takes a cycle of its engine, so a 2,048-byte job takes 2,049 engine
-  cycles, and eight engines reach at most 8 x 2,048 / 2,049 = 7.996 bytes a cycle.
-- Output words. The output carries one 64-bit word a cycle for all eight engines, so a job must not produce more
-  output words than its engine takes cycles. A 2,048-byte job must compress to at most 2,049 bytes including the
-  9-bit end marker and the padding. Data that compresses to 8/9 or less (at most 1,820 bytes, 228 words) leaves
-  11% of the output free. Incompressible data (9 bits a byte) limits the subsystem to 64 / 9 = 7.1 bytes a
-  cycle.
+The target is 7,960 input bytes per 1,000 cycles with eight tunnels resident, which the specification derives.
+It holds for jobs of whole beats (a 41-byte job uses 48 bytes of bus) whose data compresses, framing included,
+to 8/9 or less, because the output carries one word a cycle for all eight engines. An engine closes a job with
+the first byte of the next one, so back-to-back jobs cost it no cycle. On incompressible data each job costs its
+engine one extra cycle for the end marker, and the output limits the subsystem to 64 / 9 = 7.1 bytes a cycle.
 
 Latency
 -------
 
 A byte that ends a literal or a match reaches its engine's token register at most 13 cycles after it could enter
 without contention: its beat's acceptance on ``in_*`` plus its index ``k`` in the beat. No contention means that
-the engine is idle when the job's first beat arrives and its token credits are free. Back-to-back jobs on one
-engine add one cycle per job for the end marker. The packer and the output merger come after this count, and a
-job waiting for a history swap adds the swap (at most 300 cycles).
+the engine is idle when the job's first beat arrives and its token credits are free. The packer and the output
+merger come after this count, and a job waiting for a history swap adds the swap.
 
 Clocks
 ------
@@ -123,26 +114,30 @@ together, and each is released through a synchronizer inside each level. In test
 and the pins drive the resets directly. A core reset disables the subsystem, discards every history, clears the
 resident table and sweeps the heads and the tunnel-state RAM, which takes 512 cycles. Until the ring sets the
 enable again, ``in_ready``, ``axi_rready`` and ``axi_bready`` stay low, and so do ``out_valid`` and the AXI
-valids. A ring reset alone clears only the ring's transport, handshakes and counters; it changes no
-configuration, and traffic goes on. The interface document lists every effect.
+valids. A CONTROL write that the core takes just before a core reset is applied again when the reset ends, so
+the ring master must not write CONTROL shortly before it asserts ``rst_n``. A ring reset alone clears the ring's
+transport, handshakes, counters and ring-side registers. It changes no configuration, and traffic goes on. The
+interface document lists every effect and its timing.
 
 Control ring and MBIST
 ----------------------
 
 The ring carries 8 data bits and a frame marker on ``ring_clk`` from ``ring_in_*`` through the top's node and the
 four partitions' nodes to ``ring_out_*``. A frame addresses a node by hop count: 0 for the top, 1 to 4 for
-partitions 0 to 3. After a core reset the ring must write the history base and then set the enable.
+partitions 0 to 3. After a core reset the ring must write the history base and then set the enable. The base
+must not change later, while any tunnel has history in chip memory, because later loads would read the new
+window as valid history.
 
 MBIST of all 28 SRAMs is started from the top's node, and only while the subsystem is disabled and idle. The
-status register shows whether a start was refused. A run takes 10,268 cycles plus the initialization (512
-cycles) and ends as a core reset does, so every tunnel is empty and unsynchronized afterwards.
+status register shows whether a start was refused. A run ends as a core reset does, so every tunnel is empty
+and unsynchronized afterwards. The interface document gives the procedure and its duration.
 
 Test
 ----
 
 There are 32 scan chains. Chain ``c`` runs from ``scan_in[c]`` through a segment of top flops, a lockup latch
-and a segment of partition ``c / 8`` to ``scan_out[c]``, about 980 flops each, all within 10% of each other. The
-chain definitions are written by the layout flow beside the netlist.
+and a segment of partition ``c / 8`` to ``scan_out[c]``. At run R03 they hold 1,008 to 1,010 flops each. The
+chain definitions are written by the layout flow and handed off beside the netlist.
 
 Power
 -----
@@ -151,13 +146,20 @@ The top's supply enters at six taps per rail from the chip's TopMetal2 grid, thr
 on the south edge. The top's signals route up to TopMetal1, and its grid uses Metal5, TopMetal1 and TopMetal2.
 Static IR drop is budgeted at 1.3% of the supply in the top and 0.3% in the partitions at the measured
 functional peak, which is 2% at 1.25 times that peak. The chip grid must deliver the taps within the rest of the
-chip's budget.
+chip's budget. The top's drop has not been analysed yet.
+
+Outline and pins
+----------------
+
+The top is a rectangle at 1.25:1, with the job input on the west edge, the output on the east edge, AXI on the
+north edge, and ring, scan, clocks and resets on the south edge. Its size follows from the partition's cell area
+and is given in the specification's section Floorplan, with the run that made it.
 
 Hand-off views
 --------------
 
-``make views`` builds, at both levels under ``build/``, the GDS, the abstract LEF, Liberty for the slow, typical
-and fast corners, the scan-inserted netlist with its chain definitions, SPEF for each corner and the SDC for each
-mode (``func``, ``shift``, ``capture``, ``mbist``). The figures these views carry are those of the last run in
-``runs/``, and the README says whether that run is signed off. Figures that rest on the SRAMs' data sheet alone
-are estimates.
+``make views`` builds both routed levels and collects under ``build/handoff``, per level, the GDS, the
+scan-inserted netlist with its chain definitions, the SDC of every mode (``func``, ``shift``, ``capture``,
+``mbist``), and for the slow, typical and fast corners the Liberty timing model and SPEF, with an abstract LEF.
+The top has not been routed yet, so its views do not exist, and neither level has signed off. Figures that rest
+on the SRAMs' data sheet alone are estimates.
