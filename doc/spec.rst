@@ -94,10 +94,10 @@ Each engine holds the history of its resident tunnel in two 256x32 RAMs (even an
 64-bit history word), so any two adjacent words, which an unaligned candidate needs, are read in one cycle. Its
 heads are one 512x16 RAM: entry ``h`` holds ``{gen[4:0], pos[10:0]}``. Port A of the history RAMs writes the
 history and, in its free cycles, prefetches words for match extension. Port B reads the candidate words of every
-byte. Candidate bytes less than 16 positions back come from the engine's 16-byte recent-byte register, and so
-does every byte of the word that port A writes in a cycle, because the RAMs have no same-address conflict
-handling. The history wrapper asserts in simulation that port B never reads the word port A writes, and that the two ports
-never write one address.
+byte. Candidate and match-source bytes less than 16 positions back come from the engine's 16-byte recent-byte
+register, and so does every byte of the word that port A writes in a cycle, because the RAMs have no
+same-address conflict handling. The history wrapper asserts in simulation that port B never reads the word port
+A writes, and that the two ports never write one address.
 
 Compression rules
 ~~~~~~~~~~~~~~~~~
@@ -412,8 +412,9 @@ SRAM clock pins 0.8 ns ahead of the flops (section Clock tree):
      - 0.72
      - 1.52
 
-These margins rest on the macros' data sheet figures and an assumed register setup, so they are estimates until
-sign-off timing reports them. They are why no logic may sit between a RAM output and its register.
+These margins rest on the macros' data sheet figures and an assumed register setup, so they are estimates. In
+the partition's sign-off run at run R03's commit every history and heads read met setup at the slow corner, and
+the top's RAM reads have not been signed off yet. They are why no logic may sit between a RAM output and its register.
 
 Clocks, resets and modes
 ------------------------
@@ -655,7 +656,7 @@ floorplan check and early sign-off of both levels, the project's own checks belo
      - passes at run R03
    * - hold buffers under 2% of cell area per level
      - hold-buffer area of each routed level (``check-hold-area``)
-     - partition passes at run R03 (section Clock tree); the top is not routed, so the check fails
+     - the partition passes at run R03 (section Clock tree). The top is not routed, so the check fails.
    * - timing across the hierarchy
      - flat timing of both routed netlists with their SPEF, every mode, slow and fast (``check-flat-timing``)
      - not run, and outside ``make ci``: the top is not routed
