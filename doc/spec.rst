@@ -413,8 +413,8 @@ SRAM clock pins 0.8 ns ahead of the flops (section Clock tree):
      - 1.52
 
 These margins rest on the macros' data sheet figures and an assumed register setup, so they are estimates. In
-the partition's sign-off run at run R03's commit every history and heads read met setup at the slow corner, and
-the top's RAM reads have not been signed off yet. They are why no logic may sit between a RAM output and its register.
+the partition's sign-off run at run R03's commit no RAM output failed setup at the slow corner, and the top's
+RAM reads have not been signed off yet. They are why no logic may sit between a RAM output and its register.
 
 Clocks, resets and modes
 ------------------------
@@ -697,8 +697,8 @@ R03's commit. Its results:
      - fail: slew over the limit on 11 pins (2.679 ns against 2.507), capacitance on 7 pins (321.7 fF against 300),
        and ``rst_n`` reaches logic without a port buffer
    * - slack
-     - fail: setup in ``func`` at the slow corner -0.090 ns on 4 endpoints (input buffer count into a packer clock
-       gate), hold in ``shift`` and ``capture`` -0.82 ns slow and -0.37 ns fast on 25 chain links from ring-clock
+     - fail: setup in ``func`` at the slow corner -0.090 ns on 4 endpoints (the input buffer's count into three
+       packer clock gates, and the head loop into a history RAM's read enable at -0.028 ns), hold in ``shift`` and ``capture`` -0.82 ns slow and -0.37 ns fast on 25 chain links from ring-clock
        flops into core-clock flops, and output hold on ``ring_out_data`` -0.47 ns
 
 The flow and constraints have changed since for the crossings, the port buffers, slew and load margins and hold
