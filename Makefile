@@ -60,3 +60,10 @@ views: final-part final-top
 	      || { tail -20 $(HANDOFF)/$$level/$$corner.log; exit 1; }; \
 	  done; \
 	done
+
+# Routed levels against the landing bars: no router violation, no negative slack in the final stage
+check-route-part: final-part
+	scripts/check_route.py lzs_part build/lzs_part
+
+check-route-top: final-top
+	scripts/check_route.py lzs_top build/lzs_top

@@ -46,6 +46,7 @@ step place-part make place-part
 step check-floorplan-part make check-floorplan-part
 step early-part make early-part
 step final-part make final-part
+step check-route-part make check-route-part
 step views-part make views-part
 step synth-top make synth-top
 step place-top make place-top
