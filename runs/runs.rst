@@ -17,4 +17,5 @@ R03    5a8a028    lzs_part    GDS          +0.197      0           +0.070       
 R03    5a8a028    lzs_top     placement    -0.030      -0.039      n/a          n/a         n/a    3243 x 2594    36,800
 =====  =========  ==========  ===========  ==========  ==========  ===========  ==========  =====  =============  ========
 
-Records: R02-first-placement.rst (R01 and R02), R03-outline-scan-partition-route.rst.
+Records: R02-first-placement.rst (R01 and R02), R03-outline-scan-partition-route.rst,
+R04-partition-signoff.rst (the first whole sign-off run of the partition, on R03's layout).
