@@ -31,7 +31,9 @@ Causes, and what followed:
 
 - structure: the RTL ties ``scan_out`` low, and the stitching connected each chain end beside the tie's
   buffer. The ECO stage now removes buffers that drive a net with no load.
-- drc and lvs could not run because the GDS stayed in the clean checkout's flow folder under another name.
+- drc and lvs could not run because the GDS merge stopped on the SRAMs' empty bit-cell cells without writing
+  the file and without an error status. The merge now lets those cells through, fails on any other cell
+  without a layout, and fails when it writes no file.
 - crossings: the ring and core synchronizers and both reset synchronizers are now listed in the partition's
   configuration.
 - shift-mode hold: in shift one scan clock drives both the ring tree and the core tree, whose insertion differs
