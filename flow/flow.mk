@@ -55,6 +55,7 @@ endef
 define merge_gds
 	FLOW_LEVEL=$(1) GDS_DEF=$(2)/$(1).def GDS_OUT=$(2)/$(1).gds GDS_EXTRA="$(3)" GDS_LEFS="$(4)" \
 	  klayout -b -r flow/gds.py > $(2)/gds.log 2>&1 || { tail -20 $(2)/gds.log; exit 1; }
+	test -s $(2)/$(1).gds || { echo "gds: no file $(2)/$(1).gds"; exit 1; }
 endef
 
 # Picture of a level
