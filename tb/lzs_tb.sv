@@ -823,6 +823,28 @@ module lzs_tb;
       end
     if (jobs != 16)
       board.fail($sformatf("partition job counters add up to %0d after a ring reset, 16 jobs ran since", jobs));
+
+    // Ring reset while the core is held in reset: the ring still serves frames, and the partitions' status
+    // copies, which no exchange with the core can refresh, read their reset value
+    #(period_ns * 0.37);
+    rst_n = 1'b0;
+    core_quiet = 1;
+    board.core_reset();
+    cycles(10);
+    ring_reset_at_rest();
+    ring_read(HOP_TOP, REGISTER_ID, value);
+    if (value != TOP_ID)
+      board.fail($sformatf("top node identifies as %h while the core is in reset", value));
+    for (int hop = 1; hop <= 4; hop++) begin
+      ring_read(hop, REGISTER_STATUS, value);
+      if (value != 0)
+        board.fail($sformatf("partition at hop %0d status %h after a ring reset with the core in reset", hop, value));
+    end
+    @(negedge clk);
+    rst_n = 1'b1;
+    configure();
+    add_random_jobs(8, 400);
+    wait_drained(20000, "traffic after both resets");
   endtask
 
   // Sequence errors and input-rule rejects
