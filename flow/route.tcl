@@ -21,7 +21,8 @@ detailed_placement
 global_route -start_incremental
 global_route -end_incremental
 
-detailed_route -output_drc $build/reports/route_drc.rpt -droute_end_iter 64 -verbose 1
+set limit [expr {[info exists route_time_limit] ? [list -droute_time_limit $route_time_limit] : {}}]
+detailed_route -output_drc $build/reports/route_drc.rpt -droute_end_iter 64 -verbose 1 {*}$limit
 
 # Timing on extracted wires, each round routed again
 set_extraction_rules_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules

@@ -42,7 +42,9 @@ set macro_strap_pitch 30.0
 # tree's root buffer in place of a port buffer.
 set electrical_margin 20
 set clock_ports {clk ring_clk scan_clk_top scan_clk_p0 scan_clk_p1 scan_clk_p2 scan_clk_p3}
-set place_density 0.70
+# The top's cells fill 41% of its free area, but packed to 70% in the street they left the
+# detailed router 1,600 shorts at the partitions' pins, so they spread wider.
+set place_density 0.55
 set repair_dont_use {sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdf* sg13g2_df* sg13g2_dl*}
 
 # Scan segments from scan_in to the lockup latches, stitched after the first global placement
@@ -76,8 +78,11 @@ set shift_constraints constraints/lzs_top.shift.sdc
 set routed_setup_margin 0.3
 
 # Only TopMetal1 crosses the partitions, whose views close the layers below it.
-set route_layers Metal2-TopMetal1
-set layer_adjustments {Metal2 0.3 Metal3 0.15 Metal4 0.05 Metal5 0.05 TopMetal1 0.05}
+set route_layers Metal1-TopMetal1
+# The detailed route of the top stalled at about 1,600 shorts at the partitions' pins; after this
+# long it stops, so the level still reaches its GDS, and the markers go to sign-off as a miss.
+set route_time_limit 2700
+set layer_adjustments {Metal1 0.3 Metal2 0.3 Metal3 0.15 Metal4 0.05 Metal5 0.05 TopMetal1 0.05}
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2}
 
 # Supply taps from the chip's grid, on the top's TopMetal2 straps nearest the north and south edges
