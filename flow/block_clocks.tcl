@@ -24,6 +24,8 @@ proc block_insertion {library pin} {
 proc drive_blocks {master pin clock root views buffer} {
   set block [ord::get_db_block]
   set cell [[ord::get_db] findMaster $buffer]
+  set delay_cell [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
+  set delay_tolerance 0.15
   set buffer_delay 0.15
   set delay_per_um 0.0006
   set index 0
@@ -68,6 +70,27 @@ proc drive_blocks {master pin clock root views buffer} {
     incr index
     puts [format "block clock: %s/%s from %s, aimed at %.3f ns for an insertion of %.3f ns and registers at %.3f ns" \
       [$inst getName] $pin [$net getName] [expr {$target + $pass}] $insertion $mean]
+
+    # Where no tap comes late enough, delay cells in front of the mux make up the rest.
+    set aim [expr {$target + $pass}]
+    for {set cells 0} {$cells < 8} {incr cells} {
+      estimate_parasitics -placement
+      set time [rise_arrival [get_pins "[$inst getName]/$pin"]]
+      if {$time > $aim - $delay_tolerance} break
+      set feed [$input getNet]
+      set delay [odb::dbInst_create $block $delay_cell "block_delay_${index}_$cells"]
+      set delayed [odb::dbNet_create $block "block_delayed_${index}_$cells"]
+      lassign [center_of $driver] x y
+      $delay setLocation $x $y
+      $delay setPlacementStatus PLACED
+      [$delay findITerm A] connect $feed
+      [$delay findITerm X] connect $delayed
+      $input disconnect
+      $input connect $delayed
+    }
+    if {$cells} {
+      puts [format "block clock: %s/%s delayed by %d cells to %.3f ns" [$inst getName] $pin $cells $time]
+    }
   }
 }
 

@@ -19,7 +19,7 @@ TOP_SDC = $(foreach mode,func shift capture mbist,constraints/lzs_top.$(mode).sd
 FLOW_COMMON = flow/common.tcl flow/die_plan.tcl
 PLACE_SCRIPTS = $(FLOW_COMMON) flow/floorplan.tcl flow/scan.tcl flow/grid.tcl flow/place.tcl \
   scripts/scan_swap.tcl scripts/scan_stitch.tcl
-ROUTE_SCRIPTS = $(FLOW_COMMON) flow/cts.tcl flow/early_branch.tcl flow/block_clocks.tcl flow/cts_shift.tcl flow/route.tcl $(PNR_HOOKS)
+ROUTE_SCRIPTS = $(FLOW_COMMON) flow/cts.tcl flow/early_branch.tcl flow/cts_shift.tcl flow/route.tcl $(PNR_HOOKS)
 PART_SETTINGS = flow/lzs_part/floorplan.tcl flow/lzs_part/grid.tcl flow/lzs_part/settings.tcl
 TOP_SETTINGS = flow/lzs_top/floorplan.tcl flow/lzs_top/grid.tcl flow/lzs_top/settings.tcl
 ECO_SCRIPTS = $(FLOW_COMMON) flow/eco_shift.tcl flow/eco.tcl $(PNR_HOOKS)
@@ -141,7 +141,7 @@ $(TOP)/place/lzs_top.def $(TOP)/place/lzs_top.odb $(TOP)/place/lzs_top.v &: $(TO
 	grep -h "worst slack\|tns" $(@D)/reports/place_wns.txt
 
 cts-top: $(TOP)/route/cts_shift.odb
-$(eval $(call stamp,$(TOP)/route/cts.sha,$(TOP)/place/lzs_top.odb $(ROUTE_SCRIPTS) $(TOP_SETTINGS) constraints/lzs_top.func.sdc constraints/lzs_top.shift.sdc $(TOP_VIEWS)))
+$(eval $(call stamp,$(TOP)/route/cts.sha,$(TOP)/place/lzs_top.odb $(ROUTE_SCRIPTS) flow/block_clocks.tcl $(TOP_SETTINGS) constraints/lzs_top.func.sdc constraints/lzs_top.shift.sdc $(TOP_VIEWS)))
 $(TOP)/route/cts.odb $(TOP)/route/cts_shift.odb &: $(TOP)/route/cts.sha
 	$(call run_stages,lzs_top,$(@D),cts cts_shift)
 	grep -h "worst slack\|tns" $(@D)/reports/cts_wns.txt
