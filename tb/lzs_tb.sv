@@ -824,22 +824,26 @@ module lzs_tb;
     if (jobs != 16)
       board.fail($sformatf("partition job counters add up to %0d after a ring reset, 16 jobs ran since", jobs));
 
-    // Ring reset while the core is held in reset: the ring still serves frames, and the partitions' status
-    // copies, which no exchange with the core can refresh, read their reset value
+    // Ring resets while the core is held in reset: the ring still serves frames, and a partition's status
+    // read at once after each shows its reset value
     #(period_ns * 0.37);
     rst_n = 1'b0;
     core_quiet = 1;
     board.core_reset();
     cycles(10);
-    ring_reset_at_rest();
-    ring_read(HOP_TOP, REGISTER_ID, value);
-    if (value != TOP_ID)
-      board.fail($sformatf("top node identifies as %h while the core is in reset", value));
     for (int hop = 1; hop <= 4; hop++) begin
+      @(negedge ring_clk);
+      ring_rst_n = 1'b0;
+      repeat (2) @(negedge ring_clk);
+      ring_rst_n = 1'b1;
+      repeat (3) @(negedge ring_clk);
       ring_read(hop, REGISTER_STATUS, value);
       if (value != 0)
         board.fail($sformatf("partition at hop %0d status %h after a ring reset with the core in reset", hop, value));
     end
+    ring_read(HOP_TOP, REGISTER_ID, value);
+    if (value != TOP_ID)
+      board.fail($sformatf("top node identifies as %h while the core is in reset", value));
     @(negedge clk);
     rst_n = 1'b1;
     configure();
@@ -1103,11 +1107,14 @@ module lzs_tb;
       end
     if (jobs != expected_jobs)
       board.fail($sformatf("partition job counters add up to %0d, %0d jobs ran", jobs, expected_jobs));
-    for (int hop = 1; hop <= 4; hop++) begin
-      ring_read(hop, REGISTER_STATUS, value);
-      if (value[1:0] != 2'b00)
-        board.fail($sformatf("partition at hop %0d shows engines busy %b with no job", hop, value[1:0]));
-    end
+    // Idle partitions read the same status however the reads fall against their snapshots
+    for (int hop = 1; hop <= 4; hop++)
+      for (int gap = 0; gap < 6; gap++) begin
+        repeat (gap) @(negedge ring_clk);
+        ring_read(hop, REGISTER_STATUS, value);
+        if (value != 0)
+          board.fail($sformatf("partition at hop %0d status %h with no job and no memory BIST", hop, value));
+      end
 
     // Disabled and idle: memory BIST runs and ends with the reset initialization
     disable_traffic();
