@@ -4,16 +4,19 @@
 Usage: check_route.py LEVEL BUILD   (BUILD is build/LEVEL). Reads the router's logs of the route and ECO stages
 and the final stage's slack report; a missing file or figure fails.
 """
-import glob
+import os
 import re
 import sys
 
 level, build = sys.argv[1], sys.argv[2]
 failures = []
 
-# Router violations: the last count that the detailed router printed, over the route and ECO stages
+# Router violations: the last count that the detailed router printed, over the route and ECO stages in order
 counts = []
-for log in sorted(glob.glob(f"{build}/route/route.log")) + sorted(glob.glob(f"{build}/route/eco*.log")):
+for stage in ("route", "eco_shift", "eco"):
+    log = f"{build}/route/{stage}.log"
+    if not os.path.exists(log):
+        continue
     found = re.findall(r"DRT-0199\]\s+Number of violations = (\d+)", open(log).read())
     if found:
         counts.append((log, int(found[-1])))
