@@ -1225,6 +1225,11 @@ module lzs_tb;
     u_axi.latency_max = 32;
     u_axi.stall_percent = 10;
 
+    // Matches of over 2,000 bytes on every engine: the length code then needs more than 128 chunks of 15
+    for (int t = 0; t < ENGINE_COUNT; t++)
+      void'(add_job(20 + t, periodic_data(t, t + 1, 2500)));
+    wait_drained(20000, "long matches");
+
     // Over 4 KB: a block again 2,053 bytes later aliases to offset 5 in the heads
     block = random_data(2053);
     long_job = {block, block, compressible_data(200, 40)};
