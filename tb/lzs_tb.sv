@@ -1136,6 +1136,12 @@ module lzs_tb;
   task automatic test_shift();
     start_up();
     @(negedge clk);
+
+    // With stitched chains the shifted data passes through the output and AXI registers, so what leaves
+    // those ports in shift is chain contents, not words: the sink and the memory stop judging them, and the
+    // run ends in test mode rather than letting the scrambled state run functionally.
+    u_sink.watching = 0;
+    u_axi.watching = 0;
     scan_mode = 1'b1;
     scan_en = 1'b1;
     for (int period = 0; period < 200; period++) begin
@@ -1154,8 +1160,6 @@ module lzs_tb;
         board.fail($sformatf("outputs unknown in shift after %0d scan cycles", period + 1));
       #4;
     end
-    scan_en = 1'b0;
-    scan_mode = 1'b0;
   endtask
 
   // Repeat periods at every alignment, a job over 4 KB, loaded words of zeros

@@ -49,6 +49,7 @@ module lzs_tb_axi (
   // Settings from the test
   int latency_max = 32;
   int stall_percent = 20;
+  bit watching = 1;
   int gap_percent = 0;
   bit aw_hold = 0;
   bit w_hold = 0;
@@ -137,7 +138,7 @@ module lzs_tb_axi (
       ar_held <= 1'b0;
       aw_held <= 1'b0;
       w_held <= 1'b0;
-    end else if (board != null) begin
+    end else if (board != null && watching) begin
 
       // Requests held under back-pressure
       if (ar_held && (!arvalid || {araddr, arlen, arsize} != ar_last))

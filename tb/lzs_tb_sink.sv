@@ -18,8 +18,9 @@ module lzs_tb_sink (
   Board board;
   Random random;
 
-  // Settings from the test
+  // Settings from the test; watching is cleared while the chains shift
   int ready_percent = 100;
+  bit watching = 1;
 
   logic        held = 1'b0;
   logic [107:0] held_word = '0;
@@ -27,7 +28,7 @@ module lzs_tb_sink (
   initial out_ready = 1'b0;
 
   always @(posedge clk) begin
-    if (board != null) begin
+    if (board != null && watching) begin
 
       // A presented word stays until taken
       if (held && rst_n && (!out_valid || {out_data, out_tunnel, out_seq, out_bytes, out_last, out_status} != held_word))
