@@ -38,6 +38,10 @@ source $flow_dir/early_branch.tcl
 source $flow_dir/block_clocks.tcl
 set sram_target [hang_early $sram_clocks $sram_clock $sram_lead $early_buffer]
 trim_early $sram_clocks $sram_target
+source $flow_dir/tree_balance.tcl
+foreach {root clock reference} $balanced_trees {
+  balance_tree $root $clock $reference $tree_delay_cell 0.15
+}
 foreach {master pin clock root} $block_clocks {
   drive_blocks $master $pin $clock $root [lindex $blocks 1] $block_buffer
 }

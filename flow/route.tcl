@@ -23,10 +23,11 @@ global_route -end_incremental
 
 set limit [expr {[info exists route_time_limit] ? [list -droute_time_limit $route_time_limit] : {}}]
 detailed_route -output_drc $build/reports/route_drc.rpt -droute_end_iter 64 -verbose 1 {*}$limit
+save_stage route_detailed
 
-# Timing on extracted wires, each round routed again
+# Timing on extracted wires, each round routed again, within the same bound of time
 set_extraction_rules_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
-repair_on_extraction $routed_setup_margin $hold_margin
+repair_on_extraction $routed_setup_margin $hold_margin $limit
 
 # Fill, with no decap cells, whose Metal1 breaks spacing beside routed wires
 filler_placement $fill_cells

@@ -2,7 +2,10 @@
 
 # ECO on the routed database: sign-off at the maximum RC and the fast corner read setup, slew and
 # hold tighter than the flow's extraction at the slow corner (routed partition: -1.7 ps of setup,
-# -9 ps of hold at the fast corner, 2 pins 2% over the slew limit).
-set eco_setup_margin 0.4
-set eco_hold_margin 0.15
+# -9 ps of hold at the fast corner, 2 pins 2% over the slew limit; with margins of 0.4 and 0.15 ns
+# sign-off still read -8 ps of setup and -15 ps of hold). The slew limit is tightened to 80%
+# for the repair alone, since repair on extracted wires takes no margin where nothing fails.
+set eco_setup_margin 0.6
+set eco_hold_margin 0.25
 set eco_electrical_margin 30
+set eco_max_transition 2.0

@@ -62,6 +62,9 @@ set block_clocks {}
 set early_buffer sg13g2_buf_4
 set sram_clock clk
 set sram_lead 0.8
+# The ring tree is delayed to the core registers' mean at its root (root, clock, clock to match).
+set balanced_trees {ring_clk ring_clk clk}
+set tree_delay_cell sg13g2_dlygate4sd3_1
 set setup_margin 0.05
 set hold_margin 0.1
 set shift_constraints constraints/lzs_part.shift.sdc

@@ -67,6 +67,9 @@ set block_buffer sg13g2_buf_8
 set early_buffer sg13g2_buf_4
 set sram_clock clk
 set sram_lead 0.8
+# The ring tree is delayed to the core registers' mean at its root (root, clock, clock to match).
+set balanced_trees {u_ring_clock_mux.u_cell ring_clk clk}
+set tree_delay_cell sg13g2_dlygate4sd3_1
 set setup_margin 0.05
 set hold_margin 0.1
 set shift_constraints constraints/lzs_top.shift.sdc
@@ -80,8 +83,9 @@ set routed_setup_margin 0.3
 # Only TopMetal1 crosses the partitions, whose views close the layers below it.
 set route_layers Metal1-TopMetal1
 # The detailed route of the top stalled at about 1,600 shorts at the partitions' pins; after this
-# long it stops, so the level still reaches its GDS, and the markers go to sign-off as a miss.
-set route_time_limit 2700
+# long it stops, and so does each later round of routing, so the level still reaches its GDS, and
+# the markers go to sign-off as a miss.
+set route_time_limit 1800
 set layer_adjustments {Metal1 0.3 Metal2 0.3 Metal3 0.15 Metal4 0.05 Metal5 0.05 TopMetal1 0.05}
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2}
 
