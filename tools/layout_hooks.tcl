@@ -8,7 +8,9 @@ proc tree_options {} {
 
 # Timing, hold and electrical repair on extracted wires, each round routed again. Rounds are made
 # for any gain: on the partition the default rounds stopped at -0.79 ns, these met with 0.26 ns.
-proc repair_on_extraction {setup_margin hold_margin} {
+proc repair_on_extraction {setup_margin hold_margin {route_args {}}} {
+  set routing [expr {[llength $route_args] ? [list -route_args $route_args] : {}}]
   repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin -repair_args {-skip_pin_swap} \
-    -design_args [list -slew_margin $::electrical_margin -cap_margin $::electrical_margin] -all_gains -more_rounds -rounds 6
+    -design_args [list -slew_margin $::electrical_margin -cap_margin $::electrical_margin] -all_gains -more_rounds -rounds 6 \
+    {*}$routing
 }
