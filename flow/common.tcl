@@ -15,6 +15,9 @@ proc repair_on_extraction {setup_margin hold_margin {route_args {}}} {
   repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
   repair_timing -hold -hold_margin $hold_margin
 }
+if {![info exists ::repair_rounds]} {
+  set ::repair_rounds 6
+}
 if {[info exists ::env(FLOW_HOOKS)] && $::env(FLOW_HOOKS) ne ""} {
   source $::env(FLOW_HOOKS)
 }

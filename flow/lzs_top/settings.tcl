@@ -86,6 +86,7 @@ set route_layers Metal1-TopMetal1
 # long it stops, and so does each later round of routing, so the level still reaches its GDS, and
 # the markers go to sign-off as a miss.
 set route_time_limit 1800
+set repair_rounds 2
 set layer_adjustments {Metal1 0.3 Metal2 0.3 Metal3 0.15 Metal4 0.05 Metal5 0.05 TopMetal1 0.05}
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2}
 
