@@ -11,6 +11,6 @@ proc tree_options {} {
 proc repair_on_extraction {setup_margin hold_margin {route_args {}}} {
   set routing [expr {[llength $route_args] ? [list -route_args $route_args] : {}}]
   repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin -repair_args {-skip_pin_swap} \
-    -design_args [list -slew_margin $::electrical_margin -cap_margin $::electrical_margin] -all_gains -more_rounds -rounds 6 \
-    {*}$routing
+    -design_args [list -slew_margin $::electrical_margin -cap_margin $::electrical_margin] -all_gains \
+    {*}[expr {$::repair_rounds > 2 ? [list -more_rounds -rounds $::repair_rounds] : [list -rounds $::repair_rounds]}] {*}$routing
 }
