@@ -15,7 +15,7 @@ set_extraction_rules_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_pattern
 remove_fillers
 set ::electrical_margin $eco_electrical_margin
 set_max_transition $eco_max_transition [current_design]
-repair_on_extraction $eco_setup_margin $eco_hold_margin [expr {[info exists route_time_limit] ? [list -droute_time_limit $route_time_limit] : {}}]
+repair_on_extraction $eco_setup_margin $eco_hold_margin [expr {[info exists round_time_limit] ? [list -droute_time_limit $round_time_limit] : {}}]
 filler_placement $fill_cells
 global_connect
 check_placement -verbose

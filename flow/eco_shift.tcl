@@ -42,7 +42,7 @@ foreach net [[ord::get_db_block] getNets] {
 
 set ::electrical_margin $eco_electrical_margin
 set_max_transition $eco_max_transition [current_design]
-repair_on_extraction 0.0 $eco_hold_margin [expr {[info exists route_time_limit] ? [list -droute_time_limit $route_time_limit] : {}}]
+repair_on_extraction 0.0 $eco_hold_margin [expr {[info exists round_time_limit] ? [list -droute_time_limit $round_time_limit] : {}}]
 filler_placement $fill_cells
 global_connect
 check_placement -verbose

@@ -27,7 +27,7 @@ save_stage route_detailed
 
 # Timing on extracted wires, each round routed again, within the same bound of time
 set_extraction_rules_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
-repair_on_extraction $routed_setup_margin $hold_margin $limit
+repair_on_extraction $routed_setup_margin $hold_margin [expr {[info exists round_time_limit] ? [list -droute_time_limit $round_time_limit] : {}}]
 
 # Fill, with no decap cells, whose Metal1 breaks spacing beside routed wires
 filler_placement $fill_cells

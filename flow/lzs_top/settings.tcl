@@ -83,9 +83,10 @@ set routed_setup_margin 0.3
 # Only TopMetal1 crosses the partitions, whose views close the layers below it.
 set route_layers Metal1-TopMetal1
 # The detailed route of the top stalled at about 1,600 shorts at the partitions' pins; after this
-# long it stops, and so does each later round of routing, so the level still reaches its GDS, and
-# the markers go to sign-off as a miss.
+# long it stops, and each later round of routing after a shorter time, so the level still reaches
+# its GDS, and the markers go to sign-off as a miss.
 set route_time_limit 1800
+set round_time_limit 600
 set repair_rounds 2
 set layer_adjustments {Metal1 0.3 Metal2 0.3 Metal3 0.15 Metal4 0.05 Metal5 0.05 TopMetal1 0.05}
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2}
