@@ -40,6 +40,55 @@ foreach net [[ord::get_db_block] getNets] {
   odb::dbNet_destroy $net
 }
 
+# Metal1 beside the SRAMs. The technology view spaces a wire 0.18 um from a macro's edge, but the
+# rule deck asks 0.22 um of Metal1 beside a wide line over a parallel run of 1 um, so wires that
+# run along an SRAM's edge break M1.e. A Metal1 obstruction in a band round each SRAM keeps them
+# off, and the nets that have Metal1 in a band are routed again.
+set metal1 [[ord::get_db_tech] findLayer Metal1]
+set width [dbu $metal1_band]
+set bands {}
+foreach inst [instances_of RM_*] {
+  set box [$inst getBBox]
+  lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+  foreach band [list [list [expr {$x0 - $width}] $y1 [expr {$x1 + $width}] [expr {$y1 + $width}]] \
+                     [list [expr {$x0 - $width}] [expr {$y0 - $width}] [expr {$x1 + $width}] $y0] \
+                     [list [expr {$x0 - $width}] $y0 $x0 $y1] [list $x1 $y0 [expr {$x1 + $width}] $y1]] {
+    odb::dbObstruction_create [ord::get_db_block] $metal1 {*}$band
+    lappend bands $band
+  }
+}
+set decoder [odb::dbWireDecoder]
+set crossing {}
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net isSpecial] || [set wire [$net getWire]] eq "NULL"} continue
+  $decoder begin $wire
+  set inside 0
+  while {!$inside && [set opcode [$decoder next]] != 12} {
+    if {$opcode ni {0 4} || [[$decoder getLayer] getName] ne "Metal1"} continue
+    lassign [$decoder getPoint] x y
+    foreach band $bands {
+      lassign $band x0 y0 x1 y1
+      if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+        set inside 1
+        break
+      }
+    }
+  }
+  if {$inside} {
+    lappend crossing $net
+  }
+}
+puts "eco: [llength $crossing] nets with Metal1 beside an SRAM are routed again"
+if {[llength $crossing]} {
+  global_route -start_incremental
+  foreach net $crossing {
+    odb::dbWire_destroy [$net getWire]
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1 \
+    {*}[expr {[info exists round_time_limit] ? [list -droute_time_limit $round_time_limit] : {}}]
+}
+
 set ::electrical_margin $eco_electrical_margin
 set_max_transition $eco_max_transition [current_design]
 repair_on_extraction 0.0 $eco_hold_margin [expr {[info exists round_time_limit] ? [list -droute_time_limit $round_time_limit] : {}}]

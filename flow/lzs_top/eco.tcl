@@ -9,3 +9,5 @@ set eco_setup_margin 0.6
 set eco_hold_margin 0.25
 set eco_electrical_margin 30
 set eco_max_transition 2.0
+# Width of the Metal1 keep-off band round each SRAM, past the rule deck's 0.22 um
+set metal1_band 0.5
