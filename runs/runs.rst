@@ -15,7 +15,10 @@ R02    396b282    lzs_part    placement    +0.717      0           n/a          
 R02    396b282    lzs_top     placement    -0.099      -0.397      n/a          n/a         n/a    2850 x 2793    34,747
 R03    5a8a028    lzs_part    GDS          +0.197      0           +0.070       0           0      1527 x 968     20,243
 R03    5a8a028    lzs_top     placement    -0.030      -0.039      n/a          n/a         n/a    3243 x 2594    36,800
+R05    73f1a48    lzs_part    GDS          +0.644      0           +0.253       0           0      1541 x 979     20,341
+R05    73f1a48    lzs_top     placement    +0.480      0           n/a          n/a         n/a    3271 x 2617    37,727
 =====  =========  ==========  ===========  ==========  ==========  ===========  ==========  =====  =============  ========
 
 Records: R02-first-placement.rst (R01 and R02), R03-outline-scan-partition-route.rst,
-R04-partition-signoff.rst (the first whole sign-off run of the partition, on R03's layout).
+R04-partition-signoff.rst (the first whole sign-off run of the partition, on R03's layout),
+R05-landing.rst (the landing checks and the second sign-off run of the partition).
