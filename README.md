@@ -39,11 +39,13 @@ The design is not signed off. `signoff/pending` lists every open item with its f
 
 ## Building and testing
 
-The test command is `make ci`. It runs, in order: the sign-off command's lock, design and bench checks at
-both levels, the engine-level checks, the unit benches, the flow of both levels at full size as far as it
-reaches, the floorplan and scan check of each placed level, early sign-off of each placed level, and the
-equivalence of the last netlist with the RTL. A failing step that `signoff/pending` lists under its own name
-is counted as open.
+The test command is `make ci` (about 35 minutes). It runs, in order: the sign-off command's lock, design,
+bench and mutant checks at both levels, the engine-level checks, the unit benches, the flow at full size (the
+partition through routing and GDS, the top through placement), the floorplan and scan check of each placed
+level, early sign-off of each placed level, the routed partition's router violations and slack, the
+project's own reset, scan, chain-length and swap-time checks with their bad inputs, and the equivalence of each
+level's last netlist with the RTL. A failing step that `signoff/pending` lists under its own name is counted
+as open. `make signoff` needs the top routed, which is not finished yet.
 
 | target | what it does |
 |---|---|
