@@ -137,7 +137,7 @@ proc ports_like {patterns} {
 }
 
 proc place_io {} {
-  global street spine edge_x edge_y pin_layers_vertical pin_layers_horizontal axi_overhang
+  global street spine edge_x edge_y pin_layers_vertical pin_layers_horizontal
   set part [lindex [instances_of lzs_part] 0]
   set width [um [[$part getMaster] getWidth]]
   set height [um [[$part getMaster] getHeight]]
@@ -158,7 +158,7 @@ proc place_io {} {
   spread_pins [ports_like {out_*}] east $south $north $pin_layers_horizontal
 
   # AXI down the spine between partitions 0 and 2, ring, scan, clocks and resets up the one below
-  spread_pins [ports_like {axi_*}] north [expr {$spine_west - $axi_overhang}] [expr {$spine_east + $axi_overhang}] $pin_layers_vertical
+  spread_pins [ports_like {axi_*}] north [expr {$spine_west + 5.0}] [expr {$spine_east - 5.0}] $pin_layers_vertical
   set test [ports_like {ring_* scan_* clk rst_n ring_clk ring_rst_n}]
   spread_pins $test south [expr {$spine_west + 5.0}] [expr {$spine_east - 5.0}] $pin_layers_vertical
 }

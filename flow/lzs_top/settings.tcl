@@ -12,19 +12,16 @@ source $flow_dir/die_plan.tcl
 set core_margin 3.78
 set macro_halo 10.0
 
-# Pins by interface and edge. The 378 AXI pins on every track of the spine's 140 um left the
-# detailed router 470 shorts at the north edge, so they reach 60 um past the spine on each side,
-# over the edge channel above partitions 0 and 2, which carries them into the spine.
+# Pins by interface and edge
 set pin_layers_vertical {Metal2 Metal4}
 set pin_layers_horizontal {Metal3 Metal5}
-set axi_overhang 60.0
 
 # Floorplan and scan targets
 set channel_limit 25.0
 set pin_rules {
   {in_*} west {$street_south} {$street_north}
   {out_*} east {$street_south} {$street_north}
-  {axi_*} north {$spine_west - $axi_overhang} {$spine_east + $axi_overhang}
+  {axi_*} north {$spine_west} {$spine_east}
   {ring_* scan_* clk rst_n ring_clk ring_rst_n} south {$spine_west} {$spine_east}
 }
 set chains 32
