@@ -1,5 +1,5 @@
 # The project's own checks: four-state reset and scan shift in the simulator, flat timing in the
-# router, chain lengths, hold-buffer area and swap time, each with its bad input
+# router, chain lengths, hold-buffer area, the routed levels' floorplan targets and swap time
 
 CHECKS := build/checks
 CHECKS_THREADS ?= $(THREADS)
@@ -14,11 +14,13 @@ SCAN_PART_CHAINS ?= $(firstword $(wildcard build/lzs_part/$(SCAN_STAGE)/lzs_part
 SCAN_TOP_CHAINS ?= $(firstword $(wildcard build/lzs_top/$(SCAN_STAGE)/lzs_top.chains) build/lzs_top/scan/chains.txt)
 
 .PHONY: checks check-reset-part check-reset-top check-chain-lengths check-scan-part check-scan-top
-.PHONY: check-hold-area check-flat-timing check-swap-time
+.PHONY: check-hold-area check-hold-area-part check-hold-area-top check-flat-timing check-swap-time
+.PHONY: check-floorplan-final check-floorplan-final-part check-floorplan-final-top
 .PHONY: checks-bad check-reset-bad check-scan-bad check-chain-lengths-bad check-hold-area-bad check-swap-time-bad
+.PHONY: checks-bad-placed check-flat-timing-bad
 
 checks: check-reset-part check-reset-top check-chain-lengths check-scan-part check-scan-top check-hold-area \
-  check-flat-timing check-swap-time
+  check-flat-timing check-swap-time check-floorplan-final
 
 # One run of the simulator, judged by its exit and its PASS line
 # $(1) run name, $(2) words
@@ -112,10 +114,13 @@ HOLD_STAGE ?= final
 HOLD_LEF ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
 HOLD_AREA = python3 scripts/check_hold_area.py --lef $(HOLD_LEF)
 
-check-hold-area:
-	@$(HOLD_AREA) --level lzs_part --def build/lzs_part/$(HOLD_STAGE)/lzs_part.def; part=$$?; \
-	$(HOLD_AREA) --level lzs_top --def build/lzs_top/$(HOLD_STAGE)/lzs_top.def; top=$$?; \
-	exit $$((part | top))
+check-hold-area: check-hold-area-part check-hold-area-top
+
+check-hold-area-part: build/lzs_part/$(HOLD_STAGE)/lzs_part.def
+	@$(HOLD_AREA) --level lzs_part --def $<
+
+check-hold-area-top: build/lzs_top/$(HOLD_STAGE)/lzs_top.def
+	@$(HOLD_AREA) --level lzs_top --def $<
 
 # The placed partition with every small buffer turned into a delay cell
 check-hold-area-bad: build/lzs_part/place/lzs_part.def
@@ -124,28 +129,89 @@ check-hold-area-bad: build/lzs_part/place/lzs_part.def
 	! $(HOLD_AREA) --level lzs_part --def $(CHECKS)/lzs_part_delay_cells.def
 	@echo "PASS check-hold-area-bad: the check failed its bad input"
 
-# Flat timing across the hierarchy, one router session for each mode and corner
-FLAT_STAGE ?= final
+# Flat timing across the hierarchy on the hand-off views: both levels' netlists linked as one design,
+# each level's parasitics of the corner (the partition's read once for each of its four instances),
+# the top's constraints of the mode. One router session for each mode and corner, each judged on
+# setup and hold. A reader's warning on a parasitics file fails the run too, since a net that the
+# file names and the netlist lacks means the two come from different layouts, and so does a
+# constraint that the flat design cannot take, such as an exception that ends at a partition's pin.
 FLAT_MODES ?= func shift capture mbist
 FLAT_CORNERS ?= slow fast
-FLAT_TOP_NETLIST ?= build/lzs_top/$(FLAT_STAGE)/lzs_top.v
-FLAT_PART_NETLIST ?= build/lzs_part/$(FLAT_STAGE)/lzs_part.v
-FLAT_SPEF ?= build/$$level/$(FLAT_STAGE)/$${level}_$$corner.spef build/$$level/$(FLAT_STAGE)/$$level.spef
+HANDOFF ?= build/handoff
+FLAT_PART_DIR ?= $(HANDOFF)/lzs_part
+FLAT_TOP_DIR ?= $(HANDOFF)/lzs_top
+FLAT_REPORTS ?= $(CHECKS)/flat
+FLAT_INPUTS = $(FLAT_PART_DIR)/lzs_part.v $(FLAT_TOP_DIR)/lzs_top.v \
+  $(foreach corner,$(FLAT_CORNERS),$(FLAT_PART_DIR)/lzs_part_$(corner).spef $(FLAT_TOP_DIR)/lzs_top_$(corner).spef)
 
-check-flat-timing:
-	@mkdir -p $(CHECKS)/flat; failed=0; \
+# $(1) label, $(2) partition netlist, $(3) partition SPEF folder, $(4) top netlist, $(5) top SPEF folder
+define flat_timing
+	@mkdir -p $(FLAT_REPORTS); failed=0; \
 	for mode in $(FLAT_MODES); do \
 	  for corner in $(FLAT_CORNERS); do \
-	    log=$(CHECKS)/flat/$${mode}_$$corner.log; \
-	    level=lzs_top; top_spef="$(FLAT_SPEF)"; level=lzs_part; part_spef="$(FLAT_SPEF)"; \
-	    FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_PART_NETLIST=$(FLAT_PART_NETLIST) \
-	      FLAT_TOP_SPEF="$$top_spef" FLAT_PART_SPEF="$$part_spef" FLAT_REPORTS=$(CHECKS)/flat FLAT_THREADS=$(CHECKS_THREADS) \
-	      $(PNR) -exit scripts/check_flat_timing.tcl > $$log 2>&1 || failed=$$((failed + 1)); \
-	    grep -h -e '^PASS' -e '^FAIL' $$log || echo "FAIL flat timing $$mode/$$corner: no verdict, see $$log"; \
+	    log=$(FLAT_REPORTS)/$(1)_$${mode}_$$corner.log; \
+	    FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_PART_NETLIST=$(2) FLAT_PART_SPEF=$(3)/lzs_part_$$corner.spef \
+	      FLAT_TOP_NETLIST=$(4) FLAT_TOP_SPEF=$(5)/lzs_top_$$corner.spef FLAT_REPORTS=$(FLAT_REPORTS)/$(1) \
+	      FLAT_THREADS=$(CHECKS_THREADS) $(PNR) -exit scripts/check_flat_timing.tcl > $$log 2>&1; status=$$?; \
+	    warnings=$$(grep -c '^\[\(WARNING\|ERROR\)[^]]*\] .*\.spef' $$log); \
+	    unapplied=$$(grep -c '^\[\(WARNING\|ERROR\)[^]]*\] constraints/[^ ]*\.sdc line' $$log); \
+	    grep -h -e '^PASS' -e '^FAIL' $$log || { echo "FAIL flat timing $$mode/$$corner: no verdict, see $$log"; status=1; }; \
+	    if [ $$warnings -ne 0 ]; then echo "FAIL flat timing $$mode/$$corner: $$warnings warnings on the parasitics, see $$log"; status=1; fi; \
+	    if [ $$unapplied -ne 0 ]; then echo "FAIL flat timing $$mode/$$corner: $$unapplied constraints not applied in the flat design, see $$log"; status=1; fi; \
+	    [ $$status -eq 0 ] || failed=$$((failed + 1)); \
 	  done; \
 	done; \
-	if [ $$failed -ne 0 ]; then echo "FAIL flat timing: $$failed runs failed"; exit 1; fi; \
-	echo "PASS flat timing: every mode at every corner"
+	if [ $$failed -ne 0 ]; then echo "FAIL flat timing ($(1)): $$failed of $(words $(foreach mode,$(FLAT_MODES),$(FLAT_CORNERS))) runs failed"; exit 1; fi; \
+	echo "PASS flat timing ($(1)): every run of $(FLAT_MODES) at $(FLAT_CORNERS)"
+endef
+
+check-flat-timing: $(FLAT_INPUTS)
+	$(call flat_timing,routed,$(FLAT_PART_DIR)/lzs_part.v,$(FLAT_PART_DIR),$(FLAT_TOP_DIR)/lzs_top.v,$(FLAT_TOP_DIR))
+
+# Bad inputs: the partition's parasitics with every tenth net left out, a top netlist whose first
+# partition instance names a module that no file holds, and a missing parasitics file
+$(CHECKS)/flat_bad/lzs_part_slow.spef: $(FLAT_PART_DIR)/lzs_part_slow.spef
+	mkdir -p $(@D)
+	awk '/^\*D_NET/ { nets++; skip = nets % 10 == 0 } !skip { print } /^\*END/ { skip = 0 }' $< > $@
+
+$(CHECKS)/flat_bad/lzs_top.v: $(FLAT_TOP_DIR)/lzs_top.v
+	mkdir -p $(@D)
+	sed '0,/^ *lzs_part  *u_part0 /s//  lzs_part_missing u_part0 /' $< > $@
+	grep -q 'lzs_part_missing u_part0' $@
+
+# $(1) run name, $(2) what its failure must say, $(3) variables of the run
+define flat_timing_bad
+	@$(MAKE) --no-print-directory check-flat-timing-run FLAT_MODES=func FLAT_CORNERS=slow FLAT_RUN=$(1) $(3) \
+	  > $(CHECKS)/flat_bad/$(1).txt 2>&1; status=$$?; grep -h '^FAIL' $(CHECKS)/flat_bad/$(1).txt | head -3; \
+	if [ $$status -eq 0 ] || ! grep -q '^FAIL flat timing func/slow: .*$(2)' $(CHECKS)/flat_bad/$(1).txt; then \
+	  echo "FAIL check-flat-timing-bad: $(1) did not fail as it should, see $(CHECKS)/flat_bad/$(1).txt"; exit 1; fi
+endef
+
+check-flat-timing-bad: $(CHECKS)/flat_bad/lzs_part_slow.spef $(CHECKS)/flat_bad/lzs_top.v $(FLAT_INPUTS)
+	$(call flat_timing_bad,nets_missing,[1-9][0-9]* loaded drivers without parasitics,FLAT_RUN_PART_SPEF=$(CHECKS)/flat_bad)
+	$(call flat_timing_bad,instance_unlinked,do not link,FLAT_RUN_TOP_NETLIST=$(CHECKS)/flat_bad/lzs_top.v)
+	$(call flat_timing_bad,spef_missing,missing,FLAT_RUN_TOP_SPEF=$(CHECKS)/flat_bad)
+	@echo "PASS check-flat-timing-bad: the check failed parasitics with nets left out, an unlinked instance and a missing file"
+
+# One flat timing run on inputs given by variable
+FLAT_RUN ?= run
+FLAT_RUN_PART_NETLIST ?= $(FLAT_PART_DIR)/lzs_part.v
+FLAT_RUN_PART_SPEF ?= $(FLAT_PART_DIR)
+FLAT_RUN_TOP_NETLIST ?= $(FLAT_TOP_DIR)/lzs_top.v
+FLAT_RUN_TOP_SPEF ?= $(FLAT_TOP_DIR)
+.PHONY: check-flat-timing-run
+check-flat-timing-run:
+	$(call flat_timing,$(FLAT_RUN),$(FLAT_RUN_PART_NETLIST),$(FLAT_RUN_PART_SPEF),$(FLAT_RUN_TOP_NETLIST),$(FLAT_RUN_TOP_SPEF))
+
+# Utilization and plain channels of the routed levels, with the other floorplan and scan items
+check-floorplan-final: check-floorplan-final-part check-floorplan-final-top
+
+check-floorplan-final-part: build/lzs_part/final/lzs_part.def
+	FLOW_LEVEL=lzs_part FLOW_BUILD=build/lzs_part/final FLOW_THREADS=1 $(PNR) -exit scripts/check_floorplan.tcl
+
+check-floorplan-final-top: build/lzs_top/final/lzs_top.def
+	FLOW_LEVEL=lzs_top FLOW_BUILD=build/lzs_top/final FLOW_THREADS=1 FLOW_PART_CHAINS=$(SCAN_PART_CHAINS) \
+	  $(PNR) -exit scripts/check_floorplan.tcl
 
 # Swap time at the top, on the RTL, against chip memory at the latency the budget assumes
 SWAP_TIME = -f tb/checks/kit_top.f -f tb/checks/rtl.f tb/checks/swap_axi.sv tb/checks/swap_time_tb.sv --top swap_time_tb
@@ -157,4 +223,7 @@ check-swap-time:
 check-swap-time-bad:
 	$(call checks_sim_bad,swap_time_bad,$(SWAP_TIME) +swaps=2 +latency=64)
 
-checks-bad: check-reset-bad check-chain-lengths-bad check-scan-bad check-hold-area-bad check-swap-time-bad
+# Every check on its bad input; the first group needs the levels placed only, flat timing the routed top
+checks-bad: checks-bad-placed check-flat-timing-bad
+
+checks-bad-placed: check-reset-bad check-chain-lengths-bad check-scan-bad check-hold-area-bad check-swap-time-bad
