@@ -10,7 +10,8 @@ SHELL := /bin/bash
 SIGNOFF ?= signoff
 LEVELS := lzs_part lzs_top
 
-.PHONY: ci model bench-part bench-top signoff signoff-part signoff-top views clean
+.PHONY: ci model bench-part bench-top signoff signoff-all checks-final views handoff-part handoff-top clean
+.PHONY: signoff-lzs_part signoff-lzs_part_shift signoff-lzs_top signoff-lzs_top_shift
 
 # What CI runs on every landing
 ci:
@@ -29,37 +30,95 @@ bench-top:
 
 BENCH_CHECKS ?= lock,design,bench,mutants
 
-# Whole sign-off from a clean build
-signoff: signoff-part signoff-top
+# Whole sign-off from a clean checkout: both levels built to GDS, the sign-off command on every
+# configuration, the project's own checks on the routed levels and the hand-off views. It runs with
+# -k, so a failure stops only what depends on it, and every failure is listed at the end.
+SIGNOFF_CONFIGS := lzs_part lzs_part_shift lzs_top lzs_top_shift
+SIGNOFF_JOBS ?= $(THREADS)
 
-signoff-part: final-part views-part
-	$(SIGNOFF) run signoff/lzs_part.toml
-	$(SIGNOFF) run signoff/lzs_part_shift.toml
+signoff:
+	@$(MAKE) -k --no-print-directory signoff-all; status=$$?; \
+	echo "sign-off runs (build/signoff/<configuration>.log):"; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  printf '  %-16s %s\n' $$config "$$(tail -n 1 build/signoff/$$config.log 2>/dev/null || echo 'not run')"; \
+	done; \
+	exit $$status
 
-signoff-top: signoff-part final-top
-	$(SIGNOFF) run signoff/lzs_top.toml
-	$(SIGNOFF) run signoff/lzs_top_shift.toml
+signoff-all: $(addprefix signoff-,$(SIGNOFF_CONFIGS)) checks-final views
+
+# One configuration, with its log beside the folder that the run empties
+signoff-lzs_part signoff-lzs_part_shift: signoff-%: final-part views-part
+	@mkdir -p build/signoff
+	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) --out build/signoff/$* > build/signoff/$*.log 2>&1; \
+	status=$$?; tail -n 1 build/signoff/$*.log; exit $$status
+
+signoff-lzs_top signoff-lzs_top_shift: signoff-%: final-top
+	@mkdir -p build/signoff
+	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) --out build/signoff/$* > build/signoff/$*.log 2>&1; \
+	status=$$?; tail -n 1 build/signoff/$*.log; exit $$status
+
+# The project's own checks on the routed levels: netlists, chains, hold buffers, utilization and
+# channels of the final databases, and flat timing on the hand-off views
+checks-final: final-part final-top
+	$(MAKE) -k --no-print-directory checks SCAN_STAGE=final \
+	  CHECKS_PART_NETLIST=build/lzs_part/final/lzs_part.v CHECKS_TOP_NETLIST=build/lzs_top/final/lzs_top.v
 
 clean:
-	rm -rf build/lzs_part build/lzs_top build/signoff build/signoff-ci build/engine-check
+	rm -rf build/lzs_part build/lzs_top build/signoff build/signoff-ci build/engine-check build/handoff
 
-# Hand-off views of both routed levels under build/handoff: GDS, abstract LEF, Liberty and SPEF per corner,
-# the scan-inserted netlist with its chain definitions, and the SDC of every mode
-HANDOFF := build/handoff
+# Hand-off views of each routed level under build/handoff: GDS, abstract LEF, Liberty and SPEF of
+# each corner, the scan-inserted netlist with its chain definitions, and the SDC of every mode
+HANDOFF ?= build/handoff
+HANDOFF_CORNERS := slow typ fast
 MODES := func shift capture mbist
 
-views: final-part final-top
-	for level in $(LEVELS); do \
-	  mkdir -p $(HANDOFF)/$$level; \
-	  cp build/$$level/final/$$level.gds build/$$level/final/$$level.v $(HANDOFF)/$$level/; \
-	  cp build/$$level/scan/chains.txt $(HANDOFF)/$$level/$$level.chains.txt; \
-	  for mode in $(MODES); do cp constraints/$$level.$$mode.sdc $(HANDOFF)/$$level/; done; \
-	  for corner in slow typ fast; do \
-	    FLOW_LEVEL=$$level FLOW_BUILD=build/$$level/final FLOW_THREADS=$(THREADS) FLOW_CORNER=$$corner \
-	      FLOW_HANDOFF=$(HANDOFF)/$$level $(PNR) -exit flow/handoff.tcl > $(HANDOFF)/$$level/$$corner.log 2>&1 \
-	      || { tail -20 $(HANDOFF)/$$level/$$corner.log; exit 1; }; \
-	  done; \
-	done
+views: handoff-part handoff-top
+
+# $(1) level, $(2) its final folder, $(3) its chain definitions
+define handoff
+handoff-$(1:lzs_%=%): $(HANDOFF)/$(1)/$(1).gds $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1).chains \
+  $(foreach mode,$(MODES),$(HANDOFF)/$(1)/$(1).$(mode).sdc) \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).spef)
+
+$(HANDOFF)/$(1)/$(1).gds: $(2)/$(1).gds
+	mkdir -p $$(@D)
+	cp $$< $$@
+
+$(HANDOFF)/$(1)/$(1).v: $(2)/$(1).v
+	mkdir -p $$(@D)
+	cp $$< $$@
+
+# The definitions kept beside the final netlist, else those of the scan stage that the netlist comes from
+$(HANDOFF)/$(1)/$(1).chains: $(2)/$(1).v
+	mkdir -p $$(@D)
+	cp $$(firstword $$(wildcard $(2)/$(1).chains) $(3)) $$@
+
+$(HANDOFF)/$(1)/$(1).%.sdc: constraints/$(1).%.sdc
+	mkdir -p $$(@D)
+	cp $$< $$@
+
+# One router session a corner: with several corners loaded, every view takes the slow one's delays.
+# The slow session also writes the abstract.
+$(HANDOFF)/$(1)/$(1)_slow.spef $(HANDOFF)/$(1)/$(1)_slow.lib $(HANDOFF)/$(1)/$(1).lef &: $(2)/$(1).odb flow/handoff.tcl flow/common.tcl
+	$$(call handoff_corner,$(1),$(2),slow)
+
+$(HANDOFF)/$(1)/$(1)_typ.spef $(HANDOFF)/$(1)/$(1)_typ.lib &: $(2)/$(1).odb flow/handoff.tcl flow/common.tcl
+	$$(call handoff_corner,$(1),$(2),typ)
+
+$(HANDOFF)/$(1)/$(1)_fast.spef $(HANDOFF)/$(1)/$(1)_fast.lib &: $(2)/$(1).odb flow/handoff.tcl flow/common.tcl
+	$$(call handoff_corner,$(1),$(2),fast)
+endef
+
+# $(1) level, $(2) its final folder, $(3) corner
+define handoff_corner
+	mkdir -p $(HANDOFF)/$(1)
+	FLOW_LEVEL=$(1) FLOW_BUILD=$(2) FLOW_THREADS=$(THREADS) FLOW_CORNER=$(3) FLOW_HANDOFF=$(HANDOFF)/$(1) \
+	  FLOW_PART_VIEWS=$(PART_VIEWS) $(PNR) -exit flow/handoff.tcl > $(HANDOFF)/$(1)/$(3).log 2>&1 \
+	  || { tail -20 $(HANDOFF)/$(1)/$(3).log; exit 1; }
+endef
+
+$(eval $(call handoff,lzs_part,$(PART)/final,$(PART)/scan/chains.txt))
+$(eval $(call handoff,lzs_top,$(TOP)/final,$(TOP)/scan/chains.txt))
 
 # Routed levels against the landing bars: no router violation, no negative slack in the final stage
 check-route-part: final-part

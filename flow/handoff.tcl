@@ -14,11 +14,24 @@ set ::clock_tree_built 1
 read_sdc $constraints
 set_propagated_clock [all_clocks]
 
-# The whole extraction goes to the SPEF; the timer sees wires only from a timing extraction
+# Parasitics of the corner
+# The kit's extraction rules are nominal. The slow corner takes 12% more capacitance and the fast
+# corner 12% less, the spread of the kit's other rule sets, as the sign-off's maximum and minimum RC
+# do. The scale goes into the SPEF's capacitance unit.
+array set capacitance_scale {slow 1.12 typ 1 fast 0.88}
+set spef $out/${level}_$corner.spef
 set_extraction_rules_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
 extract_parasitics
-write_spef $out/${level}_$corner.spef
-extract_parasitics -for_timing
+write_spef $spef.nominal
+exec sed "0,/^\\*C_UNIT 1 PF/s//*C_UNIT $capacitance_scale($corner) PF/" $spef.nominal > $spef
+file delete $spef.nominal
+if {![regexp -line {^\*C_UNIT (\S+) PF} [exec head -c 4096 $spef] -> unit] || $unit != $capacitance_scale($corner)} {
+  puts "handoff: $spef has no capacitance unit of $capacitance_scale($corner) pF"
+  exit 1
+}
+
+# Liberty from the same parasitics
+read_spef $spef
 write_timing_model -library_name ${level}_$corner $out/${level}_$corner.lib
 
 if {$corner eq "slow"} {

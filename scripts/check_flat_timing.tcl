@@ -1,31 +1,25 @@
-# Flat timing across the hierarchy: the top's and the partition's routed netlists linked as one
-# design, each level's parasitics (the partition's once for each of its four instances), the top's
-# constraints of one mode, one corner, 5% derates. Prints one PASS or FAIL line and exits 1 on a
-# miss, a missing input or a net left without parasitics.
+# Flat timing across the hierarchy at one mode and corner
 set mode $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)
 set top_netlist $::env(FLAT_TOP_NETLIST)
 set part_netlist $::env(FLAT_PART_NETLIST)
-
-# Parasitics of the corner, else the level's one extraction for every corner
-proc first_existing {candidates} {
-  foreach candidate $candidates {
-    if {[file exists $candidate]} {
-      return $candidate
-    }
-  }
-  return [lindex $candidates 0]
-}
-set top_spef [first_existing $::env(FLAT_TOP_SPEF)]
-set part_spef [first_existing $::env(FLAT_PART_SPEF)]
+set top_spef $::env(FLAT_TOP_SPEF)
+set part_spef $::env(FLAT_PART_SPEF)
+set constraints constraints/lzs_top.$mode.sdc
 set reports $::env(FLAT_REPORTS)
-set_thread_count $::env(FLAT_THREADS)
+set partitions {u_part0 u_part1 u_part2 u_part3}
 set label "flat timing $mode/$corner"
+set_thread_count $::env(FLAT_THREADS)
+
+proc fail {text} {
+  puts "FAIL $::label: $text"
+  exit 1
+}
 
 # Inputs
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-array set cell_corner {slow slow_1p08V_125C fast fast_1p32V_m40C}
-array set sram_corner {slow slow_1p08V_125C fast fast_1p32V_m55C}
+array set cell_corner {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
+array set sram_corner {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C}
 set srams {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_512x16_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
   RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist}
 set libraries [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner($corner).lib]
@@ -33,37 +27,56 @@ foreach sram $srams {
   lappend libraries $kit/sg13g2_sram/lib/${sram}_$sram_corner($corner).lib
 }
 set missing {}
-foreach file [list {*}$libraries $top_netlist $part_netlist $top_spef $part_spef constraints/lzs_top.$mode.sdc] {
-  if {![file exists $file]} {
+foreach file [list {*}$libraries $top_netlist $part_netlist $top_spef $part_spef $constraints] {
+  if {![file isfile $file] || [file size $file] == 0} {
     lappend missing $file
   }
 }
 if {[llength $missing]} {
-  puts "FAIL $label: cannot run, missing [join $missing {, }]"
-  exit 1
+  fail "cannot run, missing [join $missing {, }]"
 }
 
-foreach library $libraries {
-  read_liberty $library
+foreach file $libraries {
+  if {[catch {read_liberty $file} message]} {
+    fail "cannot read $file: $message"
+  }
 }
-read_verilog $part_netlist
-read_verilog $top_netlist
-link_design lzs_top
-
-# Parasitics of each level; every net of both levels must be annotated
-read_spef $top_spef
-foreach partition {u_part0 u_part1 u_part2 u_part3} {
-  read_spef -path $partition $part_spef
+foreach file [list $part_netlist $top_netlist] {
+  if {[catch {read_verilog $file} message]} {
+    fail "cannot read $file: $message"
+  }
 }
 
-# Constraints on the built tree, as at sign-off
+# Every cell must come from a Liberty file, and each partition instance from the partition's netlist
+if {[catch {link_design -no_black_boxes lzs_top} linked] || !$linked} {
+  fail "the netlists do not link: cells outside the Liberty files or modules missing"
+}
+foreach partition $partitions {
+  set instance [get_cells -quiet $partition]
+  if {$instance eq "" || [get_property $instance ref_name] ne "lzs_part"} {
+    fail "$partition is not an instance of the partition's netlist"
+  }
+  if {[llength [get_cells -quiet $partition/*]] == 0} {
+    fail "$partition holds no cells"
+  }
+}
+
+# Parasitics of each level, the partition's once for each of its instances
+if {[catch {read_spef $top_spef} message]} {
+  fail "cannot read $top_spef: $message"
+}
+foreach partition $partitions {
+  if {[catch {read_spef -path $partition $part_spef} message]} {
+    fail "cannot read $part_spef for $partition: $message"
+  }
+}
+
+# Constraints on the built tree, as at sign-off. The SDC sets the derates.
 set ::clock_tree_built 1
-read_sdc constraints/lzs_top.$mode.sdc
+if {[catch {read_sdc $constraints} message]} {
+  fail "cannot read $constraints: $message"
+}
 set_propagated_clock [all_clocks]
-set_timing_derate -early 0.95 -cell_delay
-set_timing_derate -late 1.05 -cell_delay
-set_timing_derate -early 0.95 -net_delay
-set_timing_derate -late 1.05 -net_delay
 
 file mkdir $reports
 set prefix $reports/flat_${mode}_$corner
@@ -71,8 +84,7 @@ report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -
 report_checks -path_delay min -group_path_count 20 -format full_clock_expanded -digits 3 > $prefix.hold.txt
 report_parasitic_annotation -report_unannotated > $prefix.annotation.txt
 
-# Drivers without parasitics, leaving out nets that nothing reads (an unused input port, or the
-# buffer that drove scan_out before stitching)
+# Drivers without parasitics. A net that nothing reads is left out, such as an unused input port.
 proc loads_of {name} {
   set object [expr {[string first / $name] < 0 ? [get_ports -quiet $name] : [get_pins -quiet $name]}]
   set net [get_nets -quiet -of_objects $object]
@@ -111,6 +123,6 @@ set hold [worst_slack -min]
 set setup_total [total_negative_slack -max]
 set hold_total [total_negative_slack -min]
 set verdict [expr {$setup >= 0 && $hold >= 0 && $unannotated == 0 ? "PASS" : "FAIL"}]
-puts [format "%s %s: setup %.3f ns (total %.3f), hold %.3f ns (total %.3f), %d loaded drivers without parasitics (%d unloaded), from %s and %s, reports %s.*" \
-  $verdict $label $setup $setup_total $hold $hold_total $unannotated $unloaded [file tail $top_spef] [file tail $part_spef] $prefix]
+puts [format "%s %s: setup %.3f ns (total %.3f), hold %.3f ns (total %.3f), %d loaded drivers without parasitics (%d unloaded), from %s and %s" \
+  $verdict $label $setup $setup_total $hold $hold_total $unannotated $unloaded [file tail $top_spef] [file tail $part_spef]]
 exit [expr {$verdict eq "PASS" ? 0 : 1}]
