@@ -17,7 +17,7 @@ SCAN_TOP_CHAINS ?= $(firstword $(wildcard build/lzs_top/$(SCAN_STAGE)/lzs_top.ch
 .PHONY: check-hold-area check-hold-area-part check-hold-area-top check-flat-timing check-swap-time
 .PHONY: check-floorplan-final check-floorplan-final-part check-floorplan-final-top
 .PHONY: checks-bad check-reset-bad check-scan-bad check-chain-lengths-bad check-hold-area-bad check-swap-time-bad
-.PHONY: checks-bad-placed check-flat-timing-bad
+.PHONY: checks-bad-placed check-flat-timing-bad check-floorplan-bad
 
 checks: check-reset-part check-reset-top check-chain-lengths check-scan-part check-scan-top check-hold-area \
   check-flat-timing check-swap-time check-floorplan-final
@@ -213,6 +213,30 @@ check-floorplan-final-top: build/lzs_top/final/lzs_top.def
 	FLOW_LEVEL=lzs_top FLOW_BUILD=build/lzs_top/final FLOW_THREADS=1 FLOW_PART_CHAINS=$(SCAN_PART_CHAINS) \
 	  $(PNR) -exit scripts/check_floorplan.tcl
 
+# Bad inputs of the floorplan check: the placed partition with every small buffer made the largest
+# (utilization), and the placed top with its first partition moved 40 um off the west edge (channels)
+$(CHECKS)/floorplan_bad/lzs_part.odb: build/lzs_part/place/lzs_part.odb scripts/check_floorplan_fault.tcl
+	mkdir -p $(@D)
+	FAULT=utilization FAULT_SOURCE=$< FAULT_TARGET=$@ $(PNR) -exit scripts/check_floorplan_fault.tcl > $(@D)/lzs_part.log 2>&1
+
+$(CHECKS)/floorplan_bad/lzs_top.odb: build/lzs_top/place/lzs_top.odb scripts/check_floorplan_fault.tcl
+	mkdir -p $(@D)
+	FAULT=channel FAULT_SOURCE=$< FAULT_TARGET=$@ $(PNR) -exit scripts/check_floorplan_fault.tcl > $(@D)/lzs_top.log 2>&1
+
+# $(1) level, $(2) the item that must fail
+define floorplan_bad
+	@FLOW_LEVEL=$(1) FLOW_BUILD=build/$(1)/place FLOW_THREADS=1 CHECK_DB=$(CHECKS)/floorplan_bad/$(1).odb \
+	  $(PNR) -exit scripts/check_floorplan.tcl > $(CHECKS)/floorplan_bad/$(1).txt 2>&1; status=$$?; \
+	grep -h '^FAIL $(2):' $(CHECKS)/floorplan_bad/$(1).txt; \
+	if [ $$status -eq 0 ] || ! grep -q '^FAIL $(2):' $(CHECKS)/floorplan_bad/$(1).txt; then \
+	  echo "FAIL check-floorplan-bad: $(1) passed its $(2) item, see $(CHECKS)/floorplan_bad/$(1).txt"; exit 1; fi
+endef
+
+check-floorplan-bad: $(CHECKS)/floorplan_bad/lzs_part.odb $(CHECKS)/floorplan_bad/lzs_top.odb
+	$(call floorplan_bad,lzs_part,utilization)
+	$(call floorplan_bad,lzs_top,channels)
+	@echo "PASS check-floorplan-bad: the check failed a partition over its utilization and a top with a wide channel"
+
 # Swap time at the top, on the RTL, against chip memory at the latency the budget assumes
 SWAP_TIME = -f tb/checks/kit_top.f -f tb/checks/rtl.f tb/checks/swap_axi.sv tb/checks/swap_time_tb.sv --top swap_time_tb
 
@@ -226,4 +250,5 @@ check-swap-time-bad:
 # Every check on its bad input; the first group needs the levels placed only, flat timing the routed top
 checks-bad: checks-bad-placed check-flat-timing-bad
 
-checks-bad-placed: check-reset-bad check-chain-lengths-bad check-scan-bad check-hold-area-bad check-swap-time-bad
+checks-bad-placed: check-reset-bad check-chain-lengths-bad check-scan-bad check-hold-area-bad check-swap-time-bad \
+  check-floorplan-bad
