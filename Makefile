@@ -10,7 +10,7 @@ SHELL := /bin/bash
 SIGNOFF ?= signoff
 LEVELS := lzs_part lzs_top
 
-.PHONY: ci model bench-part bench-top signoff signoff-all checks-final views handoff-part handoff-top clean
+.PHONY: ci model bench-part bench-top signoff signoff-all checks-final views handoff-part handoff-top handoff-ir clean
 .PHONY: signoff-lzs_part signoff-lzs_part_shift signoff-lzs_top signoff-lzs_top_shift
 
 # What CI runs on every landing
@@ -35,27 +35,29 @@ BENCH_CHECKS ?= lock,design,bench,mutants
 # -k, so a failure stops only what depends on it, and every failure is listed at the end.
 SIGNOFF_CONFIGS := lzs_part lzs_part_shift lzs_top lzs_top_shift
 SIGNOFF_JOBS ?= $(THREADS)
+SIGNOFF_ARGS ?=
+SIGNOFF_RUNS ?= build/signoff
 
 signoff:
 	@$(MAKE) -k --no-print-directory signoff-all; status=$$?; \
-	echo "sign-off runs (build/signoff/<configuration>.log):"; \
+	echo "sign-off runs ($(SIGNOFF_RUNS)/<configuration>.log):"; \
 	for config in $(SIGNOFF_CONFIGS); do \
-	  printf '  %-16s %s\n' $$config "$$(tail -n 1 build/signoff/$$config.log 2>/dev/null || echo 'not run')"; \
+	  printf '  %-16s %s\n' $$config "$$(tail -n 1 $(SIGNOFF_RUNS)/$$config.log 2>/dev/null || echo 'not run')"; \
 	done; \
 	exit $$status
 
-signoff-all: $(addprefix signoff-,$(SIGNOFF_CONFIGS)) checks-final views
+signoff-all: $(addprefix signoff-,$(SIGNOFF_CONFIGS)) checks-final views handoff-ir
 
 # One configuration, with its log beside the folder that the run empties
 signoff-lzs_part signoff-lzs_part_shift: signoff-%: final-part views-part
-	@mkdir -p build/signoff
-	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) --out build/signoff/$* > build/signoff/$*.log 2>&1; \
-	status=$$?; tail -n 1 build/signoff/$*.log; exit $$status
+	@mkdir -p $(SIGNOFF_RUNS)
+	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_RUNS)/$* > $(SIGNOFF_RUNS)/$*.log 2>&1; \
+	status=$$?; tail -n 1 $(SIGNOFF_RUNS)/$*.log; exit $$status
 
 signoff-lzs_top signoff-lzs_top_shift: signoff-%: final-top
-	@mkdir -p build/signoff
-	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) --out build/signoff/$* > build/signoff/$*.log 2>&1; \
-	status=$$?; tail -n 1 build/signoff/$*.log; exit $$status
+	@mkdir -p $(SIGNOFF_RUNS)
+	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_RUNS)/$* > $(SIGNOFF_RUNS)/$*.log 2>&1; \
+	status=$$?; tail -n 1 $(SIGNOFF_RUNS)/$*.log; exit $$status
 
 # The project's own checks on the routed levels: netlists, chains, hold buffers, utilization and
 # channels of the final databases, and flat timing on the hand-off views
@@ -119,6 +121,19 @@ endef
 
 $(eval $(call handoff,lzs_part,$(PART)/final,$(PART)/scan/chains.txt))
 $(eval $(call handoff,lzs_top,$(TOP)/final,$(TOP)/scan/chains.txt))
+
+# Static IR drop of both power modes, from the sign-off runs of each level: the drop report of each
+# rail, its voltage map and the run's report
+handoff-ir:
+	@for config in $(SIGNOFF_CONFIGS); do \
+	  level=$${config%_shift}; mode=$$([ $$config = $$level ] && echo func || echo shift); \
+	  run=$(SIGNOFF_RUNS)/$$config; out=$(HANDOFF)/$$level/ir_$$mode; \
+	  for file in $$run/report.json $$run/ir/VDD.log $$run/ir/VSS.log $$run/ir/VDD.voltage.csv $$run/ir/VSS.voltage.csv; do \
+	    [ -s $$file ] || { echo "handoff-ir: no $$file, run make signoff-$$config first"; exit 1; }; \
+	  done; \
+	  mkdir -p $$out && cp $$run/report.json $$run/ir/VDD.log $$run/ir/VSS.log $$run/ir/VDD.voltage.csv $$run/ir/VSS.voltage.csv $$out/ \
+	    && echo "$$out: drop VDD $$(awk '/Percentage drop/ {print $$4}' $$out/VDD.log)%, VSS $$(awk '/Percentage drop/ {print $$4}' $$out/VSS.log)%"; \
+	done
 
 # Routed levels against the landing bars: no router violation, no negative slack in the final stage
 check-route-part: final-part
