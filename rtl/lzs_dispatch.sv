@@ -112,7 +112,10 @@ module lzs_dispatch
   output logic [NUM_ENGINES-1:0][TUNNEL_W-1:0] job_tunnel,
   output logic [NUM_ENGINES-1:0][SEQ_W-1:0]    job_seq,
   output logic [NUM_ENGINES-1:0][1:0]          job_status,
-  input  logic [NUM_ENGINES-1:0]               job_credit
+  input  logic [NUM_ENGINES-1:0]               job_credit,
+
+  // In test the partitions' outputs carry scan data, so the checks on credits and finished jobs stand down
+  input  logic                                 scan_mode
 );
 
   localparam int N = NUM_ENGINES;
@@ -663,13 +666,13 @@ module lzs_dispatch
     (fast_hot & drain_hot) == '0);
   live_entry_available: assert property (@(posedge clk) disable iff (!rst_n)
     !(need_entry && !entry_free));
-  credit_never_negative: assert property (@(posedge clk) disable iff (!rst_n)
+  credit_never_negative: assert property (@(posedge clk) disable iff (!rst_n || scan_mode)
     !(drain_issue && credit[drain_issue_engine] == '0));
 `endif
 
 `ifndef SYNTHESIS
   for (genvar n = 0; n < N; n++) begin : g_flight_check
-    flight_never_negative: assert property (@(posedge clk) disable iff (!rst_n)
+    flight_never_negative: assert property (@(posedge clk) disable iff (!rst_n || scan_mode)
       !(job_left[n] && flight[n] == '0));
   end
 `endif

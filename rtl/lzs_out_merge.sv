@@ -29,6 +29,9 @@ module lzs_out_merge
   output logic [NUM_ENGINES-1:0] job_left,
   output logic                   idle,
 
+  // In test the partitions' outputs carry scan data, so the checks below stand down
+  input  logic                   scan_mode,
+
   // output port
   output logic                out_valid,
   input  logic                out_ready,
@@ -110,12 +113,12 @@ module lzs_out_merge
 
     // A partition sends only with a credit
     property no_overflow;
-      @(posedge clk) disable iff (!rst_n) take |-> fill[n] != COUNT_W'(OUT_CREDITS) || pop;
+      @(posedge clk) disable iff (!rst_n || scan_mode) take |-> fill[n] != COUNT_W'(OUT_CREDITS) || pop;
     endproperty
     assert property (no_overflow);
 
     property one_tunnel;
-      @(posedge clk) disable iff (!rst_n) take && fill[n] != '0 && !(pop && fill[n] == COUNT_W'(1))
+      @(posedge clk) disable iff (!rst_n || scan_mode) take && fill[n] != '0 && !(pop && fill[n] == COUNT_W'(1))
         |-> tok_tunnel[TUNNEL_W*n +: TUNNEL_W] == buffer_tunnel[n];
     endproperty
     assert property (one_tunnel);

@@ -462,7 +462,8 @@ module lzs_top
     .job_tunnel(job_tunnel),
     .job_seq(job_seq),
     .job_status(job_status),
-    .job_credit(job_credit)
+    .job_credit(job_credit),
+    .scan_mode(scan_mode)
   );
 
   // Park and descriptors
@@ -721,6 +722,7 @@ module lzs_top
     .direct_status(direct_status),
     .job_left(job_left),
     .idle(merge_idle),
+    .scan_mode(scan_mode),
     .out_valid(out_valid),
     .out_ready(out_ready),
     .out_data(out_data),
