@@ -146,7 +146,7 @@ FLAT_INPUTS = $(FLAT_PART_DIR)/lzs_part.v $(FLAT_TOP_DIR)/lzs_top.v \
 
 # $(1) label, $(2) partition netlist, $(3) partition SPEF folder, $(4) top netlist, $(5) top SPEF folder
 define flat_timing
-	@mkdir -p $(FLAT_REPORTS); failed=0; \
+	@mkdir -p $(FLAT_REPORTS); rm -f $(FLAT_REPORTS)/$(1)_*.log; failed=0; \
 	for mode in $(FLAT_MODES); do \
 	  for corner in $(FLAT_CORNERS); do \
 	    log=$(FLAT_REPORTS)/$(1)_$${mode}_$$corner.log; \
@@ -161,6 +161,12 @@ define flat_timing
 	    [ $$status -eq 0 ] || failed=$$((failed + 1)); \
 	  done; \
 	done; \
+	cat $(FLAT_REPORTS)/$(1)_*.log | awk '/^(PASS|FAIL) flat timing [a-z]+\/[a-z]+: setup/ { \
+	  split($$4, run, "[/:]"); setup = $$6; hold = $$11; \
+	  if (run[2] == "slow" && (worst_setup == "" || setup < worst_setup)) { worst_setup = setup; setup_mode = run[1] } \
+	  if (run[2] == "fast" && (worst_hold == "" || hold < worst_hold)) { worst_hold = hold; hold_mode = run[1] } } \
+	  END { if (worst_setup != "") printf "flat timing ($(1)): worst setup %s ns at slow (%s), ", worst_setup, setup_mode; \
+	  if (worst_hold != "") printf "worst hold %s ns at fast (%s)", worst_hold, hold_mode; print "" }'; \
 	if [ $$failed -ne 0 ]; then echo "FAIL flat timing ($(1)): $$failed of $(words $(foreach mode,$(FLAT_MODES),$(FLAT_CORNERS))) runs failed"; exit 1; fi; \
 	echo "PASS flat timing ($(1)): every run of $(FLAT_MODES) at $(FLAT_CORNERS)"
 endef
