@@ -80,8 +80,8 @@ set_propagated_clock [all_clocks]
 
 file mkdir $reports
 set prefix $reports/flat_${mode}_$corner
-report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -digits 3 > $prefix.setup.txt
-report_checks -path_delay min -group_path_count 20 -format full_clock_expanded -digits 3 > $prefix.hold.txt
+report_checks -path_delay max -group_path_count 20 -sort_by_slack -format full_clock_expanded -digits 3 > $prefix.setup.txt
+report_checks -path_delay min -group_path_count 20 -sort_by_slack -format full_clock_expanded -digits 3 > $prefix.hold.txt
 report_parasitic_annotation -report_unannotated > $prefix.annotation.txt
 
 # Drivers without parasitics. A net that nothing reads is left out, such as an unused input port.
