@@ -180,19 +180,47 @@ foreach bterm [$block getBTerms] {
 }
 verdict [expr {[llength $misplaced] == 0}] pin-sides "[llength $misplaced] of $signal_pins pins off their edge or span [lrange $misplaced 0 5]"
 
-# Plain channels between blocks and the die edge
+# Plain channels between blocks and the die edge. A side of a block faces the edge when no other
+# block lies beyond it across its span; the street and the spines lie between blocks.
 if {[info exists channel_limit]} {
-  set wide {}
+  set hardened {}
   foreach macro $macros {
-    if {![[$macro getMaster] isBlock] || [string match RM_* [[$macro getMaster] getName]]} continue
-    lassign [box_um [$macro getBBox]] x0 y0 x1 y1
-    foreach {gap side} [list [expr {$x0 - $die_x0}] west [expr {$die_x1 - $x1}] east [expr {$y0 - $die_y0}] south [expr {$die_y1 - $y1}] north] {
-      if {$gap > 0.01 && $gap < 100.0 && $gap > $channel_limit} {
-        lappend wide "[$macro getName]:$side:[format %.1f $gap]"
+    if {[[$macro getMaster] isBlock] && ![string match RM_* [[$macro getMaster] getName]]} {
+      lappend hardened $macro
+    }
+  }
+  set wide {}
+  set edges 0
+  set widest 0.0
+  foreach part $hardened {
+    lassign [box_um [$part getBBox]] x0 y0 x1 y1
+    foreach {side gap} [list west [expr {$x0 - $die_x0}] east [expr {$die_x1 - $x1}] south [expr {$y0 - $die_y0}] north [expr {$die_y1 - $y1}]] {
+      set outer 1
+      foreach other $hardened {
+        if {$other eq $part} continue
+        lassign [box_um [$other getBBox]] a0 b0 a1 b1
+        set across_x [expr {$a1 > $x0 && $a0 < $x1}]
+        set across_y [expr {$b1 > $y0 && $b0 < $y1}]
+        switch $side {
+          west { set beyond [expr {$across_y && $a1 <= $x0}] }
+          east { set beyond [expr {$across_y && $a0 >= $x1}] }
+          south { set beyond [expr {$across_x && $b1 <= $y0}] }
+          north { set beyond [expr {$across_x && $b0 >= $y1}] }
+        }
+        if {$beyond} {
+          set outer 0
+        }
+      }
+      if {!$outer} continue
+      incr edges
+      set widest [expr {max($widest, $gap)}]
+      if {$gap > $channel_limit} {
+        lappend wide "[$part getName]:$side:[format %.1f $gap]"
       }
     }
   }
-  verdict [expr {[llength $wide] == 0}] channels "[llength $wide] edge channels over $channel_limit um [lrange $wide 0 3]"
+  verdict [expr {$edges > 0 && [llength $wide] == 0}] channels \
+    "[llength $wide] of $edges edge channels over $channel_limit um, widest [format %.1f $widest] um [lrange $wide 0 3]"
 }
 
 # Scan: every flop a scan flop on scan_en, and the chains from scan_in to scan_out. Buffers,
