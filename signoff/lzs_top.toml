@@ -46,13 +46,14 @@ lef = "build/lzs_part/views/lzs_part.lef"
 gds = "build/lzs_part/final/lzs_part.gds"
 lib = { slow = "build/lzs_part/views/lzs_part_slow.lib", typical = "build/lzs_part/views/lzs_part_typ.lib", fast = "build/lzs_part/views/lzs_part_fast.lib" }
 
-# Test and reset ports in the functional modes: scan data gets half the core period, since scan_mode holds it
-# static there, and the resets and clocks only their driver
+# Test and reset ports in the functional modes. scan_mode holds scan data static there. Scan inputs get half
+# the core period and scan outputs 3 ns, since they leave the partitions late and cross half the die. The
+# resets and clocks get only their driver.
 [[timing.port]]
 name = "scan_*"
 modes = ["func", "mbist"]
 input_ns = [0.0, 4.0]
-output_ns = [0.0, 4.0]
+output_ns = [0.0, 3.0]
 driver = "sg13g2_buf_2"
 load_ff = 20
 
