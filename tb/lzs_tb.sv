@@ -358,6 +358,34 @@ module lzs_tb;
     rst_n = 1'b1;
   endtask
 
+  // Core reset in capture mode. The synchronizers are bypassed there, so with the scan clocks still the
+  // reset takes effect with no clock edge at all, and a register that relies on clock edges during the
+  // reset to clear keeps its value. The clock muxes switch only while every clock they choose from is low.
+  task automatic capture_mode_reset();
+    @(negedge ring_clk);
+    @(negedge clk);
+    scan_mode = 1'b1;
+    #1;
+    rst_n = 1'b0;
+    core_quiet = 1;
+    u_source.abandon();
+    board.core_reset();
+    #1;
+    rst_n = 1'b1;
+
+    // Capture edges on every scan clock release the bypassed synchronizers
+    repeat (3) begin
+      #4;
+      {scan_clk_top, scan_clk_p0, scan_clk_p1, scan_clk_p2, scan_clk_p3} = '1;
+      #20;
+      {scan_clk_top, scan_clk_p0, scan_clk_p1, scan_clk_p2, scan_clk_p3} = '0;
+    end
+    @(negedge clk);
+    while (ring_clk)
+      @(negedge clk);
+    scan_mode = 1'b0;
+  endtask
+
   task automatic wait_drained(longint limit, string what);
     longint start = board.cycle;
     while (u_source.busy() || board.pending() > 0) begin
@@ -777,6 +805,15 @@ module lzs_tb;
 
     // A third core reset, later in a job
     core_reset(15);
+    configure();
+    add_random_jobs(24, 1500);
+    cycles(1000);
+
+    // A core reset in capture mode while every engine is in a long job
+    for (int t = 0; t < ENGINE_COUNT; t++)
+      void'(add_job(340 + t, compressible_data(1500, 40)));
+    cycles(600);
+    capture_mode_reset();
     configure();
     add_random_jobs(24, 1500);
     cycles(1000);
@@ -1233,6 +1270,17 @@ module lzs_tb;
     for (int t = 0; t < ENGINE_COUNT; t++)
       void'(add_job(20 + t, periodic_data(t, t + 1, 2500)));
     wait_drained(20000, "long matches");
+
+    // Repeats at 1,027 to 1,030 bytes, broken every few dozen bytes so that matches restart often. Once the
+    // stream wraps into the lower half of the history, a restart's candidate word differs from the word
+    // being written only in its top address bit.
+    for (int t = 0; t < ENGINE_COUNT; t++) begin
+      bytes_t data = periodic_data(0, 1027 + t % 4, 3100);
+      for (int k = 1100; k < 3100; k += stimulus.range(12, 40))
+        data[k] = stimulus.octet();
+      void'(add_job(120 + t, data));
+    end
+    wait_drained(20000, "repeats near 1 KB");
 
     // Over 4 KB: a block again 2,053 bytes later aliases to offset 5 in the heads
     block = random_data(2053);
