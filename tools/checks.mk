@@ -132,9 +132,10 @@ check-hold-area-bad: build/lzs_part/place/lzs_part.def
 # Flat timing across the hierarchy on the hand-off views: both levels' netlists linked as one design,
 # each level's parasitics of the corner (the partition's read once for each of its four instances),
 # the top's constraints of the mode. One router session for each mode and corner, each judged on
-# setup and hold. A reader's warning on a parasitics file fails the run too, since a net that the
-# file names and the netlist lacks means the two come from different layouts, and so does a
-# constraint that the flat design cannot take, such as an exception that ends at a partition's pin.
+# setup and hold of register paths. A reader's warning on a parasitics file fails the run too,
+# since a net that the file names and the netlist lacks means the two come from different layouts,
+# and so does a constraint that the flat design cannot take, such as an exception that ends at a
+# partition's pin.
 FLAT_MODES ?= func shift capture mbist
 FLAT_CORNERS ?= slow fast
 HANDOFF ?= build/handoff
@@ -162,7 +163,7 @@ define flat_timing
 	  done; \
 	done; \
 	cat $(FLAT_REPORTS)/$(1)_*.log | awk '/^(PASS|FAIL) flat timing [a-z]+\/[a-z]+: setup/ { \
-	  split($$4, run, "[/:]"); setup = $$6; hold = $$11; \
+	  split($$4, run, "[/:]"); setup = $$6; hold = $$9; \
 	  if (run[2] == "slow" && (worst_setup == "" || setup < worst_setup)) { worst_setup = setup; setup_mode = run[1] } \
 	  if (run[2] == "fast" && (worst_hold == "" || hold < worst_hold)) { worst_hold = hold; hold_mode = run[1] } } \
 	  END { if (worst_setup != "") printf "flat timing ($(1)): worst setup %s ns at slow (%s), ", worst_setup, setup_mode; \
