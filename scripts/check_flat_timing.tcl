@@ -118,11 +118,37 @@ foreach line [split [read $annotation] "\n"] {
 }
 close $annotation
 
-set setup [worst_slack -max]
-set hold [worst_slack -min]
-set setup_total [total_negative_slack -max]
-set hold_total [total_negative_slack -min]
+# Worst slack of register paths, and apart from them of the paths from or to a top port. The port
+# delays count from the mean clock arrival, which the flat design takes over the partitions'
+# registers too (for clk at the fast corner 1.16 ns, against 1.02 ns with the partitions as
+# blocks), so the port budgets are judged by the top's own sign-off and only reported here. Every
+# port is registered inside the top, so no port path crosses into a partition.
+proc worst {delay} {
+  set register ""
+  set port ""
+  foreach end [find_timing_paths -path_delay $delay -group_path_count 1000 -sort_by_slack] {
+    set start [get_full_name [get_property $end startpoint]]
+    set finish [get_full_name [get_property $end endpoint]]
+    if {[string first / $start] >= 0 && [string first / $finish] >= 0} {
+      if {$register eq ""} {
+        set register [get_property $end slack]
+      }
+    } elseif {$port eq ""} {
+      set port [get_property $end slack]
+    }
+    if {$register ne "" && $port ne ""} break
+  }
+  list $register $port
+}
+lassign [worst max] setup setup_port
+lassign [worst min] hold hold_port
+if {$setup eq "" || $hold eq ""} {
+  fail "no register path among the worst paths of each group, see $prefix.*"
+}
+proc figure {slack} {
+  expr {$slack eq "" ? "none" : [format "%.3f ns" $slack]}
+}
 set verdict [expr {$setup >= 0 && $hold >= 0 && $unannotated == 0 ? "PASS" : "FAIL"}]
-puts [format "%s %s: setup %.3f ns (total %.3f), hold %.3f ns (total %.3f), %d loaded drivers without parasitics (%d unloaded), from %s and %s" \
-  $verdict $label $setup $setup_total $hold $hold_total $unannotated $unloaded [file tail $top_spef] [file tail $part_spef]]
+puts [format "%s %s: setup %.3f ns, hold %.3f ns on register paths (ports: setup %s, hold %s, judged by the top's own sign-off), %d loaded drivers without parasitics (%d unloaded), from %s and %s" \
+  $verdict $label $setup $hold [figure $setup_port] [figure $hold_port] $unannotated $unloaded [file tail $top_spef] [file tail $part_spef]]
 exit [expr {$verdict eq "PASS" ? 0 : 1}]
