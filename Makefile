@@ -78,9 +78,9 @@ views: handoff-part handoff-top
 
 # $(1) level, $(2) its final folder, $(3) its chain definitions
 define handoff
-handoff-$(1:lzs_%=%): $(HANDOFF)/$(1)/$(1).gds $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1).chains \
+handoff-$(1:lzs_%=%): $(HANDOFF)/$(1)/$(1).gds $(HANDOFF)/$(1)/$(1).lef $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1).chains \
   $(foreach mode,$(MODES),$(HANDOFF)/$(1)/$(1).$(mode).sdc) \
-  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).spef)
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).spef $(HANDOFF)/$(1)/$(1)_$(corner).lib)
 
 $(HANDOFF)/$(1)/$(1).gds: $(2)/$(1).gds
 	mkdir -p $$(@D)
