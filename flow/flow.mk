@@ -163,7 +163,7 @@ final-top: $(TOP)/final/lzs_top.gds
 $(eval $(call stamp,$(TOP)/final/inputs.sha,$(TOP)/route/eco.odb $(FINAL_SCRIPTS) $(TOP_SETTINGS) $(PART)/final/lzs_part.gds))
 $(TOP)/final/lzs_top.gds $(TOP)/final/lzs_top.odb $(TOP)/final/lzs_top.def $(TOP)/final/lzs_top.v &: $(TOP)/final/inputs.sha
 	$(call run_stages,lzs_top,$(@D),final)
-	$(call merge_gds,lzs_top,$(@D),$(PART)/final/lzs_part.gds,$(PART_VIEWS)/lzs_part.lef)
+	$(call merge_gds,lzs_top,$(@D),$(PART)/final/lzs_part.gds,$(abspath $(PART_VIEWS)/lzs_part.lef))
 	$(call picture,$(@D)/lzs_top.def,$(@D)/lzs_top.png,$(TOP_MACRO_LEFS))
 
 # Floorplan and scan targets of each placed level

@@ -34,7 +34,7 @@ proc place_fixed {inst x y orientation} {
 }
 
 proc place_macros {} {
-  global street spine edge_x edge_y macro_halo
+  global street spine edge_x edge_y macro_halo spine_opening
   set block [ord::get_db_block]
   set die [$block getDieArea]
   set die_width [um [$die xMax]]
@@ -54,6 +54,8 @@ proc place_macros {} {
   }
   set street_south [expr {$edge_y + $height}]
   set street_north [expr {$street_south + $street}]
+  set spine_west [expr {$edge_x + $width}]
+  set spine_east [expr {$spine_west + $spine}]
   set core_west [um [[$block getCoreArea] xMin]]
   set core_east [um [[$block getCoreArea] xMax]]
 
@@ -87,6 +89,15 @@ proc place_macros {} {
     keep_out_region [list [expr {$x - $macro_halo}] [expr {$y - $macro_halo}] \
       [expr {min($core_east, $x + $width + $macro_halo)}] [expr {$y + $height + $macro_halo}]]
   }
+
+  # Street logic that the placer spread into the spines sent its nets back along them, and global
+  # routing overflowed there (16,600 of 17,900 in one run). Soft blockages keep logic out but let
+  # repair buffers in. The ends at the die edge stay open for the port buffers.
+  set die_height [um [$die yMax]]
+  foreach {south north} [list [expr {$edge_y + $spine_opening}] $street_south \
+    $street_north [expr {$die_height - $edge_y - $spine_opening}]] {
+    create_blockage -region [list $spine_west $south $spine_east $north] -soft
+  }
 }
 
 # The open span of a channel between two macros stacked in one column
@@ -95,8 +106,8 @@ proc channel_between {lower upper} {
   list [expr {[um [[$lower getBBox] yMax]] + $macro_halo}] [expr {[um [[$upper getBBox] yMin]] - $macro_halo}]
 }
 
-# Pins spread evenly between two points of one edge, on tracks. The layers share each place, so a
-# place holds as many pins as there are layers.
+# Pins spread evenly about the middle of a span of one edge, on tracks. The layers share each
+# place, so a place holds as many pins as there are layers.
 proc spread_pins {names edge from to layers} {
   set die [[ord::get_db_block] getDieArea]
   set count [llength $names]
@@ -104,7 +115,7 @@ proc spread_pins {names edge from to layers} {
   set pitch [expr {$edge in {north south} ? 0.48 : 0.42}]
   set places [expr {($count + [llength $layers] - 1) / [llength $layers]}]
   set step [expr {max(1, int(($to - $from) / $places / $pitch)) * $pitch}]
-  set first [expr {ceil($from / $pitch) * $pitch}]
+  set first [expr {ceil(($from + $to - ($places - 1) * $step) / 2 / $pitch) * $pitch}]
   set index 0
   foreach name $names {
     set layer [lindex $layers [expr {$index % [llength $layers]}]]
@@ -119,7 +130,7 @@ proc spread_pins {names edge from to layers} {
     place_pin -pin_name $name -layer $layer -location $location -pin_size $size -force_to_die_boundary
     incr index
   }
-  puts "pins: $count on the $edge edge from $from um, every $step um on [llength $layers] layers"
+  puts "pins: $count on the $edge edge from $first um, every $step um on [llength $layers] layers"
 }
 
 proc ports_like {patterns} {
@@ -137,7 +148,7 @@ proc ports_like {patterns} {
 }
 
 proc place_io {} {
-  global street spine edge_x edge_y pin_layers_vertical pin_layers_horizontal
+  global street spine edge_x edge_y pin_layers_vertical pin_layers_horizontal axi_overhang
   set part [lindex [instances_of lzs_part] 0]
   set width [um [[$part getMaster] getWidth]]
   set height [um [[$part getMaster] getHeight]]
@@ -158,7 +169,7 @@ proc place_io {} {
   spread_pins [ports_like {out_*}] east $south $north $pin_layers_horizontal
 
   # AXI down the spine between partitions 0 and 2, ring, scan, clocks and resets up the one below
-  spread_pins [ports_like {axi_*}] north [expr {$spine_west + 5.0}] [expr {$spine_east - 5.0}] $pin_layers_vertical
+  spread_pins [ports_like {axi_*}] north [expr {$spine_west - $axi_overhang}] [expr {$spine_east + $axi_overhang}] $pin_layers_vertical
   set test [ports_like {ring_* scan_* clk rst_n ring_clk ring_rst_n}]
   spread_pins $test south [expr {$spine_west + 5.0}] [expr {$spine_east - 5.0}] $pin_layers_vertical
 }

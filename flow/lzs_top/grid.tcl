@@ -69,7 +69,9 @@ add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width $top_strap_width -pitch $strap_pitch \
   -spacing [expr {$strap_pitch / 2 - $top_strap_width}] -offset [strap_offset $top_strap_width $strap_pitch]
 add_pdn_stripe -grid core -layer TopMetal2 -width $strap_width -pitch $strap_pitch -offset [expr {$strap_pitch / 4}]
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+# Vias from the rails to TopMetal1 are kept to a few columns. Stacks as wide as the 12.5 um straps,
+# on every row, closed Metal2 and Metal4 under a fifth of the die and overflowed the AXI spine.
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns $rail_via_columns
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
 define_pdn_grid -name srams -macro -cells $macros -halo 2.0 -grid_over_boundary

@@ -11,17 +11,22 @@ set constraints constraints/lzs_top.func.sdc
 source $flow_dir/die_plan.tcl
 set core_margin 3.78
 set macro_halo 10.0
+set spine_opening 40.0
 
-# Pins by interface and edge
+# Pins by interface and edge. The 378 AXI pins on every track of the spine's 140 um left the
+# detailed router 470 shorts at the north edge, so they reach 25 um past the spine on each side,
+# over the edge channel above partitions 0 and 2, which carries them into the spine. Wider, the
+# pins that turn into the spine from that channel overflowed its corners.
 set pin_layers_vertical {Metal2 Metal4}
 set pin_layers_horizontal {Metal3 Metal5}
+set axi_overhang 25.0
 
 # Floorplan and scan targets
 set channel_limit 25.0
 set pin_rules {
   {in_*} west {$street_south} {$street_north}
   {out_*} east {$street_south} {$street_north}
-  {axi_*} north {$spine_west} {$spine_east}
+  {axi_*} north {$spine_west - $axi_overhang} {$spine_east + $axi_overhang}
   {ring_* scan_* clk rst_n ring_clk ring_rst_n} south {$spine_west} {$spine_east}
 }
 set chains 32
@@ -36,6 +41,7 @@ set strap_pitch 60.0
 set top_strap_width 12.5
 set strap_clearance 2.0
 set macro_strap_pitch 30.0
+set rail_via_columns 4
 
 # Placement
 # Slew and load limits are kept 20% under Liberty's, for sign-off's maximum RC. Clock ports get the
@@ -82,9 +88,8 @@ set routed_setup_margin 0.3
 
 # Only TopMetal1 crosses the partitions, whose views close the layers below it.
 set route_layers Metal1-TopMetal1
-# The detailed route of the top stalled at about 1,600 shorts at the partitions' pins; after this
-# long it stops, and each later round of routing after a shorter time, so the level still reaches
-# its GDS, and the markers go to sign-off as a miss.
+# Bounds on the detailed router's time, so that a level that does not route still reaches its GDS
+# and its markers go to sign-off as a miss. The top routes clean in a few minutes.
 set route_time_limit 1800
 set round_time_limit 600
 set repair_rounds 2
