@@ -84,6 +84,18 @@ report_checks -path_delay max -group_path_count 20 -sort_by_slack -format full_c
 report_checks -path_delay min -group_path_count 20 -sort_by_slack -format full_clock_expanded -digits 3 > $prefix.hold.txt
 report_parasitic_annotation -report_unannotated > $prefix.annotation.txt
 
+# Register clock pins without a clock and register data pins without a check, which would leave
+# paths of the flat design untimed. Ports are the top's own sign-off's.
+check_setup -verbose -no_clock -unconstrained_endpoints > $prefix.constrained.txt
+set constrained [open $prefix.constrained.txt]
+set untimed 0
+foreach line [split [read $constrained] "\n"] {
+  if {[string match "  *" $line] && [string first / $line] >= 0} {
+    incr untimed
+  }
+}
+close $constrained
+
 # Drivers without parasitics. A net that nothing reads is left out, such as an unused input port.
 proc loads_of {name} {
   set object [expr {[string first / $name] < 0 ? [get_ports -quiet $name] : [get_pins -quiet $name]}]
@@ -148,7 +160,7 @@ if {$setup eq "" || $hold eq ""} {
 proc figure {slack} {
   expr {$slack eq "" ? "none" : [format "%.3f ns" $slack]}
 }
-set verdict [expr {$setup >= 0 && $hold >= 0 && $unannotated == 0 ? "PASS" : "FAIL"}]
-puts [format "%s %s: setup %.3f ns, hold %.3f ns on register paths (ports: setup %s, hold %s, judged by the top's own sign-off), %d loaded drivers without parasitics (%d unloaded), from %s and %s" \
-  $verdict $label $setup $hold [figure $setup_port] [figure $hold_port] $unannotated $unloaded [file tail $top_spef] [file tail $part_spef]]
+set verdict [expr {$setup >= 0 && $hold >= 0 && $unannotated == 0 && $untimed == 0 ? "PASS" : "FAIL"}]
+puts [format "%s %s: setup %.3f ns, hold %.3f ns on register paths (ports: setup %s, hold %s, judged by the top's own sign-off), %d register pins untimed, %d loaded drivers without parasitics (%d unloaded), from %s and %s" \
+  $verdict $label $setup $hold [figure $setup_port] [figure $hold_port] $untimed $unannotated $unloaded [file tail $top_spef] [file tail $part_spef]]
 exit [expr {$verdict eq "PASS" ? 0 : 1}]
