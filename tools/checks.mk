@@ -176,7 +176,8 @@ check-flat-timing: $(FLAT_INPUTS)
 	$(call flat_timing,routed,$(FLAT_PART_DIR)/lzs_part.v,$(FLAT_PART_DIR),$(FLAT_TOP_DIR)/lzs_top.v,$(FLAT_TOP_DIR))
 
 # Bad inputs: the partition's parasitics with every tenth net left out, a top netlist whose first
-# partition instance names a module that no file holds, and a missing parasitics file
+# partition instance names a module that no file holds, one whose first partition gets no core
+# clock, and a missing parasitics file
 $(CHECKS)/flat_bad/lzs_part_slow.spef: $(FLAT_PART_DIR)/lzs_part_slow.spef
 	mkdir -p $(@D)
 	awk '/^\*D_NET/ { nets++; skip = nets % 10 == 0 } !skip { print } /^\*END/ { skip = 0 }' $< > $@
@@ -186,6 +187,11 @@ $(CHECKS)/flat_bad/lzs_top.v: $(FLAT_TOP_DIR)/lzs_top.v
 	sed '0,/^ *lzs_part  *u_part0 /s//  lzs_part_missing u_part0 /' $< > $@
 	grep -q 'lzs_part_missing u_part0' $@
 
+$(CHECKS)/flat_bad/lzs_top_unclocked.v: $(FLAT_TOP_DIR)/lzs_top.v
+	mkdir -p $(@D)
+	sed "/ lzs_part u_part0 (/ s/\.clk([^)]*)/.clk(1'b0)/" $< > $@
+	grep -q "lzs_part u_part0 (.clk(1'b0)" $@
+
 # $(1) run name, $(2) what its failure must say, $(3) variables of the run
 define flat_timing_bad
 	@$(MAKE) --no-print-directory check-flat-timing-run FLAT_MODES=func FLAT_CORNERS=slow FLAT_RUN=$(1) $(3) \
@@ -194,11 +200,13 @@ define flat_timing_bad
 	  echo "FAIL check-flat-timing-bad: $(1) did not fail as it should, see $(CHECKS)/flat_bad/$(1).txt"; exit 1; fi
 endef
 
-check-flat-timing-bad: $(CHECKS)/flat_bad/lzs_part_slow.spef $(CHECKS)/flat_bad/lzs_top.v $(FLAT_INPUTS)
+check-flat-timing-bad: $(CHECKS)/flat_bad/lzs_part_slow.spef $(CHECKS)/flat_bad/lzs_top.v \
+  $(CHECKS)/flat_bad/lzs_top_unclocked.v $(FLAT_INPUTS)
 	$(call flat_timing_bad,nets_missing,[1-9][0-9]* loaded drivers without parasitics,FLAT_RUN_PART_SPEF=$(CHECKS)/flat_bad)
 	$(call flat_timing_bad,instance_unlinked,do not link,FLAT_RUN_TOP_NETLIST=$(CHECKS)/flat_bad/lzs_top.v)
+	$(call flat_timing_bad,partition_unclocked,[1-9][0-9]* register pins untimed,FLAT_RUN_TOP_NETLIST=$(CHECKS)/flat_bad/lzs_top_unclocked.v)
 	$(call flat_timing_bad,spef_missing,missing,FLAT_RUN_TOP_SPEF=$(CHECKS)/flat_bad)
-	@echo "PASS check-flat-timing-bad: the check failed parasitics with nets left out, an unlinked instance and a missing file"
+	@echo "PASS check-flat-timing-bad: the check failed parasitics with nets left out, an unlinked instance, an unclocked partition and a missing file"
 
 # One flat timing run on inputs given by variable
 FLAT_RUN ?= run
