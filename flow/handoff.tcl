@@ -20,8 +20,8 @@ set_propagated_clock [all_clocks]
 # do. The scale goes into the SPEF's capacitance unit.
 array set capacitance_scale {slow 1.12 typ 1 fast 0.88}
 set spef $out/${level}_$corner.spef
-set_extraction_rules_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
-extract_parasitics
+define_process_corner -ext_model_index 0 nominal
+extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
 write_spef $spef.nominal
 exec sed "0,/^\\*C_UNIT 1 PF/s//*C_UNIT $capacitance_scale($corner) PF/" $spef.nominal > $spef
 file delete $spef.nominal
