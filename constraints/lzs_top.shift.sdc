@@ -46,12 +46,18 @@ foreach partition {0 1 2 3} {
 }
 
 # Partition inputs
-# In shift every register behind a partition's functional inputs takes its scan input, so what the
-# top's registers send there on its shift edge is never captured, and the 4 to 16 ns to the
-# partition's edge need not hold. Those paths keep a bound of half the shift period and their hold
-# check. Only the chains, through the lockup latches, carry data that is captured.
-set functional_inputs [get_pins -filter "direction == input" {u_part*/job_* u_part*/tok_credit* u_part*/swap_* u_part*/mbist_* u_part*/ring_in_*}]
-set_max_delay 20.0 -ignore_clock_latency -from [get_clocks scan_clk_top] -to $functional_inputs
+# In shift every register behind a partition's functional inputs takes its scan input, so what another
+# clock's registers send there on their shift edge is never captured, and the 4 to 16 ns between the
+# edges need not hold. Those paths keep a bound of half the shift period and their hold check. Only
+# the chains, through the lockup latches, carry data that is captured. The bound names the pins with
+# -through, because in a flat reading of both levels they are not endpoints.
+foreach partition {0 1 2 3} {
+  set functional_inputs [get_pins -filter "direction == input" [lmap port {job_* tok_credit* swap_* mbist_* ring_in_*} {
+    string cat u_part$partition/ $port
+  }]]
+  set other_clocks [get_clocks [lsearch -all -inline -not {scan_clk_top scan_clk_p0 scan_clk_p1 scan_clk_p2 scan_clk_p3} scan_clk_p$partition]]
+  set_max_delay 20.0 -ignore_clock_latency -from $other_clocks -through $functional_inputs
+}
 
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay
