@@ -17,6 +17,14 @@ module lzs_tb;
   logic ring_rst_n = 1'b1;
   real period_ns = 8.0;
 
+  // In capture-mode traffic the core clock stops and the scan clocks run in its place, and the bench's own
+  // models follow the top's scan clock
+  bit core_clock_on = 1;
+  bit scan_clocks_on = 0;
+  bit capture_clocks = 0;
+  logic bench_clk;
+  assign bench_clk = capture_clocks ? scan_clk_top : clk;
+
   // Ports
   logic        in_valid;
   logic        in_ready;
@@ -126,7 +134,7 @@ module lzs_tb;
   );
 
   lzs_tb_source u_source (
-    .clk(clk),
+    .clk(bench_clk),
     .rst_n(rst_n),
     .in_valid(in_valid),
     .in_ready(in_ready),
@@ -137,7 +145,7 @@ module lzs_tb;
   );
 
   lzs_tb_sink u_sink (
-    .clk(clk),
+    .clk(bench_clk),
     .rst_n(rst_n),
     .out_valid(out_valid),
     .out_ready(out_ready),
@@ -150,7 +158,7 @@ module lzs_tb;
   );
 
   lzs_tb_axi u_axi (
-    .clk(clk),
+    .clk(bench_clk),
     .rst_n(rst_n),
     .araddr(axi_araddr),
     .arlen(axi_arlen),
@@ -227,7 +235,19 @@ module lzs_tb;
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 8.0;
-    forever #(period_ns / 2.0) clk = ~clk;
+    forever begin
+      #(period_ns / 2.0);
+      clk = core_clock_on ? ~clk : 1'b0;
+    end
+  end
+
+  // Scan clocks of capture-mode traffic, on the core clock's grid and all in phase
+  initial begin
+    forever begin
+      #(period_ns / 2.0);
+      if (scan_clocks_on)
+        {scan_clk_top, scan_clk_p0, scan_clk_p1, scan_clk_p2, scan_clk_p3} = {5{~scan_clk_top}};
+    end
   end
 
   initial begin
@@ -250,7 +270,7 @@ module lzs_tb;
   endtask
 
   // Cycle count, watchdogs and the reset checks
-  always @(posedge clk) begin
+  always @(posedge bench_clk) begin
     if (board != null && !finished) begin
       board.cycle++;
       if (core_quiet && (in_ready || out_valid || axi_arvalid || axi_awvalid || axi_wvalid || axi_rready || axi_bready))
@@ -269,7 +289,7 @@ module lzs_tb;
   end
 
   task automatic cycles(int count);
-    repeat (count) @(posedge clk);
+    repeat (count) @(posedge bench_clk);
   endtask
 
   // Ring access
@@ -386,10 +406,30 @@ module lzs_tb;
     scan_mode = 1'b0;
   endtask
 
+  // Capture mode with the scan clocks running: every clock mux switches while all its inputs are low
+  task automatic enter_capture_clocks();
+    @(negedge ring_clk);
+    @(negedge clk);
+    core_clock_on = 0;
+    scan_mode = 1'b1;
+    capture_clocks = 1;
+    scan_clocks_on = 1;
+  endtask
+
+  task automatic leave_capture_clocks();
+    @(negedge scan_clk_top);
+    scan_clocks_on = 0;
+    if (ring_clk)
+      @(negedge ring_clk);
+    capture_clocks = 0;
+    scan_mode = 1'b0;
+    core_clock_on = 1;
+  endtask
+
   task automatic wait_drained(longint limit, string what);
     longint start = board.cycle;
     while (u_source.busy() || board.pending() > 0) begin
-      @(posedge clk);
+      @(posedge bench_clk);
       if (board.cycle - start > limit) begin
         board.fail($sformatf("%s not done after %0d cycles: %0d jobs queued, %0d waiting for output", what, limit,
                              u_source.waiting.size() + u_source.open_jobs.size(), board.pending()));
@@ -886,6 +926,32 @@ module lzs_tb;
     configure();
     add_random_jobs(8, 400);
     wait_drained(20000, "traffic after both resets");
+
+    // Jobs in capture mode with the core clock stopped: a level whose clock mux ignores scan_mode stalls.
+    // Then a ring reset there, which the bypassed synchronizers pass straight to every node.
+    for (int hop = 0; hop <= 4; hop++)
+      ring_write(hop, REGISTER_SCRATCH, 'h60 + hop);
+    enter_capture_clocks();
+    for (int i = 0; i < 16; i++)
+      void'(add_job(360 + i % ENGINE_COUNT, compressible_data(stimulus.range(200, 600), 40)));
+    wait_drained(20000, "jobs in capture mode");
+    @(negedge scan_clk_top);
+    ring_rst_n = 1'b0;
+    cycles(2);
+    @(negedge scan_clk_top);
+    ring_rst_n = 1'b1;
+    cycles(4);
+    leave_capture_clocks();
+    for (int hop = 0; hop <= 4; hop++) begin
+      ring_read(hop, REGISTER_SCRATCH, value);
+      if (value != 0)
+        board.fail($sformatf("scratch register at hop %0d reads %h after a ring reset in capture mode", hop, value));
+    end
+    ring_read(HOP_TOP, REGISTER_CONTROL, value);
+    if (value[0] != 1)
+      board.fail("enable lost on a ring reset in capture mode");
+    add_random_jobs(8, 400);
+    wait_drained(20000, "traffic after capture mode");
   endtask
 
   // Sequence errors and input-rule rejects
