@@ -10,7 +10,7 @@ SHELL := /bin/bash
 SIGNOFF ?= signoff
 LEVELS := lzs_part lzs_top
 
-.PHONY: ci model bench-part bench-top signoff signoff-all checks-final views handoff-part handoff-top handoff-ir clean
+.PHONY: ci model bench-part bench-top layout-part layout-top signoff signoff-all checks-final views handoff-part handoff-top handoff-ir clean
 .PHONY: signoff-lzs_part signoff-lzs_part_shift signoff-lzs_top signoff-lzs_top_shift
 
 # What CI runs on every landing
@@ -28,7 +28,16 @@ bench-part:
 bench-top:
 	$(SIGNOFF) run signoff/lzs_top.toml --only $(BENCH_CHECKS) --out build/signoff-ci/lzs_top
 
-BENCH_CHECKS ?= lock,design,bench,mutants
+BENCH_CHECKS ?= lock,design,bench,coverage,mutants
+
+# Sign-off groups on a routed level: legal macros, connected supplies and a complete routing
+layout-part: final-part
+	$(SIGNOFF) run signoff/lzs_part.toml --only $(LAYOUT_CHECKS) -j $(THREADS) --out build/signoff-ci/lzs_part-layout
+
+layout-top: final-top
+	$(SIGNOFF) run signoff/lzs_top.toml --only $(LAYOUT_CHECKS) -j $(THREADS) --out build/signoff-ci/lzs_top-layout
+
+LAYOUT_CHECKS ?= macros,grid,routing
 
 # Whole sign-off from a clean checkout: both levels built to GDS, the sign-off command on every
 # configuration, the project's own checks on the routed levels and the hand-off views. It runs with

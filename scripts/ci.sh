@@ -40,32 +40,45 @@ step bench-top make bench-top
 step engine-check make engine-check
 step unit-check make unit-check
 
-# Flow at full size, as far as it goes
+# Partition at full size: synthesis to GDS, its floorplan and routing bars, early sign-off on the placed
+# database and the sign-off command's macro, supply and routing checks on the routed one
 step synth-part make synth-part
 step place-part make place-part
 step check-floorplan-part make check-floorplan-part
 step early-part make early-part
 step final-part make final-part
 step check-route-part make check-route-part
+step layout-part make layout-part
 step views-part make views-part
+
+# Top at full size on the partition's views, the same way
 step synth-top make synth-top
 step place-top make place-top
 step check-floorplan-top make check-floorplan-top
 step early-top make early-top
+step final-top make final-top
+step check-route-top make check-route-top
+step layout-top make layout-top
 
-# The project's own checks: reset from X, scan shift through every chain, chain lengths, swap time,
-# and each of them on a bad input
+# Hand-off views, then the project's own checks: reset from X, scan shift through every chain, chain
+# lengths, hold-buffer area, the floorplan on the routed levels, flat timing, swap time, and each of them
+# on a bad input
+step handoff-part make handoff-part
+step handoff-top make handoff-top
 step check-reset-part make check-reset-part
 step check-reset-top make check-reset-top
 step check-chain-lengths make check-chain-lengths
 step check-scan-part make check-scan-part
 step check-scan-top make check-scan-top
+step check-hold-area make check-hold-area
+step check-floorplan-final make check-floorplan-final
+step check-flat-timing make check-flat-timing
 step check-swap-time make check-swap-time
 step checks-bad make checks-bad
 
-# Last netlist against the RTL
+# Last netlist of each level against the RTL
 step equiv-part make equiv-part EQUIV_STAGE=final
-step equiv-top make equiv-top
+step equiv-top make equiv-top EQUIV_STAGE=final
 
 for name in "${failures[@]}"; do
     echo "failed: $name"
