@@ -93,7 +93,9 @@ set route_layers Metal1-TopMetal1
 set route_time_limit 1800
 set round_time_limit 600
 set repair_rounds 2
-set layer_adjustments {Metal1 0.3 Metal2 0.3 Metal3 0.15 Metal4 0.05 Metal5 0.05 TopMetal1 0.05}
+# Global routing ended with one to five tracks over at a few gcells along the partitions' pin edges
+# with Metal2 at 0.3 and Metal3 at 0.15; the top uses a third of its tracks, so these are lower.
+set layer_adjustments {Metal1 0.3 Metal2 0.25 Metal3 0.05 Metal4 0.05 Metal5 0.05 TopMetal1 0.05}
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2}
 
 # Supply taps from the chip's grid, on the top's TopMetal2 straps nearest the north and south edges
