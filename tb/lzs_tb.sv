@@ -578,6 +578,25 @@ module lzs_tb;
         $display("job %0d tunnel %0d: input %0d..%0d, output %0d..%0d", jobs[i].id, jobs[i].tunnel, jobs[i].first_cycle,
                  jobs[i].last_cycle, jobs[i].first_output_cycle, jobs[i].done_cycle);
     $display("FIGURE bytes_per_kcycle %0d", figure);
+
+    // Back-to-back jobs that compress cost their engine no cycle at the boundary: each of two resident
+    // tunnels at a time repeats one 32-byte job, so its engine, not the input, sets the pace
+    for (int pair = 0; pair < ENGINE_COUNT / 2; pair++) begin
+      Job burst[2][$];
+      for (int i = 0; i < 2; i++) begin
+        bytes_t block = random_data(32);
+        for (int j = 0; j < 20; j++)
+          burst[i].push_back(add_job(2 * pair + i, block));
+      end
+      wait_drained(20000, "back-to-back short jobs");
+      for (int i = 0; i < 2; i++) begin
+        longint span = burst[i][19].done_cycle - burst[i][4].done_cycle;
+        $display("tunnel %0d: 15 jobs of 32 bytes in %0d cycles", 2 * pair + i, span);
+        if (span > 15 * 32 + 4)
+          board.fail($sformatf("tunnel %0d took %0d cycles for 15 back-to-back 32-byte jobs that compress, over one a byte",
+                               2 * pair + i, span));
+      end
+    end
   endtask
 
   // History swaps: reload with matches into the loaded history, positions, streaming, starvation
@@ -1336,6 +1355,14 @@ module lzs_tb;
     for (int t = 0; t < ENGINE_COUNT; t++)
       void'(add_job(20 + t, periodic_data(t, t + 1, 2500)));
     wait_drained(20000, "long matches");
+
+    // Bursts of one- to four-byte jobs on one tunnel at a time, queued in the engine, so that each job's
+    // end meets the end of the job before it in the pipeline
+    for (int t = 0; t < ENGINE_COUNT; t++) begin
+      for (int j = 0; j < 24; j++)
+        void'(add_job(140 + t, compressible_data(stimulus.range(1, 4), 40)));
+      wait_drained(20000, "bursts of short jobs");
+    end
 
     // Repeats at 1,027 to 1,030 bytes, broken every few dozen bytes so that matches restart often. Once the
     // stream wraps into the lower half of the history, a restart's candidate word differs from the word
