@@ -151,6 +151,8 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and chains stitched by the layout scripts after the floorplan"
 
+# In shift the partition's clk pin carries its scan clock, so the bench's shift run clocks the core at the
+# 40 ns shift period as well
 [power]
 mode = "shift"
-workload = "test=shift"
+workload = "test=shift +period_ns=40"
