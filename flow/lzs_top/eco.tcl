@@ -34,10 +34,11 @@ proc repair_on_extraction {setup_margin hold_margin {route_args {}}} {
   repair_on_extraction_common [expr {max($setup_margin, $::eco_setup_margin)}] $hold_margin $route_args
 
   # Antennas with a margin, on the routed wires. The router's check leaves out the Metal2 below a
-  # partition's pin that sign-off counts, and read 199 where sign-off read 233 (limit 200).
+  # partition's pin that sign-off counts, up to a ratio of 90 (limit 200): it read 199 and 134 where
+  # sign-off read 233 and 215.
   repair_antennas $::antenna_cell -ratio_margin $::eco_antenna_margin
   detailed_route -output_drc $::build/reports/eco_antenna_drc.rpt -verbose 1 {*}$route_args
 }
 set reset_delay_cell sg13g2_dlygate4sd3_1
 set antenna_cell sg13g2_antennanp
-set eco_antenna_margin 30
+set eco_antenna_margin 50
