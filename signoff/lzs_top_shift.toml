@@ -3,6 +3,8 @@ include = "signoff/lzs_top.limits.toml"
 name = "lzs_top-shift"
 design = "design.json"
 patience = 4
+# The tester gives the five scan clocks one period and fixed, staggered edges
+related_clocks = [["scan_clk_top", "scan_clk_p0", "scan_clk_p1", "scan_clk_p2", "scan_clk_p3"]]
 
 [files]
 synth = "build/lzs_top/synth/lzs_top.v"
@@ -70,11 +72,73 @@ modes = ["func", "mbist"]
 driver = "sg13g2_buf_2"
 load_ff = 20
 
+# Structure that the design has on purpose
+[[allow]]
+what = "latch"
+names = ["g_lockup[*].u_lockup.u_cell"]
+reason = "scan lockup latches between the top's segments and the partitions' segments, transparent while the muxed core clock is low"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_arsize", "axi_arburst", "axi_awsize", "axi_awburst", "axi_wstrb"]
+reason = "every burst moves whole 16-byte beats in incrementing order, so size, burst type and write strobes are fixed"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_rlast"]
+reason = "the swap unit counts the beats of each read burst itself; only an assertion compares axi_rlast with that count"
+
+# The RTL check reads the output merger's two-dimensional buffer array into registers that do not pair
+# with synthesis's: 1,699 registers differed, every one in this module. The equivalence checker proves the
+# final netlist equal to the RTL, the merger included (make equiv-top EQUIV_STAGE=final).
+[[retimed]]
+registers = ["u_out_merge.*"]
+reason = "the merger's buffer array does not pair by name between the RTL reader and synthesis; the level's equivalence run proves it"
+
+# Clock-domain crossings between the ring and the core
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control.u_axi_counter.alive", "u_control.u_axi_counter.event_gray", "u_control.u_rule_counter.alive", "u_control.u_rule_counter.event_gray", "u_control.u_sequence_counter.alive", "u_control.u_sequence_counter.event_gray", "u_control.u_exchange.acknowledge", "u_control.u_exchange.request_bit"]
+reason = "Gray-coded event counts, the counters' alive bit and the handshake's request and acknowledge each pass a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.u_exchange.request_word"]
+reason = "the ring holds its request word stable while the request bit is up, and the core takes it only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.u_exchange.result_word"]
+reason = "the core holds its result word stable while the acknowledge is up, and the ring takes it only after the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset_sync.u_sync.first", "u_ring_reset_sync.u_sync.q"]
+modes = ["func", "mbist"]
+reason = "the ring reset asserts asynchronously and is released through its two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.u_sync.first", "u_core_reset_sync.u_sync.q"]
+modes = ["func", "mbist"]
+reason = "the core reset asserts asynchronously and is released through its two-flop synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+to = ["u_part*.rst_n", "u_part*.ring_rst_n"]
+modes = ["func", "mbist"]
+reason = "each partition releases both resets through two-flop synchronizers of its own, which the partition's sign-off checks"
+
+# The lockup latches take their data from scan_in in the RTL, and from the last flop of the top's segment
+# once the chains are stitched. They carry only scan data, so they are compared with that input held.
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "sg13g2_dllrq_1/D" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped and chains stitched by the layout scripts after the floorplan"
+reason = "scan flops are swapped and chains stitched, through the lockup latches, by the layout scripts after the floorplan"
 
 [power]
 mode = "shift"
