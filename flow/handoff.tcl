@@ -34,6 +34,18 @@ if {![regexp -line {^\*C_UNIT (\S+) PF} [exec head -c 4096 $spef] -> unit] || $u
 read_spef $spef
 write_timing_model -library_name ${level}_$corner $out/${level}_$corner.lib
 
+# The partition leaves TopMetal1 open between its supply pins, as in the view the top is built on
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $out/$level.lef
+  if {$level eq "lzs_part"} {
+    set source [open $out/$level.lef]
+    set text [read $source]
+    close $source
+    set obstruction [string last "\n  OBS" $text]
+    set rest [string range $text [expr {$obstruction + 1}] end]
+    regsub {\n *LAYER TopMetal1 ;\n *RECT[^\n]*;} $rest {} rest
+    set target [open $out/$level.lef w]
+    puts -nonewline $target [string range $text 0 $obstruction]$rest
+    close $target
+  }
 }
