@@ -927,6 +927,21 @@ module lzs_tb;
     core_quiet = 1;
     board.core_reset();
     cycles(10);
+
+    // A job counter cleared while the core is in reset reads zero, and its neighbour keeps its count
+    cycles(40);
+    for (int hop = 1; hop <= 4; hop++) begin
+      int kept;
+      read_node_counter(hop, REGISTER_JOBS + 2, kept);
+      ring_write(hop, REGISTER_JOBS, 0);
+      read_node_counter(hop, REGISTER_JOBS, value);
+      if (value != 0)
+        board.fail($sformatf("job counter of engine 0 at hop %0d reads %0d after a clear with the core in reset", hop, value));
+      read_node_counter(hop, REGISTER_JOBS + 2, value);
+      if (value != kept)
+        board.fail($sformatf("job counter of engine 1 at hop %0d went from %0d to %0d on its neighbour's clear", hop, kept, value));
+    end
+
     for (int hop = 1; hop <= 4; hop++) begin
       @(negedge ring_clk);
       ring_rst_n = 1'b0;
