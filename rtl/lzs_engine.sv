@@ -677,7 +677,7 @@ module lzs_engine
 
   // A closing slot needs the skid free; the issue stage lets no second one in while one is on its way
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && !scan_en) begin
       assert (!(closing && skid_valid))
         else $error("%m: end marker found the skid register full");
     end

@@ -61,7 +61,7 @@ module lzs_engine_fifo #(
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && !test_enable) begin
       assert (!(push && !pop && count == DEPTH[POINTER_W:0]))
         else $error("%m: push into a full queue");
       assert (!(pop && count == '0))

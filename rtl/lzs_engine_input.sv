@@ -211,7 +211,7 @@ module lzs_engine_input
 
   // The top sends only with a credit, so the queue never overflows
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && !scan_en) begin
       assert (!(queue_push && !queue_pop && queue_count == COUNT_W'(QUEUE_DEPTH)))
         else $error("%m: beat arrived without a credit");
     end

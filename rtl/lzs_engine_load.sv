@@ -305,7 +305,7 @@ module lzs_engine_load
 
   // A rebuild would meet the sweep on both heads ports
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && !scan_en) begin
       assert (!(swap_start && sweeping))
         else $error("%m: load started while the heads sweep runs");
     end

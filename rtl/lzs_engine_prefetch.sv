@@ -126,7 +126,7 @@ module lzs_engine_prefetch (
 
   // A source byte in use comes from a word that was fetched and has landed in its slot
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && !test_enable) begin
       assert (!source_used || (lead >= 9'd1 && lead <= 9'd3))
         else $error("%m: match source word not fetched");
       assert (!source_used || !((flight_1 && flight_1_slot == source_word[1:0])
