@@ -143,6 +143,8 @@ reason = "scan flops are swapped and chains stitched, through the lockup latches
 [power]
 mode = "shift"
 workload = "test=shift"
+# Each partition draws what its own shift sign-off run measured on the same bench run
+macro_mw.lzs_part = 13.0
 # Supply enters at six taps per rail from the chip's TopMetal2 grid, three on the north edge and three on the south
 # edge, on the top's outermost TopMetal2 straps at a sixth, a half and five sixths of the width (flow/final.tcl)
 sources.VDD = [["TopMetal2", 545.22, 48.78], ["TopMetal2", 1635.66, 48.78], ["TopMetal2", 2726.10, 48.78], ["TopMetal2", 545.22, 2568.78], ["TopMetal2", 1635.66, 2568.78], ["TopMetal2", 2726.10, 2568.78]]
