@@ -16,3 +16,37 @@ lzs_part,setup_slack_ns,0.496255
 lzs_part,synth_cells,20335
 lzs_part,timed_endpoints,66540
 lzs_part,wire_length_um,2.68572e+06
+lzs_part-shift,bench_bytes_per_kcycle,7997
+lzs_part-shift,bench_cycles,1327
+lzs_part-shift,bench_workload_end_ns,98852
+lzs_part-shift,bench_workload_start_ns,2614
+lzs_part-shift,cell_area_um2,609000
+lzs_part-shift,core_area_um2,1.48936e+06
+lzs_part-shift,die_area_um2,1.50883e+06
+lzs_part-shift,excepted_endpoints,264
+lzs_part-shift,exceptions,21
+lzs_part-shift,hold_slack_ns,0.032545
+lzs_part-shift,max_delays_ns,8
+lzs_part-shift,period_ns,8
+lzs_part-shift,power_mw,13.0144
+lzs_part-shift,setup_slack_ns,0.496255
+lzs_part-shift,synth_cells,20335
+lzs_part-shift,timed_endpoints,66540
+lzs_part-shift,wire_length_um,2.68572e+06
+lzs_top,bench_bytes_per_kcycle,7997
+lzs_top,bench_cycles,12356
+lzs_top,bench_workload_end_ns,98852
+lzs_top,bench_workload_start_ns,2614
+lzs_top,cell_area_um2,906950
+lzs_top,core_area_um2,8.51191e+06
+lzs_top,die_area_um2,8.56118e+06
+lzs_top,excepted_endpoints,2304
+lzs_top,exceptions,23
+lzs_top,hold_slack_ns,0.025084
+lzs_top,max_delays_ns,28
+lzs_top,period_ns,8
+lzs_top,power_mw,257.699
+lzs_top,setup_slack_ns,0.65036
+lzs_top,synth_cells,37347
+lzs_top,timed_endpoints,77964
+lzs_top,wire_length_um,5.59246e+06
