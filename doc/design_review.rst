@@ -119,7 +119,8 @@ are those of the runs table, and sign-off checks are named as the sign-off comma
      - minor
      - The latch is clocked from the top's muxed core clock.
      - early sign-off of the top at run R03 (``make early-top``), whose constrained check passes in every
-       mode
+       mode, and the top's whole sign-off run at run R06, whose constrained and slack checks time the
+       latches in every mode
    * - DR-15
      - 1,400 + 80 + 1,400 um exceeded the 2,810 um die, and no 1.2 mm2 partition shape fitted beside a 480 um
        street.
@@ -134,21 +135,21 @@ are those of the runs table, and sign-off checks are named as the sign-off comma
      - serious
      - SRAM clock pins on an early branch about 0.8 ns ahead at the slow corner, and each partition's ``clk``
        driven early by its insertion delay. This also widens the SRAM read margin.
-     - ``make check-hold-area``: the routed partition of run R03 passes at 0.06% of its cell area. The top has
-       not been routed yet, so its half of the check has not run.
+     - ``make check-hold-area`` on the routed levels of run R06: the partition at 0.68% of its cell area and
+       the top at 1.22%, both under the 2% limit
    * - DR-17
      - 128-bit AXI4 needs about 380 wires, and an 80 um spine offers about 356 vertical tracks at full use.
      - serious
      - The AXI spine is about 140 um wide (about 620 tracks).
-     - global route of the top with no overflow in the spine. Not run yet: run R03 takes the top only to
-       placement.
+     - global route of the top at run R06, with no overflow and no router violation after detailed
+       routing, once the spines were kept free of logic
    * - DR-18
      - Shift-mode IR drop had no measurement in the plan.
      - minor
      - A second sign-off configuration of each level sets the power mode to ``shift`` with the bench's shift run
        as its activity; the scan ports are in the RTL, so the bench drives them.
-     - sign-off of the shift configurations of both levels, which has not run yet; bench ``shift`` gives
-       their activity
+     - sign-off of the shift configurations of both levels at run R06 (``power`` and ``ir`` in
+       ``lzs_part_shift`` and ``lzs_top_shift``), with bench ``shift`` as their activity
    * - DR-19
      - The partition is fed through its TopMetal1 pins over its whole area and drops about 0.1%, while the top
        carries about 0.3 W from six point taps on TopMetal1 alone and drops about 1%. An even 0.8/0.8 split put the
@@ -156,8 +157,8 @@ are those of the runs table, and sign-off checks are named as the sign-off comma
      - minor
      - 0.3% in the partition and 1.3% in the top (1.6% at the measured peak is 2% at 1.25 times it). The top
        keeps at least 20% of TopMetal1 per rail over the partitions.
-     - sign-off ``ir`` with bench ``workload`` as the peak. The partition passes it in the sign-off run at
-       run R03's commit. The top's, with the six taps as its sources, has not run yet.
+     - sign-off ``ir`` with bench ``workload`` as the peak, at run R06: the partition drops 0.052% and the
+       top, fed at its six taps, 0.56% on VDD and 0.61% on VSS (0.20% and 0.22% in shift)
    * - DR-20
      - A swap reads tunnel A out and loads tunnel B in one engine RAM. When A's oldest word is 0 and B's is 1, the
        first step reads A's word 0 and writes B's first beat into word 1 before A's word 1 is read, so A is

@@ -161,5 +161,7 @@ Hand-off views
 ``make views`` builds both routed levels and collects under ``build/handoff``, per level, the GDS, the
 scan-inserted netlist with its chain definitions, the SDC of every mode (``func``, ``shift``, ``capture``,
 ``mbist``), and for the slow, typical and fast corners the Liberty timing model and SPEF, with an abstract LEF.
-The top has not been routed yet, so its views do not exist, and neither level has signed off. Figures that rest
-on the SRAMs' data sheet alone are estimates.
+Each corner's Liberty model and SPEF are written in a session of their own, so that the fast view keeps the
+fast clock-to-output. The partition's abstract leaves TopMetal1 open between its supply pins for the top's
+straps. Neither level has signed off (see the open items in ``signoff/pending``). Figures that rest on the
+SRAMs' data sheet alone are estimates.

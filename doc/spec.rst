@@ -628,12 +628,16 @@ Sign-off plan
 
 Two levels, ``lzs_part`` and ``lzs_top``, each with its sign-off configuration that includes the locked limits,
 in modes ``func``, ``shift``, ``capture`` and ``mbist``, at the slow corner (1.08 V, 125 C) with 5% OCV and at the
-fast corner for hold. A second configuration of each level signs off the shift-mode IR drop. The partition is
-tested where it stands, by the top's testbench. ``make signoff`` rebuilds both levels and runs all four
-configurations. ``make ci`` runs on every landing: the sign-off checks of lock, design, bench and mutants at both
-levels, the engine-level and unit benches, the flow of the partition to GDS and of the top to placement, the
-floorplan check and early sign-off of both levels, the project's own checks below with each on its bad input
-(``make checks-bad``), and the equivalence of the last netlists with the RTL.
+fast corner for hold. A second configuration of each level signs off the shift-mode power and IR drop, with the
+bench's shift run as its activity and the core clocked at the 40 ns shift period. The partition is tested where
+it stands, by the top's testbench. ``make signoff`` rebuilds both levels, runs all four configurations and then
+the project's own checks on the routed levels, and builds the hand-off views.
+
+``make ci`` runs on every landing: the sign-off checks of lock, design, bench, coverage and mutants at both
+levels, the engine-level and unit benches, the flow of both levels at full size to GDS with the floorplan check
+and early sign-off on the placed database, the router's violations and the final slack, the sign-off checks of
+macros, supply grid and routing on each routed level, the hand-off views, the project's own checks below with
+each on its bad input (``make checks-bad``), and the equivalence of each level's final netlist with the RTL.
 
 .. list-table:: The project's own checks
    :header-rows: 1
@@ -641,71 +645,42 @@ floorplan check and early sign-off of both levels, the project's own checks belo
 
    * - target
      - check (make target)
-     - state
+     - state at run R06
    * - scan shift through every chain
-     - shift simulation of the stitched netlists (``check-scan-part``, ``check-scan-top``)
-     - passes in ``make ci`` at run R03, on the placed netlists
+     - shift simulation of the stitched final netlists (``check-scan-part``, ``check-scan-top``)
+     - passes: 8 chains of the partition and 32 of the top
    * - no unknown control output after reset
      - four-state reset simulation of RTL and synthesized netlists (``check-reset-part``, ``check-reset-top``)
-     - passes in ``make ci`` at run R03
+     - passes
    * - 32 chains within 10%
      - chain-length check of the definitions (``check-chain-lengths``)
-     - passes at run R03 (section Test)
+     - passes: 1,007 to 1,009 flops
    * - utilization, channels, keep-outs, pin sides, macro orientation, chains, layers
-     - floorplan check of each placed level (``check-floorplan-part``, ``check-floorplan-top``)
-     - passes at run R03
+     - floorplan check of each placed level and of the routed levels (``check-floorplan-part``,
+       ``check-floorplan-top``, ``check-floorplan-final``)
+     - passes: partition utilization 65.7%, widest plain channel 24.7 um
    * - hold buffers under 2% of cell area per level
      - hold-buffer area of each routed level (``check-hold-area``)
-     - the partition passes at run R03 (section Clock tree). The top is not routed, so the check fails.
+     - passes: partition 0.68%, top 1.22%
    * - timing across the hierarchy
-     - flat timing of both routed netlists with their SPEF, every mode, slow and fast (``check-flat-timing``)
-     - not run, and outside ``make ci``: the top is not routed
+     - flat timing of both routed netlists with each instance's SPEF, every mode, slow and fast
+       (``check-flat-timing``)
+     - passes: worst setup +0.364 ns (``func``, slow), worst hold +0.016 ns (``capture``, fast)
    * - 13-cycle latency, one-cycle head loop, one byte a cycle
      - engine-level runs ``latency``, ``head_loop`` and ``throughput`` (``make engine-check``)
-     - pass in ``make ci`` at run R03
+     - pass
    * - 300-cycle swap
      - swap-time harness on the top's RTL (``check-swap-time``)
      - passes at exactly 300 (section History swap)
    * - throughput on 2,048-byte jobs
      - bench run ``throughput``, figure ``bytes_per_kcycle``
-     - passes (section Throughput)
+     - passes at 7,997 (section Throughput)
    * - protocol ownership, order, data, deadlock
      - protocol models (``make model``), outside CI
      - pass (section Protocol models)
 
-Neither level has signed off. The one whole sign-off run so far is the partition's main configuration at run
-R03's commit. Its results:
-
-.. list-table:: Sign-off of ``lzs_part`` at commit 5a8a028
-   :header-rows: 1
-   :widths: 22 78
-
-   * - check
-     - result
-   * - design, size, equiv, placement, grid, routing, antenna, coverage, power, bench, macros, parasitics,
-       corners, rtl, ir
-     - pass
-   * - structure
-     - fail: ``scan_out[0]`` to ``[7]`` have drivers that can fight, because the RTL's tie-low of ``scan_out``
-       stays beside the stitched chain ends
-   * - drc, lvs
-     - error: no GDS file where the configuration looks for it
-   * - crossings
-     - fail: 26 crossings had no entry (both reset synchronizers, the ring counters' synchronizers and the held
-       result word of the status snapshot)
-   * - electrical
-     - fail: slew over the limit on 11 pins (2.679 ns against 2.507), capacitance on 7 pins (321.7 fF against 300),
-       and ``rst_n`` reaches logic without a port buffer
-   * - slack
-     - fail: setup in ``func`` at the slow corner -0.090 ns on 4 endpoints (the input buffer's count into three
-       packer clock gates, and the head loop into a history RAM's read enable at -0.028 ns), hold in ``shift`` and ``capture`` -0.82 ns slow and -0.37 ns fast on 25 chain links from ring-clock
-       flops into core-clock flops, and output hold on ``ring_out_data`` -0.47 ns
-
-The flow and constraints have changed since for the crossings, the port buffers, slew and load margins and hold
-in shift, and an ECO stage was added, but no sign-off run has checked them yet. The ``scan_out`` tie-low is still
-in the RTL. Not run at all: the top's clock tree, routing and sign-off, and the shift configurations of both
-levels. The sign-off's mutant scores (22 and 23 of 30 caught at top and partition, against 85%) stand in the list of
-open items.
+The sign-off results of both levels are kept with the run records (run R06). Neither level has signed off:
+the open items are listed, each with its figure, in ``signoff/pending``.
 
 Protocol models
 ---------------

@@ -2,8 +2,8 @@ Runs
 ====
 
 One row per level and run. Slack is at the slow corner with 5% derates and the specification's
-uncertainty. Hold is the flow's own report at the slow corner where a clock tree exists; the fast corner is
-not timed yet. The cells are the synthesized netlist's.
+uncertainty. Slack and hold are the flow's own reports at the slow corner; the sign-off figures at both
+corners are in the records. The cells are the synthesized netlist's.
 Records of the runs that decided something are beside this file.
 
 =====  =========  ==========  ===========  ==========  ==========  ===========  ==========  =====  =============  ========
@@ -17,8 +17,12 @@ R03    5a8a028    lzs_part    GDS          +0.197      0           +0.070       
 R03    5a8a028    lzs_top     placement    -0.030      -0.039      n/a          n/a         n/a    3243 x 2594    36,800
 R05    73f1a48    lzs_part    GDS          +0.644      0           +0.253       0           0      1541 x 979     20,341
 R05    73f1a48    lzs_top     placement    +0.480      0           n/a          n/a         n/a    3271 x 2617    37,727
+R06    358aa3e    lzs_part    GDS          +0.649      0           +0.252       0           0      1541 x 979     20,341
+R06    358aa3e    lzs_top     GDS          +0.668      0           +0.253       0           0      3271 x 2617    37,355
 =====  =========  ==========  ===========  ==========  ==========  ===========  ==========  =====  =============  ========
 
 Records: R02-first-placement.rst (R01 and R02), R03-outline-scan-partition-route.rst,
 R04-partition-signoff.rst (the first whole sign-off run of the partition, on R03's layout),
-R05-landing.rst (the landing checks and the second sign-off run of the partition).
+R05-landing.rst (the landing checks and the second sign-off run of the partition),
+R06-top-route-signoff.rst (the top routed, and sign-off of both levels in every mode; RTL freeze at 3f81ce2).
+The sign-off command's recorded figures are in signoff.csv, written by its ``--record`` runs.

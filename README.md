@@ -4,48 +4,60 @@ The stateful LZS compression subsystem of a branch-office VPN processor, hardene
 Eight engines each compress one byte per cycle for the tunnels resident in them, and a context manager swaps
 2 KB tunnel histories with chip memory over AXI4 when another tunnel needs an engine. It is built in two
 levels: `lzs_part`, a partition with two engines and six SRAMs that is placed four times, and `lzs_top`, the
-context manager with its four SRAMs. The design is **not signed off**: the open items are listed in
-`signoff/pending`.
+context manager with its four SRAMs. Both levels are routed to GDS. The design is **not signed off**: the open
+items are listed in `signoff/pending`.
 
-<img src="runs/pictures/R05-lzs_top-place.png" width="320" alt="lzs_top placed, run R05">
+<img src="runs/pictures/R06-lzs_top-final.png" width="420" alt="lzs_top routed, run R06">
+
+## RTL freeze
+
+The RTL is frozen at commit 3f81ce2. Every later RTL change needs a reason from a sign-off report, a review
+finding or a failing test, given in its commit message. The last changes before the freeze were assertions only
+(commits f4571e0 and 3f81ce2): the checks on partition outputs and engine lanes stand down in test mode, because
+the shift runs of the gate-level simulation and the top's shift-power run failed on them. Coverage runs with the
+bench in `make ci` from the freeze on.
 
 ## Targets and results
 
-Figures come from run R05 (commit 73f1a48, a clean checkout through `make ci`, and the partition's whole
-sign-off run at commit 69bd79a) unless the table names another source. Flow slack is the flow's own timing at
-the slow corner with 5% derates; sign-off slack is the sign-off command's, on its own extraction.
+Figures come from run R06 (the whole sign-off runs of both levels and their shift configurations, and `make ci`
+from a clean checkout) unless the table names another source. Sign-off slack is the sign-off command's, on its
+own extraction at maximum RC for setup and minimum RC for hold.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock, slow corner with OCV | 8.0 ns, setup slack >= 0 | partition: sign-off -0.008 ns (one endpoint), flow +0.644 ns routed; top: flow +0.480 ns placed | R05 |
-| hold, slow and fast corners | slack >= 0 | partition: sign-off -0.015 ns at the fast corner (one input register), -0.028 ns in shift; top not routed | R05 |
-| ring and scan clocks | 40 ns, five staggered shift edges | partition timed in every mode; port skew in shift 1.37 ns against 1.2 | R05 |
-| partition utilization | 66% | 61.9% placed | R05 |
-| outline | about 6.3 mm2, 1.25:1 | 8.56 mm2 (3,271 x 2,617 um), 1.25:1 | R05 |
-| plain channels | at most 25 um | 24.5 um | R05 |
-| cells | about 124,000 | 119,091 (4 x 20,341 + 37,727 synthesized) | R05 |
-| SRAMs | 28 | 28 | R05 |
-| throughput | 7,960 bytes per 1,000 cycles | 7,997 | bench `test=throughput`, R05 |
-| latency, byte to token output | at most 13 cycles | 11 | `make engine-check`, R05 |
-| history swap | at most 300 cycles | 300 | `make check-swap-time`, R05 |
-| scan | 32 chains within 10% | 32 chains of 1,007 to 1,009 flops | R05 |
-| static IR drop | 0.3% partition, 1.3% top | partition passes (0.051% in R04); top not measured | R05, R04 |
-| hold buffers | under 2% of cell area per level | partition 0.84%; top not routed | `make check-hold-area` |
-| DRC and LVS | clean | partition: LVS passes, DRC 10 M1.e markers (fixed in the flow since, not yet rerun) | R05 |
-| mutants | 26 of 30 and 14 of 20 | top 26 of 30, partition 24 of 30; control logic passes at both | R05 |
-| sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF FAIL, 21 checks passed; top: lock, design, bench, mutants and early only | R05 |
+| core clock, slow corner with OCV | 8.0 ns, setup slack >= 0 | sign-off: partition +0.496 ns, top +0.650 ns; flat timing across both levels +0.364 ns | R06 |
+| hold, slow and fast corners | slack >= 0 | sign-off: partition +0.033 ns, top +0.025 ns (both at the fast corner); flat timing +0.016 ns | R06 |
+| ring and scan clocks | 40 ns, five staggered shift edges | both levels timed in every mode; port skew and clock checks pass | R06 |
+| partition utilization | 66% | 65.7% routed | `make check-floorplan-final`, R06 |
+| outline | about 6.3 mm2, 1.25:1 | 8.56 mm2 (3,271 x 2,617 um), 1.25:1 | R06 |
+| plain channels | at most 25 um | 24.7 um | `make check-floorplan-final`, R06 |
+| cells | about 124,000 | 118,719 synthesized (4 x 20,341 + 37,355) | R06 |
+| SRAMs | 28 | 28 | R06 |
+| throughput | 7,960 bytes per 1,000 cycles | 7,997 | bench `test=throughput`, R06 |
+| latency, byte to token output | at most 13 cycles | 11 | `make engine-check`, R06 |
+| history swap | at most 300 cycles | 300 | `make check-swap-time`, R06 |
+| scan | 32 chains within 10% | 32 chains of 1,007 to 1,009 flops, each flushed in simulation | `make check-chain-lengths check-scan-top`, R06 |
+| static IR drop, functional | 0.3% partition, 1.3% top | partition 0.052%; top 0.56% (VDD) and 0.61% (VSS) at its six taps | R06 |
+| static IR drop, shift | same limits | partition passes; top 0.20% and 0.22% | R06 |
+| hold buffers | under 2% of cell area per level | partition 0.68%, top 1.22% | `make check-hold-area`, R06 |
+| DRC and LVS | clean | partition: both pass; top: LVS passes, DRC not finished (open) | R06 |
+| coverage | 90% of lines and branches | partition 99.9% and 99.5%, top 99.9% and 99.1% | R06 |
+| mutants | 26 of 30 and 14 of 20 | top 28 of 30 and 18 of 20; partition 25 of 30 (open) and 19 of 20 | R06 |
+| sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF OPEN, 27 checks pass, mutants open; top: SIGNOFF FAIL without DRC, 26 checks pass, gate-level runs and `levels` open | R06 |
 
 The design is not signed off. `signoff/pending` lists every open item with its figure.
 
 ## Building and testing
 
-The test command is `make ci` (about 35 minutes). It runs, in order: the sign-off command's lock, design,
-bench and mutant checks at both levels, the engine-level checks, the unit benches, the flow at full size (the
-partition through routing and GDS, the top through placement), the floorplan and scan check of each placed
-level, early sign-off of each placed level, the routed partition's router violations and slack, the
-project's own reset, scan, chain-length and swap-time checks with their bad inputs, and the equivalence of each
-level's last netlist with the RTL. A failing step that `signoff/pending` lists under its own name is counted
-as open. `make signoff` needs the top routed, which is not finished yet.
+The test command is `make ci` (about 50 minutes). It runs, in order: the sign-off command's lock, design,
+bench, coverage and mutant checks at both levels, the engine-level checks, the unit benches, the flow of both
+levels at full size through detailed routing and GDS, the floorplan check and early sign-off of each placed
+level, the router's violations and final slack of each routed level, the sign-off command's macro, grid and
+routing checks on each routed level, the hand-off views, the project's own reset, scan, chain-length,
+hold-buffer, floorplan, flat-timing and swap-time checks with their bad inputs, and the equivalence of each
+level's final netlist with the RTL. A failing step that `signoff/pending` lists under its own name is counted
+as open. `make signoff` rebuilds every level, runs the sign-off command on all four configurations and the
+project's own checks on the routed levels, and builds the hand-off views.
 
 | target | what it does |
 |---|---|
@@ -54,10 +66,10 @@ as open. `make signoff` needs the top routed, which is not finished yet.
 | `make engine-check`, `make unit-check` | engine-level and unit benches |
 | `make synth-part place-part` | partition synthesis and placement |
 | `make cts-part route-part final-part views-part` | partition clock tree, routing, GDS and timing views |
-| `make synth-top place-top` | top synthesis and placement |
-| `make check-reset-part`, `check-scan-top`, `check-swap-time` and the other `check-*` targets | the project's own checks |
+| `make synth-top place-top cts-top route-top final-top` | the same for the top |
+| `make check-reset-part`, `check-scan-top`, `check-flat-timing`, `check-hold-area` and the other `check-*` targets | the project's own checks |
 | `make equiv-part`, `make equiv-top` | equivalence of the last netlist with the RTL |
-| `make signoff` | every level from a clean build, then the sign-off command |
+| `make signoff` | every level from a clean build, the sign-off command on every configuration, the project's checks and the views |
 | `make views` | hand-off views of both routed levels under `build/handoff` |
 
 The project needs the installed sign-off command `signoff`, whose verdict alone counts as signed off. The
