@@ -63,7 +63,8 @@ The partition's shift-power run clocks the core at the 40 ns shift period, as th
 Two RTL changes were called for, both assertions only, with byte-identical netlists at both levels. The
 top's checks on partition outputs (f4571e0) and the engines' checks on lane inputs (3f81ce2) now stand down in
 test mode, where the stitched chains load random words. The first failed the partition's gate-level shift
-run, and the second the top's shift-power run.
+run, and the second the top's shift-power run. The RTL is frozen at 3f81ce2: a later RTL change needs a
+reason from a sign-off report, a review finding or a failing test.
 
 Sign-off of the partition
 -------------------------
