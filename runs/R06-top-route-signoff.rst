@@ -138,7 +138,8 @@ cells placed / cell area            55,835 / 906,950 um2
 
 The shift configuration (``signoff/lzs_top_shift.toml``) was run for power and drop once the engines' checks
 stood down in test mode: 84.5 mW with the partitions at 13.0 mW each, and a drop of 0.20% on VDD and 0.22% on
-VSS at the six taps. Its other checks ran with ``--record`` on the same layout (build/signoff/lzs_top_shift).
+VSS at the six taps. Its run of every check but DRC, with ``--record`` (build/signoff/lzs_top_shift), ends SIGNOFF PARTIAL: 26
+checks pass, and gatesim and ``levels`` stand open on their pending rows.
 
 Landing checks
 --------------
