@@ -170,9 +170,9 @@ Not run or open
 ---------------
 
 - The top's DRC: its run on its own (build/signoff/lzs_top-drc) had not ended when this record was written.
-  Its finished decks give 593 markers: NW.b1 504 (well spacing, in the street's west half between y 1,000 and
-  1,540 um), and M2.d 45 and M4.d 44 (minimum metal area, along the partitions' pin edges at y 1,000 and
-  1,617 um). The main deck's front and back end found none. Three extra decks were still running. The
+  Its finished decks give 593 markers: NW.b1 504 (well spacing, gaps of about 1.7 um between NWells in the street's
+  west half, between y 1,000 and 1,613 um), and M2.d 45 and M4.d 44 (minimum metal area, along the partitions' pin edges at y 1,000 and
+  1,617 um). The main deck's front and back end found none. Two extra decks were still running. The
   causes have not been examined yet; the item stands open in ``signoff/pending``.
 - The top's gate-level runs (0 of 18) and, through ``levels``, the partition's mutant score (25 of 30, bar
   26): both listed in ``signoff/pending``.
