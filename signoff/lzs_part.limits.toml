@@ -27,3 +27,8 @@ name = "*"
 modes = ["shift", "capture"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 1.0]
+
+# Outline at RTL freeze: the partition's core at 66% utilization after routing (1,541 x 979 um)
+[[goal]]
+figure = "die_area_um2"
+max = 1510000

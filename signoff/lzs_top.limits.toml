@@ -85,3 +85,9 @@ load_ff = 20
 [[goal]]
 figure = "bench_bytes_per_kcycle"
 min = 7960
+
+# Outline at RTL freeze: four partitions at 66% utilization, the street, both spines and channels of at
+# most 25 um, at 1.25:1 (3,271 x 2,617 um)
+[[goal]]
+figure = "die_area_um2"
+max = 8570000
