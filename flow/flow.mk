@@ -27,7 +27,7 @@ FINAL_SCRIPTS = $(FLOW_COMMON) flow/final.tcl flow/gds.py flow/picture.tcl
 
 .PHONY: synth-part place-part cts-part route-part eco-part final-part views-part
 .PHONY: synth-top place-top cts-top route-top eco-top final-top
-.PHONY: check-floorplan-part check-floorplan-top early-part early-top pictures
+.PHONY: check-floorplan-part check-floorplan-top early-part early-top pictures run-pictures
 .PHONY: FORCE
 FORCE:
 
@@ -59,11 +59,15 @@ define merge_gds
 endef
 
 # Picture of a level
-# $(1) DEF, $(2) PNG, $(3) macro views
+# $(1) DEF, $(2) PNG, $(3) macro views, $(4) partition DEF drawn into its instances, $(5) title
 define picture
+	mkdir -p $(BUILD)/pictures
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(1) PICTURE_PNG=$(2) PICTURE_LEFS="$(strip $(3))" \
-	  openroad -no_init -exit flow/picture.tcl > $(basename $(2)).picture.log 2>&1
+	  PICTURE_BLOCK_DEF="$(4)" PICTURE_TITLE="$(5)" \
+	  openroad -no_init -exit flow/picture.tcl > $(BUILD)/pictures/$(notdir $(basename $(2))).log 2>&1 \
+	  || { tail -5 $(BUILD)/pictures/$(notdir $(basename $(2))).log; exit 1; }
 endef
+comma := ,
 
 PART_MACRO_LEFS = $(wildcard $(KIT_LEF)/RM_IHPSG13_2P_256x32*.lef $(KIT_LEF)/RM_IHPSG13_2P_512x16*.lef)
 TOP_MACRO_LEFS = $(wildcard $(KIT_LEF)/RM_IHPSG13_1P_*64*.lef $(KIT_LEF)/RM_IHPSG13_2P_512x32*.lef) $(PART_VIEWS)/lzs_part.lef
@@ -164,7 +168,7 @@ $(eval $(call stamp,$(TOP)/final/inputs.sha,$(TOP)/route/eco.odb $(FINAL_SCRIPTS
 $(TOP)/final/lzs_top.gds $(TOP)/final/lzs_top.odb $(TOP)/final/lzs_top.def $(TOP)/final/lzs_top.v &: $(TOP)/final/inputs.sha
 	$(call run_stages,lzs_top,$(@D),final)
 	$(call merge_gds,lzs_top,$(@D),$(PART)/final/lzs_part.gds,$(abspath $(PART_VIEWS)/lzs_part.lef))
-	$(call picture,$(@D)/lzs_top.def,$(@D)/lzs_top.png,$(TOP_MACRO_LEFS))
+	$(call picture,$(@D)/lzs_top.def,$(@D)/lzs_top.png,$(TOP_MACRO_LEFS) $(PART_MACRO_LEFS),$(PART)/final/lzs_part.def)
 
 # Floorplan and scan targets of each placed level
 check-floorplan-part: $(PART)/place/lzs_part.def
@@ -188,3 +192,11 @@ $(PART)/place/lzs_part.png: $(PART)/place/lzs_part.def flow/picture.tcl
 
 $(TOP)/place/lzs_top.png: $(TOP)/place/lzs_top.def flow/picture.tcl $(PART_VIEWS)/lzs_part.lef
 	$(call picture,$<,$@,$(TOP_MACRO_LEFS))
+
+# Pictures of both routed levels for a run's record, from the final databases already built:
+# make run-pictures RUN=R07
+run-pictures:
+	test -n "$(RUN)" || { echo "run-pictures: name the run, as in RUN=R07"; exit 1; }
+	test -s $(PART)/final/lzs_part.def && test -s $(TOP)/final/lzs_top.def && test -s $(PART_VIEWS)/lzs_part.lef
+	$(call picture,$(PART)/final/lzs_part.def,runs/pictures/$(RUN)-lzs_part-layout.png,$(PART_MACRO_LEFS),,lzs_part$(comma) run $(RUN))
+	$(call picture,$(TOP)/final/lzs_top.def,runs/pictures/$(RUN)-lzs_top-layout.png,$(TOP_MACRO_LEFS) $(PART_MACRO_LEFS),$(PART)/final/lzs_part.def,lzs_top$(comma) run $(RUN))
