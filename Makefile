@@ -10,6 +10,7 @@ SHELL := /bin/bash
 SIGNOFF ?= signoff
 LEVELS := lzs_part lzs_top
 
+.PHONY: doc-tables
 .PHONY: ci model bench-part bench-top layout-part layout-top signoff signoff-all checks-final views handoff-part handoff-top handoff-ir clean
 .PHONY: signoff-lzs_part signoff-lzs_part_shift signoff-lzs_top signoff-lzs_top_shift
 
@@ -143,6 +144,15 @@ handoff-ir:
 	  mkdir -p $$out && cp $$run/report.json $$run/ir/VDD.log $$run/ir/VSS.log $$run/ir/VDD.voltage.csv $$run/ir/VSS.voltage.csv $$out/ \
 	    && echo "$$out: drop VDD $$(awk '/Percentage drop/ {print $$4}' $$out/VDD.log)%, VSS $$(awk '/Percentage drop/ {print $$4}' $$out/VSS.log)%"; \
 	done
+
+# Tables of the integration notes, from a routed top and its sign-off runs already made:
+# make doc-tables RUN=R07
+doc-tables:
+	test -n "$(RUN)" || { echo "doc-tables: name the run, as in RUN=R07"; exit 1; }
+	set -o pipefail; scripts/pin_table.py $(TOP)/final/lzs_top.def --run $(RUN) \
+	  --tech-lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef | scripts/doc_splice.py doc/integration.rst pin_table.py
+	set -o pipefail; scripts/tap_currents.py --config signoff/lzs_top.toml --func $(SIGNOFF_RUNS)/lzs_top --shift $(SIGNOFF_RUNS)/lzs_top_shift \
+	  --def $(TOP)/final/lzs_top.def --run $(RUN) | scripts/doc_splice.py doc/integration.rst tap_currents.py
 
 # Routed levels against the landing bars: no router violation, no negative slack in the final stage
 check-route-part: final-part

@@ -1,10 +1,14 @@
 Integration notes
 =================
 
-These notes are for the team that places the LZS compression subsystem in the VPN processor. The subsystem is
-one hardened top, ``lzs_top``, which holds four copies of the hardened partition ``lzs_part``. Chip integration
-sees only the top: its pins, its clocks and resets, its supply taps and its hand-off views. The port tables and
-register maps are in the interface document, and the design is described in the specification.
+The chip sees the LZS compression subsystem as one hard block, ``lzs_top``, a rectangle of 3,271.32 x 2,617.04 um
+(8.56 mm2, 1.25:1) at run R06. Inside it four copies of the partition ``lzs_part`` stand two above and two below
+a street that runs from the west edge to the east edge. The street holds the top's own logic and its four SRAMs,
+and two spines of 140 um separate the west partitions from the east ones. The AXI bus comes down the north spine
+and the test signals come up the south spine. The abstract, timing models and netlist describe the block's
+shape and timing. These notes give the rest that the chip needs from us: how to feed it, what it expects at its
+pins, and what we did and did not check. Ports and registers are specified in the interface document, and the
+design in the specification.
 
 Job source
 ----------
@@ -18,7 +22,7 @@ rules:
 2. It keeps at most eight jobs open at once (first beat sent, last beat not yet sent).
 
 Under these rules some engine always empties without further input, so the input cannot deadlock. The top
-enforces both rules: a first beat that would open a second job of a tunnel, or a ninth open job, is rejected,
+enforces both rules. A first beat that would open a second job of a tunnel, or a ninth open job, is rejected,
 and so is a job of length 0. A rejected job's beats are consumed and dropped, and one record with status 3 goes
 out in the tunnel's order. A source that breaks the rules faster than the top can queue records (four waiting
 records) loses records, although the ring counter still counts every reject, and a rejected multi-beat job can
@@ -26,52 +30,53 @@ then produce one record per beat. Neither happens to a source that keeps the rul
 
 After a core reset every tunnel is unsynchronized and its first job sets its sequence number. Later, a job
 whose number is not the tunnel's next is rejected with status 2, and the tunnel's next number becomes the
-rejected one plus one. So one lost packet costs one rejected job, not the tunnel. After a core reset the source
-must start again at a job boundary on every tunnel: jobs that were open at the reset are lost, and the top takes
-the next beat of each tunnel as a first beat.
+rejected one plus one. So one lost packet costs one rejected job, not the tunnel.
 
 Output
 ------
 
 The cipher engines take 64-bit words on ``out_*``. A tunnel's words leave in job order, and within a job in
 stream order. Words of different tunnels interleave freely. ``out_bytes`` counts the job's compressed bytes up
-to and including the word, so the last word (``out_last``) gives the job's size and its valid bytes. A
-rejected job is a single word with ``out_bytes`` 0 and data 0. Status 1 on a job means that its tunnel's history
-was emptied by a failed AXI transfer before the job, so the peer must reset its decompression history for that
+to and including the word, so the last word (``out_last``) gives the job's size and its valid bytes. A rejected
+job is a single word with ``out_bytes`` 0 and data 0. Status 1 on a job means that its tunnel's history was
+emptied by a failed AXI transfer before the job, so the peer must reset its decompression history for that
 tunnel before it decodes the job.
 
 Chip memory
 -----------
 
-The top is an AXI4 master with 128-bit data and a single ID. It uses INCR bursts of 16-byte beats, with all
+The top is an AXI4 master with 128-bit data and a single ID. It uses INCR bursts of 16-byte beats with all
 write strobes set, and never crosses a 4 KB boundary. Tunnel ``T`` owns the 2 KB block at
 ``{base[31:20], T, 11'b0}``, where the history base is set over the control ring. The 1 MB window at the base
-must belong to the subsystem alone.
+must belong to the subsystem alone. The top never reads a tunnel's block while a write-back of it is
+outstanding, so chip memory needs no ordering between its read and write channels. Any response other than
+OKAY empties that tunnel's history, marks its next job with status 1 and counts on the ring.
 
-The swap budget assumes that chip memory returns the first read beat within 32 cycles of the address handshake
-and can deliver one beat a cycle after that (the top takes one every two cycles). The budget has no margin, so
-every cycle of extra read latency adds a cycle to the 300-cycle swap. A slower memory makes swaps slower but
-never wrong. The top never reads a tunnel's block while a write-back of it is outstanding, so chip
-memory needs no ordering between its read and write channels. Any response other than OKAY empties that
-tunnel's history, marks its next job with status 1 and counts on the ring. The AXI slave must be reset together
-with the core domain (``rst_n``), because a core reset drops every transfer in flight.
+The 300-cycle swap rests on one assumption about chip memory, with no margin. The first R beat of a burst
+must arrive within 32 ``clk`` cycles of its AR handshake, and later beats at least one every two cycles, which
+is the rate at which the top takes them. The specification's section History swap adds the 32 cycles to the
+top's own 268 cycles for two full histories. At run R06 the swap-time harness, with a memory model at exactly
+32 cycles, measured 300 cycles for each of eight swaps of full histories and 275 for a swap of an empty one.
+Every cycle of extra read latency adds one cycle to every swap, and with 64 cycles the harness fails (its bad
+input). A slower memory makes swaps slower but never wrong. For a full history of 2 KB the top reads 128 beats
+in one or two bursts, and it writes the outgoing history back in the same shape while the next tunnel already
+runs.
 
-Throughput
-----------
+The AXI slave must be reset together with the core domain (``rst_n``), because a core reset drops every
+transfer in flight.
 
-The target is 7,960 input bytes per 1,000 cycles with eight tunnels resident, which the specification derives.
-It holds for jobs of whole beats (a 41-byte job uses 48 bytes of bus) whose data compresses, framing included,
-to 8/9 or less, because the output carries one word a cycle for all eight engines. An engine closes a job with
-the first byte of the next one, so back-to-back jobs cost it no cycle. On incompressible data each job costs its
-engine one extra cycle for the end marker, and the output limits the subsystem to 64 / 9 = 7.1 bytes a cycle.
+Throughput and latency
+----------------------
 
-Latency
--------
+The target is 7,960 input bytes per 1,000 cycles with eight tunnels resident, measured at 7,997 at run R06. It
+holds for jobs of whole beats whose data compresses, framing included, to 8/9 or less, because the output
+carries one word a cycle for all eight engines. On incompressible data the output limits the subsystem to
+64 / 9 = 7.1 bytes a cycle, and short jobs that leave the last beat partly empty use the input bus less well (a
+41-byte job takes 48 bytes of bus). A job that waits for a history swap adds the swap.
 
-A byte that ends a literal or a match reaches its engine's token register at most 13 cycles after it could enter
-without contention: its beat's acceptance on ``in_*`` plus its index ``k`` in the beat. No contention means that
-the engine is idle when the job's first beat arrives and its token credits are free. The packer and the output
-merger come after this count, and a job waiting for a history swap adds the swap.
+A byte that ends a literal or a match reaches its engine's token register at most 13 cycles after its beat's
+acceptance on ``in_*`` plus its index in the beat, when the engine was idle and its token credits free. The
+packer and the output merger come after this count.
 
 Clocks
 ------
@@ -85,83 +90,316 @@ Clocks
      - use
    * - ``clk``
      - 8.0 ns
-     - core clock; AXI is synchronous to it
+     - core clock. The job input, the output and AXI are synchronous to it.
    * - ``ring_clk``
      - 40 ns
-     - control ring; asynchronous to ``clk``
+     - control ring, asynchronous to ``clk``
    * - ``scan_clk_top``
      - 40 ns
-     - test clock of the top's own flops
+     - test clock of the top's own flops and of the lockup latches
    * - ``scan_clk_p0`` to ``scan_clk_p3``
      - 40 ns
      - test clock of partition 0 to 3
 
-With ``scan_mode`` high a clock mux in the top gives each group its own scan clock. In shift the test controller
-must raise ``scan_clk_top`` at 0 ns and ``scan_clk_p0`` to ``scan_clk_p3`` at 4, 8, 12 and 16 ns of the 40 ns
-period, and in capture all five rise together. Setup uncertainty is 240 ps on ``clk`` and 1 ns on the ring and
-scan clocks, and hold uncertainty 50 ps.
+No clock is divided inside the block, and no clock leaves it. Setup uncertainty is 240 ps on ``clk`` and 1 ns
+on the ring and scan clocks, and hold uncertainty is 50 ps on all of them. Each partition's ``clk`` pin is
+driven early by the insertion delay in the partition's timing view, so the partitions' flops line up with the
+top's.
 
-Inside the top each partition sees only two clock pins, ``clk`` and ``ring_clk``, both driven by the top's clock
-muxes: in functional and MBIST modes they carry the top's ``clk`` and ``ring_clk``, and in test both carry
-``scan_clk_pk``. The top drives each partition's ``clk`` pin early by the insertion delay in the partition's
-timing view, so its flops line up with the top's. No clock is divided.
+Every port budget below counts from the mean arrival of the port's clock at the block's port registers, not
+from the clock pin. The chip's registers on these interfaces should therefore be clocked that much after the
+clock reaches the block's pin, or the difference comes out of the budget. At run R06 the mean arrivals, and
+the spread over the port registers at the slow corner, were:
+
+============================  ==========  ==========  ==========  ==========================
+clock, mode                   slow (ns)   typ (ns)    fast (ns)   spread (ns)
+============================  ==========  ==========  ==========  ==========================
+``clk``, func and mbist       2.62        1.63        1.07        0.10 over 790 registers
+``ring_clk``, func and mbist  3.01        1.87        1.24        0.08 over 18 registers
+``scan_clk_top``, shift       2.61        1.60        1.01        0.35 over 808 registers
+============================  ==========  ==========  ==========  ==========================
+
+Scan clocks and lockup latches
+------------------------------
+
+With ``scan_mode`` high, clock muxes in the top give the top's flops ``scan_clk_top`` and both clock pins of
+partition ``k`` ``scan_clk_pk``. The five groups shift on staggered edges so that their current peaks do not
+add. In shift the test controller must raise ``scan_clk_top`` at 0 ns and ``scan_clk_p0`` to ``scan_clk_p3`` at
+4, 8, 12 and 16 ns of the 40 ns period, each high for 20 ns. In capture all five must rise together at 0 ns.
+
+Chain ``c`` runs from ``scan_in[c]`` through a segment of the top's flops, a lockup latch, and segment
+``c mod 8`` of partition ``c / 8`` to ``scan_out[c]``. The 32 lockup latches (sg13g2_dllrq_1) are clocked from
+the top's muxed core clock, which is ``scan_clk_top`` in test, and are transparent while it is low. A latch
+closes at the top's rising edge and keeps the bit that the top's last flop held before that edge, and the
+partition's first flop takes it at 4 to 16 ns, before the latch opens again at 20 ns. So the stagger must stay
+inside the first half of the period. At run R06 the chains hold 1,007 to 1,009 flops (216 or 215 in the top
+segment), one load takes about 1,010 shift cycles, and every chain was flushed in a shift simulation of the
+routed netlists.
+
+Sign-off timed these edges at their nominal times, with the uncertainties above. In capture the thinnest
+hold path at the fast corner, from the top's swap unit into partition 2, has 25 ps beyond the 50 ps hold
+uncertainty, so ``scan_clk_p2`` must not reach its pin later than ``scan_clk_top`` by more than that. The
+changes of ``scan_en`` and ``scan_mode`` are not timed, because every mode holds them by case analysis. The
+test controller must change them only while the scan clocks are low and give ``scan_en`` time to reach
+about 32,000 flops through its buffer tree.
 
 Resets
 ------
 
-``rst_n`` resets the core domain and ``ring_rst_n`` the ring domain. Both may assert at any time, alone or
-together, and each is released through a synchronizer inside each level. In test the synchronizers are bypassed
-and the pins drive the resets directly. A core reset disables the subsystem, discards every history, clears the
-resident table and sweeps the heads and the tunnel-state RAM, which takes 512 cycles. Until the ring sets the
-enable again, ``in_ready``, ``axi_rready`` and ``axi_bready`` stay low, and so do ``out_valid`` and the AXI
-valids. A CONTROL write that the core takes just before a core reset is applied again when the reset ends, so
-the ring master must not write CONTROL shortly before it asserts ``rst_n``. A ring reset alone clears the ring's
-transport, handshakes, counters and ring-side registers. It changes no configuration, and traffic goes on. The
-interface document lists every effect and its timing.
+``rst_n`` resets the core domain and ``ring_rst_n`` the ring domain of both levels. Each may assert at any
+time, alone or with the other, and is released through a two-flop synchronizer in each level and domain, so
+its clock must run for the release to happen. In test (``scan_mode`` high) the synchronizers are bypassed and
+the pins drive the resets directly. No port accepts a transfer while the logic behind it is in reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - reset alone
+     - effect
+   * - ``rst_n``
+     - The subsystem is disabled and every history is discarded, so every tunnel is empty and unsynchronized.
+       Jobs open at the reset are lost without output, and a swap and write-backs in flight are abandoned.
+       The engines sweep their heads and the top sweeps the tunnel-state RAM, which takes 512 cycles. Until
+       then, and until the ring sets the enable again, ``in_ready``, ``axi_rready`` and ``axi_bready`` stay low
+       and no output or AXI request is valid. The ring keeps working, and the counters keep their values.
+   * - ``ring_rst_n``
+     - The ring nodes, the crossings to the core, the counters and the ring-side registers are cleared, and a
+       frame in flight is lost. The configuration and the traffic go on unchanged.
+
+After a core reset the source must start again at a job boundary on every tunnel, and the ring master must
+write the history base and then set the enable. A CONTROL write that the core takes just before a core reset
+is applied again when the reset ends, so the ring master must not write CONTROL shortly before it asserts
+``rst_n``. The interface document's section Resets gives every effect with its timing, and what an access in
+the first cycle after each reset does.
+
+Port budgets
+------------
+
+The table gives the part of the period that the chip may use outside the block, as input and output delays
+counted from the mean clock arrival above. Every minimum delay is 0 ns, so the chip's paths to and from the
+block must meet hold on their own. The output load assumed is 20 fF, and inputs are driven by a
+sg13g2_buf_2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - ports
+     - ``func`` and ``mbist``
+     - ``shift`` and ``capture``
+   * - ``in_*``, ``out_*``
+     - 3.2 ns on ``clk``
+     - 18 ns on ``scan_clk_top``
+   * - ``axi_*``
+     - 4.4 ns on ``clk``
+     - 18 ns on ``scan_clk_top``
+   * - ``ring_in_*``, ``ring_out_*``
+     - 18 ns on ``ring_clk``
+     - 18 ns on ``scan_clk_top``
+   * - ``scan_in*``
+     - 4.0 ns on ``clk`` (idle)
+     - 18 ns on ``scan_clk_top``
+   * - ``scan_out[c]``
+     - 3.0 ns on ``clk`` (idle)
+     - 18 ns on ``scan_clk_pk``, ``k = c / 8``
+   * - ``rst_n``, ``ring_rst_n``
+     - asynchronous, bounded at 8 ns inside the block
+     - held high in ``shift``, 18 ns on ``scan_clk_top`` in ``capture``
+
+The scan outputs get only 3.0 ns outside in functional mode, because each leaves a partition's last flop and
+crosses half the die inside the block.
 
 Control ring and MBIST
 ----------------------
 
-The ring carries 8 data bits and a frame marker on ``ring_clk`` from ``ring_in_*`` through the top's node and the
-four partitions' nodes to ``ring_out_*``. A frame addresses a node by hop count: 0 for the top, 1 to 4 for
-partitions 0 to 3. After a core reset the ring must write the history base and then set the enable. The base
-must not change later, while any tunnel has history in chip memory, because later loads would read the new
-window as valid history.
+The ring carries 8 data bits and a frame marker on ``ring_clk`` from ``ring_in_*`` through the top's node and
+the four partitions' nodes to ``ring_out_*``, and every byte leaves 11 ring cycles after it entered. A frame is
+four bytes (header with hop count and write flag, address, data, status), marked on its first byte. A node
+serves the frame whose hop count reaches 0 there: 0 for the top, 1 to 4 for partitions 0 to 3. For example, a
+write of 1 to the top's CONTROL goes out as 0x10, 0x01, 0x01, 0x00 with the marker on the first byte. The
+interface document's section Control ring gives the frame and the registers. The history base must not change
+while any tunnel has history in chip memory, because later loads would read the new window as valid history.
 
 MBIST of all 28 SRAMs is started from the top's node, and only while the subsystem is disabled and idle. The
-status register shows whether a start was refused. A run ends as a core reset does, so every tunnel is empty
-and unsynchronized afterwards. The interface document gives the procedure and its duration.
-
-Test
-----
-
-There are 32 scan chains. Chain ``c`` runs from ``scan_in[c]`` through a segment of top flops, a lockup latch
-and a segment of partition ``c / 8`` to ``scan_out[c]``. At run R03 they hold 1,008 to 1,010 flops each. The
-chain definitions are written by the layout flow and handed off beside the netlist.
-
-Power
------
-
-The top's supply enters at six taps per rail from the chip's TopMetal2 grid, three on the north edge and three
-on the south edge. The top's signals route up to TopMetal1, and its grid uses Metal5, TopMetal1 and TopMetal2.
-Static IR drop is budgeted at 1.3% of the supply in the top and 0.3% in the partitions at the measured
-functional peak, which is 2% at 1.25 times that peak. The chip grid must deliver the taps within the rest of the
-chip's budget. The top's drop has not been analysed yet.
+status register shows whether a start was refused. A run takes about 10,800 cycles and ends as a core reset
+does, so every tunnel is empty and unsynchronized afterwards.
 
 Outline and pins
 ----------------
 
-The top is a rectangle at 1.25:1, with the job input on the west edge, the output on the east edge, AXI on the
-north edge, and ring, scan, clocks and resets on the south edge. Its size follows from the partition's cell area
-and is given in the specification's section Floorplan, with the run that made it.
+The job input is on the west edge, the output on the east edge, AXI on the north edge, and ring, scan, clocks
+and resets on the south edge. Every signal pin is 0.2 x 1.0 um and reaches the die edge. Each position along the
+edge holds two pins, one on each of the interface's two layers. The table is written from
+the final DEF by ``make doc-tables``.
+
+.. Written by scripts/pin_table.py from the final DEF of run R06. Do not edit.
+
+Positions are pin centres along the edge, x from the west edge for the north and south edges, and y from
+the south edge for the west and east edges.
+
+=====================  ====  =====  ======================  ====================
+interface              pins  edge   layers                  position (um)
+=====================  ====  =====  ======================  ====================
+job input              105   west   Metal3 53, Metal5 52    1,213.80 to 1,475.88
+output                 110   east   Metal3 55, Metal5 55    1,252.02 to 1,365.42
+AXI4 master            378   north  Metal2 189, Metal4 189  1,545.60 to 1,726.08
+control ring           18    south  Metal2 9, Metal4 9      1,583.04 to 1,602.24
+scan data and control  66    south  Metal2 33, Metal4 33    1,611.84 to 1,691.04
+scan clocks            5     south  Metal2 3, Metal4 2      1,607.04 to 1,611.84
+clocks and resets      4     south  Metal2 2, Metal4 2      1,580.64 to 1,604.64
+=====================  ====  =====  ======================  ====================
+
+Supply pins, whole straps across the die:
+
+===  =========  ==============  ======  ==========  ==========  ===================
+net  layer      runs            straps  width (um)  pitch (um)  centres (um)
+===  =========  ==============  ======  ==========  ==========  ===================
+VDD  TopMetal1  north to south  54      12.5        60          x 60.60 to 3,240.60
+VDD  TopMetal2  east to west    43      5           60          y 48.78 to 2,568.78
+VSS  TopMetal1  north to south  54      12.5        60          x 30.60 to 3,210.60
+VSS  TopMetal2  east to west    44      5           60          y 18.78 to 2,598.78
+===  =========  ==============  ======  ==========  ==========  ===================
+
+393 of the 654 TopMetal2 tracks (4 um apart) keep the 2 um spacing of a 2 um wire from every supply strap.
+
+.. End of the written table.
+
+Routing over the block
+----------------------
+
+The top routes its signals on Metal1 to TopMetal1, and only TopMetal1 crosses the partitions, whose own
+signals stay on Metal1 to Metal5. The chip may therefore route nothing over the block below TopMetal2.
+TopMetal2 carries only the top's supply straps, which run east to west with the rails alternating every
+30 um. Chip wires on TopMetal2 can run east to west on the free tracks between them, nine in every 60 um, as
+counted under the pin table. A north-to-south wire on TopMetal2 would cross the straps. Note that the R06 abstract obstructs TopMetal2 over the whole die, so a router that reads it uses none
+of these tracks. A chip that needs them must take an abstract with TopMetal2 open between the straps.
+
+Neither level contains metal fill, and density was not checked on any layer. The straps cover 17% of
+TopMetal2 over the block, under the 25% minimum density of the technology LEF. Fill over the block is left to
+the chip, and it must keep clear of the block's wires.
+
+Power
+-----
+
+The block is fed at six taps per rail from the chip's TopMetal2 grid, three on the north edge and three on the
+south edge, at a sixth, a half and five sixths of the width. Inside, TopMetal2 spreads the current east to
+west, the top's TopMetal1 straps carry it north to south, and each partition takes it on its own TopMetal1
+straps. Both layers' straps are pins of the block, listed with the signal pins. The drop analysis treats the taps as ideal sources at
+one voltage, so a chip grid that feeds them unequally moves current between them. The currents below are the
+sign-off's static drop runs at the typical corner, with the bench's workload (257.7 mW, four partitions at
+48.2 mW each) and its shift run at 40 ns (84.5 mW, partitions at 13.0 mW). They are estimates, because the
+activity comes from a run without cell delays and the partitions are counted at their own measured power.
+
+.. Written by scripts/tap_currents.py from the static drop runs of run R06. Do not edit.
+
+====  =======  ========  ========  =========  ===============  ==========
+rail  edge     x (um)    y (um)    layer      functional (mA)  shift (mA)
+====  =======  ========  ========  =========  ===============  ==========
+VDD   north    545.22    2,568.78  TopMetal2  41.2             13.6
+VDD   north    1,635.66  2,568.78  TopMetal2  35.5             11.7
+VDD   north    2,726.10  2,568.78  TopMetal2  39.7             13.0
+VDD   south    545.22    48.78     TopMetal2  34.4             11.3
+VDD   south    1,635.66  48.78     TopMetal2  30.3             9.9
+VDD   south    2,726.10  48.78     TopMetal2  33.6             10.9
+VDD   all six                                 214.7            70.4
+VSS   north    545.22    2,598.78  TopMetal2  38.1             12.6
+VSS   north    1,635.66  2,598.78  TopMetal2  35.2             11.5
+VSS   north    2,726.10  2,598.78  TopMetal2  40.0             13.1
+VSS   south    545.22    18.78     TopMetal2  33.3             10.9
+VSS   south    1,635.66  18.78     TopMetal2  33.2             10.8
+VSS   south    2,726.10  18.78     TopMetal2  35.0             11.4
+VSS   all six                                 214.7            70.4
+====  =======  ========  ========  =========  ===============  ==========
+
+.. End of the written table.
+
+The VSS taps lie on the outermost TopMetal2 strap of each edge, so the chip reaches them on TopMetal2 from the
+edge. The VDD taps lie on the next strap in, behind the VSS strap, and the chip cannot reach them on TopMetal2
+without crossing VSS. It can bring VDD in on TopMetal1 to the top's VDD TopMetal1 straps, which end 3.56 um
+inside the south edge and 4.84 um inside the north edge. The VDD taps at x 545.22 um lie on such a strap, and
+those at x 1,635.66 and 2,726.10 um lie 8.8 and 19.3 um beside the nearest one. The drop
+with the feeds at the straps has not been analysed.
+
+Drop budget. The specification allows 2% per rail at 1.25 times the functional peak, measured from the taps.
+That is 1.6% at the measured peak, shared as 0.3% in the partition and 1.3% in the top, so on paper the block
+takes the whole 2% and leaves the chip none. At run R06 the block used much less. The top dropped 0.56% on VDD
+and 0.61% on VSS from the taps, and a partition 0.052% and 0.035% from its pins, so at most 0.62% and 0.64% at
+the measured peak, or 0.80% at 1.25 times it. If the chip's budget from its supply to every cell is also 2%, the
+chip's grid may drop up to 1.20% (14.4 mV) at 1.25 times the peak on its way to the taps, provided that the
+block's figures still hold at the closure run. In shift the top dropped 0.20% and 0.22% and a partition under
+0.02%.
+
+Electromigration was not part of sign-off. The largest wire current in the drop runs was 22.0 mA on VDD, in the
+TopMetal2 strap beside a north tap, where the technology LEF allows 16 mA per um of width (80 mA for 5 um).
+Vias were not compared with their limits.
 
 Hand-off views
 --------------
 
-``make views`` builds both routed levels and collects under ``build/handoff``, per level, the GDS, the
+``make views`` collects under ``build/handoff``, for each routed level, the GDS, the abstract LEF, the
 scan-inserted netlist with its chain definitions, the SDC of every mode (``func``, ``shift``, ``capture``,
-``mbist``), and for the slow, typical and fast corners the Liberty timing model and SPEF, with an abstract LEF.
-Each corner's Liberty model and SPEF are written in a session of their own, so that the fast view keeps the
-fast clock-to-output. The partition's abstract leaves TopMetal1 open between its supply pins for the top's
-straps. Neither level has signed off (see the open items in ``signoff/pending``). Figures that rest on the
-SRAMs' data sheet alone are estimates.
+``mbist``), and the Liberty model and SPEF of the slow, typical and fast corners. Each corner is written in a
+session of its own, so that the fast model keeps the fast clock-to-output. The top's chain file lists the top's
+segments up to the lockup latches, and the partition's file lists its eight segments, which each partition
+instance repeats. ``make handoff-ir`` adds the drop reports and voltage maps of both power modes from the
+sign-off runs. The partition's abstract leaves TopMetal1 open between its supply pins for the top's straps.
+Figures that rest on the SRAMs' data sheet alone are estimates.
+
+What was checked
+----------------
+
+Both levels ran the sign-off command in every mode, with a second configuration for the shift power, at run
+R06. Neither level has signed off, and the open items stand in ``signoff/pending`` with their figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - check
+     - ``lzs_part``
+     - ``lzs_top``
+   * - setup, slow corner with 5% OCV, every mode
+     - +0.496 ns
+     - +0.650 ns
+   * - hold, slow and fast corners, every mode
+     - +0.033 ns
+     - +0.025 ns (capture, fast)
+   * - port budgets, port skew, slew, load, fanout
+     - pass
+     - pass
+   * - static drop, functional and shift
+     - 0.052% and 0.018%
+     - 0.61% and 0.22%
+   * - LVS
+     - pass
+     - pass, partitions as black boxes
+   * - DRC
+     - pass
+     - not finished, open (below)
+   * - testbench on RTL and netlists
+     - pass (18 of 18 gate-level runs)
+     - RTL pass, gate-level 0 of 18
+   * - mutants caught
+     - 25 of 30, open
+     - 28 of 30
+   * - equivalence, crossings, antennas
+     - pass
+     - pass
+   * - scan shift through every chain
+     - 8 chains
+     - 32 chains
+
+Flat timing of both routed levels, with each partition instance on its own parasitics, passes in every mode
+with +0.364 ns of setup and +0.016 ns of hold.
+
+Not run or not covered at run R06:
+
+- The top's DRC did not finish. Its finished decks found 504 well-spacing markers in the street's west half and
+  89 minimum-area markers along the partitions' pin edges.
+- The top's gate-level runs fail from a random start, where the SRAM wrappers' assertions fire before reset has
+  acted. With the all-ones start they pass.
+- Metal density, electromigration, the drop with the VDD feeds on TopMetal1 straps, and the timing of
+  ``scan_en`` and ``scan_mode`` changes were not checked.
+- Capture-mode hold at the top is thin, and the swap time meets its 300 cycles with no margin.
+- No SRAM fault was injected in the top's testbench, so the MBIST fail flags are tested only in the unit bench.
