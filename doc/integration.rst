@@ -53,8 +53,8 @@ outstanding, so chip memory needs no ordering between its read and write channel
 OKAY empties that tunnel's history, marks its next job with status 1 and counts on the ring.
 
 The 300-cycle swap rests on one assumption about chip memory, with no margin. The first R beat of a burst
-must arrive within 32 ``clk`` cycles of its AR handshake, and later beats at least one every two cycles, which
-is the rate at which the top takes them. The specification's section History swap adds the 32 cycles to the
+must arrive within 32 ``clk`` cycles of its AR handshake, and the memory must be able to send one beat a cycle
+after that, of which the top takes one every two cycles. The specification's section History swap adds the 32 cycles to the
 top's own 268 cycles for two full histories. At run R06 the swap-time harness, with a memory model at exactly
 32 cycles, measured 300 cycles for each of eight swaps of full histories and 275 for a swap of an empty one.
 Every cycle of extra read latency adds one cycle to every swap, and with 64 cycles the harness fails (its bad

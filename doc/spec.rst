@@ -248,7 +248,7 @@ compresses, framing included, to 8/9 or less. The bounds for such jobs are:
 So 8,000 bytes per 1,000 cycles is the ceiling on this traffic, against the goal of 7,960 (0.5% margin, for the
 merger's round robin and the input rounds). The engine-level run ``throughput`` takes 8,192 bytes in 8,201
 cycles, the 9 extra cycles being the pipeline's fill. The bench's run ``throughput`` measures at the output, over
-the rounds in which the tunnels finish their jobs, and reads 7,999 in the sign-off run at run R03's commit.
+the rounds in which the tunnels finish their jobs, and reads 7,997 in the sign-off runs of run R06.
 
 The output limits the subsystem only when a job compresses to more than one word per engine cycle. Short jobs
 cost more: a 41-byte job uses 48 bytes of input bus (85%), and a 64-byte job at exactly 8/9 needs 9 output words
@@ -324,8 +324,8 @@ The swap unit's share is 292 = 3 + 32 + 254 + 3 cycles from request to ``load_do
 ``load_done`` 4 cycles after the request.
 
 The budget has no margin. ``make check-swap-time`` runs the top's RTL against a chip memory at exactly the assumed
-latency and judges nine swaps after the setup loads. At commit 3605655 the eight swaps with both histories full
-take 300 cycles each and a swap of an empty history in 275. One more cycle of chip-memory latency, or of
+latency and judges nine swaps after the setup loads. At run R06 the eight swaps with both histories full take
+300 cycles each and the swap of an empty history 275. One more cycle of chip-memory latency, or of
 dispatcher delay, misses the target.
 
 A request with a non-empty A needs a free staging slot (two slots of 2 KB). The slot is freed the cycle after
@@ -413,8 +413,9 @@ SRAM clock pins 0.8 ns ahead of the flops (section Clock tree):
      - 1.52
 
 These margins rest on the macros' data sheet figures and an assumed register setup, so they are estimates. In
-the partition's sign-off run at run R03's commit no RAM output failed setup at the slow corner, and the top's
-RAM reads have not been signed off yet. They are why no logic may sit between a RAM output and its register.
+the sign-off runs of run R06 no RAM read failed setup at the slow corner in either level, where the worst setup
+slack is +0.496 ns in the partition and +0.650 ns in the top. The margins are why no logic may sit between a RAM
+output and its register.
 
 Clocks, resets and modes
 ------------------------
@@ -486,9 +487,9 @@ partitions, and every staggered edge lies in the first half of the 40 ns period,
 low phase covers. The latch is clocked from the top's muxed core clock, so it is timed in every mode. Scan is
 inserted after the floorplan and stitched by location after a first global placement.
 
-Chain lengths follow from the flop counts, which the stitching step splits evenly. At run R03 the partition's 8
-chains hold 792 to 793 flops and the 32 full chains 1,008 to 1,010 (top segment, lockup latch and partition
-segment), 0.2% apart against the 10% target. One scan load takes about 1,010 shifts, 40 us at 25 MHz.
+Chain lengths follow from the flop counts, which the stitching step splits evenly. At run R06 the partition's 8
+chains hold 792 to 793 flops and the 32 full chains 1,007 to 1,009 (a top segment of 215 or 216, the lockup latch
+and a partition segment), 0.2% apart against the 10% target. One scan load takes about 1,010 shifts, 40 us at 25 MHz.
 
 MBIST. Each level has one controller (``lzs_mbist``) that runs March C- through the SRAMs' BIST ports at 125 MHz,
 twice over every word: through port A with background 0, then through port B (port A for a one-port RAM) with
@@ -538,9 +539,9 @@ pins north into a band of logic of its own (about 100 um) that opens to both sid
 the west edge at the height of its engine's history, pins up, so the head loop and the history reads stay in
 one logic area. Facing pairs of history RAMs overflowed their channel mouths in global routing (587 nets against
 374 tracks), which is why every RAM has its own band. The SRAMs block Metal1 to Metal4, Metal5 is the only
-signal layer over them, and Metal1 carries signals elsewhere. The pins are on the north edge, between x 20 and
-560 um at run R03, because the tunnel-state and descriptor RAMs close the street over the rest of partitions 0
-and 1's edge. The flow now spreads them to x 740 um.
+signal layer over them, and Metal1 carries signals elsewhere. The 640 pins are on the north edge, between x 19.7
+and 633.1 um at run R06, inside the first 740 um, because the tunnel-state and descriptor RAMs close the street
+over the rest of partitions 0 and 1's edge.
 
 Sizes. The die is two partitions wide and two high plus the spine, the street and the edge channels, so at
 1.25:1 a partition of height ``H`` is ``W = (1.25 (2H + 610 + 49) - 140 - 49) / 2 = 1.25 H + 317.4`` um wide. Its
@@ -553,19 +554,19 @@ flops, port buffers, the clock tree and repair. The flow solves ``H`` from the s
 
    * - figure
      - plan
-     - run R03
+     - run R06
    * - partition cells (synthesized)
      - 26,000, 0.42 mm2
-     - 20,243, 0.443 mm2
+     - 20,341, 0.444 mm2
    * - growth to routed cells
      - not planned
-     - 1.33
+     - 1.37 (0.609 mm2 routed)
    * - partition core: SRAM + cells x growth / 0.66
      - 1.198 mm2
-     - 1.455 mm2
+     - 1.483 mm2
    * - partition outline (um)
      - 1,350 x 900
-     - 1,527.24 x 967.68
+     - 1,541.16 x 979.02
    * - street (um)
      - 440
      - 610
@@ -574,19 +575,19 @@ flops, port buffers, the clock tree and repair. The flow solves ``H`` from the s
      - 140 and 140
    * - die (um)
      - 2,850 x 2,280, 6.5 mm2
-     - 3,243.48 x 2,594.36, 8.41 mm2
+     - 3,271.32 x 2,617.04, 8.56 mm2
    * - top cells (synthesized)
      - 20,000
-     - 36,800
+     - 37,355
    * - cells in all
      - about 124,000
-     - 117,772
+     - 118,719
 
-The R03 die is 33% over the 6.3 mm2 estimate of the requirements, because the partition's core is 21% larger
-than planned once growth after synthesis is counted, and the street grew for the staging RAMs. Its partition fills 65.7% of its free
-core at 1.33 times the synthesized cells, and its placed top takes 41.0% of the core left outside the
-partitions and SRAMs. The flow now sizes the partition for 1.37 times the synthesized cells, so the next run's
-outline moves with it.
+The R06 die is 36% over the 6.3 mm2 estimate of the requirements, because the partition's core is 24% larger
+than planned once growth after synthesis is counted, and the street grew for the staging RAMs. The routed
+partition fills 65.7% of its free core, and the top's routed cells fill 47% of the core left outside the
+partitions and SRAMs. These outlines were fixed at the RTL freeze, and the specification's limits hold each
+level's die area to them.
 
 Power
 -----
@@ -606,9 +607,48 @@ about 0.1% by estimate, while the top carries about 0.3 W from six point taps ac
 alone, about 1% by estimate. So the partition gets 0.3% and the top 1.3%. At 1.2 V, 0.3 W is about 0.25 A per
 rail, about 42 mA per tap. The functional peak is the bench's workload run: eight engines on random data while
 the top swaps histories. The shift case is random fill at 25 MHz with the five staggered edges, signed off as a
-second configuration of each level with the power mode ``shift`` and the bench's shift run. The partition's
-static drop passes in the sign-off run at run R03's commit, with ideal supplies over its TopMetal1 pins. The
-top's drop has not been analysed yet.
+second configuration of each level with the power mode ``shift`` and the bench's shift run.
+
+Both levels' drops were analysed in the sign-off runs of run R06, the partition with ideal supplies over its
+TopMetal1 pins and the top with the six taps per rail as ideal sources and each partition drawing the power of
+its own run. The power is taken at the typical corner from activity without cell delays, so these figures are
+estimates. The top's functional power is 257.7 mW, of which the partitions draw 48.2 mW each, and its shift power
+84.5 mW, with 13.0 mW in each partition. That is 215 mA per rail in functional mode, 30 to 41 mA per tap, close
+to the estimate above. The drops stay well inside their shares:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - level
+     - rail
+     - functional
+     - shift
+     - limit
+   * - ``lzs_part``
+     - VDD
+     - 0.052%
+     - 0.018%
+     - 0.3%
+   * - ``lzs_part``
+     - VSS
+     - 0.035%
+     - 0.008%
+     - 0.3%
+   * - ``lzs_top``
+     - VDD
+     - 0.56%
+     - 0.20%
+     - 1.3%
+   * - ``lzs_top``
+     - VSS
+     - 0.61%
+     - 0.22%
+     - 1.3%
+
+Summed over both levels the worst rail drops 0.64% at the measured peak, which is 0.80% at 1.25 times it,
+against the 2% limit. The current of each tap, and what this leaves to the chip's grid, are in the integration
+notes.
 
 Clock tree
 ----------
@@ -619,8 +659,8 @@ The early clock moves the RAM's capture ahead of the flops' launch, which covers
 RAM's output earlier, which adds 0.8 ns to every read margin above. Without it about 280 functional and 280 BIST
 inputs per partition need a delay cell each, about 10,800 um2 against a hold-buffer budget of about 8,400 um2.
 The budget is 2% of each level's cell area, about 8,400 um2 in the partition and 6,600 um2 in the top at their
-planned sizes, and one delay cell is about 19 um2. With the early branch, the routed partition of run R03 has 44
-hold buffers of 336 um2, 0.06% of its 601,428 um2 of cells. The top drives each partition's ``clk`` pin early by
+planned sizes, and one delay cell is about 19 um2. With the early branch, the hold-buffer area at run R06 is
+0.68% of the cell area in the partition and 1.22% in the top. The top drives each partition's ``clk`` pin early by
 the insertion delay in the partition's timing view, so that the partition's flops line up with the top's.
 
 Sign-off plan
