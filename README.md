@@ -7,7 +7,13 @@ levels: `lzs_part`, a partition with two engines and six SRAMs that is placed fo
 context manager with its four SRAMs. Both levels are routed to GDS. The design is **not signed off**: the open
 items are listed in `signoff/pending`.
 
-<img src="runs/pictures/R06-lzs_top-final.png" width="420" alt="lzs_top routed, run R06">
+<img src="runs/pictures/R06-lzs_top-layout.png" width="480" alt="lzs_top routed, run R06">
+
+The routed top of run R06, 3.27 x 2.62 mm. Partitions P0 and P2 stand above the street and P1 and P3 below it,
+each with its four history RAMs and two heads RAMs. The street holds the top's cells, with the tunnel-state and
+descriptor RAMs at its west end and the two staging RAMs at its east end. The AXI spine runs up to the north
+edge between P0 and P2, and the test spine down to the south edge between P1 and P3. Wires and the supply grid
+are left out of the picture, which `make run-pictures` draws from the final databases.
 
 ## RTL freeze
 
@@ -71,6 +77,7 @@ project's own checks on the routed levels, and builds the hand-off views.
 | `make equiv-part`, `make equiv-top` | equivalence of the last netlist with the RTL |
 | `make signoff` | every level from a clean build, the sign-off command on every configuration, the project's checks and the views |
 | `make views` | hand-off views of both routed levels under `build/handoff` |
+| `make run-pictures RUN=R07`, `make doc-tables RUN=R07` | pictures of both routed levels for a run's record, and the pin and supply-tap tables of the integration notes |
 
 The project needs the installed sign-off command `signoff`, whose verdict alone counts as signed off. The
 synthesis, place-and-route, simulation and equivalence tools, their versions and the step each runs are in
