@@ -52,15 +52,14 @@ must belong to the subsystem alone. The top never reads a tunnel's block while a
 outstanding, so chip memory needs no ordering between its read and write channels. Any response other than
 OKAY empties that tunnel's history, marks its next job with status 1 and counts on the ring.
 
-The 300-cycle swap rests on one assumption about chip memory, with no margin. The first R beat of a burst
-must arrive within 32 ``clk`` cycles of its AR handshake, and the memory must be able to send one beat a cycle
-after that, of which the top takes one every two cycles. The specification's section History swap adds the 32 cycles to the
-top's own 268 cycles for two full histories. At run R06 the swap-time harness, with a memory model at exactly
-32 cycles, measured 300 cycles for each of eight swaps of full histories and 275 for a swap of an empty one.
-Every cycle of extra read latency adds one cycle to every swap, and with 64 cycles the harness fails (its bad
-input). A slower memory makes swaps slower but never wrong. For a full history of 2 KB the top reads 128 beats
-in one or two bursts, and it writes the outgoing history back in the same shape while the next tunnel already
-runs.
+The 300-cycle swap rests on one assumption about chip memory, with no margin. The first R beat of a burst must
+arrive within 32 ``clk`` cycles of its AR handshake, and the memory must be able to send one beat a cycle after
+that, of which the top takes one every two cycles. The specification's section History swap adds the 32 cycles to
+the top's own 268 cycles for two full histories. At run R06 the swap-time harness, with a memory model at exactly
+32 cycles, measured 300 cycles for each of eight swaps of full histories and 275 for a swap of an empty one. Every
+cycle of extra read latency adds one cycle to every swap, and with 64 cycles the harness fails (its bad input). A
+slower memory makes swaps slower but never wrong. For a full history of 2 KB the top reads 128 beats in one or two
+bursts, and it writes the outgoing history back in the same shape while the next tunnel already runs.
 
 The AXI slave must be reset together with the core domain (``rst_n``), because a core reset drops every
 transfer in flight.
@@ -136,12 +135,12 @@ inside the first half of the period. At run R06 the chains hold 1,007 to 1,009 f
 segment), one load takes about 1,010 shift cycles, and every chain was flushed in a shift simulation of the
 routed netlists.
 
-Sign-off timed these edges at their nominal times, with the uncertainties above. In capture the thinnest
-hold path at the fast corner, from the top's swap unit into partition 2, has 25 ps beyond the 50 ps hold
-uncertainty, so ``scan_clk_p2`` must not reach its pin later than ``scan_clk_top`` by more than that. The
-changes of ``scan_en`` and ``scan_mode`` are not timed, because every mode holds them by case analysis. The
-test controller must change them only while the scan clocks are low and give ``scan_en`` time to reach
-about 32,000 flops through its buffer tree.
+Sign-off timed these edges at their nominal times, with the uncertainties above. At run R06 the thinnest
+capture-mode hold path at the fast corner, from the top's swap unit into partition 2, has 25 ps beyond the
+50 ps hold uncertainty, so ``scan_clk_p2`` must not reach its pin later than ``scan_clk_top`` by more than that.
+The changes of ``scan_en`` and ``scan_mode`` are not timed, because every mode holds them by case analysis. The
+test controller must change them only while the scan clocks are low and give ``scan_en`` time to reach about
+32,000 flops through its buffer tree.
 
 Resets
 ------
@@ -268,12 +267,13 @@ VSS  TopMetal2  east to west    44      5           60          y 18.78 to 2,598
 Routing over the block
 ----------------------
 
-The top routes its signals on Metal1 to TopMetal1, and only TopMetal1 crosses the partitions, whose own
-signals stay on Metal1 to Metal5. The chip may therefore route nothing over the block below TopMetal2.
-TopMetal2 carries only the top's supply straps, which run east to west with the rails alternating every
-30 um. Chip wires on TopMetal2 can run east to west on the free tracks between them, nine in every 60 um, as
-counted under the pin table. A north-to-south wire on TopMetal2 would cross the straps. Note that the R06 abstract obstructs TopMetal2 over the whole die, so a router that reads it uses none
-of these tracks. A chip that needs them must take an abstract with TopMetal2 open between the straps.
+The top routes its signals on Metal1 to TopMetal1, and only TopMetal1 crosses the partitions, whose own signals
+stay on Metal1 to Metal5. The chip may therefore route nothing over the block below TopMetal2. TopMetal2 carries
+only the top's supply straps, which run east to west with the rails alternating every 30 um. Chip wires on
+TopMetal2 can run east to west on the free tracks between them, nine in every 60 um, as counted under the pin
+table. A north-to-south wire on TopMetal2 would cross the straps. Note that the R06 abstract obstructs TopMetal2
+over the whole die, so a router that reads it uses none of these tracks. A chip that needs them must take an
+abstract with TopMetal2 open between the straps.
 
 Neither level contains metal fill, and density was not checked on any layer. The straps cover 17% of
 TopMetal2 over the block, under the 25% minimum density of the technology LEF. Fill over the block is left to
@@ -283,11 +283,11 @@ Power
 -----
 
 The block is fed at six taps per rail from the chip's TopMetal2 grid, three on the north edge and three on the
-south edge, at a sixth, a half and five sixths of the width. Inside, TopMetal2 spreads the current east to
-west, the top's TopMetal1 straps carry it north to south, and each partition takes it on its own TopMetal1
-straps. Both layers' straps are pins of the block, listed with the signal pins. The drop analysis treats the taps as ideal sources at
-one voltage, so a chip grid that feeds them unequally moves current between them. The currents below are the
-sign-off's static drop runs at the typical corner, with the bench's workload (257.7 mW, four partitions at
+south edge, at a sixth, a half and five sixths of the width. Inside, TopMetal2 spreads the current east to west,
+the top's TopMetal1 straps carry it north to south, and each partition takes it on its own TopMetal1 straps. Both
+layers' straps are pins of the block, listed with the signal pins. The drop analysis treats the taps as ideal
+sources at one voltage, so a chip grid that feeds them unequally moves current between them. The currents below
+are the sign-off's static drop runs at the typical corner, with the bench's workload (257.7 mW, four partitions at
 48.2 mW each) and its shift run at 40 ns (84.5 mW, partitions at 13.0 mW). They are estimates, because the
 activity comes from a run without cell delays and the partitions are counted at their own measured power.
 
@@ -316,10 +316,10 @@ VSS   all six                                 214.7            70.4
 
 The VSS taps lie on the outermost TopMetal2 strap of each edge, so the chip reaches them on TopMetal2 from the
 edge. The VDD taps lie on the next strap in, behind the VSS strap, and the chip cannot reach them on TopMetal2
-without crossing VSS. It can bring VDD in on TopMetal1 to the top's VDD TopMetal1 straps, which end 3.56 um
-inside the south edge and 4.84 um inside the north edge. The VDD taps at x 545.22 um lie on such a strap, and
-those at x 1,635.66 and 2,726.10 um lie 8.8 and 19.3 um beside the nearest one. The drop
-with the feeds at the straps has not been analysed.
+from the north or south edge without crossing VSS. It can bring VDD in on TopMetal1 to the top's VDD TopMetal1
+straps, which end 3.56 um inside the south edge and 4.84 um inside the north edge. The VDD taps at x 545.22 um lie
+on such a strap, and those at x 1,635.66 and 2,726.10 um lie 8.8 and 19.3 um beside the nearest one. The drop with
+the feeds at the straps has not been analysed.
 
 Drop budget. The specification allows 2% per rail at 1.25 times the functional peak, measured from the taps.
 That is 1.6% at the measured peak, shared as 0.3% in the partition and 1.3% in the top, so on paper the block
@@ -327,12 +327,12 @@ takes the whole 2% and leaves the chip none. At run R06 the block used much less
 and 0.61% on VSS from the taps, and a partition 0.052% and 0.035% from its pins, so at most 0.62% and 0.64% at
 the measured peak, or 0.80% at 1.25 times it. If the chip's budget from its supply to every cell is also 2%, the
 chip's grid may drop up to 1.20% (14.4 mV) at 1.25 times the peak on its way to the taps, provided that the
-block's figures still hold at the closure run. In shift the top dropped 0.20% and 0.22% and a partition under
+block's figures hold in later runs. In shift the top dropped 0.20% and 0.22% and a partition under
 0.02%.
 
-Electromigration was not part of sign-off. The largest wire current in the drop runs was 22.0 mA on VDD, in the
-TopMetal2 strap beside a north tap, where the technology LEF allows 16 mA per um of width (80 mA for 5 um).
-Vias were not compared with their limits.
+Electromigration was not part of sign-off. The largest wire current in the drop runs of run R06 was 22.0 mA
+on VDD, in the TopMetal2 strap beside a north tap, where the technology LEF allows 16 mA per um of width (80 mA
+for 5 um). Vias were not compared with their limits.
 
 Hand-off views
 --------------

@@ -286,8 +286,9 @@ again. The tunnel's next accepted job carries status 1, and a ring counter count
 write-back. An empty history is always safe, because every offset then points into the current job.
 
 Swap budget. The swap time is counted from the swap start (the engine idle, B's job arrived and B's chip-memory
-copy current) to the first byte of B taken by the engine, and it must be at most 300 cycles. Chip memory is assumed to give the
-first read beat within 32 cycles of the address handshake and one beat a cycle after that. For B and A both full:
+copy current) to the first byte of B taken by the engine, and it must be at most 300 cycles. Chip memory is
+assumed to give the first read beat within 32 cycles of the address handshake and one beat a cycle after that. For
+B and A both full:
 
 .. list-table::
    :header-rows: 1
@@ -488,8 +489,9 @@ low phase covers. The latch is clocked from the top's muxed core clock, so it is
 inserted after the floorplan and stitched by location after a first global placement.
 
 Chain lengths follow from the flop counts, which the stitching step splits evenly. At run R06 the partition's 8
-chains hold 792 to 793 flops and the 32 full chains 1,007 to 1,009 (a top segment of 215 or 216, the lockup latch
-and a partition segment), 0.2% apart against the 10% target. One scan load takes about 1,010 shifts, 40 us at 25 MHz.
+chains hold 792 to 793 flops and the 32 full chains 1,007 to 1,009 (a top segment of 215 or 216, the lockup
+latch and a partition segment), 0.2% apart against the 10% target. One scan load takes about 1,010 shifts, 40 us
+at 25 MHz.
 
 MBIST. Each level has one controller (``lzs_mbist``) that runs March C- through the SRAMs' BIST ports at 125 MHz,
 twice over every word: through port A with background 0, then through port B (port A for a one-port RAM) with
