@@ -71,8 +71,10 @@ module lzs_out_merge
   logic [ENTRY_W-1:0]  buffer [NUM_ENGINES][OUT_CREDITS];
   logic [TUNNEL_W-1:0] buffer_tunnel [NUM_ENGINES];
   logic [ENTRY_W-1:0]  head_entry [NUM_ENGINES];
-  logic [SLOT_W-1:0]  write_slot [NUM_ENGINES];
-  logic [SLOT_W-1:0]  read_slot [NUM_ENGINES];
+  // The slot pointers are packed. As unpacked arrays of single bits, the sign-off's RTL reader numbered
+  // them from the other end than synthesis, and its register pairing failed on the whole merger.
+  logic [NUM_ENGINES-1:0][SLOT_W-1:0] write_slot;
+  logic [NUM_ENGINES-1:0][SLOT_W-1:0] read_slot;
   logic [COUNT_W-1:0] fill [NUM_ENGINES];
 
   for (genvar n = 0; n < NUM_ENGINES; n++) begin : g_buffer
