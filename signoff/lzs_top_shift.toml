@@ -88,13 +88,6 @@ what = "unread_input"
 names = ["axi_rlast"]
 reason = "the swap unit counts the beats of each read burst itself; only an assertion compares axi_rlast with that count"
 
-# The RTL check reads the output merger's two-dimensional buffer array into registers that do not pair
-# with synthesis's: 1,699 registers differed, every one in this module. The equivalence checker proves the
-# final netlist equal to the RTL, the merger included (make equiv-top EQUIV_STAGE=final).
-[[retimed]]
-registers = ["u_out_merge.*"]
-reason = "the merger's buffer array does not pair by name between the RTL reader and synthesis; the level's equivalence run proves it"
-
 # Clock-domain crossings between the ring and the core
 [[crossing]]
 scheme = "synchroniser"
