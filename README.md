@@ -17,6 +17,11 @@ finding or a failing test, given in its commit message. The last changes before 
 the shift runs of the gate-level simulation and the top's shift-power run failed on them. Coverage runs with the
 bench in `make ci` from the freeze on.
 
+One RTL change has landed since the freeze. The output merger's slot pointers became packed vectors (commit
+685478c), because the sign-off RTL check paired them with the wrong engine's registers. Both synthesized
+netlists stayed byte-identical, so no layout was rebuilt. The run record "R06: the output merger in the RTL
+check" gives the failing report and the check after the change.
+
 ## Targets and results
 
 Figures come from run R06 (the whole sign-off runs of both levels and their shift configurations, and `make ci`
