@@ -55,7 +55,7 @@ signoff:
 	done; \
 	exit $$status
 
-signoff-all: $(addprefix signoff-,$(SIGNOFF_CONFIGS)) checks-final views handoff-ir
+signoff-all: $(addprefix signoff-,$(SIGNOFF_CONFIGS)) checks-final views handoff-ir check-handoff
 
 # One configuration, with its log beside the folder that the run empties
 signoff-lzs_part signoff-lzs_part_shift: signoff-%: final-part views-part
@@ -78,16 +78,20 @@ clean:
 	rm -rf build/lzs_part build/lzs_top build/signoff build/signoff-ci build/engine-check build/handoff
 
 # Hand-off views of each routed level under build/handoff: GDS, abstract LEF, Liberty and SPEF of
-# each corner, the scan-inserted netlist with its chain definitions, and the SDC of every mode
+# each corner, the scan-inserted netlist with its chain definitions, and the SDC of every mode,
+# resolved so that it stands alone. Logs and the nominal extraction go to build/handoff/work.
 HANDOFF ?= build/handoff
+HANDOFF_WORK = $(HANDOFF)/work
 HANDOFF_CORNERS := slow typ fast
 MODES := func shift capture mbist
+PART_CHAINS = $(firstword $(wildcard $(PART)/final/lzs_part.chains) $(PART)/scan/chains.txt)
+TOP_CHAINS = $(firstword $(wildcard $(TOP)/final/lzs_top.chains) $(TOP)/scan/chains.txt)
 
 views: handoff-part handoff-top
 
-# $(1) level, $(2) its final folder, $(3) its chain definitions
+# $(1) level, $(2) its final folder, $(3) more inputs of its chain definitions
 define handoff
-handoff-$(1:lzs_%=%): $(HANDOFF)/$(1)/$(1).gds $(HANDOFF)/$(1)/$(1).lef $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1).chains \
+handoff-$(1:lzs_%=%): $(HANDOFF)/$(1)/$(1).gds $(HANDOFF)/$(1)/$(1).lef $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1).chains.json \
   $(foreach mode,$(MODES),$(HANDOFF)/$(1)/$(1).$(mode).sdc) \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).spef $(HANDOFF)/$(1)/$(1)_$(corner).lib)
 
@@ -99,49 +103,76 @@ $(HANDOFF)/$(1)/$(1).v: $(2)/$(1).v
 	mkdir -p $$(@D)
 	cp $$< $$@
 
-# The definitions kept beside the final netlist, else those of the scan stage that the netlist comes from
-$(HANDOFF)/$(1)/$(1).chains: $(2)/$(1).v
-	mkdir -p $$(@D)
-	cp $$(firstword $$(wildcard $(2)/$(1).chains) $(3)) $$@
+# Each chain's ports and length, its segments with their clocks in shift, and its flops and lockup
+# latches in shift order, checked against the hand-off netlist
+$(HANDOFF)/$(1)/$(1).chains.json: $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1).shift.sdc scripts/handoff_chains.tcl $(3)
+	mkdir -p $(HANDOFF_WORK)/$(1)
+	HANDOFF_LEVEL=$(1) HANDOFF_DIR=$(HANDOFF)/$(1) HANDOFF_PART_DIR=$(HANDOFF)/lzs_part HANDOFF_CHAINS=$$@ \
+	  HANDOFF_PART_CHAINS=$(PART_CHAINS) HANDOFF_TOP_CHAINS=$(TOP_CHAINS) \
+	  $(PNR) -exit scripts/handoff_chains.tcl > $(HANDOFF_WORK)/$(1)/chains.log 2>&1 \
+	  || { rm -f $$@; tail -5 $(HANDOFF_WORK)/$(1)/chains.log; exit 1; }
+	tail -1 $(HANDOFF_WORK)/$(1)/chains.log
 
-$(HANDOFF)/$(1)/$(1).%.sdc: constraints/$(1).%.sdc
+# The project's constraints of the mode, resolved on the routed layout in the open tool, once at
+# the slow corner and once at the fast corner, which writes the file
+$(HANDOFF)/$(1)/$(1).%.sdc: constraints/$(1).%.sdc scripts/handoff_sdc.tcl $(2)/$(1).def \
+  $(HANDOFF)/$(1)/$(1)_slow.spef $(HANDOFF)/$(1)/$(1)_fast.spef
+	mkdir -p $(HANDOFF_WORK)/$(1)
+	for corner in slow fast; do \
+	  HANDOFF_LEVEL=$(1) HANDOFF_MODE=$$* HANDOFF_CORNER=$$$$corner HANDOFF_VIEWS=$(HANDOFF)/$(1) HANDOFF_DEF=$(2)/$(1).def \
+	    HANDOFF_PART_VIEWS=$(PART_VIEWS) HANDOFF_THREADS=$(THREADS) HANDOFF_SLOW_SDC=$(HANDOFF_WORK)/$(1)/$(1).$$*.slow.sdc \
+	    HANDOFF_SDC=$$$$([ $$$$corner = slow ] && echo $(HANDOFF_WORK)/$(1)/$(1).$$*.slow.sdc || echo $$@) \
+	    openroad -no_init -exit scripts/handoff_sdc.tcl > $(HANDOFF_WORK)/$(1)/sdc_$$*_$$$$corner.log 2>&1 \
+	    || { rm -f $$@; tail -5 $(HANDOFF_WORK)/$(1)/sdc_$$*_$$$$corner.log; exit 1; }; \
+	done
+
+# Parasitics at nominal RC, extracted from the DEF in the open tool as the sign-off extracts them.
+# The router's own extraction of the partition gave 6% more capacitance per net and a fifth of the
+# summed resistance, and worst hold slack at the fast corner 0.018 ns above the sign-off figure.
+$(HANDOFF_WORK)/$(1)/$(1)_nominal.spef: $(2)/$(1).def flow/handoff_extract.tcl flow/common.tcl
 	mkdir -p $$(@D)
-	cp $$< $$@
+	FLOW_LEVEL=$(1) FLOW_BUILD=$(2) FLOW_THREADS=$(THREADS) FLOW_PART_VIEWS=$(PART_VIEWS) FLOW_SPEF=$$@ \
+	  openroad -no_init -exit flow/handoff_extract.tcl > $$(@D)/extract.log 2>&1 \
+	  || { rm -f $$@; tail -20 $$(@D)/extract.log; exit 1; }
 
 # One router session a corner: with several corners loaded, every view takes the slow one's delays.
 # The slow session also writes the abstract.
-$(HANDOFF)/$(1)/$(1)_slow.spef $(HANDOFF)/$(1)/$(1)_slow.lib $(HANDOFF)/$(1)/$(1).lef &: $(2)/$(1).odb flow/handoff.tcl flow/common.tcl
+$(HANDOFF)/$(1)/$(1)_slow.spef $(HANDOFF)/$(1)/$(1)_slow.lib $(HANDOFF)/$(1)/$(1).lef &: $(2)/$(1).odb $(HANDOFF_WORK)/$(1)/$(1)_nominal.spef flow/handoff.tcl flow/common.tcl
 	$$(call handoff_corner,$(1),$(2),slow)
 
-$(HANDOFF)/$(1)/$(1)_typ.spef $(HANDOFF)/$(1)/$(1)_typ.lib &: $(2)/$(1).odb flow/handoff.tcl flow/common.tcl
+$(HANDOFF)/$(1)/$(1)_typ.spef $(HANDOFF)/$(1)/$(1)_typ.lib &: $(2)/$(1).odb $(HANDOFF_WORK)/$(1)/$(1)_nominal.spef flow/handoff.tcl flow/common.tcl
 	$$(call handoff_corner,$(1),$(2),typ)
 
-$(HANDOFF)/$(1)/$(1)_fast.spef $(HANDOFF)/$(1)/$(1)_fast.lib &: $(2)/$(1).odb flow/handoff.tcl flow/common.tcl
+$(HANDOFF)/$(1)/$(1)_fast.spef $(HANDOFF)/$(1)/$(1)_fast.lib &: $(2)/$(1).odb $(HANDOFF_WORK)/$(1)/$(1)_nominal.spef flow/handoff.tcl flow/common.tcl
 	$$(call handoff_corner,$(1),$(2),fast)
 endef
 
 # $(1) level, $(2) its final folder, $(3) corner
 define handoff_corner
-	mkdir -p $(HANDOFF)/$(1)
+	mkdir -p $(HANDOFF)/$(1) $(HANDOFF_WORK)/$(1)
 	FLOW_LEVEL=$(1) FLOW_BUILD=$(2) FLOW_THREADS=$(THREADS) FLOW_CORNER=$(3) FLOW_HANDOFF=$(HANDOFF)/$(1) \
-	  FLOW_PART_VIEWS=$(PART_VIEWS) $(PNR) -exit flow/handoff.tcl > $(HANDOFF)/$(1)/$(3).log 2>&1 \
-	  || { tail -20 $(HANDOFF)/$(1)/$(3).log; exit 1; }
+	  FLOW_SPEF=$(HANDOFF_WORK)/$(1)/$(1)_nominal.spef FLOW_PART_VIEWS=$(PART_VIEWS) \
+	  $(PNR) -exit flow/handoff.tcl > $(HANDOFF_WORK)/$(1)/$(3).log 2>&1 \
+	  || { tail -20 $(HANDOFF_WORK)/$(1)/$(3).log; exit 1; }
 endef
 
-$(eval $(call handoff,lzs_part,$(PART)/final,$(PART)/scan/chains.txt))
-$(eval $(call handoff,lzs_top,$(TOP)/final,$(TOP)/scan/chains.txt))
+$(eval $(call handoff,lzs_part,$(PART)/final,$(PART_CHAINS)))
+$(eval $(call handoff,lzs_top,$(TOP)/final,$(PART_CHAINS) $(TOP_CHAINS) $(HANDOFF)/lzs_part/lzs_part_slow.lib))
 
 # Static IR drop of both power modes, from the sign-off runs of each level: the drop report of each
-# rail, its voltage map and the run's report
+# rail, its voltage map, the run's report, and a table of the current and drop at each supply tap
 handoff-ir:
 	@for config in $(SIGNOFF_CONFIGS); do \
 	  level=$${config%_shift}; mode=$$([ $$config = $$level ] && echo func || echo shift); \
 	  run=$(SIGNOFF_RUNS)/$$config; out=$(HANDOFF)/$$level/ir_$$mode; \
-	  for file in $$run/report.json $$run/ir/VDD.log $$run/ir/VSS.log $$run/ir/VDD.voltage.csv $$run/ir/VSS.voltage.csv; do \
+	  for file in $$run/report.json $$run/ir/VDD.log $$run/ir/VSS.log $$run/ir/VDD.voltage.csv $$run/ir/VSS.voltage.csv \
+	    $$run/ir/VDD.current.csv $$run/ir/VSS.current.csv; do \
 	    [ -s $$file ] || { echo "handoff-ir: no $$file, run make signoff-$$config first"; exit 1; }; \
 	  done; \
 	  mkdir -p $$out && cp $$run/report.json $$run/ir/VDD.log $$run/ir/VSS.log $$run/ir/VDD.voltage.csv $$run/ir/VSS.voltage.csv $$out/ \
-	    && echo "$$out: drop VDD $$(awk '/Percentage drop/ {print $$4}' $$out/VDD.log)%, VSS $$(awk '/Percentage drop/ {print $$4}' $$out/VSS.log)%"; \
+	    || exit 1; \
+	  echo "$$out:"; \
+	  python3 scripts/handoff_ir.py --config signoff/$$config.toml --run $$run --out $$out/taps.txt || exit 1; \
 	done
 
 # Routed levels against the landing bars: no router violation, no negative slack in the final stage

@@ -15,16 +15,12 @@ read_sdc $constraints
 set_propagated_clock [all_clocks]
 
 # Parasitics of the corner
-# The kit's extraction rules are nominal. The slow corner takes 12% more capacitance and the fast
-# corner 12% less, the spread of the kit's other rule sets, as the sign-off's maximum and minimum RC
-# do. The scale goes into the SPEF's capacitance unit.
+# The nominal extraction comes from a session of its own (flow/handoff_extract.tcl). The slow corner
+# takes 12% more capacitance and the fast corner 12% less, the spread of the kit's other rule sets,
+# as the sign-off's maximum and minimum RC do. The scale goes into the SPEF's capacitance unit.
 array set capacitance_scale {slow 1.12 typ 1 fast 0.88}
 set spef $out/${level}_$corner.spef
-define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
-write_spef $spef.nominal
-exec sed "0,/^\\*C_UNIT 1 PF/s//*C_UNIT $capacitance_scale($corner) PF/" $spef.nominal > $spef
-file delete $spef.nominal
+exec sed "0,/^\\*C_UNIT 1 PF/s//*C_UNIT $capacitance_scale($corner) PF/" $::env(FLOW_SPEF) > $spef
 if {![regexp -line {^\*C_UNIT (\S+) PF} [exec head -c 4096 $spef] -> unit] || $unit != $capacitance_scale($corner)} {
   puts "handoff: $spef has no capacitance unit of $capacitance_scale($corner) pF"
   exit 1

@@ -1,0 +1,111 @@
+# One mode and corner of a level's hand-off views, read as an integrator reads them
+set level $::env(HANDOFF_LEVEL)
+set mode $::env(HANDOFF_MODE)
+set corner $::env(HANDOFF_CORNER)
+set views $::env(HANDOFF_DIR)
+set netlist [expr {[info exists ::env(HANDOFF_NETLIST)] ? $::env(HANDOFF_NETLIST) : "$views/$level.v"}]
+set spef [expr {[info exists ::env(HANDOFF_SPEF)] ? $::env(HANDOFF_SPEF) : "$views/${level}_$corner.spef"}]
+set sdc [expr {[info exists ::env(HANDOFF_SDC)] ? $::env(HANDOFF_SDC) : "$views/$level.$mode.sdc"}]
+set label "handoff timing $level/$mode/$corner"
+set_thread_count $::env(HANDOFF_THREADS)
+
+proc fail {text} {
+  puts "FAIL $::label: $text"
+  exit 1
+}
+
+# Libraries of the corner: the cells as the sign-off reads them (the platform's copy), the kit's
+# SRAMs, and at the top the partition's hand-off model
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+array set cell_corner {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
+array set sram_corner {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C}
+array set level_srams {
+  lzs_part {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_512x16_c2_bm_bist}
+  lzs_top {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist}
+}
+set libraries [list $platform/lib/sg13g2_stdcell_$cell_corner($corner).lib]
+foreach sram $level_srams($level) {
+  lappend libraries $kit/sg13g2_sram/lib/${sram}_$sram_corner($corner).lib
+}
+if {$level eq "lzs_top"} {
+  lappend libraries $::env(HANDOFF_PART_DIR)/lzs_part_$corner.lib
+}
+foreach file [list {*}$libraries $netlist $spef $sdc] {
+  if {![file isfile $file] || [file size $file] == 0} {
+    fail "cannot run, missing $file"
+  }
+}
+
+# Design
+foreach file $libraries {
+  if {[catch {read_liberty $file} message]} {
+    fail "cannot read $file: $message"
+  }
+}
+if {[catch {read_verilog $netlist} message]} {
+  fail "cannot read $netlist: $message"
+}
+if {[catch {link_design -no_black_boxes $level} linked] || !$linked} {
+  fail "$netlist does not link from the Liberty files alone"
+}
+if {[catch {with_output_to_variable text {read_spef $spef}} message]} {
+  fail "cannot read $spef: $message"
+}
+set warnings [regexp -all -line {^\[(WARNING|ERROR)} $text]
+if {$warnings} {
+  puts $text
+  fail "$warnings warnings on the parasitics"
+}
+
+# Constraints, with nothing else loaded. A warning here is a name that matches nothing or a
+# command that does nothing.
+if {[catch {with_output_to_variable text {read_sdc $sdc}} message]} {
+  fail "cannot read $sdc: $message"
+}
+set warnings [regexp -all -line {^\[(WARNING|ERROR)} $text]
+if {$warnings} {
+  puts $text
+  fail "$warnings constraints in $sdc match nothing or do nothing"
+}
+
+# Unconstrained endpoints, unclocked registers, ports without delays, loops. An input port that
+# drives nothing (axi_rlast at the top) is an endpoint that no constraint can reach, and is noted.
+with_output_to_variable text {check_setup -verbose}
+set problems {}
+set unread {}
+foreach line [split $text "\n"] {
+  if {[regexp {^Warning: (.*)} $line -> heading]} {
+    lappend problems [list $heading {}]
+  } elseif {[regexp {^\s+(\S+)$} $line -> item] && [llength $problems]} {
+    set port [get_ports -quiet $item]
+    if {[string match "*unconstrained endpoint*" [lindex $problems end 0]] && $port ne ""
+        && [get_property $port direction] eq "input"
+        && [lsearch -all -inline -not -exact [lmap pin [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port]] {
+          get_full_name $pin
+        }] $item] eq ""} {
+      lappend unread $item
+    } else {
+      lset problems end 1 [concat [lindex $problems end 1] [list $item]]
+    }
+  }
+}
+set problems [lmap problem $problems {
+  if {[string match "*unconstrained endpoint*" [lindex $problem 0]] && [llength [lindex $problem 1]] == 0} continue
+  set problem
+}]
+if {[llength $problems]} {
+  puts $text
+  fail "check_setup: [join [lmap problem $problems {lindex $problem 0}] {; }]"
+}
+if {[llength $unread]} {
+  puts "note: input ports that drive nothing, unconstrained: [join $unread {, }]"
+}
+
+# Worst slack, as the sign-off figures give it
+set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+puts [format "RESULT %s %s %s setup %.6f hold %.6f" $level $mode $corner $setup $hold]
+file mkdir $::env(HANDOFF_REPORTS)
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 3 > $::env(HANDOFF_REPORTS)/${mode}_$corner.setup.txt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 3 > $::env(HANDOFF_REPORTS)/${mode}_$corner.hold.txt

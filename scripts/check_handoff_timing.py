@@ -1,0 +1,92 @@
+#!/usr/bin/env python3
+"""Worst setup and hold of a level's hand-off views against the figures of the level's sign-off run"""
+import argparse
+import hashlib
+import json
+import sys
+
+CORNERS = {"slow": "slow_1p08V_125C", "typ": "typ_1p20V_25C", "fast": "fast_1p32V_m40C"}
+
+
+def digest(path):
+    with open(path, "rb") as source:
+        return hashlib.sha256(source.read()).hexdigest()
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--level", required=True)
+    parser.add_argument("--results", required=True, help="RESULT lines of the hand-off timing runs")
+    parser.add_argument("--report", required=True, help="report.json of the level's sign-off run")
+    parser.add_argument("--layout", required=True, help="the DEF that the views were written from")
+    parser.add_argument("--constraints", nargs="+", required=True, help="the constraints the views were resolved from")
+    parser.add_argument("--modes", nargs="+", required=True)
+    parser.add_argument("--corners", nargs="+", required=True)
+    parser.add_argument("--tolerance-ns", type=float, required=True, help="for setup at slow and hold at fast")
+    parser.add_argument("--other-tolerance-ns", type=float, required=True,
+                        help="for setup at fast and hold at slow, where the sign-off takes other reference pins")
+    args = parser.parse_args()
+
+    label = f"handoff timing {args.level}"
+    problems = []
+    try:
+        report = json.load(open(args.report))
+        lines = open(args.results).read().split("\n")
+    except (OSError, ValueError) as error:
+        print(f"FAIL {label}: cannot read {getattr(error, 'filename', None) or args.report}: {error}")
+        return 1
+
+    # The sign-off run must have judged the same layout and constraints
+    inputs = report.get("inputs", {})
+    for path in [args.layout] + args.constraints:
+        key = next((name for name in inputs if path.endswith(name)), None)
+        if key is None:
+            problems.append(f"the sign-off run lists no input {path}")
+        elif inputs[key] != digest(path):
+            problems.append(f"the sign-off run judged another {key}")
+
+    results = {}
+    for line in lines:
+        fields = line.split()
+        if len(fields) == 8 and fields[0] == "RESULT" and fields[1] == args.level:
+            results[(fields[2], fields[3])] = {"setup": float(fields[5]), "hold": float(fields[7])}
+        elif line.strip():
+            problems.append(f"cannot read the result line '{line}'")
+
+    figures = report.get("figures", {})
+    rows = []
+    for mode in args.modes:
+        for corner in args.corners:
+            result = results.get((mode, corner))
+            if result is None:
+                problems.append(f"{mode}/{corner} has no result")
+                continue
+            for check in ("setup", "hold"):
+                key = f"{check}_slack_{mode}_{CORNERS[corner]}_ns"
+                if key not in figures:
+                    problems.append(f"the sign-off report has no figure {key}")
+                    continue
+                difference = result[check] - figures[key]
+                bound = args.tolerance_ns if (check, corner) in (("setup", "slow"), ("hold", "fast")) else args.other_tolerance_ns
+                rows.append((mode, corner, check, figures[key], result[check], difference))
+                if abs(difference) > bound:
+                    problems.append(f"{mode}/{corner} {check} slack {result[check]:.3f} ns against {figures[key]:.3f} "
+                                    f"at sign-off, {difference:+.3f} ns apart")
+
+    print(f"{'mode':8} {'corner':6} {'check':5} {'sign-off ns':>11} {'hand-off ns':>11} {'difference':>10}")
+    for mode, corner, check, signoff, handoff, difference in rows:
+        print(f"{mode:8} {corner:6} {check:5} {signoff:11.3f} {handoff:11.3f} {difference:+10.3f}")
+    if problems:
+        for problem in problems:
+            print(f"FAIL {label}: {problem}")
+        return 1
+    tight = max(abs(row[5]) for row in rows if (row[2], row[1]) in (("setup", "slow"), ("hold", "fast")))
+    other = max((abs(row[5]) for row in rows if (row[2], row[1]) not in (("setup", "slow"), ("hold", "fast"))), default=0)
+    print(f"PASS {label}: {len(rows)} figures agree with sign-off, setup at slow and hold at fast within "
+          f"{args.tolerance_ns:.3f} ns (largest {tight:.3f}), the others within {args.other_tolerance_ns:.3f} ns "
+          f"(largest {other:.3f})")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
