@@ -18,6 +18,7 @@ SCAN_TOP_CHAINS ?= $(firstword $(wildcard build/lzs_top/$(SCAN_STAGE)/lzs_top.ch
 .PHONY: check-floorplan-final check-floorplan-final-part check-floorplan-final-top
 .PHONY: checks-bad check-reset-bad check-scan-bad check-chain-lengths-bad check-hold-area-bad check-swap-time-bad
 .PHONY: checks-bad-placed check-flat-timing-bad check-floorplan-bad
+.PHONY: check-handoff check-handoff-part check-handoff-top check-handoff-bad
 
 checks: check-reset-part check-reset-top check-chain-lengths check-scan-part check-scan-top check-hold-area \
   check-flat-timing check-swap-time check-floorplan-final
@@ -262,8 +263,115 @@ check-swap-time:
 check-swap-time-bad:
 	$(call checks_sim_bad,swap_time_bad,$(SWAP_TIME) +swaps=2 +latency=64)
 
-# Every check on its bad input; the first group needs the levels placed only, flat timing the routed top
-checks-bad: checks-bad-placed check-flat-timing-bad
+# Hand-off views read as an integrator reads them. Each mode and corner gets a fresh router session
+# with the level's hand-off netlist, Liberty and SPEF and the mode's hand-off SDC, and nothing else.
+# It fails on a constraint that matches nothing or does nothing, on anything check_setup finds
+# (unconstrained endpoints, unclocked registers, ports without delays, loops), and on worst setup or
+# hold more than the tolerance away from the level's own sign-off run, which must have judged the
+# same DEF and constraints. Setup at the slow corner and hold at the fast corner must agree within
+# 10 ps, which leaves room for the two timers alone. The sign-off refers each port budget to a
+# register clock pin chosen again at every corner, and the file can name one pin per budget: the
+# slow corner's for -max and the fast corner's for -min. So setup at the fast corner and hold at
+# the slow corner get 0.1 ns, about the spread of the clock arrivals of registers near the mean.
+# The abstract, the Liberty models and the netlist must agree on every pin and direction.
+HANDOFF_CHECK_MODES ?= func shift capture mbist
+HANDOFF_CHECK_CORNERS ?= slow fast
+HANDOFF_SIGNOFF ?= $(SIGNOFF_RUNS)
+HANDOFF_TOLERANCE ?= 0.010
+HANDOFF_OTHER_TOLERANCE ?= 0.100
+HANDOFF_REPORTS ?= $(CHECKS)/handoff
+
+# $(1) level, $(2) run name, $(3) variables of the sessions
+define handoff_timing
+	@mkdir -p $(HANDOFF_REPORTS)/$(2); rm -f $(HANDOFF_REPORTS)/$(2)/*; : > $(HANDOFF_REPORTS)/$(2)/results.txt; failed=0; \
+	for mode in $(HANDOFF_CHECK_MODES); do \
+	  for corner in $(HANDOFF_CHECK_CORNERS); do \
+	    log=$(HANDOFF_REPORTS)/$(2)/$${mode}_$$corner.log; \
+	    HANDOFF_LEVEL=$(1) HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF)/$(1) \
+	      HANDOFF_PART_DIR=$(HANDOFF)/lzs_part HANDOFF_REPORTS=$(HANDOFF_REPORTS)/$(2) HANDOFF_THREADS=$(CHECKS_THREADS) $(3) \
+	      $(PNR) -exit scripts/check_handoff_sdc.tcl > $$log 2>&1; status=$$?; \
+	    grep -h '^FAIL' $$log; \
+	    if [ $$status -ne 0 ] || ! grep -q '^RESULT' $$log; then \
+	      echo "FAIL handoff timing $(1)/$$mode/$$corner: exit $$status, see $$log"; failed=1; fi; \
+	    grep -h '^RESULT' $$log >> $(HANDOFF_REPORTS)/$(2)/results.txt; \
+	  done; \
+	done; \
+	python3 scripts/check_handoff_timing.py --level $(1) --results $(HANDOFF_REPORTS)/$(2)/results.txt \
+	  --report $(HANDOFF_SIGNOFF)/$(1)/report.json --layout $(BUILD)/$(1)/final/$(1).def \
+	  --constraints $(foreach mode,$(HANDOFF_CHECK_MODES),constraints/$(1).$(mode).sdc) \
+	  --modes $(HANDOFF_CHECK_MODES) --corners $(HANDOFF_CHECK_CORNERS) --tolerance-ns $(HANDOFF_TOLERANCE) \
+	  --other-tolerance-ns $(HANDOFF_OTHER_TOLERANCE) \
+	  > $(HANDOFF_REPORTS)/$(2)/figures.txt; status=$$?; cat $(HANDOFF_REPORTS)/$(2)/figures.txt; \
+	[ $$status -eq 0 ] && [ $$failed -eq 0 ]
+endef
+
+# $(1) level, $(2) its abstract
+define handoff_pins
+	@python3 scripts/check_handoff_pins.py --level $(1) --lef $(2) --netlist $(HANDOFF)/$(1)/$(1).v \
+	  --liberty $(foreach corner,slow typ fast,$(HANDOFF)/$(1)/$(1)_$(corner).lib)
+endef
+
+check-handoff: check-handoff-part check-handoff-top
+
+check-handoff-part: handoff-part
+	$(call handoff_timing,lzs_part,lzs_part)
+	$(call handoff_pins,lzs_part,$(HANDOFF)/lzs_part/lzs_part.lef)
+
+check-handoff-top: handoff-part handoff-top
+	$(call handoff_timing,lzs_top,lzs_top)
+	$(call handoff_pins,lzs_top,$(HANDOFF)/lzs_top/lzs_top.lef)
+
+# Bad inputs of the hand-off checks, each timing run judged at one mode and corner: an SDC that
+# names a port the partition lacks, one without the budget of the partition's token outputs, one
+# whose core clock is 0.1 ns faster than the constraints' own, an abstract whose clock pin is an
+# output, and the top's tap table with one supply tap moved outside the die
+HANDOFF_BAD = $(CHECKS)/handoff_bad
+
+$(HANDOFF_BAD)/lzs_part.func.sdc: $(HANDOFF)/lzs_part/lzs_part.func.sdc
+	mkdir -p $(@D)
+	sed '0,/\[get_ports {rst_n}\]/s//[get_ports {rst_n reset_n}]/' $< > $@
+	grep -q 'reset_n' $@
+	sed '/^set_output_delay .* -max 5.6 .*tok_data/d' $< > $(@D)/lzs_part.func.unconstrained.sdc
+	! cmp -s $< $(@D)/lzs_part.func.unconstrained.sdc
+	sed '0,/^create_clock -name clk -period 8.0 /s//create_clock -name clk -period 7.9 /' $< > $(@D)/lzs_part.func.faster.sdc
+	grep -q 'period 7.9' $(@D)/lzs_part.func.faster.sdc
+	sed '/^  PIN clk$$/,/DIRECTION/ s/DIRECTION INPUT/DIRECTION OUTPUT/' $(HANDOFF)/lzs_part/lzs_part.lef > $(@D)/lzs_part.lef
+	! cmp -s $(HANDOFF)/lzs_part/lzs_part.lef $(@D)/lzs_part.lef
+
+# $(1) run name, $(2) what its failure must say, $(3) the bad SDC
+define handoff_timing_bad
+	@$(MAKE) --no-print-directory check-handoff-run HANDOFF_CHECK_MODES=func HANDOFF_CHECK_CORNERS=slow \
+	  HANDOFF_RUN=$(1) HANDOFF_RUN_SDC=$(3) > $(HANDOFF_BAD)/$(1).txt 2>&1; status=$$?; \
+	grep -h '^FAIL' $(HANDOFF_BAD)/$(1).txt | head -3; \
+	if [ $$status -eq 0 ] || ! grep -q '^FAIL handoff timing lzs_part.*$(2)' $(HANDOFF_BAD)/$(1).txt; then \
+	  echo "FAIL check-handoff-bad: $(1) did not fail as it should, see $(HANDOFF_BAD)/$(1).txt"; exit 1; fi
+endef
+
+check-handoff-bad: $(HANDOFF_BAD)/lzs_part.func.sdc
+	$(call handoff_timing_bad,name_unmatched,match nothing,$(HANDOFF_BAD)/lzs_part.func.sdc)
+	$(call handoff_timing_bad,budget_missing,check_setup,$(HANDOFF_BAD)/lzs_part.func.unconstrained.sdc)
+	$(call handoff_timing_bad,clock_faster,setup slack .* apart,$(HANDOFF_BAD)/lzs_part.func.faster.sdc)
+	$(call handoff_pins,lzs_part,$(HANDOFF_BAD)/lzs_part.lef) > $(HANDOFF_BAD)/pins.txt 2>&1; status=$$?; \
+	grep -h '^FAIL' $(HANDOFF_BAD)/pins.txt; \
+	if [ $$status -eq 0 ] || ! grep -q 'gives clk as output' $(HANDOFF_BAD)/pins.txt; then \
+	  echo "FAIL check-handoff-bad: the pin check passed an abstract with an output clock pin"; exit 1; fi
+	sed '/^sources.VDD/ s/\["TopMetal2", 545.22,/["TopMetal2", -545.22,/' signoff/lzs_top.toml > $(HANDOFF_BAD)/lzs_top.toml
+	@python3 scripts/handoff_ir.py --config $(HANDOFF_BAD)/lzs_top.toml --run $(SIGNOFF_RUNS)/lzs_top \
+	  --out $(HANDOFF_BAD)/taps.txt > $(HANDOFF_BAD)/taps.log 2>&1; status=$$?; grep -h '^FAIL' $(HANDOFF_BAD)/taps.log; \
+	if [ $$status -eq 0 ] || ! grep -q 'meets no wire' $(HANDOFF_BAD)/taps.log; then \
+	  echo "FAIL check-handoff-bad: the tap table passed a tap that lies off the grid"; exit 1; fi
+	@echo "PASS check-handoff-bad: the checks failed an unmatched name, a missing budget, a faster clock, a turned pin and a tap off the grid"
+
+# One hand-off timing run of the partition on an SDC given by variable
+HANDOFF_RUN ?= run
+HANDOFF_RUN_SDC ?= $(HANDOFF)/lzs_part/lzs_part.func.sdc
+.PHONY: check-handoff-run
+check-handoff-run:
+	$(call handoff_timing,lzs_part,$(HANDOFF_RUN),HANDOFF_SDC=$(HANDOFF_RUN_SDC))
+
+# Every check on its bad input; the first group needs the levels placed only, flat timing and the
+# hand-off the routed levels
+checks-bad: checks-bad-placed check-flat-timing-bad check-handoff-bad
 
 checks-bad-placed: check-reset-bad check-chain-lengths-bad check-scan-bad check-hold-area-bad check-swap-time-bad \
   check-floorplan-bad
