@@ -279,6 +279,9 @@ HANDOFF_CHECK_CORNERS ?= slow fast
 HANDOFF_SIGNOFF ?= $(SIGNOFF_RUNS)
 HANDOFF_TOLERANCE ?= 0.010
 HANDOFF_OTHER_TOLERANCE ?= 0.100
+# The top is timed with the partition's hand-off model; HANDOFF_PART_MODEL=build/lzs_part/views
+# times it with the views that the top was built and signed off on
+HANDOFF_PART_MODEL ?= $(HANDOFF)/lzs_part
 HANDOFF_REPORTS ?= $(CHECKS)/handoff
 
 # $(1) level, $(2) run name, $(3) variables of the sessions
@@ -288,7 +291,7 @@ define handoff_timing
 	  for corner in $(HANDOFF_CHECK_CORNERS); do \
 	    log=$(HANDOFF_REPORTS)/$(2)/$${mode}_$$corner.log; \
 	    HANDOFF_LEVEL=$(1) HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF)/$(1) \
-	      HANDOFF_PART_DIR=$(HANDOFF)/lzs_part HANDOFF_REPORTS=$(HANDOFF_REPORTS)/$(2) HANDOFF_THREADS=$(CHECKS_THREADS) $(3) \
+	      HANDOFF_PART_DIR=$(HANDOFF_PART_MODEL) HANDOFF_REPORTS=$(HANDOFF_REPORTS)/$(2) HANDOFF_THREADS=$(CHECKS_THREADS) $(3) \
 	      $(PNR) -exit scripts/check_handoff_sdc.tcl > $$log 2>&1; status=$$?; \
 	    grep -h '^FAIL' $$log; \
 	    if [ $$status -ne 0 ] || ! grep -q '^RESULT' $$log; then \
@@ -314,12 +317,12 @@ endef
 check-handoff: check-handoff-part check-handoff-top
 
 check-handoff-part: handoff-part
-	$(call handoff_timing,lzs_part,lzs_part)
 	$(call handoff_pins,lzs_part,$(HANDOFF)/lzs_part/lzs_part.lef)
+	$(call handoff_timing,lzs_part,lzs_part)
 
 check-handoff-top: handoff-part handoff-top
-	$(call handoff_timing,lzs_top,lzs_top)
 	$(call handoff_pins,lzs_top,$(HANDOFF)/lzs_top/lzs_top.lef)
+	$(call handoff_timing,lzs_top,lzs_top)
 
 # Bad inputs of the hand-off checks, each timing run judged at one mode and corner: an SDC that
 # names a port the partition lacks, one without the budget of the partition's token outputs, one
