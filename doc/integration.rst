@@ -136,8 +136,8 @@ Test
 ----
 
 There are 32 scan chains. Chain ``c`` runs from ``scan_in[c]`` through a segment of top flops, a lockup latch
-and a segment of partition ``c / 8`` to ``scan_out[c]``. At run R03 they hold 1,008 to 1,010 flops each. The
-chain definitions are written by the layout flow and handed off beside the netlist.
+and a segment of partition ``c / 8`` to ``scan_out[c]``. At run R06 they hold 1,007 to 1,009 flops each. The
+chain definitions are handed off beside the netlist (see Hand-off views below).
 
 Power
 -----
@@ -146,7 +146,8 @@ The top's supply enters at six taps per rail from the chip's TopMetal2 grid, thr
 on the south edge. The top's signals route up to TopMetal1, and its grid uses Metal5, TopMetal1 and TopMetal2.
 Static IR drop is budgeted at 1.3% of the supply in the top and 0.3% in the partitions at the measured
 functional peak, which is 2% at 1.25 times that peak. The chip grid must deliver the taps within the rest of the
-chip's budget. The top's drop has not been analysed yet.
+chip's budget. At run R06 the top drops 0.56% (VDD) and 0.61% (VSS) in functional mode and 0.20% and 0.22% in
+shift, and each tap carries 30 to 41 mA in functional mode (see Hand-off views below).
 
 Outline and pins
 ----------------
@@ -158,10 +159,97 @@ and is given in the specification's section Floorplan, with the run that made it
 Hand-off views
 --------------
 
-``make views`` builds both routed levels and collects under ``build/handoff``, per level, the GDS, the
-scan-inserted netlist with its chain definitions, the SDC of every mode (``func``, ``shift``, ``capture``,
-``mbist``), and for the slow, typical and fast corners the Liberty timing model and SPEF, with an abstract LEF.
-Each corner's Liberty model and SPEF are written in a session of their own, so that the fast view keeps the
-fast clock-to-output. The partition's abstract leaves TopMetal1 open between its supply pins for the top's
-straps. Neither level has signed off (see the open items in ``signoff/pending``). Figures that rest on the
-SRAMs' data sheet alone are estimates.
+``make views`` builds both routed levels and collects their views under ``build/handoff``, one folder per
+level. Logs and the nominal extraction go to ``build/handoff/work``. Neither level has signed off (see the open
+items in ``signoff/pending``), and figures that rest on the SRAMs' data sheet alone are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - file
+     - content
+   * - ``LEVEL.gds``
+     - layout, with the partitions' GDS merged into the top's
+   * - ``LEVEL.lef``
+     - abstract; the partition's leaves TopMetal1 open between its supply pins for the top's straps
+   * - ``LEVEL_slow.lib``, ``_typ``, ``_fast``
+     - timing model of each corner, each written in a session of its own so that the fast model keeps the
+       fast clock-to-output
+   * - ``LEVEL_slow.spef``, ``_typ``, ``_fast``
+     - parasitics of the DEF at nominal RC, with 12% more capacitance at the slow corner and 12% less at the
+       fast corner, as the sign-off extracts them
+   * - ``LEVEL.v``
+     - scan-inserted netlist
+   * - ``LEVEL.chains.json``
+     - scan chain definitions
+   * - ``LEVEL.MODE.sdc``
+     - constraints of ``func``, ``shift``, ``capture`` and ``mbist``, standing alone
+   * - ``ir_func/``, ``ir_shift/``
+     - static IR drop of each rail and the table of supply taps (``make handoff-ir``, after the sign-off runs)
+
+The SDC files need nothing but the netlist and the timing views. Our constraints count each port budget from
+the clock's mean arrival at the registers, which a helper of the sign-off installation finds on the built tree.
+The hand-off copy is resolved on the routed layout by ``scripts/handoff_sdc.tcl``, which keeps the comments and
+order of the constraints and writes every delay as a number against a named register clock pin. The sign-off
+picks that pin again at each corner, so delays given with ``-max`` name the slow corner's pin and those with
+``-min`` the fast corner's. For example, the top's functional SDC gives the job inputs
+``set_input_delay -clock clk -reference_pin [get_pins {u_swap.bist_a_rdata[20]$_DFF_P_/CLK}] -max 3.2``.
+
+The chain definitions list, for each chain, its ``scan_in`` and ``scan_out`` ports, its length in flops and its
+segments in shift order. Each segment gives its clock in shift mode, the edge it shifts on and its cells, so a
+lockup latch is a segment of its own, transparent while its clock is low. The ``clocks`` entry gives each clock's
+port and edges. Chain 0 of the top, for example, has 216 flops on ``scan_clk_top``, the latch
+``g_lockup[0].u_lockup.u_cell``, and 792 flops of ``u_part0`` on ``scan_clk_p0``, 1,008 in all. Shift needs
+``scan_mode`` and ``scan_en`` high.
+
+The tap table gives each tap's current and the worst drop among the cells nearest to it. The drop at the tap
+itself is zero, since the analysis takes each tap as an ideal source. The partition has no taps, because it is
+fed over every supply pin of its abstract.
+
+.. list-table:: Top, functional mode, run R06
+   :header-rows: 1
+
+   * - rail
+     - tap currents
+     - worst drop near a tap
+   * - VDD
+     - 30.3 to 41.2 mA (214.7 mA in all)
+     - 6.08 to 6.76 mV (0.51 to 0.56%)
+   * - VSS
+     - 33.2 to 40.0 mA
+     - 6.99 to 7.30 mV (0.58 to 0.61%)
+
+Checks of the views
+~~~~~~~~~~~~~~~~~~~
+
+``make check-handoff`` reads the views as an integrator would, and ``make signoff`` runs it. For each mode at the
+slow and fast corners, a fresh session reads the level's hand-off netlist, Liberty and SPEF and the mode's
+hand-off SDC, with nothing of the sign-off installation. It fails on a constraint that matches nothing, on
+anything that ``check_setup`` reports, and on worst slack away from the level's own sign-off run. Setup at the
+slow corner and hold at the fast corner must agree within 10 ps. The other two get 0.1 ns, because the sign-off
+takes other reference pins there. The abstract, the three Liberty models and the netlist must agree on every pin
+and direction. ``make check-handoff-bad`` shows each check failing on a bad input.
+
+.. list-table:: Hand-off checks on the R06 layout, against the R06 sign-off runs
+   :header-rows: 1
+
+   * - level
+     - setup at slow, hold at fast
+     - setup at fast, hold at slow
+     - pins
+   * - ``lzs_part``
+     - within 0.001 ns
+     - within 0.056 ns
+     - 640 agree
+   * - ``lzs_top``
+     - up to 0.372 ns apart (fails)
+     - within 0.076 ns
+     - 686 agree
+
+The top is timed with the partition's hand-off model, which comes from the same extraction as the sign-off's. The
+partition views that the top was built and signed off on come from the router's own extraction, whose
+output arcs are shorter by up to 0.35 ns. So the top's hand-off figures fall short of its sign-off by 0.118 ns of
+setup in ``func`` and ``mbist``, 0.372 ns in ``shift`` (through the partitions' scan outputs) and 12 to 14 ps
+of hold at the fast corner. With the partition views in place of the hand-off model the top's figures agree
+within 2 ps. One input of the top, ``axi_rlast``, drives nothing and is noted as an unconstrained endpoint.

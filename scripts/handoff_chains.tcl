@@ -140,7 +140,7 @@ if {$level eq "lzs_part"} {
   set top [read_chains $::env(HANDOFF_TOP_CHAINS)]
   dict for {chain fields} $top {
     set segments [segments_of [dict get $fields cells]]
-    set lockup [file dirname [dict get $fields end]]
+    set lockup [string map {\\ {}} [file dirname [dict get $fields end]]]
     lassign [clock_of $lockup] clock edge master
     if {$edge ne "low"} {
       fail "chain $chain ends its top segment on $lockup ($master), which is no lockup latch"
