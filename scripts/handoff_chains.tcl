@@ -151,8 +151,8 @@ if {$level eq "lzs_part"} {
       fail "chain $chain: the lockup latch feeds $into, not one partition's scan input"
     }
     set out [reached_from [get_pins $partition/scan_out\[$segment\]]]
-    if {[llength $out] != 1 || ![string match {scan_out\[*\]} [lindex $out 0]]} {
-      fail "chain $chain: $partition/scan_out\[$segment\] reaches $out, not one scan output"
+    if {$out ne [list "scan_out\[$chain\]"]} {
+      fail "chain $chain: $partition/scan_out\[$segment\] reaches [join $out {, }], not scan_out\[$chain\]"
     }
     lassign [clock_of $partition] partition_clock
     set cells [dict get [dict get $part $segment] cells]
