@@ -327,7 +327,8 @@ check-handoff-top: handoff-part handoff-top
 # Bad inputs of the hand-off checks, each timing run judged at one mode and corner: an SDC that
 # names a port the partition lacks, one without the budget of the partition's token outputs, one
 # whose core clock is 0.1 ns faster than the constraints' own, an abstract whose clock pin is an
-# output, and the top's tap table with one supply tap moved outside the die
+# output, the top's tap table with one supply tap moved outside the die, and the top's chain
+# definitions with chain 0 led into the lockup latch of chain 1
 HANDOFF_BAD = $(CHECKS)/handoff_bad
 
 $(HANDOFF_BAD)/lzs_part.func.sdc: $(HANDOFF)/lzs_part/lzs_part.func.sdc
@@ -363,7 +364,15 @@ check-handoff-bad: $(HANDOFF_BAD)/lzs_part.func.sdc
 	  --out $(HANDOFF_BAD)/taps.txt > $(HANDOFF_BAD)/taps.log 2>&1; status=$$?; grep -h '^FAIL' $(HANDOFF_BAD)/taps.log; \
 	if [ $$status -eq 0 ] || ! grep -q 'meets no wire' $(HANDOFF_BAD)/taps.log; then \
 	  echo "FAIL check-handoff-bad: the tap table passed a tap that lies off the grid"; exit 1; fi
-	@echo "PASS check-handoff-bad: the checks failed an unmatched name, a missing budget, a faster clock, a turned pin and a tap off the grid"
+	sed '1 s/g_lockup\\\[0\\\]/g_lockup\\[1\\]/' $(TOP_CHAINS) > $(HANDOFF_BAD)/lzs_top_chains.txt
+	! cmp -s $(TOP_CHAINS) $(HANDOFF_BAD)/lzs_top_chains.txt
+	@HANDOFF_LEVEL=lzs_top HANDOFF_DIR=$(HANDOFF)/lzs_top HANDOFF_PART_DIR=$(HANDOFF)/lzs_part \
+	  HANDOFF_CHAINS=$(HANDOFF_BAD)/lzs_top.chains.json HANDOFF_PART_CHAINS=$(PART_CHAINS) \
+	  HANDOFF_TOP_CHAINS=$(HANDOFF_BAD)/lzs_top_chains.txt $(PNR) -exit scripts/handoff_chains.tcl \
+	  > $(HANDOFF_BAD)/chains.log 2>&1; status=$$?; grep -h '^FAIL' $(HANDOFF_BAD)/chains.log; \
+	if [ $$status -eq 0 ] || ! grep -q 'not scan_out\[0\]' $(HANDOFF_BAD)/chains.log; then \
+	  echo "FAIL check-handoff-bad: the chain definitions passed a chain led into another chain's latch"; exit 1; fi
+	@echo "PASS check-handoff-bad: the checks failed an unmatched name, a missing budget, a faster clock, a turned pin, a tap off the grid and a crossed chain"
 
 # One hand-off timing run of the partition on an SDC given by variable
 HANDOFF_RUN ?= run
