@@ -293,7 +293,7 @@ define handoff_timing
 	    HANDOFF_LEVEL=$(1) HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF)/$(1) \
 	      HANDOFF_PART_DIR=$(HANDOFF_PART_MODEL) HANDOFF_REPORTS=$(HANDOFF_REPORTS)/$(2) HANDOFF_THREADS=$(CHECKS_THREADS) $(3) \
 	      $(PNR) -exit scripts/check_handoff_sdc.tcl > $$log 2>&1; status=$$?; \
-	    grep -h '^FAIL' $$log; \
+	    grep -h -e '^FAIL' -e '^note' $$log; \
 	    if [ $$status -ne 0 ] || ! grep -q '^RESULT' $$log; then \
 	      echo "FAIL handoff timing $(1)/$$mode/$$corner: exit $$status, see $$log"; failed=1; fi; \
 	    grep -h '^RESULT' $$log >> $(HANDOFF_REPORTS)/$(2)/results.txt; \
