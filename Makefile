@@ -113,18 +113,13 @@ $(HANDOFF)/$(1)/$(1).chains.json: $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1).sh
 	  || { rm -f $$@; tail -5 $(HANDOFF_WORK)/$(1)/chains.log; exit 1; }
 	tail -1 $(HANDOFF_WORK)/$(1)/chains.log
 
-# The project's constraints of the mode, resolved on the routed layout in the open tool, once at
-# the slow corner and once at the fast corner, which writes the file
-$(HANDOFF)/$(1)/$(1).%.sdc: constraints/$(1).%.sdc scripts/handoff_sdc.tcl $(2)/$(1).def \
-  $(HANDOFF)/$(1)/$(1)_slow.spef $(HANDOFF)/$(1)/$(1)_fast.spef
+# The project's constraints of the mode, resolved on the routed layout in the open tool
+$(HANDOFF)/$(1)/$(1).%.sdc: constraints/$(1).%.sdc scripts/handoff_sdc.tcl $(2)/$(1).def $(HANDOFF)/$(1)/$(1)_slow.spef
 	mkdir -p $(HANDOFF_WORK)/$(1)
-	for corner in slow fast; do \
-	  HANDOFF_LEVEL=$(1) HANDOFF_MODE=$$* HANDOFF_CORNER=$$$$corner HANDOFF_VIEWS=$(HANDOFF)/$(1) HANDOFF_DEF=$(2)/$(1).def \
-	    HANDOFF_PART_VIEWS=$(PART_VIEWS) HANDOFF_THREADS=$(THREADS) HANDOFF_SLOW_SDC=$(HANDOFF_WORK)/$(1)/$(1).$$*.slow.sdc \
-	    HANDOFF_SDC=$$$$([ $$$$corner = slow ] && echo $(HANDOFF_WORK)/$(1)/$(1).$$*.slow.sdc || echo $$@) \
-	    openroad -no_init -exit scripts/handoff_sdc.tcl > $(HANDOFF_WORK)/$(1)/sdc_$$*_$$$$corner.log 2>&1 \
-	    || { rm -f $$@; tail -5 $(HANDOFF_WORK)/$(1)/sdc_$$*_$$$$corner.log; exit 1; }; \
-	done
+	HANDOFF_LEVEL=$(1) HANDOFF_MODE=$$* HANDOFF_SDC=$$@ HANDOFF_VIEWS=$(HANDOFF)/$(1) HANDOFF_DEF=$(2)/$(1).def \
+	  HANDOFF_PART_VIEWS=$(PART_VIEWS) HANDOFF_THREADS=$(THREADS) \
+	  openroad -no_init -exit scripts/handoff_sdc.tcl > $(HANDOFF_WORK)/$(1)/sdc_$$*.log 2>&1 \
+	  || { rm -f $$@; tail -5 $(HANDOFF_WORK)/$(1)/sdc_$$*.log; exit 1; }
 
 # Parasitics at nominal RC, extracted from the DEF in the open tool as the sign-off extracts them.
 # The router's own extraction of the partition gave 6% more capacitance per net and a fifth of the

@@ -191,10 +191,10 @@ items in ``signoff/pending``), and figures that rest on the SRAMs' data sheet al
 The SDC files need nothing but the netlist and the timing views. Our constraints count each port budget from
 the clock's mean arrival at the registers, which a helper of the sign-off installation finds on the built tree.
 The hand-off copy is resolved on the routed layout by ``scripts/handoff_sdc.tcl``, which keeps the comments and
-order of the constraints and writes every delay as a number against a named register clock pin. The sign-off
-picks that pin again at each corner, so delays given with ``-max`` name the slow corner's pin and those with
-``-min`` the fast corner's. For example, the top's functional SDC gives the job inputs
-``set_input_delay -clock clk -reference_pin [get_pins {u_swap.bist_a_rdata[20]$_DFF_P_/CLK}] -max 3.2``.
+order of the constraints and writes every delay as a number against a named register clock pin, the one
+nearest the clock's mean arrival at the slow corner. For example, the top's functional SDC gives the job inputs
+``set_input_delay -clock clk -reference_pin [get_pins {u_swap.bist_a_rdata[20]$_DFF_P_/CLK}] -max 3.2``. The
+sign-off picks that pin again at the fast corner, so port paths there can differ from its figures by a few ps.
 
 The chain definitions list, for each chain, its ``scan_in`` and ``scan_out`` ports, its length in flops and its
 segments in shift order. Each segment gives its clock in shift mode, the edge it shifts on and its cells, so a
@@ -226,30 +226,43 @@ Checks of the views
 ``make check-handoff`` reads the views as an integrator would, and ``make signoff`` runs it. For each mode at the
 slow and fast corners, a fresh session reads the level's hand-off netlist, Liberty and SPEF and the mode's
 hand-off SDC, with nothing of the sign-off installation. It fails on a constraint that matches nothing, on
-anything that ``check_setup`` reports, and on worst slack away from the level's own sign-off run. Setup at the
-slow corner and hold at the fast corner must agree within 10 ps. The other two get 0.1 ns, because the sign-off
-takes other reference pins there. The abstract, the three Liberty models and the netlist must agree on every pin
-and direction. ``make check-handoff-bad`` shows each check failing on a bad input.
+anything that ``check_setup`` reports, and on worst slack away from the level's own sign-off run. Every figure
+must agree within 10 ps, except setup at the fast corner, which gets 0.1 ns because the sign-off refers its port
+budgets to other registers there and no limit comes near it. The abstract, the three Liberty models and the
+netlist must agree on every pin and direction. ``make check-handoff-bad`` shows each check failing on a bad input.
 
-.. list-table:: Hand-off checks on the R06 layout, against the R06 sign-off runs
+.. list-table:: Hand-off checks on the R06 layout: largest difference from the R06 sign-off runs, in ns
    :header-rows: 1
 
    * - level
-     - setup at slow, hold at fast
-     - setup at fast, hold at slow
+     - setup, slow
+     - hold, slow
+     - setup, fast
+     - hold, fast
      - pins
    * - ``lzs_part``
-     - within 0.001 ns
-     - within 0.056 ns
+     - 0.001
+     - 0.000
+     - 0.056
+     - 0.000
      - 640 agree
    * - ``lzs_top``
-     - up to 0.372 ns apart (fails)
-     - within 0.076 ns
+     - 0.372 (fails)
+     - 0.076 (fails)
+     - 0.007
+     - 0.014 (fails)
+     - 686 agree
+   * - ``lzs_top`` on the partition views
+     - 0.002
+     - 0.000
+     - 0.006
+     - 0.006
      - 686 agree
 
 The top is timed with the partition's hand-off model, which comes from the same extraction as the sign-off's. The
 partition views that the top was built and signed off on come from the router's own extraction, whose
 output arcs are shorter by up to 0.35 ns. So the top's hand-off figures fall short of its sign-off by 0.118 ns of
-setup in ``func`` and ``mbist``, 0.372 ns in ``shift`` (through the partitions' scan outputs) and 12 to 14 ps
-of hold at the fast corner. With the partition views in place of the hand-off model the top's figures agree
-within 2 ps. One input of the top, ``axi_rlast``, drives nothing and is noted as an unconstrained endpoint.
+setup in ``func`` and ``mbist``, 0.372 ns in ``shift`` (through the partitions' scan outputs), 0.076 ns of hold
+at the slow corner in ``capture`` and 12 to 14 ps of hold at the fast corner. With the partition views in place
+of the hand-off model (``HANDOFF_PART_MODEL=build/lzs_part/views``) the top's figures agree within 6 ps. One input
+of the top, ``axi_rlast``, drives nothing and is noted as an unconstrained endpoint.

@@ -22,9 +22,9 @@ def main():
     parser.add_argument("--constraints", nargs="+", required=True, help="the constraints the views were resolved from")
     parser.add_argument("--modes", nargs="+", required=True)
     parser.add_argument("--corners", nargs="+", required=True)
-    parser.add_argument("--tolerance-ns", type=float, required=True, help="for setup at slow and hold at fast")
-    parser.add_argument("--other-tolerance-ns", type=float, required=True,
-                        help="for setup at fast and hold at slow, where the sign-off takes other reference pins")
+    parser.add_argument("--tolerance-ns", type=float, required=True, help="for every figure but setup at fast")
+    parser.add_argument("--fast-setup-tolerance-ns", type=float, required=True,
+                        help="for setup at the fast corner, where the sign-off takes other reference pins")
     args = parser.parse_args()
 
     label = f"handoff timing {args.level}"
@@ -67,7 +67,7 @@ def main():
                     problems.append(f"the sign-off report has no figure {key}")
                     continue
                 difference = result[check] - figures[key]
-                bound = args.tolerance_ns if (check, corner) in (("setup", "slow"), ("hold", "fast")) else args.other_tolerance_ns
+                bound = args.fast_setup_tolerance_ns if (check, corner) == ("setup", "fast") else args.tolerance_ns
                 rows.append((mode, corner, check, figures[key], result[check], difference))
                 if abs(difference) > bound:
                     problems.append(f"{mode}/{corner} {check} slack {result[check]:.3f} ns against {figures[key]:.3f} "
@@ -80,11 +80,11 @@ def main():
         for problem in problems:
             print(f"FAIL {label}: {problem}")
         return 1
-    tight = max(abs(row[5]) for row in rows if (row[2], row[1]) in (("setup", "slow"), ("hold", "fast")))
-    other = max((abs(row[5]) for row in rows if (row[2], row[1]) not in (("setup", "slow"), ("hold", "fast"))), default=0)
-    print(f"PASS {label}: {len(rows)} figures agree with sign-off, setup at slow and hold at fast within "
-          f"{args.tolerance_ns:.3f} ns (largest {tight:.3f}), the others within {args.other_tolerance_ns:.3f} ns "
-          f"(largest {other:.3f})")
+    fast_setup = [abs(row[5]) for row in rows if (row[2], row[1]) == ("setup", "fast")]
+    others = [abs(row[5]) for row in rows if (row[2], row[1]) != ("setup", "fast")]
+    print(f"PASS {label}: {len(rows)} figures agree with sign-off, setup at fast within "
+          f"{args.fast_setup_tolerance_ns:.3f} ns (largest {max(fast_setup, default=0):.3f}), the others within "
+          f"{args.tolerance_ns:.3f} ns (largest {max(others, default=0):.3f})")
     return 0
 
 

@@ -12,18 +12,14 @@ proc fail {text} {
   exit 1
 }
 
-# Layout and one timing corner
+# Layout at the slow corner
 # This runs in the open tool on the DEF, as the sign-off reads its constraints. There the port
 # budgets count from the register clock pin nearest the clock's mean arrival in a session of one
 # corner. The router's session picks another pin for the same mean, 0.03 ns earlier in the
-# partition. The pins differ between corners too, so the file is written at the slow corner first
-# and then again at the fast corner, which takes the delays given with -min from its own pins and
-# all else from the slow corner's file.
-set corner $::env(HANDOFF_CORNER)
+# partition. The file can name one pin for each port delay, since the timer keeps one reference
+# pin per port and clock whether the delay is -max or -min, so it names the slow corner's.
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-array set cell_corner {slow slow_1p08V_125C fast fast_1p32V_m40C}
-array set sram_corner {slow slow_1p08V_125C fast fast_1p32V_m55C}
 array set level_srams {
   lzs_part {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_512x16_c2_bm_bist}
   lzs_top {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist}
@@ -42,14 +38,14 @@ if {$level eq "lzs_top"} {
 }
 read_def $::env(HANDOFF_DEF)
 
-read_liberty $platform/lib/sg13g2_stdcell_$cell_corner($corner).lib
+read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 foreach sram $level_srams($level) {
-  read_liberty $kit/sg13g2_sram/lib/${sram}_$sram_corner($corner).lib
+  read_liberty $kit/sg13g2_sram/lib/${sram}_slow_1p08V_125C.lib
 }
 if {$level eq "lzs_top"} {
-  read_liberty $::env(HANDOFF_PART_VIEWS)/lzs_part_$corner.lib
+  read_liberty $::env(HANDOFF_PART_VIEWS)/lzs_part_slow.lib
 }
-read_spef $views/${level}_$corner.spef
+read_spef $views/${level}_slow.spef
 set ::clock_tree_built 1
 
 # Recording
@@ -211,31 +207,7 @@ if {$chunk ne ""} {
 set header [list $title \
   "# Hand-off copy, resolved on the routed layout by scripts/handoff_sdc.tcl from $source_sdc." \
   "# Port delays count from the clock's arrival at the named register clock pin, the one nearest the" \
-  "# clock's mean arrival at the slow corner for -max and at the fast corner for -min."]
-
-# Delays with -min from this corner's pins, the rest from the slow corner's file
-if {$corner ne "slow"} {
-  if {[catch {open $::env(HANDOFF_SLOW_SDC)} channel]} {
-    fail "cannot read $::env(HANDOFF_SLOW_SDC)"
-  }
-  set slow [lrange [split [read $channel] "\n"] [llength $header] end-1]
-  close $channel
-  if {[llength $slow] != [llength $written]} {
-    fail "$::env(HANDOFF_SLOW_SDC) has [llength $slow] lines and this corner [llength $written]"
-  }
-  set merged {}
-  foreach line $written slow_line $slow {
-    set budget [regexp {^set_(input|output)_delay .*-reference_pin} $line]
-    if {$budget && [regexp { -min } $line]} {
-      lappend merged $line
-    } elseif {$budget || $line eq $slow_line} {
-      lappend merged $slow_line
-    } else {
-      fail "the corners disagree on a line other than a port delay: $line"
-    }
-  }
-  set written $merged
-}
+  "# clock's mean arrival at the slow corner."]
 
 # Header and body
 set output [open $target w]
