@@ -268,17 +268,17 @@ check-swap-time-bad:
 # It fails on a constraint that matches nothing or does nothing, on anything check_setup finds
 # (unconstrained endpoints, unclocked registers, ports without delays, loops), and on worst setup or
 # hold more than the tolerance away from the level's own sign-off run, which must have judged the
-# same DEF and constraints. Setup at the slow corner and hold at the fast corner must agree within
-# 10 ps, which leaves room for the two timers alone. The sign-off refers each port budget to a
-# register clock pin chosen again at every corner, and the file can name one pin per budget: the
-# slow corner's for -max and the fast corner's for -min. So setup at the fast corner and hold at
-# the slow corner get 0.1 ns, about the spread of the clock arrivals of registers near the mean.
+# same DEF and constraints. The figures must agree within 10 ps, which leaves room for the two
+# timers and for the reference pins at the fast corner: the sign-off refers each port budget to the
+# register clock pin nearest the clock's mean arrival at each corner, and the file names the slow
+# corner's. Setup at the fast corner, which no limit comes near, gets 0.1 ns, about the spread of
+# the clock arrivals of registers near the mean.
 # The abstract, the Liberty models and the netlist must agree on every pin and direction.
 HANDOFF_CHECK_MODES ?= func shift capture mbist
 HANDOFF_CHECK_CORNERS ?= slow fast
 HANDOFF_SIGNOFF ?= $(SIGNOFF_RUNS)
 HANDOFF_TOLERANCE ?= 0.010
-HANDOFF_OTHER_TOLERANCE ?= 0.100
+HANDOFF_FAST_SETUP_TOLERANCE ?= 0.100
 # The top is timed with the partition's hand-off model; HANDOFF_PART_MODEL=build/lzs_part/views
 # times it with the views that the top was built and signed off on
 HANDOFF_PART_MODEL ?= $(HANDOFF)/lzs_part
@@ -303,7 +303,7 @@ define handoff_timing
 	  --report $(HANDOFF_SIGNOFF)/$(1)/report.json --layout $(BUILD)/$(1)/final/$(1).def \
 	  --constraints $(foreach mode,$(HANDOFF_CHECK_MODES),constraints/$(1).$(mode).sdc) \
 	  --modes $(HANDOFF_CHECK_MODES) --corners $(HANDOFF_CHECK_CORNERS) --tolerance-ns $(HANDOFF_TOLERANCE) \
-	  --other-tolerance-ns $(HANDOFF_OTHER_TOLERANCE) \
+	  --fast-setup-tolerance-ns $(HANDOFF_FAST_SETUP_TOLERANCE) \
 	  > $(HANDOFF_REPORTS)/$(2)/figures.txt; status=$$?; cat $(HANDOFF_REPORTS)/$(2)/figures.txt; \
 	[ $$status -eq 0 ] && [ $$failed -eq 0 ]
 endef
