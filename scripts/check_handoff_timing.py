@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Worst setup and hold of a level's hand-off views against the figures of the level's sign-off run"""
+"""Worst setup and hold of a level's hand-off views against the figures of the level's sign-off run, or of a
+run on good inputs"""
 import argparse
 import hashlib
 import json
@@ -17,9 +18,11 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--level", required=True)
     parser.add_argument("--results", required=True, help="RESULT lines of the hand-off timing runs")
-    parser.add_argument("--report", required=True, help="report.json of the level's sign-off run")
-    parser.add_argument("--layout", required=True, help="the DEF that the views were written from")
-    parser.add_argument("--constraints", nargs="+", required=True, help="the constraints the views were resolved from")
+    source = parser.add_mutually_exclusive_group(required=True)
+    source.add_argument("--report", help="report.json of the level's sign-off run")
+    source.add_argument("--reference", help="RESULT lines of a run on good inputs, in place of the sign-off figures")
+    parser.add_argument("--layout", help="the DEF that the views were written from")
+    parser.add_argument("--constraints", nargs="+", default=[], help="the constraints the views were resolved from")
     parser.add_argument("--modes", nargs="+", required=True)
     parser.add_argument("--corners", nargs="+", required=True)
     parser.add_argument("--tolerance-ns", type=float, required=True, help="for every figure but setup at fast")
@@ -30,20 +33,31 @@ def main():
     label = f"handoff timing {args.level}"
     problems = []
     try:
-        report = json.load(open(args.report))
         lines = open(args.results).read().split("\n")
+        if args.report:
+            report = json.load(open(args.report))
+        else:
+            report = {"inputs": {}, "figures": {}}
+            for fields in (line.split() for line in open(args.reference)):
+                if len(fields) == 8 and fields[0] == "RESULT":
+                    for check, value in (("setup", fields[5]), ("hold", fields[7])):
+                        report["figures"][f"{check}_slack_{fields[2]}_{CORNERS[fields[3]]}_ns"] = float(value)
     except (OSError, ValueError) as error:
         print(f"FAIL {label}: cannot read {getattr(error, 'filename', None) or args.report}: {error}")
         return 1
 
     # The sign-off run must have judged the same layout and constraints
-    inputs = report.get("inputs", {})
-    for path in [args.layout] + args.constraints:
-        key = next((name for name in inputs if path.endswith(name)), None)
-        if key is None:
-            problems.append(f"the sign-off run lists no input {path}")
-        elif inputs[key] != digest(path):
-            problems.append(f"the sign-off run judged another {key}")
+    where = "at sign-off" if args.report else "on the good inputs"
+    if args.report and not (args.layout and args.constraints):
+        problems.append("a comparison with the sign-off run needs the layout and the constraints")
+    if args.report:
+        inputs = report.get("inputs", {})
+        for path in ([args.layout] if args.layout else []) + args.constraints:
+            key = next((name for name in inputs if path.endswith(name)), None)
+            if key is None:
+                problems.append(f"the sign-off run lists no input {path}")
+            elif inputs[key] != digest(path):
+                problems.append(f"the sign-off run judged another {key}")
 
     results = {}
     for line in lines:
@@ -64,25 +78,25 @@ def main():
             for check in ("setup", "hold"):
                 key = f"{check}_slack_{mode}_{CORNERS[corner]}_ns"
                 if key not in figures:
-                    problems.append(f"the sign-off report has no figure {key}")
+                    problems.append(f"the reference has no figure {key}")
                     continue
                 difference = result[check] - figures[key]
                 bound = args.fast_setup_tolerance_ns if (check, corner) == ("setup", "fast") else args.tolerance_ns
                 rows.append((mode, corner, check, figures[key], result[check], difference))
                 if abs(difference) > bound:
                     problems.append(f"{mode}/{corner} {check} slack {result[check]:.3f} ns against {figures[key]:.3f} "
-                                    f"at sign-off, {difference:+.3f} ns apart")
+                                    f"{where}, {difference:+.3f} ns apart")
 
-    print(f"{'mode':8} {'corner':6} {'check':5} {'sign-off ns':>11} {'hand-off ns':>11} {'difference':>10}")
+    print(f"{'mode':8} {'corner':6} {'check':5} {'reference ns':>12} {'hand-off ns':>11} {'difference':>10}")
     for mode, corner, check, signoff, handoff, difference in rows:
-        print(f"{mode:8} {corner:6} {check:5} {signoff:11.3f} {handoff:11.3f} {difference:+10.3f}")
+        print(f"{mode:8} {corner:6} {check:5} {signoff:12.3f} {handoff:11.3f} {difference:+10.3f}")
     if problems:
         for problem in problems:
             print(f"FAIL {label}: {problem}")
         return 1
     fast_setup = [abs(row[5]) for row in rows if (row[2], row[1]) == ("setup", "fast")]
     others = [abs(row[5]) for row in rows if (row[2], row[1]) != ("setup", "fast")]
-    print(f"PASS {label}: {len(rows)} figures agree with sign-off, setup at fast within "
+    print(f"PASS {label}: {len(rows)} figures agree with those {where}, setup at fast within "
           f"{args.fast_setup_tolerance_ns:.3f} ns (largest {max(fast_setup, default=0):.3f}), the others within "
           f"{args.tolerance_ns:.3f} ns (largest {max(others, default=0):.3f})")
     return 0
