@@ -300,8 +300,8 @@ define handoff_timing
 	  done; \
 	done; \
 	python3 scripts/check_handoff_timing.py --level $(1) --results $(HANDOFF_REPORTS)/$(2)/results.txt \
-	  --report $(HANDOFF_SIGNOFF)/$(1)/report.json --layout $(BUILD)/$(1)/final/$(1).def \
-	  --constraints $(foreach mode,$(HANDOFF_CHECK_MODES),constraints/$(1).$(mode).sdc) \
+	  $(if $(HANDOFF_REFERENCE),--reference $(HANDOFF_REFERENCE),--report $(HANDOFF_SIGNOFF)/$(1)/report.json \
+	  --layout $(BUILD)/$(1)/final/$(1).def --constraints $(foreach mode,$(HANDOFF_CHECK_MODES),constraints/$(1).$(mode).sdc)) \
 	  --modes $(HANDOFF_CHECK_MODES) --corners $(HANDOFF_CHECK_CORNERS) --tolerance-ns $(HANDOFF_TOLERANCE) \
 	  --fast-setup-tolerance-ns $(HANDOFF_FAST_SETUP_TOLERANCE) \
 	  > $(HANDOFF_REPORTS)/$(2)/figures.txt; status=$$?; cat $(HANDOFF_REPORTS)/$(2)/figures.txt; \
@@ -324,12 +324,14 @@ check-handoff-top: handoff-part handoff-top
 	$(call handoff_pins,lzs_top,$(HANDOFF)/lzs_top/lzs_top.lef)
 	$(call handoff_timing,lzs_top,lzs_top)
 
-# Bad inputs of the hand-off checks, each timing run judged at one mode and corner: an SDC that
-# names a port the partition lacks, one without the budget of the partition's token outputs, one
-# whose core clock is 0.1 ns faster than the constraints' own, an abstract whose clock pin is an
-# output, the top's tap table with one supply tap moved outside the die, and the top's chain
-# definitions with chain 0 led into the lockup latch of chain 1
+# Bad inputs of the hand-off checks, none of which needs a sign-off run: an SDC that names a port
+# the partition lacks, one without the budget of the partition's token outputs, and one whose core
+# clock is 0.1 ns faster than the constraints' own, each timed at one mode and corner and judged
+# against the good SDC's own figures; an abstract whose clock pin is an output; the top's chain
+# definitions with chain 0 led into the lockup latch of chain 1; and a tap table whose first tap
+# lies outside the small grid of tests/cases/handoff_ir, on which the good table passes
 HANDOFF_BAD = $(CHECKS)/handoff_bad
+HANDOFF_IR_CASE = tests/cases/handoff_ir
 
 $(HANDOFF_BAD)/lzs_part.func.sdc: $(HANDOFF)/lzs_part/lzs_part.func.sdc
 	mkdir -p $(@D)
@@ -342,16 +344,24 @@ $(HANDOFF_BAD)/lzs_part.func.sdc: $(HANDOFF)/lzs_part/lzs_part.func.sdc
 	sed '/^  PIN clk$$/,/DIRECTION/ s/DIRECTION INPUT/DIRECTION OUTPUT/' $(HANDOFF)/lzs_part/lzs_part.lef > $(@D)/lzs_part.lef
 	! cmp -s $(HANDOFF)/lzs_part/lzs_part.lef $(@D)/lzs_part.lef
 
+# The good SDC's figures at the one mode and corner of the bad runs
+$(HANDOFF_BAD)/reference.txt: $(HANDOFF)/lzs_part/lzs_part.func.sdc scripts/check_handoff_sdc.tcl
+	mkdir -p $(@D)
+	HANDOFF_LEVEL=lzs_part HANDOFF_MODE=func HANDOFF_CORNER=slow HANDOFF_DIR=$(HANDOFF)/lzs_part \
+	  HANDOFF_REPORTS=$(@D)/reference HANDOFF_THREADS=$(CHECKS_THREADS) \
+	  $(PNR) -exit scripts/check_handoff_sdc.tcl > $(@D)/reference.log 2>&1 || { tail -5 $(@D)/reference.log; exit 1; }
+	grep '^RESULT' $(@D)/reference.log > $@
+
 # $(1) run name, $(2) what its failure must say, $(3) the bad SDC
 define handoff_timing_bad
 	@$(MAKE) --no-print-directory check-handoff-run HANDOFF_CHECK_MODES=func HANDOFF_CHECK_CORNERS=slow \
-	  HANDOFF_RUN=$(1) HANDOFF_RUN_SDC=$(3) > $(HANDOFF_BAD)/$(1).txt 2>&1; status=$$?; \
+	  HANDOFF_RUN=$(1) HANDOFF_RUN_SDC=$(3) HANDOFF_REFERENCE=$(HANDOFF_BAD)/reference.txt > $(HANDOFF_BAD)/$(1).txt 2>&1; status=$$?; \
 	grep -h '^FAIL' $(HANDOFF_BAD)/$(1).txt | head -3; \
 	if [ $$status -eq 0 ] || ! grep -q '^FAIL handoff timing lzs_part.*$(2)' $(HANDOFF_BAD)/$(1).txt; then \
 	  echo "FAIL check-handoff-bad: $(1) did not fail as it should, see $(HANDOFF_BAD)/$(1).txt"; exit 1; fi
 endef
 
-check-handoff-bad: $(HANDOFF_BAD)/lzs_part.func.sdc
+check-handoff-bad: $(HANDOFF_BAD)/lzs_part.func.sdc $(HANDOFF_BAD)/reference.txt
 	$(call handoff_timing_bad,name_unmatched,match nothing,$(HANDOFF_BAD)/lzs_part.func.sdc)
 	$(call handoff_timing_bad,budget_missing,check_setup,$(HANDOFF_BAD)/lzs_part.func.unconstrained.sdc)
 	$(call handoff_timing_bad,clock_faster,setup slack .* apart,$(HANDOFF_BAD)/lzs_part.func.faster.sdc)
@@ -359,11 +369,6 @@ check-handoff-bad: $(HANDOFF_BAD)/lzs_part.func.sdc
 	grep -h '^FAIL' $(HANDOFF_BAD)/pins.txt; \
 	if [ $$status -eq 0 ] || ! grep -q 'gives clk as output' $(HANDOFF_BAD)/pins.txt; then \
 	  echo "FAIL check-handoff-bad: the pin check passed an abstract with an output clock pin"; exit 1; fi
-	sed '/^sources.VDD/ s/\["TopMetal2", 545.22,/["TopMetal2", -545.22,/' signoff/lzs_top.toml > $(HANDOFF_BAD)/lzs_top.toml
-	@python3 scripts/handoff_ir.py --config $(HANDOFF_BAD)/lzs_top.toml --run $(SIGNOFF_RUNS)/lzs_top \
-	  --out $(HANDOFF_BAD)/taps.txt > $(HANDOFF_BAD)/taps.log 2>&1; status=$$?; grep -h '^FAIL' $(HANDOFF_BAD)/taps.log; \
-	if [ $$status -eq 0 ] || ! grep -q 'meets no wire' $(HANDOFF_BAD)/taps.log; then \
-	  echo "FAIL check-handoff-bad: the tap table passed a tap that lies off the grid"; exit 1; fi
 	sed '1 s/g_lockup\\\[0\\\]/g_lockup\\[1\\]/' $(TOP_CHAINS) > $(HANDOFF_BAD)/lzs_top_chains.txt
 	! cmp -s $(TOP_CHAINS) $(HANDOFF_BAD)/lzs_top_chains.txt
 	@HANDOFF_LEVEL=lzs_top HANDOFF_DIR=$(HANDOFF)/lzs_top HANDOFF_PART_DIR=$(HANDOFF)/lzs_part \
@@ -372,7 +377,15 @@ check-handoff-bad: $(HANDOFF_BAD)/lzs_part.func.sdc
 	  > $(HANDOFF_BAD)/chains.log 2>&1; status=$$?; grep -h '^FAIL' $(HANDOFF_BAD)/chains.log; \
 	if [ $$status -eq 0 ] || ! grep -q 'not scan_out\[0\]' $(HANDOFF_BAD)/chains.log; then \
 	  echo "FAIL check-handoff-bad: the chain definitions passed a chain led into another chain's latch"; exit 1; fi
-	@echo "PASS check-handoff-bad: the checks failed an unmatched name, a missing budget, a faster clock, a turned pin, a tap off the grid and a crossed chain"
+	python3 scripts/handoff_ir.py --config $(HANDOFF_IR_CASE)/taps.toml --run $(HANDOFF_IR_CASE) --out $(HANDOFF_BAD)/taps_good.txt \
+	  > $(HANDOFF_BAD)/taps_good.log 2>&1 || { cat $(HANDOFF_BAD)/taps_good.log; exit 1; }
+	sed '/^sources.VDD/ s/\["TopMetal2", 10.0,/["TopMetal2", -10.0,/' $(HANDOFF_IR_CASE)/taps.toml > $(HANDOFF_BAD)/taps.toml
+	! cmp -s $(HANDOFF_IR_CASE)/taps.toml $(HANDOFF_BAD)/taps.toml
+	@python3 scripts/handoff_ir.py --config $(HANDOFF_BAD)/taps.toml --run $(HANDOFF_IR_CASE) \
+	  --out $(HANDOFF_BAD)/taps.txt > $(HANDOFF_BAD)/taps.log 2>&1; status=$$?; grep -h '^FAIL' $(HANDOFF_BAD)/taps.log; \
+	if [ $$status -eq 0 ] || ! grep -q 'meets no wire' $(HANDOFF_BAD)/taps.log; then \
+	  echo "FAIL check-handoff-bad: the tap table passed a tap that lies off the grid"; exit 1; fi
+	@echo "PASS check-handoff-bad: the checks failed an unmatched name, a missing budget, a faster clock, a turned pin, a crossed chain and a tap off the grid"
 
 # One hand-off timing run of the partition on an SDC given by variable
 HANDOFF_RUN ?= run
