@@ -59,7 +59,7 @@ def main():
     sources = config.get("power", {}).get("sources", {})
     supply = summaries["VDD"]["supply_v"]
 
-    lines = []
+    lines = [f"Static IR drop of the sign-off run {args.run}, tabled by scripts/handoff_ir.py", ""]
     for rail in RAILS:
         summary = summaries[rail]
         lines.append(f"{rail}: {summary['power_w'] * 1e3:.1f} mW at {supply:.2f} V, worst drop "
