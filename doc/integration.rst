@@ -337,14 +337,113 @@ for 5 um). Vias were not compared with their limits.
 Hand-off views
 --------------
 
-``make views`` collects under ``build/handoff``, for each routed level, the GDS, the abstract LEF, the
-scan-inserted netlist with its chain definitions, the SDC of every mode (``func``, ``shift``, ``capture``,
-``mbist``), and the Liberty model and SPEF of the slow, typical and fast corners. Each corner is written in a
-session of its own, so that the fast model keeps the fast clock-to-output. The top's chain file lists the top's
-segments up to the lockup latches, and the partition's file lists its eight segments, which each partition
-instance repeats. ``make handoff-ir`` adds the drop reports and voltage maps of both power modes from the
-sign-off runs. The partition's abstract leaves TopMetal1 open between its supply pins for the top's straps.
-Figures that rest on the SRAMs' data sheet alone are estimates.
+``make views`` builds both routed levels and collects their views under ``build/handoff``, one folder per
+level. Logs and the nominal extraction go to ``build/handoff/work``. Neither level has signed off (see the open
+items in ``signoff/pending``), and figures that rest on the SRAMs' data sheet alone are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - file
+     - content
+   * - ``LEVEL.gds``
+     - layout, with the partitions' GDS merged into the top's
+   * - ``LEVEL.lef``
+     - abstract; the partition's leaves TopMetal1 open between its supply pins for the top's straps
+   * - ``LEVEL_slow.lib``, ``_typ``, ``_fast``
+     - timing model of each corner, each written in a session of its own so that the fast model keeps the
+       fast clock-to-output
+   * - ``LEVEL_slow.spef``, ``_typ``, ``_fast``
+     - parasitics of the DEF at nominal RC, with 12% more capacitance at the slow corner and 12% less at the
+       fast corner, as the sign-off extracts them
+   * - ``LEVEL.v``
+     - scan-inserted netlist
+   * - ``LEVEL.chains.json``
+     - scan chain definitions
+   * - ``LEVEL.MODE.sdc``
+     - constraints of ``func``, ``shift``, ``capture`` and ``mbist``, standing alone
+   * - ``ir_func/``, ``ir_shift/``
+     - static IR drop of each rail and the table of supply taps (``make handoff-ir``, after the sign-off runs)
+
+The SDC files need nothing but the netlist and the timing views. Our constraints count each port budget from
+the clock's mean arrival at the registers, which a helper of the sign-off installation finds on the built tree.
+The hand-off copy is resolved on the routed layout by ``scripts/handoff_sdc.tcl``, which keeps the comments and
+order of the constraints and writes every delay as a number against a named register clock pin, the one
+nearest the clock's mean arrival at the slow corner. For example, the top's functional SDC gives the job inputs
+``set_input_delay -clock clk -reference_pin [get_pins {u_swap.bist_a_rdata[20]$_DFF_P_/CLK}] -max 3.2``. The
+sign-off picks that pin again at the fast corner, so port paths there can differ from its figures by a few ps.
+
+The chain definitions list, for each chain, its ``scan_in`` and ``scan_out`` ports, its length in flops and its
+segments in shift order. Each segment gives its clock in shift mode, the edge it shifts on and its cells, so a
+lockup latch is a segment of its own, transparent while its clock is low. The ``clocks`` entry gives each clock's
+port and edges. Chain 0 of the top, for example, has 216 flops on ``scan_clk_top``, the latch
+``g_lockup[0].u_lockup.u_cell``, and 792 flops of ``u_part0`` on ``scan_clk_p0``, 1,008 in all. Shift needs
+``scan_mode`` and ``scan_en`` high.
+
+The tap table gives each tap's current and the worst drop among the cells nearest to it. The drop at the tap
+itself is zero, since the analysis takes each tap as an ideal source. The partition has no taps, because it is
+fed over every supply pin of its abstract.
+
+.. list-table:: Top, functional mode, run R06
+   :header-rows: 1
+
+   * - rail
+     - tap currents
+     - worst drop near a tap
+   * - VDD
+     - 30.3 to 41.2 mA (214.7 mA in all)
+     - 6.08 to 6.76 mV (0.51 to 0.56%)
+   * - VSS
+     - 33.2 to 40.0 mA
+     - 6.99 to 7.30 mV (0.58 to 0.61%)
+
+Checks of the views
+~~~~~~~~~~~~~~~~~~~
+
+``make check-handoff`` reads the views as an integrator would, and ``make signoff`` runs it. For each mode at the
+slow and fast corners, a fresh session reads the level's hand-off netlist, Liberty and SPEF and the mode's
+hand-off SDC, with nothing of the sign-off installation. It fails on a constraint that matches nothing, on
+anything that ``check_setup`` reports, and on worst slack away from the level's own sign-off run. Every figure
+must agree within 10 ps, except setup at the fast corner, which gets 0.1 ns because the sign-off refers its port
+budgets to other registers there and no limit comes near it. The abstract, the three Liberty models and the
+netlist must agree on every pin and direction. ``make check-handoff-bad`` shows each check failing on a bad input.
+
+.. list-table:: Hand-off checks on the R06 layout: largest difference from the R06 sign-off runs, in ns
+   :header-rows: 1
+
+   * - level
+     - setup, slow
+     - hold, slow
+     - setup, fast
+     - hold, fast
+     - pins
+   * - ``lzs_part``
+     - 0.001
+     - 0.000
+     - 0.056
+     - 0.000
+     - 640 agree
+   * - ``lzs_top``
+     - 0.372 (fails)
+     - 0.076 (fails)
+     - 0.007
+     - 0.014 (fails)
+     - 686 agree
+   * - ``lzs_top`` on the partition views
+     - 0.002
+     - 0.000
+     - 0.006
+     - 0.006
+     - 686 agree
+
+The top is timed with the partition's hand-off model, which comes from the same extraction as the sign-off's. The
+partition views that the top was built and signed off on come from the router's own extraction, whose
+output arcs are shorter by up to 0.35 ns. So the top's hand-off figures fall short of its sign-off by 0.118 ns of
+setup in ``func`` and ``mbist``, 0.372 ns in ``shift`` (through the partitions' scan outputs), 0.076 ns of hold
+at the slow corner in ``capture`` and 12 to 14 ps of hold at the fast corner. With the partition views in place
+of the hand-off model (``HANDOFF_PART_MODEL=build/lzs_part/views``) the top's figures agree within 6 ps. One input
+of the top, ``axi_rlast``, drives nothing and is noted as an unconstrained endpoint.
 
 What was checked
 ----------------
