@@ -17,10 +17,19 @@ if {$routed} {
 }
 read_sdc $constraints
 set_wire_values
+# The routed partition is timed on the open tool's extraction of its DEF, as at sign-off. The
+# router's own extraction gave output arcs up to 0.35 ns short (clk to scan_out), which the top then
+# took as real. The slow corner takes 12% more capacitance and the fast corner 12% less.
 if {$routed} {
   set_propagated_clock [all_clocks]
-  set_extraction_rules_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
-  extract_parasitics -for_timing
+  array set capacitance_scale {slow 1.12 typ 1 fast 0.88}
+  set spef $views/${level}_$corner.spef
+  exec sed "0,/^\\*C_UNIT 1 PF/s//*C_UNIT $capacitance_scale($corner) PF/" $::env(FLOW_SPEF) > $spef
+  if {![regexp -line {^\*C_UNIT (\S+) PF} [exec head -c 4096 $spef] -> unit] || $unit != $capacitance_scale($corner)} {
+    puts "views: $spef has no capacitance unit of $capacitance_scale($corner) pF"
+    exit 1
+  }
+  read_spef $spef
 } else {
   estimate_parasitics -placement
 }
