@@ -15,7 +15,12 @@ set_extraction_rules_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_pattern
 remove_fillers
 set ::electrical_margin $eco_electrical_margin
 set_max_transition $eco_max_transition [current_design]
-repair_on_extraction $eco_setup_margin $eco_hold_margin [expr {[info exists round_time_limit] ? [list -droute_time_limit $round_time_limit] : {}}]
+set route_limit [expr {[info exists round_time_limit] ? [list -droute_time_limit $round_time_limit] : {}}]
+repair_on_extraction $eco_setup_margin $eco_hold_margin $route_limit
+if {[info exists eco_antenna_margin]} {
+  repair_antennas $antenna_cell -ratio_margin $eco_antenna_margin
+  detailed_route -output_drc $build/reports/eco_antenna_drc.rpt -verbose 1 {*}$route_limit
+}
 filler_placement $fill_cells
 global_connect
 check_placement -verbose

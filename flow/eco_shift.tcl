@@ -14,6 +14,15 @@ set_extraction_rules_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_pattern
 
 remove_fillers
 
+# Delay cells after reset ports, on the net that each port drives
+foreach port $reset_delay_ports {
+  set net [[[ord::get_db_block] findBTerm $port] getNet]
+  global_route -start_incremental
+  insert_buffer -buffer_cell $reset_delay_cell -net [$net getName] -buffer_name reset_delay_$port -net_name reset_delay_$port
+  detailed_placement
+  global_route -end_incremental
+}
+
 # Buffers left driving a net with no load, such as those that drove a scan_out port from its tie
 # cell before the chain took the port over. Their net keeps the port's name, which a netlist written
 # from the layout reads as a second driver of the port.
@@ -91,7 +100,12 @@ if {[llength $crossing]} {
 
 set ::electrical_margin $eco_electrical_margin
 set_max_transition $eco_max_transition [current_design]
-repair_on_extraction 0.0 $eco_hold_margin [expr {[info exists round_time_limit] ? [list -droute_time_limit $round_time_limit] : {}}]
+set route_limit [expr {[info exists round_time_limit] ? [list -droute_time_limit $round_time_limit] : {}}]
+repair_on_extraction $shift_setup_margin $eco_hold_margin $route_limit
+if {[info exists eco_antenna_margin]} {
+  repair_antennas $antenna_cell -ratio_margin $eco_antenna_margin
+  detailed_route -output_drc $build/reports/eco_shift_antenna_drc.rpt -verbose 1 {*}$route_limit
+}
 filler_placement $fill_cells
 global_connect
 check_placement -verbose

@@ -11,3 +11,7 @@ set eco_electrical_margin 30
 set eco_max_transition 2.0
 # Width of the Metal1 keep-off band round each SRAM, past the rule deck's 0.22 um
 set metal1_band 0.5
+
+# Shift stage and reset ports
+set shift_setup_margin 0.0
+set reset_delay_ports {}
