@@ -1,7 +1,7 @@
 # Final stage: the routed level's database, DEF and netlist, and its timing on extracted wires
 source [file dirname [info script]]/common.tcl
 
-read_db [file dirname $build]/route/eco.odb
+read_db [file dirname $build]/route/hold.odb
 read_libs slow
 set ::clock_tree_built 1
 read_sdc $constraints

@@ -22,7 +22,7 @@ PLACE_SCRIPTS = $(FLOW_COMMON) flow/floorplan.tcl flow/scan.tcl flow/grid.tcl fl
 ROUTE_SCRIPTS = $(FLOW_COMMON) flow/cts.tcl flow/early_branch.tcl flow/tree_balance.tcl flow/cts_shift.tcl flow/route.tcl $(PNR_HOOKS)
 PART_SETTINGS = flow/lzs_part/floorplan.tcl flow/lzs_part/grid.tcl flow/lzs_part/settings.tcl
 TOP_SETTINGS = flow/lzs_top/floorplan.tcl flow/lzs_top/grid.tcl flow/lzs_top/settings.tcl
-ECO_SCRIPTS = $(FLOW_COMMON) flow/eco_shift.tcl flow/eco.tcl $(PNR_HOOKS)
+ECO_SCRIPTS = $(FLOW_COMMON) flow/eco_shift.tcl flow/eco.tcl flow/eco_hold.tcl $(PNR_HOOKS)
 FINAL_SCRIPTS = $(FLOW_COMMON) flow/final.tcl flow/gds.py flow/picture.tcl
 
 .PHONY: synth-part place-part cts-part route-part eco-part final-part views-part
@@ -47,6 +47,17 @@ define run_stages
 	for stage in $(3); do \
 	  FLOW_LEVEL=$(1) FLOW_BUILD=$(2) FLOW_THREADS=$(FLOW_THREADS) FLOW_NETLIST=$(4) FLOW_PART_VIEWS=$(PART_VIEWS) FLOW_HOOKS=$(PNR_HOOKS) \
 	    $(PNR) -exit flow/$$stage.tcl > $(2)/$$stage.log 2>&1 || { tail -20 $(2)/$$stage.log; exit 1; }; \
+	done
+endef
+
+# Hold at the fast corner, one mode to a session, each on the database of the one before
+# $(1) level, $(2) folder
+HOLD_MODES = shift capture mbist func
+define run_hold
+	cp $(2)/eco.odb $(2)/hold.odb
+	for mode in $(HOLD_MODES); do \
+	  FLOW_LEVEL=$(1) FLOW_BUILD=$(2) FLOW_THREADS=$(FLOW_THREADS) FLOW_MODE=$$mode FLOW_PART_VIEWS=$(PART_VIEWS) FLOW_HOOKS=$(PNR_HOOKS) \
+	    $(PNR) -exit flow/eco_hold.tcl > $(2)/eco_hold_$$mode.log 2>&1 || { tail -20 $(2)/eco_hold_$$mode.log; exit 1; }; \
 	done
 endef
 
@@ -97,14 +108,15 @@ $(PART)/route/route.odb: $(PART)/route/route.sha
 	grep -h "worst slack\|tns" $(@D)/reports/route_wns.txt
 
 # Repairs on the routed database, shift mode first: the router's own work is kept
-eco-part: $(PART)/route/eco.odb
-$(eval $(call stamp,$(PART)/route/eco.sha,$(PART)/route/route.odb $(ECO_SCRIPTS) $(PART_SETTINGS) flow/lzs_part/eco.tcl constraints/lzs_part.func.sdc constraints/lzs_part.shift.sdc))
-$(PART)/route/eco_shift.odb $(PART)/route/eco.odb &: $(PART)/route/eco.sha
+eco-part: $(PART)/route/hold.odb
+$(eval $(call stamp,$(PART)/route/eco.sha,$(PART)/route/route.odb $(ECO_SCRIPTS) $(PART_SETTINGS) flow/lzs_part/eco.tcl $(PART_SDC)))
+$(PART)/route/eco_shift.odb $(PART)/route/eco.odb $(PART)/route/hold.odb &: $(PART)/route/eco.sha
 	$(call run_stages,lzs_part,$(@D),eco_shift eco)
-	grep -h "worst slack\|tns" $(@D)/reports/eco_wns.txt
+	$(call run_hold,lzs_part,$(@D))
+	grep -h "worst slack\|tns" $(@D)/reports/eco_wns.txt $(@D)/reports/eco_hold_func.txt
 
 final-part: $(PART)/final/lzs_part.gds
-$(eval $(call stamp,$(PART)/final/inputs.sha,$(PART)/route/eco.odb $(FINAL_SCRIPTS) $(PART_SETTINGS)))
+$(eval $(call stamp,$(PART)/final/inputs.sha,$(PART)/route/hold.odb $(FINAL_SCRIPTS) $(PART_SETTINGS)))
 $(PART)/final/lzs_part.gds $(PART)/final/lzs_part.odb $(PART)/final/lzs_part.def $(PART)/final/lzs_part.v &: $(PART)/final/inputs.sha
 	$(call run_stages,lzs_part,$(@D),final)
 	$(call merge_gds,lzs_part,$(@D),,)
@@ -153,14 +165,15 @@ $(TOP)/route/route.odb: $(TOP)/route/route.sha
 	grep -h "worst slack\|tns" $(@D)/reports/route_wns.txt
 
 # Repairs on the routed database, shift mode first: the router's own work is kept
-eco-top: $(TOP)/route/eco.odb
-$(eval $(call stamp,$(TOP)/route/eco.sha,$(TOP)/route/route.odb $(ECO_SCRIPTS) $(TOP_SETTINGS) flow/lzs_top/eco.tcl constraints/lzs_top.func.sdc constraints/lzs_top.shift.sdc))
-$(TOP)/route/eco_shift.odb $(TOP)/route/eco.odb &: $(TOP)/route/eco.sha
+eco-top: $(TOP)/route/hold.odb
+$(eval $(call stamp,$(TOP)/route/eco.sha,$(TOP)/route/route.odb $(ECO_SCRIPTS) $(TOP_SETTINGS) flow/lzs_top/eco.tcl $(TOP_SDC) $(TOP_VIEWS)))
+$(TOP)/route/eco_shift.odb $(TOP)/route/eco.odb $(TOP)/route/hold.odb &: $(TOP)/route/eco.sha
 	$(call run_stages,lzs_top,$(@D),eco_shift eco)
-	grep -h "worst slack\|tns" $(@D)/reports/eco_wns.txt
+	$(call run_hold,lzs_top,$(@D))
+	grep -h "worst slack\|tns" $(@D)/reports/eco_wns.txt $(@D)/reports/eco_hold_func.txt
 
 final-top: $(TOP)/final/lzs_top.gds
-$(eval $(call stamp,$(TOP)/final/inputs.sha,$(TOP)/route/eco.odb $(FINAL_SCRIPTS) $(TOP_SETTINGS) $(PART)/final/lzs_part.gds))
+$(eval $(call stamp,$(TOP)/final/inputs.sha,$(TOP)/route/hold.odb $(FINAL_SCRIPTS) $(TOP_SETTINGS) $(PART)/final/lzs_part.gds))
 $(TOP)/final/lzs_top.gds $(TOP)/final/lzs_top.odb $(TOP)/final/lzs_top.def $(TOP)/final/lzs_top.v &: $(TOP)/final/inputs.sha
 	$(call run_stages,lzs_top,$(@D),final)
 	$(call merge_gds,lzs_top,$(@D),$(PART)/final/lzs_part.gds,$(abspath $(PART_VIEWS)/lzs_part.lef))

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Routed level against its landing bars: no router violation left and no negative slack in the final stage.
 
-Usage: check_route.py LEVEL BUILD   (BUILD is build/LEVEL). Reads the router's logs of the route and ECO stages
+Usage: check_route.py LEVEL BUILD   (BUILD is build/LEVEL). Reads the router's logs of the route, ECO and hold stages
 and the final stage's slack report; a missing file or figure fails.
 """
 import os
@@ -13,7 +13,7 @@ failures = []
 
 # Router violations: the last count that the detailed router printed, over the route and ECO stages in order
 counts = []
-for stage in ("route", "eco_shift", "eco"):
+for stage in ("route", "eco_shift", "eco", "eco_hold_shift", "eco_hold_capture", "eco_hold_mbist", "eco_hold_func"):
     log = f"{build}/route/{stage}.log"
     if not os.path.exists(log):
         continue

@@ -15,3 +15,8 @@ set metal1_band 0.5
 # Shift stage and reset ports
 set shift_setup_margin 0.0
 set reset_delay_ports {}
+
+# Hold at the fast corner, in every mode that sign-off times, aims 0.1 ns past the check. Sign-off
+# should read 0.05 ns at least. Its minimum RC read the hold into the SRAMs up to 0.025 ns under
+# the flow's nominal wires, and flat timing reads a partition's own paths up to 0.006 ns worse.
+set fast_hold_margin 0.1
