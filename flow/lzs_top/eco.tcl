@@ -29,7 +29,7 @@ set reset_delay_cell sg13g2_dlygate4sd3_1
 set antenna_cell sg13g2_antennanp
 set eco_antenna_margin 50
 
-# Hold at the fast corner, in every mode that sign-off times, aims 0.1 ns past the check. Sign-off
-# should read 0.05 ns at least. Its minimum RC read the hold into the SRAMs up to 0.025 ns under
-# the flow's nominal wires, and flat timing reads a partition's own paths up to 0.006 ns worse.
+# Hold at the fast corner, in every mode that sign-off times, aims 0.1 ns past the check, so that
+# sign-off reads 0.05 ns at least. Its minimum RC read the hold into the partitions' SRAMs up to
+# 0.025 ns under the flow's nominal wires.
 set fast_hold_margin 0.1
