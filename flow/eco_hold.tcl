@@ -20,6 +20,13 @@ foreach corner {slow fast} {
 set ::clock_tree_built 1
 read_sdc constraints/$level.$mode.sdc
 set_propagated_clock [all_clocks]
+
+# Skew between clock ports that the parent gives the level, in the modes where one clock enters at
+# all of them. The hold between the trees of those ports is repaired with it.
+if {[info exists port_skew] && $mode in $port_skew_modes} {
+  set_clock_latency -source -early -clock [all_clocks] [expr {-$port_skew}] [get_ports $port_skew_ports]
+  set_clock_latency -source -late -clock [all_clocks] $port_skew [get_ports $port_skew_ports]
+}
 set_wire_values
 set_dont_use $repair_dont_use
 set_extraction_rules_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules

@@ -21,3 +21,10 @@ set reset_delay_ports {}
 # the flow's nominal wires, and flat timing reads the partition's own paths up to 0.006 ns worse.
 # An aim of 0.1 ns took 530 buffers and the core to 66.1%, over its limit.
 set fast_hold_margin 0.08
+
+# In shift and capture one scan clock enters at clk and ring_clk, through two clock muxes of the top.
+# Flat timing read the hold between the core and ring trees up to 0.035 ns worse than the partition
+# alone, so ring_clk is taken as up to 0.04 ns early or late there.
+set port_skew 0.04
+set port_skew_modes {shift capture}
+set port_skew_ports ring_clk
