@@ -135,8 +135,8 @@ are those of the runs table, and sign-off checks are named as the sign-off comma
      - serious
      - SRAM clock pins on an early branch about 0.8 ns ahead at the slow corner, and each partition's ``clk``
        driven early by its insertion delay. This also widens the SRAM read margin.
-     - ``make check-hold-area`` on the routed levels of run R06: the partition at 0.68% of its cell area and
-       the top at 1.22%, both under the 2% limit
+     - ``make check-hold-area`` on the routed levels of run R07, with hold repaired at the fast corner in
+       every mode: the partition at 0.96% of its cell area and the top at 1.22%, both under the 2% limit
    * - DR-17
      - 128-bit AXI4 needs about 380 wires, and an 80 um spine offers about 356 vertical tracks at full use.
      - serious

@@ -19,10 +19,13 @@ R05    73f1a48    lzs_part    GDS          +0.644      0           +0.253       
 R05    73f1a48    lzs_top     placement    +0.480      0           n/a          n/a         n/a    3271 x 2617    37,727
 R06    358aa3e    lzs_part    GDS          +0.649      0           +0.252       0           0      1541 x 979     20,341
 R06    358aa3e    lzs_top     GDS          +0.668      0           +0.253       0           0      3271 x 2617    37,355
+R07    e097095    lzs_part    GDS          +0.629      0           +0.255       0           0      1541 x 979     20,341
+R07    e097095    lzs_top     GDS          +0.628      0           +0.261       1           0      3271 x 2617    37,707
 =====  =========  ==========  ===========  ==========  ==========  ===========  ==========  =====  =============  ========
 
 Records: R02-first-placement.rst (R01 and R02), R03-outline-scan-partition-route.rst,
 R04-partition-signoff.rst (the first whole sign-off run of the partition, on R03's layout),
 R05-landing.rst (the landing checks and the second sign-off run of the partition),
-R06-top-route-signoff.rst (the top routed, and sign-off of both levels in every mode; RTL freeze at 3f81ce2).
+R06-top-route-signoff.rst (the top routed, and sign-off of both levels in every mode; RTL freeze at 3f81ce2),
+R07-hold.rst (hold repaired at the fast corner in every mode, both levels rebuilt from their ECO).
 The sign-off command's recorded figures are in signoff.csv, written by its ``--record`` runs.

@@ -25,13 +25,13 @@ own extraction at maximum RC for setup and minimum RC for hold.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock, slow corner with OCV | 8.0 ns, setup slack >= 0 | sign-off: partition +0.496 ns, top +0.650 ns; flat timing across both levels +0.364 ns | R06 |
-| hold, slow and fast corners | slack >= 0 | sign-off: partition +0.033 ns, top +0.025 ns (both at the fast corner); flat timing +0.016 ns | R06 |
+| core clock, slow corner with OCV | 8.0 ns, setup slack >= 0 | sign-off: partition +0.496 ns, top +0.527 ns; flat timing across both levels +0.364 ns | R07 |
+| hold, slow and fast corners | slack >= 0 | sign-off: partition +0.054 ns, top +0.100 ns (both at the fast corner, every mode); flat timing +0.053 ns | R07 |
 | ring and scan clocks | 40 ns, five staggered shift edges | both levels timed in every mode; port skew and clock checks pass | R06 |
-| partition utilization | 66% | 65.7% routed | `make check-floorplan-final`, R06 |
+| partition utilization | 66% | 65.9% routed | `make check-floorplan-final`, R07 |
 | outline | about 6.3 mm2, 1.25:1 | 8.56 mm2 (3,271 x 2,617 um), 1.25:1 | R06 |
 | plain channels | at most 25 um | 24.7 um | `make check-floorplan-final`, R06 |
-| cells | about 124,000 | 118,719 synthesized (4 x 20,341 + 37,355) | R06 |
+| cells | about 124,000 | 119,071 synthesized (4 x 20,341 + 37,707) | R07 |
 | SRAMs | 28 | 28 | R06 |
 | throughput | 7,960 bytes per 1,000 cycles | 7,997 | bench `test=throughput`, R06 |
 | latency, byte to token output | at most 13 cycles | 11 | `make engine-check`, R06 |
@@ -39,7 +39,7 @@ own extraction at maximum RC for setup and minimum RC for hold.
 | scan | 32 chains within 10% | 32 chains of 1,007 to 1,009 flops, each flushed in simulation | `make check-chain-lengths check-scan-top`, R06 |
 | static IR drop, functional | 0.3% partition, 1.3% top | partition 0.052%; top 0.56% (VDD) and 0.61% (VSS) at its six taps | R06 |
 | static IR drop, shift | same limits | partition passes; top 0.20% and 0.22% | R06 |
-| hold buffers | under 2% of cell area per level | partition 0.68%, top 1.22% | `make check-hold-area`, R06 |
+| hold buffers | under 2% of cell area per level | partition 0.96%, top 1.22% | `make check-hold-area`, R07 |
 | DRC and LVS | clean | partition: both pass; top: LVS passes; DRC run unfinished, 593 markers in its finished decks (open) | R06 |
 | coverage | 90% of lines and branches | partition 99.9% and 99.5%, top 99.9% and 99.1% | R06 |
 | mutants | 26 of 30 and 14 of 20 | top 28 of 30 and 18 of 20; partition 25 of 30 (open) and 19 of 20 | R06 |
