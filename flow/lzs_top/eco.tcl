@@ -30,6 +30,6 @@ set antenna_cell sg13g2_antennanp
 set eco_antenna_margin 50
 
 # Hold at the fast corner, in every mode that sign-off times, aims 0.1 ns past the check, so that
-# sign-off reads 0.05 ns at least. Its minimum RC read the hold into the partitions' SRAMs up to
-# 0.025 ns under the flow's nominal wires.
+# sign-off reads 0.05 ns at least. Its minimum RC read the hold into the SRAMs up to 0.025 ns under
+# the flow's nominal wires.
 set fast_hold_margin 0.1
