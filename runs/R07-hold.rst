@@ -84,6 +84,8 @@ with no hold buffer on it, and its flow's final stage reads +0.628 ns against +0
 
     partition (build/so/after-part3)
     figures: period_ns=8 setup_slack_ns=0.49601 hold_slack_ns=0.054099 timed_endpoints=66540
+    top (build/so/after-top3)
+    figures: period_ns=8 setup_slack_ns=0.52731 hold_slack_ns=0.10021 timed_endpoints=77964
     flat timing capture/fast: setup 17.704 ns, hold 0.053 ns on register paths
     0.053 u_part2/mbist_fail[1]$_DFF_PP0_ -> u_part2/u_control.g_jobs[0].g_counter.u_counter.u_gray_sync.q[0]$_DFF_PP0_
 
