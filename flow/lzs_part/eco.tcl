@@ -11,3 +11,20 @@ set eco_electrical_margin 30
 set eco_max_transition 2.0
 # Width of the Metal1 keep-off band round each SRAM, past the rule deck's 0.22 um
 set metal1_band 0.5
+
+# Shift stage and reset ports
+set shift_setup_margin 0.0
+set reset_delay_ports {}
+
+# Hold at the fast corner, in every mode that sign-off times, aims 0.08 ns past the check, so that
+# sign-off reads 0.05 ns at least. Its minimum RC read the hold into the SRAMs up to 0.025 ns under
+# the flow's nominal wires, and flat timing reads the partition's own paths up to 0.006 ns worse.
+# An aim of 0.1 ns took 530 buffers and the core to 66.1%, over its limit.
+set fast_hold_margin 0.08
+
+# In shift and capture one scan clock enters at clk and ring_clk, through two clock muxes of the top.
+# Flat timing read the hold between the core and ring trees up to 0.035 ns worse than the partition
+# alone, so ring_clk is taken as up to 0.04 ns early or late there.
+set port_skew 0.04
+set port_skew_modes {shift capture}
+set port_skew_ports ring_clk
