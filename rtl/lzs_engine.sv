@@ -900,6 +900,7 @@ module lzs_engine
 
   lzs_sram_2p_256x32 u_history_even (
     .clk(clk),
+    .rst_n(rst_n),
     .a_en(even_a_en),
     .a_write(even_a_write),
     .a_address(even_a_address),
@@ -923,6 +924,7 @@ module lzs_engine
 
   lzs_sram_2p_256x32 u_history_odd (
     .clk(clk),
+    .rst_n(rst_n),
     .a_en(odd_a_en),
     .a_write(odd_a_write),
     .a_address(odd_a_address),
@@ -946,6 +948,7 @@ module lzs_engine
 
   lzs_sram_2p_512x16 u_heads (
     .clk(clk),
+    .rst_n(rst_n),
     .a_en(heads_a_en),
     .a_write(1'b1),
     .a_address(heads_a_address),

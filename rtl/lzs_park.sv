@@ -637,6 +637,7 @@ module lzs_park
 
   lzs_sram_1p_256x64 u_ram (
     .clk(clk),
+    .rst_n(rst_n),
     .en(ram_en),
     .write(ram_write),
     .address(ram_address),

@@ -1,6 +1,7 @@
 // Descriptor RAM, one port, on RM_IHPSG13_1P_256x64_c2_bm_bist
 module lzs_sram_1p_256x64 (
   input  logic        clk,
+  input  logic        rst_n,
   input  logic        en,
   input  logic        write,
   input  logic [7:0]  address,
@@ -35,13 +36,25 @@ module lzs_sram_1p_256x64 (
   );
 
 `ifndef SYNTHESIS
+  // Checks are armed once reset has been seen asserted and then released. Before that, from a random
+  // start, the owners' enables and their past values are whatever the flops powered up with.
+  logic reset_seen = 1'b0;
+  logic armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0)
+      reset_seen <= 1'b1;
+    if (reset_seen && rst_n === 1'b1)
+      armed <= 1'b1;
+  end
+
   // Quiet cycles around a BIST enable edge
-  bist_edge: assert property (@(posedge clk)
+  bist_edge: assert property (@(posedge clk) disable iff (!armed)
     ((bist_en === 1'b1 && $past(bist_en) === 1'b0) || (bist_en === 1'b0 && $past(bist_en) === 1'b1))
     |-> ((en | bist_mem_en) === 1'b0 && $past(en | bist_mem_en) === 1'b0))
     else $error("%m: memory enabled in the cycle before or at a BIST enable edge");
 
-  bist_edge_after: assert property (@(posedge clk)
+  bist_edge_after: assert property (@(posedge clk) disable iff (!armed)
     (($past(bist_en) === 1'b1 && $past(bist_en, 2) === 1'b0) || ($past(bist_en) === 1'b0 && $past(bist_en, 2) === 1'b1))
     |-> ((en | bist_mem_en) === 1'b0))
     else $error("%m: memory enabled in the cycle after a BIST enable edge");

@@ -502,6 +502,7 @@ module lzs_swap
 
   lzs_sram_2p_512x32 u_staging_even (
     .clk(clk),
+    .rst_n(rst_n),
     .a_en(stage_write),
     .a_write(1'b1),
     .a_address(stage_address),
@@ -525,6 +526,7 @@ module lzs_swap
 
   lzs_sram_2p_512x32 u_staging_odd (
     .clk(clk),
+    .rst_n(rst_n),
     .a_en(stage_write),
     .a_write(1'b1),
     .a_address(stage_address),

@@ -517,6 +517,7 @@ module lzs_tunnel_state
 
   lzs_sram_1p_512x64 u_ram (
     .clk(clk),
+    .rst_n(rst_n),
     .en(ram_en & ~bist_active),
     .write(ram_write),
     .address(ram_address),

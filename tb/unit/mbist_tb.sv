@@ -64,6 +64,7 @@ module mbist_tb;
       assign part_raw_b[64*R+32 +: 32] = '0;
       lzs_sram_2p_256x32 u_ram (
         .clk(clk),
+        .rst_n(rst_n),
         .a_en(1'b0),
         .a_write(1'b0),
         .a_address(8'd0),
@@ -87,6 +88,7 @@ module mbist_tb;
     end
     lzs_sram_2p_512x16 u_heads (
       .clk(clk),
+      .rst_n(rst_n),
       .a_en(1'b0),
       .a_write(1'b0),
       .a_address(9'd0),
@@ -173,6 +175,7 @@ module mbist_tb;
 
   lzs_sram_1p_512x64 u_state (
     .clk(clk),
+    .rst_n(rst_n),
     .en(state_en && !top_bist_active),
     .write(state_write),
     .address(state_address),
@@ -187,6 +190,7 @@ module mbist_tb;
 
   lzs_sram_1p_256x64 u_descriptors (
     .clk(clk),
+    .rst_n(rst_n),
     .en(1'b0),
     .write(1'b0),
     .address(8'd0),
@@ -202,6 +206,7 @@ module mbist_tb;
   for (genvar s = 0; s < 2; s++) begin : g_staging
     lzs_sram_2p_512x32 u_ram (
       .clk(clk),
+      .rst_n(rst_n),
       .a_en(1'b0),
       .a_write(1'b0),
       .a_address(9'd0),

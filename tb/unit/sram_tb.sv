@@ -1,7 +1,9 @@
-// SRAM wrapper checks: a clean access passes; +conflict, +both_write, +edge and +edge_after must end in an error
+// SRAM wrapper checks: a clean access passes, and so does +before_reset; +conflict, +both_write, +edge,
+// +edge_after and +in_reset must end in an error
 module sram_tb;
 
   logic        clk = 1'b0;
+  logic        rst_n = 1'b1;
   logic        a_en = 1'b0;
   logic        a_write = 1'b0;
   logic [7:0]  a_address = 8'd0;
@@ -23,6 +25,7 @@ module sram_tb;
 
   lzs_sram_2p_256x32 u_two_port (
     .clk(clk),
+    .rst_n(rst_n),
     .a_en(a_en),
     .a_write(a_write),
     .a_address(a_address),
@@ -46,6 +49,7 @@ module sram_tb;
 
   lzs_sram_1p_512x64 u_one_port (
     .clk(clk),
+    .rst_n(rst_n),
     .en(en),
     .write(write),
     .address(address),
@@ -59,6 +63,31 @@ module sram_tb;
   );
 
   initial begin
+    // Every rule broken before the first reset, when the checks are not yet armed
+    if ($test$plusargs("before_reset")) begin
+      @(negedge clk);
+      a_en = 1'b1;
+      a_write = 1'b1;
+      b_en = 1'b1;
+      b_write = 1'b1;
+      en = 1'b1;
+      bist_en = 1'b1;
+      @(negedge clk);
+      b_write = 1'b0;
+      bist_en = 1'b0;
+      @(negedge clk);
+      a_en = 1'b0;
+      a_write = 1'b0;
+      b_en = 1'b0;
+      en = 1'b0;
+    end
+
+    // Reset, asserted and released between clock edges
+    @(negedge clk);
+    rst_n = 1'b0;
+    repeat (2) @(negedge clk);
+    rst_n = 1'b1;
+
     // Write through A and the one-port RAM, read back through B
     @(negedge clk);
     a_en = 1'b1;
@@ -113,6 +142,16 @@ module sram_tb;
       en = 1'b1;
       @(negedge clk);
       en = 1'b0;
+    end
+    if ($test$plusargs("in_reset")) begin
+      @(negedge clk);
+      rst_n = 1'b0;
+      @(negedge clk);
+      en = 1'b1;
+      bist_en = 1'b1;
+      @(negedge clk);
+      en = 1'b0;
+      rst_n = 1'b1;
     end
     if ($test$plusargs("edge")) begin
       @(negedge clk);
