@@ -86,7 +86,8 @@
       "+test=sequence",
       "+test=ring_mbist",
       "+test=shift",
-      "+test=directed"
+      "+test=directed",
+      "+test=mbist_fault +stuck_cell"
     ]
   },
   "spec": "doc/spec.rst",

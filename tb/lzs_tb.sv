@@ -1269,6 +1269,82 @@ module lzs_tb;
     wait_drained(40000, "traffic after memory BIST");
   endtask
 
+  // Memory BIST with a stuck cell in partition 0's SRAM 4 (engine 1, odd history), which the model holds
+  // only through the first BIST session. Its flag alone is set, in the partition and in the top. A second
+  // start clears every flag as done falls, and the repaired RAM then passes.
+  task automatic check_mbist_flags(int failing_hop, int failing_ram, string when);
+    int value;
+    int top_flag;
+    top_flag = (failing_hop > 0) ? 4 + 6 * (failing_hop - 1) + failing_ram : -1;
+    ring_read(HOP_TOP, REGISTER_STATUS, value);
+    if (value[STATUS_FAILED] != (failing_hop > 0))
+      board.fail($sformatf("top status %h %s", value, when));
+    for (int i = 0; i < 4; i++) begin
+      int expected;
+      expected = (top_flag / 8 == i) ? 1 << (top_flag % 8) : 0;
+      ring_read(HOP_TOP, REGISTER_MBIST_FAIL + i, value);
+      if (value != expected)
+        board.fail($sformatf("memory BIST fail flags %0d..%0d read %h, expected %h %s", 8 * i, 8 * i + 7, value,
+                             expected, when));
+    end
+    for (int hop = 1; hop <= 4; hop++) begin
+      int expected;
+      expected = (hop == failing_hop) ? 1 << failing_ram : 0;
+      ring_read(hop, REGISTER_STATUS, value);
+      if (value[4] != (hop == failing_hop))
+        board.fail($sformatf("partition at hop %0d status %h %s", hop, value, when));
+      ring_read(hop, REGISTER_MBIST_FAIL, value);
+      if (value != expected)
+        board.fail($sformatf("partition at hop %0d memory BIST fail flags %h, expected %h %s", hop, value,
+                             expected, when));
+    end
+  endtask
+
+  task automatic test_mbist_fault();
+    int value;
+    longint start;
+    start_up();
+    disable_traffic();
+    wait_status(STATUS_IDLE, 1, 40, "idle before memory BIST");
+    core_quiet = 1;
+
+    // First run finds the stuck cell
+    ring_write(HOP_TOP, REGISTER_MBIST_START, 1);
+    wait_status(STATUS_RUNNING, 1, 10, "memory BIST running");
+    wait_status(STATUS_DONE, 1, 400, "memory BIST done with a stuck cell");
+    ring_read(HOP_TOP, REGISTER_STATUS, value);
+    if (value[STATUS_RUNNING] || value[STATUS_REFUSED])
+      board.fail($sformatf("memory BIST status %h after the run with a stuck cell", value));
+    check_mbist_flags(1, 4, "after the run with a stuck cell");
+
+    // A second start clears the flags while it runs, and the repaired RAM passes
+    start = board.cycle;
+    ring_write(HOP_TOP, REGISTER_MBIST_START, 1);
+    wait_status(STATUS_RUNNING, 1, 10, "second memory BIST running");
+    for (int attempt = 0; attempt < 10; attempt++) begin
+      ring_read(1, REGISTER_STATUS, value);
+      if (value[2])
+        break;
+      cycles(40);
+    end
+    if (value[3:2] != 2'b01 || value[4])
+      board.fail($sformatf("partition at hop 1 status %h while the second memory BIST runs", value));
+    ring_read(1, REGISTER_MBIST_FAIL, value);
+    if (value != 0)
+      board.fail($sformatf("partition at hop 1 memory BIST fail flags %h while the second memory BIST runs", value));
+    wait_status(STATUS_DONE, 1, 400, "second memory BIST done");
+    if (board.cycle - start < 10240)
+      board.fail($sformatf("second memory BIST done after %0d cycles, under the 10,240 of its March", board.cycle - start));
+    check_mbist_flags(0, 0, "after the second run");
+    board.core_reset();
+
+    // Traffic after the repair
+    configure();
+    for (int i = 0; i < 8; i++)
+      void'(add_job(300 + i, compressible_data(stimulus.range(200, 600), 40)));
+    wait_drained(40000, "traffic after the repaired memory BIST");
+  endtask
+
   // Scan shift with random fill on five staggered clocks
   task automatic test_shift();
     start_up();
@@ -1426,6 +1502,7 @@ module lzs_tb;
       "resets": test_resets();
       "sequence": test_sequence();
       "ring_mbist": test_ring_mbist();
+      "mbist_fault": test_mbist_fault();
       "shift": test_shift();
       "directed": test_directed();
       default: board.fail($sformatf("unknown test %s", test_name));
