@@ -42,23 +42,24 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
   // second memory BIST must pass. Names are compared without escapes, because a netlist flattens them.
   localparam [7:0] STUCK_ADDRESS = 8'd42;
   localparam [31:0] STUCK_MASK = 32'h0000_0020;
-  localparam string STUCK_INSTANCE = "u_part0.g_engine[1].u_engine.u_history_odd.u_macro";
 
   reg chosen = 1'b0;
   reg session = 1'b0;
   reg healed = 1'b0;
+  string target;
   string path;
   string plain;
 
   // A block with declarations of its own would add its name to the path
   initial begin
+    target = ".u_part0.g_engine[1].u_engine.u_history_odd.u_macro";
     path = $sformatf("%m");
     plain = "";
     for (int i = 0; i < path.len(); i++)
       if (path[i] != "\\" && path[i] != " ")
         plain = {plain, path.substr(i, i)};
-    if ($test$plusargs("stuck_cell") && plain.len() > STUCK_INSTANCE.len()
-        && plain.substr(plain.len() - STUCK_INSTANCE.len() - 1, plain.len() - 1) == {".", STUCK_INSTANCE}) begin
+    if ($test$plusargs("stuck_cell") && plain.len() >= target.len()
+        && plain.substr(plain.len() - target.len(), plain.len() - 1) == target) begin
       chosen = 1'b1;
       $display("stuck cell: bit 5 of word 42 in %s until the first BIST session ends", plain);
     end
