@@ -17,7 +17,7 @@ SCAN_TOP_CHAINS ?= $(firstword $(wildcard build/lzs_top/$(SCAN_STAGE)/lzs_top.ch
 .PHONY: check-hold-area check-hold-area-part check-hold-area-top check-flat-timing check-swap-time
 .PHONY: check-floorplan-final check-floorplan-final-part check-floorplan-final-top
 .PHONY: checks-bad check-reset-bad check-scan-bad check-chain-lengths-bad check-hold-area-bad check-swap-time-bad
-.PHONY: checks-bad-placed check-flat-timing-bad check-floorplan-bad
+.PHONY: checks-bad-placed check-flat-timing-bad check-floorplan-bad check-sram-rules-bad
 
 checks: check-reset-part check-reset-top check-chain-lengths check-scan-part check-scan-top check-hold-area \
   check-flat-timing check-swap-time check-floorplan-final
@@ -262,8 +262,25 @@ check-swap-time:
 check-swap-time-bad:
 	$(call checks_sim_bad,swap_time_bad,$(SWAP_TIME) +swaps=2 +latency=64)
 
+# The SRAM wrappers' assertions are armed only once reset has been seen, so they are tried on the top
+# bench's memory BIST run from a random start, with the controller's quiet cycle after the rising BIST
+# enable removed. The run must stop on the wrappers' cycle-after-edge check.
+SRAM_RULES_BAD = $(CHECKS)/sram_rules_bad
+SRAM_RULES_BENCH = model/lzs_ref_pkg.sv tb/lzs_tb_pkg.sv tb/lzs_tb_board.sv tb/lzs_tb_source.sv tb/lzs_tb_sink.sv \
+  tb/lzs_tb_axi.sv tb/lzs_tb_ring.sv tb/lzs_tb.sv
+
+check-sram-rules-bad:
+	@mkdir -p $(SRAM_RULES_BAD)
+	python3 scripts/sram_rule_fault.py rtl/lzs_mbist.sv $(SRAM_RULES_BAD)/lzs_mbist.sv
+	@$(CHECKS_SIM) --two-state=random:7 --two-state-module lzs_top -f tb/checks/kit_top.f $(SRAM_RULES_BAD)/lzs_mbist.sv \
+	  -f tb/checks/rtl.f $(SRAM_RULES_BENCH) --top lzs_tb +test=ring_mbist > $(CHECKS)/sram_rules_bad.log 2>&1; status=$$?; \
+	grep -h -m 2 -e 'bist_edge' $(CHECKS)/sram_rules_bad.log; \
+	if [ $$status -eq 0 ] || ! grep -q 'bist_edge_after' $(CHECKS)/sram_rules_bad.log; then \
+	  echo "FAIL sram_rules_bad: the wrappers' assertions passed the bad input, see $(CHECKS)/sram_rules_bad.log"; exit 1; fi; \
+	echo "PASS sram_rules_bad: the wrappers' assertions failed the bad input after reset (exit $$status)"
+
 # Every check on its bad input; the first group needs the levels placed only, flat timing the routed top
-checks-bad: checks-bad-placed check-flat-timing-bad
+checks-bad: checks-bad-placed check-flat-timing-bad check-sram-rules-bad
 
 checks-bad-placed: check-reset-bad check-chain-lengths-bad check-scan-bad check-hold-area-bad check-swap-time-bad \
   check-floorplan-bad
