@@ -25,13 +25,13 @@ sdc = ["constraints/lzs_part.capture.sdc"]
 name = "mbist"
 sdc = ["constraints/lzs_part.mbist.sdc"]
 
-# The bench's own history RAM model can hold one stuck cell, for the memory BIST run with a faulty SRAM
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
-model = "tb/models/sram_2p_256x32_stuck.v"
 
+# The bench's own heads RAM model can hold one stuck cell, for the memory BIST run with a faulty SRAM
 [[macro]]
 name = "RM_IHPSG13_2P_512x16_c2_bm_bist"
+model = "tb/models/sram_2p_512x16_stuck.v"
 
 # The top's SRAMs, for the bench that tests the partition where it stands
 [[macro]]

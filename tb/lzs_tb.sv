@@ -1269,7 +1269,7 @@ module lzs_tb;
     wait_drained(40000, "traffic after memory BIST");
   endtask
 
-  // Memory BIST with a stuck cell in partition 0's SRAM 4 (engine 1, odd history), which the model holds
+  // Memory BIST with a stuck cell in partition 0's SRAM 5 (engine 1, heads), which the model holds
   // only through the first BIST session. Its flag alone is set, in the partition and in the top. A second
   // start clears every flag as done falls, and the repaired RAM then passes.
   task automatic check_mbist_flags(int failing_hop, int failing_ram, string when);
@@ -1315,7 +1315,7 @@ module lzs_tb;
     ring_read(HOP_TOP, REGISTER_STATUS, value);
     if (value[STATUS_RUNNING] || value[STATUS_REFUSED])
       board.fail($sformatf("memory BIST status %h after the run with a stuck cell", value));
-    check_mbist_flags(1, 4, "after the run with a stuck cell");
+    check_mbist_flags(1, 5, "after the run with a stuck cell");
 
     // A second start clears the flags while it runs, and the repaired RAM passes
     start = board.cycle;
