@@ -97,7 +97,9 @@ history and, in its free cycles, prefetches words for match extension. Port B re
 byte. Candidate and match-source bytes less than 16 positions back come from the engine's 16-byte recent-byte
 register, and so does every byte of the word that port A writes in a cycle, because the RAMs have no
 same-address conflict handling. The history wrapper asserts in simulation that port B never reads the word port
-A writes, and that the two ports never write one address.
+A writes, and that the two ports never write one address. Every wrapper's checks start at the first clock edge
+after its owner's core reset has been asserted and released, because before that a random start state means
+nothing.
 
 Compression rules
 ~~~~~~~~~~~~~~~~~

@@ -15,7 +15,9 @@ The RTL is frozen at commit 3f81ce2. Every later RTL change needs a reason from 
 finding or a failing test, given in its commit message. The last changes before the freeze were assertions only
 (commits f4571e0 and 3f81ce2): the checks on partition outputs and engine lanes stand down in test mode, because
 the shift runs of the gate-level simulation and the top's shift-power run failed on them. Coverage runs with the
-bench in `make ci` from the freeze on.
+bench in `make ci` from the freeze on. After the freeze the SRAM wrappers gained a reset input that only their
+assertions read (commit 5abea9f), because the top's gate-level runs failed on those assertions from a random
+start. The synthesized netlists did not change.
 
 ## Targets and results
 
@@ -42,8 +44,9 @@ own extraction at maximum RC for setup and minimum RC for hold.
 | hold buffers | under 2% of cell area per level | partition 0.68%, top 1.22% | `make check-hold-area`, R06 |
 | DRC and LVS | clean | partition: both pass; top: LVS passes; DRC run unfinished, 593 markers in its finished decks (open) | R06 |
 | coverage | 90% of lines and branches | partition 99.9% and 99.5%, top 99.9% and 99.1% | R06 |
-| mutants | 26 of 30 and 14 of 20 | top 28 of 30 and 18 of 20; partition 25 of 30 (open) and 19 of 20 | R06 |
-| sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF OPEN, 27 checks pass, mutants open; top: SIGNOFF FAIL without DRC, 26 checks pass, gate-level runs and `levels` open | R06 |
+| mutants | 26 of 30 and 14 of 20 | top 28 of 30 and 18 of 20 (R06); partition 26 of 30 and 19 of 20 | `runs/gate-level-and-mutants.rst` |
+| gate-level runs | every run passes on both netlists | top 18 of 18 in both configurations, partition 20 of 20 | `runs/gate-level-and-mutants.rst` |
+| sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF OPEN, 27 checks pass, mutants open (R06), mutants passed since in a partial run; top: SIGNOFF FAIL without DRC, 26 checks pass, gate-level runs and `levels` open (R06), gate-level runs passed since | R06, `runs/gate-level-and-mutants.rst` |
 
 The design is not signed off. `signoff/pending` lists every open item with its figure.
 
