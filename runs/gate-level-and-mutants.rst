@@ -66,7 +66,8 @@ mutants caught, control logic                 19 of 20                19 of 20
 The runs: ``signoff run signoff/lzs_top.toml --only gatesim`` (build/so-top-gatesim), the same for
 ``signoff/lzs_top_shift.toml`` (build/so-top-shift-gatesim), ``signoff run signoff/lzs_part.toml --only gatesim``
 (build/so-part-gatesim), and ``--only bench,mutants`` of both partition configurations (build/so-part-mut,
-build/so-part-shift-mut).
+build/so-part-shift-mut). The top's mutant check on the changed RTL (build/so-top-mut) gives R06's 28 of 30 and
+18 of 20, and its bench passes 18 of 18 items (build/so-top-bench).
 
 The other four survivors
 ------------------------
