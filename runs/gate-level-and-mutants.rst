@@ -52,20 +52,22 @@ clear changed for every flag failed that run, but the drawn mutant touches flag 
 commit 2dfe302 still gave 25 of 30. The shift configuration runs the same bench and draw and gives the same
 figures as the functional one below.
 
-============================================  ======================  ======================
-figure                                        R06                     this run
-============================================  ======================  ======================
-top gate-level runs, ``lzs_top``              0 of 18                 18 of 18
-top gate-level runs, ``lzs_top-shift``        0 of 18                 18 of 18
-partition gate-level runs, ``lzs_part``       18 of 18                20 of 20
-partition bench runs                          9                       10
-mutants caught, all modules                   25 of 30                26 of 30
-mutants caught, control logic                 19 of 20                19 of 20
-============================================  ======================  ======================
+================================================  ==========  ==========
+figure                                            R06         this run
+================================================  ==========  ==========
+top gate-level runs, ``lzs_top``                  0 of 18     18 of 18
+top gate-level runs, ``lzs_top-shift``            0 of 18     18 of 18
+partition gate-level runs, ``lzs_part``           18 of 18    20 of 20
+partition gate-level runs, ``lzs_part-shift``     18 of 18    20 of 20
+partition bench runs                              9           10
+mutants caught, all modules                       25 of 30    26 of 30
+mutants caught, control logic                     19 of 20    19 of 20
+================================================  ==========  ==========
 
 The runs: ``signoff run signoff/lzs_top.toml --only gatesim`` (build/so-top-gatesim), the same for
 ``signoff/lzs_top_shift.toml`` (build/so-top-shift-gatesim), ``signoff run signoff/lzs_part.toml --only gatesim``
-(build/so-part-gatesim), and ``--only bench,mutants`` of both partition configurations (build/so-part-mut,
+(build/so-part-gatesim), the same for ``signoff/lzs_part_shift.toml`` (build/so-part-shift-gatesim), and
+``--only bench,mutants`` of both partition configurations (build/so-part-mut,
 build/so-part-shift-mut). The top's mutant check on the changed RTL (build/so-top-mut) gives R06's 28 of 30 and
 18 of 20, and its bench passes 18 of 18 items (build/so-top-bench).
 
@@ -91,5 +93,6 @@ partition without its assertions.
 Not run
 -------
 
-Only the gate-level, bench and mutant checks were run. The partition's shift configuration was not run for its
-gate-level check, which its functional configuration's run stands for: both use the same bench and netlists.
+Only the design, bench, coverage, gate-level and mutant checks were run, and the top's coverage was not. No whole
+sign-off run of either level was made on the changed RTL, so the top's ``levels`` item stays open until the
+partition passes a whole run.
