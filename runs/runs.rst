@@ -29,5 +29,6 @@ R05-landing.rst (the landing checks and the second sign-off run of the partition
 R06-top-route-signoff.rst (the top routed, and sign-off of both levels in every mode; RTL freeze at 3f81ce2),
 R06-rtl-pairing.rst (the output merger's registers in the RTL check on R06's layout, and the one RTL change
 since the freeze),
-R07-hold.rst (hold repaired at the fast corner in every mode, both levels rebuilt from their ECO).
+R07-hold.rst (hold repaired at the fast corner in every mode, both levels rebuilt from their ECO),
+gate-level-and-mutants.rst (the top's gate-level runs and the partition's mutant score, on R06's layouts).
 The sign-off command's recorded figures are in signoff.csv, written by its ``--record`` runs.

@@ -28,8 +28,10 @@ sdc = ["constraints/lzs_part.mbist.sdc"]
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
+# The bench's own heads RAM model can hold one stuck cell, for the memory BIST run with a faulty SRAM
 [[macro]]
 name = "RM_IHPSG13_2P_512x16_c2_bm_bist"
+model = "tb/models/sram_2p_512x16_stuck.v"
 
 # The top's SRAMs, for the bench that tests the partition where it stands
 [[macro]]
