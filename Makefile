@@ -58,13 +58,24 @@ signoff:
 
 signoff-all: $(addprefix signoff-,$(SIGNOFF_CONFIGS)) checks-final views handoff-ir check-handoff
 
+# The IR tables and the hand-off timing read the sign-off runs, so under make -j they wait for them
+ifneq ($(filter signoff-all,$(MAKECMDGOALS)),)
+handoff-ir check-handoff-part check-handoff-top: | $(addprefix signoff-,$(SIGNOFF_CONFIGS))
+endif
+
 # One configuration, with its log beside the folder that the run empties
 signoff-lzs_part signoff-lzs_part_shift: signoff-%: final-part views-part
 	@mkdir -p $(SIGNOFF_RUNS)
 	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_RUNS)/$* > $(SIGNOFF_RUNS)/$*.log 2>&1; \
 	status=$$?; tail -n 1 $(SIGNOFF_RUNS)/$*.log; exit $$status
 
-signoff-lzs_top signoff-lzs_top_shift: signoff-%: final-top
+# The top's DRC takes each partition as a black box only where build/signoff holds a partition run whose
+# DRC and LVS passed on the same GDS, and its levels check needs that run whole. Without it the partitions
+# are checked flat inside the top, which took over 30 GB in four decks and had not finished one of them
+# after half an hour. So the top follows the partition's run in make signoff, and whenever none is there.
+TOP_SIGNOFF_AFTER = $(if $(filter signoff-all,$(MAKECMDGOALS))$(if $(wildcard $(SIGNOFF_RUNS)/lzs_part/report.json),,missing),signoff-lzs_part)
+
+signoff-lzs_top signoff-lzs_top_shift: signoff-%: final-top | $(TOP_SIGNOFF_AFTER)
 	@mkdir -p $(SIGNOFF_RUNS)
 	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_RUNS)/$* > $(SIGNOFF_RUNS)/$*.log 2>&1; \
 	status=$$?; tail -n 1 $(SIGNOFF_RUNS)/$*.log; exit $$status
