@@ -63,10 +63,16 @@ signoff-lzs_part signoff-lzs_part_shift: signoff-%: final-part views-part
 	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_RUNS)/$* > $(SIGNOFF_RUNS)/$*.log 2>&1; \
 	status=$$?; tail -n 1 $(SIGNOFF_RUNS)/$*.log; exit $$status
 
-signoff-lzs_top signoff-lzs_top_shift: signoff-%: final-top
+# The top's DRC takes each partition as a black box only where build/signoff holds a partition run whose
+# DRC and LVS passed on the same GDS. Without it the partitions are checked flat inside the top, which took
+# over 30 GB in four decks and had not finished one of them after half an hour.
+signoff-lzs_top signoff-lzs_top_shift: signoff-%: final-top | build/signoff/lzs_part/report.json
 	@mkdir -p $(SIGNOFF_RUNS)
 	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_RUNS)/$* > $(SIGNOFF_RUNS)/$*.log 2>&1; \
 	status=$$?; tail -n 1 $(SIGNOFF_RUNS)/$*.log; exit $$status
+
+build/signoff/lzs_part/report.json:
+	$(MAKE) --no-print-directory signoff-lzs_part SIGNOFF_RUNS=build/signoff
 
 # The project's own checks on the routed levels: netlists, chains, hold buffers, utilization and
 # channels of the final databases, and flat timing on the hand-off views
