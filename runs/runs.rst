@@ -24,5 +24,6 @@ R06    358aa3e    lzs_top     GDS          +0.668      0           +0.253       
 Records: R02-first-placement.rst (R01 and R02), R03-outline-scan-partition-route.rst,
 R04-partition-signoff.rst (the first whole sign-off run of the partition, on R03's layout),
 R05-landing.rst (the landing checks and the second sign-off run of the partition),
-R06-top-route-signoff.rst (the top routed, and sign-off of both levels in every mode; RTL freeze at 3f81ce2).
+R06-top-route-signoff.rst (the top routed, and sign-off of both levels in every mode; RTL freeze at 3f81ce2),
+R07-drc.rst (the top's DRC markers and the time of its DRC check, on R06's layout).
 The sign-off command's recorded figures are in signoff.csv, written by its ``--record`` runs.
