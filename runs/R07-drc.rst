@@ -59,9 +59,9 @@ extra rules, metal and via          11 min               13 min
 main deck, back end                 11 min               11 min
 main deck, wells                    9 min                8 min
 main deck, front end                10 min               9 min
-extra rules, front end              not ended (75 min+)  not ended (95 min+)
-extra rules, LU.c and LU.c1         not ended (75 min+)  not ended (95 min+)
-whole DRC check                     -                    over 105 min
+extra rules, front end              not ended (75 min+)  not ended (90 min+)
+extra rules, LU.c and LU.c1         not ended (75 min+)  85 min, 0 markers
+whole DRC check                     -                    over 100 min
 ==================================  ===================  ====================
 
 LU.c grows from every abutted tie inside the diffusion for 6 um. Every cell of the kit, fill included,
@@ -71,8 +71,9 @@ is a single tie several millimetres long. On cut-outs of the street run alone on
 area.
 
 Each deck's time-out on a design of this size is three hours times ``patience``, which stays at 4 (12
-hours). The two long decks were still running when this record was written, 105 minutes into the run, so
-their time is not known, and ``patience`` cannot yet be set from it.
+hours). The LU.c deck took 85 minutes (5,075 s). The front-end extra deck was still running when this
+record was written, 100 minutes into the run, so the time of the whole check is not known, and ``patience``
+cannot yet be set from it.
 
 Partition reports
 -----------------
@@ -88,7 +89,7 @@ Result
 
 The decks that ended found the same markers as in the first run, on the same GDS: NW.b1 504 (wells), M2.d 45
 and M4.d 44 (metal and via extra rules), and none in the main deck's front and back ends or in the LU.a,
-LU.d and LU.d1 decks. The run had not ended at the time of writing, so the check has no verdict yet.
+LU.d, LU.d1, LU.c and LU.c1 decks. The run had not ended at the time of writing, so the check has no verdict yet.
 
 ::
 
@@ -99,8 +100,8 @@ LU.d and LU.d1 decks. The run had not ended at the time of writing, so the check
 Not run or open
 ---------------
 
-- The check's count and verdict, and the time of the two long decks (the front-end extra rules, and LU.c
-  with LU.c1). ``patience`` stays at 4 until a run has ended.
+- The check's count and verdict, and the time of the front-end extra deck. ``patience`` stays at 4 until a
+  run has ended.
 - No change of the layout was made. Moving the single-port RAMs 3 um or more off the partitions' edges would
   keep their bit-cell wells out of the checked layout, if the check counts the NW.b1 markers.
 - The shift configuration (``signoff/lzs_top_shift.toml``) reads the same GDS and was not run again.
