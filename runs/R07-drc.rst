@@ -39,7 +39,7 @@ reach 1 um into the partition, and the pads lie 2.2 um beyond them, where the to
 
 The 593 markers were read from the decks' own reports, since neither run reached the check's count. Sign-off
 checks spacing and shorts between a black box's metal and the top's, and none of these markers touches a shape
-of the top's own. Whether the check counts them will show in the first run that ends.
+of the top's own. The check counted none of them.
 
 Time
 ----
@@ -59,9 +59,9 @@ extra rules, metal and via          11 min               13 min
 main deck, back end                 11 min               11 min
 main deck, wells                    9 min                8 min
 main deck, front end                10 min               9 min
-extra rules, front end              not ended (75 min+)  not ended (90 min+)
+extra rules, front end              not ended (75 min+)  93 min, 0 markers
 extra rules, LU.c and LU.c1         not ended (75 min+)  85 min, 0 markers
-whole DRC check                     -                    over 100 min
+whole DRC check                     -                    103 min (6,175 s)
 ==================================  ===================  ====================
 
 LU.c grows from every abutted tie inside the diffusion for 6 um. Every cell of the kit, fill included,
@@ -71,9 +71,8 @@ is a single tie several millimetres long. On cut-outs of the street run alone on
 area.
 
 Each deck's time-out on a design of this size is three hours times ``patience``, which stays at 4 (12
-hours). The LU.c deck took 85 minutes (5,075 s). The front-end extra deck was still running when this
-record was written, 100 minutes into the run, so the time of the whole check is not known, and ``patience``
-cannot yet be set from it.
+hours). The LU.c deck took 85 minutes (5,075 s). The front-end extra deck took 93 minutes (5,599 s), and the whole check 103 minutes.
+``patience`` is now 2 in both of the top's configurations, six hours a deck, about four times the longest.
 
 Partition reports
 -----------------
@@ -89,7 +88,9 @@ Result
 
 The decks that ended found the same markers as in the first run, on the same GDS: NW.b1 504 (wells), M2.d 45
 and M4.d 44 (metal and via extra rules), and none in the main deck's front and back ends or in the LU.a,
-LU.d, LU.d1, LU.c and LU.c1 decks. The run had not ended at the time of writing, so the check has no verdict yet.
+LU.d, LU.d1, LU.c and LU.c1 decks. The check counted none of them (``drc_violations`` 0), since every one lies inside a black box. Its only
+failed item was the pending row, which had nothing left under it and is removed with the shift
+configuration's.
 
 ::
 
@@ -100,8 +101,6 @@ LU.d, LU.d1, LU.c and LU.c1 decks. The run had not ended at the time of writing,
 Not run or open
 ---------------
 
-- The check's count and verdict, and the time of the front-end extra deck. ``patience`` stays at 4 until a
-  run has ended.
 - No change of the layout was made. Moving the single-port RAMs 3 um or more off the partitions' edges would
   keep their bit-cell wells out of the checked layout, if the check counts the NW.b1 markers.
 - The shift configuration (``signoff/lzs_top_shift.toml``) reads the same GDS and was not run again.

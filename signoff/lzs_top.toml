@@ -2,7 +2,7 @@
 include = "signoff/lzs_top.limits.toml"
 name = "lzs_top"
 design = "design.json"
-patience = 4
+patience = 2
 # The tester gives the five scan clocks one period and fixed, staggered edges
 related_clocks = [["scan_clk_top", "scan_clk_p0", "scan_clk_p1", "scan_clk_p2", "scan_clk_p3"]]
 

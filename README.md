@@ -40,7 +40,7 @@ own extraction at maximum RC for setup and minimum RC for hold.
 | static IR drop, functional | 0.3% partition, 1.3% top | partition 0.052%; top 0.56% (VDD) and 0.61% (VSS) at its six taps | R06 |
 | static IR drop, shift | same limits | partition passes; top 0.20% and 0.22% | R06 |
 | hold buffers | under 2% of cell area per level | partition 0.68%, top 1.22% | `make check-hold-area`, R06 |
-| DRC and LVS | clean | partition: both pass; top: LVS passes; DRC check unfinished (one deck past 90 minutes), 593 markers in its finished decks, all inside the SRAMs' and partitions' black boxes (open) | R07 |
+| DRC and LVS | clean | partition: both pass; top: both pass, DRC with 0 markers counted in 103 minutes | R07 |
 | coverage | 90% of lines and branches | partition 99.9% and 99.5%, top 99.9% and 99.1% | R06 |
 | mutants | 26 of 30 and 14 of 20 | top 28 of 30 and 18 of 20; partition 25 of 30 (open) and 19 of 20 | R06 |
 | sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF OPEN, 27 checks pass, mutants open; top: SIGNOFF FAIL without DRC, 26 checks pass, gate-level runs and `levels` open | R06 |
