@@ -101,7 +101,6 @@ configuration's.
 Not run or open
 ---------------
 
-- No change of the layout was made. Moving the single-port RAMs 3 um or more off the partitions' edges would
-  keep their bit-cell wells out of the checked layout, if the check counts the NW.b1 markers.
+- No change of the layout was made, since the check counts none of the markers.
 - The shift configuration (``signoff/lzs_top_shift.toml``) reads the same GDS and was not run again.
 - The layout was not rebuilt, so the router's markers (0) and the flow's slack (+0.668 ns) are R06's.
