@@ -153,6 +153,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and chains stitched by the layout scripts after the floorplan"
 
+# The partition at its own pins: core resets with lane beats and a history read offered through the first edge
+# after the pin rises, which the partition must ignore while its synchronizer still holds the reset
+[[extra_bench]]
+top = "lzs_part_tb"
+files = ["model/lzs_ref_pkg.sv", "tb/lzs_part_tb.sv"]
+plusargs = ["+test=resets"]
+
 [power]
 mode = "func"
 workload = "test=workload"

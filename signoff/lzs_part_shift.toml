@@ -155,6 +155,13 @@ reason = "scan flops are swapped and chains stitched by the layout scripts after
 
 # In shift the partition's clk pin carries its scan clock, so the bench's shift run clocks the core at the
 # 40 ns shift period as well
+# The partition at its own pins: core resets with lane beats and a history read offered through the first edge
+# after the pin rises, which the partition must ignore while its synchronizer still holds the reset
+[[extra_bench]]
+top = "lzs_part_tb"
+files = ["model/lzs_ref_pkg.sv", "tb/lzs_part_tb.sv"]
+plusargs = ["+test=resets"]
+
 [power]
 mode = "shift"
 workload = "test=shift +period_ns=40"
