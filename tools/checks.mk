@@ -17,7 +17,7 @@ SCAN_TOP_CHAINS ?= $(firstword $(wildcard build/lzs_top/$(SCAN_STAGE)/lzs_top.ch
 .PHONY: check-hold-area check-hold-area-part check-hold-area-top check-flat-timing check-swap-time
 .PHONY: check-floorplan-final check-floorplan-final-part check-floorplan-final-top
 .PHONY: checks-bad check-reset-bad check-scan-bad check-chain-lengths-bad check-hold-area-bad check-swap-time-bad
-.PHONY: checks-bad-placed check-flat-timing-bad check-floorplan-bad check-sram-rules-bad
+.PHONY: checks-bad-placed check-flat-timing-bad check-floorplan-bad check-sram-rules-bad check-part-reset-bad
 .PHONY: check-handoff check-handoff-part check-handoff-top check-handoff-bad
 
 checks: check-reset-part check-reset-top check-chain-lengths check-scan-part check-scan-top check-hold-area \
@@ -411,9 +411,23 @@ check-sram-rules-bad:
 	  echo "FAIL sram_rules_bad: the wrappers' assertions passed the bad input, see $(CHECKS)/sram_rules_bad.log"; exit 1; fi; \
 	echo "PASS sram_rules_bad: the wrappers' assertions failed the bad input after reset (exit $$status)"
 
+# The partition bench's reset run, on a partition whose core reset bypasses its synchronizer. The lane beats
+# and history read offered at the first edge after the pin rises are then taken, and the run must fail.
+PART_RESET_BAD = $(CHECKS)/part_reset_bad
+
+check-part-reset-bad:
+	@mkdir -p $(PART_RESET_BAD)
+	python3 scripts/part_reset_fault.py rtl/lzs_part.sv $(PART_RESET_BAD)/lzs_part.sv
+	@$(CHECKS_SIM) -f tb/checks/kit_part.f $(PART_RESET_BAD)/lzs_part.sv -f tb/checks/rtl.f model/lzs_ref_pkg.sv \
+	  tb/lzs_part_tb.sv --top lzs_part_tb +test=resets > $(CHECKS)/part_reset_bad.log 2>&1; \
+	grep -h -m 2 -e '^ERROR' $(CHECKS)/part_reset_bad.log; \
+	if grep -q '^BENCH PASS' $(CHECKS)/part_reset_bad.log || ! grep -q '^BENCH FAIL' $(CHECKS)/part_reset_bad.log; then \
+	  echo "FAIL part_reset_bad: the reset run passed the bad input, see $(CHECKS)/part_reset_bad.log"; exit 1; fi; \
+	echo "PASS part_reset_bad: the reset run failed the bad input"
+
 # Every check on its bad input; the first group needs the levels placed only, flat timing and the
 # hand-off the routed levels
-checks-bad: checks-bad-placed check-flat-timing-bad check-handoff-bad check-sram-rules-bad
+checks-bad: checks-bad-placed check-flat-timing-bad check-handoff-bad check-sram-rules-bad check-part-reset-bad
 
 checks-bad-placed: check-reset-bad check-chain-lengths-bad check-scan-bad check-hold-area-bad check-swap-time-bad \
   check-floorplan-bad
