@@ -674,8 +674,10 @@ Two levels, ``lzs_part`` and ``lzs_top``, each with its sign-off configuration t
 in modes ``func``, ``shift``, ``capture`` and ``mbist``, at the slow corner (1.08 V, 125 C) with 5% OCV and at the
 fast corner for hold. A second configuration of each level signs off the shift-mode power and IR drop, with the
 bench's shift run as its activity and the core clocked at the 40 ns shift period. The partition is tested where
-it stands, by the top's testbench. ``make signoff`` rebuilds both levels, runs all four configurations and then
-the project's own checks on the routed levels, and builds the hand-off views.
+it stands, by the top's testbench. A short bench of the partition alone (``lzs_part_tb``) adds core resets at the
+partition's own pins, with commands offered while the reset is held, which the top never sends. Its run counts
+for the mutant and coverage checks but not at a release. ``make signoff`` rebuilds both levels, runs all four
+configurations and then the project's own checks on the routed levels, and builds the hand-off views.
 
 ``make ci`` runs on every landing: the sign-off checks of lock, design, bench, coverage and mutants at both
 levels, the engine-level and unit benches, the flow of both levels at full size to GDS with the floorplan check

@@ -90,6 +90,75 @@ partition without its assertions.
   reset, so both registers take their cleared inputs at the first edge. Only a capture-mode reset, with the
   scan clocks still, keeps a stale value, and the capture edges that release it clear both before any use.
 
+The partition's resets at its own pins
+--------------------------------------
+
+The RTL changes after these runs (the output merger's packed slot pointers and the SRAM wrappers' reset input)
+moved the draw. It holds one new survivor, and the CI clone's mutant check at 0afb4f5 fell back to 25 of 30::
+
+    23,all,survived,,rtl/lzs_engine.sv:386: g_engine[1].u_engine.fetch_position is never reset
+
+``fetch_position`` takes ``loop_position`` at every edge and feeds only ``compare_position``. That register reaches
+the history write enable and the recent-byte register's enables only through ``byte_slot``, which needs
+``compare_valid``, and otherwise sets ``word_number``, which reaches a history RAM's address only while a word is
+written. Every reset clears the stage valid flags at once. In a functional reset the clock runs, so the mutant's
+register takes the cleared ``loop_position`` at the first edge, before the synchronizer lets go. In a capture-mode
+reset with the scan clocks still, the stale value reaches ``compare_position`` at the first capture edge, in a cycle
+in which ``compare_valid`` is 0, and is gone an edge later. All that is left is the write data on a history RAM's
+port A while that port writes nothing, so no port of either level can show it. The sign-off's proof that sets such
+a mutant aside was cut off by its time limit in the CI clone and finished in our run::
+
+    Property proved.  Time =     9.39 sec
+    23,all,set aside,,rtl/lzs_engine.sv:386: g_engine[1].u_engine.fetch_position is never reset
+
+Survivor 102 of the control draw (101 in our runs), the lost reset of ``word_write`` in engine 0
+(``rtl/lzs_engine.sv:689``), is of the same kind. With the clock running it clears in reset, because ``byte_slot``
+is 0 there. Only a capture-mode reset that falls in the cycle of a word write keeps it set, and the first capture edge then writes the recent-byte
+register's first four bytes into word 0 of the even history RAM. After a core reset every history is empty,
+candidates reach only valid history, and the read-out takes the open word from the recent-byte register, so that
+word is written again before anything reads it. Copies of the RTL with either reset removed in every engine pass
+the new run below, as the drawn mutants pass every run of the top's bench.
+
+The one survivor that a port can show is the core reset synchronizer's test bypass stuck on
+(``rtl/lzs_reset_sync.sv:19``). The top sends a partition nothing for 512 cycles after a reset, so only the
+partition's own pins show it. The interface document's section Resets says that a partition ignores its lane,
+swap and MBIST inputs while its synchronizer holds the reset, until the second rising edge after the pin rises,
+and its port tables give every output's value in reset. We added a bench of the partition alone
+(``tb/lzs_part_tb.sv``, run ``test=resets``), listed as an extra bench in both partition configurations. It resets
+the core at start-up and in the middle of a 1,200-byte job on both engines, at an odd phase of the clock. From the
+fall of the pin through the first rising edge after it rises, it offers a one-beat job on each lane and a history
+read. It checks that every core output holds its reset value until the synchronizer lets go, that no lane credit,
+token word or read data leaves the partition in the 300 cycles after the reset, and that jobs on freshly loaded
+empty histories then give exactly the reference model's words. The run takes 1,200 cycles, well under a second.
+With the bypass stuck on, the partition takes the read and the beats, and the run fails at once::
+
+    ERROR at cycle 11: not at the reset value while the core is in reset: tok_fields
+    ERROR at cycle 14: output after a core reset with no work sent: job_credit 00 tok_valid 00 swap_read_valid 1
+
+``make check-part-reset-bad`` repeats this on a copy of the partition with the bypass tied on, as part of
+``make checks-bad``. The unchanged partition passes the run in the simulator and in Verilator.
+
+==============================  ===================  ====================  ====================
+figure                          CI clone, 0afb4f5    ``lzs_part``          ``lzs_part-shift``
+==============================  ===================  ====================  ====================
+mutants caught, all modules     25 of 30             27 of 30              26 of 30
+of them by the top's bench      25 of 30             26 of 30              25 of 30
+mutants caught, control logic   19 of 20             19 of 20              19 of 20
+survivors, all modules          6, 16, 19, 21, 23    6, 19, 21             6, 19, 21, 23
+line and branch coverage        99.9%, 99.5%         99.9%, 99.5%          99.9%, 99.5%
+==============================  ===================  ====================  ====================
+
+The runs: ``signoff run signoff/lzs_part.toml --only lock,design,bench,coverage,mutants`` (build/so-part-mut) and
+the same for ``signoff/lzs_part_shift.toml`` (build/so-part-shift-mut). Both draw the same mutants. In the first
+the proof set mutant 23 aside and its replacement was caught, and in the second the proof ran out of time again.
+Both runs end SIGNOFF FAIL only because the pending rows ``lzs_part:mutants`` and ``lzs_part-shift:mutants`` no
+longer cover a failure.
+
+An extra bench does not count at a release, where the top's bench alone binds. That gives 26 of 30 only when the
+proof sets mutant 23 aside. It needed 9.4 s of its own time in build/so-part-mut, and in the CI clone and the
+shift run the 15 s CPU limit stopped it first. Otherwise the release score is 25 of 30, and no test of the top
+can raise it, because 23 changes no port.
+
 Not run
 -------
 

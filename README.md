@@ -55,7 +55,7 @@ own extraction at maximum RC for setup and minimum RC for hold.
 | hold buffers | under 2% of cell area per level | partition 0.96%, top 1.22% | `make check-hold-area`, R07 |
 | DRC and LVS | clean | partition: both pass; top: LVS passes; DRC run unfinished, 593 markers in its finished decks (open) | R06 |
 | coverage | 90% of lines and branches | partition 99.9% and 99.5%, top 99.9% and 99.1% | R06 |
-| mutants | 26 of 30 and 14 of 20 | top 28 of 30 and 18 of 20; partition 26 of 30 and 19 of 20 | `runs/gate-level-and-mutants.rst` |
+| mutants | 26 of 30 and 14 of 20 | top 28 of 30 and 18 of 20; partition 27 of 30 (26 by the top's bench alone) and 19 of 20 | `runs/gate-level-and-mutants.rst` |
 | gate-level runs | every run passes on both netlists | top 18 of 18 in both configurations, partition 20 of 20 | `runs/gate-level-and-mutants.rst` |
 | sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF OPEN, 27 checks pass, mutants open (R06), mutants passed since in a partial run; top: SIGNOFF FAIL without DRC, 26 checks pass, gate-level runs and `levels` open (R06), gate-level runs passed since | R06, `runs/gate-level-and-mutants.rst` |
 
