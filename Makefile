@@ -53,6 +53,7 @@ signoff:
 	echo "sign-off runs ($(SIGNOFF_RUNS)/<configuration>.log):"; \
 	for config in $(SIGNOFF_CONFIGS); do \
 	  printf '  %-16s %s\n' $$config "$$(tail -n 1 $(SIGNOFF_RUNS)/$$config.log 2>/dev/null || echo 'not run')"; \
+	  [ "$$(cat $(SIGNOFF_RUNS)/$$config.status 2>/dev/null)" = 0 ] || status=1; \
 	done; \
 	exit $$status
 
@@ -63,11 +64,15 @@ ifneq ($(filter signoff-all,$(MAKECMDGOALS)),)
 handoff-ir check-handoff-part check-handoff-top: | $(addprefix signoff-,$(SIGNOFF_CONFIGS))
 endif
 
-# One configuration, with its log beside the folder that the run empties
+# One configuration, with its log and exit status beside the folder that the run empties. Within make
+# signoff a run that ends SIGNOFF FAIL still lets what follows it go ahead (the top's levels check then
+# fails on a failed partition run), and the summary above fails on any configuration that did not exit 0.
 signoff-lzs_part signoff-lzs_part_shift: signoff-%: final-part views-part
 	@mkdir -p $(SIGNOFF_RUNS)
+	@rm -f $(SIGNOFF_RUNS)/$*.status
 	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_RUNS)/$* > $(SIGNOFF_RUNS)/$*.log 2>&1; \
-	status=$$?; tail -n 1 $(SIGNOFF_RUNS)/$*.log; exit $$status
+	status=$$?; echo $$status > $(SIGNOFF_RUNS)/$*.status; tail -n 1 $(SIGNOFF_RUNS)/$*.log; \
+	$(if $(filter signoff-all,$(MAKECMDGOALS)),[ $$status -le 1 ],exit $$status)
 
 # The top's DRC takes each partition as a black box only where build/signoff holds a partition run whose
 # DRC and LVS passed on the same GDS, and its levels check needs that run whole. Without it the partitions
@@ -77,8 +82,10 @@ TOP_SIGNOFF_AFTER = $(if $(filter signoff-all,$(MAKECMDGOALS))$(if $(wildcard $(
 
 signoff-lzs_top signoff-lzs_top_shift: signoff-%: final-top | $(TOP_SIGNOFF_AFTER)
 	@mkdir -p $(SIGNOFF_RUNS)
+	@rm -f $(SIGNOFF_RUNS)/$*.status
 	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_RUNS)/$* > $(SIGNOFF_RUNS)/$*.log 2>&1; \
-	status=$$?; tail -n 1 $(SIGNOFF_RUNS)/$*.log; exit $$status
+	status=$$?; echo $$status > $(SIGNOFF_RUNS)/$*.status; tail -n 1 $(SIGNOFF_RUNS)/$*.log; \
+	$(if $(filter signoff-all,$(MAKECMDGOALS)),[ $$status -le 1 ],exit $$status)
 
 # The project's own checks on the routed levels: netlists, chains, hold buffers, utilization and
 # channels of the final databases, and flat timing on the hand-off views
