@@ -99,6 +99,9 @@ $(PART)/place/lzs_part.def $(PART)/place/lzs_part.odb $(PART)/place/lzs_part.v &
 	$(call run_stages,lzs_part,$(@D),floorplan scan grid place,$(PART)/synth/lzs_part.v)
 	grep -h "worst slack\|tns" $(@D)/reports/place_wns.txt
 
+# The scan stage writes the chain definitions beside its database
+$(PART)/scan/chains.txt: $(PART)/place/lzs_part.def ;
+
 cts-part: $(PART)/route/cts_shift.odb
 $(eval $(call stamp,$(PART)/route/cts.sha,$(PART)/place/lzs_part.odb $(ROUTE_SCRIPTS) $(PART_SETTINGS) constraints/lzs_part.func.sdc constraints/lzs_part.shift.sdc))
 $(PART)/route/cts.odb $(PART)/route/cts_shift.odb &: $(PART)/route/cts.sha
@@ -163,6 +166,9 @@ $(eval $(call stamp,$(TOP)/place/inputs.sha,$(TOP)/synth/lzs_top.v $(PLACE_SCRIP
 $(TOP)/place/lzs_top.def $(TOP)/place/lzs_top.odb $(TOP)/place/lzs_top.v &: $(TOP)/place/inputs.sha
 	$(call run_stages,lzs_top,$(@D),floorplan scan grid place,$(TOP)/synth/lzs_top.v)
 	grep -h "worst slack\|tns" $(@D)/reports/place_wns.txt
+
+# The scan stage writes the chain definitions beside its database
+$(TOP)/scan/chains.txt: $(TOP)/place/lzs_top.def ;
 
 cts-top: $(TOP)/route/cts_shift.odb
 $(eval $(call stamp,$(TOP)/route/cts.sha,$(TOP)/place/lzs_top.odb $(ROUTE_SCRIPTS) flow/block_clocks.tcl $(TOP_SETTINGS) constraints/lzs_top.func.sdc constraints/lzs_top.shift.sdc $(TOP_VIEWS)))
