@@ -13,6 +13,7 @@ PART ?= $(BUILD)/lzs_part
 TOP ?= $(BUILD)/lzs_top
 PART_VIEWS = $(PART)/views
 TOP_VIEWS = $(PART_VIEWS)/lzs_part.lef $(foreach corner,$(CORNERS),$(PART_VIEWS)/lzs_part_$(corner).lib)
+TOP_LAYOUT_VIEWS = $(patsubst $(PART_VIEWS)/%,$(TOP)/views/%,$(TOP_VIEWS))
 PART_SDC = $(foreach mode,func shift capture mbist,constraints/lzs_part.$(mode).sdc)
 TOP_SDC = $(foreach mode,func shift capture mbist,constraints/lzs_top.$(mode).sdc)
 
@@ -45,7 +46,7 @@ endef
 define run_stages
 	mkdir -p $(2)/reports
 	for stage in $(3); do \
-	  FLOW_LEVEL=$(1) FLOW_BUILD=$(2) FLOW_THREADS=$(FLOW_THREADS) FLOW_NETLIST=$(4) FLOW_PART_VIEWS=$(PART_VIEWS) FLOW_HOOKS=$(PNR_HOOKS) \
+	  FLOW_LEVEL=$(1) FLOW_BUILD=$(2) FLOW_THREADS=$(FLOW_THREADS) FLOW_NETLIST=$(4) FLOW_PART_VIEWS=$(BLOCK_VIEWS_$(1)) FLOW_HOOKS=$(PNR_HOOKS) \
 	    $(PNR) -exit flow/$$stage.tcl > $(2)/$$stage.log 2>&1 || { tail -20 $(2)/$$stage.log; exit 1; }; \
 	done
 endef
@@ -56,7 +57,7 @@ HOLD_MODES = shift capture mbist func
 define run_hold
 	cp $(2)/eco.odb $(2)/hold.odb
 	for mode in $(HOLD_MODES); do \
-	  FLOW_LEVEL=$(1) FLOW_BUILD=$(2) FLOW_THREADS=$(FLOW_THREADS) FLOW_MODE=$$mode FLOW_PART_VIEWS=$(PART_VIEWS) FLOW_HOOKS=$(PNR_HOOKS) \
+	  FLOW_LEVEL=$(1) FLOW_BUILD=$(2) FLOW_THREADS=$(FLOW_THREADS) FLOW_MODE=$$mode FLOW_PART_VIEWS=$(BLOCK_VIEWS_$(1)) FLOW_HOOKS=$(PNR_HOOKS) \
 	    $(PNR) -exit flow/eco_hold.tcl > $(2)/eco_hold_$$mode.log 2>&1 || { tail -20 $(2)/eco_hold_$$mode.log; exit 1; }; \
 	done
 endef
@@ -152,6 +153,22 @@ $(TOP_VIEWS) &: $(PART_VIEWS)/inputs.sha
 	done
 
 # Top, with the partition as a black box on its views
+#
+# The top's layout stages read a copy of the views in which each input's gate area has no layer.
+# The abstract states it at the layer through which the partition's own wires reach the gate, such
+# as Metal5 for some pins on Metal4. The router then leaves the top's wires below that layer out of
+# the pin's antenna ratio, while sign-off counts them all, so two nets into Metal4 pins passed the
+# router's check and failed sign-off's at 320 and 377 (limit 200). Synthesis, the GDS and sign-off
+# keep the views as written.
+BLOCK_VIEWS_lzs_part = $(PART_VIEWS)
+BLOCK_VIEWS_lzs_top = $(TOP)/views
+$(TOP_LAYOUT_VIEWS) &: $(TOP_VIEWS)
+	mkdir -p $(TOP)/views
+	sed -E 's/^( *ANTENNAGATEAREA [0-9.]+) LAYER [^ ]+ ;/\1 ;/' $(PART_VIEWS)/lzs_part.lef > $(TOP)/views/lzs_part.lef
+	grep -q "ANTENNAGATEAREA" $(TOP)/views/lzs_part.lef
+	! grep -q "ANTENNAGATEAREA.*LAYER" $(TOP)/views/lzs_part.lef
+	cp $(filter %.lib,$(TOP_VIEWS)) $(TOP)/views/
+
 synth-top: $(TOP)/synth/lzs_top.v
 $(eval $(call stamp,$(TOP)/synth/inputs.sha,tools/synth_top.tcl $(TOP_SDC) $(RTL) $(PART_VIEWS)/lzs_part.lef $(PART_VIEWS)/lzs_part_slow.lib,$(RTL)))
 $(TOP)/synth/lzs_top.v: $(TOP)/synth/inputs.sha
@@ -162,7 +179,7 @@ $(TOP)/synth/lzs_top.v: $(TOP)/synth/inputs.sha
 	grep -h "FLOW-040" $(@D)/synth.log
 
 place-top: $(TOP)/place/lzs_top.def
-$(eval $(call stamp,$(TOP)/place/inputs.sha,$(TOP)/synth/lzs_top.v $(PLACE_SCRIPTS) $(TOP_SETTINGS) constraints/lzs_top.func.sdc $(TOP_VIEWS)))
+$(eval $(call stamp,$(TOP)/place/inputs.sha,$(TOP)/synth/lzs_top.v $(PLACE_SCRIPTS) $(TOP_SETTINGS) constraints/lzs_top.func.sdc $(TOP_LAYOUT_VIEWS)))
 $(TOP)/place/lzs_top.def $(TOP)/place/lzs_top.odb $(TOP)/place/lzs_top.v &: $(TOP)/place/inputs.sha
 	$(call run_stages,lzs_top,$(@D),floorplan scan grid place,$(TOP)/synth/lzs_top.v)
 	grep -h "worst slack\|tns" $(@D)/reports/place_wns.txt
@@ -171,7 +188,7 @@ $(TOP)/place/lzs_top.def $(TOP)/place/lzs_top.odb $(TOP)/place/lzs_top.v &: $(TO
 $(TOP)/scan/chains.txt: $(TOP)/place/lzs_top.def ;
 
 cts-top: $(TOP)/route/cts_shift.odb
-$(eval $(call stamp,$(TOP)/route/cts.sha,$(TOP)/place/lzs_top.odb $(ROUTE_SCRIPTS) flow/block_clocks.tcl $(TOP_SETTINGS) constraints/lzs_top.func.sdc constraints/lzs_top.shift.sdc $(TOP_VIEWS)))
+$(eval $(call stamp,$(TOP)/route/cts.sha,$(TOP)/place/lzs_top.odb $(ROUTE_SCRIPTS) flow/block_clocks.tcl $(TOP_SETTINGS) constraints/lzs_top.func.sdc constraints/lzs_top.shift.sdc $(TOP_LAYOUT_VIEWS)))
 $(TOP)/route/cts.odb $(TOP)/route/cts_shift.odb &: $(TOP)/route/cts.sha
 	$(call run_stages,lzs_top,$(@D),cts cts_shift)
 	grep -h "worst slack\|tns" $(@D)/reports/cts_wns.txt
@@ -184,7 +201,7 @@ $(TOP)/route/route.odb: $(TOP)/route/route.sha
 
 # Repairs on the routed database, shift mode first: the router's own work is kept
 eco-top: $(TOP)/route/hold.odb
-$(eval $(call stamp,$(TOP)/route/eco.sha,$(TOP)/route/route.odb $(ECO_SCRIPTS) $(TOP_SETTINGS) flow/lzs_top/eco.tcl $(TOP_SDC) $(TOP_VIEWS)))
+$(eval $(call stamp,$(TOP)/route/eco.sha,$(TOP)/route/route.odb $(ECO_SCRIPTS) $(TOP_SETTINGS) flow/lzs_top/eco.tcl $(TOP_SDC) $(TOP_LAYOUT_VIEWS)))
 $(TOP)/route/eco_shift.odb $(TOP)/route/eco.odb $(TOP)/route/hold.odb &: $(TOP)/route/eco.sha
 	$(call run_stages,lzs_top,$(@D),eco_shift eco)
 	$(call run_hold,lzs_top,$(@D))

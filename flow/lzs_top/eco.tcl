@@ -23,9 +23,9 @@ set shift_setup_margin $eco_setup_margin
 set reset_delay_ports {ring_rst_n}
 set reset_delay_cell sg13g2_dlygate4sd3_1
 
-# Antennas are repaired with a margin after each repair on the routed wires. The router's check
-# leaves out the Metal2 below a partition's pin that sign-off counts, up to a ratio of 90 (limit
-# 200): it read 199 and 134 where sign-off read 233 and 215.
+# Antennas are repaired with a margin after each repair on the routed wires. The margin dates from
+# two nets into the partitions that the router read at 199 and 134 and sign-off at 233 and 215,
+# before the top's layout took the partition's gate areas without a layer.
 set antenna_cell sg13g2_antennanp
 set eco_antenna_margin 50
 
