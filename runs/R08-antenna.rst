@@ -48,7 +48,8 @@ count the top's wires into a partition's pins as sign-off does. On the clean reb
 copy's check finds both failing nets, and two more just over the limit (net5157 into
 ``swap_write_data[26]`` of partition 3 at 209, net2263 into ``ring_rst_n`` of partition 0 at 207), which
 sign-off read at 193 and 154. The router thus errs a little to the safe side. Synthesis, the GDS
-merge, the hand-off and sign-off still read the views as written, and the partition is not rebuilt.
+merge, the hand-off and sign-off still read the views as written, and the partition's layout and
+views stay byte for byte as they were.
 
 The top was rebuilt from its placement with ``make final-top`` (the placement came out identical, since
 its inputs did not change). The repair now bridges both nets to Metal5 right at the pin, so the long
@@ -93,3 +94,5 @@ Not run
   functional checks were not rerun, nor the shift configuration, which shares this layout.
 - The kit's stricter antenna deck on the merged GDS was not run.
 - The hand-off views of the top were not rebuilt.
+- The copy's two guards in the make rule (gate areas present, none left with a layer) have not yet
+  been seen to fail on a bad abstract.
