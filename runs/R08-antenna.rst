@@ -94,5 +94,6 @@ Not run
   functional checks were not rerun, nor the shift configuration, which shares this layout.
 - The kit's stricter antenna deck on the merged GDS was not run.
 - The hand-off views of the top were not rebuilt.
-- The copy's two guards in the make rule (gate areas present, none left with a layer) have not yet
-  been seen to fail on a bad abstract.
+- The copy's two guards in the make rule (gate areas present, none left with a layer) failed by hand
+  on an abstract without gate areas and on one with a second space before ``LAYER``, but no target
+  keeps those bad inputs yet.
