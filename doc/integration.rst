@@ -449,7 +449,8 @@ What was checked
 ----------------
 
 Both levels ran the sign-off command in every mode, with a second configuration for the shift power, at run
-R06. Neither level has signed off, and the open items stand in ``signoff/pending`` with their figures.
+R08. The partition is signed off (SIGNOFF PASS in both configurations). The top is not, and its open items are
+given in the run record of R08 and in ``signoff/pending``.
 
 .. list-table::
    :header-rows: 1
@@ -460,29 +461,32 @@ R06. Neither level has signed off, and the open items stand in ``signoff/pending
      - ``lzs_top``
    * - setup, slow corner with 5% OCV, every mode
      - +0.496 ns
-     - +0.650 ns
+     - +0.551 ns
    * - hold, slow and fast corners, every mode
-     - +0.033 ns
-     - +0.025 ns (capture, fast)
+     - +0.054 ns (fast)
+     - +0.096 ns (fast)
    * - port budgets, port skew, slew, load, fanout
      - pass
      - pass
    * - static drop, functional and shift
      - 0.052% and 0.018%
-     - 0.61% and 0.22%
+     - 0.62% and 0.22%
    * - LVS
      - pass
      - pass, partitions as black boxes
    * - DRC
      - pass
-     - not finished, open (below)
+     - see the run record of R08
+   * - antennas
+     - pass
+     - 2 nets failed at R08, passing after the fix recorded with it
    * - testbench on RTL and netlists
-     - pass (18 of 18 gate-level runs)
-     - RTL pass, gate-level 0 of 18
+     - pass (20 of 20 gate-level runs)
+     - RTL pass, gate-level see the run record of R08
    * - mutants caught
-     - 25 of 30, open
-     - 28 of 30
-   * - equivalence, crossings, antennas
+     - 26 of 30
+     - see the run record of R08
+   * - equivalence and crossings
      - pass
      - pass
    * - scan shift through every chain
@@ -490,15 +494,15 @@ R06. Neither level has signed off, and the open items stand in ``signoff/pending
      - 32 chains
 
 Flat timing of both routed levels, with each partition instance on its own parasitics, passes in every mode
-with +0.364 ns of setup and +0.016 ns of hold.
+with +0.384 ns of setup and +0.048 ns of hold on register paths (run R08).
 
-Not run or not covered at run R06:
+Not run or not covered at run R08:
 
-- The top's DRC did not finish. Its finished decks found 504 well-spacing markers in the street's west half and
-  89 minimum-area markers along the partitions' pin edges.
-- The top's gate-level runs fail from a random start, where the SRAM wrappers' assertions fire before reset has
-  acted. With the all-ones start they pass.
-- Metal density, electromigration, the drop with the VDD feeds on TopMetal1 straps, and the timing of
+- The top has no whole sign-off run on its antenna-fixed routing, and none that judged a passing partition run.
+- The hand-off timing of the partition reads fast-corner hold up to 0.017 ns below its sign-off figure, because
+  the hand-off SDC refers every port budget to the slow corner's reference pin. The top's hand-off timing was
+  not rerun at R08.
+- Metal density, fill, electromigration, the drop with the VDD feeds on TopMetal1 straps, and the timing of
   ``scan_en`` and ``scan_mode`` changes were not checked.
-- Capture-mode hold at the top is thin, and the swap time meets its 300 cycles with no margin.
-- No SRAM fault was injected in the top's testbench, so the MBIST fail flags are tested only in the unit bench.
+- The swap time meets its 300 cycles with no margin.
+- The MBIST fail flags are tested through the ring with one stuck cell in partition 0's SRAM 5 only.

@@ -21,7 +21,9 @@ R06    358aa3e    lzs_part    GDS          +0.649      0           +0.252       
 R06    358aa3e    lzs_top     GDS          +0.668      0           +0.253       0           0      3271 x 2617    37,355
 R07    e097095    lzs_part    GDS          +0.629      0           +0.255       0           0      1541 x 979     20,341
 R07    e097095    lzs_top     GDS          +0.628      0           +0.261       1           0      3271 x 2617    37,707
-R08    2e28c82    lzs_top     GDS          +0.620      0           +0.257       1           0      3271 x 2617    37,707
+R08    0afb4f5    lzs_part    GDS          +0.629      0           +0.255       0           0      1541 x 979     20,341
+R08    0afb4f5    lzs_top     GDS          +0.620      0           +0.257       1           0      3271 x 2617    37,545
+R08    2e28c82    lzs_top     GDS          +0.620      0           +0.257       1           0      3271 x 2617    37,545
 =====  =========  ==========  ===========  ==========  ==========  ===========  ==========  =====  =============  ========
 
 Records: R02-first-placement.rst (R01 and R02), R03-outline-scan-partition-route.rst,
@@ -33,5 +35,6 @@ since the freeze),
 R07-hold.rst (hold repaired at the fast corner in every mode, both levels rebuilt from their ECO),
 gate-level-and-mutants.rst (the top's gate-level runs and the partition's mutant score, on R06's layouts),
 R07-drc.rst (the top's DRC markers and the time of its DRC check, on R06's layout),
+R08-closure-signoff.rst (both levels rebuilt from a clean checkout and signed off; the partition passes),
 R08-antenna.rst (two nets into partition pins that the router's antenna check passed and sign-off failed).
 The sign-off command's recorded figures are in signoff.csv, written by its ``--record`` runs.

@@ -4,12 +4,13 @@ The stateful LZS compression subsystem of a branch-office VPN processor, hardene
 Eight engines each compress one byte per cycle for the tunnels resident in them, and a context manager swaps
 2 KB tunnel histories with chip memory over AXI4 when another tunnel needs an engine. It is built in two
 levels: `lzs_part`, a partition with two engines and six SRAMs that is placed four times, and `lzs_top`, the
-context manager with its four SRAMs. Both levels are routed to GDS. The design is **not signed off**: the open
-items are listed in `signoff/pending`.
+context manager with its four SRAMs. Both levels are routed to GDS. The partition is signed off (SIGNOFF PASS in
+both of its configurations); the top is **not signed off** yet, and its open items are listed below and in
+`signoff/pending`.
 
-<img src="runs/pictures/R06-lzs_top-layout.png" width="480" alt="lzs_top routed, run R06">
+<img src="runs/pictures/R08-lzs_top-layout.png" width="480" alt="lzs_top routed, run R08">
 
-The routed top of run R06, 3.27 x 2.62 mm. Partitions P0 and P2 stand above the street and P1 and P3 below it,
+The routed top of run R08, 3.27 x 2.62 mm. Partitions P0 and P2 stand above the street and P1 and P3 below it,
 each with its four history RAMs and two heads RAMs. The street holds the top's cells, with the tunnel-state and
 descriptor RAMs at its west end and the two staging RAMs at its east end. The AXI spine runs up to the north
 edge between P0 and P2, and the test spine down to the south edge between P1 and P3. Wires and the supply grid
@@ -32,34 +33,38 @@ check" gives the failing report and the check after the change.
 
 ## Targets and results
 
-Figures come from run R06 (the whole sign-off runs of both levels and their shift configurations, and `make ci`
-from a clean checkout) unless the table names another source. Sign-off slack is the sign-off command's, on its
-own extraction at maximum RC for setup and minimum RC for hold.
+Figures come from run R08 (the run record "R08: sign-off of both levels from a clean checkout") unless the
+table names another source. Sign-off slack is the sign-off command's, on its own extraction at maximum RC for
+setup and minimum RC for hold.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock, slow corner with OCV | 8.0 ns, setup slack >= 0 | sign-off: partition +0.496 ns, top +0.527 ns; flat timing across both levels +0.364 ns | R07 |
-| hold, slow and fast corners | slack >= 0 | sign-off: partition +0.054 ns, top +0.100 ns (both at the fast corner, every mode); flat timing +0.053 ns | R07 |
-| ring and scan clocks | 40 ns, five staggered shift edges | both levels timed in every mode; port skew and clock checks pass | R06 |
-| partition utilization | 66% | 65.9% routed | `make check-floorplan-final`, R07 |
-| outline | about 6.3 mm2, 1.25:1 | 8.56 mm2 (3,271 x 2,617 um), 1.25:1 | R06 |
-| plain channels | at most 25 um | 24.7 um | `make check-floorplan-final`, R06 |
-| cells | about 124,000 | 119,071 synthesized (4 x 20,341 + 37,707) | R07 |
-| SRAMs | 28 | 28 | R06 |
-| throughput | 7,960 bytes per 1,000 cycles | 7,997 | bench `test=throughput`, R06 |
+| core clock, slow corner with OCV | 8.0 ns, setup slack >= 0 | sign-off: partition +0.496 ns, top +0.551 ns; flat timing across both levels +0.384 ns | R08 |
+| hold, slow and fast corners | slack >= 0 | sign-off: partition +0.054 ns, top +0.096 ns (both at the fast corner, every mode); flat timing +0.048 ns on register paths | R08 |
+| ring and scan clocks | 40 ns, five staggered shift edges | both levels timed in every mode; port skew and clock checks pass | R08 |
+| partition utilization | 66% | 65.9% routed | `make check-floorplan-final`, R08 |
+| outline | about 6.3 mm2, 1.25:1 | partition 1,541 x 979 um (limit 1,510,000 um2); top 8.56 mm2 (3,271 x 2,617 um, limit 8,570,000 um2), 1.25:1 | R08 |
+| plain channels | at most 25 um | 24.7 um | `make check-floorplan-final`, R08 |
+| cells | about 124,000 | 118,909 synthesized (4 x 20,341 + 37,545) | R08 |
+| SRAMs | 28 | 28 | R08 |
+| throughput | 7,960 bytes per 1,000 cycles | 7,997 | bench `test=throughput`, R08 |
 | latency, byte to token output | at most 13 cycles | 11 | `make engine-check`, R06 |
-| history swap | at most 300 cycles | 300 | `make check-swap-time`, R06 |
-| scan | 32 chains within 10% | 32 chains of 1,007 to 1,009 flops, each flushed in simulation | `make check-chain-lengths check-scan-top`, R06 |
-| static IR drop, functional | 0.3% partition, 1.3% top | partition 0.052%; top 0.56% (VDD) and 0.61% (VSS) at its six taps | R06 |
-| static IR drop, shift | same limits | partition passes; top 0.20% and 0.22% | R06 |
-| hold buffers | under 2% of cell area per level | partition 0.96%, top 1.22% | `make check-hold-area`, R07 |
-| DRC and LVS | clean | partition: both pass; top: both pass, DRC with 0 markers counted in 103 minutes | R07 |
-| coverage | 90% of lines and branches | partition 99.9% and 99.5%, top 99.9% and 99.1% | R06 |
-| mutants | 26 of 30 and 14 of 20 | top 28 of 30 and 18 of 20; partition 27 of 30 (26 by the top's bench alone) and 19 of 20 | `runs/gate-level-and-mutants.rst` |
-| gate-level runs | every run passes on both netlists | top 18 of 18 in both configurations, partition 20 of 20 | `runs/gate-level-and-mutants.rst` |
-| sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF OPEN, 27 checks pass, mutants open (R06), mutants passed since in a partial run; top: SIGNOFF FAIL without DRC, 26 checks pass, gate-level runs and `levels` open (R06), gate-level runs passed since | R06, `runs/gate-level-and-mutants.rst` |
+| history swap | at most 300 cycles | 300, with no margin | `make check-swap-time`, R08 |
+| scan | 32 chains within 10% | 32 chains of 1,007 to 1,009 flops, each flushed in simulation | `make check-chain-lengths check-scan-top`, R08 |
+| static IR drop, functional | 0.3% partition, 1.3% top | partition 0.052%; top 0.57% (VDD) and 0.62% (VSS) at its six taps | R08 |
+| static IR drop, shift | same limits | partition 0.018%; top 0.20% and 0.22% | R08 |
+| power | reported | partition 48.2 mW functional, 13.0 mW shift; top with four partitions, see the run record | R08 |
+| hold buffers | under 2% of cell area per level | partition 0.96%, top 1.38% | `make check-hold-area`, R08 |
+| DRC and LVS | clean | partition: both pass; top: LVS passes, DRC see the run record | R08 |
+| antennas | clean | partition passes; top: 2 nets failed at R08 (ratios 320 and 377 at two partition inputs), 0 after the fix in the run record "R08: antennas at the partitions' inputs" | R08 |
+| coverage | 90% of lines and branches | partition 99.9% and 99.5%, top 99.9% and 99.1% | R08 |
+| mutants | 26 of 30 and 14 of 20 | partition 26 of 30 and 19 of 20 (25 of 30 by the top's bench alone, which binds at a release); top see the run record | R08 |
+| gate-level runs | every run passes on both netlists | partition 20 of 20 in both configurations; top 18 of 18 (runs of `runs/gate-level-and-mutants.rst`) | R08 |
+| sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS in both configurations (29 checks pass, at bb4d2b6 on the R08 layout); top: see the run record | R08 |
 
-The design is not signed off. `signoff/pending` lists every open item with its figure.
+The top is not signed off. Its R08 runs judged the first partition runs of R08, which failed on an open-items
+row, and the antenna fix has changed the top's routing since. `signoff/pending` lists the open items of the
+project's own checks with their figures.
 
 ## Building and testing
 
@@ -70,8 +75,8 @@ level, the router's violations and final slack of each routed level, the sign-of
 routing checks on each routed level, the hand-off views, the project's own reset, scan, chain-length,
 hold-buffer, floorplan, flat-timing and swap-time checks with their bad inputs, and the equivalence of each
 level's final netlist with the RTL. A failing step that `signoff/pending` lists under its own name is counted
-as open. `make signoff` rebuilds every level, runs the sign-off command on all four configurations and the
-project's own checks on the routed levels, and builds the hand-off views.
+as open. `make -j3 signoff` rebuilds every level, runs the sign-off command on all four configurations (the top's after
+the partition's) and the project's own checks on the routed levels, and builds the hand-off views.
 
 | target | what it does |
 |---|---|
