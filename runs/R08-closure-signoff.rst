@@ -60,7 +60,18 @@ antennas at the partitions' inputs": the top's layout now reads a copy of the ab
 layer, the antenna check passes on the rebuilt top, and its timing is unchanged (setup +0.551 ns, hold +0.096
 ns at the fast corner in every mode). The top's routing has therefore changed since its R08 sign-off runs.
 
-TOP_TAIL_PLACEHOLDER
+The top's gate-level check passed 17 of 18 runs in both configurations::
+
+    FAIL  gatesim      17 of 18 items passed, 7195 s
+            fail final/test=shift: fails from ones: %Error: lzs_sram_2p_256x32.sv:83: Assertion failed in
+            lzs_tb.dut.u_u_part3.g_engine[0].u_engine.u_history_even.a_write_b_read: port B reads address 0
+            while port A writ[es it]
+
+In the shift run the partition's flops shift scan data into the SRAM ports' enables and addresses, and the
+wrappers' port checks, armed once reset has been seen, do not stand down in scan mode as the partition's other
+checks do. The random starts and every functional run pass. This is listed in ``signoff/pending``.
+
+TOP_DRC_TEXT
 
 Results against R06
 -------------------
@@ -81,7 +92,7 @@ top drop, functional (VDD / VSS)                  0.56% / 0.61%              0.5
 top drop, shift (VDD / VSS)                       0.20% / 0.22%              0.20% / 0.22%
 top LVS                                           13 of 13                   13 of 13
 top antennas                                      pass                       2 nets fail (fixed since)
-top gate-level runs                               0 of 18                    TOP_GATESIM
+top gate-level runs                               0 of 18                    17 of 18
 top DRC                                           unfinished                 TOP_DRC
 flat timing, setup / hold on register paths       +0.364 / +0.016 ns         +0.384 / +0.048 ns
 hold-buffer area, partition / top                 0.68% / 1.22%              0.96% / 1.38%

@@ -59,11 +59,12 @@ setup and minimum RC for hold.
 | antennas | clean | partition passes; top: 2 nets failed at R08 (ratios 320 and 377 at two partition inputs), 0 after the fix in the run record "R08: antennas at the partitions' inputs" | R08 |
 | coverage | 90% of lines and branches | partition 99.9% and 99.5%, top 99.9% and 99.1% | R08 |
 | mutants | 26 of 30 and 14 of 20 | partition 26 of 30 and 19 of 20 (25 of 30 by the top's bench alone, which binds at a release); top see the run record | R08 |
-| gate-level runs | every run passes on both netlists | partition 20 of 20 in both configurations; top 18 of 18 (runs of `runs/gate-level-and-mutants.rst`) | R08 |
+| gate-level runs | every run passes on both netlists | partition 20 of 20 in both configurations; top 17 of 18 in both (the shift run from the all-ones start stops on an SRAM wrapper's port check, which does not stand down in scan mode; open) | R08 |
 | sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS in both configurations (29 checks pass, at bb4d2b6 on the R08 layout); top: see the run record | R08 |
 
-The top is not signed off. Its R08 runs judged the first partition runs of R08, which failed on an open-items
-row, and the antenna fix has changed the top's routing since. `signoff/pending` lists the open items of the
+The top is not signed off. Its R08 runs failed on two antenna nets, fixed since, and on one gate-level run, and
+they judged the first partition runs of R08, which failed on an open-items row. The antenna fix has changed
+the top's routing since. `signoff/pending` lists the open items of the
 project's own checks with their figures.
 
 ## Building and testing
