@@ -71,7 +71,19 @@ In the shift run the partition's flops shift scan data into the SRAM ports' enab
 wrappers' port checks, armed once reset has been seen, do not stand down in scan mode as the partition's other
 checks do. The random starts and every functional run pass. This is listed in ``signoff/pending``.
 
-TOP_DRC_TEXT
+The top's DRC passed, with the partitions and the kit's SRAMs as black boxes, in the shift configuration's run,
+which ended after 143 minutes under the load of three other runs (its DRC finished at 8,554 s)::
+
+    PASS  drc          3 of 3 items passed, 8554 s
+            note: black boxes, not checked inside: lzs_part (passed in build/signoff/lzs_part/report.json)
+            note: density was not checked
+    OPEN  levels       0 of 1 items passed, 0 s
+    SIGNOFF FAIL lzs_top-shift (not signed off): 26 passed; failed: gatesim, antenna; open: levels
+
+Its other figures: shift power 85.8 mW with the partitions at their own runs' 13.0 mW, drop 0.22%, mutants 28
+of 30 and 17 of 20 in control logic, coverage 99.9% of lines and 99.1% of branches. The functional
+configuration's run had not ended when this record was written: its front-end extra-rule deck was still
+running after 97 minutes.
 
 Results against R06
 -------------------
@@ -93,7 +105,7 @@ top drop, shift (VDD / VSS)                       0.20% / 0.22%              0.2
 top LVS                                           13 of 13                   13 of 13
 top antennas                                      pass                       2 nets fail (fixed since)
 top gate-level runs                               0 of 18                    17 of 18
-top DRC                                           unfinished                 TOP_DRC
+top DRC                                           unfinished                 0 markers (shift run)
 flat timing, setup / hold on register paths       +0.364 / +0.016 ns         +0.384 / +0.048 ns
 hold-buffer area, partition / top                 0.68% / 1.22%              0.96% / 1.38%
 utilization, widest plain channel                 65.7%, 24.7 um             65.9%, 24.7 um

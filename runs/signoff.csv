@@ -54,16 +54,16 @@ lzs_top-shift,bench_bytes_per_kcycle,7997
 lzs_top-shift,bench_cycles,1327
 lzs_top-shift,bench_workload_end_ns,98852
 lzs_top-shift,bench_workload_start_ns,2614
-lzs_top-shift,cell_area_um2,906950
+lzs_top-shift,cell_area_um2,915526
 lzs_top-shift,core_area_um2,8.51191e+06
 lzs_top-shift,die_area_um2,8.56118e+06
-lzs_top-shift,excepted_endpoints,2304
+lzs_top-shift,excepted_endpoints,2280
 lzs_top-shift,exceptions,23
-lzs_top-shift,hold_slack_ns,0.025084
+lzs_top-shift,hold_slack_ns,0.095643
 lzs_top-shift,max_delays_ns,28
 lzs_top-shift,period_ns,8
-lzs_top-shift,power_mw,84.4638
-lzs_top-shift,setup_slack_ns,0.65036
-lzs_top-shift,synth_cells,37347
+lzs_top-shift,power_mw,85.8116
+lzs_top-shift,setup_slack_ns,0.551094
+lzs_top-shift,synth_cells,37537
 lzs_top-shift,timed_endpoints,77964
-lzs_top-shift,wire_length_um,5.59246e+06
+lzs_top-shift,wire_length_um,5.60827e+06

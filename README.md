@@ -55,12 +55,12 @@ setup and minimum RC for hold.
 | static IR drop, shift | same limits | partition 0.018%; top 0.20% and 0.22% | R08 |
 | power | reported | partition 48.2 mW functional, 13.0 mW shift; top with four partitions, see the run record | R08 |
 | hold buffers | under 2% of cell area per level | partition 0.96%, top 1.38% | `make check-hold-area`, R08 |
-| DRC and LVS | clean | partition: both pass; top: LVS passes, DRC see the run record | R08 |
+| DRC and LVS | clean | partition: both pass; top: both pass (DRC 0 markers, with the partitions as black boxes) | R08 |
 | antennas | clean | partition passes; top: 2 nets failed at R08 (ratios 320 and 377 at two partition inputs), 0 after the fix in the run record "R08: antennas at the partitions' inputs" | R08 |
 | coverage | 90% of lines and branches | partition 99.9% and 99.5%, top 99.9% and 99.1% | R08 |
-| mutants | 26 of 30 and 14 of 20 | partition 26 of 30 and 19 of 20 (25 of 30 by the top's bench alone, which binds at a release); top see the run record | R08 |
+| mutants | 26 of 30 and 14 of 20 | partition 26 of 30 and 19 of 20 (25 of 30 by the top's bench alone, which binds at a release); top 28 of 30 and 17 of 20 | R08 |
 | gate-level runs | every run passes on both netlists | partition 20 of 20 in both configurations; top 17 of 18 in both (the shift run from the all-ones start stops on an SRAM wrapper's port check, which does not stand down in scan mode; open) | R08 |
-| sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS in both configurations (29 checks pass, at bb4d2b6 on the R08 layout); top: see the run record | R08 |
+| sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS in both configurations (29 checks pass, at bb4d2b6 on the R08 layout); top: SIGNOFF FAIL, 26 checks pass, failed antenna (fixed since) and gatesim, levels open | R08 |
 
 The top is not signed off. Its R08 runs failed on two antenna nets, fixed since, and on one gate-level run, and
 they judged the first partition runs of R08, which failed on an open-items row. The antenna fix has changed
