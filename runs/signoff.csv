@@ -37,19 +37,19 @@ lzs_top,bench_bytes_per_kcycle,7997
 lzs_top,bench_cycles,12356
 lzs_top,bench_workload_end_ns,98852
 lzs_top,bench_workload_start_ns,2614
-lzs_top,cell_area_um2,906950
+lzs_top,cell_area_um2,915526
 lzs_top,core_area_um2,8.51191e+06
 lzs_top,die_area_um2,8.56118e+06
-lzs_top,excepted_endpoints,2304
+lzs_top,excepted_endpoints,2280
 lzs_top,exceptions,23
-lzs_top,hold_slack_ns,0.025084
+lzs_top,hold_slack_ns,0.095643
 lzs_top,max_delays_ns,28
 lzs_top,period_ns,8
-lzs_top,power_mw,257.699
-lzs_top,setup_slack_ns,0.65036
-lzs_top,synth_cells,37347
+lzs_top,power_mw,259.229
+lzs_top,setup_slack_ns,0.551094
+lzs_top,synth_cells,37537
 lzs_top,timed_endpoints,77964
-lzs_top,wire_length_um,5.59246e+06
+lzs_top,wire_length_um,5.60827e+06
 lzs_top-shift,bench_bytes_per_kcycle,7997
 lzs_top-shift,bench_cycles,1327
 lzs_top-shift,bench_workload_end_ns,98852
