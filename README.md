@@ -53,7 +53,7 @@ setup and minimum RC for hold.
 | scan | 32 chains within 10% | 32 chains of 1,007 to 1,009 flops, each flushed in simulation | `make check-chain-lengths check-scan-top`, R08 |
 | static IR drop, functional | 0.3% partition, 1.3% top | partition 0.052%; top 0.57% (VDD) and 0.62% (VSS) at its six taps | R08 |
 | static IR drop, shift | same limits | partition 0.018%; top 0.20% and 0.22% | R08 |
-| power | reported | partition 48.2 mW functional, 13.0 mW shift; top with four partitions, see the run record | R08 |
+| power | reported | partition 48.2 mW functional, 13.0 mW shift; top with its four partitions 259.2 mW functional, 85.8 mW shift | R08 |
 | hold buffers | under 2% of cell area per level | partition 0.96%, top 1.38% | `make check-hold-area`, R08 |
 | DRC and LVS | clean | partition: both pass; top: both pass (DRC 0 markers, with the partitions as black boxes) | R08 |
 | antennas | clean | partition passes; top: 2 nets failed at R08 (ratios 320 and 377 at two partition inputs), 0 after the fix in the run record "R08: antennas at the partitions' inputs" | R08 |
