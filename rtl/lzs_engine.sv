@@ -901,6 +901,7 @@ module lzs_engine
   lzs_sram_2p_256x32 u_history_even (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .a_en(even_a_en),
     .a_write(even_a_write),
     .a_address(even_a_address),
@@ -925,6 +926,7 @@ module lzs_engine
   lzs_sram_2p_256x32 u_history_odd (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .a_en(odd_a_en),
     .a_write(odd_a_write),
     .a_address(odd_a_address),
@@ -949,6 +951,7 @@ module lzs_engine
   lzs_sram_2p_512x16 u_heads (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .a_en(heads_a_en),
     .a_write(1'b1),
     .a_address(heads_a_address),

@@ -15,6 +15,7 @@ module lzs_park
 ) (
   input  logic                                 clk,
   input  logic                                 rst_n,
+  input  logic                                 scan_en,
   input  logic                                 initialize,
   input  logic                                 bist_active,
 
@@ -638,6 +639,7 @@ module lzs_park
   lzs_sram_1p_256x64 u_ram (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .en(ram_en),
     .write(ram_write),
     .address(ram_address),

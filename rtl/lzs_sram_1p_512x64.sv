@@ -2,6 +2,7 @@
 module lzs_sram_1p_512x64 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        en,
   input  logic        write,
   input  logic [8:0]  address,
@@ -48,13 +49,23 @@ module lzs_sram_1p_512x64 (
       armed <= 1'b1;
   end
 
+  // The checks stand down while scan shifts and for two cycles after, because shifted data reaches the
+  // enables and addresses, and the past values that the BIST-edge checks read come from the chains.
+  logic [1:0] shifted = 2'b00;
+  logic       standing;
+
+  always @(posedge clk)
+    shifted <= {shifted[0], scan_en !== 1'b0};
+
+  assign standing = armed && scan_en === 1'b0 && shifted == 2'b00;
+
   // Quiet cycles around a BIST enable edge
-  bist_edge: assert property (@(posedge clk) disable iff (!armed)
+  bist_edge: assert property (@(posedge clk) disable iff (!standing)
     ((bist_en === 1'b1 && $past(bist_en) === 1'b0) || (bist_en === 1'b0 && $past(bist_en) === 1'b1))
     |-> ((en | bist_mem_en) === 1'b0 && $past(en | bist_mem_en) === 1'b0))
     else $error("%m: memory enabled in the cycle before or at a BIST enable edge");
 
-  bist_edge_after: assert property (@(posedge clk) disable iff (!armed)
+  bist_edge_after: assert property (@(posedge clk) disable iff (!standing)
     (($past(bist_en) === 1'b1 && $past(bist_en, 2) === 1'b0) || ($past(bist_en) === 1'b0 && $past(bist_en, 2) === 1'b1))
     |-> ((en | bist_mem_en) === 1'b0))
     else $error("%m: memory enabled in the cycle after a BIST enable edge");

@@ -2,6 +2,7 @@
 module lzs_sram_2p_512x32 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        a_en,
   input  logic        a_write,
   input  logic [8:0]  a_address,
@@ -74,31 +75,41 @@ module lzs_sram_2p_512x32 (
       armed <= 1'b1;
   end
 
+  // The checks stand down while scan shifts and for two cycles after, because shifted data reaches the
+  // enables and addresses, and the past values that the BIST-edge checks read come from the chains.
+  logic [1:0] shifted = 2'b00;
+  logic       standing;
+
+  always @(posedge clk)
+    shifted <= {shifted[0], scan_en !== 1'b0};
+
+  assign standing = armed && scan_en === 1'b0 && shifted == 2'b00;
+
   // Port conflicts
   // The macro has no same-address conflict handling. A read of the word that the other port
   // writes is undefined in silicon, while the model returns the old word and would hide it.
-  a_write_b_read: assert property (@(posedge clk) disable iff (!armed)
+  a_write_b_read: assert property (@(posedge clk) disable iff (!standing)
     (bist_en ? (bist_a_en && bist_a_write && bist_b_en && !bist_b_write && bist_a_address == bist_b_address)
              : (a_en && a_write && b_en && !b_write && a_address == b_address)) !== 1'b1)
     else $error("%m: port B reads address %0d while port A writes it", $sampled(bist_en ? bist_b_address : b_address));
 
-  b_write_a_read: assert property (@(posedge clk) disable iff (!armed)
+  b_write_a_read: assert property (@(posedge clk) disable iff (!standing)
     (bist_en ? (bist_b_en && bist_b_write && bist_a_en && !bist_a_write && bist_a_address == bist_b_address)
              : (b_en && b_write && a_en && !a_write && a_address == b_address)) !== 1'b1)
     else $error("%m: port A reads address %0d while port B writes it", $sampled(bist_en ? bist_a_address : a_address));
 
-  both_write: assert property (@(posedge clk) disable iff (!armed)
+  both_write: assert property (@(posedge clk) disable iff (!standing)
     (bist_en ? (bist_a_en && bist_a_write && bist_b_en && bist_b_write && bist_a_address == bist_b_address)
              : (a_en && a_write && b_en && b_write && a_address == b_address)) !== 1'b1)
     else $error("%m: both ports write address %0d", $sampled(bist_en ? bist_a_address : a_address));
 
   // Quiet cycles around a BIST enable edge
-  bist_edge: assert property (@(posedge clk) disable iff (!armed)
+  bist_edge: assert property (@(posedge clk) disable iff (!standing)
     ((bist_en === 1'b1 && $past(bist_en) === 1'b0) || (bist_en === 1'b0 && $past(bist_en) === 1'b1))
     |-> ((a_en | b_en | bist_a_en | bist_b_en) === 1'b0 && $past(a_en | b_en | bist_a_en | bist_b_en) === 1'b0))
     else $error("%m: memory enabled in the cycle before or at a BIST enable edge");
 
-  bist_edge_after: assert property (@(posedge clk) disable iff (!armed)
+  bist_edge_after: assert property (@(posedge clk) disable iff (!standing)
     (($past(bist_en) === 1'b1 && $past(bist_en, 2) === 1'b0) || ($past(bist_en) === 1'b0 && $past(bist_en, 2) === 1'b1))
     |-> ((a_en | b_en | bist_a_en | bist_b_en) === 1'b0))
     else $error("%m: memory enabled in the cycle after a BIST enable edge");

@@ -8,6 +8,7 @@ module lzs_swap
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
   input  logic enable,
   input  logic [11:0] history_base,
 
@@ -503,6 +504,7 @@ module lzs_swap
   lzs_sram_2p_512x32 u_staging_even (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .a_en(stage_write),
     .a_write(1'b1),
     .a_address(stage_address),
@@ -527,6 +529,7 @@ module lzs_swap
   lzs_sram_2p_512x32 u_staging_odd (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .a_en(stage_write),
     .a_write(1'b1),
     .a_address(stage_address),

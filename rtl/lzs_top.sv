@@ -473,6 +473,7 @@ module lzs_top
   ) u_park (
     .clk(core_clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .initialize(init_request),
     .bist_active(bist_active),
     .lookup_tunnel(beat_tunnel),
@@ -552,6 +553,7 @@ module lzs_top
   lzs_tunnel_state u_tunnel_state (
     .clk(core_clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .initialize(init_request),
     .bist_active(bist_active),
     .sweeping(sweeping),
@@ -634,6 +636,7 @@ module lzs_top
   lzs_swap u_swap (
     .clk(core_clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .enable(enable),
     .history_base(history_base),
     .req_valid(req_valid),

@@ -10,6 +10,7 @@ module lzs_tunnel_state
 (
   input  logic                                 clk,
   input  logic                                 rst_n,
+  input  logic                                 scan_en,
   input  logic                                 initialize,
   input  logic                                 bist_active,
   output logic                                 sweeping,
@@ -518,6 +519,7 @@ module lzs_tunnel_state
   lzs_sram_1p_512x64 u_ram (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .en(ram_en & ~bist_active),
     .write(ram_write),
     .address(ram_address),

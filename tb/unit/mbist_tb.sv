@@ -65,6 +65,7 @@ module mbist_tb;
       lzs_sram_2p_256x32 u_ram (
         .clk(clk),
         .rst_n(rst_n),
+        .scan_en(1'b0),
         .a_en(1'b0),
         .a_write(1'b0),
         .a_address(8'd0),
@@ -89,6 +90,7 @@ module mbist_tb;
     lzs_sram_2p_512x16 u_heads (
       .clk(clk),
       .rst_n(rst_n),
+      .scan_en(1'b0),
       .a_en(1'b0),
       .a_write(1'b0),
       .a_address(9'd0),
@@ -176,6 +178,7 @@ module mbist_tb;
   lzs_sram_1p_512x64 u_state (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(1'b0),
     .en(state_en && !top_bist_active),
     .write(state_write),
     .address(state_address),
@@ -191,6 +194,7 @@ module mbist_tb;
   lzs_sram_1p_256x64 u_descriptors (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(1'b0),
     .en(1'b0),
     .write(1'b0),
     .address(8'd0),
@@ -207,6 +211,7 @@ module mbist_tb;
     lzs_sram_2p_512x32 u_ram (
       .clk(clk),
       .rst_n(rst_n),
+      .scan_en(1'b0),
       .a_en(1'b0),
       .a_write(1'b0),
       .a_address(9'd0),

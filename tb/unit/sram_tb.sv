@@ -1,9 +1,10 @@
-// SRAM wrapper checks: a clean access passes, and so does +before_reset; +conflict, +both_write, +edge,
-// +edge_after and +in_reset must end in an error
+// SRAM wrapper checks: a clean access passes, and so do +before_reset and +in_shift; +conflict, +both_write,
+// +edge, +edge_after, +in_reset and +after_shift must end in an error
 module sram_tb;
 
   logic        clk = 1'b0;
   logic        rst_n = 1'b1;
+  logic        scan_en = 1'b0;
   logic        a_en = 1'b0;
   logic        a_write = 1'b0;
   logic [7:0]  a_address = 8'd0;
@@ -26,6 +27,7 @@ module sram_tb;
   lzs_sram_2p_256x32 u_two_port (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .a_en(a_en),
     .a_write(a_write),
     .a_address(a_address),
@@ -50,6 +52,7 @@ module sram_tb;
   lzs_sram_1p_512x64 u_one_port (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .en(en),
     .write(write),
     .address(address),
@@ -159,6 +162,35 @@ module sram_tb;
       bist_en = 1'b1;
       @(negedge clk);
       a_en = 1'b0;
+    end
+
+
+    // A conflict and a BIST edge while scan shifts, then a conflict in the third cycle after it
+    if ($test$plusargs("in_shift") || $test$plusargs("after_shift")) begin
+      @(negedge clk);
+      scan_en = 1'b1;
+      a_en = 1'b1;
+      a_write = 1'b1;
+      b_en = 1'b1;
+      b_write = 1'b0;
+      en = 1'b1;
+      @(negedge clk);
+      bist_en = 1'b1;
+      @(negedge clk);
+      bist_en = 1'b0;
+      a_en = 1'b0;
+      b_en = 1'b0;
+      en = 1'b0;
+      @(negedge clk);
+      scan_en = 1'b0;
+      repeat (2) @(negedge clk);
+      if ($test$plusargs("after_shift")) begin
+        a_en = 1'b1;
+        b_en = 1'b1;
+        @(negedge clk);
+        a_en = 1'b0;
+        b_en = 1'b0;
+      end
     end
 
     repeat (2) @(negedge clk);
