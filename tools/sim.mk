@@ -29,6 +29,8 @@ unit-check: model-selftest
 	! $(SIM) -f tb/unit/sram.f --top sram_tb --threads $(THREADS) +edge_after > build/unit/sram_edge_after.log 2>&1
 	! $(SIM) -f tb/unit/sram.f --top sram_tb --threads $(THREADS) +in_reset > build/unit/sram_in_reset.log 2>&1
 	$(SIM) -f tb/unit/sram.f --top sram_tb --threads $(THREADS) +before_reset > build/unit/sram_before_reset.log 2>&1
+	$(SIM) -f tb/unit/sram.f --top sram_tb --threads $(THREADS) +in_shift > build/unit/sram_in_shift.log 2>&1
+	! $(SIM) -f tb/unit/sram.f --top sram_tb --threads $(THREADS) +after_shift > build/unit/sram_after_shift.log 2>&1
 	$(SIM) -f tb/unit/mbist.f --top mbist_tb --threads $(THREADS) > build/unit/mbist.log 2>&1
 	$(SIM) -f tb/unit/cells.f --top cells_tb --threads $(THREADS) > build/unit/cells.log 2>&1
 
