@@ -97,8 +97,8 @@ clean:
 	rm -rf build/lzs_part build/lzs_top build/signoff build/signoff-ci build/engine-check build/handoff
 
 # Hand-off views of each routed level under build/handoff: GDS, abstract LEF, Liberty and SPEF of
-# each corner, the scan-inserted netlist with its chain definitions, and the SDC of every mode,
-# resolved so that it stands alone. Logs and the nominal extraction go to build/handoff/work.
+# each corner, the scan-inserted netlist with its chain definitions, and the SDC of every mode and
+# corner, resolved so that it stands alone. Logs and the nominal extraction go to build/handoff/work.
 HANDOFF ?= build/handoff
 HANDOFF_WORK = $(HANDOFF)/work
 HANDOFF_CORNERS := slow typ fast
@@ -111,8 +111,8 @@ views: handoff-part handoff-top
 # $(1) level, $(2) its final folder, $(3) more inputs of its chain definitions
 define handoff
 handoff-$(1:lzs_%=%): $(HANDOFF)/$(1)/$(1).gds $(HANDOFF)/$(1)/$(1).lef $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1).chains.json \
-  $(foreach mode,$(MODES),$(HANDOFF)/$(1)/$(1).$(mode).sdc) \
-  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).spef $(HANDOFF)/$(1)/$(1)_$(corner).lib)
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).spef $(HANDOFF)/$(1)/$(1)_$(corner).lib \
+    $(foreach mode,$(MODES),$(HANDOFF)/$(1)/$(1)_$(corner).$(mode).sdc))
 
 $(HANDOFF)/$(1)/$(1).gds: $(2)/$(1).gds
 	mkdir -p $$(@D)
@@ -124,7 +124,7 @@ $(HANDOFF)/$(1)/$(1).v: $(2)/$(1).v
 
 # Each chain's ports and length, its segments with their clocks in shift, and its flops and lockup
 # latches in shift order, checked against the hand-off netlist
-$(HANDOFF)/$(1)/$(1).chains.json: $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1).shift.sdc scripts/handoff_chains.tcl $(3)
+$(HANDOFF)/$(1)/$(1).chains.json: $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1)_slow.shift.sdc scripts/handoff_chains.tcl $(3)
 	mkdir -p $(HANDOFF_WORK)/$(1)
 	HANDOFF_LEVEL=$(1) HANDOFF_DIR=$(HANDOFF)/$(1) HANDOFF_PART_DIR=$(HANDOFF)/lzs_part HANDOFF_CHAINS=$$@ \
 	  HANDOFF_PART_CHAINS=$(PART_CHAINS) HANDOFF_TOP_CHAINS=$(TOP_CHAINS) \
@@ -132,13 +132,16 @@ $(HANDOFF)/$(1)/$(1).chains.json: $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1).sh
 	  || { rm -f $$@; tail -5 $(HANDOFF_WORK)/$(1)/chains.log; exit 1; }
 	tail -1 $(HANDOFF_WORK)/$(1)/chains.log
 
-# The project's constraints of the mode, resolved on the routed layout in the open tool
-$(HANDOFF)/$(1)/$(1).%.sdc: constraints/$(1).%.sdc scripts/handoff_sdc.tcl $(2)/$(1).def $(HANDOFF)/$(1)/$(1)_slow.spef
-	mkdir -p $(HANDOFF_WORK)/$(1)
-	HANDOFF_LEVEL=$(1) HANDOFF_MODE=$$* HANDOFF_SDC=$$@ HANDOFF_VIEWS=$(HANDOFF)/$(1) HANDOFF_DEF=$(2)/$(1).def \
-	  HANDOFF_PART_VIEWS=$(PART_VIEWS) HANDOFF_THREADS=$(THREADS) \
-	  openroad -no_init -exit scripts/handoff_sdc.tcl > $(HANDOFF_WORK)/$(1)/sdc_$$*.log 2>&1 \
-	  || { rm -f $$@; tail -5 $(HANDOFF_WORK)/$(1)/sdc_$$*.log; exit 1; }
+# The project's constraints of the mode, resolved on the routed layout in the open tool, one file a
+# corner, because the sign-off refers the port budgets to another register at each corner
+$(HANDOFF)/$(1)/$(1)_slow.%.sdc: constraints/$(1).%.sdc scripts/handoff_sdc.tcl $(2)/$(1).def $(HANDOFF)/$(1)/$(1)_slow.spef
+	$$(call handoff_sdc,$(1),$(2),slow)
+
+$(HANDOFF)/$(1)/$(1)_typ.%.sdc: constraints/$(1).%.sdc scripts/handoff_sdc.tcl $(2)/$(1).def $(HANDOFF)/$(1)/$(1)_typ.spef
+	$$(call handoff_sdc,$(1),$(2),typ)
+
+$(HANDOFF)/$(1)/$(1)_fast.%.sdc: constraints/$(1).%.sdc scripts/handoff_sdc.tcl $(2)/$(1).def $(HANDOFF)/$(1)/$(1)_fast.spef
+	$$(call handoff_sdc,$(1),$(2),fast)
 
 # Parasitics at nominal RC, extracted from the DEF in the open tool as the sign-off extracts them.
 # The router's own extraction of the partition gave 6% more capacitance per net and a fifth of the
@@ -159,6 +162,15 @@ $(HANDOFF)/$(1)/$(1)_typ.spef $(HANDOFF)/$(1)/$(1)_typ.lib &: $(2)/$(1).odb $(HA
 
 $(HANDOFF)/$(1)/$(1)_fast.spef $(HANDOFF)/$(1)/$(1)_fast.lib &: $(2)/$(1).odb $(HANDOFF_WORK)/$(1)/$(1)_nominal.spef flow/handoff.tcl flow/common.tcl
 	$$(call handoff_corner,$(1),$(2),fast)
+endef
+
+# $(1) level, $(2) its final folder, $(3) corner; the mode is the stem
+define handoff_sdc
+	mkdir -p $(HANDOFF_WORK)/$(1)
+	HANDOFF_LEVEL=$(1) HANDOFF_MODE=$* HANDOFF_CORNER=$(3) HANDOFF_SDC=$@ HANDOFF_VIEWS=$(HANDOFF)/$(1) \
+	  HANDOFF_DEF=$(2)/$(1).def HANDOFF_PART_VIEWS=$(PART_VIEWS) HANDOFF_THREADS=$(THREADS) \
+	  openroad -no_init -exit scripts/handoff_sdc.tcl > $(HANDOFF_WORK)/$(1)/sdc_$(3)_$*.log 2>&1 \
+	  || { rm -f $@; tail -5 $(HANDOFF_WORK)/$(1)/sdc_$(3)_$*.log; exit 1; }
 endef
 
 # $(1) level, $(2) its final folder, $(3) corner

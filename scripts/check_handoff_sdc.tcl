@@ -5,7 +5,7 @@ set corner $::env(HANDOFF_CORNER)
 set views $::env(HANDOFF_DIR)
 set netlist [expr {[info exists ::env(HANDOFF_NETLIST)] ? $::env(HANDOFF_NETLIST) : "$views/$level.v"}]
 set spef [expr {[info exists ::env(HANDOFF_SPEF)] ? $::env(HANDOFF_SPEF) : "$views/${level}_$corner.spef"}]
-set sdc [expr {[info exists ::env(HANDOFF_SDC)] ? $::env(HANDOFF_SDC) : "$views/$level.$mode.sdc"}]
+set sdc [expr {[info exists ::env(HANDOFF_SDC)] ? $::env(HANDOFF_SDC) : "$views/${level}_$corner.$mode.sdc"}]
 set label "handoff timing $level/$mode/$corner"
 set_thread_count $::env(HANDOFF_THREADS)
 

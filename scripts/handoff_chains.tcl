@@ -50,7 +50,7 @@ read_verilog $views/$level.v
 if {[catch {link_design -no_black_boxes $level} linked] || !$linked} {
   fail "$views/$level.v does not link"
 }
-read_sdc $views/$level.shift.sdc
+read_sdc $views/${level}_slow.shift.sdc
 
 # The one clock at a cell's clock pin, and the edge on which it shifts
 proc clock_of {cell} {

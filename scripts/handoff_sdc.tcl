@@ -1,25 +1,31 @@
-# Hand-off SDC of one level and mode: the project's constraints, resolved on the routed layout
+# Hand-off SDC of one level, mode and corner: the project's constraints, resolved on the routed layout
 
 set level $::env(HANDOFF_LEVEL)
 set mode $::env(HANDOFF_MODE)
+set corner $::env(HANDOFF_CORNER)
 set source_sdc constraints/$level.$mode.sdc
 set target $::env(HANDOFF_SDC)
 set views $::env(HANDOFF_VIEWS)
 set_thread_count $::env(HANDOFF_THREADS)
 
 proc fail {text} {
-  puts "FAIL handoff sdc $::level/$::mode: $text"
+  puts "FAIL handoff sdc $::level/$::mode/$::corner: $text"
   exit 1
 }
 
-# Layout at the slow corner
+# Layout at one corner
 # This runs in the open tool on the DEF, as the sign-off reads its constraints. There the port
 # budgets count from the register clock pin nearest the clock's mean arrival in a session of one
-# corner. The router's session picks another pin for the same mean, 0.03 ns earlier in the
-# partition. The file can name one pin for each port delay, since the timer keeps one reference
-# pin per port and clock whether the delay is -max or -min, so it names the slow corner's.
+# corner, and that pin differs between corners. The router's session picks another pin for the same
+# mean, 0.03 ns earlier in the partition. So each corner gets its own file, resolved with only that
+# corner's Liberty and parasitics loaded.
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+array set cell_corner {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
+array set sram_corner {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C}
+if {![info exists cell_corner($corner)]} {
+  fail "no corner $corner"
+}
 array set level_srams {
   lzs_part {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_512x16_c2_bm_bist}
   lzs_top {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist}
@@ -38,14 +44,14 @@ if {$level eq "lzs_top"} {
 }
 read_def $::env(HANDOFF_DEF)
 
-read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty $platform/lib/sg13g2_stdcell_$cell_corner($corner).lib
 foreach sram $level_srams($level) {
-  read_liberty $kit/sg13g2_sram/lib/${sram}_slow_1p08V_125C.lib
+  read_liberty $kit/sg13g2_sram/lib/${sram}_$sram_corner($corner).lib
 }
 if {$level eq "lzs_top"} {
-  read_liberty $::env(HANDOFF_PART_VIEWS)/lzs_part_slow.lib
+  read_liberty $::env(HANDOFF_PART_VIEWS)/lzs_part_$corner.lib
 }
-read_spef $views/${level}_slow.spef
+read_spef $views/${level}_$corner.spef
 set ::clock_tree_built 1
 
 # Recording
@@ -205,9 +211,10 @@ if {$chunk ne ""} {
 }
 
 set header [list $title \
-  "# Hand-off copy, resolved on the routed layout by scripts/handoff_sdc.tcl from $source_sdc." \
-  "# Port delays count from the clock's arrival at the named register clock pin, the one nearest the" \
-  "# clock's mean arrival at the slow corner."]
+  "# Hand-off copy for the $corner corner, resolved on the routed layout by scripts/handoff_sdc.tcl" \
+  "# from $source_sdc. Port delays count from the clock's arrival at the named" \
+  "# register clock pin, the one nearest the clock's mean arrival at this corner, so the file goes" \
+  "# with the ${level}_$corner Liberty and SPEF."]
 
 # Header and body
 set output [open $target w]
@@ -215,4 +222,4 @@ foreach line [concat $header $written] {
   puts $output $line
 }
 close $output
-puts "handoff sdc $level/$mode: [llength $written] lines in $target"
+puts "handoff sdc $level/$mode/$corner: [llength $written] lines in $target"
