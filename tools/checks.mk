@@ -264,15 +264,17 @@ check-swap-time-bad:
 	$(call checks_sim_bad,swap_time_bad,$(SWAP_TIME) +swaps=2 +latency=64)
 
 # Hand-off views read as an integrator reads them. Each mode and corner gets a fresh router session
-# with the level's hand-off netlist, Liberty and SPEF and the mode's hand-off SDC, and nothing else.
-# It fails on a constraint that matches nothing or does nothing, on anything check_setup finds
-# (unconstrained endpoints, unclocked registers, ports without delays, loops), and on worst setup or
-# hold more than the tolerance away from the level's own sign-off run, which must have judged the
-# same DEF and constraints. The figures must agree within 10 ps, which leaves room for the two
-# timers and for the reference pins at the fast corner: the sign-off refers each port budget to the
-# register clock pin nearest the clock's mean arrival at each corner, and the file names the slow
-# corner's. Setup at the fast corner, which no limit comes near, gets 0.1 ns, about the spread of
-# the clock arrivals of registers near the mean.
+# with the level's hand-off netlist, Liberty and SPEF and the hand-off SDC of that mode and corner,
+# and nothing else. It fails on a constraint that matches nothing or does nothing, on anything
+# check_setup finds (unconstrained endpoints, unclocked registers, ports without delays, loops), and
+# on worst setup or hold more than the tolerance away from the level's own sign-off run, which must
+# have judged the same DEF and constraints. The figures must agree within 10 ps, which leaves room
+# for the two timers. Setup at the fast corner, which no limit comes near, gets 0.1 ns: laypnr takes
+# the early clock arrival at an output delay's reference pin, with reconvergence credit, where the
+# sign-off's timer takes the late one, so the partition's output paths read 0.060 ns less setup at
+# the fast corner at R08. At the top this reaches the slow corner too (axi_wdata[67] 0.158 ns less,
+# worst setup 0.072 ns less), which fails the top. The open timer (sta) on the same files gives the
+# sign-off's figures at both levels.
 # The abstract, the Liberty models and the netlist must agree on every pin and direction.
 HANDOFF_CHECK_MODES ?= func shift capture mbist
 HANDOFF_CHECK_CORNERS ?= slow fast
@@ -326,45 +328,51 @@ check-handoff-top: handoff-part handoff-top
 
 # Bad inputs of the hand-off checks, none of which needs a sign-off run: an SDC that names a port
 # the partition lacks, one without the budget of the partition's token outputs, and one whose core
-# clock is 0.1 ns faster than the constraints' own, each timed at one mode and corner and judged
-# against the good SDC's own figures; an abstract whose clock pin is an output; the top's chain
+# clock is 0.1 ns faster than the constraints' own, each timed in func at the slow corner, and the
+# slow corner's shift SDC timed at the fast corner, each judged against the good SDC's own figures
+# at the same mode and corner; an abstract whose clock pin is an output; the top's chain
 # definitions with chain 0 led into the lockup latch of chain 1; and a tap table whose first tap
 # lies outside the small grid of tests/cases/handoff_ir, on which the good table passes
 HANDOFF_BAD = $(CHECKS)/handoff_bad
 HANDOFF_IR_CASE = tests/cases/handoff_ir
 
-$(HANDOFF_BAD)/lzs_part.func.sdc: $(HANDOFF)/lzs_part/lzs_part.func.sdc
+$(HANDOFF_BAD)/lzs_part_slow.func.sdc: $(HANDOFF)/lzs_part/lzs_part_slow.func.sdc
 	mkdir -p $(@D)
 	sed '0,/\[get_ports {rst_n}\]/s//[get_ports {rst_n reset_n}]/' $< > $@
 	grep -q 'reset_n' $@
-	sed '/^set_output_delay .* -max 5.6 .*tok_data/d' $< > $(@D)/lzs_part.func.unconstrained.sdc
-	! cmp -s $< $(@D)/lzs_part.func.unconstrained.sdc
-	sed '0,/^create_clock -name clk -period 8.0 /s//create_clock -name clk -period 7.9 /' $< > $(@D)/lzs_part.func.faster.sdc
-	grep -q 'period 7.9' $(@D)/lzs_part.func.faster.sdc
+	sed '/^set_output_delay .* -max 5.6 .*tok_data/d' $< > $(@D)/lzs_part_slow.func.unconstrained.sdc
+	! cmp -s $< $(@D)/lzs_part_slow.func.unconstrained.sdc
+	sed '0,/^create_clock -name clk -period 8.0 /s//create_clock -name clk -period 7.9 /' $< > $(@D)/lzs_part_slow.func.faster.sdc
+	grep -q 'period 7.9' $(@D)/lzs_part_slow.func.faster.sdc
 	sed '/^  PIN clk$$/,/DIRECTION/ s/DIRECTION INPUT/DIRECTION OUTPUT/' $(HANDOFF)/lzs_part/lzs_part.lef > $(@D)/lzs_part.lef
 	! cmp -s $(HANDOFF)/lzs_part/lzs_part.lef $(@D)/lzs_part.lef
 
-# The good SDC's figures at the one mode and corner of the bad runs
-$(HANDOFF_BAD)/reference.txt: $(HANDOFF)/lzs_part/lzs_part.func.sdc scripts/check_handoff_sdc.tcl
+# The good SDCs' figures at the mode and corners of the bad runs
+$(HANDOFF_BAD)/reference.txt: $(HANDOFF)/lzs_part/lzs_part_slow.func.sdc $(HANDOFF)/lzs_part/lzs_part_fast.shift.sdc \
+  scripts/check_handoff_sdc.tcl
 	mkdir -p $(@D)
-	HANDOFF_LEVEL=lzs_part HANDOFF_MODE=func HANDOFF_CORNER=slow HANDOFF_DIR=$(HANDOFF)/lzs_part \
-	  HANDOFF_REPORTS=$(@D)/reference HANDOFF_THREADS=$(CHECKS_THREADS) \
-	  $(PNR) -exit scripts/check_handoff_sdc.tcl > $(@D)/reference.log 2>&1 || { tail -5 $(@D)/reference.log; exit 1; }
-	grep '^RESULT' $(@D)/reference.log > $@
+	for run in func_slow shift_fast; do \
+	  HANDOFF_LEVEL=lzs_part HANDOFF_MODE=$${run%_*} HANDOFF_CORNER=$${run#*_} HANDOFF_DIR=$(HANDOFF)/lzs_part \
+	    HANDOFF_REPORTS=$(@D)/reference HANDOFF_THREADS=$(CHECKS_THREADS) \
+	    $(PNR) -exit scripts/check_handoff_sdc.tcl > $(@D)/reference_$$run.log 2>&1 \
+	    || { tail -5 $(@D)/reference_$$run.log; exit 1; }; \
+	done
+	grep -h '^RESULT' $(@D)/reference_func_slow.log $(@D)/reference_shift_fast.log > $@
 
-# $(1) run name, $(2) what its failure must say, $(3) the bad SDC
+# $(1) run name, $(2) what its failure must say, $(3) the bad SDC, $(4) mode and $(5) corner of the run
 define handoff_timing_bad
-	@$(MAKE) --no-print-directory check-handoff-run HANDOFF_CHECK_MODES=func HANDOFF_CHECK_CORNERS=slow \
+	@$(MAKE) --no-print-directory check-handoff-run HANDOFF_CHECK_MODES=$(4) HANDOFF_CHECK_CORNERS=$(5) \
 	  HANDOFF_RUN=$(1) HANDOFF_RUN_SDC=$(3) HANDOFF_REFERENCE=$(HANDOFF_BAD)/reference.txt > $(HANDOFF_BAD)/$(1).txt 2>&1; status=$$?; \
 	grep -h '^FAIL' $(HANDOFF_BAD)/$(1).txt | head -3; \
 	if [ $$status -eq 0 ] || ! grep -q '^FAIL handoff timing lzs_part.*$(2)' $(HANDOFF_BAD)/$(1).txt; then \
 	  echo "FAIL check-handoff-bad: $(1) did not fail as it should, see $(HANDOFF_BAD)/$(1).txt"; exit 1; fi
 endef
 
-check-handoff-bad: $(HANDOFF_BAD)/lzs_part.func.sdc $(HANDOFF_BAD)/reference.txt
-	$(call handoff_timing_bad,name_unmatched,match nothing,$(HANDOFF_BAD)/lzs_part.func.sdc)
-	$(call handoff_timing_bad,budget_missing,check_setup,$(HANDOFF_BAD)/lzs_part.func.unconstrained.sdc)
-	$(call handoff_timing_bad,clock_faster,setup slack .* apart,$(HANDOFF_BAD)/lzs_part.func.faster.sdc)
+check-handoff-bad: $(HANDOFF_BAD)/lzs_part_slow.func.sdc $(HANDOFF_BAD)/reference.txt $(HANDOFF)/lzs_top/lzs_top_slow.shift.sdc
+	$(call handoff_timing_bad,name_unmatched,match nothing,$(HANDOFF_BAD)/lzs_part_slow.func.sdc,func,slow)
+	$(call handoff_timing_bad,budget_missing,check_setup,$(HANDOFF_BAD)/lzs_part_slow.func.unconstrained.sdc,func,slow)
+	$(call handoff_timing_bad,clock_faster,setup slack .* apart,$(HANDOFF_BAD)/lzs_part_slow.func.faster.sdc,func,slow)
+	$(call handoff_timing_bad,corner_swapped,shift/fast hold slack .* apart,$(HANDOFF)/lzs_part/lzs_part_slow.shift.sdc,shift,fast)
 	$(call handoff_pins,lzs_part,$(HANDOFF_BAD)/lzs_part.lef) > $(HANDOFF_BAD)/pins.txt 2>&1; status=$$?; \
 	grep -h '^FAIL' $(HANDOFF_BAD)/pins.txt; \
 	if [ $$status -eq 0 ] || ! grep -q 'gives clk as output' $(HANDOFF_BAD)/pins.txt; then \
@@ -385,11 +393,11 @@ check-handoff-bad: $(HANDOFF_BAD)/lzs_part.func.sdc $(HANDOFF_BAD)/reference.txt
 	  --out $(HANDOFF_BAD)/taps.txt > $(HANDOFF_BAD)/taps.log 2>&1; status=$$?; grep -h '^FAIL' $(HANDOFF_BAD)/taps.log; \
 	if [ $$status -eq 0 ] || ! grep -q 'meets no wire' $(HANDOFF_BAD)/taps.log; then \
 	  echo "FAIL check-handoff-bad: the tap table passed a tap that lies off the grid"; exit 1; fi
-	@echo "PASS check-handoff-bad: the checks failed an unmatched name, a missing budget, a faster clock, a turned pin, a crossed chain and a tap off the grid"
+	@echo "PASS check-handoff-bad: the checks failed an unmatched name, a missing budget, a faster clock, the slow corner's SDC at the fast corner, a turned pin, a crossed chain and a tap off the grid"
 
 # One hand-off timing run of the partition on an SDC given by variable
 HANDOFF_RUN ?= run
-HANDOFF_RUN_SDC ?= $(HANDOFF)/lzs_part/lzs_part.func.sdc
+HANDOFF_RUN_SDC ?= $(HANDOFF)/lzs_part/lzs_part_slow.func.sdc
 .PHONY: check-handoff-run
 check-handoff-run:
 	$(call handoff_timing,lzs_part,$(HANDOFF_RUN),HANDOFF_SDC=$(HANDOFF_RUN_SDC))
