@@ -7,11 +7,22 @@ set netlist [expr {[info exists ::env(HANDOFF_NETLIST)] ? $::env(HANDOFF_NETLIST
 set spef [expr {[info exists ::env(HANDOFF_SPEF)] ? $::env(HANDOFF_SPEF) : "$views/${level}_$corner.spef"}]
 set sdc [expr {[info exists ::env(HANDOFF_SDC)] ? $::env(HANDOFF_SDC) : "$views/${level}_$corner.$mode.sdc"}]
 set label "handoff timing $level/$mode/$corner"
-set_thread_count $::env(HANDOFF_THREADS)
 
 proc fail {text} {
   puts "FAIL $::label: $text"
   exit 1
+}
+
+# The printed output of a command run at the top level
+proc output_of {command} {
+  sta::redirect_string_begin
+  set failed [catch {uplevel #0 $command} message]
+  set text [sta::redirect_string_end]
+  if {$failed} {
+    puts $text
+    fail "[join $command]: $message"
+  }
+  return $text
 }
 
 # Libraries of the corner: the cells as the sign-off reads them (the platform's copy), the kit's
@@ -49,10 +60,8 @@ if {[catch {read_verilog $netlist} message]} {
 if {[catch {link_design -no_black_boxes $level} linked] || !$linked} {
   fail "$netlist does not link from the Liberty files alone"
 }
-if {[catch {with_output_to_variable text {read_spef $spef}} message]} {
-  fail "cannot read $spef: $message"
-}
-set warnings [regexp -all -line {^\[(WARNING|ERROR)} $text]
+set text [output_of [list read_spef $spef]]
+set warnings [regexp -all -line {^(Warning|Error)\M} $text]
 if {$warnings} {
   puts $text
   fail "$warnings warnings on the parasitics"
@@ -60,10 +69,8 @@ if {$warnings} {
 
 # Constraints, with nothing else loaded. A warning here is a name that matches nothing or a
 # command that does nothing.
-if {[catch {with_output_to_variable text {read_sdc $sdc}} message]} {
-  fail "cannot read $sdc: $message"
-}
-set warnings [regexp -all -line {^\[(WARNING|ERROR)} $text]
+set text [output_of [list read_sdc $sdc]]
+set warnings [regexp -all -line {^(Warning|Error)\M} $text]
 if {$warnings} {
   puts $text
   fail "$warnings constraints in $sdc match nothing or do nothing"
@@ -71,7 +78,7 @@ if {$warnings} {
 
 # Unconstrained endpoints, unclocked registers, ports without delays, loops. An input port that
 # drives nothing (axi_rlast at the top) is an endpoint that no constraint can reach, and is noted.
-with_output_to_variable text {check_setup -verbose}
+set text [output_of {check_setup -verbose}]
 set problems {}
 set unread {}
 foreach line [split $text "\n"] {
@@ -100,6 +107,28 @@ if {[llength $problems]} {
 }
 if {[llength $unread]} {
   puts "note: input ports that drive nothing, unconstrained: [join $unread {, }]"
+}
+
+# Ports timed on one side only. check_setup takes a port with either half of its delay as
+# constrained, so a port with a hold check and no setup check fails here. A port whose hold is cut
+# (the asynchronous resets) keeps only its setup bound, and is noted.
+set hold_only {}
+set setup_only {}
+foreach port [get_ports *] {
+  set setup_timed [expr {[get_property $port slack_max] < 1e20}]
+  set hold_timed [expr {[get_property $port slack_min] < 1e20}]
+  if {$hold_timed && !$setup_timed} {
+    lappend hold_only [get_full_name $port]
+  } elseif {$setup_timed && !$hold_timed} {
+    lappend setup_only [get_full_name $port]
+  }
+}
+if {[llength $hold_only]} {
+  set first [lrange [lsort -dictionary $hold_only] 0 4]
+  fail "[llength $hold_only] ports timed for hold and not for setup, such as [join $first {, }]"
+}
+if {[llength $setup_only]} {
+  puts "note: ports timed for setup and not for hold: [join [lsort -dictionary $setup_only] {, }]"
 }
 
 # Worst slack, as the sign-off figures give it

@@ -25,9 +25,7 @@ def main():
     parser.add_argument("--constraints", nargs="+", default=[], help="the constraints the views were resolved from")
     parser.add_argument("--modes", nargs="+", required=True)
     parser.add_argument("--corners", nargs="+", required=True)
-    parser.add_argument("--tolerance-ns", type=float, required=True, help="for every figure but setup at fast")
-    parser.add_argument("--fast-setup-tolerance-ns", type=float, required=True,
-                        help="for setup at the fast corner, where the sign-off takes other reference pins")
+    parser.add_argument("--tolerance-ns", type=float, required=True)
     args = parser.parse_args()
 
     label = f"handoff timing {args.level}"
@@ -81,24 +79,21 @@ def main():
                     problems.append(f"the reference has no figure {key}")
                     continue
                 difference = result[check] - figures[key]
-                bound = args.fast_setup_tolerance_ns if (check, corner) == ("setup", "fast") else args.tolerance_ns
                 rows.append((mode, corner, check, figures[key], result[check], difference))
-                if abs(difference) > bound:
+                if abs(difference) > args.tolerance_ns:
                     problems.append(f"{mode}/{corner} {check} slack {result[check]:.3f} ns against {figures[key]:.3f} "
                                     f"{where}, {difference:+.3f} ns apart")
 
-    print(f"{'mode':8} {'corner':6} {'check':5} {'reference ns':>12} {'hand-off ns':>11} {'difference':>10}")
+    print(f"{'mode':8} {'corner':6} {'check':5} {'reference ns':>12} {'hand-off ns':>12} {'difference':>10}")
     for mode, corner, check, signoff, handoff, difference in rows:
-        print(f"{mode:8} {corner:6} {check:5} {signoff:12.3f} {handoff:11.3f} {difference:+10.3f}")
+        print(f"{mode:8} {corner:6} {check:5} {signoff:12.6f} {handoff:12.6f} {difference:+10.6f}")
     if problems:
         for problem in problems:
             print(f"FAIL {label}: {problem}")
         return 1
-    fast_setup = [abs(row[5]) for row in rows if (row[2], row[1]) == ("setup", "fast")]
-    others = [abs(row[5]) for row in rows if (row[2], row[1]) != ("setup", "fast")]
-    print(f"PASS {label}: {len(rows)} figures agree with those {where}, setup at fast within "
-          f"{args.fast_setup_tolerance_ns:.3f} ns (largest {max(fast_setup, default=0):.3f}), the others within "
-          f"{args.tolerance_ns:.3f} ns (largest {max(others, default=0):.3f})")
+    largest = max((abs(row[5]) for row in rows), default=0)
+    print(f"PASS {label}: {len(rows)} figures agree with those {where} within {args.tolerance_ns:.3f} ns "
+          f"(largest {largest:.6f})")
     return 0
 
 
