@@ -263,24 +263,22 @@ check-swap-time:
 check-swap-time-bad:
 	$(call checks_sim_bad,swap_time_bad,$(SWAP_TIME) +swaps=2 +latency=64)
 
-# Hand-off views read as an integrator reads them. Each mode and corner gets a fresh router session
-# with the level's hand-off netlist, Liberty and SPEF and the hand-off SDC of that mode and corner,
-# and nothing else. It fails on a constraint that matches nothing or does nothing, on anything
-# check_setup finds (unconstrained endpoints, unclocked registers, ports without delays, loops), and
-# on worst setup or hold more than the tolerance away from the level's own sign-off run, which must
-# have judged the same DEF and constraints. The figures must agree within 10 ps, which leaves room
-# for the two timers. Setup at the fast corner, which no limit comes near, gets 0.1 ns: laypnr takes
-# the early clock arrival at an output delay's reference pin, with reconvergence credit, where the
-# sign-off's timer takes the late one, so the partition's output paths read 0.060 ns less setup at
-# the fast corner at R08. At the top this reaches the slow corner too (axi_wdata[67] 0.158 ns less,
-# worst setup 0.072 ns less), which fails the top. The open timer (sta) on the same files gives the
-# sign-off's figures at both levels.
+# Hand-off views read as an integrator reads them. Each mode and corner gets a fresh session of
+# OpenSTA's own sta, the sign-off's timer, with the level's hand-off netlist, Liberty and SPEF and the
+# hand-off SDC of that mode and corner, and nothing else. laypnr is not used here because it takes the
+# early clock arrival at an output delay's reference pin, with reconvergence credit, where the
+# sign-off takes the late one: on the R08 views it read the partition's worst setup at the fast
+# corner 0.060 ns low and the top's at the slow corner 0.072 ns low, while sta gave the sign-off's
+# figures. The check fails on a constraint that matches nothing or does nothing, on anything
+# check_setup finds (unconstrained endpoints, unclocked registers, ports without delays, loops), on a
+# port timed for hold and not for setup, and on worst setup or hold more than 10 ps away from the
+# level's own sign-off run, which must have judged the same DEF and constraints.
 # The abstract, the Liberty models and the netlist must agree on every pin and direction.
 HANDOFF_CHECK_MODES ?= func shift capture mbist
-HANDOFF_CHECK_CORNERS ?= slow fast
+HANDOFF_CHECK_CORNERS ?= slow typ fast
 HANDOFF_SIGNOFF ?= $(SIGNOFF_RUNS)
 HANDOFF_TOLERANCE ?= 0.010
-HANDOFF_FAST_SETUP_TOLERANCE ?= 0.100
+HANDOFF_TIMER = sta -no_init -no_splash -threads $(CHECKS_THREADS) -exit
 # The top is timed with the partition's hand-off model; HANDOFF_PART_MODEL=build/lzs_part/views
 # times it with the views that the top was built and signed off on
 HANDOFF_PART_MODEL ?= $(HANDOFF)/lzs_part
@@ -293,8 +291,8 @@ define handoff_timing
 	  for corner in $(HANDOFF_CHECK_CORNERS); do \
 	    log=$(HANDOFF_REPORTS)/$(2)/$${mode}_$$corner.log; \
 	    HANDOFF_LEVEL=$(1) HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF)/$(1) \
-	      HANDOFF_PART_DIR=$(HANDOFF_PART_MODEL) HANDOFF_REPORTS=$(HANDOFF_REPORTS)/$(2) HANDOFF_THREADS=$(CHECKS_THREADS) $(3) \
-	      $(PNR) -exit scripts/check_handoff_sdc.tcl > $$log 2>&1; status=$$?; \
+	      HANDOFF_PART_DIR=$(HANDOFF_PART_MODEL) HANDOFF_REPORTS=$(HANDOFF_REPORTS)/$(2) $(3) \
+	      $(HANDOFF_TIMER) scripts/check_handoff_sdc.tcl > $$log 2>&1; status=$$?; \
 	    grep -h -e '^FAIL' -e '^note' $$log; \
 	    if [ $$status -ne 0 ] || ! grep -q '^RESULT' $$log; then \
 	      echo "FAIL handoff timing $(1)/$$mode/$$corner: exit $$status, see $$log"; failed=1; fi; \
@@ -305,7 +303,6 @@ define handoff_timing
 	  $(if $(HANDOFF_REFERENCE),--reference $(HANDOFF_REFERENCE),--report $(HANDOFF_SIGNOFF)/$(1)/report.json \
 	  --layout $(BUILD)/$(1)/final/$(1).def --constraints $(foreach mode,$(HANDOFF_CHECK_MODES),constraints/$(1).$(mode).sdc)) \
 	  --modes $(HANDOFF_CHECK_MODES) --corners $(HANDOFF_CHECK_CORNERS) --tolerance-ns $(HANDOFF_TOLERANCE) \
-	  --fast-setup-tolerance-ns $(HANDOFF_FAST_SETUP_TOLERANCE) \
 	  > $(HANDOFF_REPORTS)/$(2)/figures.txt; status=$$?; cat $(HANDOFF_REPORTS)/$(2)/figures.txt; \
 	[ $$status -eq 0 ] && [ $$failed -eq 0 ]
 endef
@@ -327,7 +324,7 @@ check-handoff-top: handoff-part handoff-top
 	$(call handoff_timing,lzs_top,lzs_top)
 
 # Bad inputs of the hand-off checks, none of which needs a sign-off run: an SDC that names a port
-# the partition lacks, one without the budget of the partition's token outputs, and one whose core
+# the partition lacks, one without the setup half of the core outputs' budget, and one whose core
 # clock is 0.1 ns faster than the constraints' own, each timed in func at the slow corner, and the
 # slow corner's shift SDC timed at the fast corner, each judged against the good SDC's own figures
 # at the same mode and corner; an abstract whose clock pin is an output; the top's chain
@@ -353,8 +350,7 @@ $(HANDOFF_BAD)/reference.txt: $(HANDOFF)/lzs_part/lzs_part_slow.func.sdc $(HANDO
 	mkdir -p $(@D)
 	for run in func_slow shift_fast; do \
 	  HANDOFF_LEVEL=lzs_part HANDOFF_MODE=$${run%_*} HANDOFF_CORNER=$${run#*_} HANDOFF_DIR=$(HANDOFF)/lzs_part \
-	    HANDOFF_REPORTS=$(@D)/reference HANDOFF_THREADS=$(CHECKS_THREADS) \
-	    $(PNR) -exit scripts/check_handoff_sdc.tcl > $(@D)/reference_$$run.log 2>&1 \
+	    HANDOFF_REPORTS=$(@D)/reference $(HANDOFF_TIMER) scripts/check_handoff_sdc.tcl > $(@D)/reference_$$run.log 2>&1 \
 	    || { tail -5 $(@D)/reference_$$run.log; exit 1; }; \
 	done
 	grep -h '^RESULT' $(@D)/reference_func_slow.log $(@D)/reference_shift_fast.log > $@
@@ -370,7 +366,7 @@ endef
 
 check-handoff-bad: $(HANDOFF_BAD)/lzs_part_slow.func.sdc $(HANDOFF_BAD)/reference.txt $(HANDOFF)/lzs_top/lzs_top_slow.shift.sdc
 	$(call handoff_timing_bad,name_unmatched,match nothing,$(HANDOFF_BAD)/lzs_part_slow.func.sdc,func,slow)
-	$(call handoff_timing_bad,budget_missing,check_setup,$(HANDOFF_BAD)/lzs_part_slow.func.unconstrained.sdc,func,slow)
+	$(call handoff_timing_bad,budget_missing,timed for hold and not for setup,$(HANDOFF_BAD)/lzs_part_slow.func.unconstrained.sdc,func,slow)
 	$(call handoff_timing_bad,clock_faster,setup slack .* apart,$(HANDOFF_BAD)/lzs_part_slow.func.faster.sdc,func,slow)
 	$(call handoff_timing_bad,corner_swapped,shift/fast hold slack .* apart,$(HANDOFF)/lzs_part/lzs_part_slow.shift.sdc,shift,fast)
 	$(call handoff_pins,lzs_part,$(HANDOFF_BAD)/lzs_part.lef) > $(HANDOFF_BAD)/pins.txt 2>&1; status=$$?; \
