@@ -361,8 +361,8 @@ items in ``signoff/pending``), and figures that rest on the SRAMs' data sheet al
      - scan-inserted netlist
    * - ``LEVEL.chains.json``
      - scan chain definitions
-   * - ``LEVEL.MODE.sdc``
-     - constraints of ``func``, ``shift``, ``capture`` and ``mbist``, standing alone
+   * - ``LEVEL_CORNER.MODE.sdc``
+     - constraints of ``func``, ``shift``, ``capture`` and ``mbist`` at each corner, standing alone
    * - ``ir_func/``, ``ir_shift/``
      - static IR drop of each rail and the table of supply taps (``make handoff-ir``, after the sign-off runs)
 
@@ -370,9 +370,15 @@ The SDC files need nothing but the netlist and the timing views. Our constraints
 the clock's mean arrival at the registers, which a helper of the sign-off installation finds on the built tree.
 The hand-off copy is resolved on the routed layout by ``scripts/handoff_sdc.tcl``, which keeps the comments and
 order of the constraints and writes every delay as a number against a named register clock pin, the one
-nearest the clock's mean arrival at the slow corner. For example, the top's functional SDC gives the job inputs
-``set_input_delay -clock clk -reference_pin [get_pins {u_swap.bist_a_rdata[20]$_DFF_P_/CLK}] -max 3.2``. The
-sign-off picks that pin again at the fast corner, so port paths there can differ from its figures by a few ps.
+nearest the clock's mean arrival. The sign-off times one corner at a time and picks that pin afresh at each,
+and the pin changes with the corner because the branches of the tree do not all scale alike. So every corner
+gets its own SDC, resolved with only that corner's Liberty and parasitics loaded, and it must be read with the
+Liberty and SPEF of the same corner. Apart from the header, the three files of a mode differ only in their
+reference pins. For example, the partition's functional SDC counts the job inputs from
+``swap_write_data_q[51]$_DFF_PP0_/CLK`` at the slow corner and from
+``g_engine[0].u_engine.u_input.g_entry[1].entry[52]$_DFF_P_/CLK`` at the fast corner. Read at the fast
+corner, the slow corner's file gives the partition 0.013 to 0.017 ns less hold than the sign-off (run R08),
+because its worst hold there is a port path.
 
 The chain definitions list, for each chain, its ``scan_in`` and ``scan_out`` ports, its length in flops and its
 segments in shift order. Each segment gives its clock in shift mode, the edge it shifts on and its cells, so a
@@ -401,49 +407,40 @@ fed over every supply pin of its abstract.
 Checks of the views
 ~~~~~~~~~~~~~~~~~~~
 
-``make check-handoff`` reads the views as an integrator would, and ``make signoff`` runs it. For each mode at the
-slow and fast corners, a fresh session reads the level's hand-off netlist, Liberty and SPEF and the mode's
-hand-off SDC, with nothing of the sign-off installation. It fails on a constraint that matches nothing, on
-anything that ``check_setup`` reports, and on worst slack away from the level's own sign-off run. Every figure
-must agree within 10 ps, except setup at the fast corner, which gets 0.1 ns because the sign-off refers its port
-budgets to other registers there and no limit comes near it. The abstract, the three Liberty models and the
-netlist must agree on every pin and direction. ``make check-handoff-bad`` shows each check failing on a bad input.
+``make check-handoff`` reads the views as an integrator would, and ``make signoff`` runs it. For each mode at
+each of the three corners, a fresh session of the open timer that the sign-off uses reads the level's hand-off
+netlist, Liberty and SPEF and the hand-off SDC of that mode and corner, with nothing of the sign-off
+installation. It fails on a constraint that matches nothing, on anything that ``check_setup`` reports, on a
+port that is timed for hold and not for setup, and on worst setup or hold more than 10 ps away from the
+level's own sign-off run. The abstract, the three Liberty models and the netlist must agree on every pin and
+direction. ``make check-handoff-bad`` shows each check failing on a bad input, among them the slow corner's
+shift SDC read at the fast corner, which gives the partition 0.016 ns less hold than the fast corner's own.
 
-.. list-table:: Hand-off checks on the R06 layout: largest difference from the R06 sign-off runs, in ns
+.. list-table:: Hand-off checks on the R08 layout: largest difference from the R08 sign-off runs over the four modes, in ns
    :header-rows: 1
 
    * - level
-     - setup, slow
-     - hold, slow
-     - setup, fast
-     - hold, fast
+     - slow
+     - typical
+     - fast
      - pins
    * - ``lzs_part``
-     - 0.001
-     - 0.000
-     - 0.056
-     - 0.000
+     - 0.000000
+     - 0.000001
+     - 0.000001
      - 640 agree
    * - ``lzs_top``
-     - 0.372 (fails)
-     - 0.076 (fails)
-     - 0.007
-     - 0.014 (fails)
-     - 686 agree
-   * - ``lzs_top`` on the partition views
-     - 0.002
-     - 0.000
-     - 0.006
-     - 0.006
+     - 0.000000
+     - 0.000001
+     - 0.000001
      - 686 agree
 
-The top is timed with the partition's hand-off model, which comes from the same extraction as the sign-off's. The
-partition views that the top was built and signed off on come from the router's own extraction, whose
-output arcs are shorter by up to 0.35 ns. So the top's hand-off figures fall short of its sign-off by 0.118 ns of
-setup in ``func`` and ``mbist``, 0.372 ns in ``shift`` (through the partitions' scan outputs), 0.076 ns of hold
-at the slow corner in ``capture`` and 12 to 14 ps of hold at the fast corner. With the partition views in place
-of the hand-off model (``HANDOFF_PART_MODEL=build/lzs_part/views``) the top's figures agree within 6 ps. One input
-of the top, ``axi_rlast``, drives nothing and is noted as an unconstrained endpoint.
+Both levels thus read every figure within 0.000001 ns of the sign-off's, with the top timed on the
+partition's hand-off model. Only ``rst_n`` and ``ring_rst_n`` are timed for setup and not for hold,
+because their hold is cut. Note that a timer which counts an output delay from the early clock arrival at
+its reference pin reads less setup on the port paths than the sign-off. The router's own timer does so, and
+read 0.060 ns less at the partition's fast corner and 0.072 ns less at the top's slow corner (on
+``axi_wdata[67]``, 0.158 ns less than the sign-off's 0.637 ns).
 
 What was checked
 ----------------
@@ -499,9 +496,7 @@ with +0.384 ns of setup and +0.048 ns of hold on register paths (run R08).
 Not run or not covered at run R08:
 
 - The top has no whole sign-off run on its antenna-fixed routing, and none that judged a passing partition run.
-- The hand-off timing of the partition reads fast-corner hold up to 0.017 ns below its sign-off figure, because
-  the hand-off SDC refers every port budget to the slow corner's reference pin. The top's hand-off timing was
-  not rerun at R08.
+- The hand-off views of the top come from the clean rebuild and were not rebuilt after the antenna fix.
 - Metal density, fill, electromigration, the drop with the VDD feeds on TopMetal1 straps, and the timing of
   ``scan_en`` and ``scan_mode`` changes were not checked.
 - The swap time meets its 300 cycles with no margin.

@@ -36,5 +36,6 @@ R07-hold.rst (hold repaired at the fast corner in every mode, both levels rebuil
 gate-level-and-mutants.rst (the top's gate-level runs and the partition's mutant score, on R06's layouts),
 R07-drc.rst (the top's DRC markers and the time of its DRC check, on R06's layout),
 R08-closure-signoff.rst (both levels rebuilt from a clean checkout and signed off; the partition passes),
-R08-antenna.rst (two nets into partition pins that the router's antenna check passed and sign-off failed).
+R08-antenna.rst (two nets into partition pins that the router's antenna check passed and sign-off failed),
+R08-handoff-sdc.rst (the hand-off SDC written per corner, and the hand-off timing check in the sign-off's timer).
 The sign-off command's recorded figures are in signoff.csv, written by its ``--record`` runs.
