@@ -338,8 +338,9 @@ Hand-off views
 --------------
 
 ``make views`` builds both routed levels and collects their views under ``build/handoff``, one folder per
-level. Logs and the nominal extraction go to ``build/handoff/work``. Neither level has signed off (see the open
-items in ``signoff/pending``), and figures that rest on the SRAMs' data sheet alone are estimates.
+level. Logs and the nominal extraction go to ``build/handoff/work``. The partition signed off at run R08 and the
+top has not (see the open items in ``signoff/pending``), and figures that rest on the SRAMs' data sheet alone
+are estimates.
 
 .. list-table::
    :header-rows: 1
