@@ -24,7 +24,9 @@ finding or a failing test, given in its commit message. The last changes before 
 the shift runs of the gate-level simulation and the top's shift-power run failed on them. Coverage runs with the
 bench in `make ci` from the freeze on. After the freeze the SRAM wrappers gained a reset input that only their
 assertions read (commit 5abea9f), because the top's gate-level runs failed on those assertions from a random
-start. The synthesized netlists did not change.
+start. They also gained the scan enable, again read only by their assertions, so that their checks stand down
+while scan shifts and for two cycles after (commit 9120c66), because the top's gate-level shift run from the
+all-ones start failed on a port check at R08. The synthesized netlists did not change either time.
 
 One RTL change has landed since the freeze. The output merger's slot pointers became packed vectors (commit
 685478c), because the sign-off RTL check paired them with the wrong engine's registers. Both synthesized
