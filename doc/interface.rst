@@ -1096,7 +1096,10 @@ its own controller and to all four partitions in one cycle, holds the enable low
 done, and clears STATUS[4]. Otherwise the start is refused, STATUS[4] is set and nothing else happens. A run goes
 like this:
 
-1. Write CONTROL 0 and STATUS 0x10, then read STATUS until ``[1]`` is 0 and ``[0]`` is 1.
+1. Stop the input and wait until STATUS ``[0]`` is 1, then write CONTROL 0 and STATUS 0x10, and read STATUS until
+   ``[1]`` is 0 and ``[0]`` is 1. The order matters because the swap unit takes no request while CONTROL[0] is 0,
+   so a job that still waits for its swap when the subsystem is disabled stays waiting, and idle does not come
+   until CONTROL is 1 again.
 2. Write MBIST_START 1, then read STATUS until ``[2]`` is 1, or ``[4]`` is 1 if the start was refused.
 3. Read STATUS until ``[2]`` is 0 and ``[3]`` is 1. In simulation all five levels were done 10,761 cycles
    (86 us) after the start pulse.
