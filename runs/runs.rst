@@ -24,6 +24,8 @@ R07    e097095    lzs_top     GDS          +0.628      0           +0.261       
 R08    0afb4f5    lzs_part    GDS          +0.629      0           +0.255       0           0      1541 x 979     20,341
 R08    0afb4f5    lzs_top     GDS          +0.620      0           +0.257       1           0      3271 x 2617    37,545
 R08    2e28c82    lzs_top     GDS          +0.620      0           +0.257       1           0      3271 x 2617    37,545
+R09    d81fa34    lzs_part    GDS          +0.629      0           +0.255       77          0      1541 x 979     20,341
+R09    d81fa34    lzs_top     GDS          +0.620      0           +0.257       1           0      3271 x 2617    37,545
 =====  =========  ==========  ===========  ==========  ==========  ===========  ==========  =====  =============  ========
 
 Records: R02-first-placement.rst (R01 and R02), R03-outline-scan-partition-route.rst,
@@ -37,5 +39,7 @@ gate-level-and-mutants.rst (the top's gate-level runs and the partition's mutant
 R07-drc.rst (the top's DRC markers and the time of its DRC check, on R06's layout),
 R08-closure-signoff.rst (both levels rebuilt from a clean checkout and signed off; the partition passes),
 R08-antenna.rst (two nets into partition pins that the router's antenna check passed and sign-off failed),
-R08-handoff-sdc.rst (the hand-off SDC written per corner, and the hand-off timing check in the sign-off's timer).
+R08-handoff-sdc.rst (the hand-off SDC written per corner, and the hand-off timing check in the sign-off's timer),
+R09-release.rst (release 1.0: both levels rebuilt from a clean checkout and signed off in all four
+configurations, with the release runs).
 The sign-off command's recorded figures are in signoff.csv, written by its ``--record`` runs.

@@ -49,7 +49,7 @@ lzs_top,power_mw,259.229
 lzs_top,setup_slack_ns,0.551094
 lzs_top,synth_cells,37537
 lzs_top,timed_endpoints,77964
-lzs_top,wire_length_um,5.60827e+06
+lzs_top,wire_length_um,5.60831e+06
 lzs_top-shift,bench_bytes_per_kcycle,7997
 lzs_top-shift,bench_cycles,1327
 lzs_top-shift,bench_workload_end_ns,98852
@@ -62,8 +62,8 @@ lzs_top-shift,exceptions,23
 lzs_top-shift,hold_slack_ns,0.095643
 lzs_top-shift,max_delays_ns,28
 lzs_top-shift,period_ns,8
-lzs_top-shift,power_mw,85.8116
+lzs_top-shift,power_mw,85.8117
 lzs_top-shift,setup_slack_ns,0.551094
 lzs_top-shift,synth_cells,37537
 lzs_top-shift,timed_endpoints,77964
-lzs_top-shift,wire_length_um,5.60827e+06
+lzs_top-shift,wire_length_um,5.60831e+06
