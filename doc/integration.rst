@@ -2,7 +2,7 @@ Integration notes
 =================
 
 The chip sees the LZS compression subsystem as one hard block, ``lzs_top``, a rectangle of 3,271.32 x 2,617.04 um
-(8.56 mm2, 1.25:1) at run R06. Inside it four copies of the partition ``lzs_part`` stand two above and two below
+(8.56 mm2, 1.25:1) at run R09. Inside it four copies of the partition ``lzs_part`` stand two above and two below
 a street that runs from the west edge to the east edge. The street holds the top's own logic and its four SRAMs,
 and two spines of 140 um separate the west partitions from the east ones. The AXI bus comes down the north spine
 and the test signals come up the south spine. The abstract, timing models and netlist describe the block's
@@ -232,7 +232,7 @@ and resets on the south edge. Every signal pin is 0.2 x 1.0 um and reaches the d
 edge holds two pins, one on each of the interface's two layers. The table is written from
 the final DEF by ``make doc-tables``.
 
-.. Written by scripts/pin_table.py from the final DEF of run R06. Do not edit.
+.. Written by scripts/pin_table.py from the final DEF of run R09. Do not edit.
 
 Positions are pin centres along the edge, x from the west edge for the north and south edges, and y from
 the south edge for the west and east edges.
@@ -287,29 +287,29 @@ south edge, at a sixth, a half and five sixths of the width. Inside, TopMetal2 s
 the top's TopMetal1 straps carry it north to south, and each partition takes it on its own TopMetal1 straps. Both
 layers' straps are pins of the block, listed with the signal pins. The drop analysis treats the taps as ideal
 sources at one voltage, so a chip grid that feeds them unequally moves current between them. The currents below
-are the sign-off's static drop runs at the typical corner, with the bench's workload (257.7 mW, four partitions at
-48.2 mW each) and its shift run at 40 ns (84.5 mW, partitions at 13.0 mW). They are estimates, because the
+are the sign-off's static drop runs at the typical corner, with the bench's workload (259.2 mW, four partitions at
+48.2 mW each) and its shift run at 40 ns (85.8 mW, partitions at 13.0 mW), run R09. They are estimates, because the
 activity comes from a run without cell delays and the partitions are counted at their own measured power.
 
-.. Written by scripts/tap_currents.py from the static drop runs of run R06. Do not edit.
+.. Written by scripts/tap_currents.py from the static drop runs of run R09. Do not edit.
 
 ====  =======  ========  ========  =========  ===============  ==========
 rail  edge     x (um)    y (um)    layer      functional (mA)  shift (mA)
 ====  =======  ========  ========  =========  ===============  ==========
-VDD   north    545.22    2,568.78  TopMetal2  41.2             13.6
-VDD   north    1,635.66  2,568.78  TopMetal2  35.5             11.7
-VDD   north    2,726.10  2,568.78  TopMetal2  39.7             13.0
-VDD   south    545.22    48.78     TopMetal2  34.4             11.3
-VDD   south    1,635.66  48.78     TopMetal2  30.3             9.9
-VDD   south    2,726.10  48.78     TopMetal2  33.6             10.9
-VDD   all six                                 214.7            70.4
-VSS   north    545.22    2,598.78  TopMetal2  38.1             12.6
-VSS   north    1,635.66  2,598.78  TopMetal2  35.2             11.5
-VSS   north    2,726.10  2,598.78  TopMetal2  40.0             13.1
-VSS   south    545.22    18.78     TopMetal2  33.3             10.9
-VSS   south    1,635.66  18.78     TopMetal2  33.2             10.8
-VSS   south    2,726.10  18.78     TopMetal2  35.0             11.4
-VSS   all six                                 214.7            70.4
+VDD   north    545.22    2,568.78  TopMetal2  41.4             13.7
+VDD   north    1,635.66  2,568.78  TopMetal2  35.7             11.8
+VDD   north    2,726.10  2,568.78  TopMetal2  39.9             13.1
+VDD   south    545.22    48.78     TopMetal2  34.6             11.6
+VDD   south    1,635.66  48.78     TopMetal2  30.6             10.2
+VDD   south    2,726.10  48.78     TopMetal2  33.9             11.1
+VDD   all six                                 216.0            71.5
+VSS   north    545.22    2,598.78  TopMetal2  38.3             12.8
+VSS   north    1,635.66  2,598.78  TopMetal2  35.4             11.7
+VSS   north    2,726.10  2,598.78  TopMetal2  40.2             13.3
+VSS   south    545.22    18.78     TopMetal2  33.5             11.2
+VSS   south    1,635.66  18.78     TopMetal2  33.3             11.0
+VSS   south    2,726.10  18.78     TopMetal2  35.2             11.5
+VSS   all six                                 216.0            71.5
 ====  =======  ========  ========  =========  ===============  ==========
 
 .. End of the written table.
@@ -323,12 +323,11 @@ the feeds at the straps has not been analysed.
 
 Drop budget. The specification allows 2% per rail at 1.25 times the functional peak, measured from the taps.
 That is 1.6% at the measured peak, shared as 0.3% in the partition and 1.3% in the top, so on paper the block
-takes the whole 2% and leaves the chip none. At run R06 the block used much less. The top dropped 0.56% on VDD
-and 0.61% on VSS from the taps, and a partition 0.052% and 0.035% from its pins, so at most 0.62% and 0.64% at
-the measured peak, or 0.80% at 1.25 times it. If the chip's budget from its supply to every cell is also 2%, the
-chip's grid may drop up to 1.20% (14.4 mV) at 1.25 times the peak on its way to the taps, provided that the
-block's figures hold in later runs. In shift the top dropped 0.20% and 0.22% and a partition under
-0.02%.
+takes the whole 2% and leaves the chip none. At run R09, the release run, the block used much less. The top
+dropped 0.57% on VDD and 0.62% on VSS from the taps, and a partition 0.052% and 0.035% from its pins, so at most
+0.62% and 0.66% at the measured peak, or 0.82% at 1.25 times it. If the chip's budget from its supply to every
+cell is also 2%, the chip's grid may drop up to 1.18% (14.2 mV) at 1.25 times the peak on its way to the taps.
+In shift the top dropped 0.20% and 0.22% and a partition under 0.02%.
 
 Electromigration was not part of sign-off. The largest wire current in the drop runs of run R06 was 22.0 mA
 on VDD, in the TopMetal2 strap beside a north tap, where the technology LEF allows 16 mA per um of width (80 mA
@@ -338,9 +337,8 @@ Hand-off views
 --------------
 
 ``make views`` builds both routed levels and collects their views under ``build/handoff``, one folder per
-level. Logs and the nominal extraction go to ``build/handoff/work``. The partition signed off at run R08 and the
-top has not (see the open items in ``signoff/pending``), and figures that rest on the SRAMs' data sheet alone
-are estimates.
+level. Logs and the nominal extraction go to ``build/handoff/work``. Both levels signed off at run R09, the
+release run of version 1.0, and figures that rest on the SRAMs' data sheet alone are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -378,7 +376,7 @@ Liberty and SPEF of the same corner. Apart from the header, the three files of a
 reference pins. For example, the partition's functional SDC counts the job inputs from
 ``swap_write_data_q[51]$_DFF_PP0_/CLK`` at the slow corner and from
 ``g_engine[0].u_engine.u_input.g_entry[1].entry[52]$_DFF_P_/CLK`` at the fast corner. Read at the fast
-corner, the slow corner's file gives the partition 0.013 to 0.017 ns less hold than the sign-off (run R08),
+corner, the slow corner's file gave the partition 0.013 to 0.017 ns less hold than the sign-off (run R08),
 because its worst hold there is a port path.
 
 The chain definitions list, for each chain, its ``scan_in`` and ``scan_out`` ports, its length in flops and its
@@ -392,18 +390,18 @@ The tap table gives each tap's current and the worst drop among the cells neares
 itself is zero, since the analysis takes each tap as an ideal source. The partition has no taps, because it is
 fed over every supply pin of its abstract.
 
-.. list-table:: Top, functional mode, run R06
+.. list-table:: Top, functional mode, run R09
    :header-rows: 1
 
    * - rail
      - tap currents
      - worst drop near a tap
    * - VDD
-     - 30.3 to 41.2 mA (214.7 mA in all)
-     - 6.08 to 6.76 mV (0.51 to 0.56%)
+     - 30.6 to 41.4 mA (216.0 mA in all)
+     - 6.29 to 6.87 mV (0.52 to 0.57%)
    * - VSS
-     - 33.2 to 40.0 mA
-     - 6.99 to 7.30 mV (0.58 to 0.61%)
+     - 33.3 to 40.2 mA
+     - 7.17 to 7.38 mV (0.60 to 0.62%)
 
 Checks of the views
 ~~~~~~~~~~~~~~~~~~~
@@ -417,7 +415,7 @@ level's own sign-off run. The abstract, the three Liberty models and the netlist
 direction. ``make check-handoff-bad`` shows each check failing on a bad input, among them the slow corner's
 shift SDC read at the fast corner, which gives the partition 0.016 ns less hold than the fast corner's own.
 
-.. list-table:: Hand-off checks on the R08 layout: largest difference from the R08 sign-off runs over the four modes, in ns
+.. list-table:: Hand-off checks at run R09: largest difference from the R09 sign-off runs over the four modes, in ns
    :header-rows: 1
 
    * - level
@@ -447,8 +445,9 @@ What was checked
 ----------------
 
 Both levels ran the sign-off command in every mode, with a second configuration for the shift power, at run
-R08. The partition is signed off (SIGNOFF PASS in both configurations). The top is not, and its open items are
-given in the run record of R08 and in ``signoff/pending``.
+R09, the release run of version 1.0 from a clean checkout at commit d81fa34. Both levels are signed off: SIGNOFF
+PASS in all four configurations, 29 checks for the partition and 30 for the top, and ``signoff/pending`` is
+empty. The release runs of the sign-off command are given in the run record of R09.
 
 .. list-table::
    :header-rows: 1
@@ -473,17 +472,17 @@ given in the run record of R08 and in ``signoff/pending``.
      - pass
      - pass, partitions as black boxes
    * - DRC
-     - pass
-     - see the run record of R08
+     - pass, the kit's SRAMs as black boxes
+     - pass, partitions and the kit's SRAMs as black boxes
    * - antennas
      - pass
-     - 2 nets failed at R08, passing after the fix recorded with it
+     - pass
    * - testbench on RTL and netlists
      - pass (20 of 20 gate-level runs)
-     - RTL pass, gate-level see the run record of R08
+     - pass (18 of 18 gate-level runs)
    * - mutants caught
-     - 26 of 30
-     - see the run record of R08
+     - 27 of 30, 19 of 20 in control logic
+     - 28 of 30, 17 of 20 in control logic
    * - equivalence and crossings
      - pass
      - pass
@@ -492,12 +491,12 @@ given in the run record of R08 and in ``signoff/pending``.
      - 32 chains
 
 Flat timing of both routed levels, with each partition instance on its own parasitics, passes in every mode
-with +0.384 ns of setup and +0.048 ns of hold on register paths (run R08).
+with +0.384 ns of setup and +0.048 ns of hold on register paths (run R09). On the top's ports with no chip
+around them it reads -0.028 ns of hold at the fast corner in ``func`` and ``mbist``, against the top's own
+budgets; the top's sign-off times the same ports at +0.096 ns, and the chip's timing of these ports decides.
 
-Not run or not covered at run R08:
+Not run or not covered at run R09:
 
-- The top has no whole sign-off run on its antenna-fixed routing, and none that judged a passing partition run.
-- The hand-off views of the top come from the clean rebuild and were not rebuilt after the antenna fix.
 - Metal density, fill, electromigration, the drop with the VDD feeds on TopMetal1 straps, and the timing of
   ``scan_en`` and ``scan_mode`` changes were not checked.
 - The swap time meets its 300 cycles with no margin.

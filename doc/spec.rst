@@ -613,11 +613,11 @@ rail, about 42 mA per tap. The functional peak is the bench's workload run: eigh
 the top swaps histories. The shift case is random fill at 25 MHz with the five staggered edges, signed off as a
 second configuration of each level with the power mode ``shift`` and the bench's shift run.
 
-Both levels' drops were analysed in the sign-off runs of run R06, the partition with ideal supplies over its
+Both levels' drops were analysed in the sign-off runs of run R09, the release run, the partition with ideal supplies over its
 TopMetal1 pins and the top with the six taps per rail as ideal sources and each partition drawing the power of
 its own run. The power is taken at the typical corner from activity without cell delays, so these figures are
-estimates. The top's functional power is 257.7 mW, of which the partitions draw 48.2 mW each, and its shift power
-84.5 mW, with 13.0 mW in each partition. That is 215 mA per rail in functional mode, 30 to 41 mA per tap, close
+estimates. The top's functional power is 259.2 mW, of which the partitions draw 48.2 mW each, and its shift power
+85.8 mW, with 13.0 mW in each partition. That is 216 mA per rail in functional mode, 31 to 41 mA per tap, close
 to the estimate above. The drops stay well inside their shares:
 
 .. list-table::
@@ -641,16 +641,16 @@ to the estimate above. The drops stay well inside their shares:
      - 0.3%
    * - ``lzs_top``
      - VDD
-     - 0.56%
+     - 0.57%
      - 0.20%
      - 1.3%
    * - ``lzs_top``
      - VSS
-     - 0.61%
+     - 0.62%
      - 0.22%
      - 1.3%
 
-Summed over both levels the worst rail drops 0.64% at the measured peak, which is 0.80% at 1.25 times it,
+Summed over both levels the worst rail drops 0.66% at the measured peak, which is 0.82% at 1.25 times it,
 against the 2% limit. The current of each tap, and what this leaves to the chip's grid, are in the integration
 notes.
 
@@ -691,7 +691,7 @@ each on its bad input (``make checks-bad``), and the equivalence of each level's
 
    * - target
      - check (make target)
-     - state at run R06
+     - state at run R09
    * - scan shift through every chain
      - shift simulation of the stitched final netlists (``check-scan-part``, ``check-scan-top``)
      - passes: 8 chains of the partition and 32 of the top
@@ -704,14 +704,14 @@ each on its bad input (``make checks-bad``), and the equivalence of each level's
    * - utilization, channels, keep-outs, pin sides, macro orientation, chains, layers
      - floorplan check of each placed level and of the routed levels (``check-floorplan-part``,
        ``check-floorplan-top``, ``check-floorplan-final``)
-     - passes: partition utilization 65.7%, widest plain channel 24.7 um
+     - passes: partition utilization 65.9%, widest plain channel 24.7 um
    * - hold buffers under 2% of cell area per level
      - hold-buffer area of each routed level (``check-hold-area``)
-     - passes: partition 0.68%, top 1.22%
+     - passes: partition 0.96%, top 1.38%
    * - timing across the hierarchy
      - flat timing of both routed netlists with each instance's SPEF, every mode, slow and fast
        (``check-flat-timing``)
-     - passes: worst setup +0.364 ns (``func``, slow), worst hold +0.016 ns (``capture``, fast)
+     - passes: worst setup +0.384 ns (``func``, slow), worst hold +0.048 ns on register paths (fast)
    * - 13-cycle latency, one-cycle head loop, one byte a cycle
      - engine-level runs ``latency``, ``head_loop`` and ``throughput`` (``make engine-check``)
      - pass
@@ -725,8 +725,8 @@ each on its bad input (``make checks-bad``), and the equivalence of each level's
      - protocol models (``make model``), outside CI
      - pass (section Protocol models)
 
-The sign-off results of both levels are kept with the run records (run R06). Neither level has signed off:
-the open items are listed, each with its figure, in ``signoff/pending``.
+The sign-off results of both levels are kept with the run records. At run R09, the release run of version 1.0,
+both levels signed off (SIGNOFF PASS in all four configurations), and ``signoff/pending`` lists no open item.
 
 Protocol models
 ---------------

@@ -4,13 +4,17 @@ The stateful LZS compression subsystem of a branch-office VPN processor, hardene
 Eight engines each compress one byte per cycle for the tunnels resident in them, and a context manager swaps
 2 KB tunnel histories with chip memory over AXI4 when another tunnel needs an engine. It is built in two
 levels: `lzs_part`, a partition with two engines and six SRAMs that is placed four times, and `lzs_top`, the
-context manager with its four SRAMs. Both levels are routed to GDS. The partition is signed off (SIGNOFF PASS in
-both of its configurations); the top is **not signed off** yet, and its open items are listed below and in
-`signoff/pending`.
+context manager with its four SRAMs, about 119,000 cells and 28 SRAMs in all. Both levels are routed to GDS.
 
-<img src="runs/pictures/R08-lzs_top-layout.png" width="480" alt="lzs_top routed, run R08">
+**Release 1.0 is commit d81fa34.** At that commit `make signoff` ran once from a clean checkout and gave
+SIGNOFF PASS in all four configurations (`lzs_part`, `lzs_part_shift`, `lzs_top`, `lzs_top_shift`), with the
+project's own checks and the hand-off checks passing, and `signoff run --release` then gave SIGNOFF PASS on
+each configuration (run R09, the run record "R09: release 1.0, sign-off of both levels from a clean checkout"). `signoff/pending`
+is empty. What was not checked is listed at the end of the table below.
 
-The routed top of run R08, 3.27 x 2.62 mm. Partitions P0 and P2 stand above the street and P1 and P3 below it,
+<img src="runs/pictures/R09-lzs_top-layout.png" width="480" alt="lzs_top routed, run R09">
+
+The routed top of run R09, 3.27 x 2.62 mm. Partitions P0 and P2 stand above the street and P1 and P3 below it,
 each with its four history RAMs and two heads RAMs. The street holds the top's cells, with the tunnel-state and
 descriptor RAMs at its west end and the two staging RAMs at its east end. The AXI spine runs up to the north
 edge between P0 and P2, and the test spine down to the south edge between P1 and P3. Wires and the supply grid
@@ -35,43 +39,46 @@ check" gives the failing report and the check after the change.
 
 ## Targets and results
 
-Figures come from run R08 (the run record "R08: sign-off of both levels from a clean checkout") unless the
-table names another source. Sign-off slack is the sign-off command's, on its own extraction at maximum RC for
-setup and minimum RC for hold.
+Figures come from run R09, the release run at commit d81fa34 (the run record "R09: release 1.0, sign-off of both
+levels from a clean checkout"), unless the table names another source. Sign-off slack is the sign-off command's,
+on its own extraction at maximum RC for setup and minimum RC for hold.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock, slow corner with OCV | 8.0 ns, setup slack >= 0 | sign-off: partition +0.496 ns, top +0.551 ns; flat timing across both levels +0.384 ns | R08 |
-| hold, slow and fast corners | slack >= 0 | sign-off: partition +0.054 ns, top +0.096 ns (both at the fast corner, every mode); flat timing +0.048 ns on register paths | R08 |
-| ring and scan clocks | 40 ns, five staggered shift edges | both levels timed in every mode; port skew and clock checks pass | R08 |
-| partition utilization | 66% | 65.9% routed | `make check-floorplan-final`, R08 |
-| outline | about 6.3 mm2, 1.25:1 | partition 1,541 x 979 um (limit 1,510,000 um2); top 8.56 mm2 (3,271 x 2,617 um, limit 8,570,000 um2), 1.25:1 | R08 |
-| plain channels | at most 25 um | 24.7 um | `make check-floorplan-final`, R08 |
-| cells | about 124,000 | 118,909 synthesized (4 x 20,341 + 37,545) | R08 |
-| SRAMs | 28 | 28 | R08 |
-| throughput | 7,960 bytes per 1,000 cycles | 7,997 | bench `test=throughput`, R08 |
+| core clock, slow corner with OCV | 8.0 ns, setup slack >= 0 | sign-off: partition +0.496 ns, top +0.551 ns; flat timing across both levels +0.384 ns | R09 sign-off, `make check-flat-timing` |
+| hold, slow and fast corners | slack >= 0 | sign-off: partition +0.054 ns, top +0.096 ns (both at the fast corner, every mode); flat timing +0.048 ns on register paths | R09 sign-off, `make check-flat-timing` |
+| ring and scan clocks | 40 ns, five staggered shift edges | both levels timed in every mode; port skew and clock checks pass | R09 sign-off |
+| partition utilization | 66% | 65.9% routed | `make check-floorplan-final`, R09 |
+| outline | about 6.3 mm2, 1.25:1 | partition 1,541 x 979 um (1,508,826 um2, limit 1,510,000 um2); top 3,271 x 2,617 um (8.56 mm2, limit 8,570,000 um2), 1.25:1 | R09 sign-off goals |
+| plain channels | at most 25 um | 24.7 um | `make check-floorplan-final`, R09 |
+| cells | about 124,000 | 118,877 synthesized (4 x 20,335 + 37,537) | R09 sign-off `synth_cells` |
+| SRAMs | 28 | 28 | R09 |
+| throughput | 7,960 bytes per 1,000 cycles | 7,997 | bench `test=throughput`, R09 |
 | latency, byte to token output | at most 13 cycles | 11 | `make engine-check`, R06 |
-| history swap | at most 300 cycles | 300, with no margin | `make check-swap-time`, R08 |
-| scan | 32 chains within 10% | 32 chains of 1,007 to 1,009 flops, each flushed in simulation | `make check-chain-lengths check-scan-top`, R08 |
-| static IR drop, functional | 0.3% partition, 1.3% top | partition 0.052%; top 0.57% (VDD) and 0.62% (VSS) at its six taps | R08 |
-| static IR drop, shift | same limits | partition 0.018%; top 0.20% and 0.22% | R08 |
-| power | reported | partition 48.2 mW functional, 13.0 mW shift; top with its four partitions 259.2 mW functional, 85.8 mW shift | R08 |
-| hold buffers | under 2% of cell area per level | partition 0.96%, top 1.38% | `make check-hold-area`, R08 |
-| DRC and LVS | clean | partition: both pass; top: both pass (DRC 0 markers, with the partitions as black boxes) | R08 |
-| antennas | clean | partition passes; top: 2 nets failed at R08 (ratios 320 and 377 at two partition inputs), 0 after the fix in the run record "R08: antennas at the partitions' inputs" | R08 |
-| coverage | 90% of lines and branches | partition 99.9% and 99.5%, top 99.9% and 99.1% | R08 |
-| mutants | 26 of 30 and 14 of 20 | partition 26 of 30 and 19 of 20 (25 of 30 by the top's bench alone, which binds at a release); top 28 of 30 and 17 of 20 | R08 |
-| gate-level runs | every run passes on both netlists | partition 20 of 20 in both configurations; top 17 of 18 in both (the shift run from the all-ones start stops on an SRAM wrapper's port check, which does not stand down in scan mode; open) | R08 |
-| sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS in both configurations (29 checks pass, at bb4d2b6 on the R08 layout); top: SIGNOFF FAIL, 26 checks pass, failed antenna (fixed since) and gatesim, levels open | R08 |
+| history swap | at most 300 cycles | 300, with no margin | `make check-swap-time`, R09 |
+| scan | 32 chains within 10% | 32 chains of 1,007 to 1,009 flops, each flushed in simulation | `make check-chain-lengths check-scan-top`, R09 |
+| static IR drop, functional | 0.3% partition, 1.3% top | partition 0.052%; top 0.57% (VDD) and 0.62% (VSS) at its six taps | R09 sign-off |
+| static IR drop, shift | same limits | partition 0.018%; top 0.20% and 0.22% | R09 sign-off |
+| power | reported | partition 48.2 mW functional, 13.0 mW shift; top with its four partitions 259.2 mW functional, 85.8 mW shift (estimates) | R09 sign-off |
+| hold buffers | under 2% of cell area per level | partition 0.96%, top 1.38% | `make check-hold-area`, R09 |
+| DRC and LVS | clean | both pass at both levels (the top's DRC with the partitions and the kit's SRAMs as black boxes; density not checked) | R09 sign-off |
+| antennas | clean | pass at both levels | R09 sign-off |
+| coverage | 90% of lines and branches | partition 99.9% and 99.5%, top 99.9% and 99.1% | R09 sign-off |
+| mutants | 26 of 30 and 14 of 20 | partition 27 of 30 and 19 of 20 (26 of 30 by the top's bench alone, which binds at a release); top 28 of 30 and 17 of 20 | R09 sign-off |
+| gate-level runs | every run passes on both netlists | partition 20 of 20, top 18 of 18, in both configurations | R09 sign-off |
+| hand-off views | stand alone and agree with sign-off | pins agree at both levels; worst setup and hold of every mode and corner within 0.000001 ns of sign-off (tolerance 0.010 ns) | `make check-handoff`, R09 |
+| sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS in all four configurations (partition 29 checks, top 30); release runs (`signoff run --release`): SIGNOFF PASS in all four (partition 30 checks, top 31) | R09 |
 
-The top is not signed off. Its R08 runs failed on two antenna nets, fixed since, and on one gate-level run, and
-they judged the first partition runs of R08, which failed on an open-items row. The antenna fix has changed
-the top's routing since. `signoff/pending` lists the open items of the
-project's own checks with their figures.
+Not checked, or met without margin: metal density and fill (TopMetal2 is 17% covered by the top's straps,
+under the 25% minimum, and fill is left to the chip); electromigration; the drop with VDD fed on the TopMetal1
+straps; the timing of `scan_en` and `scan_mode` changes; the 300-cycle swap, which rests on the assumed chip
+memory read latency with no margin. The power and drop figures are estimates from activity without cell delays.
+The partition's release mutant score rests on one mutant that the check sets aside by its own rule, and three
+of its survivors cannot be reached from the top's ports; the run record gives the reasons.
 
 ## Building and testing
 
-The test command is `make ci` (about 50 minutes). It runs, in order: the sign-off command's lock, design,
+The test command is `make ci` (50 to 90 minutes). It runs, in order: the sign-off command's lock, design,
 bench, coverage and mutant checks at both levels, the engine-level checks, the unit benches, the flow of both
 levels at full size through detailed routing and GDS, the floorplan check and early sign-off of each placed
 level, the router's violations and final slack of each routed level, the sign-off command's macro, grid and
@@ -93,7 +100,7 @@ the partition's) and the project's own checks on the routed levels, and builds t
 | `make equiv-part`, `make equiv-top` | equivalence of the last netlist with the RTL |
 | `make signoff` | every level from a clean build, the sign-off command on every configuration, the project's checks and the views |
 | `make views` | hand-off views of both routed levels under `build/handoff` |
-| `make run-pictures RUN=R07`, `make doc-tables RUN=R07` | pictures of both routed levels for a run's record, and the pin and supply-tap tables of the integration notes |
+| `make run-pictures RUN=R09`, `make doc-tables RUN=R09` | pictures of both routed levels for a run's record, and the pin and supply-tap tables of the integration notes |
 
 The project needs the installed sign-off command `signoff`, whose verdict alone counts as signed off. The
 synthesis, place-and-route, simulation and equivalence tools, their versions and the step each runs are in
