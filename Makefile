@@ -7,6 +7,10 @@ include tools/sim.mk
 -include flow/flow.mk
 
 SHELL := /bin/bash
+
+# A recipe that fails removes every target it had written, so a rerun never takes a stage's half-written
+# database or GDS as made
+.DELETE_ON_ERROR:
 SIGNOFF ?= signoff
 LEVELS := lzs_part lzs_top
 

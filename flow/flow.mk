@@ -24,7 +24,7 @@ ROUTE_SCRIPTS = $(FLOW_COMMON) flow/cts.tcl flow/early_branch.tcl flow/tree_bala
 PART_SETTINGS = flow/lzs_part/floorplan.tcl flow/lzs_part/grid.tcl flow/lzs_part/settings.tcl
 TOP_SETTINGS = flow/lzs_top/floorplan.tcl flow/lzs_top/grid.tcl flow/lzs_top/settings.tcl
 ECO_SCRIPTS = $(FLOW_COMMON) flow/eco_shift.tcl flow/eco.tcl flow/eco_hold.tcl $(PNR_HOOKS)
-FINAL_SCRIPTS = $(FLOW_COMMON) flow/final.tcl flow/gds.py flow/picture.tcl
+FINAL_SCRIPTS = $(FLOW_COMMON) flow/final.tcl flow/gds.py
 
 .PHONY: synth-part place-part cts-part route-part eco-part final-part views-part
 .PHONY: synth-top place-top cts-top route-top eco-top final-top
@@ -128,7 +128,6 @@ $(eval $(call stamp,$(PART)/final/inputs.sha,$(PART)/route/hold.odb $(FINAL_SCRI
 $(PART)/final/lzs_part.gds $(PART)/final/lzs_part.odb $(PART)/final/lzs_part.def $(PART)/final/lzs_part.v &: $(PART)/final/inputs.sha
 	$(call run_stages,lzs_part,$(@D),final)
 	$(call merge_gds,lzs_part,$(@D),,)
-	$(call picture,$(@D)/lzs_part.def,$(@D)/lzs_part.png,$(PART_MACRO_LEFS))
 
 # Views of the routed partition for the top: abstract LEF and one Liberty file per corner, each
 # corner in a session of its own. VIEWS_STAGE=place gives a top that starts before the partition
@@ -212,7 +211,6 @@ $(eval $(call stamp,$(TOP)/final/inputs.sha,$(TOP)/route/hold.odb $(FINAL_SCRIPT
 $(TOP)/final/lzs_top.gds $(TOP)/final/lzs_top.odb $(TOP)/final/lzs_top.def $(TOP)/final/lzs_top.v &: $(TOP)/final/inputs.sha
 	$(call run_stages,lzs_top,$(@D),final)
 	$(call merge_gds,lzs_top,$(@D),$(PART)/final/lzs_part.gds,$(abspath $(PART_VIEWS)/lzs_part.lef))
-	$(call picture,$(@D)/lzs_top.def,$(@D)/lzs_top.png,$(TOP_MACRO_LEFS) $(PART_MACRO_LEFS),$(PART)/final/lzs_part.def)
 
 # Floorplan and scan targets of each placed level
 check-floorplan-part: $(PART)/place/lzs_part.def

@@ -69,7 +69,13 @@ save_image -area [list $x0 $y0 $x1 $y1] -resolution 1.0 {*}$options $::env(PICTU
 set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 900}]
 set scale [expr {$width / ($x1 - $x0)}]
 set height [expr {round(($y1 - $y0) * $scale)}]
-set annotations [list -fill white -undercolor black -gravity center -pointsize 20]
+# The labels name their font file, because an ImageMagick configuration may list no fonts at all
+set font [expr {[info exists ::env(PICTURE_FONT)] ? $::env(PICTURE_FONT) : "/usr/share/fonts/truetype/dejavu/DejaVuSans.ttf"}]
+if {![file readable $font]} {
+  puts "picture: no font file $font (Debian package fonts-dejavu-core, or set PICTURE_FONT)"
+  exit 1
+}
+set annotations [list -font $font -fill white -undercolor black -gravity center -pointsize 20]
 foreach {x y text} $labels {
   set dx [expr {round(($x - $x0) * $scale - $width / 2.0)}]
   set dy [expr {round(($y1 - $y) * $scale - $height / 2.0)}]
