@@ -17,6 +17,7 @@ LEVELS := lzs_part lzs_top
 .PHONY: doc-tables
 .PHONY: ci model bench-part bench-top layout-part layout-top signoff signoff-all checks-final views handoff-part handoff-top handoff-ir clean
 .PHONY: signoff-lzs_part signoff-lzs_part_shift signoff-lzs_top signoff-lzs_top_shift
+.PHONY: release release-lzs_part release-lzs_part_shift release-lzs_top release-lzs_top_shift
 
 # What CI runs on every landing
 ci:
@@ -90,6 +91,22 @@ signoff-lzs_top signoff-lzs_top_shift: signoff-%: final-top | $(TOP_SIGNOFF_AFTE
 	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_RUNS)/$* > $(SIGNOFF_RUNS)/$*.log 2>&1; \
 	status=$$?; echo $$status > $(SIGNOFF_RUNS)/$*.status; tail -n 1 $(SIGNOFF_RUNS)/$*.log; \
 	$(if $(filter signoff-all,$(MAKECMDGOALS)),[ $$status -le 1 ],exit $$status)
+
+# Release bars on the layouts that make signoff built, each configuration in a folder of its own so that
+# the sign-off runs stay as they were: make -j4 release, after make signoff
+RELEASE_RUNS ?= build/signoff-release
+release: $(addprefix release-,$(SIGNOFF_CONFIGS))
+	@status=0; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  printf '  %-16s %s\n' $$config "$$(tail -n 1 $(RELEASE_RUNS)/$$config.log)"; \
+	  [ "$$(cat $(RELEASE_RUNS)/$$config.status)" = 0 ] || status=1; \
+	done; \
+	exit $$status
+
+release-%:
+	@mkdir -p $(RELEASE_RUNS)
+	$(SIGNOFF) run signoff/$*.toml --release -j $(SIGNOFF_JOBS) --out $(RELEASE_RUNS)/$* > $(RELEASE_RUNS)/$*.log 2>&1; \
+	echo $$? > $(RELEASE_RUNS)/$*.status; tail -n 1 $(RELEASE_RUNS)/$*.log
 
 # The project's own checks on the routed levels: netlists, chains, hold buffers, utilization and
 # channels of the final databases, and flat timing on the hand-off views
