@@ -1,4 +1,4 @@
-# The project's own checks: four-state reset and scan shift in the simulator, flat timing in the
+# The project's own checks: four-state reset, scan shift and scan capture in the simulator, flat timing in the
 # router, chain lengths, hold-buffer area, the routed levels' floorplan targets and swap time
 
 CHECKS := build/checks
@@ -19,9 +19,10 @@ SCAN_TOP_CHAINS ?= $(firstword $(wildcard build/lzs_top/$(SCAN_STAGE)/lzs_top.ch
 .PHONY: checks-bad check-reset-bad check-scan-bad check-chain-lengths-bad check-hold-area-bad check-swap-time-bad
 .PHONY: checks-bad-placed check-flat-timing-bad check-floorplan-bad check-sram-rules-bad check-part-reset-bad
 .PHONY: check-handoff check-handoff-part check-handoff-top check-handoff-bad
+.PHONY: check-capture-part check-capture-top check-capture-bad
 
-checks: check-reset-part check-reset-top check-chain-lengths check-scan-part check-scan-top check-hold-area \
-  check-flat-timing check-swap-time check-floorplan-final
+checks: check-reset-part check-reset-top check-chain-lengths check-scan-part check-scan-top check-capture-part \
+  check-capture-top check-hold-area check-flat-timing check-swap-time check-floorplan-final
 
 # One run of the simulator, judged by its exit and its PASS line
 # $(1) run name, $(2) words
@@ -109,6 +110,50 @@ check-scan-bad: $(CHECKS)/stitched/lzs_part.v $(CHECKS)/stitched/lzs_top.v
 	$(call checks_sim_bad,scan_part_broken,$(CHECKS_GATES) -f tb/checks/kit_part.f $(CHECKS)/stitched/lzs_part_broken.v tb/checks/scan_part_tb.sv -f $(CHECKS)/stitched/scan_part.args --top scan_part_tb +label=lzs_part/broken)
 	$(call checks_sim,scan_top_stitched,$(CHECKS_GATES) -f tb/checks/kit_top.f $(CHECKS)/stitched/lzs_top.v $(CHECKS)/stitched/lzs_part.v tb/checks/scan_top_tb.sv -f $(CHECKS)/stitched/scan_top.args --top scan_top_tb +label=lzs_top/stitched-here)
 	$(call checks_sim_bad,scan_top_no_lockup,$(CHECKS_GATES) -f tb/checks/kit_top.f $(CHECKS)/stitched/lzs_top_no_lockup.v $(CHECKS)/stitched/lzs_part.v tb/checks/scan_top_tb.sv -f $(CHECKS)/stitched/scan_top.args --top scan_top_tb +label=lzs_top/no-lockup)
+
+# Scan capture: load a random pattern, capture once on every scan clock, unload and compare each bit
+# with the flop's functional input before the capture edge. The cells' copy gives flops and latches
+# 0.1 ns from clock to Q, since with zero delays a flop behind a deeper clock tree branch would take
+# the value that a shallower flop has just captured. Registers of the memory models start at 0 and
+# the flops' tables at random, so that memory reads during the load give known data.
+CAPTURE = $(CHECKS)/capture
+CAPTURE_SEED ?= 1
+CAPTURE_SIM = $(CHECKS_GATES) --x-initial 0 -initreg random:$(CAPTURE_SEED) -f tb/checks/kit_capture.f
+CAPTURE_PROBES = python3 scripts/capture_probes.py --part-chains $(SCAN_PART_CHAINS) --part-netlist $(SCAN_PART_NETLIST)
+CAPTURE_PART = $(CAPTURE_SIM) tb/checks/capture_part_tb.sv -f $(CHECKS)/scan_part.args --top capture_part_tb \
+  +seed=$(CAPTURE_SEED) +names=$(CAPTURE)/lzs_part.names
+CAPTURE_TOP = $(CAPTURE_SIM) tb/checks/capture_top_tb.sv -f $(CHECKS)/scan_top.args --top capture_top_tb \
+  +seed=$(CAPTURE_SEED) +names=$(CAPTURE)/lzs_top.names
+
+$(CAPTURE)/sg13g2_stdcell.v: scripts/capture_cells.py
+	mkdir -p $(@D)
+	python3 $< $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v $@
+
+$(CAPTURE)/lzs_part_probes.svh: $(SCAN_PART_NETLIST) $(SCAN_PART_CHAINS) scripts/capture_probes.py
+	mkdir -p $(@D)
+	$(CAPTURE_PROBES) --level lzs_part --include $@ --names $(@D)/lzs_part.names
+
+$(CAPTURE)/lzs_top_probes.svh: $(SCAN_PART_NETLIST) $(SCAN_PART_CHAINS) $(SCAN_TOP_NETLIST) $(SCAN_TOP_CHAINS) scripts/capture_probes.py
+	mkdir -p $(@D)
+	$(CAPTURE_PROBES) --level lzs_top --top-chains $(SCAN_TOP_CHAINS) --top-netlist $(SCAN_TOP_NETLIST) \
+	  --include $@ --names $(@D)/lzs_top.names
+
+check-capture-part: $(SCAN_PART_NETLIST:.v=.def) $(CAPTURE)/sg13g2_stdcell.v $(CAPTURE)/lzs_part_probes.svh
+	@$(CHECKS_CHAINS_PART) --lengths-only > $(CAPTURE)/chains_part.log
+	$(call checks_sim,capture_part,$(SCAN_PART_NETLIST) $(CAPTURE_PART) +label=lzs_part)
+
+check-capture-top: $(SCAN_PART_NETLIST:.v=.def) $(SCAN_TOP_NETLIST:.v=.def) $(CAPTURE)/sg13g2_stdcell.v $(CAPTURE)/lzs_top_probes.svh
+	@$(CHECKS_CHAINS) --lengths-only > $(CAPTURE)/chains_top.log
+	$(call checks_sim,capture_top,$(SCAN_TOP_NETLIST) $(SCAN_PART_NETLIST) $(CAPTURE_TOP) +label=lzs_top)
+
+# Bad inputs: scan_en held high through capture, and one clock gate's test enable tied low
+CAPTURE_GATE ?= g_engine[0].u_engine.g_recent[0].u_gate.u_cell
+
+check-capture-bad: $(SCAN_PART_NETLIST:.v=.def) $(CAPTURE)/sg13g2_stdcell.v $(CAPTURE)/lzs_part_probes.svh
+	@$(CHECKS_CHAINS_PART) --lengths-only > $(CAPTURE)/chains_part.log
+	$(call checks_sim_bad,capture_part_scan_en_held,$(SCAN_PART_NETLIST) $(CAPTURE_PART) +label=lzs_part/scan_en-held +hold_scan_en)
+	python3 scripts/capture_gate_fault.py $(SCAN_PART_NETLIST) $(CAPTURE)/lzs_part_gate_fault.v '$(CAPTURE_GATE)'
+	$(call checks_sim_bad,capture_part_gate_cut,$(CAPTURE)/lzs_part_gate_fault.v $(CAPTURE_PART) +label=lzs_part/gate-cut)
 
 # Hold-buffer area of each routed level
 HOLD_STAGE ?= final
@@ -433,5 +478,5 @@ check-part-reset-bad:
 # hand-off the routed levels
 checks-bad: checks-bad-placed check-flat-timing-bad check-handoff-bad check-sram-rules-bad check-part-reset-bad
 
-checks-bad-placed: check-reset-bad check-chain-lengths-bad check-scan-bad check-hold-area-bad check-swap-time-bad \
-  check-floorplan-bad
+checks-bad-placed: check-reset-bad check-chain-lengths-bad check-scan-bad check-capture-bad check-hold-area-bad \
+  check-swap-time-bad check-floorplan-bad
