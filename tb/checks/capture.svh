@@ -20,6 +20,8 @@
   string label = "netlist";
   int seed = 1;
   bit hold_scan_en = 1'b0;
+  bit dead_pulse = 1'b0;
+  int enable_at = int'(ENABLE_AT);
   int longest = 0;
   bit pattern[CHAINS][];
   logic unloaded[CHAINS][];
@@ -33,7 +35,7 @@
   // pulse in the dead cycle, and one rise of each clock in capture
   always @(scan_mode)
     if ($realtime != 0.0 || scan_clock !== '0) begin
-      $error("FAIL capture %s: scan_mode changed to %b at %0t", label, scan_mode, $realtime);
+      $error("FAIL capture %s: scan_mode changed to %b at %.1f ns", label, scan_mode, $realtime);
       procedure_errors++;
     end
 
@@ -43,7 +45,7 @@
     automatic bit closing = phase == CAPTURE && scan_en === 1'b1;
     if (!($realtime == 0.0 && scan_clock === '0)
         && !((opening || closing) && offset >= 0.0 && offset <= ENABLE_LATEST)) begin
-      $error("FAIL capture %s: scan_en changed to %b at %0t, %.1f ns into a %s cycle", label, scan_en, $realtime,
+      $error("FAIL capture %s: scan_en changed to %b at %.1f ns, %.1f ns into a %s cycle", label, scan_en, $realtime,
              offset, phase.name());
       procedure_errors++;
     end
@@ -52,7 +54,7 @@
   for (genvar k = 0; k < CLOCKS; k++) begin : g_watch
     always @(posedge scan_clock[k]) begin
       if (phase == SETUP || phase == TURN_OFF) begin
-        $error("FAIL capture %s: scan clock %0d rose at %0t in a dead cycle", label, k, $realtime);
+        $error("FAIL capture %s: scan clock %0d rose at %.1f ns in a dead cycle", label, k, $realtime);
         procedure_errors++;
       end
       if (phase == CAPTURE)
@@ -115,6 +117,8 @@
     void'($value$plusargs("label=%s", label));
     void'($value$plusargs("seed=%d", seed));
     hold_scan_en = $test$plusargs("hold_scan_en");
+    dead_pulse = $test$plusargs("dead_pulse");
+    void'($value$plusargs("enable_at=%d", enable_at));
     read_names();
 
     // Chain lengths from the chain definitions against the probe list
@@ -157,11 +161,11 @@
     // Dead cycle: scan_en falls, then every functional input and clock gate enable is taken just
     // before the capture edge
     phase = TURN_OFF;
-    tester_cycle(1'b0, 1'b0);
-    #(ENABLE_AT);
+    tester_cycle(dead_pulse, 1'b0);
+    #(enable_at);
     if (!hold_scan_en)
       scan_en = 1'b0;
-    #(PERIOD - ENABLE_AT - PROBE_BEFORE);
+    #(PERIOD - enable_at - PROBE_BEFORE);
     captured_d = probe_d;
     loaded_q = probe_q;
     enabled = probe_enable;
