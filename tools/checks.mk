@@ -146,7 +146,8 @@ check-capture-top: $(SCAN_PART_NETLIST:.v=.def) $(SCAN_TOP_NETLIST:.v=.def) $(CA
 	@$(CHECKS_CHAINS) --lengths-only > $(CAPTURE)/chains_top.log
 	$(call checks_sim,capture_top,$(SCAN_TOP_NETLIST) $(SCAN_PART_NETLIST) $(CAPTURE_TOP) +label=lzs_top)
 
-# Bad inputs: scan_en held high through capture, and one clock gate's test enable tied low
+# Bad inputs: scan_en held high through capture, one clock gate's test enable tied low, scan_en
+# falling 25 ns into the dead cycle, and a shift pulse in the dead cycle
 CAPTURE_GATE ?= g_engine[0].u_engine.g_recent[0].u_gate.u_cell
 
 check-capture-bad: $(SCAN_PART_NETLIST:.v=.def) $(CAPTURE)/sg13g2_stdcell.v $(CAPTURE)/lzs_part_probes.svh
@@ -154,6 +155,8 @@ check-capture-bad: $(SCAN_PART_NETLIST:.v=.def) $(CAPTURE)/sg13g2_stdcell.v $(CA
 	$(call checks_sim_bad,capture_part_scan_en_held,$(SCAN_PART_NETLIST) $(CAPTURE_PART) +label=lzs_part/scan_en-held +hold_scan_en)
 	python3 scripts/capture_gate_fault.py $(SCAN_PART_NETLIST) $(CAPTURE)/lzs_part_gate_fault.v '$(CAPTURE_GATE)'
 	$(call checks_sim_bad,capture_part_gate_cut,$(CAPTURE)/lzs_part_gate_fault.v $(CAPTURE_PART) +label=lzs_part/gate-cut)
+	$(call checks_sim_bad,capture_part_late_scan_en,$(SCAN_PART_NETLIST) $(CAPTURE_PART) +label=lzs_part/late-scan_en +enable_at=25)
+	$(call checks_sim_bad,capture_part_dead_pulse,$(SCAN_PART_NETLIST) $(CAPTURE_PART) +label=lzs_part/dead-pulse +dead_pulse)
 
 # Hold-buffer area of each routed level
 HOLD_STAGE ?= final
