@@ -118,31 +118,32 @@ check-scan-bad: $(CHECKS)/stitched/lzs_part.v $(CHECKS)/stitched/lzs_top.v
 # the flops' tables at random, so that memory reads during the load give known data.
 CAPTURE = $(CHECKS)/capture
 CAPTURE_SEED ?= 1
-CAPTURE_SIM = $(CHECKS_GATES) --x-initial 0 -initreg random:$(CAPTURE_SEED) -f tb/checks/kit_capture.f
+CAPTURE_PROBED = $(CAPTURE)/$(SCAN_STAGE)
+CAPTURE_SIM = $(CHECKS_GATES) --x-initial 0 -initreg random:$(CAPTURE_SEED) -f tb/checks/kit_capture.f +incdir+$(CAPTURE_PROBED)
 CAPTURE_PROBES = python3 scripts/capture_probes.py --part-chains $(SCAN_PART_CHAINS) --part-netlist $(SCAN_PART_NETLIST)
 CAPTURE_PART = $(CAPTURE_SIM) tb/checks/capture_part_tb.sv -f $(CHECKS)/scan_part.args --top capture_part_tb \
-  +seed=$(CAPTURE_SEED) +names=$(CAPTURE)/lzs_part.names
+  +seed=$(CAPTURE_SEED) +names=$(CAPTURE_PROBED)/lzs_part.names
 CAPTURE_TOP = $(CAPTURE_SIM) tb/checks/capture_top_tb.sv -f $(CHECKS)/scan_top.args --top capture_top_tb \
-  +seed=$(CAPTURE_SEED) +names=$(CAPTURE)/lzs_top.names
+  +seed=$(CAPTURE_SEED) +names=$(CAPTURE_PROBED)/lzs_top.names
 
 $(CAPTURE)/sg13g2_stdcell.v: scripts/capture_cells.py
 	mkdir -p $(@D)
 	python3 $< $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v $@
 
-$(CAPTURE)/lzs_part_probes.svh: $(SCAN_PART_NETLIST) $(SCAN_PART_CHAINS) scripts/capture_probes.py
+$(CAPTURE_PROBED)/lzs_part_probes.svh: $(SCAN_PART_NETLIST) $(SCAN_PART_CHAINS) scripts/capture_probes.py
 	mkdir -p $(@D)
 	$(CAPTURE_PROBES) --level lzs_part --include $@ --names $(@D)/lzs_part.names
 
-$(CAPTURE)/lzs_top_probes.svh: $(SCAN_PART_NETLIST) $(SCAN_PART_CHAINS) $(SCAN_TOP_NETLIST) $(SCAN_TOP_CHAINS) scripts/capture_probes.py
+$(CAPTURE_PROBED)/lzs_top_probes.svh: $(SCAN_PART_NETLIST) $(SCAN_PART_CHAINS) $(SCAN_TOP_NETLIST) $(SCAN_TOP_CHAINS) scripts/capture_probes.py
 	mkdir -p $(@D)
 	$(CAPTURE_PROBES) --level lzs_top --top-chains $(SCAN_TOP_CHAINS) --top-netlist $(SCAN_TOP_NETLIST) \
 	  --include $@ --names $(@D)/lzs_top.names
 
-check-capture-part: $(SCAN_PART_NETLIST:.v=.def) $(CAPTURE)/sg13g2_stdcell.v $(CAPTURE)/lzs_part_probes.svh
+check-capture-part: $(SCAN_PART_NETLIST:.v=.def) $(CAPTURE)/sg13g2_stdcell.v $(CAPTURE_PROBED)/lzs_part_probes.svh
 	@$(CHECKS_CHAINS_PART) --lengths-only > $(CAPTURE)/chains_part.log
 	$(call checks_sim,capture_part,$(SCAN_PART_NETLIST) $(CAPTURE_PART) +label=lzs_part)
 
-check-capture-top: $(SCAN_PART_NETLIST:.v=.def) $(SCAN_TOP_NETLIST:.v=.def) $(CAPTURE)/sg13g2_stdcell.v $(CAPTURE)/lzs_top_probes.svh
+check-capture-top: $(SCAN_PART_NETLIST:.v=.def) $(SCAN_TOP_NETLIST:.v=.def) $(CAPTURE)/sg13g2_stdcell.v $(CAPTURE_PROBED)/lzs_top_probes.svh
 	@$(CHECKS_CHAINS) --lengths-only > $(CAPTURE)/chains_top.log
 	$(call checks_sim,capture_top,$(SCAN_TOP_NETLIST) $(SCAN_PART_NETLIST) $(CAPTURE_TOP) +label=lzs_top)
 
@@ -150,7 +151,7 @@ check-capture-top: $(SCAN_PART_NETLIST:.v=.def) $(SCAN_TOP_NETLIST:.v=.def) $(CA
 # falling 25 ns into the dead cycle, and a shift pulse in the dead cycle
 CAPTURE_GATE ?= g_engine[0].u_engine.g_recent[0].u_gate.u_cell
 
-check-capture-bad: $(SCAN_PART_NETLIST:.v=.def) $(CAPTURE)/sg13g2_stdcell.v $(CAPTURE)/lzs_part_probes.svh
+check-capture-bad: $(SCAN_PART_NETLIST:.v=.def) $(CAPTURE)/sg13g2_stdcell.v $(CAPTURE_PROBED)/lzs_part_probes.svh
 	@$(CHECKS_CHAINS_PART) --lengths-only > $(CAPTURE)/chains_part.log
 	$(call checks_sim_bad,capture_part_scan_en_held,$(SCAN_PART_NETLIST) $(CAPTURE_PART) +label=lzs_part/scan_en-held +hold_scan_en)
 	python3 scripts/capture_gate_fault.py $(SCAN_PART_NETLIST) $(CAPTURE)/lzs_part_gate_fault.v '$(CAPTURE_GATE)'
