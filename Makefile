@@ -175,7 +175,7 @@ $(HANDOFF_WORK)/$(1)/$(1)_nominal.spef: $(2)/$(1).def flow/handoff_extract.tcl f
 
 # One router session a corner: with several corners loaded, every view takes the slow one's delays.
 # The slow session also writes the abstract.
-$(HANDOFF)/$(1)/$(1)_slow.spef $(HANDOFF)/$(1)/$(1)_slow.lib $(HANDOFF)/$(1)/$(1).lef &: $(2)/$(1).odb $(HANDOFF_WORK)/$(1)/$(1)_nominal.spef flow/handoff.tcl flow/common.tcl
+$(HANDOFF)/$(1)/$(1)_slow.spef $(HANDOFF)/$(1)/$(1)_slow.lib $(HANDOFF)/$(1)/$(1).lef &: $(2)/$(1).odb $(HANDOFF_WORK)/$(1)/$(1)_nominal.spef flow/handoff.tcl flow/common.tcl flow/taps.tcl
 	$$(call handoff_corner,$(1),$(2),slow)
 
 $(HANDOFF)/$(1)/$(1)_typ.spef $(HANDOFF)/$(1)/$(1)_typ.lib &: $(2)/$(1).odb $(HANDOFF_WORK)/$(1)/$(1)_nominal.spef flow/handoff.tcl flow/common.tcl

@@ -7,6 +7,14 @@ set ::clock_tree_built 1
 read_sdc $constraints
 set_propagated_clock [all_clocks]
 
+# Supply taps at the north and south edges. They go in here, after routing, because the tap layer
+# carries nothing but the supply grid (signals stop at TopMetal1), so no routed wire, cell or signal
+# pin moves, and a change of the taps redoes only this stage.
+if {[info exists tap_layer]} {
+  source $flow_dir/taps.tcl
+  build_taps
+}
+
 save_stage $level
 write_def $build/$level.def
 write_verilog $build/$level.v
@@ -23,30 +31,14 @@ report_checks -path_delay min -group_path_count 20 -format full_clock_expanded -
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final_electrical.txt
 report_design_area > $reports/final_area.txt
 
-# Supply taps of a level that has them: three per rail on the northmost and three on the
-# southmost strap of its tap layer, at a sixth, a half and five sixths of the die's width
+# Feed points of the drop analysis, one at the middle of each tap's pin
 if {[info exists tap_layer]} {
-  set block [ord::get_db_block]
-  set die [$block getDieArea]
   set file [open $build/taps.toml w]
   foreach net {VDD VSS} {
-    set straps {}
-    foreach swire [[$block findNet $net] getSWires] {
-      foreach box [$swire getWires] {
-        if {![$box isVia] && [[$box getTechLayer] getName] eq $tap_layer && [$box getDX] > [$box getDY]} {
-          lappend straps [list [$box yMin] [$box yMax] [$box xMin] [$box xMax]]
-        }
-      }
-    }
-    set straps [lsort -integer -index 0 $straps]
-    set points {}
-    foreach strap [list [lindex $straps 0] [lindex $straps end]] {
-      lassign $strap y0 y1 x0 x1
-      foreach share {1 3 5} {
-        set x [expr {max($x0, min($x1, [$die xMin] + [$die dx] * $share / 6))}]
-        lappend points [format {["%s", %.2f, %.2f]} $tap_layer [um $x] [um [expr {($y0 + $y1) / 2}]]]
-      }
-    }
+    set points [lmap pin [tap_pins $net] {
+      lassign $pin x0 y0 x1 y1
+      format {["%s", %.2f, %.2f]} $tap_layer [um [expr {($x0 + $x1) / 2}]] [um [expr {($y0 + $y1) / 2}]]
+    }]
     puts $file "sources.$net = \[[join $points {, }]\]"
   }
   close $file

@@ -24,7 +24,7 @@ ROUTE_SCRIPTS = $(FLOW_COMMON) flow/cts.tcl flow/early_branch.tcl flow/tree_bala
 PART_SETTINGS = flow/lzs_part/floorplan.tcl flow/lzs_part/grid.tcl flow/lzs_part/settings.tcl
 TOP_SETTINGS = flow/lzs_top/floorplan.tcl flow/lzs_top/grid.tcl flow/lzs_top/settings.tcl
 ECO_SCRIPTS = $(FLOW_COMMON) flow/eco_shift.tcl flow/eco.tcl flow/eco_hold.tcl $(PNR_HOOKS)
-FINAL_SCRIPTS = $(FLOW_COMMON) flow/final.tcl flow/gds.py
+FINAL_SCRIPTS = $(FLOW_COMMON) flow/final.tcl flow/taps.tcl flow/gds.py
 
 .PHONY: synth-part place-part cts-part route-part eco-part final-part views-part
 .PHONY: synth-top place-top cts-top route-top eco-top final-top
