@@ -207,7 +207,8 @@ $(eval $(call handoff,lzs_part,$(PART)/final,$(PART_CHAINS)))
 $(eval $(call handoff,lzs_top,$(TOP)/final,$(PART_CHAINS) $(TOP_CHAINS) $(HANDOFF)/lzs_part/lzs_part_slow.lib))
 
 # Static IR drop of both power modes, from the sign-off runs of each level: the drop report of each
-# rail, its voltage map, the run's report, and a table of the current and drop at each supply tap
+# rail, its voltage map, the run's report, and a table of the current and drop at each supply tap.
+# The top's configurations must feed exactly the taps that its final stage laid out.
 handoff-ir:
 	@for config in $(SIGNOFF_CONFIGS); do \
 	  level=$${config%_shift}; mode=$$([ $$config = $$level ] && echo func || echo shift); \
@@ -219,7 +220,8 @@ handoff-ir:
 	  mkdir -p $$out && cp $$run/report.json $$run/ir/VDD.log $$run/ir/VSS.log $$run/ir/VDD.voltage.csv $$run/ir/VSS.voltage.csv $$out/ \
 	    || exit 1; \
 	  echo "$$out:"; \
-	  python3 scripts/handoff_ir.py --config signoff/$$config.toml --run $$run --out $$out/taps.txt || exit 1; \
+	  taps=$$([ $$level = lzs_top ] && echo "--taps $(TOP)/final/taps.toml"); \
+	  python3 scripts/handoff_ir.py --config signoff/$$config.toml --run $$run --out $$out/taps.txt $$taps || exit 1; \
 	done
 
 # Tables of the integration notes, from a routed top and its sign-off runs already made:

@@ -47,6 +47,7 @@ def main():
     parser.add_argument("--run", required=True, help="the sign-off run folder")
     parser.add_argument("--out", required=True, help="file for the tap table")
     parser.add_argument("--tap-size", type=float, default=5.0, help="side of a tap's square in um")
+    parser.add_argument("--taps", help="taps.toml of the level's final stage, whose points the configuration must give")
     args = parser.parse_args()
 
     label = f"handoff ir {args.run}"
@@ -59,20 +60,37 @@ def main():
     sources = config.get("power", {}).get("sources", {})
     supply = summaries["VDD"]["supply_v"]
 
+    # The analysis must feed the taps that the layout has
+    problems = []
+    if args.taps:
+        try:
+            built = tomllib.load(open(args.taps, "rb"))
+            built = built.get("sources") or built.get("power", {}).get("sources", {})
+        except (OSError, tomllib.TOMLDecodeError) as error:
+            print(f"FAIL {label}: {error}")
+            return 1
+        for rail in RAILS:
+            given = sorted((layer, round(x, 2), round(y, 2)) for layer, x, y in sources.get(rail, []))
+            laid = sorted((layer, round(x, 2), round(y, 2)) for layer, x, y in built.get(rail, []))
+            if not laid:
+                problems.append(f"{args.taps} gives no taps for {rail}")
+            elif given != laid:
+                problems.append(f"{rail} sources of {args.config} differ from the taps in {args.taps}: "
+                                f"{sorted(set(given) - set(laid))} given, {sorted(set(laid) - set(given))} laid out")
+
     lines = [f"Static IR drop of the sign-off run {args.run}, tabled by scripts/handoff_ir.py", ""]
     for rail in RAILS:
         summary = summaries[rail]
         lines.append(f"{rail}: {summary['power_w'] * 1e3:.1f} mW at {supply:.2f} V, worst drop "
                      f"{summary['worst_drop_v'] * 1e3:.2f} mV ({summary['drop_pct']:.2f}%), average "
                      f"{summary['average_drop_v'] * 1e3:.2f} mV")
-    if not sources:
+    if not sources and not problems:
         lines.append("No taps: the level is fed over every supply pin of its abstract.")
         open(args.out, "w").write("\n".join(lines) + "\n")
         print("\n".join(lines))
         return 0
 
     # Cells by nearest tap, and the current through each tap
-    problems = []
     lines.append("")
     lines.append(f"{'rail':4} {'tap':>3} {'layer':10} {'x um':>9} {'y um':>9} {'current mA':>11} {'cells':>7} "
                  f"{'worst drop mV':>14} {'drop %':>7}")

@@ -138,7 +138,7 @@ mode = "shift"
 workload = "test=shift"
 # Each partition draws what its own shift sign-off run measured on the same bench run
 macro_mw.lzs_part = 13.0
-# Supply enters at six taps per rail from the chip's TopMetal2 grid, three on the north edge and three on the south
-# edge, on the top's outermost TopMetal2 straps at a sixth, a half and five sixths of the width (flow/final.tcl)
-sources.VDD = [["TopMetal2", 545.22, 48.78], ["TopMetal2", 1635.66, 48.78], ["TopMetal2", 2726.10, 48.78], ["TopMetal2", 545.22, 2568.78], ["TopMetal2", 1635.66, 2568.78], ["TopMetal2", 2726.10, 2568.78]]
-sources.VSS = [["TopMetal2", 545.22, 18.78], ["TopMetal2", 1635.66, 18.78], ["TopMetal2", 2726.10, 18.78], ["TopMetal2", 545.22, 2598.78], ["TopMetal2", 1635.66, 2598.78], ["TopMetal2", 2726.10, 2598.78]]
+# Six taps per rail from the chip's TopMetal2 grid, three on the north edge and three on the south edge,
+# fed at the middle of each tap's pin, as the final stage writes them to taps.toml
+sources.VDD = [["TopMetal2", 540.60, 2.50], ["TopMetal2", 1620.60, 2.50], ["TopMetal2", 2700.60, 2.50], ["TopMetal2", 540.60, 2614.54], ["TopMetal2", 1620.60, 2614.54], ["TopMetal2", 2700.60, 2614.54]]
+sources.VSS = [["TopMetal2", 570.60, 2.50], ["TopMetal2", 1650.60, 2.50], ["TopMetal2", 2730.60, 2.50], ["TopMetal2", 570.60, 2614.54], ["TopMetal2", 1650.60, 2614.54], ["TopMetal2", 2730.60, 2614.54]]
