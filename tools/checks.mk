@@ -430,7 +430,7 @@ check-handoff-bad: $(HANDOFF_BAD)/lzs_part_slow.func.sdc $(HANDOFF_BAD)/referenc
 	  > $(HANDOFF_BAD)/chains.log 2>&1; status=$$?; grep -h '^FAIL' $(HANDOFF_BAD)/chains.log; \
 	if [ $$status -eq 0 ] || ! grep -q 'not scan_out\[0\]' $(HANDOFF_BAD)/chains.log; then \
 	  echo "FAIL check-handoff-bad: the chain definitions passed a chain led into another chain's latch"; exit 1; fi
-	python3 scripts/handoff_ir.py --config $(HANDOFF_IR_CASE)/taps.toml --run $(HANDOFF_IR_CASE) --out $(HANDOFF_BAD)/taps_good.txt \
+	python3 scripts/handoff_ir.py --config $(HANDOFF_IR_CASE)/taps.toml --run $(HANDOFF_IR_CASE) --taps $(HANDOFF_IR_CASE)/taps.toml --out $(HANDOFF_BAD)/taps_good.txt \
 	  > $(HANDOFF_BAD)/taps_good.log 2>&1 || { cat $(HANDOFF_BAD)/taps_good.log; exit 1; }
 	sed '/^sources.VDD/ s/\["TopMetal2", 10.0,/["TopMetal2", -10.0,/' $(HANDOFF_IR_CASE)/taps.toml > $(HANDOFF_BAD)/taps.toml
 	! cmp -s $(HANDOFF_IR_CASE)/taps.toml $(HANDOFF_BAD)/taps.toml
@@ -438,7 +438,13 @@ check-handoff-bad: $(HANDOFF_BAD)/lzs_part_slow.func.sdc $(HANDOFF_BAD)/referenc
 	  --out $(HANDOFF_BAD)/taps.txt > $(HANDOFF_BAD)/taps.log 2>&1; status=$$?; grep -h '^FAIL' $(HANDOFF_BAD)/taps.log; \
 	if [ $$status -eq 0 ] || ! grep -q 'meets no wire' $(HANDOFF_BAD)/taps.log; then \
 	  echo "FAIL check-handoff-bad: the tap table passed a tap that lies off the grid"; exit 1; fi
-	@echo "PASS check-handoff-bad: the checks failed an unmatched name, a missing budget, a faster clock, the slow corner's SDC at the fast corner, a turned pin, a crossed chain and a tap off the grid"
+	sed '/^sources.VSS/ s/\["TopMetal2", 30.0, 20.0\]/["TopMetal2", 31.0, 20.0]/' $(HANDOFF_IR_CASE)/taps.toml > $(HANDOFF_BAD)/taps_laid.toml
+	! cmp -s $(HANDOFF_IR_CASE)/taps.toml $(HANDOFF_BAD)/taps_laid.toml
+	@python3 scripts/handoff_ir.py --config $(HANDOFF_IR_CASE)/taps.toml --run $(HANDOFF_IR_CASE) --taps $(HANDOFF_BAD)/taps_laid.toml \
+	  --out $(HANDOFF_BAD)/taps_laid.txt > $(HANDOFF_BAD)/taps_laid.log 2>&1; status=$$?; grep -h '^FAIL' $(HANDOFF_BAD)/taps_laid.log; \
+	if [ $$status -eq 0 ] || ! grep -q 'differ from the taps' $(HANDOFF_BAD)/taps_laid.log; then \
+	  echo "FAIL check-handoff-bad: the tap table passed sources that miss a tap of the layout"; exit 1; fi
+	@echo "PASS check-handoff-bad: the checks failed an unmatched name, a missing budget, a faster clock, the slow corner's SDC at the fast corner, a turned pin, a crossed chain, a tap off the grid and sources beside the laid-out taps"
 
 # One hand-off timing run of the partition on an SDC given by variable
 HANDOFF_RUN ?= run
