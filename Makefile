@@ -208,7 +208,8 @@ $(eval $(call handoff,lzs_top,$(TOP)/final,$(PART_CHAINS) $(TOP_CHAINS) $(HANDOF
 
 # Static IR drop of both power modes, from the sign-off runs of each level: the drop report of each
 # rail, its voltage map, the run's report, and a table of the current and drop at each supply tap.
-# The top's configurations must feed exactly the taps that its final stage laid out.
+# The top's configurations must feed exactly the taps that its final stage laid out. The solver ties
+# each of them to the nodes up to about 15 um away, along the stub, so a tap is a square of 40 um.
 handoff-ir:
 	@for config in $(SIGNOFF_CONFIGS); do \
 	  level=$${config%_shift}; mode=$$([ $$config = $$level ] && echo func || echo shift); \
@@ -220,7 +221,7 @@ handoff-ir:
 	  mkdir -p $$out && cp $$run/report.json $$run/ir/VDD.log $$run/ir/VSS.log $$run/ir/VDD.voltage.csv $$run/ir/VSS.voltage.csv $$out/ \
 	    || exit 1; \
 	  echo "$$out:"; \
-	  taps=$$([ $$level = lzs_top ] && echo "--taps $(TOP)/final/taps.toml"); \
+	  taps=$$([ $$level = lzs_top ] && echo "--taps $(TOP)/final/taps.toml --tap-size 40"); \
 	  python3 scripts/handoff_ir.py --config signoff/$$config.toml --run $$run --out $$out/taps.txt $$taps || exit 1; \
 	done
 

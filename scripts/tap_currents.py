@@ -2,8 +2,10 @@
 """Current of each supply tap of the top, from the current map of the sign-off's static drop runs,
 as a reStructuredText table for the integration notes. A tap is a node of its rail's grid at the
 point named in power.sources, and its current is the sum over the wires that meet there, because
-all of them carry current away from the source. The solver feeds a square of 5 um at each point, so
-every node of the tap's layer in that square belongs to the tap."""
+all of them carry current away from the source. The solver ties a source to the grid nodes up to about
+15 um from its point, which on the top's taps spans the stub up to its strap, so every node of the tap's
+layer in a square of 40 um about the point belongs to the tap. The pairs of taps stand 30 um apart, but
+each rail's current map holds only its own net."""
 import argparse
 import csv
 import json
@@ -11,7 +13,7 @@ import re
 import sys
 
 NETS = ("VDD", "VSS")
-SQUARE = 5.0
+SQUARE = 40.0
 
 
 def sources(config):
