@@ -98,7 +98,7 @@ set repair_rounds 2
 set layer_adjustments {Metal1 0.3 Metal2 0.25 Metal3 0.05 Metal4 0.05 Metal5 0.05 TopMetal1 0.05}
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2}
 
-# Supply taps from the chip's grid on the north and south edges. A tap carries up to 45 mA at 1.25
+# Supply taps from the chip's grid on the north and south edges. A tap carries up to 52 mA at 1.25
 # times the functional peak, and 20 um of TopMetal2 takes 320 mA by the technology LEF. The gap in the
 # VSS strap keeps 5 um to the VDD stub, the kit's recommended space beside wires over 5 um wide.
 set tap_layer TopMetal2
