@@ -283,51 +283,61 @@ Power
 -----
 
 The block is fed at six taps per rail from the chip's TopMetal2 grid, three on the north edge and three on the
-south edge, at a sixth, a half and five sixths of the width. Inside, TopMetal2 spreads the current east to west,
-the top's TopMetal1 straps carry it north to south, and each partition takes it on its own TopMetal1 straps. Both
-layers' straps are pins of the block, listed with the signal pins. The drop analysis treats the taps as ideal
-sources at one voltage, so a chip grid that feeds them unequally moves current between them. The currents below
-are the sign-off's static drop runs at the typical corner, with the bench's workload (259.2 mW, four partitions at
-48.2 mW each) and its shift run at 40 ns (85.8 mW, partitions at 13.0 mW), run R09. They are estimates, because the
-activity comes from a run without cell delays and the partitions are counted at their own measured power.
+south edge, near a sixth, a half and five sixths of the width. Inside, TopMetal2 spreads the current east to west,
+the top's TopMetal1 straps carry it north to south, and each partition takes it on its own TopMetal1 straps.
 
-.. Written by scripts/tap_currents.py from the static drop runs of run R09. Do not edit.
+The outermost TopMetal2 strap at both edges is VSS and the next one in is VDD. Each tap is a TopMetal2 stub,
+20 um wide, that runs from its rail's strap straight to the die edge and ends there in a pin of 20 x 5 um. A VDD
+stub passes through a 30 um gap in the VSS strap, which leaves 5 um of space on each side. The pieces of the VSS
+strap stay joined through the TopMetal1 VSS straps below them, and every stub lies over a TopMetal1 strap of its
+own rail, so no via falls in a gap. The chip therefore reaches each tap on TopMetal2 from outside the block
+without crossing the other rail. The VDD and VSS taps of a pair stand 30 um apart, centre to centre. The abstract
+gives the twelve tap pins as VDD and VSS pin shapes at the edge, and its TopMetal2 obstruction leaves them open
+with 5 um of space toward the block. The straps of both layers remain pins of the block, listed with the signal
+pins, but the abstract covers them, so the taps are the only place to connect. A tap carries at most 52 mA at
+1.25 times the functional peak (41.7 mA measured), and the technology LEF allows 16 mA per um of TopMetal2 width,
+320 mA for a stub.
+
+The drop analysis feeds each tap as an ideal source at the middle of its pin, 2.5 um inside the edge. A chip
+grid that feeds the taps unequally moves current between them. The currents below are the sign-off's static drop runs at the typical corner, with the bench's workload (259.2 mW,
+four partitions at 48.2 mW each) and its shift run at 40 ns (85.8 mW, partitions at 13.0 mW), trial run
+T1-taps. They are estimates, because the activity comes from a run without cell delays and the partitions are
+counted at their own measured power.
+
+.. Written by scripts/tap_currents.py from the static drop runs of run T1-taps. Do not edit.
 
 ====  =======  ========  ========  =========  ===============  ==========
 rail  edge     x (um)    y (um)    layer      functional (mA)  shift (mA)
 ====  =======  ========  ========  =========  ===============  ==========
-VDD   north    545.22    2,568.78  TopMetal2  41.4             13.7
-VDD   north    1,635.66  2,568.78  TopMetal2  35.7             11.8
-VDD   north    2,726.10  2,568.78  TopMetal2  39.9             13.1
-VDD   south    545.22    48.78     TopMetal2  34.6             11.6
-VDD   south    1,635.66  48.78     TopMetal2  30.6             10.2
-VDD   south    2,726.10  48.78     TopMetal2  33.9             11.1
+VDD   north    540.60    2,614.54  TopMetal2  41.0             13.6
+VDD   north    1,620.60  2,614.54  TopMetal2  36.6             12.1
+VDD   north    2,700.60  2,614.54  TopMetal2  41.7             13.7
+VDD   south    540.60    2.50      TopMetal2  32.9             11.1
+VDD   south    1,620.60  2.50      TopMetal2  30.1             10.0
+VDD   south    2,700.60  2.50      TopMetal2  33.7             11.0
 VDD   all six                                 216.0            71.5
-VSS   north    545.22    2,598.78  TopMetal2  38.3             12.8
-VSS   north    1,635.66  2,598.78  TopMetal2  35.4             11.7
-VSS   north    2,726.10  2,598.78  TopMetal2  40.2             13.3
-VSS   south    545.22    18.78     TopMetal2  33.5             11.2
-VSS   south    1,635.66  18.78     TopMetal2  33.3             11.0
-VSS   south    2,726.10  18.78     TopMetal2  35.2             11.5
+VSS   north    570.60    2,614.54  TopMetal2  39.5             13.2
+VSS   north    1,650.60  2,614.54  TopMetal2  36.0             11.9
+VSS   north    2,730.60  2,614.54  TopMetal2  38.1             12.6
+VSS   south    570.60    2.50      TopMetal2  34.9             11.6
+VSS   south    1,650.60  2.50      TopMetal2  33.8             11.2
+VSS   south    2,730.60  2.50      TopMetal2  33.6             11.0
 VSS   all six                                 216.0            71.5
 ====  =======  ========  ========  =========  ===============  ==========
 
 .. End of the written table.
 
-The VSS taps lie on the outermost TopMetal2 strap of each edge, so the chip reaches them on TopMetal2 from the
-edge. The VDD taps lie on the next strap in, behind the VSS strap, and the chip cannot reach them on TopMetal2
-from the north or south edge without crossing VSS. It can bring VDD in on TopMetal1 to the top's VDD TopMetal1
-straps, which end 3.56 um inside the south edge and 4.84 um inside the north edge. The VDD taps at x 545.22 um lie
-on such a strap, and those at x 1,635.66 and 2,726.10 um lie 8.8 and 19.3 um beside the nearest one. The drop with
-the feeds at the straps has not been analysed.
-
 Drop budget. The specification allows 2% per rail at 1.25 times the functional peak, measured from the taps.
 That is 1.6% at the measured peak, shared as 0.3% in the partition and 1.3% in the top, so on paper the block
-takes the whole 2% and leaves the chip none. At run R09, the release run, the block used much less. The top
-dropped 0.57% on VDD and 0.62% on VSS from the taps, and a partition 0.052% and 0.035% from its pins, so at most
-0.62% and 0.66% at the measured peak, or 0.82% at 1.25 times it. If the chip's budget from its supply to every
-cell is also 2%, the chip's grid may drop up to 1.18% (14.2 mV) at 1.25 times the peak on its way to the taps.
-In shift the top dropped 0.20% and 0.22% and a partition under 0.02%.
+takes the whole 2% and leaves the chip none. At trial run T1-taps the top dropped 0.57% on VDD and 0.78% on VSS
+from the taps, and a partition 0.052% and 0.035% from its pins at run R09, so at most 0.62% and 0.82% at the
+measured peak, or 1.02% at 1.25 times it. VSS drops more than at R09 (0.62%), because the gaps for the VDD taps
+cut the outermost VSS strap into four pieces at each edge. Note that the solver ties each source to the grid
+nodes up to about 15 um from its point, so it feeds most of a stub as ideal. By hand, at 1.25 times the peak tap
+current (52 mA) and 14.5 mOhm per square, a VDD stub (46 um of 20 um TopMetal2) adds 1.7 mV (0.15%) and a VSS
+stub (16 um) 0.6 mV (0.05%), so the top's worst rail is VSS at 1.07%. If the chip's budget from its supply to
+every cell is also 2%, the chip's grid may drop up to 0.93% (11.2 mV) at 1.25 times the peak on its way to the
+taps. In shift the top dropped 0.20% and 0.27% and a partition under 0.02%.
 
 Electromigration was not part of sign-off. The largest wire current in the drop runs of run R06 was 22.0 mA
 on VDD, in the TopMetal2 strap beside a north tap, where the technology LEF allows 16 mA per um of width (80 mA
