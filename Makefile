@@ -16,6 +16,7 @@ LEVELS := lzs_part lzs_top
 
 .PHONY: doc-tables
 .PHONY: ci model bench-part bench-top layout-part layout-top signoff signoff-all checks-final views handoff-part handoff-top handoff-ir clean
+.PHONY: check-em check-em-bad
 .PHONY: signoff-lzs_part signoff-lzs_part_shift signoff-lzs_top signoff-lzs_top_shift
 .PHONY: release release-lzs_part release-lzs_part_shift release-lzs_top release-lzs_top_shift
 
@@ -62,11 +63,12 @@ signoff:
 	done; \
 	exit $$status
 
-signoff-all: $(addprefix signoff-,$(SIGNOFF_CONFIGS)) checks-final views handoff-ir check-handoff
+signoff-all: $(addprefix signoff-,$(SIGNOFF_CONFIGS)) checks-final views handoff-ir check-em check-handoff
 
-# The IR tables and the hand-off timing read the sign-off runs, so under make -j they wait for them
+# The IR tables, the electromigration check and the hand-off timing read the sign-off runs, so under make -j
+# they wait for them
 ifneq ($(filter signoff-all,$(MAKECMDGOALS)),)
-handoff-ir check-handoff-part check-handoff-top: | $(addprefix signoff-,$(SIGNOFF_CONFIGS))
+handoff-ir check-em check-handoff-part check-handoff-top: | $(addprefix signoff-,$(SIGNOFF_CONFIGS))
 endif
 
 # One configuration, with its log and exit status beside the folder that the run empties. Within make
@@ -224,6 +226,52 @@ handoff-ir:
 	  taps=$$([ $$level = lzs_top ] && echo "--taps $(TOP)/final/taps.toml --tap-size 40"); \
 	  python3 scripts/handoff_ir.py --config signoff/$$config.toml --run $$run --out $$out/taps.txt $$taps || exit 1; \
 	done
+
+# Electromigration of both levels' supply grids, from the same drop runs: every wire segment and via array
+# against the technology LEF's DC current density. The specification's peak is 1.25 times the functional
+# run, and shift counts as run.
+TECH_LEF ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+CELL_LEF ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
+CHECK_EM = python3 scripts/check_em.py --lef $(TECH_LEF)
+EM_LEFS_lzs_part = $(CELL_LEF) $(PART_MACRO_LEFS)
+EM_LEFS_lzs_top = $(CELL_LEF) $(TOP_MACRO_LEFS)
+EM_SCALE_func = 1.25
+EM_SCALE_shift = 1
+
+check-em:
+	@status=0; for config in $(SIGNOFF_CONFIGS); do \
+	  level=$${config%_shift}; mode=$$([ $$config = $$level ] && echo func || echo shift); \
+	  if [ $$level = lzs_part ]; then def=$(PART)/final/lzs_part.def; lefs="$(EM_LEFS_lzs_part)"; \
+	  else def=$(TOP)/final/lzs_top.def; lefs="$(EM_LEFS_lzs_top)"; fi; \
+	  scale=$$([ $$mode = func ] && echo $(EM_SCALE_func) || echo $(EM_SCALE_shift)); \
+	  mkdir -p $(HANDOFF)/$$level; \
+	  $(CHECK_EM) --macro-lef $$lefs --def $$def --ir $(SIGNOFF_RUNS)/$$config/ir --scale $$scale --label $$level/$$mode \
+	    --out $(HANDOFF)/$$level/em_$$mode.txt > /dev/null || status=1; \
+	  echo "$(HANDOFF)/$$level/em_$$mode.txt:"; \
+	  sed -n -e '/^layer /,/^$$/p' -e '/^FAIL /p' -e '/^PASS /p' $(HANDOFF)/$$level/em_$$mode.txt; \
+	done; exit $$status
+
+# Bad inputs: the partition's functional run with one VDD segment raised to 1 A, and a technology LEF
+# without Via1's limit. Each must fail for its own reason.
+EM_BAD = build/checks/em_bad
+
+check-em-bad:
+	@mkdir -p $(EM_BAD)/raised
+	@for file in $(SIGNOFF_RUNS)/lzs_part/ir/VDD.current.csv $(SIGNOFF_RUNS)/lzs_part/ir/VSS.current.csv $(TECH_LEF); do \
+	  [ -s $$file ] || { echo "FAIL check-em-bad: no $$file, run make signoff-lzs_part first"; exit 1; }; \
+	done
+	awk -F, -v OFS=, 'NR == 2 { $$7 = "1.000e+00" } 1' $(SIGNOFF_RUNS)/lzs_part/ir/VDD.current.csv > $(EM_BAD)/raised/VDD.current.csv
+	cp $(SIGNOFF_RUNS)/lzs_part/ir/VSS.current.csv $(EM_BAD)/raised/
+	sed '/^LAYER Via1 *$$/,/^END Via1/ { /DCCURRENTDENSITY/d }' $(TECH_LEF) > $(EM_BAD)/no_via1_limit.lef
+	! cmp -s $(TECH_LEF) $(EM_BAD)/no_via1_limit.lef
+	@! $(CHECK_EM) --macro-lef $(EM_LEFS_lzs_part) --def $(PART)/final/lzs_part.def --ir $(EM_BAD)/raised --scale 1 --label lzs_part/raised \
+	  --out $(EM_BAD)/raised.txt > /dev/null
+	@grep '^FAIL .*carries 1000.000 mA' $(EM_BAD)/raised.txt || { echo "FAIL check-em-bad: a 1 A segment passed"; exit 1; }
+	@! python3 scripts/check_em.py --lef $(EM_BAD)/no_via1_limit.lef --macro-lef $(EM_LEFS_lzs_part) --def $(PART)/final/lzs_part.def \
+	  --ir $(SIGNOFF_RUNS)/lzs_part/ir --scale 1 --label lzs_part/no-via1-limit --out $(EM_BAD)/no_via1_limit.txt > /dev/null
+	@grep '^FAIL .*Via1 has .* not checked' $(EM_BAD)/no_via1_limit.txt \
+	  || { echo "FAIL check-em-bad: Via1 without a limit passed"; exit 1; }
+	@echo "PASS check-em-bad: the check failed a segment raised to 1 A and a via layer without a limit"
 
 # Tables of the integration notes, from a routed top and its sign-off runs already made:
 # make doc-tables RUN=R07

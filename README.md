@@ -86,7 +86,9 @@ routing checks on each routed level, the hand-off views, the project's own reset
 hold-buffer, floorplan, flat-timing and swap-time checks with their bad inputs, and the equivalence of each
 level's final netlist with the RTL. A failing step that `signoff/pending` lists under its own name is counted
 as open. `make -j3 signoff` rebuilds every level, runs the sign-off command on all four configurations (the top's after
-the partition's) and the project's own checks on the routed levels, and builds the hand-off views.
+the partition's) and the project's own checks on the routed levels, and builds the hand-off views. Its
+electromigration check compares every supply wire and via array of both levels with the technology LEF's limits
+(`build/handoff/LEVEL/em_MODE.txt`).
 
 | target | what it does |
 |---|---|
@@ -100,6 +102,7 @@ the partition's) and the project's own checks on the routed levels, and builds t
 | `make equiv-part`, `make equiv-top` | equivalence of the last netlist with the RTL |
 | `make signoff` | every level from a clean build, the sign-off command on every configuration, the project's checks and the views |
 | `make views` | hand-off views of both routed levels under `build/handoff` |
+| `make check-em`, `make check-em-bad` | electromigration of both levels' supply grids from the sign-off's drop runs, and the check on its bad inputs |
 | `make run-pictures RUN=R09`, `make doc-tables RUN=R09` | pictures of both routed levels for a run's record, and the pin and supply-tap tables of the integration notes |
 
 The project needs the installed sign-off command `signoff`, whose verdict alone counts as signed off. The
