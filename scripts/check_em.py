@@ -10,6 +10,7 @@ from collections import defaultdict
 HEADER = ["Node0 Layer", "Node0 X location", "Node0 Y location", "Node1 Layer", "Node1 X location",
           "Node1 Y location", "Current"]
 BUCKET = 20.0
+REACH = 5.0
 
 
 class Unreadable(Exception):
@@ -565,13 +566,20 @@ def main():
                     continue
                 counts[cut] += 1
                 # The solver ties an array to nodes near it, not always on its own metal, so each row goes to the
-                # array that meets the row's bounding box nearest its two ends.
+                # array nearest its two ends among those that meet the row's bounding box, or failing that among
+                # those within REACH of it.
                 index = vias.get(cut)
-                span = (min(x0, x1) - tolerance, min(y0, y1) - tolerance, max(x0, x1) + tolerance, max(y0, y1) + tolerance)
-                candidates = index.meeting(span) if index else []
+                candidates = []
+                for margin in (tolerance, REACH * units):
+                    span = (min(x0, x1) - margin, min(y0, y1) - margin, max(x0, x1) + margin, max(y0, y1) + margin)
+                    candidates = index.meeting(span) if index else []
+                    if candidates:
+                        break
                 if not candidates:
                     problems.append(f"{where}: {place} meets no {net} via of the DEF, so its cuts are not known")
                     continue
+                if margin != tolerance:
+                    notes[f"on {cut} given to an array up to {REACH:g} um off the row"] += 1
                 _, name, x, y = min(candidates, key=lambda item: (distance(item[0], x0, y0) + distance(item[0], x1, y1),
                                                                  definitions[item[1]]["cuts"]))
                 through[(cut, x, y, name)] += milliamperes
