@@ -339,9 +339,19 @@ stub (16 um) 0.6 mV (0.05%), so the top's worst rail is VSS at 1.07%. If the chi
 every cell is also 2%, the chip's grid may drop up to 0.93% (11.2 mV) at 1.25 times the peak on its way to the
 taps. In shift the top dropped 0.20% and 0.27% and a partition under 0.02%.
 
-Electromigration was not part of sign-off. The largest wire current in the drop runs of run R06 was 22.0 mA
-on VDD, in the TopMetal2 strap beside a north tap, where the technology LEF allows 16 mA per um of width (80 mA
-for 5 um). Vias were not compared with their limits.
+Electromigration is checked on both levels by ``make check-em``, which ``make signoff`` runs on the same drop
+runs. It compares the current of every wire segment and via array in the solver's grid, including the supply pins
+of the cells and SRAMs that the solver takes as wires, with the technology LEF's DC current density. That is 1 mA
+per um of width on Metal1, 2 mA on Metal2 to Metal5, 15 mA on TopMetal1 and 16 mA on TopMetal2, and per cut
+0.4 mA on Via1 to Via4, 1.4 mA on TopVia1 and 10 mA on TopVia2, the figures that the SG13G2 Process
+Specification (section Maximum Current Densities) gives for 11 years at 105 C. Functional currents are taken at
+1.25 times the run, and shift currents as run. A via array carries the sum of the solver's paths through it. The
+contact layer has no limit in the LEF and no grid wire, so it is listed as not checked. At run BASE the
+partition's highest ratio on its grid was 0.157 of the limit, on a Metal1 rail (0.069 mA in 0.44 um,
+functional), and 0.205 inside a flop's own Metal1 supply pin (0.26 um wide). Its vias stayed under 0.03, and
+shift under 0.04. The partition's TopMetal1 straps are the sources of its own run, so they carry no current
+there, and the top's run judges them as the partitions' pins. The top was not checked at run BASE. Each report
+(``build/handoff/LEVEL/em_MODE.txt``) gives the worst ratio of each layer and the 20 highest places.
 
 Hand-off views
 --------------
