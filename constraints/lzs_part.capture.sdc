@@ -6,12 +6,12 @@
 create_clock -name scan_clk -period 40.0 -waveform {0 20} [get_ports {clk ring_clk}]
 set_clock_uncertainty -setup 1.0 [get_clocks scan_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks scan_clk]
+# The chip's skew between the five scan clock pins is held in the top's capture mode, which times every
+# path between the levels whole through this level's views, so the ports here keep their budget.
 
 # Test controls
 # Test mode: the clock muxes and reset bypasses select the test side.
 set_case_analysis 1 [get_ports scan_mode]
-# Capture: every scan flop takes its functional data input.
-set_case_analysis 0 [get_ports scan_en]
 
 # Drive and load
 set_load 0.020 [all_outputs]
@@ -29,6 +29,16 @@ set_input_delay {*}$test_edge -max 18.0 $test_inputs
 set_input_delay {*}$test_edge -min 0.0 $test_inputs
 set_output_delay {*}$test_edge -max 18.0 $test_outputs
 set_output_delay {*}$test_edge -min 0.0 $test_outputs
+
+# Scan enable
+# scan_en falls within 18 ns of the start of a dead cycle, one with no pulse, that follows the last load
+# cycle, and rises within 18 ns of the start of the capture cycle. Timed from this mode's edge at 0 ns,
+# its hold check is against an edge at the change, which is at or after every real edge before it (the
+# partition's last shift edge comes 24 ns or more earlier), and its setup check is against the edge
+# 40 ns later, the capture edge or an unload edge no earlier than it. The sum with the top's own tree
+# is timed flat.
+set_input_delay {*}$test_edge -max 18.0 [get_ports scan_en]
+set_input_delay {*}$test_edge -min 0.0 [get_ports scan_en]
 
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay

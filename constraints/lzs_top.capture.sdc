@@ -11,11 +11,18 @@ create_clock -name scan_clk_p3 -period 40.0 -waveform {0 20} [get_ports scan_clk
 set_clock_uncertainty -setup 1.0 [get_clocks scan_clk_*]
 set_clock_uncertainty -hold 0.05 [get_clocks scan_clk_*]
 
+# The chip may skew the five scan clock pins against each other by up to 0.15 ns in capture, so every
+# path between two different scan clocks takes that on top of the 0.05 ns hold uncertainty.
+set scan_clocks {scan_clk_top scan_clk_p0 scan_clk_p1 scan_clk_p2 scan_clk_p3}
+foreach launch $scan_clocks {
+  foreach capture [lsearch -all -inline -not $scan_clocks $launch] {
+    set_clock_uncertainty -hold -from [get_clocks $launch] -to [get_clocks $capture] 0.20
+  }
+}
+
 # Test controls
 # Test mode: the clock muxes and reset bypasses select the test side.
 set_case_analysis 1 [get_ports scan_mode]
-# Capture: every scan flop takes its functional data input.
-set_case_analysis 0 [get_ports scan_en]
 
 # Drive and load
 set_load 0.020 [all_outputs]
@@ -41,6 +48,17 @@ foreach partition {0 1 2 3} {
   set_output_delay {*}$partition_edge -max 18.0 $chains
   set_output_delay {*}$partition_edge -min 0.0 $chains
 }
+
+# Scan enable
+# scan_en falls within 18 ns of the start of a dead cycle, one with no pulse, that follows the last load
+# cycle, and rises within 18 ns of the start of the capture cycle. With all five clocks at 0 ns, its hold
+# check is against an edge at the change, which is at or after every real edge before it (the last load
+# cycle's edges end at scan_clk_p3's, 24 ns before the dead cycle), and its setup check is against the
+# edge 40 ns later: the capture edge, or an unload edge at 40 to 56 ns. The rise in the last set-up
+# cycle ahead of the first load has the same shape. The partitions' own flops are timed whole in flat
+# timing, since their views carry no scan_en arcs.
+set_input_delay {*}$test_edge -max 18.0 [get_ports scan_en]
+set_input_delay {*}$test_edge -min 0.0 [get_ports scan_en]
 
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay
