@@ -130,17 +130,64 @@ foreach line [split [read $annotation] "\n"] {
 }
 close $annotation
 
+# scan_en paths
+# Where no case analysis holds scan_en, it must reach flops of the top and of every partition. The
+# partitions' views carry no scan_en arcs, so only this run times its paths into them, and they are
+# judged here. The tree's delay is each endpoint's arrival less the port's.
+set scan_en [get_ports scan_en]
+set scan_en_ends 0
+set scan_en_failed 0
+set scan_en_value [sta::pin_sim_logic_value [sta::get_port_pin $scan_en]]
+if {$scan_en_value in {0 1}} {
+  set scan_en_text "scan_en held at $scan_en_value"
+} else {
+  report_checks -from $scan_en -path_delay max -format full_clock_expanded -digits 3 > $prefix.scan_en.txt
+  report_checks -from $scan_en -path_delay min -format full_clock_expanded -digits 3 >> $prefix.scan_en.txt
+  set reached [dict create top 0 {*}[concat {*}[lmap partition $partitions { list $partition 0 }]]]
+  foreach delay {max min} {
+    set worst_slack($delay) ""
+    set tree($delay) {}
+    set port_arrival ""
+    foreach end [find_timing_paths -from $scan_en -path_delay $delay -group_path_count 1000000 -endpoint_path_count 1] {
+      set slack [get_property $end slack]
+      if {$worst_slack($delay) eq "" || $slack < $worst_slack($delay)} {
+        set worst_slack($delay) $slack
+      }
+      if {$port_arrival eq ""} {
+        set port_arrival [get_property [lindex [get_property $end points] 0] arrival]
+      }
+      lappend tree($delay) [expr {[get_property $end arrival] - $port_arrival}]
+      if {$delay eq "max"} {
+        set owner [lindex [split [get_full_name [get_property $end endpoint]] /] 0]
+        dict incr reached [expr {$owner in $partitions ? $owner : "top"}]
+      }
+    }
+  }
+  set missing [dict keys [dict filter $reached value 0]]
+  if {[llength $tree(max)] == 0 || [llength $missing]} {
+    set scan_en_failed 1
+    set scan_en_text "scan_en reaches no endpoint in [join $missing {, }]"
+  } else {
+    set scan_en_ends [llength $tree(max)]
+    set scan_en_failed [expr {$worst_slack(max) < 0 || $worst_slack(min) < 0}]
+    set scan_en_text [format "scan_en: setup %.3f ns, hold %.3f ns at %d endpoints, tree %.3f to %.3f ns" \
+      $worst_slack(max) $worst_slack(min) $scan_en_ends \
+      [tcl::mathfunc::min {*}$tree(min)] [tcl::mathfunc::max {*}$tree(max)]]
+  }
+}
+
 # Worst slack of register paths, and apart from them of the paths from or to a top port. The port
 # delays count from the mean clock arrival, which the flat design takes over the partitions'
 # registers too (for clk at the fast corner 1.16 ns, against 1.02 ns with the partitions as
 # blocks), so the port budgets are judged by the top's own sign-off and only reported here. Every
-# port is registered inside the top, so no port path crosses into a partition.
+# port but scan_en is registered inside the top, so no other port path crosses into a partition.
 proc worst {delay} {
   set register ""
   set port ""
-  foreach end [find_timing_paths -path_delay $delay -group_path_count 1000 -sort_by_slack] {
+  foreach end [find_timing_paths -path_delay $delay -group_path_count [expr {1000 + $::scan_en_ends}] -sort_by_slack] {
     set start [get_full_name [get_property $end startpoint]]
     set finish [get_full_name [get_property $end endpoint]]
+    if {$start eq "scan_en"} continue
     if {[string first / $start] >= 0 && [string first / $finish] >= 0} {
       if {$register eq ""} {
         set register [get_property $end slack]
@@ -160,7 +207,8 @@ if {$setup eq "" || $hold eq ""} {
 proc figure {slack} {
   expr {$slack eq "" ? "none" : [format "%.3f ns" $slack]}
 }
-set verdict [expr {$setup >= 0 && $hold >= 0 && $unannotated == 0 && $untimed == 0 ? "PASS" : "FAIL"}]
-puts [format "%s %s: setup %.3f ns, hold %.3f ns on register paths (ports: setup %s, hold %s, judged by the top's own sign-off), %d register pins untimed, %d loaded drivers without parasitics (%d unloaded), from %s and %s" \
-  $verdict $label $setup $hold [figure $setup_port] [figure $hold_port] $untimed $unannotated $unloaded [file tail $top_spef] [file tail $part_spef]]
+
+set verdict [expr {$setup >= 0 && $hold >= 0 && $unannotated == 0 && $untimed == 0 && !$scan_en_failed ? "PASS" : "FAIL"}]
+puts [format "%s %s: setup %.3f ns, hold %.3f ns on register paths (ports: setup %s, hold %s, judged by the top's own sign-off), %s, %d register pins untimed, %d loaded drivers without parasitics (%d unloaded), from %s and %s" \
+  $verdict $label $setup $hold [figure $setup_port] [figure $hold_port] $scan_en_text $untimed $unannotated $unloaded [file tail $top_spef] [file tail $part_spef]]
 exit [expr {$verdict eq "PASS" ? 0 : 1}]
