@@ -227,7 +227,8 @@ check-flat-timing: $(FLAT_INPUTS)
 
 # Bad inputs: the partition's parasitics with every tenth net left out, a top netlist whose first
 # partition instance names a module that no file holds, one whose first partition gets no core
-# clock, and a missing parasitics file
+# clock, a missing parasitics file, and in capture a top netlist whose first partition's scan_en
+# is tied low
 $(CHECKS)/flat_bad/lzs_part_slow.spef: $(FLAT_PART_DIR)/lzs_part_slow.spef
 	mkdir -p $(@D)
 	awk '/^\*D_NET/ { nets++; skip = nets % 10 == 0 } !skip { print } /^\*END/ { skip = 0 }' $< > $@
@@ -242,21 +243,27 @@ $(CHECKS)/flat_bad/lzs_top_unclocked.v: $(FLAT_TOP_DIR)/lzs_top.v
 	sed "/ lzs_part u_part0 (/ s/\.clk([^)]*)/.clk(1'b0)/" $< > $@
 	grep -q "lzs_part u_part0 (.clk(1'b0)" $@
 
-# $(1) run name, $(2) what its failure must say, $(3) variables of the run
+$(CHECKS)/flat_bad/lzs_top_scan_en_cut.v: $(FLAT_TOP_DIR)/lzs_top.v
+	mkdir -p $(@D)
+	sed "/ lzs_part u_part0 (/,/);/ s/\.scan_en([^)]*)/.scan_en(1'b0)/" $< > $@
+	grep -q "\.scan_en(1'b0)" $@
+
+# $(1) run name, $(2) what its failure must say, $(3) variables of the run, $(4) mode (func by default)
 define flat_timing_bad
-	@$(MAKE) --no-print-directory check-flat-timing-run FLAT_MODES=func FLAT_CORNERS=slow FLAT_RUN=$(1) $(3) \
+	@$(MAKE) --no-print-directory check-flat-timing-run FLAT_MODES=$(or $(4),func) FLAT_CORNERS=slow FLAT_RUN=$(1) $(3) \
 	  > $(CHECKS)/flat_bad/$(1).txt 2>&1; status=$$?; grep -h '^FAIL' $(CHECKS)/flat_bad/$(1).txt | head -3; \
-	if [ $$status -eq 0 ] || ! grep -q '^FAIL flat timing func/slow: .*$(2)' $(CHECKS)/flat_bad/$(1).txt; then \
+	if [ $$status -eq 0 ] || ! grep -q '^FAIL flat timing $(or $(4),func)/slow: .*$(2)' $(CHECKS)/flat_bad/$(1).txt; then \
 	  echo "FAIL check-flat-timing-bad: $(1) did not fail as it should, see $(CHECKS)/flat_bad/$(1).txt"; exit 1; fi
 endef
 
 check-flat-timing-bad: $(CHECKS)/flat_bad/lzs_part_slow.spef $(CHECKS)/flat_bad/lzs_top.v \
-  $(CHECKS)/flat_bad/lzs_top_unclocked.v $(FLAT_INPUTS)
+  $(CHECKS)/flat_bad/lzs_top_unclocked.v $(CHECKS)/flat_bad/lzs_top_scan_en_cut.v $(FLAT_INPUTS)
 	$(call flat_timing_bad,nets_missing,[1-9][0-9]* loaded drivers without parasitics,FLAT_RUN_PART_SPEF=$(CHECKS)/flat_bad)
 	$(call flat_timing_bad,instance_unlinked,do not link,FLAT_RUN_TOP_NETLIST=$(CHECKS)/flat_bad/lzs_top.v)
 	$(call flat_timing_bad,partition_unclocked,[1-9][0-9]* register pins untimed,FLAT_RUN_TOP_NETLIST=$(CHECKS)/flat_bad/lzs_top_unclocked.v)
 	$(call flat_timing_bad,spef_missing,missing,FLAT_RUN_TOP_SPEF=$(CHECKS)/flat_bad)
-	@echo "PASS check-flat-timing-bad: the check failed parasitics with nets left out, an unlinked instance, an unclocked partition and a missing file"
+	$(call flat_timing_bad,scan_en_cut,scan_en reaches no endpoint in u_part0,FLAT_RUN_TOP_NETLIST=$(CHECKS)/flat_bad/lzs_top_scan_en_cut.v,capture)
+	@echo "PASS check-flat-timing-bad: the check failed parasitics with nets left out, an unlinked instance, an unclocked partition, a missing file and a partition cut from scan_en"
 
 # One flat timing run on inputs given by variable
 FLAT_RUN ?= run
