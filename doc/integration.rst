@@ -135,12 +135,51 @@ inside the first half of the period. At run R06 the chains hold 1,007 to 1,009 f
 segment), one load takes about 1,010 shift cycles, and every chain was flushed in a shift simulation of the
 routed netlists.
 
-Sign-off timed these edges at their nominal times, with the uncertainties above. At run R06 the thinnest
-capture-mode hold path at the fast corner, from the top's swap unit into partition 2, has 25 ps beyond the
-50 ps hold uncertainty, so ``scan_clk_p2`` must not reach its pin later than ``scan_clk_top`` by more than that.
-The changes of ``scan_en`` and ``scan_mode`` are not timed, because every mode holds them by case analysis. The
-test controller must change them only while the scan clocks are low and give ``scan_en`` time to reach about
-32,000 flops through its buffer tree.
+Sign-off times these edges at their nominal times, with the uncertainties above.
+
+A scan test holds ``scan_mode`` high throughout, and the interface document's section Scan test gives its
+tester cycles. ``scan_mode`` may change only while every clock pin is low, at least two dead cycles (cycles
+with no pulse) before the first scan pulse and after the last one. ``scan_en`` may change only in the dead
+cycle that follows the last load cycle and in the capture cycle, each time between 0 and 18 ns after the
+start of the cycle, counted from the mean arrival of ``scan_clk_top`` like every other port budget. Capture
+mode times these changes at every scan flop and every clock gate's test enable of both levels. Each change is
+checked for hold against an edge at the start of its cycle, which comes after every real edge before it, and
+for setup against the edge 40 ns later. The partitions' timing views carry no ``scan_en`` arcs, so the paths
+into the partitions are timed whole in flat timing. On the run BASE (the layout of release 1.0, timed with
+these constraints) the trees took:
+
+====================================================  ===============  ===============
+``scan_en`` or ``scan_mode`` from its pin to            fast (ns)        slow (ns)
+====================================================  ===============  ===============
+``scan_en``, the top's 6,908 scan flops                 0.32 to 3.40     0.76 to 8.84
+``scan_en``, the four partitions' pins                  0.60 to 2.27     1.53 to 5.84
+``scan_en``, all 32,664 scan flops and clock gates      0.31 to 6.95     0.75 to 17.92
+``scan_mode``, its 20 clock and reset muxes             0.18 to 0.63     0.46 to 1.61
+====================================================  ===============  ===============
+
+The slowest ``scan_en`` branch leaves 3.0 ns of setup slack in flat timing at the slow corner when
+``scan_en`` changes at 18 ns, and the fastest leaves 0.27 ns of hold at the fast corner.
+
+In capture all five scan clocks rise together, so paths from the top's flops into the partitions depend on
+how closely the chip aligns the five pins. The chip may skew them against each other by up to 150 ps, on top
+of the 50 ps hold uncertainty, and capture mode times every path between two different scan clocks with a
+hold uncertainty of 0.20 ns. Each partition is timed alone on one scan clock, so only the top and flat timing
+see the budget. On BASE, 80 hold endpoints of the top (154 in flat timing) fell below 0 with it, the worst by
+0.046 ns (0.066 ns flat), all on paths from the top into the partitions. Their cost was measured by the top's
+capture-mode hold repair on the BASE layout, which aims 0.1 ns past the check:
+
+===========================  ==========================  =====================  ====================
+skew between scan clock      delay cells added            top's hold buffers      worst hold in flat
+pins (hold uncertainty)                                   (limit 2%)              timing after repair
+===========================  ==========================  =====================  ====================
+none (0.05 ns)               none                         1.38%                   not run
+100 ps (0.15 ns)             373, 2,783 um2               1.67%                   not run
+150 ps (0.20 ns)             644, 4,812 um2               1.89%                   +0.048 ns
+200 ps (0.25 ns)             980, 7,424 um2               2.17%                   not run
+===========================  ==========================  =====================  ====================
+
+Each further 50 ps of skew costs 270 to 340 delay cells and about a quarter of a percent of the top's cell
+area, so 150 ps is the largest budget in steps of 50 ps that the limit of 2% affords.
 
 Resets
 ------

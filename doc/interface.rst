@@ -316,7 +316,7 @@ column gives an output's value while its clock domain is in reset. Inputs are ig
    * - ``scan_en``
      - in
      - 1
-     - static
+     - ``scan_clk_top``
      -
      - Shift enable, also the test enable of every clock gate.
    * - ``scan_mode``
@@ -806,6 +806,75 @@ lockup latch, then segment ``c mod 8`` of partition ``c / 8`` on ``scan_clk_pk``
 shift the top's flops shift on the rising edge at 0 ns of the 40 ns period and partitions 0 to 3 at 4, 8, 12 and
 16 ns, and the lockup latch, transparent while the top's clock is low, hands each bit across. With ``scan_mode``
 high the resets of both levels come straight from ``rst_n`` and ``ring_rst_n``.
+
+Scan test
+---------
+
+A scan test runs with ``scan_mode`` high from its first cycle to its last, in tester cycles of 40 ns. Times
+below count from the start of a tester cycle at the block's pins. A pattern is shifted in by load cycles,
+captured by one pulse on all five scan clocks, and shifted out by unload cycles, and the unload of one pattern
+is the load of the next. A load or unload cycle pulses the scan clocks on their staggered edges: ``scan_clk_top``
+rises at 0 ns and ``scan_clk_p0`` to ``scan_clk_p3`` at 4, 8, 12 and 16 ns, each staying high for 20 ns. The
+capture cycle raises all five at 0 ns for 20 ns. A dead cycle has no pulse on any clock.
+
+.. list-table:: Tester cycles of a scan test
+   :header-rows: 1
+   :widths: 24 22 30 24
+
+   * - cycles
+     - scan clocks
+     - ``scan_en``
+     - ``scan_mode``
+   * - set-up, two or more dead cycles
+     - no pulse
+     - rises 0 to 18 ns into the last set-up cycle
+     - rises in the first set-up cycle
+   * - load, one per flop of the longest chain
+     - staggered pulses
+     - 1
+     - 1
+   * - one dead cycle
+     - no pulse
+     - falls 0 to 18 ns into the cycle
+     - 1
+   * - capture, one cycle
+     - all five at 0 ns
+     - 0 at the pulse, rises 0 to 18 ns into the cycle
+     - 1
+   * - unload, one per flop of the longest chain
+     - staggered pulses
+     - 1
+     - 1
+   * - end, two or more dead cycles
+     - no pulse
+     - falls 0 to 18 ns into the first end cycle
+     - falls in the last end cycle
+
+``scan_mode`` must change only while ``clk``, ``ring_clk`` and the five scan clocks are all low, because it
+switches the clock muxes and the reset bypasses of both levels. ``scan_en`` changes only in cycles that carry
+no shift pulse. In a load cycle partition 3 still shifts at 16 ns, so a change right after the cycle start
+would reach some of its flops before that edge, and the last shift would take functional data. After the dead
+cycle the change has 40 ns until the capture edge, and every edge before it lies at least 24 ns back. After the
+capture pulse the change has until the first unload edge, 40 ns after the capture edge, and the capture edge
+itself must still see ``scan_en`` low. ``rst_n`` and ``ring_rst_n`` stay high during load and unload.
+
+The last load cycle, the change to capture, the capture pulse and the change back look as follows, at 2 ns a
+character (``#`` high, ``_`` low, ``x`` may change):
+
+.. code-block:: text
+
+                 load                dead                capture             unload
+                 |                   |                   |                   |                   |
+   scan_clk_top  ##########______________________________##########__________##########__________
+   scan_clk_p0   __##########____________________________##########____________##########________
+   scan_clk_p1   ____##########__________________________##########______________##########______
+   scan_clk_p2   ______##########________________________##########________________##########____
+   scan_clk_p3   ________##########______________________##########__________________##########__
+   scan_en       ####################xxxxxxxxx___________xxxxxxxxx###############################
+   scan_mode     ################################################################################
+
+The window of 0 to 18 ns counts from the mean arrival of ``scan_clk_top`` at the top's flops, like the other
+port budgets, and sign-off times ``scan_en`` against it in capture mode at both levels.
 
 Control ring
 ------------
