@@ -853,10 +853,11 @@ capture cycle raises all five at 0 ns for 20 ns. A dead cycle has no pulse on an
 ``scan_mode`` must change only while ``clk``, ``ring_clk`` and the five scan clocks are all low, because it
 switches the clock muxes and the reset bypasses of both levels. ``scan_en`` changes only in cycles that carry
 no shift pulse. In a load cycle partition 3 still shifts at 16 ns, so a change right after the cycle start
-would reach some of its flops before that edge, and the last shift would take functional data. After the dead
-cycle the change has 40 ns until the capture edge, and every edge before it lies at least 24 ns back. After the
-capture pulse the change has until the first unload edge, 40 ns after the capture edge, and the capture edge
-itself must still see ``scan_en`` low. ``rst_n`` and ``ring_rst_n`` stay high during load and unload.
+would reach some of its flops before that edge, and the last shift would take functional data. A change in
+the dead cycle has until the capture edge, 40 ns after the cycle start, and every edge before it lies at least
+24 ns back. A change in the capture cycle has until the first unload edge, 40 ns after the capture edge, and
+must reach no flop before that flop has taken the capture edge. ``rst_n`` and ``ring_rst_n`` stay high during
+load and unload.
 
 The last load cycle, the change to capture, the capture pulse and the change back look as follows, at 2 ns a
 character (``#`` high, ``_`` low, ``x`` may change):
