@@ -63,12 +63,12 @@ signoff:
 	done; \
 	exit $$status
 
-signoff-all: $(addprefix signoff-,$(SIGNOFF_CONFIGS)) checks-final views handoff-ir check-em check-handoff
+signoff-all: $(addprefix signoff-,$(SIGNOFF_CONFIGS)) checks-final views handoff-ir check-em check-em-bad check-handoff
 
 # The IR tables, the electromigration check and the hand-off timing read the sign-off runs, so under make -j
 # they wait for them
 ifneq ($(filter signoff-all,$(MAKECMDGOALS)),)
-handoff-ir check-em check-handoff-part check-handoff-top: | $(addprefix signoff-,$(SIGNOFF_CONFIGS))
+handoff-ir check-em check-em-bad check-handoff-part check-handoff-top: | $(addprefix signoff-,$(SIGNOFF_CONFIGS))
 endif
 
 # One configuration, with its log and exit status beside the folder that the run empties. Within make

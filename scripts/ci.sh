@@ -60,7 +60,7 @@ step final-top make final-top
 step check-route-top make check-route-top
 step layout-top make layout-top
 
-# Hand-off views, then the project's own checks: reset from X, scan shift through every chain, chain
+# Hand-off views, then the project's own checks: reset from X, scan shift through every chain, scan capture, chain
 # lengths, hold-buffer area, the floorplan on the routed levels, flat timing, swap time, and each of them
 # on a bad input
 step handoff-part make handoff-part
@@ -70,6 +70,8 @@ step check-reset-top make check-reset-top
 step check-chain-lengths make check-chain-lengths
 step check-scan-part make check-scan-part
 step check-scan-top make check-scan-top
+step check-capture-part make check-capture-part
+step check-capture-top make check-capture-top
 step check-hold-area make check-hold-area
 step check-floorplan-final make check-floorplan-final
 step check-flat-timing make check-flat-timing
