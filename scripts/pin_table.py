@@ -108,16 +108,17 @@ def supply_rows(die, pins):
             by_layer[shape[0]].append(shape)
         for layer, shapes in sorted(by_layer.items()):
             horizontal = all(x1 - x0 > y1 - y0 for _, x0, y0, x1, y1 in shapes)
+            # A strap cut by a supply tap's gap comes in pieces, so straps are counted by their centres
             if horizontal:
-                centres = sorted((y0 + y1) / 2 for _, x0, y0, x1, y1 in shapes)
+                centres = sorted({round((y0 + y1) / 2, 3) for _, x0, y0, x1, y1 in shapes})
                 widths = sorted({round(y1 - y0, 2) for _, x0, y0, x1, y1 in shapes})
             else:
-                centres = sorted((x0 + x1) / 2 for _, x0, y0, x1, y1 in shapes)
+                centres = sorted({round((x0 + x1) / 2, 3) for _, x0, y0, x1, y1 in shapes})
                 widths = sorted({round(x1 - x0, 2) for _, x0, y0, x1, y1 in shapes})
             steps = sorted({round(b - a, 2) for a, b in zip(centres, centres[1:])})
             axis = "y" if horizontal else "x"
             rows.append([
-                pin["name"], layer, "east to west" if horizontal else "north to south", len(shapes),
+                pin["name"], layer, "east to west" if horizontal else "north to south", len(centres),
                 " and ".join(f"{width:g}" for width in widths),
                 " and ".join(f"{step:g}" for step in steps[:3]) + (" and others" if len(steps) > 3 else ""),
                 f"{axis} {centres[0]:,.2f} to {centres[-1]:,.2f}",
