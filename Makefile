@@ -105,7 +105,7 @@ release: $(addprefix release-,$(SIGNOFF_CONFIGS))
 	done; \
 	exit $$status
 
-release-%:
+$(addprefix release-,$(SIGNOFF_CONFIGS)): release-%:
 	@mkdir -p $(RELEASE_RUNS)
 	$(SIGNOFF) run signoff/$*.toml --release -j $(SIGNOFF_JOBS) --out $(RELEASE_RUNS)/$* > $(RELEASE_RUNS)/$*.log 2>&1; \
 	echo $$? > $(RELEASE_RUNS)/$*.status; tail -n 1 $(RELEASE_RUNS)/$*.log
