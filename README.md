@@ -82,13 +82,21 @@ The test command is `make ci` (50 to 90 minutes). It runs, in order: the sign-of
 bench, coverage and mutant checks at both levels, the engine-level checks, the unit benches, the flow of both
 levels at full size through detailed routing and GDS, the floorplan check and early sign-off of each placed
 level, the router's violations and final slack of each routed level, the sign-off command's macro, grid and
-routing checks on each routed level, the hand-off views, the project's own reset, scan, chain-length,
-hold-buffer, floorplan, flat-timing and swap-time checks with their bad inputs, and the equivalence of each
-level's final netlist with the RTL. A failing step that `signoff/pending` lists under its own name is counted
+routing checks on each routed level, the hand-off views, the project's own reset, scan shift, scan capture,
+chain-length, hold-buffer, floorplan, flat-timing and swap-time checks with their bad inputs, and the
+equivalence of each level's final netlist with the RTL. A failing step that `signoff/pending` lists under its own name is counted
 as open. `make -j3 signoff` rebuilds every level, runs the sign-off command on all four configurations (the top's after
 the partition's) and the project's own checks on the routed levels, and builds the hand-off views. Its
 electromigration check compares every supply wire and via array of both levels with the technology LEF's limits
-(`build/handoff/LEVEL/em_MODE.txt`).
+(`build/handoff/LEVEL/em_MODE.txt`), and its scan capture runs load, capture and unload every chain of both
+routed netlists in the simulator. `make -j4 release` then runs the sign-off command's release bars on each
+configuration. A recipe that fails leaves none of its targets behind. The layout pictures are drawn only by
+`make pictures` and `make run-pictures`, with their labels in DejaVu Sans named by file
+(`/usr/share/fonts/truetype/dejavu/DejaVuSans.ttf`, Debian package `fonts-dejavu-core`, which `.ci/run`
+installs), so the build does not depend on ImageMagick's font list. `scripts/no_fonts.sh COMMAND` runs a
+command with ImageMagick's configuration and the font folders hidden, so that ImageMagick lists no fonts, as
+on a host without any; the layout stages go through under it, and only the pictures fail, naming the missing
+font file.
 
 | target | what it does |
 |---|---|
@@ -101,6 +109,8 @@ electromigration check compares every supply wire and via array of both levels w
 | `make check-reset-part`, `check-scan-top`, `check-flat-timing`, `check-hold-area` and the other `check-*` targets | the project's own checks |
 | `make equiv-part`, `make equiv-top` | equivalence of the last netlist with the RTL |
 | `make signoff` | every level from a clean build, the sign-off command on every configuration, the project's checks and the views |
+| `make -j4 release` | the sign-off command's release bars on every configuration, after `make signoff` |
+| `make check-capture-part`, `check-capture-top`, `check-capture-bad` | scan capture of each level's netlist in the simulator, and the run on its bad inputs |
 | `make views` | hand-off views of both routed levels under `build/handoff` |
 | `make check-em`, `make check-em-bad` | electromigration of both levels' supply grids from the sign-off's drop runs, and the check on its bad inputs |
 | `make run-pictures RUN=R09`, `make doc-tables RUN=R09` | pictures of both routed levels for a run's record, and the pin and supply-tap tables of the integration notes |
