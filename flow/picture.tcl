@@ -1,4 +1,12 @@
 # Picture of a placed or routed level, cells and SRAMs without wires
+
+# The labels name their font file, because an ImageMagick configuration may list no fonts at all
+set font [expr {[info exists ::env(PICTURE_FONT)] ? $::env(PICTURE_FONT) : "/usr/share/fonts/truetype/dejavu/DejaVuSans.ttf"}]
+if {![file readable $font]} {
+  puts "picture: no font file $font (Debian package fonts-dejavu-core, or set PICTURE_FONT)"
+  exit 1
+}
+
 read_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 read_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
 foreach lef $::env(PICTURE_LEFS) {
@@ -69,12 +77,6 @@ save_image -area [list $x0 $y0 $x1 $y1] -resolution 1.0 {*}$options $::env(PICTU
 set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 900}]
 set scale [expr {$width / ($x1 - $x0)}]
 set height [expr {round(($y1 - $y0) * $scale)}]
-# The labels name their font file, because an ImageMagick configuration may list no fonts at all
-set font [expr {[info exists ::env(PICTURE_FONT)] ? $::env(PICTURE_FONT) : "/usr/share/fonts/truetype/dejavu/DejaVuSans.ttf"}]
-if {![file readable $font]} {
-  puts "picture: no font file $font (Debian package fonts-dejavu-core, or set PICTURE_FONT)"
-  exit 1
-}
 set annotations [list -font $font -fill white -undercolor black -gravity center -pointsize 20]
 foreach {x y text} $labels {
   set dx [expr {round(($x - $x0) * $scale - $width / 2.0)}]
