@@ -26,6 +26,8 @@ R08    0afb4f5    lzs_top     GDS          +0.620      0           +0.257       
 R08    2e28c82    lzs_top     GDS          +0.620      0           +0.257       1           0      3271 x 2617    37,545
 R09    d81fa34    lzs_part    GDS          +0.629      0           +0.255       77          0      1541 x 979     20,341
 R09    d81fa34    lzs_top     GDS          +0.620      0           +0.257       1           0      3271 x 2617    37,545
+R10    07916ea    lzs_part    GDS          +0.629      0           +0.255       77          0      1541 x 979     20,341
+R10    07916ea    lzs_top     GDS          +0.572      0           +0.268       3           0      3271 x 2617    37,545
 =====  =========  ==========  ===========  ==========  ==========  ===========  ==========  =====  =============  ========
 
 Records: R02-first-placement.rst (R01 and R02), R03-outline-scan-partition-route.rst,
@@ -41,5 +43,9 @@ R08-closure-signoff.rst (both levels rebuilt from a clean checkout and signed of
 R08-antenna.rst (two nets into partition pins that the router's antenna check passed and sign-off failed),
 R08-handoff-sdc.rst (the hand-off SDC written per corner, and the hand-off timing check in the sign-off's timer),
 R09-release.rst (release 1.0: both levels rebuilt from a clean checkout and signed off in all four
-configurations, with the release runs).
+configurations, with the release runs),
+R10-release.rst (release 1.1: the top's supply taps, electromigration, the scan enable's timing, the capture
+skew budget and the scan capture runs, with both levels rebuilt from a clean checkout and signed off). Trial
+T10, named in the integration notes, is the layout of release 1.0 rebuilt on the same host and timed with the
+constraints of 1.1.
 The sign-off command's recorded figures are in signoff.csv, written by its ``--record`` runs.
