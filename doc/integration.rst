@@ -2,7 +2,7 @@ Integration notes
 =================
 
 The chip sees the LZS compression subsystem as one hard block, ``lzs_top``, a rectangle of 3,271.32 x 2,617.04 um
-(8.56 mm2, 1.25:1) at run R09. Inside it four copies of the partition ``lzs_part`` stand two above and two below
+(8.56 mm2, 1.25:1) at run R10. Inside it four copies of the partition ``lzs_part`` stand two above and two below
 a street that runs from the west edge to the east edge. The street holds the top's own logic and its four SRAMs,
 and two spines of 140 um separate the west partitions from the east ones. The AXI bus comes down the north spine
 and the test signals come up the south spine. The abstract, timing models and netlist describe the block's
@@ -145,11 +145,15 @@ start of the cycle, counted from the mean arrival of ``scan_clk_top`` like every
 mode times these changes at every scan flop and every clock gate's test enable of both levels. Each change is
 checked for hold against an edge at the start of its cycle, which comes after every real edge before it, and
 for setup against the edge 40 ns later. The partitions' timing views carry no ``scan_en`` arcs, so the paths
-into the partitions are timed whole in flat timing. On the run BASE (the layout of release 1.0, timed with
-these constraints) the trees took:
+into the partitions are timed whole in flat timing. At run R10, the release run of 1.1, flat timing found the
+``scan_en`` tree reaching all 32,664 scan flops and clock gates 0.25 to 7.01 ns after the pin at the fast
+corner and 0.56 to 18.22 ns after it at the slow corner. That leaves 2.24 ns of setup at the slow corner when
+``scan_en`` changes at 18 ns, and 0.148 ns of hold at the fast corner. Most of the delay lies inside the
+partitions, where ``scan_en`` passes a string of about 40 buffers rather than a balanced tree. The trial run
+T10, the layout of release 1.0 timed with these constraints, split the trees as follows:
 
 ====================================================  ===============  ===============
-``scan_en`` or ``scan_mode`` from its pin to            fast (ns)        slow (ns)
+``scan_en`` or ``scan_mode`` from its pin to (T10)      fast (ns)        slow (ns)
 ====================================================  ===============  ===============
 ``scan_en``, the top's 6,908 scan flops                 0.32 to 3.40     0.76 to 8.84
 ``scan_en``, the four partitions' pins                  0.60 to 2.27     1.53 to 5.84
@@ -157,19 +161,19 @@ these constraints) the trees took:
 ``scan_mode``, its 20 clock and reset muxes             0.18 to 0.63     0.46 to 1.61
 ====================================================  ===============  ===============
 
-The slowest ``scan_en`` branch leaves 3.0 ns of setup slack in flat timing at the slow corner when
-``scan_en`` changes at 18 ns, and the fastest leaves 0.27 ns of hold at the fast corner.
-
 In capture all five scan clocks rise together, so paths from the top's flops into the partitions depend on
 how closely the chip aligns the five pins. The chip may skew them against each other by up to 150 ps, on top
 of the 50 ps hold uncertainty, and capture mode times every path between two different scan clocks with a
 hold uncertainty of 0.20 ns. Each partition is timed alone on one scan clock, so only the top and flat timing
-see the budget. On BASE, 80 hold endpoints of the top (154 in flat timing) fell below 0 with it, the worst by
-0.046 ns (0.066 ns flat), all on paths from the top into the partitions. Their cost was measured by the top's
-capture-mode hold repair on the BASE layout, which aims 0.1 ns past the check:
+see the budget, and the top's layout repairs it. At R10 the top signed off hold at +0.097 ns in capture
+with the budget, flat timing read +0.048 ns on register paths, and the top's hold buffers took 1.12% of its cell
+area (limit 2%). The cost of each further 50 ps was measured on T10, whose top took 1.38% before the budget.
+There 80 hold endpoints of the top (154 in flat timing) fell below 0 with the budget, the worst by 0.046 ns
+(0.066 ns flat), all on paths from the top into the partitions, and the top's capture-mode hold repair, which
+aims 0.1 ns past the check, added:
 
 ===========================  ==========================  =====================  ====================
-skew between scan clock      delay cells added            top's hold buffers      worst hold in flat
+skew between scan clock      delay cells added on T10     top's hold buffers      worst hold in flat
 pins (hold uncertainty)                                   (limit 2%)              timing after repair
 ===========================  ==========================  =====================  ====================
 none (0.05 ns)               none                         1.38%                   not run
@@ -178,8 +182,9 @@ none (0.05 ns)               none                         1.38%                 
 200 ps (0.25 ns)             980, 7,424 um2               2.17%                   not run
 ===========================  ==========================  =====================  ====================
 
-Each further 50 ps of skew costs 270 to 340 delay cells and about a quarter of a percent of the top's cell
-area, so 150 ps is the largest budget in steps of 50 ps that the limit of 2% affords.
+Each further 50 ps of skew cost 270 to 340 delay cells there, about a quarter of a percent of the top's cell
+area, so on T10 150 ps was the largest budget in steps of 50 ps that the limit of 2% affords. The R10 layout
+repaired the same budget with less, because its placement and clock tree differ from T10's.
 
 Resets
 ------
@@ -271,7 +276,7 @@ and resets on the south edge. Every signal pin is 0.2 x 1.0 um and reaches the d
 edge holds two pins, one on each of the interface's two layers. The table is written from
 the final DEF by ``make doc-tables``.
 
-.. Written by scripts/pin_table.py from the final DEF of run R09. Do not edit.
+.. Written by scripts/pin_table.py from the final DEF of run R10. Do not edit.
 
 Positions are pin centres along the edge, x from the west edge for the north and south edges, and y from
 the south edge for the west and east edges.
@@ -310,9 +315,9 @@ The top routes its signals on Metal1 to TopMetal1, and only TopMetal1 crosses th
 stay on Metal1 to Metal5. The chip may therefore route nothing over the block below TopMetal2. TopMetal2 carries
 only the top's supply straps, which run east to west with the rails alternating every 30 um. Chip wires on
 TopMetal2 can run east to west on the free tracks between them, nine in every 60 um, as counted under the pin
-table. A north-to-south wire on TopMetal2 would cross the straps. Note that the R06 abstract obstructs TopMetal2
-over the whole die, so a router that reads it uses none of these tracks. A chip that needs them must take an
-abstract with TopMetal2 open between the straps.
+table. A north-to-south wire on TopMetal2 would cross the straps. Note that the abstract obstructs TopMetal2
+over the whole die except at the twelve supply taps (section Power), so a router that reads it uses none of
+these tracks. A chip that needs them must take an abstract with TopMetal2 open between the straps.
 
 Neither level contains metal fill, and density was not checked on any layer. The straps cover 17% of
 TopMetal2 over the block, under the 25% minimum density of the technology LEF. Fill over the block is left to
@@ -338,45 +343,46 @@ pins, but the abstract covers them, so the taps are the only place to connect. A
 320 mA for a stub.
 
 The drop analysis feeds each tap as an ideal source at the middle of its pin, 2.5 um inside the edge. A chip
-grid that feeds the taps unequally moves current between them. The currents below are the sign-off's static drop runs at the typical corner, with the bench's workload (259.2 mW,
-four partitions at 48.2 mW each) and its shift run at 40 ns (85.8 mW, partitions at 13.0 mW), trial run
-T1-taps. They are estimates, because the activity comes from a run without cell delays and the partitions are
-counted at their own measured power.
+grid that feeds the taps unequally moves current between them. The currents below are the sign-off's static
+drop runs at the typical corner, with the bench's workload (258.6 mW, four partitions at 48.2 mW each)
+and its shift run at 40 ns (85.9 mW, partitions at 13.0 mW), run R10, the release run of 1.1. They are
+estimates, because the activity comes from a run without cell delays and the partitions are counted at their
+own measured power.
 
-.. Written by scripts/tap_currents.py from the static drop runs of run T1-taps. Do not edit.
+.. Written by scripts/tap_currents.py from the static drop runs of run R10. Do not edit.
 
 ====  =======  ========  ========  =========  ===============  ==========
 rail  edge     x (um)    y (um)    layer      functional (mA)  shift (mA)
 ====  =======  ========  ========  =========  ===============  ==========
-VDD   north    540.60    2,614.54  TopMetal2  41.0             13.6
-VDD   north    1,620.60  2,614.54  TopMetal2  36.6             12.1
-VDD   north    2,700.60  2,614.54  TopMetal2  41.7             13.7
-VDD   south    540.60    2.50      TopMetal2  32.9             11.1
+VDD   north    540.60    2,614.54  TopMetal2  40.9             13.7
+VDD   north    1,620.60  2,614.54  TopMetal2  36.5             12.1
+VDD   north    2,700.60  2,614.54  TopMetal2  41.6             13.6
+VDD   south    540.60    2.50      TopMetal2  32.8             11.2
 VDD   south    1,620.60  2.50      TopMetal2  30.1             10.0
-VDD   south    2,700.60  2.50      TopMetal2  33.7             11.0
-VDD   all six                                 216.0            71.5
-VSS   north    570.60    2,614.54  TopMetal2  39.5             13.2
-VSS   north    1,650.60  2,614.54  TopMetal2  36.0             11.9
+VDD   south    2,700.60  2.50      TopMetal2  33.6             10.9
+VDD   all six                                 215.5            71.6
+VSS   north    570.60    2,614.54  TopMetal2  39.4             13.3
+VSS   north    1,650.60  2,614.54  TopMetal2  35.9             11.9
 VSS   north    2,730.60  2,614.54  TopMetal2  38.1             12.6
-VSS   south    570.60    2.50      TopMetal2  34.9             11.6
+VSS   south    570.60    2.50      TopMetal2  34.8             11.7
 VSS   south    1,650.60  2.50      TopMetal2  33.8             11.2
-VSS   south    2,730.60  2.50      TopMetal2  33.6             11.0
-VSS   all six                                 216.0            71.5
+VSS   south    2,730.60  2.50      TopMetal2  33.5             10.9
+VSS   all six                                 215.5            71.6
 ====  =======  ========  ========  =========  ===============  ==========
 
 .. End of the written table.
 
 Drop budget. The specification allows 2% per rail at 1.25 times the functional peak, measured from the taps.
 That is 1.6% at the measured peak, shared as 0.3% in the partition and 1.3% in the top, so on paper the block
-takes the whole 2% and leaves the chip none. At trial run T1-taps the top dropped 0.57% on VDD and 0.78% on VSS
-from the taps, and a partition 0.052% and 0.035% from its pins at run R09, so at most 0.62% and 0.82% at the
-measured peak, or 1.02% at 1.25 times it. VSS drops more than at R09 (0.62%), because the gaps for the VDD taps
-cut the outermost VSS strap into four pieces at each edge. Note that the solver ties each source to the grid
-nodes up to about 15 um from its point, so it feeds most of a stub as ideal. By hand, at 1.25 times the peak tap
-current (52 mA) and 14.5 mOhm per square, a VDD stub (46 um of 20 um TopMetal2) adds 1.7 mV (0.15%) and a VSS
-stub (16 um) 0.6 mV (0.05%), so the top's worst rail is VSS at 1.07%. If the chip's budget from its supply to
-every cell is also 2%, the chip's grid may drop up to 0.93% (11.2 mV) at 1.25 times the peak on its way to the
-taps. In shift the top dropped 0.20% and 0.27% and a partition under 0.02%.
+takes the whole 2% and leaves the chip none. At run R10 the top dropped 0.56% on VDD and 0.77% on VSS from the
+taps, and a partition 0.052% and 0.035% from its pins, so at most 0.62% and 0.81% at the measured peak, or
+1.01% at 1.25 times it. VSS drops more than at R09 (0.62%), because the gaps for the VDD taps cut the outermost
+VSS strap into four pieces at each edge. Note that the solver ties each source to the grid nodes up to about
+15 um from its point, so it feeds most of a stub as ideal. By hand, at 1.25 times the peak tap current (52 mA)
+and 14.5 mOhm per square, a VDD stub (46 um of 20 um TopMetal2) adds 1.7 mV (0.15%) and a VSS stub (16 um)
+0.6 mV (0.05%), so the top's worst rail is VSS at 1.06%. If the chip's budget from its supply to every cell is
+also 2%, the chip's grid may drop up to 0.94% (11.3 mV) at 1.25 times the peak on its way to the taps. In shift
+the top dropped 0.20% and 0.27% and a partition under 0.02%.
 
 Electromigration is checked on both levels by ``make check-em``, which ``make signoff`` runs on the same drop
 runs. It compares the current of every wire segment and via array in the solver's grid, including the supply pins
@@ -385,19 +391,21 @@ per um of width on Metal1, 2 mA on Metal2 to Metal5, 15 mA on TopMetal1 and 16 m
 0.4 mA on Via1 to Via4, 1.4 mA on TopVia1 and 10 mA on TopVia2, the figures that the SG13G2 Process
 Specification (section Maximum Current Densities) gives for 11 years at 105 C. Functional currents are taken at
 1.25 times the run, and shift currents as run. A via array carries the sum of the solver's paths through it. The
-contact layer has no limit in the LEF and no grid wire, so it is listed as not checked. At run BASE the
-partition's highest ratio on its grid was 0.157 of the limit, on a Metal1 rail (0.069 mA in 0.44 um,
-functional), and 0.205 inside a flop's own Metal1 supply pin (0.26 um wide). Its vias stayed under 0.03, and
-shift under 0.04. The partition's TopMetal1 straps are the sources of its own run, so they carry no current
-there, and the top's run judges them as the partitions' pins. The top was not checked at run BASE. Each report
+contact layer has no limit in the LEF and no grid wire, so it is listed as not checked. At run R10 the top's
+highest ratio was 0.42 of the limit, inside a flop's own Metal1 supply pin (0.26 um wide) under the north VSS
+taps, with the top's grid at 0.33 on TopMetal2 (26.5 mA in a 5 um VSS strap beside the tap at x 570.60 um),
+0.20 on TopMetal1 and 0.19 on TopVia2, all functional at 1.25 times. The partition's highest was 0.21, again
+inside a flop's supply pin, and 0.16 on a Metal1 rail; its vias stayed under 0.03. Shift stayed under 0.13
+at both levels. The partition's TopMetal1 straps are the sources of its own run, so they carry no current
+there, and the top's run judges them as the partitions' pins. Each report
 (``build/handoff/LEVEL/em_MODE.txt``) gives the worst ratio of each layer and the 20 highest places.
 
 Hand-off views
 --------------
 
 ``make views`` builds both routed levels and collects their views under ``build/handoff``, one folder per
-level. Logs and the nominal extraction go to ``build/handoff/work``. Both levels signed off at run R09, the
-release run of version 1.0, and figures that rest on the SRAMs' data sheet alone are estimates.
+level. Logs and the nominal extraction go to ``build/handoff/work``. Both levels signed off at run R10, the
+release run of version 1.1, and figures that rest on the SRAMs' data sheet alone are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -408,7 +416,9 @@ release run of version 1.0, and figures that rest on the SRAMs' data sheet alone
    * - ``LEVEL.gds``
      - layout, with the partitions' GDS merged into the top's
    * - ``LEVEL.lef``
-     - abstract; the partition's leaves TopMetal1 open between its supply pins for the top's straps
+     - abstract; the partition's leaves TopMetal1 open between its supply pins for the top's straps, and the
+       top's shows its twelve supply taps as pins at the north and south edges, open in its TopMetal2
+       obstruction
    * - ``LEVEL_slow.lib``, ``_typ``, ``_fast``
      - timing model of each corner, each written in a session of its own so that the fast model keeps the
        fast clock-to-output
@@ -423,6 +433,8 @@ release run of version 1.0, and figures that rest on the SRAMs' data sheet alone
      - constraints of ``func``, ``shift``, ``capture`` and ``mbist`` at each corner, standing alone
    * - ``ir_func/``, ``ir_shift/``
      - static IR drop of each rail and the table of supply taps (``make handoff-ir``, after the sign-off runs)
+   * - ``em_func.txt``, ``em_shift.txt``
+     - electromigration of the supply grid, worst ratio of each layer (``make check-em``)
 
 The SDC files need nothing but the netlist and the timing views. Our constraints count each port budget from
 the clock's mean arrival at the registers, which a helper of the sign-off installation finds on the built tree.
@@ -449,18 +461,18 @@ The tap table gives each tap's current and the worst drop among the cells neares
 itself is zero, since the analysis takes each tap as an ideal source. The partition has no taps, because it is
 fed over every supply pin of its abstract.
 
-.. list-table:: Top, functional mode, run R09
+.. list-table:: Top, functional mode, run R10
    :header-rows: 1
 
    * - rail
      - tap currents
      - worst drop near a tap
    * - VDD
-     - 30.6 to 41.4 mA (216.0 mA in all)
-     - 6.29 to 6.87 mV (0.52 to 0.57%)
+     - 30.1 to 41.6 mA (215.5 mA in all)
+     - 6.30 to 6.76 mV (0.53 to 0.56%)
    * - VSS
-     - 33.3 to 40.2 mA
-     - 7.17 to 7.38 mV (0.60 to 0.62%)
+     - 33.5 to 39.4 mA
+     - 8.97 to 9.28 mV (0.75 to 0.77%)
 
 Checks of the views
 ~~~~~~~~~~~~~~~~~~~
@@ -474,7 +486,7 @@ level's own sign-off run. The abstract, the three Liberty models and the netlist
 direction. ``make check-handoff-bad`` shows each check failing on a bad input, among them the slow corner's
 shift SDC read at the fast corner, which gives the partition 0.016 ns less hold than the fast corner's own.
 
-.. list-table:: Hand-off checks at run R09: largest difference from the R09 sign-off runs over the four modes, in ns
+.. list-table:: Hand-off checks at run R10: largest difference from the R10 sign-off runs over the four modes, in ns
    :header-rows: 1
 
    * - level
@@ -483,13 +495,13 @@ shift SDC read at the fast corner, which gives the partition 0.016 ns less hold 
      - fast
      - pins
    * - ``lzs_part``
-     - 0.000000
+     - 0.000001
      - 0.000001
      - 0.000001
      - 640 agree
    * - ``lzs_top``
      - 0.000000
-     - 0.000001
+     - 0.000000
      - 0.000001
      - 686 agree
 
@@ -504,9 +516,9 @@ What was checked
 ----------------
 
 Both levels ran the sign-off command in every mode, with a second configuration for the shift power, at run
-R09, the release run of version 1.0 from a clean checkout at commit d81fa34. Both levels are signed off: SIGNOFF
+R10, the release run of version 1.1 from a clean checkout at commit 07916ea. Both levels are signed off: SIGNOFF
 PASS in all four configurations, 29 checks for the partition and 30 for the top, and ``signoff/pending`` is
-empty. The release runs of the sign-off command are given in the run record of R09.
+empty. The release runs of the sign-off command are given in the run record of R10.
 
 .. list-table::
    :header-rows: 1
@@ -517,16 +529,16 @@ empty. The release runs of the sign-off command are given in the run record of R
      - ``lzs_top``
    * - setup, slow corner with 5% OCV, every mode
      - +0.496 ns
-     - +0.551 ns
+     - +0.494 ns
    * - hold, slow and fast corners, every mode
      - +0.054 ns (fast)
-     - +0.096 ns (fast)
+     - +0.097 ns (fast)
    * - port budgets, port skew, slew, load, fanout
      - pass
      - pass
    * - static drop, functional and shift
      - 0.052% and 0.018%
-     - 0.62% and 0.22%
+     - 0.77% and 0.27%
    * - LVS
      - pass
      - pass, partitions as black boxes
@@ -540,7 +552,7 @@ empty. The release runs of the sign-off command are given in the run record of R
      - pass (20 of 20 gate-level runs)
      - pass (18 of 18 gate-level runs)
    * - mutants caught
-     - 27 of 30, 19 of 20 in control logic
+     - 26 of 30, 19 of 20 in control logic
      - 28 of 30, 17 of 20 in control logic
    * - equivalence and crossings
      - pass
@@ -548,15 +560,23 @@ empty. The release runs of the sign-off command are given in the run record of R
    * - scan shift through every chain
      - 8 chains
      - 32 chains
+   * - scan capture, every bit
+     - 6,339 bits
+     - 32,264 bits
+   * - electromigration, functional at 1.25 times and shift
+     - pass, worst 0.21 of the limit
+     - pass, worst 0.42 of the limit
 
 Flat timing of both routed levels, with each partition instance on its own parasitics, passes in every mode
-with +0.384 ns of setup and +0.048 ns of hold on register paths (run R09). On the top's ports with no chip
-around them it reads -0.028 ns of hold at the fast corner in ``func`` and ``mbist``, against the top's own
-budgets; the top's sign-off times the same ports at +0.096 ns, and the chip's timing of these ports decides.
+with +0.384 ns of setup and +0.048 ns of hold on register paths (run R10), and ``scan_en`` in capture with
++2.24 ns of setup and +0.148 ns of hold at all 32,664 scan flops and clock gates. On the top's ports with no
+chip around them it reads -0.025 ns of hold at the fast corner in ``func`` and ``mbist``, against the top's own
+budgets; the top's sign-off times the same ports at +0.097 ns, and the chip's timing of these ports decides.
 
-Not run or not covered at run R09:
+Not run or not covered at run R10:
 
-- Metal density, fill, electromigration, the drop with the VDD feeds on TopMetal1 straps, and the timing of
-  ``scan_en`` and ``scan_mode`` changes were not checked.
+- Metal density and fill were not checked, nor was the timing of ``scan_mode`` changes, which the test
+  procedure makes with two dead cycles against a tree of under 1.7 ns (trial T10).
+- The drop analysis leaves out most of each tap stub's resistance (by hand at most 0.15%, above).
 - The swap time meets its 300 cycles with no margin.
 - The MBIST fail flags are tested through the ring with one stuck cell in partition 0's SRAM 5 only.

@@ -602,7 +602,9 @@ pins, at a pitch that leaves TopMetal1 tracks free between them. The top grid is
 TopMetal2 runs east to west and joins each partition's TopMetal1 pins. Current from the taps must run north to
 south, so the top adds its own TopMetal1 straps between the partitions' pins and keeps at least 20% of TopMetal1
 per rail over the partitions. Supply enters at six taps per rail, three on the north edge and three on the south
-edge, and these taps are the top's sources in the drop analysis.
+edge, and these taps are the top's sources in the drop analysis. Each tap is a TopMetal2 stub from its rail's
+strap to the die edge, a VDD stub passing through a gap in the outermost strap, which is VSS, so that the chip
+reaches every tap on TopMetal2 without crossing the other rail.
 
 IR budget. Static drop must stay within 2% per rail at 1.25 times the functional peak. Drop scales with current,
 so that is 2% / 1.25 = 1.6% at the measured peak. The levels' drops add, and the budget is
@@ -613,11 +615,11 @@ rail, about 42 mA per tap. The functional peak is the bench's workload run: eigh
 the top swaps histories. The shift case is random fill at 25 MHz with the five staggered edges, signed off as a
 second configuration of each level with the power mode ``shift`` and the bench's shift run.
 
-Both levels' drops were analysed in the sign-off runs of run R09, the release run, the partition with ideal supplies over its
+Both levels' drops were analysed in the sign-off runs of run R10, the release run of 1.1, the partition with ideal supplies over its
 TopMetal1 pins and the top with the six taps per rail as ideal sources and each partition drawing the power of
 its own run. The power is taken at the typical corner from activity without cell delays, so these figures are
-estimates. The top's functional power is 259.2 mW, of which the partitions draw 48.2 mW each, and its shift power
-85.8 mW, with 13.0 mW in each partition. That is 216 mA per rail in functional mode, 31 to 41 mA per tap, close
+estimates. The top's functional power is 258.6 mW, of which the partitions draw 48.2 mW each, and its shift power
+85.9 mW, with 13.0 mW in each partition. That is 216 mA per rail in functional mode, 30 to 42 mA per tap, close
 to the estimate above. The drops stay well inside their shares:
 
 .. list-table::
@@ -641,18 +643,19 @@ to the estimate above. The drops stay well inside their shares:
      - 0.3%
    * - ``lzs_top``
      - VDD
-     - 0.57%
+     - 0.56%
      - 0.20%
      - 1.3%
    * - ``lzs_top``
      - VSS
-     - 0.62%
-     - 0.22%
+     - 0.77%
+     - 0.27%
      - 1.3%
 
-Summed over both levels the worst rail drops 0.66% at the measured peak, which is 0.82% at 1.25 times it,
+Summed over both levels the worst rail drops 0.81% at the measured peak, which is 1.01% at 1.25 times it,
 against the 2% limit. The current of each tap, and what this leaves to the chip's grid, are in the integration
-notes.
+notes. The supply grids' currents stay within the technology LEF's DC current density at both levels
+(``make check-em``); the integration notes give the worst ratios.
 
 Clock tree
 ----------
@@ -691,10 +694,14 @@ each on its bad input (``make checks-bad``), and the equivalence of each level's
 
    * - target
      - check (make target)
-     - state at run R09
+     - state at run R10
    * - scan shift through every chain
      - shift simulation of the stitched final netlists (``check-scan-part``, ``check-scan-top``)
      - passes: 8 chains of the partition and 32 of the top
+   * - scan capture through every chain
+     - load, one capture pulse on all five scan clocks and unload of the routed netlists, each bit against
+       its flop's functional input (``check-capture-part``, ``check-capture-top``)
+     - passes: 6,339 bits of the partition and 32,264 of the top
    * - no unknown control output after reset
      - four-state reset simulation of RTL and synthesized netlists (``check-reset-part``, ``check-reset-top``)
      - passes
@@ -707,11 +714,16 @@ each on its bad input (``make checks-bad``), and the equivalence of each level's
      - passes: partition utilization 65.9%, widest plain channel 24.7 um
    * - hold buffers under 2% of cell area per level
      - hold-buffer area of each routed level (``check-hold-area``)
-     - passes: partition 0.96%, top 1.38%
+     - passes: partition 0.97%, top 1.12%
    * - timing across the hierarchy
      - flat timing of both routed netlists with each instance's SPEF, every mode, slow and fast
        (``check-flat-timing``)
-     - passes: worst setup +0.384 ns (``func``, slow), worst hold +0.048 ns on register paths (fast)
+     - passes: worst setup +0.384 ns (``func``, slow), worst hold +0.048 ns on register paths (fast);
+       ``scan_en`` in capture +2.24 ns setup (slow) and +0.148 ns hold (fast) at 32,664 endpoints
+   * - supply current within the technology's DC current density
+     - every supply wire and via array of both levels' drop runs, functional at 1.25 times
+       (``check-em``)
+     - passes: worst 0.21 of the limit in the partition and 0.42 in the top
    * - 13-cycle latency, one-cycle head loop, one byte a cycle
      - engine-level runs ``latency``, ``head_loop`` and ``throughput`` (``make engine-check``)
      - pass
@@ -725,7 +737,7 @@ each on its bad input (``make checks-bad``), and the equivalence of each level's
      - protocol models (``make model``), outside CI
      - pass (section Protocol models)
 
-The sign-off results of both levels are kept with the run records. At run R09, the release run of version 1.0,
+The sign-off results of both levels are kept with the run records. At run R10, the release run of version 1.1,
 both levels signed off (SIGNOFF PASS in all four configurations), and ``signoff/pending`` lists no open item.
 
 Protocol models
