@@ -46,6 +46,14 @@ set electrical_margin 20
 set clock_ports {clk ring_clk}
 set place_density 0.66
 set repair_dont_use {sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdf* sg13g2_df* sg13g2_dl*}
+# Nets of a thousand sinks or more (scan_en, and the core reset behind its test bypass) get buffer trees
+# by location before the electrical repair. Liberty's fanout limit of 8 sets the branching, so the
+# partition's 6,438 scan_en sinks take four levels of buffers under the port's. Leaves drive eight pins
+# nearby and take the 4x buffer, the next level the 8x, and the branches that cross the partition the
+# 16x, as does the port buffer.
+set fanout_tree_min_sinks 1000
+set fanout_tree_fanout 8
+set fanout_tree_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
 # Scan chains, stitched after the first global placement
 set chain_sinks port

@@ -52,6 +52,15 @@ set clock_ports {clk ring_clk scan_clk_top scan_clk_p0 scan_clk_p1 scan_clk_p2 s
 # detailed router 1,600 shorts at the partitions' pins, so they spread wider.
 set place_density 0.55
 set repair_dont_use {sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdf* sg13g2_df* sg13g2_dl*}
+# Nets of a thousand sinks or more (scan_en, and the core reset behind its test bypass) get buffer trees
+# by location before the electrical repair. Liberty's fanout limit of 8 sets the branching, so the top's
+# 6,908 scan_en sinks of its own take four levels of buffers under the port's. The partitions' scan_en
+# pins hang on the port buffer itself, since each heads the partition's own tree of five levels. Leaves
+# drive eight pins nearby and take the 4x buffer, the next level the 8x, and the branches that cross the
+# street or a partition the 16x, as does the port buffer.
+set fanout_tree_min_sinks 1000
+set fanout_tree_fanout 8
+set fanout_tree_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
 # Scan segments from scan_in to the lockup latches, stitched after the first global placement
 set chain_sinks lockup
