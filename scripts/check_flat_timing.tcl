@@ -131,9 +131,10 @@ foreach line [split [read $annotation] "\n"] {
 close $annotation
 
 # scan_en paths
-# Where no case analysis holds scan_en, it must reach flops of the top and of every partition. The
-# partitions' views carry no scan_en arcs, so only this run times its paths into them, and they are
-# judged here. The tree's delay is each endpoint's arrival less the port's.
+# Where no case analysis holds scan_en, it must reach flops of the top and of every partition, and the
+# latest arrival after the top's pin must stay within the tree's budget. The tree's delay is each
+# endpoint's arrival less the port's, given for the top's own endpoints and for the partitions'.
+set scan_en_budget $::env(FLAT_SCAN_EN_TREE_NS)
 set scan_en [get_ports scan_en]
 set scan_en_ends 0
 set scan_en_failed 0
@@ -147,6 +148,8 @@ if {$scan_en_value in {0 1}} {
   foreach delay {max min} {
     set worst_slack($delay) ""
     set tree($delay) {}
+    set tree(top,$delay) {}
+    set tree(partitions,$delay) {}
     set port_arrival ""
     foreach end [find_timing_paths -from $scan_en -path_delay $delay -group_path_count 1000000 -endpoint_path_count 1] {
       set slack [get_property $end slack]
@@ -156,9 +159,11 @@ if {$scan_en_value in {0 1}} {
       if {$port_arrival eq ""} {
         set port_arrival [get_property [lindex [get_property $end points] 0] arrival]
       }
-      lappend tree($delay) [expr {[get_property $end arrival] - $port_arrival}]
+      set arrival [expr {[get_property $end arrival] - $port_arrival}]
+      set owner [lindex [split [get_full_name [get_property $end endpoint]] /] 0]
+      lappend tree($delay) $arrival
+      lappend tree([expr {$owner in $partitions ? "partitions" : "top"}],$delay) $arrival
       if {$delay eq "max"} {
-        set owner [lindex [split [get_full_name [get_property $end endpoint]] /] 0]
         dict incr reached [expr {$owner in $partitions ? $owner : "top"}]
       }
     }
@@ -169,12 +174,60 @@ if {$scan_en_value in {0 1}} {
     set scan_en_text "scan_en reaches no endpoint in [join $missing {, }]"
   } else {
     set scan_en_ends [llength $tree(max)]
-    set scan_en_failed [expr {$worst_slack(max) < 0 || $worst_slack(min) < 0}]
-    set scan_en_text [format "scan_en: setup %.3f ns, hold %.3f ns at %d endpoints, tree %.3f to %.3f ns" \
-      $worst_slack(max) $worst_slack(min) $scan_en_ends \
-      [tcl::mathfunc::min {*}$tree(min)] [tcl::mathfunc::max {*}$tree(max)]]
+    set latest [tcl::mathfunc::max {*}$tree(max)]
+    set scan_en_failed [expr {$worst_slack(max) < 0 || $worst_slack(min) < 0 || $latest > $scan_en_budget}]
+    set scan_en_text [format "scan_en: setup %.3f ns, hold %.3f ns at %d endpoints, tree %.3f to %.3f ns (top %.3f to %.3f, partitions %.3f to %.3f, %s budget of %.3f)" \
+      $worst_slack(max) $worst_slack(min) $scan_en_ends [tcl::mathfunc::min {*}$tree(min)] $latest \
+      [tcl::mathfunc::min {*}$tree(top,min)] [tcl::mathfunc::max {*}$tree(top,max)] \
+      [tcl::mathfunc::min {*}$tree(partitions,min)] [tcl::mathfunc::max {*}$tree(partitions,max)] \
+      [expr {$latest > $scan_en_budget ? "over the" : "within the"}] $scan_en_budget]
   }
 }
+
+# The layout's other buffer trees, named after their root nets, reported with the delay through them
+# and the worst slack of the paths that cross them
+set tree_roots {}
+foreach cell [get_cells -hierarchical *_tree_*] {
+  set name [get_full_name $cell]
+  if {[regexp {^(.*)_tree_[0-9]+_[0-9]+$} $name -> root] && [string first scan_en $root] < 0} {
+    set tree_roots($root) 1
+  }
+}
+set tree_file [open $prefix.trees.txt w]
+foreach root [lsort [array names tree_roots]] {
+  set net [get_nets -quiet $root]
+  if {$net eq ""} {
+    puts $tree_file "$root: no net of that name"
+    continue
+  }
+  set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+  set row "$root:"
+  foreach delay {max min} {
+    set paths [find_timing_paths -through $net -path_delay $delay -group_path_count 1000000 -endpoint_path_count 1]
+    if {[llength $paths] == 0 || $driver eq ""} {
+      append row " no $delay paths"
+      continue
+    }
+    set slack ""
+    set through {}
+    foreach path $paths {
+      set path_slack [get_property $path slack]
+      if {$slack eq "" || $path_slack < $slack} {
+        set slack $path_slack
+      }
+      foreach point [get_property $path points] {
+        if {[get_full_name [get_property $point pin]] eq [get_full_name $driver]} {
+          lappend through [expr {[get_property $path arrival] - [get_property $point arrival]}]
+          break
+        }
+      }
+    }
+    append row [format " %s: %d endpoints, delay %.3f to %.3f ns, worst slack %.3f ns;" [expr {$delay eq "max" ? "setup" : "hold"}] \
+      [llength $paths] [tcl::mathfunc::min {*}$through] [tcl::mathfunc::max {*}$through] $slack]
+  }
+  puts $tree_file $row
+}
+close $tree_file
 
 # Worst slack of register paths, and apart from them of the paths from or to a top port. The port
 # delays count from the mean clock arrival, which the flat design takes over the partitions'
@@ -206,6 +259,40 @@ if {$setup eq "" || $hold eq ""} {
 }
 proc figure {slack} {
   expr {$slack eq "" ? "none" : [format "%.3f ns" $slack]}
+}
+
+# scan_mode's delay to the clock muxes and reset bypasses, for the test procedure's dead cycles. Every
+# mode holds it by case analysis, so the capture runs free it at the end, once every check above is made.
+if {$mode eq "capture"} {
+  unset_case_analysis [get_ports scan_mode]
+  set_input_delay 0 -clock scan_clk_top [get_ports scan_mode]
+  set loads {}
+  set pending [list [get_nets -of_objects [get_ports scan_mode]]]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      set cell [get_cells -of_objects $pin]
+      if {[get_property $cell ref_name] eq "lzs_part"} {
+        lappend pending [get_nets [get_full_name $pin]]
+      } elseif {[string match sg13g2_buf_* [get_property $cell ref_name]]} {
+        lappend pending [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+      } else {
+        lappend loads $pin
+      }
+    }
+  }
+  set arrivals [lmap pin $loads {get_property $pin arrival_max}]
+  set scan_mode_file [open $prefix.scan_mode.txt w]
+  if {[llength $arrivals]} {
+    puts $scan_mode_file [format "scan_mode: %d loads, arrival %.3f to %.3f ns after the pin" [llength $arrivals] \
+      [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+    foreach pin $loads arrival $arrivals {
+      puts $scan_mode_file [format "  %-60s %.3f" [get_full_name $pin] $arrival]
+    }
+  } else {
+    puts $scan_mode_file "scan_mode: no loads found"
+  }
+  close $scan_mode_file
 }
 
 set verdict [expr {$setup >= 0 && $hold >= 0 && $unannotated == 0 && $untimed == 0 && !$scan_en_failed ? "PASS" : "FAIL"}]
