@@ -192,6 +192,9 @@ HANDOFF ?= build/handoff
 FLAT_PART_DIR ?= $(HANDOFF)/lzs_part
 FLAT_TOP_DIR ?= $(HANDOFF)/lzs_top
 FLAT_REPORTS ?= $(CHECKS)/flat
+# scan_en may reach the top's pin 18 ns into the 40 ns cycle, and its tree to the last scan flop or clock
+# gate is held to 5 ns, so that the capture edge keeps over 15 ns for the chip's own distribution.
+FLAT_SCAN_EN_TREE_NS ?= 5.0
 FLAT_INPUTS = $(FLAT_PART_DIR)/lzs_part.v $(FLAT_TOP_DIR)/lzs_top.v \
   $(foreach corner,$(FLAT_CORNERS),$(FLAT_PART_DIR)/lzs_part_$(corner).spef $(FLAT_TOP_DIR)/lzs_top_$(corner).spef)
 
@@ -203,7 +206,7 @@ define flat_timing
 	    log=$(FLAT_REPORTS)/$(1)_$${mode}_$$corner.log; \
 	    FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_PART_NETLIST=$(2) FLAT_PART_SPEF=$(3)/lzs_part_$$corner.spef \
 	      FLAT_TOP_NETLIST=$(4) FLAT_TOP_SPEF=$(5)/lzs_top_$$corner.spef FLAT_REPORTS=$(FLAT_REPORTS)/$(1) \
-	      FLAT_THREADS=$(CHECKS_THREADS) $(PNR) -exit scripts/check_flat_timing.tcl > $$log 2>&1; status=$$?; \
+	      FLAT_THREADS=$(CHECKS_THREADS) FLAT_SCAN_EN_TREE_NS=$(FLAT_SCAN_EN_TREE_NS) $(PNR) -exit scripts/check_flat_timing.tcl > $$log 2>&1; status=$$?; \
 	    warnings=$$(grep -c '^\[\(WARNING\|ERROR\)[^]]*\] .*\.spef' $$log); \
 	    unapplied=$$(grep -c '^\[\(WARNING\|ERROR\)[^]]*\] constraints/[^ ]*\.sdc line' $$log); \
 	    grep -h -e '^PASS' -e '^FAIL' $$log || { echo "FAIL flat timing $$mode/$$corner: no verdict, see $$log"; status=1; }; \
@@ -263,7 +266,8 @@ check-flat-timing-bad: $(CHECKS)/flat_bad/lzs_part_slow.spef $(CHECKS)/flat_bad/
 	$(call flat_timing_bad,partition_unclocked,[1-9][0-9]* register pins untimed,FLAT_RUN_TOP_NETLIST=$(CHECKS)/flat_bad/lzs_top_unclocked.v)
 	$(call flat_timing_bad,spef_missing,missing,FLAT_RUN_TOP_SPEF=$(CHECKS)/flat_bad)
 	$(call flat_timing_bad,scan_en_cut,scan_en reaches no endpoint in u_part0,FLAT_RUN_TOP_NETLIST=$(CHECKS)/flat_bad/lzs_top_scan_en_cut.v,capture)
-	@echo "PASS check-flat-timing-bad: the check failed parasitics with nets left out, an unlinked instance, an unclocked partition, a missing file and a partition cut from scan_en"
+	$(call flat_timing_bad,scan_en_tree_over,over the budget of 1.000,FLAT_SCAN_EN_TREE_NS=1.0,capture)
+	@echo "PASS check-flat-timing-bad: the check failed parasitics with nets left out, an unlinked instance, an unclocked partition, a missing file, a partition cut from scan_en and a scan_en tree over a budget of 1 ns"
 
 # One flat timing run on inputs given by variable
 FLAT_RUN ?= run
