@@ -80,6 +80,8 @@ proc reached_from {pin} {
   set net [get_nets -quiet -of_objects $pin]
   foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
     set master [get_property [get_cells -of_objects $load] ref_name]
+    # Antenna diodes load the net and pass nothing on
+    if {[string match sg13g2_antenna* $master]} continue
     if {[regexp {^sg13g2_(buf|dlygate)} $master]} {
       set output [get_pins -of_objects [get_cells -of_objects $load] -filter "direction == output"]
       lappend found {*}[reached_from $output]
