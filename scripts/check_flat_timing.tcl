@@ -186,7 +186,7 @@ if {$scan_en_value in {0 1}} {
 
 # The layout's other buffer trees, named after their root nets, reported with the delay through them
 # and the worst slack of the paths that cross them
-set tree_roots {}
+array set tree_roots {}
 foreach cell [get_cells -hierarchical *_tree_*] {
   set name [get_full_name $cell]
   if {[regexp {^(.*)_tree_[0-9]+_[0-9]+$} $name -> root] && [string first scan_en $root] < 0} {
@@ -216,7 +216,9 @@ foreach root [lsort [array names tree_roots]] {
         set slack $path_slack
       }
       foreach point [get_property $path points] {
-        if {[get_full_name [get_property $point pin]] eq [get_full_name $driver]} {
+        # Points of an ideal clock's source carry no pin
+        if {[catch {get_full_name [get_property $point pin]} name]} continue
+        if {$name eq [get_full_name $driver]} {
           lappend through [expr {[get_property $path arrival] - [get_property $point arrival]}]
           break
         }
