@@ -177,13 +177,13 @@ $(HANDOFF_WORK)/$(1)/$(1)_nominal.spef: $(2)/$(1).def flow/handoff_extract.tcl f
 
 # One router session a corner: with several corners loaded, every view takes the slow one's delays.
 # The slow session also writes the abstract.
-$(HANDOFF)/$(1)/$(1)_slow.spef $(HANDOFF)/$(1)/$(1)_slow.lib $(HANDOFF)/$(1)/$(1).lef &: $(2)/$(1).odb $(HANDOFF_WORK)/$(1)/$(1)_nominal.spef flow/handoff.tcl flow/common.tcl flow/taps.tcl
+$(HANDOFF)/$(1)/$(1)_slow.spef $(HANDOFF)/$(1)/$(1)_slow.lib $(HANDOFF)/$(1)/$(1).lef &: $(2)/$(1).odb $(HANDOFF_WORK)/$(1)/$(1)_nominal.spef flow/handoff.tcl flow/common.tcl$(if $(filter lzs_part,$(1)), flow/views_scan_en.tcl) flow/taps.tcl
 	$$(call handoff_corner,$(1),$(2),slow)
 
-$(HANDOFF)/$(1)/$(1)_typ.spef $(HANDOFF)/$(1)/$(1)_typ.lib &: $(2)/$(1).odb $(HANDOFF_WORK)/$(1)/$(1)_nominal.spef flow/handoff.tcl flow/common.tcl
+$(HANDOFF)/$(1)/$(1)_typ.spef $(HANDOFF)/$(1)/$(1)_typ.lib &: $(2)/$(1).odb $(HANDOFF_WORK)/$(1)/$(1)_nominal.spef flow/handoff.tcl flow/common.tcl$(if $(filter lzs_part,$(1)), flow/views_scan_en.tcl)
 	$$(call handoff_corner,$(1),$(2),typ)
 
-$(HANDOFF)/$(1)/$(1)_fast.spef $(HANDOFF)/$(1)/$(1)_fast.lib &: $(2)/$(1).odb $(HANDOFF_WORK)/$(1)/$(1)_nominal.spef flow/handoff.tcl flow/common.tcl
+$(HANDOFF)/$(1)/$(1)_fast.spef $(HANDOFF)/$(1)/$(1)_fast.lib &: $(2)/$(1).odb $(HANDOFF_WORK)/$(1)/$(1)_nominal.spef flow/handoff.tcl flow/common.tcl$(if $(filter lzs_part,$(1)), flow/views_scan_en.tcl)
 	$$(call handoff_corner,$(1),$(2),fast)
 endef
 
@@ -203,6 +203,9 @@ define handoff_corner
 	  FLOW_SPEF=$(HANDOFF_WORK)/$(1)/$(1)_nominal.spef FLOW_PART_VIEWS=$(PART_VIEWS) \
 	  $(PNR) -exit flow/handoff.tcl > $(HANDOFF_WORK)/$(1)/$(3).log 2>&1 \
 	  || { tail -20 $(HANDOFF_WORK)/$(1)/$(3).log; exit 1; }
+	$(if $(filter lzs_part,$(1)),FLOW_LEVEL=$(1) FLOW_BUILD=$(2) FLOW_THREADS=$(THREADS) FLOW_CORNER=$(3) FLOW_VIEWS=$(HANDOFF)/$(1) \
+	  $(PNR) -exit flow/views_scan_en.tcl > $(HANDOFF_WORK)/$(1)/$(3)_scan_en.log 2>&1 \
+	  || { tail -20 $(HANDOFF_WORK)/$(1)/$(3)_scan_en.log; exit 1; })
 endef
 
 $(eval $(call handoff,lzs_part,$(PART)/final,$(PART_CHAINS)))

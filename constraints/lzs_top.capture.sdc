@@ -55,8 +55,9 @@ foreach partition {0 1 2 3} {
 # check is against an edge at the change, which is at or after every real edge before it (the last load
 # cycle's edges end at scan_clk_p3's, 24 ns before the dead cycle), and its setup check is against the
 # edge 40 ns later: the capture edge, or an unload edge at 40 to 56 ns. The rise in the last set-up
-# cycle ahead of the first load has the same shape. The partitions' own flops are timed whole in flat
-# timing, since their views carry no scan_en arcs.
+# cycle ahead of the first load has the same shape. The partitions' views check scan_en against both
+# of their clock pins, so these delays also time scan_en into every partition here, and flat timing
+# times the same paths whole.
 set_input_delay {*}$test_edge -max 18.0 [get_ports scan_en]
 set_input_delay {*}$test_edge -min 0.0 [get_ports scan_en]
 

@@ -135,7 +135,7 @@ $(PART)/final/lzs_part.gds $(PART)/final/lzs_part.odb $(PART)/final/lzs_part.def
 # the top's tree has no insertion delay to go by.
 VIEWS_STAGE ?= final
 views-part: $(PART_VIEWS)/lzs_part.lef
-$(eval $(call stamp,$(PART_VIEWS)/inputs.sha,$(PART)/$(VIEWS_STAGE)/lzs_part.odb flow/views.tcl flow/handoff_extract.tcl $(FLOW_COMMON) $(PART_SDC),$(VIEWS_STAGE)))
+$(eval $(call stamp,$(PART_VIEWS)/inputs.sha,$(PART)/$(VIEWS_STAGE)/lzs_part.odb flow/views.tcl flow/views_scan_en.tcl flow/handoff_extract.tcl $(FLOW_COMMON) $(PART_SDC),$(VIEWS_STAGE)))
 $(TOP_VIEWS) &: $(PART_VIEWS)/inputs.sha
 	mkdir -p $(@D)
 	rm -f $(@D)/lzs_part_nominal.spef
@@ -149,6 +149,8 @@ $(TOP_VIEWS) &: $(PART_VIEWS)/inputs.sha
 	  FLOW_LEVEL=lzs_part FLOW_BUILD=$(PART)/$(VIEWS_STAGE) FLOW_THREADS=$(FLOW_THREADS) FLOW_CORNER=$$corner FLOW_VIEWS=$(@D) \
 	    FLOW_SPEF=$(@D)/lzs_part_nominal.spef \
 	    $(PNR) -exit flow/views.tcl > $(@D)/$$corner.log 2>&1 || { tail -20 $(@D)/$$corner.log; exit 1; }; \
+	  FLOW_LEVEL=lzs_part FLOW_BUILD=$(PART)/$(VIEWS_STAGE) FLOW_THREADS=$(FLOW_THREADS) FLOW_CORNER=$$corner FLOW_VIEWS=$(@D) \
+	    $(PNR) -exit flow/views_scan_en.tcl > $(@D)/$${corner}_scan_en.log 2>&1 || { tail -20 $(@D)/$${corner}_scan_en.log; exit 1; }; \
 	done
 
 # Top, with the partition as a black box on its views
