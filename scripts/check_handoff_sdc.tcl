@@ -135,6 +135,20 @@ if {[llength $setup_only]} {
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "RESULT %s %s %s setup %.6f hold %.6f" $level $mode $corner $setup $hold]
+
+# Where scan_en is free, its external arrival (budget and reference pin) for the late and the early
+# check, so that the views' scan_en arcs can be timed against the same edge
+set scan_en [get_ports -quiet scan_en]
+if {$scan_en ne "" && [sta::pin_sim_logic_value [sta::get_port_pin $scan_en]] ni {0 1}} {
+  foreach delay {max min} {
+    set ends [sta::find_timing_paths -from $scan_en -path_delay $delay -group_path_count 1 -endpoint_path_count 1]
+    if {![llength $ends]} {
+      fail "scan_en reaches no endpoint for $delay delay"
+    }
+    set scan_en_arrival($delay) [get_property [lindex [get_property [lindex $ends 0] points] 0] arrival]
+  }
+  puts [format "SCAN_EN_ARRIVAL %s %s %s max %.6f min %.6f" $level $mode $corner $scan_en_arrival(max) $scan_en_arrival(min)]
+}
 file mkdir $::env(HANDOFF_REPORTS)
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 3 > $::env(HANDOFF_REPORTS)/${mode}_$corner.setup.txt
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 3 > $::env(HANDOFF_REPORTS)/${mode}_$corner.hold.txt
