@@ -338,7 +338,29 @@ HANDOFF_TIMER = sta -no_init -no_splash -threads $(CHECKS_THREADS) -exit
 # The top is timed with the partition's hand-off model; HANDOFF_PART_MODEL=build/lzs_part/views
 # times it with the views that the top was built and signed off on
 HANDOFF_PART_MODEL ?= $(HANDOFF)/lzs_part
+# In capture mode the partition's Liberty views are also timed alone from scan_en, with scan_en
+# arriving where the netlist's run found it, and their worst scan_en setup and hold are held to the
+# sign-off's paths from scan_en (timing/capture/CORNER/sta.tsv of the sign-off run) with the same
+# tolerance. HANDOFF_SCAN_EN_VIEWS=build/lzs_part/views checks the views that the top was built on.
+HANDOFF_SCAN_EN_VIEWS ?= $(HANDOFF)/lzs_part
 HANDOFF_REPORTS ?= $(CHECKS)/handoff
+
+# The partition's scan_en runs, one for each corner, after the netlist's capture runs
+# $(1) run name
+handoff_scan_en = $(and $(filter lzs_part,$(1)),$(filter capture,$(HANDOFF_CHECK_MODES)))
+define handoff_scan_en_runs
+: > $(HANDOFF_REPORTS)/$(1)/scan_en.txt; \
+	for corner in $(HANDOFF_CHECK_CORNERS); do \
+	  log=$(HANDOFF_REPORTS)/$(1)/scan_en_$$corner.log; \
+	  HANDOFF_CORNER=$$corner HANDOFF_SCAN_EN_VIEWS=$(HANDOFF_SCAN_EN_VIEWS) HANDOFF_REPORTS=$(HANDOFF_REPORTS)/$(1) \
+	    HANDOFF_SCAN_EN_ARRIVAL="$$(grep -h '^SCAN_EN_ARRIVAL' $(HANDOFF_REPORTS)/$(1)/capture_$$corner.log)" \
+	    $(HANDOFF_TIMER) scripts/check_handoff_scan_en.tcl > $$log 2>&1; status=$$?; \
+	  grep -h '^FAIL' $$log; \
+	  if [ $$status -ne 0 ] || ! grep -q '^SCAN_EN ' $$log; then \
+	    echo "FAIL handoff timing lzs_part/capture/$$corner: scan_en on the views, exit $$status, see $$log"; failed=1; fi; \
+	  grep -h '^SCAN_EN ' $$log >> $(HANDOFF_REPORTS)/$(1)/scan_en.txt; \
+	done;
+endef
 
 # $(1) level, $(2) run name, $(3) variables of the sessions
 define handoff_timing
@@ -355,7 +377,9 @@ define handoff_timing
 	    grep -h '^RESULT' $$log >> $(HANDOFF_REPORTS)/$(2)/results.txt; \
 	  done; \
 	done; \
+	$(if $(call handoff_scan_en,$(1)),$(call handoff_scan_en_runs,$(2))) \
 	python3 scripts/check_handoff_timing.py --level $(1) --results $(HANDOFF_REPORTS)/$(2)/results.txt \
+	  $(if $(call handoff_scan_en,$(1)),--scan-en $(HANDOFF_REPORTS)/$(2)/scan_en.txt) \
 	  $(if $(HANDOFF_REFERENCE),--reference $(HANDOFF_REFERENCE),--report $(HANDOFF_SIGNOFF)/$(1)/report.json \
 	  --layout $(BUILD)/$(1)/final/$(1).def --constraints $(foreach mode,$(HANDOFF_CHECK_MODES),constraints/$(1).$(mode).sdc)) \
 	  --modes $(HANDOFF_CHECK_MODES) --corners $(HANDOFF_CHECK_CORNERS) --tolerance-ns $(HANDOFF_TOLERANCE) \
@@ -400,31 +424,56 @@ $(HANDOFF_BAD)/lzs_part_slow.func.sdc: $(HANDOFF)/lzs_part/lzs_part_slow.func.sd
 	sed '/^  PIN clk$$/,/DIRECTION/ s/DIRECTION INPUT/DIRECTION OUTPUT/' $(HANDOFF)/lzs_part/lzs_part.lef > $(@D)/lzs_part.lef
 	! cmp -s $(HANDOFF)/lzs_part/lzs_part.lef $(@D)/lzs_part.lef
 
-# The good SDCs' figures at the mode and corners of the bad runs
+# The views with every scan_en check taken out, and with only its setup check against clk taken out
+# $(1) related pin, $(2) check type
+scan_en_groups_removed = awk -v related='related_pin : "$(1)"' -v type='$(2)' \
+  '/^    pin\("scan_en"\) \{/ { pin = 1 } pin && /^    \}/ { pin = 0 } \
+  pin && /^      timing\(\) \{/ { group = ""; inside = 1 } \
+  inside { group = group $$0 "\n"; if ($$0 ~ /^      \}/) { inside = 0; if (group !~ related || group !~ type) printf "%s", group } next } \
+  { print }'
+
+$(HANDOFF_BAD)/scan_en/lzs_part_slow.lib: $(HANDOFF)/lzs_part/lzs_part_slow.lib
+	mkdir -p $(@D) $(HANDOFF_BAD)/scan_en_setup
+	$(call scan_en_groups_removed,(clk|ring_clk),_rising) $< > $@
+	! grep -q 'related_pin : "clk"' <(sed -n '/^    pin("scan_en")/,/^    }/p' $@)
+	$(call scan_en_groups_removed,clk,setup_rising) $< > $(HANDOFF_BAD)/scan_en_setup/lzs_part_slow.lib
+	[ $$(sed -n '/^    pin("scan_en")/,/^    }/p' $(HANDOFF_BAD)/scan_en_setup/lzs_part_slow.lib | grep -c 'timing()') -eq 3 ]
+
+# The good SDCs' figures at the mode and corners of the bad runs, and the good views' scan_en figures
 $(HANDOFF_BAD)/reference.txt: $(HANDOFF)/lzs_part/lzs_part_slow.func.sdc $(HANDOFF)/lzs_part/lzs_part_fast.shift.sdc \
-  scripts/check_handoff_sdc.tcl
+  $(HANDOFF)/lzs_part/lzs_part_slow.capture.sdc $(HANDOFF)/lzs_part/lzs_part_slow.lib scripts/check_handoff_sdc.tcl \
+  scripts/check_handoff_scan_en.tcl
 	mkdir -p $(@D)
-	for run in func_slow shift_fast; do \
+	for run in func_slow shift_fast capture_slow; do \
 	  HANDOFF_LEVEL=lzs_part HANDOFF_MODE=$${run%_*} HANDOFF_CORNER=$${run#*_} HANDOFF_DIR=$(HANDOFF)/lzs_part \
 	    HANDOFF_REPORTS=$(@D)/reference $(HANDOFF_TIMER) scripts/check_handoff_sdc.tcl > $(@D)/reference_$$run.log 2>&1 \
 	    || { tail -5 $(@D)/reference_$$run.log; exit 1; }; \
 	done
-	grep -h '^RESULT' $(@D)/reference_func_slow.log $(@D)/reference_shift_fast.log > $@
+	HANDOFF_CORNER=slow HANDOFF_SCAN_EN_VIEWS=$(HANDOFF)/lzs_part HANDOFF_REPORTS=$(@D)/reference \
+	  HANDOFF_SCAN_EN_ARRIVAL="$$(grep -h '^SCAN_EN_ARRIVAL' $(@D)/reference_capture_slow.log)" \
+	  $(HANDOFF_TIMER) scripts/check_handoff_scan_en.tcl > $(@D)/reference_scan_en_slow.log 2>&1 \
+	  || { tail -5 $(@D)/reference_scan_en_slow.log; exit 1; }
+	grep -h -e '^RESULT' -e '^SCAN_EN ' $(@D)/reference_func_slow.log $(@D)/reference_shift_fast.log \
+	  $(@D)/reference_capture_slow.log $(@D)/reference_scan_en_slow.log > $@
 
-# $(1) run name, $(2) what its failure must say, $(3) the bad SDC, $(4) mode and $(5) corner of the run
+# $(1) run name, $(2) what its failure must say, $(3) the SDC, $(4) mode and $(5) corner of the run,
+# $(6) other variables of the run
 define handoff_timing_bad
-	@$(MAKE) --no-print-directory check-handoff-run HANDOFF_CHECK_MODES=$(4) HANDOFF_CHECK_CORNERS=$(5) \
+	@$(MAKE) --no-print-directory check-handoff-run HANDOFF_CHECK_MODES=$(4) HANDOFF_CHECK_CORNERS=$(5) $(6) \
 	  HANDOFF_RUN=$(1) HANDOFF_RUN_SDC=$(3) HANDOFF_REFERENCE=$(HANDOFF_BAD)/reference.txt > $(HANDOFF_BAD)/$(1).txt 2>&1; status=$$?; \
 	grep -h '^FAIL' $(HANDOFF_BAD)/$(1).txt | head -3; \
 	if [ $$status -eq 0 ] || ! grep -q '^FAIL handoff timing lzs_part.*$(2)' $(HANDOFF_BAD)/$(1).txt; then \
 	  echo "FAIL check-handoff-bad: $(1) did not fail as it should, see $(HANDOFF_BAD)/$(1).txt"; exit 1; fi
 endef
 
-check-handoff-bad: $(HANDOFF_BAD)/lzs_part_slow.func.sdc $(HANDOFF_BAD)/reference.txt $(HANDOFF)/lzs_top/lzs_top_slow.shift.sdc
+check-handoff-bad: $(HANDOFF_BAD)/lzs_part_slow.func.sdc $(HANDOFF_BAD)/reference.txt $(HANDOFF)/lzs_top/lzs_top_slow.shift.sdc \
+  $(HANDOFF_BAD)/scan_en/lzs_part_slow.lib
 	$(call handoff_timing_bad,name_unmatched,match nothing,$(HANDOFF_BAD)/lzs_part_slow.func.sdc,func,slow)
 	$(call handoff_timing_bad,budget_missing,timed for hold and not for setup,$(HANDOFF_BAD)/lzs_part_slow.func.unconstrained.sdc,func,slow)
 	$(call handoff_timing_bad,clock_faster,setup slack .* apart,$(HANDOFF_BAD)/lzs_part_slow.func.faster.sdc,func,slow)
 	$(call handoff_timing_bad,corner_swapped,shift/fast hold slack .* apart,$(HANDOFF)/lzs_part/lzs_part_slow.shift.sdc,shift,fast)
+	$(call handoff_timing_bad,scan_en_removed,no scan_en check against clk,$(HANDOFF)/lzs_part/lzs_part_slow.capture.sdc,capture,slow,HANDOFF_SCAN_EN_VIEWS=$(HANDOFF_BAD)/scan_en)
+	$(call handoff_timing_bad,scan_en_setup_removed,scan_en setup slack .* apart,$(HANDOFF)/lzs_part/lzs_part_slow.capture.sdc,capture,slow,HANDOFF_SCAN_EN_VIEWS=$(HANDOFF_BAD)/scan_en_setup)
 	$(call handoff_pins,lzs_part,$(HANDOFF_BAD)/lzs_part.lef) > $(HANDOFF_BAD)/pins.txt 2>&1; status=$$?; \
 	grep -h '^FAIL' $(HANDOFF_BAD)/pins.txt; \
 	if [ $$status -eq 0 ] || ! grep -q 'gives clk as output' $(HANDOFF_BAD)/pins.txt; then \
@@ -451,7 +500,7 @@ check-handoff-bad: $(HANDOFF_BAD)/lzs_part_slow.func.sdc $(HANDOFF_BAD)/referenc
 	  --out $(HANDOFF_BAD)/taps_laid.txt > $(HANDOFF_BAD)/taps_laid.log 2>&1; status=$$?; grep -h '^FAIL' $(HANDOFF_BAD)/taps_laid.log; \
 	if [ $$status -eq 0 ] || ! grep -q 'differ from the taps' $(HANDOFF_BAD)/taps_laid.log; then \
 	  echo "FAIL check-handoff-bad: the tap table passed sources that miss a tap of the layout"; exit 1; fi
-	@echo "PASS check-handoff-bad: the checks failed an unmatched name, a missing budget, a faster clock, the slow corner's SDC at the fast corner, a turned pin, a crossed chain, a tap off the grid and sources beside the laid-out taps"
+	@echo "PASS check-handoff-bad: the checks failed an unmatched name, a missing budget, a faster clock, the slow corner's SDC at the fast corner, views without scan_en checks or without its setup check against clk, a turned pin, a crossed chain, a tap off the grid and sources beside the laid-out taps"
 
 # One hand-off timing run of the partition on an SDC given by variable
 HANDOFF_RUN ?= run
