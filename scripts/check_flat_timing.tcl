@@ -22,7 +22,10 @@ array set cell_corner {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m4
 array set sram_corner {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C}
 set srams {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_512x16_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
   RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist}
-set libraries [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner($corner).lib]
+# The cells come from the platform's copy of the library, as the sign-off reads them, so that these
+# figures can be set beside the levels' own sign-off. The kit's later revision read the scan_en setup in
+# capture at the slow corner 0.50 ns lower on the R10 layout (2.236 against 2.736 ns).
+set libraries [list $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$cell_corner($corner).lib]
 foreach sram $srams {
   lappend libraries $kit/sg13g2_sram/lib/${sram}_$sram_corner($corner).lib
 }
@@ -132,8 +135,8 @@ close $annotation
 
 # scan_en paths
 # Where no case analysis holds scan_en, it must reach flops of the top and of every partition. The
-# partitions' views carry no scan_en arcs, so only this run times its paths into them, and they are
-# judged here. The tree's delay is each endpoint's arrival less the port's.
+# top's own sign-off times scan_en only to the partitions' pins, through their views' checks, so the
+# whole paths into them are judged here. The tree's delay is each endpoint's arrival less the port's.
 set scan_en [get_ports scan_en]
 set scan_en_ends 0
 set scan_en_failed 0
