@@ -79,6 +79,26 @@ proc fanout_tree_net {net fanout buffers report} {
     set items $next
     incr level
   }
+  # A cell that drives a tree gets the largest buffer beside it, since the tree's top branches cross
+  # the level. A port gets its own buffer later.
+  set driver {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver ne "" && [llength $items] > 1} {
+    set master [[ord::get_db] findMaster [lindex $buffers end]]
+    set buffer [odb::dbInst_create $block $master ${base}_tree_root]
+    set branch [odb::dbNet_create $block ${base}_tree_root]
+    lassign [fanout_tree_position $driver] x y
+    $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $branch
+    set net $branch
+    puts $report "  root: [$master getName] beside [[$driver getInst] getName]"
+  }
   foreach item $items {
     [lindex $item 2] connect $net
   }
@@ -182,15 +202,19 @@ proc fanout_tree_unbuffer {root sinks} {
   return $net
 }
 
-# Timing repair sizes cells that no constraint times for area alone, and scan_en is held constant in
-# the functional mode it repairs, so the trees and their repeaters are kept as they stand.
-proc fanout_tree_protect {root sinks} {
+# The trees are kept as they stand through the repairs that follow. The electrical repair may still
+# buffer the leaves' nets ("leaves" open), where the router's noise estimate wants sharper edges at reset
+# pins in the sparse street. Timing repair would size cells that no constraint times for area alone,
+# and scan_en is held constant in the functional mode it repairs, so there the whole tree is kept.
+proc fanout_tree_protect {root sinks {leaves kept}} {
   set net [fanout_tree_root_net $root]
   $net setDoNotTouch 1
   set cells [fanout_tree_cone $net $sinks]
   foreach inst $cells {
     $inst setDoNotTouch 1
-    [fanout_tree_output $inst] setDoNotTouch 1
+    if {$leaves eq "kept" || ![string match *_tree_0_* [$inst getName]]} {
+      [fanout_tree_output $inst] setDoNotTouch 1
+    }
   }
   return [llength $cells]
 }

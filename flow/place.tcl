@@ -48,6 +48,9 @@ foreach root $tree_roots {
 }
 
 # Slew and load limits with a margin, since sign-off extracts with the maximum RC
+foreach root $tree_roots {
+  fanout_tree_protect {*}$root open
+}
 repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
 foreach root $tree_roots {
   puts "fanout tree: [fanout_tree_protect {*}$root] cells kept on [[fanout_tree_root_net [lindex $root 0]] getName]"
