@@ -33,6 +33,8 @@ proc fanout_tree_groups {items size} {
     [fanout_tree_groups [lrange $sorted $first end] $size]]
 }
 
+# A buffer and the net it drives must not share a name: parasitics files name both in one map, and a
+# reader then finds no wires for the net.
 proc fanout_tree_net {net fanout buffers report} {
   set block [ord::get_db_block]
   set base [string map {[ _ ] _ . _ / _} [$net getName]]
@@ -55,9 +57,8 @@ proc fanout_tree_net {net fanout buffers report} {
     set loads {}
     set index 0
     foreach group [fanout_tree_groups $items $fanout] {
-      set name ${base}_tree_${level}_$index
-      set buffer [odb::dbInst_create $block $master $name]
-      set branch [odb::dbNet_create $block $name]
+      set buffer [odb::dbInst_create $block $master ${base}_tree_${level}_$index]
+      set branch [odb::dbNet_create $block ${base}_branch_${level}_$index]
       set x [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap item $group {lindex $item 0}]]] / [llength $group])}]
       set y [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]]] / [llength $group])}]
       $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
@@ -90,7 +91,7 @@ proc fanout_tree_net {net fanout buffers report} {
   if {$driver ne "" && [llength $items] > 1} {
     set master [[ord::get_db] findMaster [lindex $buffers end]]
     set buffer [odb::dbInst_create $block $master ${base}_tree_root]
-    set branch [odb::dbNet_create $block ${base}_tree_root]
+    set branch [odb::dbNet_create $block ${base}_branch_root]
     lassign [fanout_tree_position $driver] x y
     $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
     $buffer setPlacementStatus PLACED
