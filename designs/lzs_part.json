@@ -87,7 +87,8 @@
       "+test=ring_mbist",
       "+test=shift",
       "+test=directed",
-      "+test=mbist_fault +stuck_cell"
+      "+test=mbist_fault +stuck_cell",
+      "+test=reset_release"
     ]
   },
   "spec": "doc/spec.rst",

@@ -1475,6 +1475,46 @@ module lzs_tb;
     wait_drained(40000, "job over 4 KB");
   endtask
 
+  // Partitions leave a core reset through their own two-flop synchronizers and then sweep their heads RAMs
+  // for 256 cycles, with both engines busy. Partition 0's status snapshots run every six ring cycles, and
+  // after a reset held for 52 cycles from a falling ring clock edge, one of them is taken in the last two
+  // cycles of the sweep. The status read 265 cycles after the release returns that snapshot, so it must still
+  // show both engines busy. A partition whose reset bypassed its synchronizer would have finished by then.
+  task automatic test_reset_release();
+    int value;
+    if (period_ns != 8.0)
+      board.fail($sformatf("bench: the reset release run is placed for an 8 ns clock against the 40 ns ring clock, not %0.3f ns",
+                           period_ns));
+    start_up();
+    add_random_jobs(4, 300);
+    wait_drained(20000, "traffic before the reset");
+
+    // Reset from a falling ring clock edge, so that the sweep and the snapshots keep their phase
+    @(negedge ring_clk);
+    @(negedge clk);
+    rst_n = 1'b0;
+    core_quiet = 1;
+    u_source.abandon();
+    board.core_reset();
+    cycles(52);
+    @(negedge clk);
+    rst_n = 1'b1;
+
+    // The last snapshot of the sweep, then the first after it
+    cycles(265);
+    ring_read(1, REGISTER_STATUS, value);
+    if (value[1:0] != 2'b11)
+      board.fail($sformatf("partition at hop 1 status %h at the end of its heads sweep, both engines busy expected", value));
+    cycles(200);
+    ring_read(1, REGISTER_STATUS, value);
+    if (value[1:0] != 2'b00)
+      board.fail($sformatf("partition at hop 1 status %h after its heads sweep, idle expected", value));
+
+    configure();
+    add_random_jobs(4, 300);
+    wait_drained(20000, "traffic after the reset");
+  endtask
+
   initial begin
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
@@ -1505,6 +1545,7 @@ module lzs_tb;
       "mbist_fault": test_mbist_fault();
       "shift": test_shift();
       "directed": test_directed();
+      "reset_release": test_reset_release();
       default: board.fail($sformatf("unknown test %s", test_name));
     endcase
     if (u_ring.timeouts != 0 && test_name != "resets")
