@@ -7,6 +7,8 @@ switch $::env(FAULT) {
     # Every small buffer becomes the largest one, which adds about a quarter to the partition's cell area
     set large [[ord::get_db] findMaster sg13g2_buf_16]
     foreach inst [$block getInsts] {
+      # The buffer trees are kept from any change of master
+      if {[$inst isDoNotTouch]} continue
       if {[[$inst getMaster] getName] in {sg13g2_buf_1 sg13g2_buf_2}} {
         $inst swapMaster $large
       }
