@@ -410,7 +410,7 @@ check-handoff-top: handoff-part handoff-top
 # Bad inputs of the hand-off checks, none of which needs a sign-off run: an SDC that names a port
 # the partition lacks, one without the setup half of the core outputs' budget, and one whose core
 # clock is 0.1 ns faster than the constraints' own, each timed in func at the slow corner, and the
-# slow corner's shift SDC timed at the fast corner, each judged against the good SDC's own figures
+# fast corner's shift SDC timed at the slow corner, each judged against the good SDC's own figures
 # at the same mode and corner; an abstract whose clock pin is an output; the top's chain
 # definitions with chain 0 led into the lockup latch of chain 1; and a tap table whose first tap
 # lies outside the small grid of tests/cases/handoff_ir, on which the good table passes
@@ -444,11 +444,11 @@ $(HANDOFF_BAD)/scan_en/lzs_part_slow.lib: $(HANDOFF)/lzs_part/lzs_part_slow.lib
 	[ $$(sed -n '/^    pin("scan_en")/,/^    }/p' $(HANDOFF_BAD)/scan_en_setup/lzs_part_slow.lib | grep -c 'timing()') -eq 3 ]
 
 # The good SDCs' figures at the mode and corners of the bad runs, and the good views' scan_en figures
-$(HANDOFF_BAD)/reference.txt: $(HANDOFF)/lzs_part/lzs_part_slow.func.sdc $(HANDOFF)/lzs_part/lzs_part_fast.shift.sdc \
+$(HANDOFF_BAD)/reference.txt: $(HANDOFF)/lzs_part/lzs_part_slow.func.sdc $(HANDOFF)/lzs_part/lzs_part_slow.shift.sdc \
   $(HANDOFF)/lzs_part/lzs_part_slow.capture.sdc $(HANDOFF)/lzs_part/lzs_part_slow.lib scripts/check_handoff_sdc.tcl \
   scripts/check_handoff_scan_en.tcl
 	mkdir -p $(@D)
-	for run in func_slow shift_fast capture_slow; do \
+	for run in func_slow shift_slow capture_slow; do \
 	  HANDOFF_LEVEL=lzs_part HANDOFF_MODE=$${run%_*} HANDOFF_CORNER=$${run#*_} HANDOFF_DIR=$(HANDOFF)/lzs_part \
 	    HANDOFF_REPORTS=$(@D)/reference $(HANDOFF_TIMER) scripts/check_handoff_sdc.tcl > $(@D)/reference_$$run.log 2>&1 \
 	    || { tail -5 $(@D)/reference_$$run.log; exit 1; }; \
@@ -457,7 +457,7 @@ $(HANDOFF_BAD)/reference.txt: $(HANDOFF)/lzs_part/lzs_part_slow.func.sdc $(HANDO
 	  HANDOFF_SCAN_EN_ARRIVAL="$$(grep -h '^SCAN_EN_ARRIVAL' $(@D)/reference_capture_slow.log)" \
 	  $(HANDOFF_TIMER) scripts/check_handoff_scan_en.tcl > $(@D)/reference_scan_en_slow.log 2>&1 \
 	  || { tail -5 $(@D)/reference_scan_en_slow.log; exit 1; }
-	grep -h -e '^RESULT' -e '^SCAN_EN ' $(@D)/reference_func_slow.log $(@D)/reference_shift_fast.log \
+	grep -h -e '^RESULT' -e '^SCAN_EN ' $(@D)/reference_func_slow.log $(@D)/reference_shift_slow.log \
 	  $(@D)/reference_capture_slow.log $(@D)/reference_scan_en_slow.log > $@
 
 # $(1) run name, $(2) what its failure must say, $(3) the SDC, $(4) mode and $(5) corner of the run,
@@ -475,7 +475,7 @@ check-handoff-bad: $(HANDOFF_BAD)/lzs_part_slow.func.sdc $(HANDOFF_BAD)/referenc
 	$(call handoff_timing_bad,name_unmatched,match nothing,$(HANDOFF_BAD)/lzs_part_slow.func.sdc,func,slow)
 	$(call handoff_timing_bad,budget_missing,timed for hold and not for setup,$(HANDOFF_BAD)/lzs_part_slow.func.unconstrained.sdc,func,slow)
 	$(call handoff_timing_bad,clock_faster,setup slack .* apart,$(HANDOFF_BAD)/lzs_part_slow.func.faster.sdc,func,slow)
-	$(call handoff_timing_bad,corner_swapped,shift/fast hold slack .* apart,$(HANDOFF)/lzs_part/lzs_part_slow.shift.sdc,shift,fast)
+	$(call handoff_timing_bad,corner_swapped,shift/slow setup slack .* apart,$(HANDOFF)/lzs_part/lzs_part_fast.shift.sdc,shift,slow)
 	$(call handoff_timing_bad,scan_en_removed,no scan_en check against clk,$(HANDOFF)/lzs_part/lzs_part_slow.capture.sdc,capture,slow,HANDOFF_SCAN_EN_VIEWS=$(HANDOFF_BAD)/scan_en)
 	$(call handoff_timing_bad,scan_en_setup_removed,scan_en setup slack .* apart,$(HANDOFF)/lzs_part/lzs_part_slow.capture.sdc,capture,slow,HANDOFF_SCAN_EN_VIEWS=$(HANDOFF_BAD)/scan_en_setup)
 	$(call handoff_pins,lzs_part,$(HANDOFF_BAD)/lzs_part.lef) > $(HANDOFF_BAD)/pins.txt 2>&1; status=$$?; \
@@ -504,7 +504,7 @@ check-handoff-bad: $(HANDOFF_BAD)/lzs_part_slow.func.sdc $(HANDOFF_BAD)/referenc
 	  --out $(HANDOFF_BAD)/taps_laid.txt > $(HANDOFF_BAD)/taps_laid.log 2>&1; status=$$?; grep -h '^FAIL' $(HANDOFF_BAD)/taps_laid.log; \
 	if [ $$status -eq 0 ] || ! grep -q 'differ from the taps' $(HANDOFF_BAD)/taps_laid.log; then \
 	  echo "FAIL check-handoff-bad: the tap table passed sources that miss a tap of the layout"; exit 1; fi
-	@echo "PASS check-handoff-bad: the checks failed an unmatched name, a missing budget, a faster clock, the slow corner's SDC at the fast corner, views without scan_en checks or without its setup check against clk, a turned pin, a crossed chain, a tap off the grid and sources beside the laid-out taps"
+	@echo "PASS check-handoff-bad: the checks failed an unmatched name, a missing budget, a faster clock, the fast corner's SDC at the slow corner, views without scan_en checks or without its setup check against clk, a turned pin, a crossed chain, a tap off the grid and sources beside the laid-out taps"
 
 # One hand-off timing run of the partition on an SDC given by variable
 HANDOFF_RUN ?= run
