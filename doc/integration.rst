@@ -144,22 +144,79 @@ cycle that follows the last load cycle and in the capture cycle, each time betwe
 start of the cycle, counted from the mean arrival of ``scan_clk_top`` like every other port budget. Capture
 mode times these changes at every scan flop and every clock gate's test enable of both levels. Each change is
 checked for hold against an edge at the start of its cycle, which comes after every real edge before it, and
-for setup against the edge 40 ns later. The partitions' timing views carry no ``scan_en`` arcs, so the paths
-into the partitions are timed whole in flat timing. At run R10, the release run of 1.1, flat timing found the
-``scan_en`` tree reaching all 32,664 scan flops and clock gates 0.25 to 7.01 ns after the pin at the fast
-corner and 0.56 to 18.22 ns after it at the slow corner. That leaves 2.24 ns of setup at the slow corner when
-``scan_en`` changes at 18 ns, and 0.148 ns of hold at the fast corner. Most of the delay lies inside the
-partitions, where ``scan_en`` passes a string of about 40 buffers rather than a balanced tree. The trial run
-T10, the layout of release 1.0 timed with these constraints, split the trees as follows:
+for setup against the edge 40 ns later. The partitions' timing views carry setup and hold checks of
+``scan_en`` against both clock pins, so the top's own sign-off times ``scan_en`` to the partitions' pins, and
+flat timing times the whole paths to every flop and clock gate.
+
+``scan_en`` is distributed as a buffer tree at both levels. The placement takes every net of a thousand sinks
+or more that is neither a clock nor a constant, removes the buffers that the timing-driven placement strung on
+it, groups the sinks eight at a time by location and puts a buffer at the centre of each group, and groups
+those buffers again until the driver's own load fits Liberty's fanout limit of 8. The trees are then kept out
+of timing repair. In each partition the port's buffer drives four levels of 2, 13, 101 and 805 buffers to the
+6,439 scan flops and clock gates. At the top it drives the four partitions' pins directly and a tree of the same
+depth over the top's 6,908 scan flops. The placement's report ``place_trees.txt`` lists each tree's levels and
+fanouts. Flat timing of run R11, the release run of 1.2, gives these arrivals after the pin, and fails a tree
+whose latest arrival is over 5 ns:
 
 ====================================================  ===============  ===============
-``scan_en`` or ``scan_mode`` from its pin to (T10)      fast (ns)        slow (ns)
+``scan_en`` or ``scan_mode`` from its pin to (R11)      fast (ns)        slow (ns)
 ====================================================  ===============  ===============
-``scan_en``, the top's 6,908 scan flops                 0.32 to 3.40     0.76 to 8.84
-``scan_en``, the four partitions' pins                  0.60 to 2.27     1.53 to 5.84
-``scan_en``, all 32,664 scan flops and clock gates      0.31 to 6.95     0.75 to 17.92
-``scan_mode``, its 20 clock and reset muxes             0.18 to 0.63     0.46 to 1.61
+``scan_en``, the top's 6,908 scan flops                 1.07 to 1.91     1.92 to 3.53
+``scan_en``, the partitions' 25,756 scan flops and      0.99 to 1.84     1.86 to 3.27
+clock gates
+``scan_en``, all 32,664 scan flops and clock gates      0.99 to 1.91     1.86 to 3.53
+``scan_mode``, its 20 clock and reset muxes             0.14 to 0.56     0.29 to 1.23
 ====================================================  ===============  ===============
+
+That leaves 16.7 ns of setup at the slow corner when ``scan_en`` changes at 18 ns, and 0.53 ns of hold at the
+fast corner. Release 1.1 (run R10) left ``scan_en`` to the electrical repair, which built a string of up to 39
+buffers in each partition, and reached the last flops 18.22 ns after the pin with 2.24 ns of setup to spare.
+The top's own sign-off reads the same setup as flat timing within 5 ps, and hold within 10 ps, because the
+views give each partition pin the worst of its flops' checks.
+
+Nets of a thousand sinks
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+These are every net of a thousand sinks or more in the synthesized netlists. Delays and slack are flat
+timing's at the slow corner in ``func`` (run R11), except for ``scan_en``, whose are in ``capture``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 12 30 32
+
+   * - net
+     - sinks
+     - distribution
+     - delay after the driver, worst slack
+   * - ``scan_en``, each partition
+     - 6,439
+     - tree, five levels with the port's buffer
+     - 1.86 to 3.27 ns from the top's pin, setup +16.7 ns
+   * - ``scan_en``, top
+     - 6,908 and 4 partition pins
+     - tree, five levels with the port's buffer
+     - 1.92 to 3.53 ns, setup +16.7 ns
+   * - core reset after the test bypass, each partition
+     - 2,620
+     - tree of three levels under a 16x buffer beside the bypass mux, at most five buffers deep with
+       the electrical repair's on the leaves' nets
+     - 0.98 to 2.51 ns, recovery +4.03 ns
+   * - core reset after the test bypass, top
+     - 4,219
+     - tree of four levels under a 16x buffer, up to 11 buffers deep where the electrical repair
+       strung buffers on leaves' nets in the sparse street for its noise rule at reset pins
+     - 1.17 to 3.09 ns, recovery +3.70 ns
+   * - ``clk`` and the muxed core clock
+     - 2,872 (partition), 6,650 (top)
+     - clock tree
+     - given under Clocks
+   * - tie-high nets (BIST pins of the SRAMs and constant inputs)
+     - 4,219 (partition), 2,961 (top)
+     - tie cells, at most 8 pins each
+     - constant, not timed
+
+The ring resets, ``scan_mode`` and the BIST controls have fewer than a thousand sinks. Release 1.1 reached the
+partition's reset pins through a string of up to 25 buffers and the top's through 16.
 
 In capture all five scan clocks rise together, so paths from the top's flops into the partitions depend on
 how closely the chip aligns the five pins. The chip may skew them against each other by up to 150 ps, on top
@@ -276,7 +333,7 @@ and resets on the south edge. Every signal pin is 0.2 x 1.0 um and reaches the d
 edge holds two pins, one on each of the interface's two layers. The table is written from
 the final DEF by ``make doc-tables``.
 
-.. Written by scripts/pin_table.py from the final DEF of run R10. Do not edit.
+.. Written by scripts/pin_table.py from the final DEF of run R11. Do not edit.
 
 Positions are pin centres along the edge, x from the west edge for the north and south edges, and y from
 the south edge for the west and east edges.
@@ -349,25 +406,25 @@ and its shift run at 40 ns (85.9 mW, partitions at 13.0 mW), run R10, the releas
 estimates, because the activity comes from a run without cell delays and the partitions are counted at their
 own measured power.
 
-.. Written by scripts/tap_currents.py from the static drop runs of run R10. Do not edit.
+.. Written by scripts/tap_currents.py from the static drop runs of run R11. Do not edit.
 
 ====  =======  ========  ========  =========  ===============  ==========
 rail  edge     x (um)    y (um)    layer      functional (mA)  shift (mA)
 ====  =======  ========  ========  =========  ===============  ==========
-VDD   north    540.60    2,614.54  TopMetal2  40.9             13.7
+VDD   north    540.60    2,614.54  TopMetal2  40.9             13.6
 VDD   north    1,620.60  2,614.54  TopMetal2  36.5             12.1
-VDD   north    2,700.60  2,614.54  TopMetal2  41.6             13.6
-VDD   south    540.60    2.50      TopMetal2  32.8             11.2
-VDD   south    1,620.60  2.50      TopMetal2  30.1             10.0
-VDD   south    2,700.60  2.50      TopMetal2  33.6             10.9
-VDD   all six                                 215.5            71.6
-VSS   north    570.60    2,614.54  TopMetal2  39.4             13.3
+VDD   north    2,700.60  2,614.54  TopMetal2  41.6             13.8
+VDD   south    540.60    2.50      TopMetal2  32.7             10.9
+VDD   south    1,620.60  2.50      TopMetal2  30.0             10.0
+VDD   south    2,700.60  2.50      TopMetal2  33.5             11.1
+VDD   all six                                 215.3            71.5
+VSS   north    570.60    2,614.54  TopMetal2  39.4             13.1
 VSS   north    1,650.60  2,614.54  TopMetal2  35.9             11.9
-VSS   north    2,730.60  2,614.54  TopMetal2  38.1             12.6
-VSS   south    570.60    2.50      TopMetal2  34.8             11.7
-VSS   south    1,650.60  2.50      TopMetal2  33.8             11.2
-VSS   south    2,730.60  2.50      TopMetal2  33.5             10.9
-VSS   all six                                 215.5            71.6
+VSS   north    2,730.60  2,614.54  TopMetal2  38.0             12.7
+VSS   south    570.60    2.50      TopMetal2  34.8             11.5
+VSS   south    1,650.60  2.50      TopMetal2  33.7             11.1
+VSS   south    2,730.60  2.50      TopMetal2  33.5             11.0
+VSS   all six                                 215.3            71.5
 ====  =======  ========  ========  =========  ===============  ==========
 
 .. End of the written table.
@@ -404,8 +461,8 @@ Hand-off views
 --------------
 
 ``make views`` builds both routed levels and collects their views under ``build/handoff``, one folder per
-level. Logs and the nominal extraction go to ``build/handoff/work``. Both levels signed off at run R10, the
-release run of version 1.1, and figures that rest on the SRAMs' data sheet alone are estimates.
+level. Logs and the nominal extraction go to ``build/handoff/work``. Both levels signed off at run R11, the
+release run of version 1.2, and figures that rest on the SRAMs' data sheet alone are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -421,7 +478,7 @@ release run of version 1.1, and figures that rest on the SRAMs' data sheet alone
        obstruction
    * - ``LEVEL_slow.lib``, ``_typ``, ``_fast``
      - timing model of each corner, each written in a session of its own so that the fast model keeps the
-       fast clock-to-output
+       fast clock-to-output; the partition's also checks ``scan_en`` against ``clk`` and ``ring_clk``
    * - ``LEVEL_slow.spef``, ``_typ``, ``_fast``
      - parasitics of the DEF at nominal RC, with 12% more capacitance at the slow corner and 12% less at the
        fast corner, as the sign-off extracts them
@@ -435,6 +492,17 @@ release run of version 1.1, and figures that rest on the SRAMs' data sheet alone
      - static IR drop of each rail and the table of supply taps (``make handoff-ir``, after the sign-off runs)
    * - ``em_func.txt``, ``em_shift.txt``
      - electromigration of the supply grid, worst ratio of each layer (``make check-em``)
+
+The functional constraints hold ``scan_en`` low, so a model written from them alone has no arcs on it. The
+partition's models therefore come from two sessions at each corner. The first writes the model from the
+functional constraints. The second frees ``scan_en`` and writes a model from which only ``scan_en``'s four
+timing groups (setup and hold against ``clk`` and against ``ring_clk``) are copied into the first, so every
+other arc stays as the functional constraints give it. Freeing ``scan_en`` in the first session would have
+changed every clock-to-output arc a little, because the scan flops' clock-to-output depends on their scan
+enable. The second session reads the cell library that the sign-off reads (the platform's copy), and the first
+the kit's later revision, as the layout does. On the R10 layout the kit's revision put the ``scan_en`` checks
+0.39 ns pessimistic against the partition's sign-off, and it reads the functional arcs up to about 20 ps
+pessimistic as well.
 
 The SDC files need nothing but the netlist and the timing views. Our constraints count each port budget from
 the clock's mean arrival at the registers, which a helper of the sign-off installation finds on the built tree.
@@ -461,18 +529,18 @@ The tap table gives each tap's current and the worst drop among the cells neares
 itself is zero, since the analysis takes each tap as an ideal source. The partition has no taps, because it is
 fed over every supply pin of its abstract.
 
-.. list-table:: Top, functional mode, run R10
+.. list-table:: Top, functional mode, run R11
    :header-rows: 1
 
    * - rail
      - tap currents
      - worst drop near a tap
    * - VDD
-     - 30.1 to 41.6 mA (215.5 mA in all)
-     - 6.30 to 6.76 mV (0.53 to 0.56%)
+     - 30.0 to 41.6 mA (215.3 mA in all)
+     - 6.27 to 6.83 mV (0.52 to 0.57%)
    * - VSS
      - 33.5 to 39.4 mA
-     - 8.97 to 9.28 mV (0.75 to 0.77%)
+     - 8.95 to 9.26 mV (0.75 to 0.77%)
 
 Checks of the views
 ~~~~~~~~~~~~~~~~~~~
@@ -483,10 +551,14 @@ netlist, Liberty and SPEF and the hand-off SDC of that mode and corner, with not
 installation. It fails on a constraint that matches nothing, on anything that ``check_setup`` reports, on a
 port that is timed for hold and not for setup, and on worst setup or hold more than 10 ps away from the
 level's own sign-off run. The abstract, the three Liberty models and the netlist must agree on every pin and
-direction. ``make check-handoff-bad`` shows each check failing on a bad input, among them the slow corner's
+direction. The partition's models are also timed alone in capture, with ``scan_en`` arriving where the
+hand-off netlist's capture run finds it, and their worst ``scan_en`` setup and hold at each corner must lie within
+10 ps of the partition sign-off's worst paths from ``scan_en``. ``make check-handoff-bad`` shows each check
+failing on a bad input, among them models with ``scan_en``'s checks removed and models with only its setup
+check against ``clk`` removed, and the slow corner's
 shift SDC read at the fast corner, which gives the partition 0.016 ns less hold than the fast corner's own.
 
-.. list-table:: Hand-off checks at run R10: largest difference from the R10 sign-off runs over the four modes, in ns
+.. list-table:: Hand-off checks at run R11: largest difference from the R11 sign-off runs over the four modes, in ns
    :header-rows: 1
 
    * - level
@@ -499,14 +571,21 @@ shift SDC read at the fast corner, which gives the partition 0.016 ns less hold 
      - 0.000001
      - 0.000001
      - 640 agree
+   * - ``lzs_part``, ``scan_en``
+     - 0.009668
+     - 0.007617
+     - 0.006717
+     -
    * - ``lzs_top``
      - 0.000000
      - 0.000000
      - 0.000001
      - 686 agree
 
-Both levels thus read every figure within 0.000001 ns of the sign-off's, with the top timed on the
-partition's hand-off model. Only ``rst_n`` and ``ring_rst_n`` are timed for setup and not for hold,
+Both levels thus read every mode's worst slack within 0.000001 ns of the sign-off's, with the top timed on the
+partition's hand-off model. The partition's models read its ``scan_en`` checks up to 9.7 ps pessimistic, because a
+model gives the pin one check, the worst over its 6,439 flops and clock gates, and that leaves only 0.3 ps of the
+tolerance. Only ``rst_n`` and ``ring_rst_n`` are timed for setup and not for hold,
 because their hold is cut. Note that a timer which counts an output delay from the early clock arrival at
 its reference pin reads less setup on the port paths than the sign-off. The router's own timer does so, and
 read 0.060 ns less at the partition's fast corner and 0.072 ns less at the top's slow corner (on
@@ -516,9 +595,10 @@ What was checked
 ----------------
 
 Both levels ran the sign-off command in every mode, with a second configuration for the shift power, at run
-R10, the release run of version 1.1 from a clean checkout at commit 07916ea. Both levels are signed off: SIGNOFF
-PASS in all four configurations, 29 checks for the partition and 30 for the top, and ``signoff/pending`` is
-empty. The release runs of the sign-off command are given in the run record of R10.
+R11, the release run of version 1.2 from a clean checkout at commit e1e8df8. Both levels are signed off:
+SIGNOFF PASS in all four configurations, 29 checks for the partition and 30 for the top. ``signoff/pending`` lists one open item of the project's own checks, the partition's utilization of
+66.6% after routing against the specification's 66%. The release runs of the sign-off command are given in the
+run record of R11.
 
 .. list-table::
    :header-rows: 1
@@ -528,16 +608,16 @@ empty. The release runs of the sign-off command are given in the run record of R
      - ``lzs_part``
      - ``lzs_top``
    * - setup, slow corner with 5% OCV, every mode
-     - +0.496 ns
-     - +0.494 ns
+     - +0.264 ns
+     - +0.567 ns
    * - hold, slow and fast corners, every mode
-     - +0.054 ns (fast)
-     - +0.097 ns (fast)
+     - +0.080 ns (fast)
+     - +0.088 ns (fast)
    * - port budgets, port skew, slew, load, fanout
      - pass
      - pass
    * - static drop, functional and shift
-     - 0.052% and 0.018%
+     - 0.062% and 0.013%
      - 0.77% and 0.27%
    * - LVS
      - pass
@@ -549,10 +629,10 @@ empty. The release runs of the sign-off command are given in the run record of R
      - pass
      - pass
    * - testbench on RTL and netlists
-     - pass (20 of 20 gate-level runs)
+     - pass (22 of 22 gate-level runs)
      - pass (18 of 18 gate-level runs)
    * - mutants caught
-     - 26 of 30, 19 of 20 in control logic
+     - 26 of 30 (27 of 30 with mutant 23 set aside), 19 of 20 in control logic
      - 28 of 30, 17 of 20 in control logic
    * - equivalence and crossings
      - pass
@@ -564,19 +644,23 @@ empty. The release runs of the sign-off command are given in the run record of R
      - 6,339 bits
      - 32,264 bits
    * - electromigration, functional at 1.25 times and shift
-     - pass, worst 0.21 of the limit
-     - pass, worst 0.42 of the limit
+     - pass, worst 0.24 of the limit
+     - pass, worst 0.36 of the limit
 
 Flat timing of both routed levels, with each partition instance on its own parasitics, passes in every mode
-with +0.384 ns of setup and +0.048 ns of hold on register paths (run R10), and ``scan_en`` in capture with
-+2.24 ns of setup and +0.148 ns of hold at all 32,664 scan flops and clock gates. On the top's ports with no
-chip around them it reads -0.025 ns of hold at the fast corner in ``func`` and ``mbist``, against the top's own
-budgets; the top's sign-off times the same ports at +0.097 ns, and the chip's timing of these ports decides.
+with +0.262 ns of setup and +0.081 ns of hold on register paths (run R11), and ``scan_en`` in capture with
++16.7 ns of setup and +0.533 ns of hold at all 32,664 scan flops and clock gates. Its cells now come from the
+platform's copy of the library, as the sign-off reads them, which read R10's layout 0.11 ns better in setup than
+the kit's revision. On the top's ports with no chip around them it reads -0.001 ns of hold at the fast corner
+in ``func`` and ``mbist``, against the top's own budgets; the top's sign-off times the same ports at +0.088 ns,
+and the chip's timing of these ports decides.
 
-Not run or not covered at run R10:
+Not run or not covered at run R11:
 
+- The partition's utilization is 66.6% after routing, over its limit of 66%, and its functional setup fell
+  from +0.496 to +0.264 ns against R10 (the README gives the causes).
 - Metal density and fill were not checked, nor was the timing of ``scan_mode`` changes, which the test
-  procedure makes with two dead cycles against a tree of under 1.7 ns (trial T10).
+  procedure makes with two dead cycles against a delay of at most 1.23 ns (flat timing, R11).
 - The drop analysis leaves out most of each tap stub's resistance (by hand at most 0.15%, above).
 - The swap time meets its 300 cycles with no margin.
 - The MBIST fail flags are tested through the ring with one stuck cell in partition 0's SRAM 5 only.

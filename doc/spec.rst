@@ -711,15 +711,17 @@ each on its bad input (``make checks-bad``), and the equivalence of each level's
    * - utilization, channels, keep-outs, pin sides, macro orientation, chains, layers
      - floorplan check of each placed level and of the routed levels (``check-floorplan-part``,
        ``check-floorplan-top``, ``check-floorplan-final``)
-     - passes: partition utilization 65.9%, widest plain channel 24.7 um
+     - open: partition utilization 66.6% after routing at run R11, over the 66% limit (65.9% at R10); widest
+       plain channel 24.7 um
    * - hold buffers under 2% of cell area per level
      - hold-buffer area of each routed level (``check-hold-area``)
-     - passes: partition 0.97%, top 1.12%
+     - passes: partition 0.84%, top 1.97% (run R11)
    * - timing across the hierarchy
      - flat timing of both routed netlists with each instance's SPEF, every mode, slow and fast
        (``check-flat-timing``)
-     - passes: worst setup +0.384 ns (``func``, slow), worst hold +0.048 ns on register paths (fast);
-       ``scan_en`` in capture +2.24 ns setup (slow) and +0.148 ns hold (fast) at 32,664 endpoints
+     - passes: worst setup +0.262 ns (``func``, slow), worst hold +0.081 ns on register paths (fast);
+       ``scan_en`` in capture +16.7 ns setup (slow) and +0.533 ns hold (fast) at 32,664 endpoints, its tree
+       at most 3.53 ns against a budget of 5 ns (run R11)
    * - supply current within the technology's DC current density
      - every supply wire and via array of both levels' drop runs, functional at 1.25 times
        (``check-em``)
@@ -737,8 +739,9 @@ each on its bad input (``make checks-bad``), and the equivalence of each level's
      - protocol models (``make model``), outside CI
      - pass (section Protocol models)
 
-The sign-off results of both levels are kept with the run records. At run R10, the release run of version 1.1,
-both levels signed off (SIGNOFF PASS in all four configurations), and ``signoff/pending`` lists no open item.
+The sign-off results of both levels are kept with the run records. At run R11, the release run of version 1.2,
+both levels signed off (SIGNOFF PASS in all four configurations), and ``signoff/pending`` lists one open item of
+the project's own checks, the partition's utilization after routing.
 
 Protocol models
 ---------------

@@ -28,6 +28,8 @@ R09    d81fa34    lzs_part    GDS          +0.629      0           +0.255       
 R09    d81fa34    lzs_top     GDS          +0.620      0           +0.257       1           0      3271 x 2617    37,545
 R10    07916ea    lzs_part    GDS          +0.629      0           +0.255       77          0      1541 x 979     20,341
 R10    07916ea    lzs_top     GDS          +0.572      0           +0.268       3           0      3271 x 2617    37,545
+R11    e1e8df8    lzs_part    GDS          +0.569      0           +0.262       80          0      1541 x 979     20,341
+R11    e1e8df8    lzs_top     GDS          +0.611      0           +0.269       0           0      3271 x 2617    37,713
 =====  =========  ==========  ===========  ==========  ==========  ===========  ==========  =====  =============  ========
 
 Records: R02-first-placement.rst (R01 and R02), R03-outline-scan-partition-route.rst,
@@ -48,4 +50,6 @@ R10-release.rst (release 1.1: the top's supply taps, electromigration, the scan 
 skew budget and the scan capture runs, with both levels rebuilt from a clean checkout and signed off). Trial
 T10, named in the integration notes, is the layout of release 1.0 rebuilt on the same host and timed with the
 constraints of 1.1.
+R11-release.rst (release 1.2: buffer trees for scan_en and the core resets, scan_en in the partition's views, a
+bench run for one more mutant, with both levels rebuilt from a clean checkout with no fonts and signed off).
 The sign-off command's recorded figures are in signoff.csv, written by its ``--record`` runs.
