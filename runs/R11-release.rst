@@ -151,7 +151,8 @@ The summary::
     lzs_top          SIGNOFF PASS lzs_top: 30 passed; not applicable: frozen, rebuilt, faults, record
     lzs_top_shift    SIGNOFF PASS lzs_top-shift: 30 passed; not applicable: frozen, rebuilt, faults, record
 
-``signoff/pending`` was empty at e1e8df8.
+``signoff/pending`` was empty at e1e8df8, so the make ended with exit status 2 on its one failure, the
+floorplan check below; every other target, the hand-off checks last, passed by 08:32.
 
 The one failure of the make is the project's floorplan check on the routed partition::
 
@@ -215,7 +216,7 @@ the make's own run of that configuration had written its figures to ``runs/signo
 
     lzs_part         SIGNOFF PASS lzs_part: 30 passed; not applicable: frozen, rebuilt, levels, faults
     lzs_part_shift   SIGNOFF PASS lzs_part-shift: 30 passed; not applicable: frozen, rebuilt, levels, faults
-    lzs_top          started 07:58, still running when this record was written (mutants passed at 1820 s)
+    lzs_top          SIGNOFF PASS lzs_top: 31 passed; not applicable: frozen, rebuilt, faults
     lzs_top_shift    started 08:25, still running when this record was written
 
 The partition's release runs began at 06:01 and ended at 06:44 and 06:45. In ``lzs_part`` mutant 23's analysis
@@ -223,8 +224,9 @@ ran out of its budget again and the score by the top's bench was 26 of 30 (86.7%
 ``lzs_part_shift`` it was set aside and the score was 27 of 30. Control logic: 19 of 20 in both. The top's
 release runs could start only once the make's own runs of the top had rewritten their recorded figures, since the
 record check reads them when a run begins, and the make's top runs spent most of their last hour in the kit's
-optional DRC decks, which a release run leaves out. The session ended before the top's release runs did, so
-they are not part of this record and stand open for the next run.
+optional DRC decks, which a release run leaves out. ``lzs_top`` began at 07:58 and passed at 08:33, its record
+check reading 19 of 19 figures within 2%. The session ended before ``lzs_top_shift``'s release run did, so it is
+not part of this record and stands open for the next run.
 
 Open item since the release
 ---------------------------

@@ -11,8 +11,8 @@ ImageMagick's fonts hidden by `scripts/no_fonts.sh`, and gave SIGNOFF PASS in al
 `lzs_part_shift`, `lzs_top`, `lzs_top_shift`), with every project check passing but one: the partition's
 utilization after routing is 66.6%, over the specification's 66%, because the new buffer trees are larger than
 the strings they replace. It is listed in `signoff/pending` as an open item. `signoff run --release` then gave
-SIGNOFF PASS on `lzs_part` and `lzs_part_shift` (30 checks each). The top's two release runs were still running when this was written
-and are not part of the release's record (run R11, the run record "R11: release 1.2, scan-enable
+SIGNOFF PASS on `lzs_part`, `lzs_part_shift` (30 checks each) and `lzs_top` (31 checks). The release run of
+`lzs_top_shift` was still running when this was written and is not part of the release's record (run R11, the run record "R11: release 1.2, scan-enable
 trees, scan_en in the partition's views, and the mutant bar"). Release 1.2 distributes `scan_en` and the core resets as buffer
 trees at both levels (the latest `scan_en` arrival fell from 18.22 to 3.53 ns), gives the partition's timing
 views `scan_en` checks so that the top's own sign-off times `scan_en` into the partitions, and adds a bench run
@@ -82,7 +82,7 @@ Sign-off slack is the sign-off command's, on its own extraction at maximum RC fo
 | mutants | 26 of 30 and 14 of 20 | partition 26 of 30 by the top's bench alone with mutant 23 a survivor (make and release runs of `lzs_part`), 27 of 30 where it was set aside, and 19 of 20; top 28 of 30 and 17 of 20 | R11 sign-off |
 | gate-level runs | every run passes on both netlists | partition 22 of 22, top 18 of 18, in both configurations | R11 sign-off |
 | hand-off views | stand alone and agree with sign-off | pins agree at both levels; the partition's 24 figures of every mode and corner within 0.000001 ns of its sign-off and its 6 `scan_en` checks within 0.0097 ns (tolerance 0.010 ns); the top's 24 within 0.000001 ns; the sources of the drop runs equal the laid-out taps | `make check-handoff`, R11 |
-| sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS in all four configurations (partition 29 checks, top 30); release runs (`signoff run --release`): SIGNOFF PASS on `lzs_part` and `lzs_part_shift` (30 checks each), the top's not finished | R11 |
+| sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS in all four configurations (partition 29 checks, top 30); release runs (`signoff run --release`): SIGNOFF PASS on `lzs_part`, `lzs_part_shift` (30 checks each) and `lzs_top` (31), `lzs_top_shift` not finished | R11 |
 
 Open, not checked, or met without margin:
 
