@@ -23,7 +23,7 @@ PLACE_SCRIPTS = $(FLOW_COMMON) flow/floorplan.tcl flow/scan.tcl flow/grid.tcl fl
 ROUTE_SCRIPTS = $(FLOW_COMMON) flow/cts.tcl flow/early_branch.tcl flow/tree_balance.tcl flow/cts_shift.tcl flow/route.tcl $(PNR_HOOKS)
 PART_SETTINGS = flow/lzs_part/floorplan.tcl flow/lzs_part/grid.tcl flow/lzs_part/settings.tcl
 TOP_SETTINGS = flow/lzs_top/floorplan.tcl flow/lzs_top/grid.tcl flow/lzs_top/settings.tcl
-ECO_SCRIPTS = $(FLOW_COMMON) flow/eco_shift.tcl flow/eco.tcl flow/eco_hold.tcl $(PNR_HOOKS)
+ECO_SCRIPTS = $(FLOW_COMMON) flow/eco_shift.tcl flow/eco.tcl flow/block_outputs.tcl flow/eco_hold.tcl $(PNR_HOOKS)
 FINAL_SCRIPTS = $(FLOW_COMMON) flow/final.tcl flow/taps.tcl flow/gds.py
 
 .PHONY: synth-part place-part cts-part route-part eco-part final-part views-part

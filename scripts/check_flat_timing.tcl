@@ -281,7 +281,7 @@ if {$mode eq "capture"} {
       set cell [get_cells -of_objects $pin]
       if {[get_property $cell ref_name] eq "lzs_part"} {
         lappend pending [get_nets [get_full_name $pin]]
-      } elseif {[string match sg13g2_buf_* [get_property $cell ref_name]]} {
+      } elseif {[regexp {^sg13g2_(buf|dlygate)} [get_property $cell ref_name]]} {
         lappend pending [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
       } else {
         lappend loads $pin

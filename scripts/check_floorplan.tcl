@@ -223,11 +223,12 @@ if {[info exists channel_limit]} {
     "[llength $wide] of $edges edge channels over $channel_limit um, widest [format %.1f $widest] um [lrange $wide 0 3]"
 }
 
-# Scan: every flop a scan flop on scan_en, and the chains from scan_in to scan_out. Buffers,
-# inverters and lockup latches pass a signal on, so both searches look through them.
+# Scan: every flop a scan flop on scan_en, and the chains from scan_in to scan_out. Buffers, delay
+# cells, inverters and lockup latches pass a signal on, so both searches look through them.
 proc passes_on {inst} {
   set name [[$inst getMaster] getName]
-  expr {[string match sg13g2_buf_* $name] || [string match sg13g2_inv_* $name] || [string match sg13g2_dllrq_* $name]}
+  expr {[string match sg13g2_buf_* $name] || [string match sg13g2_dlygate* $name] || [string match sg13g2_inv_* $name]
+    || [string match sg13g2_dllrq_* $name]}
 }
 
 # The net that drives this one through buffers and inverters, and whether it arrives inverted

@@ -9,6 +9,12 @@ set eco_setup_margin 0.6
 set eco_hold_margin 0.25
 set eco_electrical_margin 30
 set eco_max_transition 2.0
+# Block outputs loaded over 85% of their capacitance limit on the flow's nominal extraction get a 4x
+# buffer beside the block's keep-out. The sign-off's maximum RC read an SRAM data output 13% over the
+# flow's figure (65.8 fF against 58.4 fF, limit 64 fF), on a net that timing repair had buffered only
+# 160 um away, and the electrical repair does not buffer a block's outputs.
+set eco_block_output_margin 15
+set eco_block_output_buffer sg13g2_buf_4
 # Width of the Metal1 keep-off band round each SRAM, past the rule deck's 0.22 um
 set metal1_band 0.5
 
