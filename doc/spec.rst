@@ -711,17 +711,17 @@ each on its bad input (``make checks-bad``), and the equivalence of each level's
    * - utilization, channels, keep-outs, pin sides, macro orientation, chains, layers
      - floorplan check of each placed level and of the routed levels (``check-floorplan-part``,
        ``check-floorplan-top``, ``check-floorplan-final``)
-     - open: partition utilization 66.6% after routing at run R11, over the 66% limit (65.9% at R10); widest
+     - passes: partition utilization 65.0% after routing at run R12 (66.6% at R11, over the limit); widest
        plain channel 24.7 um
    * - hold buffers under 2% of cell area per level
      - hold-buffer area of each routed level (``check-hold-area``)
-     - passes: partition 0.84%, top 1.97% (run R11)
+     - passes: partition 0.76%, top 1.07% (run R12)
    * - timing across the hierarchy
      - flat timing of both routed netlists with each instance's SPEF, every mode, slow and fast
        (``check-flat-timing``)
-     - passes: worst setup +0.262 ns (``func``, slow), worst hold +0.081 ns on register paths (fast);
-       ``scan_en`` in capture +16.7 ns setup (slow) and +0.533 ns hold (fast) at 32,664 endpoints, its tree
-       at most 3.53 ns against a budget of 5 ns (run R11)
+     - passes: worst setup +0.257 ns (``func``, slow), worst hold +0.086 ns on register paths (fast);
+       ``scan_en`` in capture +15.7 ns setup (slow) and +0.621 ns hold (fast) at 32,664 endpoints, its tree
+       at most 4.39 ns against a budget of 5 ns (run R12)
    * - supply current within the technology's DC current density
      - every supply wire and via array of both levels' drop runs, functional at 1.25 times
        (``check-em``)
@@ -739,9 +739,10 @@ each on its bad input (``make checks-bad``), and the equivalence of each level's
      - protocol models (``make model``), outside CI
      - pass (section Protocol models)
 
-The sign-off results of both levels are kept with the run records. At run R11, the release run of version 1.2,
-both levels signed off (SIGNOFF PASS in all four configurations), and ``signoff/pending`` lists one open item of
-the project's own checks, the partition's utilization after routing.
+The sign-off results of both levels are kept with the run records. At run R12, the release run of version 1.2
+at commit 7d30200, both levels signed off (SIGNOFF PASS in all four configurations), and ``signoff/pending``
+lists one open item of the project's own checks, a bad input of the hand-off check that the check's tolerance
+no longer catches.
 
 Protocol models
 ---------------

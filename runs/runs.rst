@@ -30,6 +30,8 @@ R10    07916ea    lzs_part    GDS          +0.629      0           +0.255       
 R10    07916ea    lzs_top     GDS          +0.572      0           +0.268       3           0      3271 x 2617    37,545
 R11    e1e8df8    lzs_part    GDS          +0.569      0           +0.262       80          0      1541 x 979     20,341
 R11    e1e8df8    lzs_top     GDS          +0.611      0           +0.269       0           0      3271 x 2617    37,713
+R12    7d30200    lzs_part    GDS          +0.646      0           +0.268       77          0      1541 x 979     20,341
+R12    7d30200    lzs_top     GDS          +0.382      0           +0.248       4           0      3271 x 2617    37,537
 =====  =========  ==========  ===========  ==========  ==========  ===========  ==========  =====  =============  ========
 
 Records: R02-first-placement.rst (R01 and R02), R03-outline-scan-partition-route.rst,
@@ -52,4 +54,6 @@ T10, named in the integration notes, is the layout of release 1.0 rebuilt on the
 constraints of 1.1.
 R11-release.rst (release 1.2: buffer trees for scan_en and the core resets, scan_en in the partition's views, a
 bench run for one more mutant, with both levels rebuilt from a clean checkout with no fonts and signed off).
+R12-release.rst (release 1.2 at 7d30200: the partition under its utilization limit, with both levels rebuilt
+from a clean checkout with no fonts and signed off).
 The sign-off command's recorded figures are in signoff.csv, written by its ``--record`` runs.

@@ -3,67 +3,67 @@ lzs_part,bench_bytes_per_kcycle,7997
 lzs_part,bench_cycles,12356
 lzs_part,bench_workload_end_ns,98852
 lzs_part,bench_workload_start_ns,2614
-lzs_part,cell_area_um2,618064
+lzs_part,cell_area_um2,602827
 lzs_part,core_area_um2,1.48936e+06
 lzs_part,die_area_um2,1.50883e+06
-lzs_part,excepted_endpoints,264
+lzs_part,excepted_endpoints,248
 lzs_part,exceptions,20
-lzs_part,hold_slack_ns,0.080336
+lzs_part,hold_slack_ns,0.086234
 lzs_part,max_delays_ns,8
 lzs_part,period_ns,8
-lzs_part,power_mw,48.0395
-lzs_part,setup_slack_ns,0.263907
+lzs_part,power_mw,47.8891
+lzs_part,setup_slack_ns,0.256633
 lzs_part,synth_cells,20335
 lzs_part,timed_endpoints,72979
-lzs_part,wire_length_um,2.66545e+06
+lzs_part,wire_length_um,2.61691e+06
 lzs_part-shift,bench_bytes_per_kcycle,7997
 lzs_part-shift,bench_cycles,1327
 lzs_part-shift,bench_workload_end_ns,98852
 lzs_part-shift,bench_workload_start_ns,2614
-lzs_part-shift,cell_area_um2,618064
+lzs_part-shift,cell_area_um2,602827
 lzs_part-shift,core_area_um2,1.48936e+06
 lzs_part-shift,die_area_um2,1.50883e+06
-lzs_part-shift,excepted_endpoints,264
+lzs_part-shift,excepted_endpoints,248
 lzs_part-shift,exceptions,20
-lzs_part-shift,hold_slack_ns,0.080336
+lzs_part-shift,hold_slack_ns,0.086234
 lzs_part-shift,max_delays_ns,8
 lzs_part-shift,period_ns,8
-lzs_part-shift,power_mw,12.9125
-lzs_part-shift,setup_slack_ns,0.263907
+lzs_part-shift,power_mw,12.3519
+lzs_part-shift,setup_slack_ns,0.256633
 lzs_part-shift,synth_cells,20335
 lzs_part-shift,timed_endpoints,72979
-lzs_part-shift,wire_length_um,2.66545e+06
+lzs_part-shift,wire_length_um,2.61691e+06
 lzs_top,bench_bytes_per_kcycle,7997
 lzs_top,bench_cycles,12356
 lzs_top,bench_workload_end_ns,98852
 lzs_top,bench_workload_start_ns,2614
-lzs_top,cell_area_um2,936361
+lzs_top,cell_area_um2,920768
 lzs_top,core_area_um2,8.51191e+06
 lzs_top,die_area_um2,8.56118e+06
-lzs_top,excepted_endpoints,2304
+lzs_top,excepted_endpoints,2312
 lzs_top,exceptions,22
-lzs_top,hold_slack_ns,0.088332
+lzs_top,hold_slack_ns,0.099882
 lzs_top,max_delays_ns,28
 lzs_top,period_ns,8
-lzs_top,power_mw,258.351
-lzs_top,setup_slack_ns,0.566711
-lzs_top,synth_cells,37705
+lzs_top,power_mw,258.694
+lzs_top,setup_slack_ns,0.286735
+lzs_top,synth_cells,37529
 lzs_top,timed_endpoints,84876
-lzs_top,wire_length_um,5.70921e+06
+lzs_top,wire_length_um,5.5879e+06
 lzs_top-shift,bench_bytes_per_kcycle,7997
 lzs_top-shift,bench_cycles,1327
 lzs_top-shift,bench_workload_end_ns,98852
 lzs_top-shift,bench_workload_start_ns,2614
-lzs_top-shift,cell_area_um2,936361
+lzs_top-shift,cell_area_um2,920768
 lzs_top-shift,core_area_um2,8.51191e+06
 lzs_top-shift,die_area_um2,8.56118e+06
-lzs_top-shift,excepted_endpoints,2304
+lzs_top-shift,excepted_endpoints,2312
 lzs_top-shift,exceptions,22
-lzs_top-shift,hold_slack_ns,0.088332
+lzs_top-shift,hold_slack_ns,0.099882
 lzs_top-shift,max_delays_ns,28
 lzs_top-shift,period_ns,8
-lzs_top-shift,power_mw,85.755
-lzs_top-shift,setup_slack_ns,0.566711
-lzs_top-shift,synth_cells,37705
+lzs_top-shift,power_mw,83.3881
+lzs_top-shift,setup_slack_ns,0.286735
+lzs_top-shift,synth_cells,37529
 lzs_top-shift,timed_endpoints,84876
-lzs_top-shift,wire_length_um,5.70921e+06
+lzs_top-shift,wire_length_um,5.5879e+06
