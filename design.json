@@ -110,7 +110,9 @@
       "+test=sequence",
       "+test=ring_mbist",
       "+test=shift",
-      "+test=directed"
+      "+test=directed",
+      "+test=disable_held",
+      "+test=disable_region"
     ]
   },
   "spec": "doc/spec.rst",

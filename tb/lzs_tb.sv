@@ -1515,6 +1515,89 @@ module lzs_tb;
     wait_drained(20000, "traffic after the reset");
   endtask
 
+  // A job whose every beat was taken completes while the subsystem is disabled. Swaps are held, and a beat that
+  // only a swap lets go stops at the head of the input register: the first beat of a new job when jobs waiting
+  // for an engine hold every descriptor, or with region set, the last beat of a waiting job whose park region is
+  // full. The last beat of a resident job then goes into the skid behind it, and CONTROL 0 follows.
+  task automatic test_disable_held(bit region);
+    Job bound;
+    Job held[$];
+    Job waiting_jobs[$];
+    Job parked;
+    longint start;
+    u_axi.stall_percent = 10;
+    u_sink.ready_percent = 100;
+    start_up();
+
+    // Histories in chip memory for the waiting tunnels, then eight resident tunnels in their place
+    for (int t = 0; t < 9; t++)
+      void'(add_job(220 + t, random_data(40)));
+    wait_drained(20000, "waiting tunnels");
+    for (int t = 0; t < ENGINE_COUNT; t++)
+      void'(add_job(200 + t, random_data(40)));
+    wait_drained(20000, "resident tunnels");
+
+    // No swap gets past its first AXI request from here on
+    u_axi.stall_percent = 100;
+
+    // Seven resident jobs, and with region set a waiting job of 33 beats, each held before its last beat
+    bound = add_job(200, compressible_data(600, 40));
+    held.push_back(bound);
+    for (int t = 1; t < 7; t++)
+      held.push_back(add_job(200 + t, random_data(64)));
+    if (region) begin
+      parked = add_job(220, random_data(33 * 8));
+      held.push_back(parked);
+    end
+    foreach (held[i])
+      held[i].hold_last = 1;
+    start = board.cycle;
+    foreach (held[i])
+      while (held[i].beats_sent < held[i].beats() - 1 && board.cycle - start < 10000)
+        @(posedge clk);
+
+    // The beat that waits for a swap
+    if (region) begin
+      parked.hold_last = 0;
+      while (parked.beats_sent < parked.beats() && board.cycle - start < 10000)
+        @(posedge clk);
+    end else begin
+      for (int t = 0; t < 9; t++)
+        waiting_jobs.push_back(add_job(220 + t, random_data(5)));
+      foreach (waiting_jobs[i])
+        while (waiting_jobs[i].beats_sent == 0 && board.cycle - start < 10000)
+          @(posedge clk);
+    end
+    cycles(10);
+
+    // The bound job's last beat goes into the skid
+    bound.hold_last = 0;
+    while (bound.beats_sent < bound.beats() && board.cycle - start < 10000)
+      @(posedge clk);
+    cycles(10);
+    if (in_ready || bound.done_cycle != 0)
+      board.fail($sformatf("bench: job of tunnel 200 not held behind the head beat (in_ready %0d, done at %0d)", in_ready,
+                           bound.done_cycle));
+
+    start = board.cycle;
+    disable_traffic();
+    while (bound.done_cycle == 0 && board.cycle - start < 4000)
+      @(posedge clk);
+    $display("job of tunnel 200: last beat at %0d, CONTROL 0 written at %0d, done at %0d", bound.last_cycle, start,
+             bound.done_cycle);
+    if (bound.done_cycle == 0)
+      board.fail($sformatf("job of tunnel 200, every beat taken, not done after %0d cycles with the subsystem disabled (%0d words out)",
+                           board.cycle - start, bound.words));
+
+    // Enabled again, every job completes
+    u_axi.stall_percent = 10;
+    ring_write(HOP_TOP, REGISTER_CONTROL, 1);
+    wait_status(STATUS_ENABLED, 1, 20, "enable after the disabled window");
+    foreach (held[i])
+      held[i].hold_last = 0;
+    wait_drained(40000, "jobs after the disabled window");
+  endtask
+
   initial begin
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
@@ -1546,6 +1629,8 @@ module lzs_tb;
       "shift": test_shift();
       "directed": test_directed();
       "reset_release": test_reset_release();
+      "disable_held": test_disable_held(0);
+      "disable_region": test_disable_held(1);
       default: board.fail($sformatf("unknown test %s", test_name));
     endcase
     if (u_ring.timeouts != 0 && test_name != "resets")

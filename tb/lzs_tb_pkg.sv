@@ -269,6 +269,9 @@ package lzs_tb_pkg;
     bit second_open = 0;
     bit over_limit = 0;
 
+    // Set by a test to keep the last beat back until it clears the flag
+    bit hold_last = 0;
+
     // Filled when the first beat is accepted
     job_kind_t kind;
     longint first_cycle = 0;

@@ -107,7 +107,9 @@ module lzs_tb_source (
     // A rule-breaking job starts once every other ordinary open job has started; its later beats then
     // interleave like any other
     foreach (open_jobs[i])
-      if ((open_jobs[i].over_limit || open_jobs[i].second_open) && open_jobs[i].beats_sent == 0) begin
+      if (open_jobs[i].hold_last && open_jobs[i].beats_sent == open_jobs[i].beats() - 1)
+        continue;
+      else if ((open_jobs[i].over_limit || open_jobs[i].second_open) && open_jobs[i].beats_sent == 0) begin
         bit started = 1;
         foreach (open_jobs[j])
           if (j != i && open_jobs[j].beats_sent == 0 && !open_jobs[j].over_limit && !open_jobs[j].second_open)
