@@ -55,6 +55,15 @@ a beat that would be parked waits in the input register instead, so the drain ge
 tunnel catches up without starving its engine. ``in_ready`` can fall for this reason, besides a missing lane
 credit, no free descriptor and a full park region.
 
+While the subsystem is disabled no swap starts, so a beat that waits for a descriptor or for room in its park
+region stays at the head of the input register until CONTROL is 1 again. The beat in the skid behind it may
+belong to a job that is bound to its engine and otherwise complete. To let that job finish, the input register
+exchanges head and skid while the input is closed, when the two beats are of different tunnels. If the beat
+that went ahead is not taken within two cycles, the older beat goes back to the head. While eight jobs are
+open, a head beat that closes one of them keeps its place ahead of a beat that may open a job, because the new
+job's eight-job check must see the closing job as gone. The exchange is decided from registers only, so the
+dispatcher's late take signal still only enables the head's load.
+
 A job that needs an engine takes the least recently used idle engine. An engine is idle when no job of its
 tunnel is in flight (first beat sent, ``job_left`` not yet seen), no fast-path job is open on it, no descriptor
 is bound to it and it is not loading. ``job_left`` comes the cycle after the job's last word was accepted on
@@ -773,9 +782,10 @@ the cycle it is sent), the descriptor RAM's drain pipe (one parked beat drains a
 environment event per cycle (``load_done`` and ``wb_done`` never coincide), MBIST, and starvation, which needs
 five jobs and is checked in the message model.
 
-The pipeline model describes the dispatcher as it was first written. Three later changes are not in it: the
-fused check and swap of a job of a non-resident tunnel, the pass-through of a caught-up job's beats, and the
-drain's priority over new parked beats. The bench runs cover them, but no model has checked them.
+The pipeline model describes the dispatcher as it was first written. Four later changes are not in it: the
+fused check and swap of a job of a non-resident tunnel, the pass-through of a caught-up job's beats, the
+drain's priority over new parked beats, and the exchange of head and skid while the input is closed. The bench
+runs cover them, but no model has checked them.
 
 Both models check that a tunnel is resident in at most one engine and never with its write-back pending, that
 every job runs on the latest copy of its history or on an empty one after an error or reset, that status 1 goes

@@ -22,6 +22,10 @@ module lzs_dispatch
   input  logic [LEN_W-1:0]                     beat_len,
   output logic                                 beat_take,
 
+  // Skid beat behind the head
+  input  logic [TUNNEL_W-1:0]                  skid_tunnel,
+  output logic                                 skid_pass,
+
   // Descriptors
   input  logic                                 desc_hit,
   input  logic                                 desc_free,
@@ -263,6 +267,20 @@ module lzs_dispatch
   assign hit = |job_match;
   assign tunnel_busy = |tunnel_match;
   assign hit_last = |(job_match & entry_last);
+
+  // The skid's beat may go ahead of the head beat if it is of another tunnel, unless the head
+  // beat closes one of eight open jobs and the skid's beat may open a job. That pair keeps the
+  // order of the pins, because the new job's eight-job check must see the closing job as gone.
+  logic skid_busy;
+
+  always_comb begin
+    skid_busy = 1'b0;
+    for (int j = 0; j < J; j++) begin
+      skid_busy = skid_busy | (open_valid[j] & (open_tunnel[j] == skid_tunnel));
+    end
+  end
+
+  assign skid_pass = (skid_tunnel != beat_tunnel) & ~(hit_last & ~skid_busy & (live_count >= COUNT_W'(N)));
 
   // Lowest free entry
   always_comb begin

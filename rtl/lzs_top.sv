@@ -128,6 +128,8 @@ module lzs_top
   logic [SEQ_W-1:0]             beat_seq;
   logic [LEN_W-1:0]             beat_len;
   logic                         beat_take;
+  logic [TUNNEL_W-1:0]          skid_tunnel;
+  logic                         skid_pass;
 
   // Dispatcher and park
   logic                         desc_hit;
@@ -368,6 +370,8 @@ module lzs_top
     .beat_seq(beat_seq),
     .beat_len(beat_len),
     .beat_take(beat_take),
+    .skid_tunnel(skid_tunnel),
+    .skid_pass(skid_pass),
     .empty(in_empty)
   );
 
@@ -385,6 +389,8 @@ module lzs_top
     .beat_seq(beat_seq),
     .beat_len(beat_len),
     .beat_take(beat_take),
+    .skid_tunnel(skid_tunnel),
+    .skid_pass(skid_pass),
     .desc_hit(desc_hit),
     .desc_free(desc_free),
     .desc_free_index(desc_free_index),
