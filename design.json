@@ -112,7 +112,8 @@
       "+test=shift",
       "+test=directed",
       "+test=disable_held",
-      "+test=disable_region"
+      "+test=disable_region",
+      "+test=disable_order"
     ]
   },
   "spec": "doc/spec.rst",

@@ -1518,12 +1518,15 @@ module lzs_tb;
   // A job whose every beat was taken completes while the subsystem is disabled. Swaps are held, and a beat that
   // only a swap lets go stops at the head of the input register: the first beat of a new job when jobs waiting
   // for an engine hold every descriptor, or with region set, the last beat of a waiting job whose park region is
-  // full. The last beat of a resident job then goes into the skid behind it, and CONTROL 0 follows.
-  task automatic test_disable_held(bit region);
+  // full. The last beat of a resident job then goes into the skid behind it, and CONTROL 0 follows. With
+  // opening set, the skid takes a new job's first beat instead, sent once the waiting job's last beat left
+  // seven jobs open, and that job must not be counted against the eight-job limit before the waiting job closes.
+  task automatic test_disable_held(bit region, bit opening = 0);
     Job bound;
     Job held[$];
     Job waiting_jobs[$];
     Job parked;
+    Job late;
     longint start;
     u_axi.stall_percent = 10;
     u_sink.ready_percent = 100;
@@ -1570,24 +1573,34 @@ module lzs_tb;
     end
     cycles(10);
 
-    // The bound job's last beat goes into the skid
-    bound.hold_last = 0;
-    while (bound.beats_sent < bound.beats() && board.cycle - start < 10000)
-      @(posedge clk);
+    // The beat behind it, in the skid
+    if (opening) begin
+      late = add_job(210, random_data(5));
+      while (late.beats_sent == 0 && board.cycle - start < 10000)
+        @(posedge clk);
+    end else begin
+      bound.hold_last = 0;
+      while (bound.beats_sent < bound.beats() && board.cycle - start < 10000)
+        @(posedge clk);
+    end
     cycles(10);
     if (in_ready || bound.done_cycle != 0)
-      board.fail($sformatf("bench: job of tunnel 200 not held behind the head beat (in_ready %0d, done at %0d)", in_ready,
-                           bound.done_cycle));
+      board.fail($sformatf("bench: the skid is not full behind the head beat (in_ready %0d, job of tunnel 200 done at %0d)",
+                           in_ready, bound.done_cycle));
 
     start = board.cycle;
     disable_traffic();
-    while (bound.done_cycle == 0 && board.cycle - start < 4000)
-      @(posedge clk);
-    $display("job of tunnel 200: last beat at %0d, CONTROL 0 written at %0d, done at %0d", bound.last_cycle, start,
-             bound.done_cycle);
-    if (bound.done_cycle == 0)
-      board.fail($sformatf("job of tunnel 200, every beat taken, not done after %0d cycles with the subsystem disabled (%0d words out)",
-                           board.cycle - start, bound.words));
+    if (opening) begin
+      cycles(1000);
+    end else begin
+      while (bound.done_cycle == 0 && board.cycle - start < 4000)
+        @(posedge clk);
+      $display("job of tunnel 200: last beat at %0d, CONTROL 0 written at %0d, done at %0d", bound.last_cycle, start,
+               bound.done_cycle);
+      if (bound.done_cycle == 0)
+        board.fail($sformatf("job of tunnel 200, every beat taken, not done after %0d cycles with the subsystem disabled (%0d words out)",
+                             board.cycle - start, bound.words));
+    end
 
     // Enabled again, every job completes
     u_axi.stall_percent = 10;
@@ -1596,6 +1609,8 @@ module lzs_tb;
     foreach (held[i])
       held[i].hold_last = 0;
     wait_drained(40000, "jobs after the disabled window");
+    if (opening && late.status != 0)
+      board.fail($sformatf("job of tunnel 210, opened with seven jobs open, ended with status %0d", late.status));
   endtask
 
   initial begin
@@ -1631,6 +1646,7 @@ module lzs_tb;
       "reset_release": test_reset_release();
       "disable_held": test_disable_held(0);
       "disable_region": test_disable_held(1);
+      "disable_order": test_disable_held(1, 1);
       default: board.fail($sformatf("unknown test %s", test_name));
     endcase
     if (u_ring.timeouts != 0 && test_name != "resets")
