@@ -322,8 +322,9 @@ interface document's section Control ring gives the frame and the registers. The
 while any tunnel has history in chip memory, because later loads would read the new window as valid history.
 
 MBIST of all 28 SRAMs is started from the top's node, and only while the subsystem is disabled and idle. The
-status register shows whether a start was refused. A run takes about 10,800 cycles and ends as a core reset
-does, so every tunnel is empty and unsynchronized afterwards.
+status register shows whether a start was refused. A run takes about 10,800 cycles and ends with the
+initialization of a core reset, with the configuration kept, so every tunnel is empty and unsynchronized
+afterwards.
 
 Outline and pins
 ----------------

@@ -447,7 +447,7 @@ The top is an AXI4 master with one ID, so it has no ID signals, and it uses only
 ``T``'s history lives at ``{base[11:0], T[8:0], 11'b0}`` plus its byte position, where ``base`` is the history base
 (BASE_HIGH and BASE_LOW). The 2 KB block of a tunnel never crosses a 4 KB boundary, so no burst does. Only whole
 16-byte blocks that cover the tunnel's valid history move. For next position ``P`` and valid length ``L`` the first
-block is ``((P - L) mod 2048) / 16`` and the count is ``ceil((((P - L) mod 16) + L) / 16)``, at most 128. Blocks
+block is ``((P - L) mod 2048) / 16`` and the count is ``min(128, ceil((((P - L) mod 16) + L) / 16))``. Blocks
 go upward and wrap from block 127 to block 0, so a range that wraps takes two bursts. Each block moves once, so
 with ``L`` = 2,048 and ``P`` not a multiple of 16 the block holding ``P`` comes first. An empty history moves
 nothing. For example, ``P`` = 8 and ``L`` = 2,047 give first block 0 and 128 blocks in one burst, and ``P`` = 40
@@ -465,7 +465,8 @@ and ``L`` = 100 give first block 124 and 7 blocks, 4 in a first burst and 3 afte
        ``ARVALID`` and the address hold until ``ARREADY``.
    * - R
      - ``RREADY`` is high only while beats are due, and low in the cycle after every accepted beat, so the top
-       takes at most one beat every two cycles. Every beat of both bursts is taken, after an error too.
+       takes at most one beat every two cycles. ``RREADY`` may rise while ``ARVALID`` waits for ``ARREADY``.
+       Every beat of both bursts is taken, after an error too.
    * - AW
      - One or two bursts per write-back, with the outgoing tunnel and the addresses and lengths formed as for
        AR. ``AWVALID`` and the address hold until ``AWREADY``.
@@ -1158,7 +1159,7 @@ MBIST from the ring
 MBIST tests all 28 SRAMs with March C- through their BIST ports at ``clk``, twice over, first through port A with
 an all-zero background, then through port B (port A for a one-port RAM) with the background 0x5555. All SRAMs of
 a level run in parallel, 10,268 cycles from the start, and then every level runs the initialization of a core
-reset, so that every tunnel is empty and unsynchronized afterwards.
+reset, so that every tunnel is empty and unsynchronized afterwards. MBIST keeps CONTROL and BASE.
 
 A start is requested by writing 1 to MBIST_START. The core accepts it only if CONTROL[0] is 0 (counting a CONTROL
 write carried by the same exchange), STATUS[0] idle is 1 and no MBIST is running. It then pulses ``mbist_start`` to
@@ -1269,7 +1270,8 @@ state that their order is free.
    * - meeting
      - outcome
    * - Two swaps
-     - One at a time. The next may start in the cycle the previous load ends.
+     - One at a time. A request is taken only when its swap can start at once. The next may start in the cycle
+       the previous load ends.
    * - Two swaps on one engine
      - The second reads out only after the first load's last write.
    * - A swap on an engine whose previous tunnel is still being written back
@@ -1339,7 +1341,8 @@ state that their order is free.
      - Never at once. The read waits for the last write response.
    * - Reads and writes of different tunnels
      - Order free.
-   * - A read beat or write response with nothing outstanding
+   * - A read beat with no read address offered or accepted, or a write response with no write burst
+       outstanding
      - Not taken, because ``RREADY`` and ``BREADY`` are low.
 
 Resets
@@ -1364,9 +1367,8 @@ partition ignores its lane, swap and MBIST inputs.
        is why the AXI slave must be reset with the core. Every engine sweeps its heads (256 cycles) and the top
        sweeps the tunnel-state RAM (512 cycles). A running MBIST stops with done low.
 
-       ``in_ready``, ``out_valid``, ``axi_arvalid``, ``axi_awvalid``, ``axi_wvalid``, ``axi_rready`` and
-       ``axi_bready`` stay low until the sweep has ended and the ring has written CONTROL 1, and after that
-       until there is work.
+       ``in_ready`` rises once the sweep has ended and CONTROL[0] is 1. ``out_valid``, ``axi_arvalid``,
+       ``axi_awvalid``, ``axi_wvalid``, ``axi_rready`` and ``axi_bready`` stay low until there is work.
 
        The ring keeps serving frames and the counters keep their values. CONTROL and BASE read 0 once the next
        exchange has returned. A CONTROL or BASE write made during the reset is applied when it ends.

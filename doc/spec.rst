@@ -68,10 +68,12 @@ A job that needs an engine takes the least recently used idle engine. An engine 
 tunnel is in flight (first beat sent, ``job_left`` not yet seen), no fast-path job is open on it, no descriptor
 is bound to it and it is not loading. ``job_left`` comes the cycle after the job's last word was accepted on
 ``out_*``, so a tunnel leaves an engine only after all its output has left the subsystem, and per-tunnel output
-order follows. As soon as the oldest parked job waits for a swap, the least recently used engine that is not
-loading is reserved: its tunnel's new jobs are parked behind the waiting job, so that engine empties. The
-waiting job takes whichever engine goes idle first. Without the reservation, two or more resident tunnels that
-keep sending jobs starve the waiting job, which the message model shows (section Protocol models).
+order follows. A use is counted when a load binds the engine or a job's first beat enters its lane, and after a
+core reset engine 0 ranks as least recently used and engine 7 as most. As soon as the oldest parked job waits
+for a swap, the least recently used engine that is not loading is reserved: its tunnel's new jobs are parked
+behind the waiting job, so that engine empties. The waiting job takes whichever engine goes idle first. Without
+the reservation, two or more resident tunnels that keep sending jobs starve the waiting job, which the message
+model shows (section Protocol models).
 
 After a core reset every tunnel is unsynchronized, and its first job sets its sequence number. Later, a job
 whose number is not its tunnel's next is rejected with status 2: its beats are consumed and dropped, one record
@@ -277,7 +279,7 @@ RAMs. Once A is in the slot it is written back in one or two AXI write bursts, w
 Tunnel ``T``'s history lives at ``{base[31:20], T[8:0], 11'b0}``, so a block never crosses 4 KB.
 
 Only whole 16-byte blocks that cover the valid range are moved. The first block is ``((P - L) mod 2048) / 16``
-and the count is ``ceil((((P - L) mod 16) + L) / 16)``, at most 128. Blocks go upward from the block of the
+and the count is ``min(128, ceil((((P - L) mod 16) + L) / 16))``. Blocks go upward from the block of the
 oldest valid byte and wrap from 127 to 0, which takes a second burst. Each block moves once, in the order given
 for loads in section Engine, and an empty history moves nothing.
 
