@@ -90,4 +90,58 @@ module lzs_ring_handshake #(
     end
   end
 
+`ifndef SYNTHESIS
+  // Checks are armed once both resets have been seen asserted and then released
+  logic core_reset_seen = 1'b0;
+  logic ring_reset_seen = 1'b0;
+  logic armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0)
+      core_reset_seen <= 1'b1;
+    if (ring_rst_n === 1'b0)
+      ring_reset_seen <= 1'b1;
+    if (core_reset_seen && ring_reset_seen && rst_n === 1'b1 && ring_rst_n === 1'b1)
+      armed <= 1'b1;
+  end
+
+  // Request word seen from the core
+  // The word is open from the first core edge that sees the request bit rise until the core takes it, or
+  // until neither the bit nor a synchronizer stage holds the request, whichever reset comes between.
+  logic                 request_before = 1'b0;
+  logic                 request_open = 1'b0;
+  logic [REQUEST_W-1:0] request_sent;
+
+  always @(posedge clk) begin
+    if (armed && request_open && request_word !== request_sent)
+      $error("request word changed from %h to %h before the core took it", request_sent, request_word);
+    if (request_bit === 1'b1 && request_before !== 1'b1) begin
+      request_open <= 1'b1;
+      request_sent <= request_word;
+    end else if (core_request === 1'b1 ||
+                 (request_bit !== 1'b1 && u_request_sync.first !== 1'b1 && request_core !== 1'b1)) begin
+      request_open <= 1'b0;
+    end
+    request_before <= request_bit;
+  end
+
+  // Result word seen from the ring
+  logic                acknowledge_before = 1'b0;
+  logic                result_open = 1'b0;
+  logic [RESULT_W-1:0] result_sent;
+
+  always @(posedge ring_clk) begin
+    if (armed && result_open && result_word !== result_sent)
+      $error("result word changed from %h to %h before the ring took it", result_sent, result_word);
+    if (acknowledge === 1'b1 && acknowledge_before !== 1'b1) begin
+      result_open <= 1'b1;
+      result_sent <= result_word;
+    end else if ((ring_rst_n === 1'b1 && request_bit === 1'b1 && acknowledge_ring === 1'b1) ||
+                 (acknowledge !== 1'b1 && u_acknowledge_sync.first !== 1'b1 && acknowledge_ring !== 1'b1)) begin
+      result_open <= 1'b0;
+    end
+    acknowledge_before <= acknowledge;
+  end
+`endif
+
 endmodule

@@ -295,6 +295,77 @@ module ring_tb;
     end
   endtask
 
+  // A write frame without waiting for its answer
+  task automatic send_write(input int hop, input logic [7:0] address, input logic [7:0] wdata);
+    @(negedge ring_clk);
+    master_frame = 1'b1;
+    master_data = {3'd0, 1'b1, 4'(hop)};
+    @(negedge ring_clk);
+    master_frame = 1'b0;
+    master_data = address;
+    @(negedge ring_clk);
+    master_data = wdata;
+    @(negedge ring_clk);
+    master_data = 8'd0;
+  endtask
+
+  // Ring reset while the core takes a BASE_LOW write
+  // With early 0 the reset falls 3 ns before the core's edge that takes the word, with early 1 a core cycle
+  // sooner, while only the synchronizer's first stage holds the request.
+  task automatic ring_reset_at_take(input int early);
+    logic [12:0] previous;
+    write_register(0, 8'h02, 8'h5a);
+    wait_ring(15);
+    previous = {enable, history_base};
+    fork
+      send_write(0, 8'h02, 8'ha5);
+      begin
+        do begin
+          @(negedge clk);
+        end while (!(u_top.u_exchange.request_bit === 1'b1 && u_top.u_exchange.request_word[15] === 1'b1 &&
+                     (early == 0 ? u_top.u_exchange.core_request === 1'b1 :
+                      u_top.u_exchange.u_request_sync.first === 1'b1 && u_top.u_exchange.request_core === 1'b0)));
+        #1;
+        ring_rst_n = 1'b0;
+      end
+    join
+    wait_ring(3);
+    ring_rst_n = 1'b1;
+    wait_ring(15);
+    if ({enable, history_base} !== {previous[12:8], 8'ha5}) begin
+      $error("ring reset %0d core cycles before the take: configuration %b %h, expected %b %h", early, enable,
+             history_base, previous[12], {previous[11:8], 8'ha5});
+      errors++;
+    end
+    expect_register(0, 8'h02, 8'ha5, "base low after a ring reset at the take");
+  endtask
+
+  // Core reset 3 ns before the ring's edge that takes a result, and reads of that result during the reset
+  task automatic core_reset_at_take(input int hop);
+    logic [7:0] rdata;
+    do begin
+      @(negedge ring_clk);
+    end while (!(hop == 0 ? u_top.u_exchange.request_bit === 1'b1 && u_top.u_exchange.acknowledge_ring === 1'b1 :
+                 g_part[0].u_control.u_snapshot.request_bit === 1'b1 &&
+                 g_part[0].u_control.u_snapshot.acknowledge_ring === 1'b1));
+    #17.3;
+    rst_n = 1'b0;
+    if (hop == 0) begin
+      read_register(0, 8'h04, rdata);
+      if ((rdata & 8'h21) !== 8'h21) begin
+        $error("top status %h during a core reset at the ring's take, expected idle and fail set", rdata);
+        errors++;
+      end
+      expect_register(0, 8'h08, fail_pattern[7:0], "fail 0 during a core reset at the ring's take");
+    end else begin
+      expect_register(1, 8'h04, 8'h10, "P0 status during a core reset at the ring's take");
+      expect_register(1, 8'h08, 8'h21, "P0 fail during a core reset at the ring's take");
+    end
+    @(negedge clk);
+    rst_n = 1'b1;
+    wait_ring(15);
+  endtask
+
   logic [7:0] rdata;
   logic [7:0] status;
   int         value;
@@ -515,6 +586,12 @@ module ring_tb;
       $error("write at the end of a core reset was lost");
       errors++;
     end
+
+    // Either reset alone while the other side takes an exchange word
+    ring_reset_at_take(0);
+    ring_reset_at_take(1);
+    core_reset_at_take(0);
+    core_reset_at_take(1);
 
     if (errors == 0) begin
       $display("ring_tb PASS");
