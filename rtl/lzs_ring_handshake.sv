@@ -1,7 +1,8 @@
 // Request and acknowledge between the ring and core domains. The ring side holds a request word
 // stable while its request bit is up; the core side takes it on one pulse, captures its result word
 // a cycle later and raises the acknowledge, and the ring takes the result once the acknowledge is
-// synchronized. A full four-phase exchange takes about seven ring cycles.
+// synchronized. A full four-phase exchange takes about seven ring cycles. Neither word has a reset, so a
+// reset of the sending side never changes a word that the other side may still take.
 module lzs_ring_handshake #(
   parameter int REQUEST_W = 1,
   parameter int RESULT_W = 1
@@ -25,6 +26,8 @@ module lzs_ring_handshake #(
   logic                 acknowledge_ring;
   logic [1:0]           warm_count;
   logic                 request_core;
+  logic [3:0]           core_warm_count;
+  logic                 core_warm;
   logic                 request_seen;
   logic                 acknowledge;
   logic [RESULT_W-1:0]  result_word;
@@ -45,7 +48,6 @@ module lzs_ring_handshake #(
     if (!ring_rst_n) begin
       warm_count <= 2'd0;
       request_bit <= 1'b0;
-      request_word <= '0;
       result_valid <= 1'b0;
       result <= '0;
     end else begin
@@ -55,13 +57,18 @@ module lzs_ring_handshake #(
       end
       if (launch && ready) begin
         request_bit <= 1'b1;
-        request_word <= request;
       end
       if (request_bit && acknowledge_ring) begin
         request_bit <= 1'b0;
         result_valid <= 1'b1;
         result <= result_word;
       end
+    end
+  end
+
+  always_ff @(posedge ring_clk) begin
+    if (launch && ready) begin
+      request_word <= request;
     end
   end
 
@@ -73,20 +80,30 @@ module lzs_ring_handshake #(
     .q(request_core)
   );
 
-  assign core_request = request_core && !request_seen;
+  // After a core reset the ring can still take the old result for two ring cycles (80 ns), until its
+  // acknowledge synchronizer has cleared. The core answers no request for 15 cycles, so the result word
+  // reloads at least 128 ns after the reset and that take always reads a whole word.
+  assign core_warm = (core_warm_count == 4'd15);
+  assign core_request = core_warm && request_core && !request_seen;
   assign core_request_data = request_word;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      core_warm_count <= 4'd0;
       request_seen <= 1'b0;
       acknowledge <= 1'b0;
-      result_word <= '0;
     end else begin
-      request_seen <= request_core;
-      acknowledge <= request_seen;
-      if (request_seen && !acknowledge) begin
-        result_word <= core_result;
+      if (!core_warm) begin
+        core_warm_count <= core_warm_count + 4'd1;
       end
+      request_seen <= request_core && core_warm;
+      acknowledge <= request_seen;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (request_seen && !acknowledge) begin
+      result_word <= core_result;
     end
   end
 
