@@ -131,7 +131,7 @@ reason = "Gray-coded event counts, the counters' alive bit and the handshake's r
 [[crossing]]
 scheme = "qualified"
 from = ["u_control.u_snapshot.result_word"]
-reason = "the core holds its result word stable while the acknowledge is up, and the ring takes it only after the synchronized acknowledge"
+reason = "the core loads its result word only when it answers a request, no sooner than 15 core cycles after a core reset, and no reset clears it, so the word holds while the ring can take it after the synchronized acknowledge"
 
 [[crossing]]
 scheme = "reset"

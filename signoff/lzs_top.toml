@@ -97,12 +97,12 @@ reason = "Gray-coded event counts, the counters' alive bit and the handshake's r
 [[crossing]]
 scheme = "qualified"
 from = ["u_control.u_exchange.request_word"]
-reason = "the ring holds its request word stable while the request bit is up, and the core takes it only after the synchronized request"
+reason = "the ring loads its request word only at a launch, which waits for the last acknowledge to fall and for three ring cycles after a ring reset, and no reset clears it, so the word holds while the core can take it after the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_control.u_exchange.result_word"]
-reason = "the core holds its result word stable while the acknowledge is up, and the ring takes it only after the synchronized acknowledge"
+reason = "the core loads its result word only when it answers a request, no sooner than 15 core cycles after a core reset, and no reset clears it, so the word holds while the ring can take it after the synchronized acknowledge"
 
 [[crossing]]
 scheme = "reset"
