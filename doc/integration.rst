@@ -264,8 +264,8 @@ the pins drive the resets directly. No port accepts a transfer while the logic b
        then, and until the ring sets the enable again, ``in_ready``, ``axi_rready`` and ``axi_bready`` stay low
        and no output or AXI request is valid. The ring keeps working, and the counters keep their values.
    * - ``ring_rst_n``
-     - The ring nodes, the crossings to the core, the counters and the ring-side registers are cleared, and a
-       frame in flight is lost. The configuration and the traffic go on unchanged.
+     - The ring nodes, the ring side of the crossings to the core, the counters and the ring-side registers
+       are cleared, and a frame in flight is lost. The configuration and the traffic go on unchanged.
 
 After a core reset the source must start again at a job boundary on every tunnel, and the ring master must
 write the history base and then set the enable. A CONTROL write that the core takes just before a core reset

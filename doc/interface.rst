@@ -1370,12 +1370,14 @@ partition ignores its lane, swap and MBIST inputs.
        ``in_ready`` rises once the sweep has ended and CONTROL[0] is 1. ``out_valid``, ``axi_arvalid``,
        ``axi_awvalid``, ``axi_wvalid``, ``axi_rready`` and ``axi_bready`` stay low until there is work.
 
-       The ring keeps serving frames and the counters keep their values. CONTROL and BASE read 0 once the next
-       exchange has returned. A CONTROL or BASE write made during the reset is applied when it ends.
+       The ring keeps serving frames and the counters keep their values. Until the next exchange returns, the
+       top's copies of core values and each partition's STATUS and MBIST_FAIL hold values that the core had
+       before the reset, and then CONTROL and BASE read 0. A CONTROL or BASE write made during the reset is
+       applied after it ends.
    * - ``ring_rst_n``
      - The ring nodes, the exchanges, the counters, SCRATCH, STATUS[4] and the counters' high-byte copy are
        cleared, and a frame in flight is lost. The configuration, the core's outputs and the traffic go on
-       unchanged.
+       unchanged. A CONTROL or BASE write whose exchange had reached the core is applied whole.
 
        Reads of the top's copies of core values answer retry until the first exchange returns, at most 8 ring
        cycles after the pin rises. Events during the reset and in the first 8 ring cycles after it are not

@@ -462,9 +462,9 @@ bypassed, so the pins drive the resets. A core reset clears the configuration to
 history (every tunnel empty and unsynchronized), clears the resident table, the open-jobs table and the
 descriptors, and sweeps the heads (256 cycles) and the tunnel-state RAM (512 cycles). Until the sweep ends and the
 ring sets the enable again, no port of the core domain accepts or offers a transfer. A ring reset alone clears
-the ring's transport, handshakes, counters and ring-side registers. It changes no configuration and traffic goes
-on. The interface document gives what every port does in each case. The source must resume at a job boundary after a
-core reset: jobs open at the reset are lost and give no output.
+the ring's transport, the ring side of the handshakes, counters and ring-side registers. It changes no
+configuration and traffic goes on. The interface document gives what every port does in each case. The source
+must resume at a job boundary after a core reset: jobs open at the reset are lost and give no output.
 
 .. list-table::
    :header-rows: 1
@@ -524,8 +524,11 @@ The ring carries 8 data bits and a frame marker per ``ring_clk`` cycle from ``ri
 node by hop count, which every node decrements, so the four identical partitions need no strapping. Each node owns
 its registers: configuration, MBIST, error counters and status in the top, status, MBIST flags and job counters
 in a partition. Configuration lives in core-domain registers, written from the ring by a request and
-acknowledge handshake on synchronized bits with the data held stable. Core events cross as 4-bit Gray counts into
-16-bit saturating ring counters. The frame and every register are in the interface document.
+acknowledge handshake on synchronized bits with the data held stable. The request and result words have no
+reset. After a core reset the ring can still take the old result for two ring cycles, and the core answers no
+request for 15 cycles. A reset of either side alone therefore never changes a word that the other side may be
+taking. Core events cross as 4-bit Gray counts into 16-bit saturating ring counters. The frame and every register
+are in the interface document.
 
 Floorplan
 ---------
