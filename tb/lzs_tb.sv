@@ -1477,7 +1477,7 @@ module lzs_tb;
 
   // Partitions leave a core reset through their own two-flop synchronizers and then sweep their heads RAMs
   // for 256 cycles, with both engines busy. Partition 0's status snapshots run every six ring cycles, and
-  // after a reset held for 52 cycles from a falling ring clock edge, one of them is taken in the last two
+  // after a reset held for 53 cycles from a falling ring clock edge, one of them is taken in the last two
   // cycles of the sweep. The status read 265 cycles after the release returns that snapshot, so it must still
   // show both engines busy. A partition whose reset bypassed its synchronizer would have finished by then.
   task automatic test_reset_release();
@@ -1496,7 +1496,7 @@ module lzs_tb;
     core_quiet = 1;
     u_source.abandon();
     board.core_reset();
-    cycles(52);
+    cycles(53);
     @(negedge clk);
     rst_n = 1'b1;
 
