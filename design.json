@@ -109,6 +109,7 @@
       "+test=resets",
       "+test=sequence",
       "+test=ring_mbist",
+      "+test=mbist_reset",
       "+test=shift",
       "+test=directed",
       "+test=disable_held",

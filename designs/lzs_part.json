@@ -85,6 +85,7 @@
       "+test=resets",
       "+test=sequence",
       "+test=ring_mbist",
+      "+test=mbist_reset",
       "+test=shift",
       "+test=directed",
       "+test=mbist_fault +stuck_cell",

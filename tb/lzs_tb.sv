@@ -1269,6 +1269,46 @@ module lzs_tb;
     wait_drained(40000, "traffic after memory BIST");
   endtask
 
+  // Core reset part way through memory BIST: every level stops with done low, and traffic on the tunnels used
+  // before starts again from empty histories
+  task automatic test_mbist_reset();
+    int value;
+    int delay;
+    u_axi.stall_percent = 10;
+    u_sink.ready_percent = 90;
+    start_up();
+    for (int i = 0; i < 16; i++)
+      void'(add_job(400 + i % 10, compressible_data(stimulus.range(200, 1000), 40)));
+    wait_drained(40000, "traffic before memory BIST");
+
+    // Memory BIST while disabled and idle, then the core reset in the March
+    disable_traffic();
+    wait_status(STATUS_IDLE, 1, 40, "idle before memory BIST");
+    core_quiet = 1;
+    ring_write(HOP_TOP, REGISTER_MBIST_START, 1);
+    wait_status(STATUS_RUNNING, 1, 10, "memory BIST running");
+    delay = stimulus.range(300, 9000);
+    $display("core reset %0d cycles into memory BIST", delay);
+    cycles(delay);
+    core_reset(20);
+
+    // Neither running nor done at any level once the initialization has ended
+    cycles(400);
+    ring_read(HOP_TOP, REGISTER_STATUS, value);
+    if (value[STATUS_RUNNING] || value[STATUS_DONE] || value[STATUS_FAILED])
+      board.fail($sformatf("top status %h after a core reset during memory BIST", value));
+    for (int hop = 1; hop <= 4; hop++) begin
+      ring_read(hop, REGISTER_STATUS, value);
+      if (value != 0)
+        board.fail($sformatf("partition at hop %0d status %h after a core reset during memory BIST", hop, value));
+    end
+
+    configure();
+    for (int i = 0; i < 16; i++)
+      void'(add_job(400 + i % 10, compressible_data(stimulus.range(200, 1000), 40)));
+    wait_drained(40000, "traffic after the core reset during memory BIST");
+  endtask
+
   // Memory BIST with a stuck cell in partition 0's SRAM 5 (engine 1, heads), which the model holds
   // only through the first BIST session. Its flag alone is set, in the partition and in the top. A second
   // start clears every flag as done falls, and the repaired RAM then passes.
@@ -1641,6 +1681,7 @@ module lzs_tb;
       "sequence": test_sequence();
       "ring_mbist": test_ring_mbist();
       "mbist_fault": test_mbist_fault();
+      "mbist_reset": test_mbist_reset();
       "shift": test_shift();
       "directed": test_directed();
       "reset_release": test_reset_release();
