@@ -1,5 +1,5 @@
-// SRAM wrapper checks: a clean access passes, and so do +before_reset and +in_shift; +conflict, +both_write,
-// +edge, +edge_after, +in_reset and +after_shift must end in an error
+// SRAM wrapper checks: a clean access passes, and so do +before_reset, +in_reset and +in_shift; +conflict,
+// +both_write, +edge, +edge_after, +reset_conflict, +after_reset and +after_shift must end in an error
 module sram_tb;
 
   logic        clk = 1'b0;
@@ -146,16 +146,51 @@ module sram_tb;
       @(negedge clk);
       en = 1'b0;
     end
+
+    // A core reset in mid-test clears bist_en and the enables between two edges
     if ($test$plusargs("in_reset")) begin
+      @(negedge clk);
+      bist_en = 1'b1;
+      repeat (2) @(negedge clk);
+      a_en = 1'b1;
+      en = 1'b1;
+      repeat (2) @(negedge clk);
+      rst_n = 1'b0;
+      bist_en = 1'b0;
+      a_en = 1'b0;
+      en = 1'b0;
+      repeat (2) @(negedge clk);
+      rst_n = 1'b1;
+    end
+
+    // Port checks stay armed in reset
+    if ($test$plusargs("reset_conflict")) begin
       @(negedge clk);
       rst_n = 1'b0;
       @(negedge clk);
-      en = 1'b1;
-      bist_en = 1'b1;
+      a_en = 1'b1;
+      a_write = 1'b1;
+      b_en = 1'b1;
+      b_write = 1'b0;
       @(negedge clk);
-      en = 1'b0;
+      a_en = 1'b0;
+      b_en = 1'b0;
       rst_n = 1'b1;
     end
+
+    // BIST edge with the memory enabled in the third cycle after a reset
+    if ($test$plusargs("after_reset")) begin
+      @(negedge clk);
+      rst_n = 1'b0;
+      repeat (2) @(negedge clk);
+      rst_n = 1'b1;
+      repeat (2) @(negedge clk);
+      a_en = 1'b1;
+      bist_en = 1'b1;
+      @(negedge clk);
+      a_en = 1'b0;
+    end
+
     if ($test$plusargs("edge")) begin
       @(negedge clk);
       a_en = 1'b1;
