@@ -27,7 +27,9 @@ unit-check: model-selftest
 	! $(SIM) -f tb/unit/sram.f --top sram_tb --threads $(THREADS) +both_write > build/unit/sram_both.log 2>&1
 	! $(SIM) -f tb/unit/sram.f --top sram_tb --threads $(THREADS) +edge > build/unit/sram_edge.log 2>&1
 	! $(SIM) -f tb/unit/sram.f --top sram_tb --threads $(THREADS) +edge_after > build/unit/sram_edge_after.log 2>&1
-	! $(SIM) -f tb/unit/sram.f --top sram_tb --threads $(THREADS) +in_reset > build/unit/sram_in_reset.log 2>&1
+	$(SIM) -f tb/unit/sram.f --top sram_tb --threads $(THREADS) +in_reset > build/unit/sram_in_reset.log 2>&1
+	! $(SIM) -f tb/unit/sram.f --top sram_tb --threads $(THREADS) +reset_conflict > build/unit/sram_reset_conflict.log 2>&1
+	! $(SIM) -f tb/unit/sram.f --top sram_tb --threads $(THREADS) +after_reset > build/unit/sram_after_reset.log 2>&1
 	$(SIM) -f tb/unit/sram.f --top sram_tb --threads $(THREADS) +before_reset > build/unit/sram_before_reset.log 2>&1
 	$(SIM) -f tb/unit/sram.f --top sram_tb --threads $(THREADS) +in_shift > build/unit/sram_in_shift.log 2>&1
 	! $(SIM) -f tb/unit/sram.f --top sram_tb --threads $(THREADS) +after_shift > build/unit/sram_after_shift.log 2>&1
