@@ -59,13 +59,24 @@ module lzs_sram_1p_512x64 (
 
   assign standing = armed && scan_en === 1'b0 && shifted == 2'b00;
 
+  // The BIST-edge checks also stand down while the core reset is asserted and for two cycles after. A core
+  // reset during MBIST clears bist_en at once, with no quiet cycle before it, and every RAM is then swept or
+  // written before it is read.
+  logic [1:0] in_reset = 2'b00;
+  logic       edge_standing;
+
+  always @(posedge clk)
+    in_reset <= {in_reset[0], rst_n !== 1'b1};
+
+  assign edge_standing = standing && rst_n === 1'b1 && in_reset == 2'b00;
+
   // Quiet cycles around a BIST enable edge
-  bist_edge: assert property (@(posedge clk) disable iff (!standing)
+  bist_edge: assert property (@(posedge clk) disable iff (!edge_standing)
     ((bist_en === 1'b1 && $past(bist_en) === 1'b0) || (bist_en === 1'b0 && $past(bist_en) === 1'b1))
     |-> ((en | bist_mem_en) === 1'b0 && $past(en | bist_mem_en) === 1'b0))
     else $error("%m: memory enabled in the cycle before or at a BIST enable edge");
 
-  bist_edge_after: assert property (@(posedge clk) disable iff (!standing)
+  bist_edge_after: assert property (@(posedge clk) disable iff (!edge_standing)
     (($past(bist_en) === 1'b1 && $past(bist_en, 2) === 1'b0) || ($past(bist_en) === 1'b0 && $past(bist_en, 2) === 1'b1))
     |-> ((en | bist_mem_en) === 1'b0))
     else $error("%m: memory enabled in the cycle after a BIST enable edge");
