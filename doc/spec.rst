@@ -512,9 +512,11 @@ the alternating background 0x5555. All RAMs of a level run in parallel, which ta
 top controls every start. The ring's start register is accepted only while the subsystem is disabled and idle
 (no job, swap or AXI transfer outstanding), and the top then pulses ``mbist_start`` to its own controller and all
 four partitions in one cycle. The SRAMs' functional enables stay low for a cycle on each side of every BIST
-enable edge, as the macro's data sheet requires. After BIST every level runs its core-reset initialization
-(partition: heads sweep of each engine; top: tables cleared and the tunnel-state sweep), because the March
-pattern overwrites every table. Done and fail flags per SRAM reach ring registers through synchronizers.
+enable edge, as the macro's data sheet requires. A core reset during MBIST is the one exception. It stops the
+March by clearing the BIST enables at once and discards every RAM's contents, so the wrappers' BIST-edge checks
+stand down while the reset is asserted and for two cycles after. After BIST every level runs its core-reset
+initialization (partition: heads sweep of each engine; top: tables cleared and the tunnel-state sweep), because
+the March pattern overwrites every table. Done and fail flags per SRAM reach ring registers through synchronizers.
 
 Control ring
 ------------

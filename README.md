@@ -37,7 +37,10 @@ bench in `make ci` from the freeze on. After the freeze the SRAM wrappers gained
 assertions read (commit 5abea9f), because the top's gate-level runs failed on those assertions from a random
 start. They also gained the scan enable, again read only by their assertions, so that their checks stand down
 while scan shifts and for two cycles after (commit 9120c66), because the top's gate-level shift run from the
-all-ones start failed on a port check at R08. The synthesized netlists did not change either time.
+all-ones start failed on a port check at R08. Their BIST-edge checks also stand down while the core reset is
+asserted and for two cycles after (commit 356f528), because a core reset during MBIST clears the BIST enables
+with no quiet cycle before the edge, which the bench run `mbist_reset` showed. The synthesized netlists did not
+change in any of the three.
 
 One RTL change has landed since the freeze. The output merger's slot pointers became packed vectors (commit
 685478c), because the sign-off RTL check paired them with the wrong engine's registers. Both synthesized
