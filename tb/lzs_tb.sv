@@ -506,19 +506,121 @@ module lzs_tb;
       board.fail($sformatf("ring %s counter reads %0d, expected %0d", what, value, expected));
   endtask
 
-  // Power workload: eight engines on random data while the top swaps histories
+  // Peak window of the workload
+  // Both levels take their functional power over this stretch of the run, in which all eight engines
+  // compress while the swap unit writes an evicted history back. +peak_from_ns and +peak_to_ns move it.
+  localparam longint PEAK_FROM_NS = 25600;
+  localparam longint PEAK_TO_NS = 29696;
+  localparam int PEAK_SPAN = 128;
+  localparam int PEAK_WORDS = 8;
+
+  longint peak_from_ns = PEAK_FROM_NS;
+  longint peak_to_ns = PEAK_TO_NS;
+  bit peak_judged = 0;
+  longint peak_cycles = 0;
+  longint peak_bytes = 0;
+  longint peak_beats = 0;
+  int peak_reads = 0;
+  int peak_writes = 0;
+  int peak_fewest = ENGINE_COUNT;
+  longint peak_fewest_ns = 0;
+  int span_words[int];
+  int reads_open = 0;
+  int writes_open = 0;
+
+  // Power workload: random data on twelve tunnels, so the eight engines swap histories as they go
   task automatic test_workload();
     u_axi.stall_percent = 10;
     u_sink.ready_percent = 100;
     start_up();
     $display("FIGURE workload_start_ns %0d", $time);
+    $display("FIGURE peak_from_ns %0d", peak_from_ns);
+    $display("FIGURE peak_to_ns %0d", peak_to_ns);
     for (int i = 0; i < 64; i++) begin
       int tunnel = 100 + stimulus.range(0, 11);
       void'(add_job(tunnel, random_data(stimulus.range(256, 1536))));
     end
     wait_drained(100000, "workload");
     $display("FIGURE workload_end_ns %0d", $time);
+    if (!peak_judged)
+      judge_peak(0);
   endtask
+
+  // The window's figures, and the verdict once it has closed or the run has ended
+  function automatic void judge_peak(bit closed);
+    peak_judged = 1;
+    if (peak_cycles > 0)
+      peak_bytes += u_source.accepted_bytes;
+    $display("peak window %0d to %0d ns: %0d cycles, %0d bytes in, %0d history reads and %0d write-backs with %0d beats on AXI, at least %0d engines busy in every %0d cycles",
+             peak_from_ns, peak_to_ns, peak_cycles, peak_bytes, peak_reads, peak_writes, peak_beats, peak_fewest, PEAK_SPAN);
+    $display("FIGURE peak_bytes_per_kcycle %0d", peak_cycles == 0 ? 0 : 1000 * peak_bytes / peak_cycles);
+    $display("FIGURE peak_history_reads %0d", peak_reads);
+    $display("FIGURE peak_history_writes %0d", peak_writes);
+    $display("FIGURE peak_busy_engines %0d", peak_fewest);
+    if (peak_fewest < ENGINE_COUNT)
+      board.fail($sformatf("workload: only %0d engines busy in the %0d cycles after %0d ns, inside the peak window",
+                           peak_fewest, PEAK_SPAN, peak_fewest_ns));
+    else if (!closed)
+      board.fail($sformatf("workload: the run ended at %0d ns, before its peak window closed at %0d ns", $time, peak_to_ns));
+    else if (peak_cycles == 0 || peak_cycles % PEAK_SPAN != 0)
+      board.fail($sformatf("workload: the peak window holds %0d cycles, not a whole number of %0d-cycle spans",
+                           peak_cycles, PEAK_SPAN));
+    else if (peak_reads + peak_writes == 0)
+      board.fail("workload: no history moved on AXI inside the peak window");
+  endfunction
+
+  // Busy engines are judged at the ports, which RTL and netlists share. A tunnel keeps its engine until its
+  // last word has left, and a swap takes an engine for hundreds of cycles, so eight tunnels that each deliver
+  // eight words in a span of 128 cycles are eight engines compressing through that span. Handshakes are read
+  // at the falling edge, where they stand for the rising edge that follows.
+  always @(negedge clk) begin
+    if (board != null && test_name == "workload" && !peak_judged) begin
+      realtime edge_ns;
+      bit read_start;
+      bit read_beat;
+      bit write_start;
+      bit write_beat;
+      edge_ns = $realtime + period_ns / 2.0;
+      read_start = axi_arvalid && axi_arready;
+      read_beat = axi_rvalid && axi_rready;
+      write_start = axi_awvalid && axi_awready;
+      write_beat = axi_wvalid && axi_wready;
+
+      if (edge_ns > peak_from_ns && edge_ns <= peak_to_ns) begin
+        if (peak_cycles == 0) begin
+          peak_bytes = -u_source.accepted_bytes;
+          peak_reads = reads_open;
+          peak_writes = writes_open;
+        end
+        peak_cycles++;
+        peak_reads += int'(read_start);
+        peak_writes += int'(write_start);
+        peak_beats += longint'(read_beat) + longint'(write_beat);
+        if (out_valid && out_ready) begin
+          if (!span_words.exists(int'(out_tunnel)))
+            span_words[int'(out_tunnel)] = 0;
+          span_words[int'(out_tunnel)]++;
+        end
+        if (peak_cycles % PEAK_SPAN == 0) begin
+          int busy;
+          busy = 0;
+          foreach (span_words[tunnel])
+            if (span_words[tunnel] >= PEAK_WORDS)
+              busy++;
+          if (busy < peak_fewest) begin
+            peak_fewest = busy;
+            peak_fewest_ns = longint'(edge_ns) - PEAK_SPAN * longint'(period_ns);
+          end
+          span_words.delete();
+        end
+      end else if (edge_ns > peak_to_ns) begin
+        judge_peak(1);
+      end
+
+      reads_open += int'(read_start) - int'(read_beat && axi_rlast);
+      writes_open += int'(write_start) - int'(write_beat && axi_wlast);
+    end
+  end
 
   // Eight resident tunnels on 2,048-byte jobs that compress to 8/9 or less
   // The engines' input buffers hide the end marker's cycle of each job for dozens of jobs, so the steady
@@ -1658,6 +1760,8 @@ module lzs_tb;
       test_name = "workload";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
+    void'($value$plusargs("peak_from_ns=%d", peak_from_ns));
+    void'($value$plusargs("peak_to_ns=%d", peak_to_ns));
     history_base = 12'h5A3;
     board = new();
     board.verbose = $test$plusargs("verbose");
