@@ -136,6 +136,10 @@ reason = "scan flops are swapped and chains stitched, through the lockup latches
 [power]
 mode = "func"
 workload = "test=workload"
+# The functional peak is a stretch of the workload run, not the whole of it: the bench prints the window and
+# fails unless all eight engines compress through it while a history is written back
+from_ns = "peak_from_ns"
+to_ns = "peak_to_ns"
 # Each partition draws what its own functional sign-off run measured on the same bench run
 macro_mw.lzs_part = 48.2
 # Six taps per rail from the chip's TopMetal2 grid, three on the north edge and three on the south edge,
