@@ -163,7 +163,7 @@ plusargs = ["+test=resets"]
 [power]
 mode = "func"
 workload = "test=workload"
-# The functional peak is a stretch of the workload run, not the whole of it: the bench prints the window and
-# fails unless all eight engines compress through it while a history is written back
+# Power is taken over the peak window that the workload run prints. The run fails unless all eight engines
+# compress through that window while a history is written back.
 from_ns = "peak_from_ns"
 to_ns = "peak_to_ns"

@@ -136,12 +136,13 @@ reason = "scan flops are swapped and chains stitched, through the lockup latches
 [power]
 mode = "func"
 workload = "test=workload"
-# The functional peak is a stretch of the workload run, not the whole of it: the bench prints the window and
-# fails unless all eight engines compress through it while a history is written back
+# Power is taken over the peak window that the workload run prints. The run fails unless all eight engines
+# compress through that window while a history is written back.
 from_ns = "peak_from_ns"
 to_ns = "peak_to_ns"
-# Each partition draws what its own functional sign-off run measured on the same bench run
-macro_mw.lzs_part = 48.2
+# Each partition draws its own power over the same window. The 51.9 mW comes from a trial on the partition's
+# layout of run R12, and the partition's sign-off on a new layout replaces it.
+macro_mw.lzs_part = 51.9
 # Six taps per rail from the chip's TopMetal2 grid, three on the north edge and three on the south edge,
 # fed at the middle of each tap's pin, as the final stage writes them to taps.toml
 sources.VDD = [["TopMetal2", 540.60, 2.50], ["TopMetal2", 1620.60, 2.50], ["TopMetal2", 2700.60, 2.50], ["TopMetal2", 540.60, 2614.54], ["TopMetal2", 1620.60, 2614.54], ["TopMetal2", 2700.60, 2614.54]]
