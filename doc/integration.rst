@@ -396,16 +396,18 @@ own rail, so no via falls in a gap. The chip therefore reaches each tap on TopMe
 without crossing the other rail. The VDD and VSS taps of a pair stand 30 um apart, centre to centre. The abstract
 gives the twelve tap pins as VDD and VSS pin shapes at the edge, and its TopMetal2 obstruction leaves them open
 with 5 um of space toward the block. The straps of both layers remain pins of the block, listed with the signal
-pins, but the abstract covers them, so the taps are the only place to connect. A tap carries at most 52 mA at
-1.25 times the functional peak (41.7 mA measured), and the technology LEF allows 16 mA per um of TopMetal2 width,
-320 mA for a stub.
+pins, but the abstract covers them, so the taps are the only place to connect. A tap carries at most 55 mA at
+1.25 times the functional peak (44.0 mA measured over the peak window, in a trial on the layout of run R12), and
+the technology LEF allows 16 mA per um of TopMetal2 width, 320 mA for a stub.
 
 The drop analysis feeds each tap as an ideal source at the middle of its pin, 2.5 um inside the edge. A chip
 grid that feeds the taps unequally moves current between them. The currents below are the sign-off's static
-drop runs at the typical corner, with the bench's workload (258.6 mW, four partitions at 48.2 mW each)
-and its shift run at 40 ns (85.9 mW, partitions at 13.0 mW), run R10, the release run of 1.1. They are
-estimates, because the activity comes from a run without cell delays and the partitions are counted at their
-own measured power.
+drop runs at the typical corner, with the bench's whole workload run (258.6 mW, four partitions at 48.2 mW each)
+and its shift run at 40 ns (85.9 mW, partitions at 13.0 mW). They are estimates, because the activity comes from
+a run without cell delays and the partitions are counted at their own measured power. Over the workload's peak
+window, which the specification takes as the functional peak, the trial on the layout of run R12 gives 275.2 mW
+(partitions at 51.9 mW) and 32.0 to 44.0 mA per VDD tap and 35.5 to 42.2 mA per VSS tap, the most at the north
+taps near x 540 um.
 
 .. Written by scripts/tap_currents.py from the static drop runs of run R11. Do not edit.
 
@@ -432,15 +434,16 @@ VSS   all six                                 215.3            71.5
 
 Drop budget. The specification allows 2% per rail at 1.25 times the functional peak, measured from the taps.
 That is 1.6% at the measured peak, shared as 0.3% in the partition and 1.3% in the top, so on paper the block
-takes the whole 2% and leaves the chip none. At run R10 the top dropped 0.56% on VDD and 0.77% on VSS from the
-taps, and a partition 0.052% and 0.035% from its pins, so at most 0.62% and 0.81% at the measured peak, or
-1.01% at 1.25 times it. VSS drops more than at R09 (0.62%), because the gaps for the VDD taps cut the outermost
-VSS strap into four pieces at each edge. Note that the solver ties each source to the grid nodes up to about
-15 um from its point, so it feeds most of a stub as ideal. By hand, at 1.25 times the peak tap current (52 mA)
-and 14.5 mOhm per square, a VDD stub (46 um of 20 um TopMetal2) adds 1.7 mV (0.15%) and a VSS stub (16 um)
-0.6 mV (0.05%), so the top's worst rail is VSS at 1.06%. If the chip's budget from its supply to every cell is
-also 2%, the chip's grid may drop up to 0.94% (11.3 mV) at 1.25 times the peak on its way to the taps. In shift
-the top dropped 0.20% and 0.27% and a partition under 0.02%.
+takes the whole 2% and leaves the chip none. Over the peak window, in the trial on the layout of run R12, the top
+dropped 0.66% on VDD and 0.83% on VSS from the taps, and a partition 0.040% and 0.069% from its pins, so at most
+0.70% and 0.90% at the measured peak, or 1.12% at 1.25 times it. VSS drops more than VDD because the gaps for
+the VDD taps cut the outermost VSS strap into four pieces at each edge. Note that the solver ties each source to
+the grid nodes up to about 15 um from its point, so it feeds most of a stub as ideal. By hand, at 1.25 times the
+peak tap current (55 mA on VDD and 53 mA on VSS) and 14.5 mOhm per square, a VDD stub (46 um of 20 um TopMetal2)
+adds 1.8 mV (0.15%) and a VSS stub (16 um) 0.6 mV (0.05%), so the block's worst rail is VSS at 1.18%. If the
+chip's budget from its supply to every cell is also 2%, the chip's grid may drop up to 0.82% (9.8 mV) at 1.25
+times the peak on its way to the taps. In shift the top dropped 0.20% and 0.27% and a partition under 0.02%
+(run R10).
 
 Electromigration is checked on both levels by ``make check-em``, which ``make signoff`` runs on the same drop
 runs. It compares the current of every wire segment and via array in the solver's grid, including the supply pins
@@ -449,13 +452,13 @@ per um of width on Metal1, 2 mA on Metal2 to Metal5, 15 mA on TopMetal1 and 16 m
 0.4 mA on Via1 to Via4, 1.4 mA on TopVia1 and 10 mA on TopVia2, the figures that the SG13G2 Process
 Specification (section Maximum Current Densities) gives for 11 years at 105 C. Functional currents are taken at
 1.25 times the run, and shift currents as run. A via array carries the sum of the solver's paths through it. The
-contact layer has no limit in the LEF and no grid wire, so it is listed as not checked. At run R10 the top's
-highest ratio was 0.42 of the limit, inside a flop's own Metal1 supply pin (0.26 um wide) under the north VSS
-taps, with the top's grid at 0.33 on TopMetal2 (26.5 mA in a 5 um VSS strap beside the tap at x 570.60 um),
-0.20 on TopMetal1 and 0.19 on TopVia2, all functional at 1.25 times. The partition's highest was 0.21, again
-inside a flop's supply pin, and 0.16 on a Metal1 rail; its vias stayed under 0.03. Shift stayed under 0.13
-at both levels. The partition's TopMetal1 straps are the sources of its own run, so they carry no current
-there, and the top's run judges them as the partitions' pins. Each report
+contact layer has no limit in the LEF and no grid wire, so it is listed as not checked. Over the peak window at
+1.25 times, in the trial on the layout of run R12, the top's highest ratio was 0.39 of the limit, inside a cell's
+own Metal1 supply pin (0.26 um wide) under the north VSS taps, with the top's grid at 0.36 on TopMetal2 (28.4 mA
+in a 5 um VSS strap beside the tap at x 570.60 um), 0.21 on TopMetal1 and 0.20 on TopVia2. The partition's
+highest was 0.25, again inside a cell's supply pin, and 0.16 on a Metal1 rail. Its vias stayed under 0.04.
+Shift stayed under 0.13 at both levels (run R10). The partition's TopMetal1 straps are the sources of its own
+run, so they carry no current there, and the top's run judges them as the partitions' pins. Each report
 (``build/handoff/LEVEL/em_MODE.txt``) gives the worst ratio of each layer and the 20 highest places.
 
 Hand-off views

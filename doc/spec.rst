@@ -627,16 +627,31 @@ so that is 2% / 1.25 = 1.6% at the measured peak. The levels' drops add, and the
 shared by where the drop arises: the partition is fed all over its area through its TopMetal1 pins and drops
 about 0.1% by estimate, while the top carries about 0.3 W from six point taps across half the die on TopMetal1
 alone, about 1% by estimate. So the partition gets 0.3% and the top 1.3%. At 1.2 V, 0.3 W is about 0.25 A per
-rail, about 42 mA per tap. The functional peak is the bench's workload run: eight engines on random data while
-the top swaps histories. The shift case is random fill at 25 MHz with the five staggered edges, signed off as a
+rail, about 42 mA per tap. The shift case is random fill at 25 MHz with the five staggered edges, signed off as a
 second configuration of each level with the power mode ``shift`` and the bench's shift run.
 
-Both levels' drops were analysed in the sign-off runs of run R10, the release run of 1.1, the partition with ideal supplies over its
-TopMetal1 pins and the top with the six taps per rail as ideal sources and each partition drawing the power of
-its own run. The power is taken at the typical corner from activity without cell delays, so these figures are
-estimates. The top's functional power is 258.6 mW, of which the partitions draw 48.2 mW each, and its shift power
-85.9 mW, with 13.0 mW in each partition. That is 216 mA per rail in functional mode, 30 to 42 mA per tap, close
-to the estimate above. The drops stay well inside their shares:
+The functional peak is a window of the bench's workload run, from 25,600 to 29,696 ns (512 cycles), in which all
+eight engines compress random data while the swap unit writes an evicted history back to chip memory. An engine
+that loads a history does not compress, so the window holds the write-back half of a swap and no load. Both
+levels take their functional power over this window, and the top counts each partition at the partition's own
+power over it. The whole run would not do, because start-up, drain and the engines' waits for the one swap unit
+bring it down to about 4.8 input bytes a cycle, against about 7 at the peak.
+
+The workload run checks its window at the top's ports, which the RTL and both netlists share. In every
+128 cycles of the window, eight tunnels must each deliver at least eight output words, and at least one history
+burst must move on AXI. A tunnel keeps its engine until its last output word has left, and a swap takes an
+engine for hundreds of cycles, so eight such tunnels are eight compressing engines. The run prints the window's
+input rate and its history reads and write-backs. On RTL, and on both netlists in the trial below, the window
+takes 3,457 bytes (6.75 a cycle) with one write-back of 94 beats, and the whole run taken as the window fails at
+its first 128 cycles.
+
+The functional drops were analysed over the peak window in a trial of the sign-off's power and drop checks on
+the layout of run R12, and the shift drops in the sign-off runs of run R10, the release run of 1.1. The partition
+has ideal supplies over its TopMetal1 pins, and the top has the six taps per rail as ideal sources, with each
+partition drawing its own power. The power is taken at the typical corner from activity without cell delays, so
+these figures are estimates. The top's functional power is 275.2 mW, of which the partitions draw 51.9 mW each,
+and its shift power 85.9 mW, with 13.0 mW in each partition. That is 229 mA per rail in functional mode, 32 to
+44 mA per tap, close to the estimate above. The drops stay inside their shares:
 
 .. list-table::
    :header-rows: 1
@@ -649,26 +664,26 @@ to the estimate above. The drops stay well inside their shares:
      - limit
    * - ``lzs_part``
      - VDD
-     - 0.052%
+     - 0.040%
      - 0.018%
      - 0.3%
    * - ``lzs_part``
      - VSS
-     - 0.035%
+     - 0.069%
      - 0.008%
      - 0.3%
    * - ``lzs_top``
      - VDD
-     - 0.56%
+     - 0.66%
      - 0.20%
      - 1.3%
    * - ``lzs_top``
      - VSS
-     - 0.77%
+     - 0.83%
      - 0.27%
      - 1.3%
 
-Summed over both levels the worst rail drops 0.81% at the measured peak, which is 1.01% at 1.25 times it,
+Summed over both levels the worst rail (VSS) drops 0.90% at the measured peak, which is 1.12% at 1.25 times it,
 against the 2% limit. The current of each tap, and what this leaves to the chip's grid, are in the integration
 notes. The supply grids' currents stay within the technology LEF's DC current density at both levels
 (``make check-em``); the integration notes give the worst ratios.
