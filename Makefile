@@ -231,8 +231,8 @@ handoff-ir:
 	done
 
 # Electromigration of both levels' supply grids, from the same drop runs: every wire segment and via array
-# against the technology LEF's DC current density. The specification's peak is 1.25 times the functional
-# run, and shift counts as run.
+# against the technology LEF's DC current density. Functional currents come from the workload's peak window
+# and are taken at 1.25 times, as the specification's limit is, and shift counts as run.
 TECH_LEF ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 CELL_LEF ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
 CHECK_EM = python3 scripts/check_em.py --lef $(TECH_LEF)

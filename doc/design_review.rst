@@ -157,8 +157,9 @@ are those of the runs table, and sign-off checks are named as the sign-off comma
      - minor
      - 0.3% in the partition and 1.3% in the top (1.6% at the measured peak is 2% at 1.25 times it). The top
        keeps at least 20% of TopMetal1 per rail over the partitions.
-     - sign-off ``ir`` with bench ``workload`` as the peak, at run R06: the partition drops 0.052% and the
-       top, fed at its six taps, 0.56% on VDD and 0.61% on VSS (0.20% and 0.22% in shift)
+     - sign-off ``ir`` over the peak window of bench ``workload``, in a trial on the layout of run R12: the
+       partition drops 0.069% and the top, fed at its six taps, 0.66% on VDD and 0.83% on VSS (0.20% and 0.27% in
+       shift at run R10)
    * - DR-20
      - A swap reads tunnel A out and loads tunnel B in one engine RAM. When A's oldest word is 0 and B's is 1, the
        first step reads A's word 0 and writes B's first beat into word 1 before A's word 1 is read, so A is
