@@ -38,7 +38,7 @@ assertions read (commit 5abea9f), because the top's gate-level runs failed on th
 start. They also gained the scan enable, again read only by their assertions, so that their checks stand down
 while scan shifts and for two cycles after (commit 9120c66), because the top's gate-level shift run from the
 all-ones start failed on a port check at R08. Their BIST-edge checks also stand down while the core reset is
-asserted and for two cycles after (commit 356f528), because a core reset during MBIST clears the BIST enables
+asserted and for two cycles after (commit 32435d1), because a core reset during MBIST clears the BIST enables
 with no quiet cycle before the edge, which the bench run `mbist_reset` showed. The synthesized netlists did not
 change in any of the three.
 
