@@ -35,10 +35,11 @@ set_input_delay {*}$core_edge -min 0.0 $core_inputs
 set_output_delay {*}$core_edge -max 5.6 $core_outputs
 set_output_delay {*}$core_edge -min 0.0 $core_outputs
 
-# Scan data is idle in this mode. Half a period on each side keeps the ports timed.
-set_input_delay {*}$core_edge -max 4.0 [get_ports scan_in*]
+# Scan data is idle in this mode, and its ports stay timed. They face the top's lockup latches and scan
+# pins across half the die, so they take the budget of the other ports facing the top.
+set_input_delay {*}$core_edge -max 5.6 [get_ports scan_in*]
 set_input_delay {*}$core_edge -min 0.0 [get_ports scan_in*]
-set_output_delay {*}$core_edge -max 4.0 [get_ports scan_out*]
+set_output_delay {*}$core_edge -max 5.6 [get_ports scan_out*]
 set_output_delay {*}$core_edge -min 0.0 [get_ports scan_out*]
 
 # The ring passes between neighbouring nodes on a 40 ns clock; half the period is outside.

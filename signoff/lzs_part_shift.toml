@@ -91,12 +91,13 @@ output_ns = [0.0, 20.0]
 driver = "sg13g2_buf_2"
 load_ff = 20
 
-# Scan data is static in the functional modes; resets and clocks get only their driver
+# Scan data is static in the functional modes and faces the top across half the die, so it takes the
+# same budget; resets and clocks get only their driver
 [[timing.port]]
 name = "scan_*"
 modes = ["func", "mbist"]
-input_ns = [0.0, 4.0]
-output_ns = [0.0, 4.0]
+input_ns = [0.0, 5.6]
+output_ns = [0.0, 5.6]
 driver = "sg13g2_buf_2"
 load_ff = 20
 
