@@ -112,9 +112,7 @@
       "+test=mbist_reset",
       "+test=shift",
       "+test=directed",
-      "+test=disable_held",
-      "+test=disable_region",
-      "+test=disable_order"
+      "+test=disable"
     ]
   },
   "spec": "doc/spec.rst",

@@ -1792,6 +1792,11 @@ module lzs_tb;
       "disable_held": test_disable_held(0);
       "disable_region": test_disable_held(1);
       "disable_order": test_disable_held(1, 1);
+      "disable": begin
+        test_disable_held(0);
+        test_disable_held(1);
+        test_disable_held(1, 1);
+      end
       default: board.fail($sformatf("unknown test %s", test_name));
     endcase
     if (u_ring.timeouts != 0 && test_name != "resets")
