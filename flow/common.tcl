@@ -11,6 +11,10 @@ source $flow_dir/$level/settings.tcl
 proc tree_options {} {
   return {}
 }
+proc repair_on_global_routes {setup_margin hold_margin} {
+  repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
+  repair_timing -hold -hold_margin $hold_margin
+}
 proc repair_on_extraction {setup_margin hold_margin {route_args {}}} {
   repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
   repair_timing -hold -hold_margin $hold_margin

@@ -15,8 +15,7 @@ global_route -congestion_iterations 100 -congestion_report_file $build/reports/c
 # Antennas on the global routes, then timing on the routes' wires
 repair_antennas sg13g2_antennanp -ratio_margin 30
 estimate_parasitics -global_routing
-repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_on_global_routes $setup_margin $hold_margin
 detailed_placement
 global_route -start_incremental
 global_route -end_incremental
