@@ -6,6 +6,14 @@ proc tree_options {} {
   list -max_skew $::cts_max_skew
 }
 
+# Timing and hold repair on the global routes, with no cell moved. The router's moves off sagging
+# supply rails took two cells of a partition's late path 190 um away from their neighbours there, and
+# the detailed route then read -2.5 ns on it.
+proc repair_on_global_routes {setup_margin hold_margin} {
+  repair_timing -setup -skip_pin_swap -skip_cell_moves -setup_margin $setup_margin
+  repair_timing -hold -skip_cell_moves -hold_margin $hold_margin
+}
+
 # Timing, hold and electrical repair on extracted wires, each round routed again. Rounds are made
 # for any gain: on the partition the default rounds stopped at -0.79 ns, these met with 0.26 ns.
 proc repair_on_extraction {setup_margin hold_margin {route_args {}}} {
