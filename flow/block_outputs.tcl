@@ -1,5 +1,5 @@
 # Buffers beside the outputs of SRAMs and hardened blocks whose load comes near the output's
-# capacitance limit on the routed wires, and beside inputs whose slew comes near the input's limit. Timing repair buffers such a net only where its slack asks for
+# capacitance limit on the routed wires, and beside inputs on long nets. Timing repair buffers such a net only where its slack asks for
 # it, and the electrical repair cannot size a block's driver, so a long net from an SRAM's data output
 # stays as routed; the sign-off's maximum RC then reads it over the limit while the flow's nominal
 # extraction reads it under. Each such net gets a buffer just past the block's keep-out, on the way
@@ -101,53 +101,50 @@ proc buffer_block_outputs {margin cell distance report} {
   return $index
 }
 
-# Returns the signal nets into block inputs whose slew comes over (100 - margin)% of the input's limit,
-# as lists of {net, block instance, load pins of that instance, worst slew in ns, limit in ns}
-proc block_inputs_over {margin} {
+# Returns the signal nets into block inputs whose routed wire is longer than $length um, as lists of
+# {net, block instance, load pins of that instance, wire length in um}. The length stands in for the
+# slew, since the flow's extraction reads the resistance of such a wire far under the sign-off's (0.318
+# against 0.647 ns of slew on a 1.27 mm net, with the same capacitance).
+proc block_inputs_over {length} {
   set block [ord::get_db_block]
-  array set worst {}
+  set dbu [$block getDbUnitsPerMicron]
   array set pins {}
-  array set limits {}
+  array set lengths {}
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     foreach iterm [$inst getITerms] {
       if {![$iterm isInputSignal]} continue
       set net [$iterm getNet]
-      if {$net eq "NULL"} continue
+      if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
       set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
       if {[get_property $pin is_clock]} continue
-      set limit [sta::max_slew_check_limit $pin]
-      if {$limit <= 0} continue
-      set slew [get_property $pin slew_max]
-      if {$slew <= $limit * (100.0 - $margin) / 100.0} continue
+      set wire_length [expr {[[$net getWire] getLength] / double($dbu)}]
+      if {$wire_length <= $length} continue
       set key [list $net $inst]
       lappend pins($key) $iterm
-      if {![info exists worst($key)] || $slew > $worst($key)} {
-        set worst($key) $slew
-        set limits($key) $limit
-      }
+      set lengths($key) $wire_length
     }
   }
   set over {}
-  foreach key [lsort [array names worst]] {
+  foreach key [lsort [array names lengths]] {
     lassign $key net inst
-    lappend over [list $net $inst $pins($key) $worst($key) $limits($key)]
+    lappend over [list $net $inst $pins($key) $lengths($key)]
   }
   return $over
 }
 
 # Puts a buffer of master $cell before each such block's pins on the net, $distance um from the pins
 # towards the net's driver, and legalizes the new buffers alone. Returns the number of buffers.
-proc buffer_block_inputs {margin cell distance report} {
+proc buffer_block_inputs {length cell distance report} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  set over [block_inputs_over $margin]
+  set over [block_inputs_over $length]
   set stream [open $report w]
-  puts $stream "Block inputs with a slew over [expr {100 - $margin}]% of their limit on the flow's extraction"
+  puts $stream "Block inputs on routed nets longer than $length um"
   set index 0
   set nets {}
   foreach item $over {
-    lassign $item net inst iterms slew limit
+    lassign $item net inst iterms wire_length
     set driver ""
     foreach term [$net getITerms] {
       if {[$term isOutputSignal]} {
@@ -167,19 +164,19 @@ proc buffer_block_inputs {margin cell distance report} {
     set px [expr {$sx / [llength $iterms]}]
     set py [expr {$sy / [llength $iterms]}]
     lassign [$driver getAvgXY] ok dx dy
-    set length [expr {hypot($dx - $px, $dy - $py)}]
-    set step [expr {min($distance * $dbu, $length / 2.0)}]
-    if {$length > 0} {
-      set x [expr {($px + ($dx - $px) * $step / $length) / $dbu}]
-      set y [expr {($py + ($dy - $py) * $step / $length) / $dbu}]
+    set span [expr {hypot($dx - $px, $dy - $py)}]
+    set step [expr {min($distance * $dbu, $span / 2.0)}]
+    if {$span > 0} {
+      set x [expr {($px + ($dx - $px) * $step / $span) / $dbu}]
+      set y [expr {($py + ($dy - $py) * $step / $span) / $dbu}]
     } else {
       set x [expr {$px / double($dbu)}]
       set y [expr {$py / double($dbu)}]
     }
     set buffer [insert_buffer -buffer_cell $cell -load_pins $load_pins -location [list $x $y] \
       -buffer_name block_in_$index -net_name block_in_$index]
-    puts $stream [format "  %s: %d pins of %s, slew %.3f ns of %.3f ns, %.0f um from the driver, buffer %s at (%.1f, %.1f)" \
-      [$net getName] [llength $iterms] [$inst getName] $slew $limit [expr {$length / $dbu}] \
+    puts $stream [format "  %s: %d pins of %s, %.0f um of wire, %.0f um from the driver, buffer %s at (%.1f, %.1f)" \
+      [$net getName] [llength $iterms] [$inst getName] $wire_length [expr {$span / $dbu}] \
       [get_full_name $buffer] $x $y]
     if {[lsearch -exact $nets $net] < 0} {
       lappend nets $net

@@ -13,16 +13,16 @@ set_dont_use $repair_dont_use
 set_extraction_rules_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
 
 remove_fillers
-# Block outputs near their capacitance limit, and block inputs near their slew limit, get a buffer
-# beside the block first
+# Block outputs near their capacitance limit, and block inputs on long nets, get a buffer beside the
+# block first
 if {[info exists eco_block_output_margin]} {
   source $flow_dir/block_outputs.tcl
   extract_parasitics -for_timing
   global_route -start_incremental
   set added [buffer_block_outputs $eco_block_output_margin $eco_block_output_buffer \
     [expr {$macro_halo + 4.0}] $build/reports/eco_block_outputs.txt]
-  if {[info exists eco_block_input_margin]} {
-    incr added [buffer_block_inputs $eco_block_input_margin $eco_block_input_buffer \
+  if {[info exists eco_block_input_length]} {
+    incr added [buffer_block_inputs $eco_block_input_length $eco_block_input_buffer \
       [expr {$macro_halo + 4.0}] $build/reports/eco_block_inputs.txt]
   }
   global_route -end_incremental

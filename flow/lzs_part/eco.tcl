@@ -15,10 +15,10 @@ set eco_max_transition 2.0
 # 160 um away, and the electrical repair does not buffer a block's outputs.
 set eco_block_output_margin 15
 set eco_block_output_buffer sg13g2_buf_4
-# Block inputs whose slew comes over 85% of their limit on the same extraction get a 4x buffer beside
-# the block. The sign-off's maximum RC read an SRAM's BIST data input at 0.647 ns against 0.595 ns,
-# where the flow read 0.584 ns: a 1.27 mm net from one 8x inverter to both history RAMs of an engine.
-set eco_block_input_margin 15
+# Block inputs on routed nets over 1,000 um get a 4x buffer beside the block. The sign-off's maximum
+# RC read an SRAM's BIST data input at 0.647 ns against its 0.595 ns slew limit, on a 1.27 mm net from
+# one 8x inverter to both history RAMs of an engine, where the flow's extraction read 0.318 ns.
+set eco_block_input_length 1000
 set eco_block_input_buffer sg13g2_buf_4
 # Width of the Metal1 keep-off band round each SRAM, past the rule deck's 0.22 um
 set metal1_band 0.5
