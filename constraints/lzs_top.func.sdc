@@ -39,8 +39,9 @@ set_output_delay {*}$core_edge -max 4.4 [get_ports -filter "direction == output"
 set_output_delay {*}$core_edge -min 0.0 [get_ports -filter "direction == output" axi_*]
 
 # Scan data and the scan clocks are idle in this mode, and their ports stay timed. Each scan_out
-# leaves a partition's last flop, whose clock-to-output takes 4.5 ns, and crosses half the die, so
-# the outputs keep 5 ns of the period and give the tester's side 3 ns.
+# leaves a partition's last flop, which the partition's own budget holds to 2.4 ns past its mean clock
+# arrival, and crosses half the die, so the outputs keep 5 ns of the period and give the tester's
+# side 3 ns.
 set_input_delay {*}$core_edge -max 4.0 [get_ports {scan_in* scan_clk_*}]
 set_input_delay {*}$core_edge -min 0.0 [get_ports {scan_in* scan_clk_*}]
 set_output_delay {*}$core_edge -max 3.0 [get_ports scan_out*]
