@@ -140,9 +140,9 @@ workload = "test=workload"
 # compress through that window while a history is written back.
 from_ns = "peak_from_ns"
 to_ns = "peak_to_ns"
-# Each partition draws its own power over the same window. The 51.9 mW comes from a trial on the partition's
-# layout of run R12, and the partition's sign-off on a new layout replaces it.
-macro_mw.lzs_part = 51.9
+# Each partition draws its own power over the same window, as its functional sign-off measured it on a trial
+# build of this layout (52.2 mW)
+macro_mw.lzs_part = 52.2
 # Six taps per rail from the chip's TopMetal2 grid, three on the north edge and three on the south edge,
 # fed at the middle of each tap's pin, as the final stage writes them to taps.toml
 sources.VDD = [["TopMetal2", 540.60, 2.50], ["TopMetal2", 1620.60, 2.50], ["TopMetal2", 2700.60, 2.50], ["TopMetal2", 540.60, 2614.54], ["TopMetal2", 1620.60, 2614.54], ["TopMetal2", 2700.60, 2614.54]]
