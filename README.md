@@ -42,10 +42,15 @@ asserted and for two cycles after (commit 32435d1), because a core reset during 
 with no quiet cycle before the edge, which the bench run `mbist_reset` showed. The synthesized netlists did not
 change in any of the three.
 
-One RTL change has landed since the freeze. The output merger's slot pointers became packed vectors (commit
+Three RTL changes have landed since the freeze. The output merger's slot pointers became packed vectors (commit
 685478c), because the sign-off RTL check paired them with the wrong engine's registers. Both synthesized
 netlists stayed byte-identical, so no layout was rebuilt. The run record "R06: the output merger in the RTL
-check" gives the failing report and the check after the change.
+check" gives the failing report and the check after the change. The input register lets a skid beat of another
+tunnel change places with a held head beat while the input is closed (commit b842643), because a job whose
+every beat had been taken stopped half way through its output under CONTROL 0 (bench run `disable`). The ring
+exchange keeps both of its words out of reset and holds the core's answers for 15 cycles after a core reset
+(commit ceb6988), because a reset of one domain alone could corrupt or lose a CONTROL or BASE write (the ring's
+unit bench). These two change both levels' netlists, and run R13 laid both out again.
 
 ## Targets and results
 
