@@ -33,6 +33,17 @@ if {[info exists tree_roots]} {
 }
 clock_tree_synthesis -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
   -buf_list $cts_buffers -root_buf $cts_root_buffer -apply_ndr none {*}$roots {*}[tree_options]
+
+# The tree builder can leave a clock of a few sinks with no tree, and its port then meets logic with
+# no buffer between. Such a port gets the root buffer by hand.
+if {[info exists clock_port_buffers]} {
+  foreach name $clock_port_buffers {
+    set net [[[ord::get_db_block] findBTerm $name] getNet]
+    set loads [$net getITerms]
+    if {[llength $loads] == 1 && [string match sg13g2_buf_* [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
+    insert_buffer -buffer_cell $cts_root_buffer -net [$net getName] -buffer_name root_$name -net_name root_$name
+  }
+}
 estimate_parasitics -placement
 source $flow_dir/early_branch.tcl
 source $flow_dir/block_clocks.tcl

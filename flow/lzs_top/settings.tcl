@@ -73,6 +73,8 @@ set cts_cluster_diameter 60.0
 set cts_max_skew 0.15
 set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set cts_root_buffer sg13g2_buf_16
+# The scan clocks reach only the clock muxes, two for each, where the tree builder may build no tree
+set clock_port_buffers {scan_clk_top scan_clk_p0 scan_clk_p1 scan_clk_p2 scan_clk_p3}
 # Trees grow from the ports and from the muxes that give the top's own flops their clock. Each
 # partition's clock pin hangs on a tap of the top's tree chosen from its insertion delay.
 set tree_roots {clk ring_clk scan_clk_top scan_clk_p0 scan_clk_p1 scan_clk_p2 scan_clk_p3
