@@ -34,16 +34,6 @@ if {[info exists tree_roots]} {
 clock_tree_synthesis -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
   -buf_list $cts_buffers -root_buf $cts_root_buffer -apply_ndr none {*}$roots {*}[tree_options]
 
-# The tree builder can leave a clock of a few sinks with no tree, and its port then meets logic with
-# no buffer between. Such a port gets the root buffer by hand.
-if {[info exists clock_port_buffers]} {
-  foreach name $clock_port_buffers {
-    set net [[[ord::get_db_block] findBTerm $name] getNet]
-    set loads [$net getITerms]
-    if {[llength $loads] == 1 && [string match sg13g2_buf_* [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
-    insert_buffer -buffer_cell $cts_root_buffer -net [$net getName] -buffer_name root_$name -net_name root_$name
-  }
-}
 estimate_parasitics -placement
 source $flow_dir/early_branch.tcl
 source $flow_dir/block_clocks.tcl
@@ -69,6 +59,25 @@ foreach {master pin clock root} $block_clocks {
 
 repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+
+# A clock port of a few sinks can come out of the tree builder with no tree, and timing repair takes
+# out the buffer that placement gave its port, since that mode times the scan clocks as idle inputs.
+# Each such port keeps one buffer at the pin, the tree's root buffer where it has none, held from
+# later repair.
+if {[info exists clock_port_buffers]} {
+  foreach name $clock_port_buffers {
+    set net [[[ord::get_db_block] findBTerm $name] getNet]
+    set loads [$net getITerms]
+    if {[llength $loads] == 1 && [string match sg13g2_buf_* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+      set buffer [[lindex $loads 0] getInst]
+    } else {
+      insert_buffer -buffer_cell $cts_root_buffer -net [$net getName] -buffer_name root_$name -net_name root_$name
+      set buffer [[[[ord::get_db_block] findBTerm $name] getNet] getITerms]
+      set buffer [[lindex $buffer 0] getInst]
+    }
+    $buffer setDoNotTouch 1
+  }
+}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
