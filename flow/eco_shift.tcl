@@ -49,6 +49,48 @@ foreach net [[ord::get_db_block] getNets] {
   odb::dbNet_destroy $net
 }
 
+# Clock buffers of 1x and 2x that drive a long routed wire take a larger master, and their nets are
+# routed again with the next detailed route. The tree builder left a 2x buffer on 998 um of the
+# partition's clock wire, which put two port registers' clock 0.75 ns after the mean arrival, over the
+# sign-off's bound of 0.5 ns.
+set clock_resized {}
+if {[info exists eco_clock_wire_length]} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ni {sg13g2_buf_1 sg13g2_buf_2}} continue
+    set net [[$inst findITerm X] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} continue
+    set length [expr {[[$net getWire] getLength] / double($dbu)}]
+    if {$length <= $eco_clock_wire_length} continue
+    puts [format "eco: %s drives %.0f um of clock wire and becomes %s" [$inst getName] $length $eco_clock_buffer]
+    $inst swapMaster [[ord::get_db] findMaster $eco_clock_buffer]
+    lappend clock_resized $inst
+  }
+}
+if {[llength $clock_resized]} {
+  global_route -start_incremental
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $clock_resized} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  foreach inst $clock_resized {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  global_route -end_incremental
+}
+
 # Metal1 beside the SRAMs. The technology view spaces a wire 0.18 um from a macro's edge, but the
 # rule deck asks 0.22 um of Metal1 beside a wide line over a parallel run of 1 um, so wires that
 # run along an SRAM's edge break M1.e. A Metal1 obstruction in a band round each SRAM keeps them
@@ -88,7 +130,7 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 puts "eco: [llength $crossing] nets with Metal1 beside an SRAM are routed again"
-if {[llength $crossing]} {
+if {[llength $crossing] || [llength $clock_resized]} {
   global_route -start_incremental
   foreach net $crossing {
     odb::dbWire_destroy [$net getWire]

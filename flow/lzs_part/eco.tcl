@@ -23,6 +23,11 @@ set eco_block_input_buffer sg13g2_buf_4
 # Width of the Metal1 keep-off band round each SRAM, past the rule deck's 0.22 um
 set metal1_band 0.5
 
+# Clock buffers of 1x and 2x on over 400 um of routed clock wire become 8x. The tree's other 2x
+# buffers drive at most about 210 um.
+set eco_clock_wire_length 400
+set eco_clock_buffer sg13g2_buf_8
+
 # Shift stage and reset ports
 set shift_setup_margin 0.0
 set reset_delay_ports {}
