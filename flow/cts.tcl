@@ -61,21 +61,33 @@ repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 
 # A clock port of a few sinks can come out of the tree builder with no tree, and timing repair takes
-# out the buffer that placement gave its port, since that mode times the scan clocks as idle inputs.
-# Each such port keeps one buffer at the pin, the tree's root buffer where it has none, held from
-# later repair.
+# out the buffer that placement gave its port, or strings 1x and 2x buffers to its muxes, since
+# functional mode times the scan clocks as idle inputs. In capture those buffers set how late each
+# partition takes its clock (1.59 ns at partition 0 on one layout, 0.4 ns later than the layout
+# before, for 0.78 ns of missed hold). Each such port's buffers on the way to its muxes take the
+# tree's root buffer, a port with none gets one, and all are held from later repair.
 if {[info exists clock_port_buffers]} {
+  set root_master [[ord::get_db] findMaster $cts_root_buffer]
   foreach name $clock_port_buffers {
     set net [[[ord::get_db_block] findBTerm $name] getNet]
     set loads [$net getITerms]
-    if {[llength $loads] == 1 && [string match sg13g2_buf_* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
-      set buffer [[lindex $loads 0] getInst]
-    } else {
+    if {[llength $loads] != 1 || ![string match sg13g2_buf_* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
       insert_buffer -buffer_cell $cts_root_buffer -net [$net getName] -buffer_name root_$name -net_name root_$name
-      set buffer [[[[ord::get_db_block] findBTerm $name] getNet] getITerms]
-      set buffer [[lindex $buffer 0] getInst]
     }
-    $buffer setDoNotTouch 1
+    set nets [list [[[ord::get_db_block] findBTerm $name] getNet]]
+    while {[llength $nets]} {
+      set next {}
+      foreach net $nets {
+        foreach iterm [$net getITerms] {
+          set buffer [$iterm getInst]
+          if {![$iterm isInputSignal] || ![string match sg13g2_buf_* [[$buffer getMaster] getName]]} continue
+          $buffer swapMaster $root_master
+          $buffer setDoNotTouch 1
+          lappend next [[$buffer findITerm X] getNet]
+        }
+      }
+      set nets $next
+    }
   }
 }
 detailed_placement
