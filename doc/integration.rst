@@ -241,7 +241,9 @@ none (0.05 ns)               none                         1.38%                 
 
 Each further 50 ps of skew cost 270 to 340 delay cells there, about a quarter of a percent of the top's cell
 area, so on T10 150 ps was the largest budget in steps of 50 ps that the limit of 2% affords. The R10 layout
-repaired the same budget with less, because its placement and clock tree differ from T10's.
+repaired the same budget with less, because its placement and clock tree differ from T10's. The layout of
+run R13 does not: its capture-mode hold misses by 0.468 ns inside the top, because each partition's capture
+clock comes through buffers that functional-mode repair placed as for data, and it is open.
 
 Resets
 ------

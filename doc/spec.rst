@@ -742,17 +742,17 @@ each on its bad input (``make checks-bad``), and the equivalence of each level's
    * - utilization, channels, keep-outs, pin sides, macro orientation, chains, layers
      - floorplan check of each placed level and of the routed levels (``check-floorplan-part``,
        ``check-floorplan-top``, ``check-floorplan-final``)
-     - passes: partition utilization 65.0% after routing at run R12 (66.6% at R11, over the limit); widest
-       plain channel 24.7 um
+     - passes: partition utilization 65.7% after routing at run R13; widest plain channel 24.7 um
    * - hold buffers under 2% of cell area per level
      - hold-buffer area of each routed level (``check-hold-area``)
-     - passes: partition 0.76%, top 1.07% (run R12)
+     - passes: partition 0.80%, top 1.49% (run R13)
    * - timing across the hierarchy
      - flat timing of both routed netlists with each instance's SPEF, every mode, slow and fast
        (``check-flat-timing``)
-     - passes: worst setup +0.257 ns (``func``, slow), worst hold +0.086 ns on register paths (fast);
-       ``scan_en`` in capture +15.7 ns setup (slow) and +0.621 ns hold (fast) at 32,664 endpoints, its tree
-       at most 4.39 ns against a budget of 5 ns (run R12)
+     - fails in capture at run R13: hold -0.463 ns on register paths (slow) from the top into the
+       partitions, open; every other mode passes, with worst setup +0.450 ns (``func``, slow) and worst hold
+       +0.044 ns (fast); ``scan_en`` in capture +16.3 ns setup (slow) and +0.687 ns hold (fast) at 32,687
+       endpoints, its tree at most 4.50 ns against a budget of 5 ns
    * - supply current within the technology's DC current density
      - every supply wire and via array of both levels' drop runs, functional at 1.25 times
        (``check-em``)
@@ -771,9 +771,10 @@ each on its bad input (``make checks-bad``), and the equivalence of each level's
      - pass (section Protocol models)
 
 The sign-off results of both levels are kept with the run records. At run R12, the release run of version 1.2
-at commit 7d30200, both levels signed off (SIGNOFF PASS in all four configurations), and ``signoff/pending``
-lists one open item of the project's own checks, a bad input of the hand-off check that the check's tolerance
-no longer catches.
+at commit 7d30200, both levels signed off (SIGNOFF PASS in all four configurations). At run R13, after the
+repair of three RTL faults, the partition signed off in both configurations, and the top misses hold in capture
+mode, which ``signoff/pending`` lists with the bad input of the hand-off check that the check's tolerance no
+longer catches.
 
 Protocol models
 ---------------
