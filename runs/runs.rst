@@ -32,6 +32,8 @@ R11    e1e8df8    lzs_part    GDS          +0.569      0           +0.262       
 R11    e1e8df8    lzs_top     GDS          +0.611      0           +0.269       0           0      3271 x 2617    37,713
 R12    7d30200    lzs_part    GDS          +0.646      0           +0.268       77          0      1541 x 979     20,341
 R12    7d30200    lzs_top     GDS          +0.382      0           +0.248       4           0      3271 x 2617    37,537
+R13    a616503    lzs_part    GDS          +0.647      0           +0.256       166         0      1541 x 979     20,266
+R13    a616503    lzs_top     GDS          +0.631      0           +0.261       7           0      3271 x 2617    38,175
 =====  =========  ==========  ===========  ==========  ==========  ===========  ==========  =====  =============  ========
 
 Records: R02-first-placement.rst (R01 and R02), R03-outline-scan-partition-route.rst,
@@ -56,4 +58,7 @@ R11-release.rst (release 1.2: buffer trees for scan_en and the core resets, scan
 bench run for one more mutant, with both levels rebuilt from a clean checkout with no fonts and signed off).
 R12-release.rst (release 1.2 at 7d30200: the partition under its utilization limit, with both levels rebuilt
 from a clean checkout with no fonts and signed off).
+R13-release.rst (release 1.3 at a616503: three RTL repairs, power, drop and electromigration over the
+functional peak, and four flow changes that the new layout needed, with both levels rebuilt from a clean
+checkout with no fonts).
 The sign-off command's recorded figures are in signoff.csv, written by its ``--record`` runs.
