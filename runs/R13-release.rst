@@ -152,10 +152,17 @@ Flat timing (``make checks-final`` on the same build)::
     PASS utilization: 65.7% of 927335 um2 (limit 66% after routing)
     PASS capture lzs_top: 32287 bits compared on 32 chains, all match
 
-The top's two runs had not ended when this record was written: its DRC, gate-level runs and mutants were still
-running, and its hand-off views were still being written, so the hand-off check did not run. The
-partition's rows of ``runs/signoff.csv`` are this run's, recorded by the make's ``--record`` runs; the top's
-rows are still R12's.
+The top's two runs ended at 07:06 and 07:10::
+
+    SIGNOFF FAIL lzs_top (not signed off): 29 passed; failed: slack; not applicable: frozen, rebuilt, faults, record
+    SIGNOFF FAIL lzs_top-shift (not signed off): 29 passed; failed: slack; not applicable: frozen, rebuilt, faults, record
+    figures: synth_cells=38167 cell_area_um2=9.6467e+05 power_mw=278.42 setup_slack_ns=0.60982 hold_slack_ns=-0.46845
+
+They read ``signoff/pending`` before its capture-hold row was written, so they give FAIL where the landed open
+items give OPEN. DRC, LVS, the gate-level runs (22 of 22), coverage (99.9% of lines, 99.1% of branches) and
+mutants (28 of 30, and 17 of 20 of the control logic) passed. The top's hand-off views had not finished, so the
+hand-off check did not run. The rows of ``runs/signoff.csv`` are this run's: the partition's from the make's
+``--record`` runs, the top's from its runs at 0008cfa.
 
 Results against R12
 -------------------
@@ -173,7 +180,7 @@ hold-buffer area, partition / top                 0.76% / 1.07%             0.80
 scan_en tree, slow corner (flat timing)           1.41 to 4.39 ns           2.01 to 4.50 ns
 partition power, functional                       47.9 mW (whole run)       52.2 mW (peak window)
 partition drop, VDD / VSS                         0.062% (R11, whole run)   0.038% / 0.049% (peak window)
-synthesized cells, partition / top                20,335 / 37,529           20,260 / 38,175 (synthesis)
+synthesized cells, partition / top                20,335 / 37,529           20,260 / 38,167
 ================================================  ========================  ==============================
 
 The layout pictures are ``runs/pictures/R13-lzs_top-layout.png`` and ``runs/pictures/R13-lzs_part-layout.png``,

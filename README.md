@@ -16,7 +16,7 @@ again (run R13, the run record "R13: the three RTL repairs of release 1.2 and th
 a616503 `make signoff` ran from a clean checkout, with ImageMagick's fonts hidden by `scripts/no_fonts.sh`, and
 gave SIGNOFF PASS on `lzs_part` and `lzs_part_shift`. A trial of its top missed capture-mode hold by 0.78 ns, so
 its top runs were stopped; commit 0008cfa changes only the top's clock tree stage, and the top was rebuilt and
-signed off in a build of that commit whose partition is byte-identical to the make's: its two runs had not ended when this was written, and every check that had ended passed except capture-mode hold. The
+signed off in a build of that commit whose partition is byte-identical to the make's: SIGNOFF FAIL in both configurations, 29 checks passed and only `slack` failed, on capture-mode hold. The
 capture-mode hold miss is listed in `signoff/pending`, so version 1.3 is not released. Release 1.1 was commit
 07916ea (run R10), and release 1.0 commit d81fa34 (run R09).
 
@@ -64,13 +64,13 @@ Sign-off slack is the sign-off command's, on its own extraction at maximum RC fo
 |---|---|---|---|
 | core clock, slow corner with OCV | 8.0 ns, setup slack >= 0 | sign-off: partition +0.450 ns, top +0.610 ns (on a path from `axi_wready` into the write-back channel); flat timing across both levels +0.450 ns | R13 sign-off, `make check-flat-timing` |
 | hold, slow and fast corners | slack >= 0 | sign-off: partition +0.044 ns (fast corner); top: capture mode misses by 0.468 ns at the slow corner and 0.247 ns at the fast (open, listed), the other modes +0.092 ns at the fast corner; flat timing +0.044 ns on register paths in func, shift and mbist, and -0.463 ns in capture (open, listed) | R13 sign-off, `make check-flat-timing` |
-| ring and scan clocks | 40 ns, five staggered shift edges | both levels timed in every mode; port skew and clock checks pass at the partition (the top's had not ended) | R13 sign-off |
+| ring and scan clocks | 40 ns, five staggered shift edges | both levels timed in every mode; port skew and clock checks pass at both levels | R13 sign-off |
 | scan enable | changes timed at every scan flop and clock gate | window of 0 to 18 ns in the dead cycle and the capture cycle; a buffer tree at both levels, 2.01 to 4.50 ns from the pin to all 32,687 scan flops and clock gates at the slow corner (budget 5 ns); flat timing +16.3 ns setup (slow) and +0.687 ns hold (fast); the top's sign-off times it into the partitions through their views | R13, `make check-flat-timing`, integration notes |
 | capture skew between the five scan clock pins | budget for the chip | 150 ps beyond the 50 ps hold uncertainty; at R13 the top's own capture-mode hold fails inside the block (above) | R13 sign-off; integration notes, trial T10 |
 | partition utilization | 66% | 65.7% routed (65.0% at R12) | `make check-floorplan-final`, R13 |
 | outline | about 6.3 mm2, 1.25:1 | partition 1,541 x 979 um (1,508,826 um2, limit 1,510,000 um2); top 3,271 x 2,617 um (8.56 mm2, limit 8,570,000 um2), 1.25:1 | R13 sign-off goals |
 | plain channels | at most 25 um | 24.7 um | `make check-floorplan-final`, R13 |
-| cells | about 124,000 | about 119,200 (4 x 20,260 partition cells, sign-off `synth_cells`, and 38,175 top cells, synthesis's own count) | R13 sign-off `synth_cells` |
+| cells | about 124,000 | about 119,200 (4 x 20,260 partition cells, sign-off `synth_cells`, and 38,167 top cells) | R13 sign-off `synth_cells` |
 | SRAMs | 28 | 28 | R13 |
 | throughput | 7,960 bytes per 1,000 cycles | 7,997 | bench `test=throughput`, R13 |
 | latency, byte to token output | at most 13 cycles | 11 | `make engine-check`, R06 |
@@ -81,15 +81,15 @@ Sign-off slack is the sign-off command's, on its own extraction at maximum RC fo
 | static IR drop, functional peak | 0.3% partition, 1.3% top | partition 0.038% (VDD) and 0.049% (VSS); top 0.64% (VDD) and 0.84% (VSS); both levels' worst rail 0.89% against the 1.6% at the measured peak from its taps, over the workload's peak window | R13 sign-off |
 | static IR drop, shift | same limits | partition 0.011%; top 0.20% and 0.26% | R13 sign-off |
 | electromigration | within the technology's DC current density | worst 0.36 of the limit at the top (a cell's 0.26 um Metal1 supply pin, and TopMetal2 beside a tap, functional peak at 1.25 times), 0.21 on TopVia2; partition 0.21; shift under 0.1; the contact layer has no limit in the LEF and is not checked | `make check-em`, R13 |
-| power | reported | partition 52.2 mW over the functional peak window, 12.7 mW shift; top with its four partitions not read, since the top's runs had not written their figures (each partition counted at 52.2 mW) (estimates) | R13 sign-off |
+| power | reported | partition 52.2 mW over the functional peak window, 12.7 mW shift; top with its four partitions 278.4 mW over the peak window, 83.5 mW shift (estimates) | R13 sign-off |
 | hold buffers | under 2% of cell area per level | partition 0.80%, top 1.49% | `make check-hold-area`, R13 |
-| DRC and LVS | clean | partition passes both; the top passes LVS, and its DRC had not ended (the top's DRC with the partitions and the kit's SRAMs as black boxes; density not checked) | R13 sign-off |
+| DRC and LVS | clean | both pass at both levels (the top's DRC with the partitions and the kit's SRAMs as black boxes; density not checked) | R13 sign-off |
 | antennas | clean | pass at both levels | R13 sign-off |
-| coverage | 90% of lines and branches | partition 99.9% and 99.5%, top passes (its figures not yet written) | R13 sign-off |
-| mutants | 26 of 30 and 14 of 20 | partition 27 of 30 by its own bench with mutant 23 set aside by the sign-off's rule, and 19 of 20; top had not ended | R13 sign-off |
-| gate-level runs | every run passes on both netlists | partition 24 of 24, top had not ended, in both configurations | R13 sign-off |
-| hand-off views | stand alone and agree with sign-off | not checked at R13: the hand-off views of the top were still being written (R11: the partition's 24 figures within 0.000001 ns and its 6 `scan_en` checks within 0.0097 ns; the top's 24 within 0.000001 ns) | `make check-handoff`, R13 |
-| sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS in both configurations (29 checks each, `make signoff` at a616503); top runs at 0008cfa had not ended; capture-mode hold fails in both (listed in `signoff/pending`) | R13 |
+| coverage | 90% of lines and branches | partition 99.9% and 99.5%, top 99.9% and 99.1% | R13 sign-off |
+| mutants | 26 of 30 and 14 of 20 | partition 27 of 30 by its own bench with mutant 23 set aside by the sign-off's rule, and 19 of 20; top 28 of 30 and 17 of 20 of its control logic | R13 sign-off |
+| gate-level runs | every run passes on both netlists | partition 24 of 24, top 22 of 22, in both configurations | R13 sign-off |
+| hand-off views | stand alone and agree with sign-off | not checked at R13: the top's hand-off views had not finished when this was written (R11: the partition's 24 figures within 0.000001 ns and its 6 `scan_en` checks within 0.0097 ns; the top's 24 within 0.000001 ns) | `make check-handoff`, R13 |
+| sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS in both configurations (29 checks each, `make signoff` at a616503); top SIGNOFF FAIL in both configurations at 0008cfa, 29 checks passed and capture-mode hold failed; with the open items as they landed the same result reads SIGNOFF OPEN, since the runs read `signoff/pending` before its rows were written | R13 |
 
 Open, not checked, or met without margin:
 
