@@ -65,7 +65,8 @@ repair_timing -hold -hold_margin $hold_margin
 # functional mode times the scan clocks as idle inputs. In capture those buffers set how late each
 # partition takes its clock (1.59 ns at partition 0 on one layout, 0.4 ns later than the layout
 # before, for 0.78 ns of missed hold). Each such port's buffers on the way to its muxes take the
-# tree's root buffer, a port with none gets one, and all are held from later repair.
+# tree's root buffer, a port with none gets one, the first stands at the port, so that no repair
+# buffers the port's wire, and all are held from later repair.
 if {[info exists clock_port_buffers]} {
   set root_master [[ord::get_db] findMaster $cts_root_buffer]
   foreach name $clock_port_buffers {
@@ -74,7 +75,12 @@ if {[info exists clock_port_buffers]} {
     if {[llength $loads] != 1 || ![string match sg13g2_buf_* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
       insert_buffer -buffer_cell $cts_root_buffer -net [$net getName] -buffer_name root_$name -net_name root_$name
     }
-    set nets [list [[[ord::get_db_block] findBTerm $name] getNet]]
+    set bterm [[ord::get_db_block] findBTerm $name]
+    set port_place [center_of [lindex [$bterm getBPins] 0]]
+    foreach iterm [[$bterm getNet] getITerms] {
+      [$iterm getInst] setLocation {*}$port_place
+    }
+    set nets [list [$bterm getNet]]
     while {[llength $nets]} {
       set next {}
       foreach net $nets {
@@ -89,6 +95,10 @@ if {[info exists clock_port_buffers]} {
       set nets $next
     }
   }
+}
+if {[info exists test_clock_ports]} {
+  source $flow_dir/test_clocks.tcl
+  balance_test_clocks $test_clock_ports $test_clock_cells $test_clock_tolerance
 }
 detailed_placement
 check_placement -verbose

@@ -20,7 +20,7 @@ TOP_SDC = $(foreach mode,func shift capture mbist,constraints/lzs_top.$(mode).sd
 FLOW_COMMON = flow/common.tcl flow/die_plan.tcl
 PLACE_SCRIPTS = $(FLOW_COMMON) flow/floorplan.tcl flow/scan.tcl flow/grid.tcl flow/place.tcl flow/fanout_tree.tcl \
   scripts/scan_swap.tcl scripts/scan_stitch.tcl
-ROUTE_SCRIPTS = $(FLOW_COMMON) flow/cts.tcl flow/early_branch.tcl flow/tree_balance.tcl flow/cts_shift.tcl flow/route.tcl $(PNR_HOOKS)
+ROUTE_SCRIPTS = $(FLOW_COMMON) flow/cts.tcl flow/early_branch.tcl flow/tree_balance.tcl flow/test_clocks.tcl flow/cts_shift.tcl flow/route.tcl $(PNR_HOOKS)
 PART_SETTINGS = flow/lzs_part/floorplan.tcl flow/lzs_part/grid.tcl flow/lzs_part/settings.tcl
 TOP_SETTINGS = flow/lzs_top/floorplan.tcl flow/lzs_top/grid.tcl flow/lzs_top/settings.tcl
 ECO_SCRIPTS = $(FLOW_COMMON) flow/eco_shift.tcl flow/eco.tcl flow/block_outputs.tcl flow/eco_hold.tcl $(PNR_HOOKS)

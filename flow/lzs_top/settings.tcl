@@ -87,6 +87,11 @@ set sram_lead 0.8
 # The ring tree is delayed to the core registers' mean at its root (root, clock, clock to match).
 set balanced_trees {u_ring_clock_mux.u_cell ring_clk clk}
 set tree_delay_cell sg13g2_dlygate4sd3_1
+# Each scan clock's buffer stands at its port, and delay cells in front of the clock muxes' test
+# inputs give capture the functional tree's arrivals (largest cell first)
+set test_clock_ports $clock_port_buffers
+set test_clock_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
+set test_clock_tolerance 0.03
 set setup_margin 0.05
 set hold_margin 0.1
 set shift_constraints constraints/lzs_top.shift.sdc
