@@ -268,9 +268,12 @@ module lzs_dispatch
   assign tunnel_busy = |tunnel_match;
   assign hit_last = |(job_match & entry_last);
 
-  // The skid's beat may go ahead of the head beat if it is of another tunnel, unless the head
-  // beat closes one of eight open jobs and the skid's beat may open a job. That pair keeps the
-  // order of the pins, because the new job's eight-job check must see the closing job as gone.
+  // The skid's beat may go ahead of the head beat if it is of another tunnel and no beat's admission
+  // depends on their order. The pins' order stands where the skid's beat may be a first beat (no job of
+  // its tunnel open) and the head beat closes one of eight open jobs or is a first beat with seven or more
+  // open, since each then reads the eight-job count that the other can change. It also stands behind a
+  // rejected first beat, which a job closed by the skid's beat could let in, and whose drop entry a
+  // rejected skid beat could take. A beat of a dropped job is never held, so it never moves.
   logic skid_busy;
 
   always_comb begin
@@ -280,7 +283,10 @@ module lzs_dispatch
     end
   end
 
-  assign skid_pass = (skid_tunnel != beat_tunnel) & ~(hit_last & ~skid_busy & (live_count >= COUNT_W'(N)));
+  assign skid_pass = (skid_tunnel != beat_tunnel)
+                     & ~(~skid_busy & hit_last & (live_count >= COUNT_W'(N)))
+                     & ~(~skid_busy & first & (live_count >= COUNT_W'(N - 1)))
+                     & ~rule_reject;
 
   // Lowest free entry
   always_comb begin

@@ -1755,6 +1755,78 @@ module lzs_tb;
       board.fail($sformatf("job of tunnel 210, opened with seven jobs open, ended with status %0d", late.status));
   endtask
 
+  // No exchange of head and skid may change a beat's admission. Seven jobs of tunnels in no engine are open and
+  // parked, and with a one-beat job they take all eight descriptors, while held write-backs fill both staging
+  // slots so that no swap frees one. A first beat that needs a descriptor then stops at the head of the input
+  // register, and behind it in the skid waits the first beat of a job of the most recently used resident
+  // tunnel, which could take the fast path. CONTROL 0 follows. The head beat is a one-beat job, legal with
+  // seven jobs open, and the skid's beat opens the eighth. With ninth set, the head beat opens the eighth job
+  // and the skid's beat a ninth, which must be the one rejected.
+  task automatic test_disable_admission(bit ninth);
+    Job held[$];
+    Job head;
+    Job behind;
+    longint start;
+    u_axi.stall_percent = 10;
+    u_sink.ready_percent = 100;
+    start_up();
+
+    // Eight resident tunnels, then two swaps whose write-backs hold both staging slots
+    for (int t = 0; t < ENGINE_COUNT; t++)
+      void'(add_job(230 + t, random_data(40)));
+    wait_drained(20000, "resident tunnels");
+    u_axi.aw_hold = 1;
+    void'(add_job(238, random_data(40)));
+    void'(add_job(239, random_data(40)));
+    wait_drained(20000, "swaps that fill the staging slots");
+    void'(add_job(239, random_data(12)));
+    wait_drained(20000, "most recent use of tunnel 239");
+
+    // Seven parked jobs, each held before its last beat, and a one-beat job take every descriptor
+    for (int t = 0; t < 7; t++)
+      held.push_back(add_job(240 + t, random_data(stimulus.range(49, 177))));
+    foreach (held[i])
+      held[i].hold_last = 1;
+    start = board.cycle;
+    foreach (held[i])
+      while (held[i].beats_sent < held[i].beats() - 1 && board.cycle - start < 10000)
+        @(posedge clk);
+    void'(add_job(247, random_data(6)));
+    cycles(10);
+
+    // The head beat, which finds no descriptor, and the beat behind it in the skid
+    if (ninth) begin
+      head = add_job(248, random_data(100));
+      behind = u_source.add(239, random_data(196), board.tunnels[239].source_seq, 0);
+      behind.over_limit = 1;
+    end else begin
+      head = add_job(248, random_data(7));
+      behind = add_job(239, random_data(196));
+    end
+    while (behind.beats_sent == 0 && board.cycle - start < 10000)
+      @(posedge clk);
+    cycles(10);
+    if (in_ready || head.beats_sent != 1 || head.done_cycle != 0)
+      board.fail($sformatf("bench: the skid is not full behind a held first beat (in_ready %0d, job of tunnel 248 sent %0d beats, done at %0d)",
+                           in_ready, head.beats_sent, head.done_cycle));
+
+    // Disabled for 400 cycles, then enabled with the write-backs let go
+    disable_traffic();
+    cycles(400);
+    u_axi.aw_hold = 0;
+    ring_write(HOP_TOP, REGISTER_CONTROL, 1);
+    wait_status(STATUS_ENABLED, 1, 20, "enable after the disabled window");
+    foreach (held[i])
+      held[i].hold_last = 0;
+    wait_drained(40000, "jobs after the disabled window");
+    $display("job of tunnel 248 ended with status %0d, the job of tunnel 239 behind it with status %0d", head.status,
+             behind.status);
+    if (head.status != 0 || behind.status != (ninth ? 3 : 0))
+      board.fail($sformatf("jobs of tunnels 248 and 239 ended with status %0d and %0d, expected 0 and %0d", head.status,
+                           behind.status, ninth ? 3 : 0));
+    check_counter(REGISTER_RULE_ERRORS, ninth ? 1 : 0, "input-rule");
+  endtask
+
   initial begin
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
@@ -1792,10 +1864,14 @@ module lzs_tb;
       "disable_held": test_disable_held(0);
       "disable_region": test_disable_held(1);
       "disable_order": test_disable_held(1, 1);
+      "disable_admission": test_disable_admission(0);
+      "disable_ninth": test_disable_admission(1);
       "disable": begin
         test_disable_held(0);
         test_disable_held(1);
         test_disable_held(1, 1);
+        test_disable_admission(0);
+        test_disable_admission(1);
       end
       default: board.fail($sformatf("unknown test %s", test_name));
     endcase

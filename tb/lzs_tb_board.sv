@@ -146,8 +146,6 @@ package lzs_tb_board_pkg;
       last_progress = cycle;
       jobs_in++;
       if (job.length == 0 || job.second_open || job.over_limit) begin
-        if (job.length > 8 && !job.second_open)
-          fail($sformatf("bench: rule-breaking job of tunnel %0d is longer than a beat", job.tunnel));
         if (job.second_open && !t.open)
           fail($sformatf("bench: second job of tunnel %0d sent with no first job open", job.tunnel));
         if (job.over_limit && open_jobs < open_limit)
