@@ -1296,11 +1296,10 @@ state that their order is free.
        swap unit takes no new request from that cycle on.
    * - CONTROL 0 during traffic
      - No new beat and no new swap. Jobs in the engines, swaps and write-backs that have started, and the output
-       go on. A job whose beats have all been taken completes, also when its last beat waits in the skid behind a
-       beat of another tunnel that needs a swap. The exception is a new job whose first beat waits behind the
-       last beat of one of eight open jobs, which is taken only once the subsystem is enabled again, so that the
-       new job is checked against seven open jobs. A job that is partly received stays open until the subsystem
-       is enabled again.
+       go on. A job that has reached its engine, or whose swap has started, completes once every beat of it has
+       been taken, also when its last beat waits in the skid behind a beat of another tunnel. Any other job waits
+       for CONTROL 1. Where a beat's admission could change if the other beat went first, the two keep the order
+       of the pins.
    * - A BASE write during traffic
      - A swap takes the base when it is accepted, so no transfer in flight moves. The base must still only be
        changed while every tunnel is empty (section AXI4 master).

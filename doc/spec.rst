@@ -59,10 +59,13 @@ While the subsystem is disabled no swap starts, so a beat that waits for a descr
 region stays at the head of the input register until CONTROL is 1 again. The beat in the skid behind it may
 belong to a job that is bound to its engine and otherwise complete. To let that job finish, the input register
 exchanges head and skid while the input is closed, when the two beats are of different tunnels. If the beat
-that went ahead is not taken within two cycles, the older beat goes back to the head. While eight jobs are
-open, a head beat that closes one of them keeps its place ahead of a beat that may open a job, because the new
-job's eight-job check must see the closing job as gone. The exchange is decided from registers only, so the
-dispatcher's late take signal still only enables the head's load.
+that went ahead is not taken within two cycles, the older beat goes back to the head. No exchange may change a
+beat's admission, so the two beats keep the order of the pins where the skid's beat may open a job and the head
+beat closes one of eight open jobs or is a first beat while seven or more are open, and wherever the head beat is
+a rejected first beat. For example, with seven jobs open a one-beat job at the head stays ahead of a first beat
+that would open the eighth, since the one-beat job would otherwise be checked against eight open jobs and
+rejected. The exchange is decided from registers only, so the dispatcher's late take signal still only enables
+the head's load.
 
 A job that needs an engine takes the least recently used idle engine. An engine is idle when no job of its
 tunnel is in flight (first beat sent, ``job_left`` not yet seen), no fast-path job is open on it, no descriptor
