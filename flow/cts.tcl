@@ -98,7 +98,7 @@ if {[info exists clock_port_buffers]} {
 }
 if {[info exists test_clock_ports]} {
   source $flow_dir/test_clocks.tcl
-  balance_test_clocks $test_clock_ports $test_clock_cells $test_clock_tolerance
+  balance_test_clocks $test_clock_ports $test_mode_port $test_clock_cells $test_clock_tolerance [lindex $block_clocks 1]
 }
 detailed_placement
 check_placement -verbose

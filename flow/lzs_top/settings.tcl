@@ -90,6 +90,7 @@ set tree_delay_cell sg13g2_dlygate4sd3_1
 # Each scan clock's buffer stands at its port, and delay cells in front of the clock muxes' test
 # inputs give capture the functional tree's arrivals (largest cell first)
 set test_clock_ports $clock_port_buffers
+set test_mode_port scan_mode
 set test_clock_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
 set test_clock_tolerance 0.03
 set setup_margin 0.05
