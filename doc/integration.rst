@@ -241,9 +241,18 @@ none (0.05 ns)               none                         1.38%                 
 
 Each further 50 ps of skew cost 270 to 340 delay cells there, about a quarter of a percent of the top's cell
 area, so on T10 150 ps was the largest budget in steps of 50 ps that the limit of 2% affords. The R10 layout
-repaired the same budget with less, because its placement and clock tree differ from T10's. The layout of
-run R13 does not: its capture-mode hold misses by 0.468 ns inside the top, because each partition's capture
-clock comes through buffers that functional-mode repair placed as for data, and it is open.
+repaired the same budget with less, because its placement and clock tree differ from T10's.
+
+The repair only works if the five trees end in capture where the functional tree ends. Behind each clock mux
+the tree is the same in every mode, but in front of it ``clk`` passes the top's tree down to its taps while
+each scan clock comes from its own pin. Without a correction the top's flops took the capture edge 0.77 ns
+earlier against the partitions than in function, and capture-mode hold missed by 0.468 ns. So the top's clock
+tree stage reads every scan clock mux's output in both modes and puts delay cells in front of its test input
+until the test edge arrives there as late as the functional edge does, within about 0.03 ns at the slow corner.
+A partition's ``ring_clk`` pin is the exception. In function it runs on its own clock, but the partition
+balances its two trees for both pins rising together, so in test that pin takes the arrival of the same
+partition's ``clk`` pin. Each scan clock's first buffer stands at its pin, and the cells and the scan clocks'
+nets are held from later repair. The chip must still rise the five pins together within the 150 ps above.
 
 Resets
 ------
