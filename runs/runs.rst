@@ -34,6 +34,8 @@ R12    7d30200    lzs_part    GDS          +0.646      0           +0.268       
 R12    7d30200    lzs_top     GDS          +0.382      0           +0.248       4           0      3271 x 2617    37,537
 R13    a616503    lzs_part    GDS          +0.647      0           +0.256       166         0      1541 x 979     20,266
 R13    a616503    lzs_top     GDS          +0.631      0           +0.261       7           0      3271 x 2617    38,175
+R14    1ff80ed    lzs_part    GDS          +0.647      0           +0.256       166         0      1541 x 979     20,260
+R14    1ff80ed    lzs_top     GDS          +0.626      0           +0.268       48          0      3271 x 2617    37,950
 =====  =========  ==========  ===========  ==========  ==========  ===========  ==========  =====  =============  ========
 
 Records: R02-first-placement.rst (R01 and R02), R03-outline-scan-partition-route.rst,
@@ -61,4 +63,6 @@ from a clean checkout with no fonts and signed off).
 R13-release.rst (release 1.3 at a616503: three RTL repairs, power, drop and electromigration over the
 functional peak, and four flow changes that the new layout needed, with both levels rebuilt from a clean
 checkout with no fonts).
+R14-signoff.rst (the input register's admission order and the top's capture clocks matched to its functional
+tree, with both levels rebuilt from a clean checkout and signed off in all four configurations).
 The sign-off command's recorded figures are in signoff.csv, written by its ``--record`` runs.
