@@ -748,14 +748,13 @@ each on its bad input (``make checks-bad``), and the equivalence of each level's
      - passes: partition utilization 65.7% after routing at run R13; widest plain channel 24.7 um
    * - hold buffers under 2% of cell area per level
      - hold-buffer area of each routed level (``check-hold-area``)
-     - passes: partition 0.80%, top 1.49% (run R13)
+     - fails at run R14: partition 0.80%, top 2.55%, open
    * - timing across the hierarchy
      - flat timing of both routed netlists with each instance's SPEF, every mode, slow and fast
        (``check-flat-timing``)
-     - fails in capture at run R13: hold -0.463 ns on register paths (slow) from the top into the
-       partitions, open; every other mode passes, with worst setup +0.450 ns (``func``, slow) and worst hold
-       +0.044 ns (fast); ``scan_en`` in capture +16.3 ns setup (slow) and +0.687 ns hold (fast) at 32,687
-       endpoints, its tree at most 4.50 ns against a budget of 5 ns
+     - passes at run R14: worst setup +0.450 ns (``func``, slow) and worst hold +0.043 ns (``capture``,
+       fast) on register paths; ``scan_en`` in capture at 32,687 endpoints, its tree at most 4.48 ns against a
+       budget of 5 ns
    * - supply current within the technology's DC current density
      - every supply wire and via array of both levels' drop runs, functional at 1.25 times
        (``check-em``)
@@ -774,10 +773,9 @@ each on its bad input (``make checks-bad``), and the equivalence of each level's
      - pass (section Protocol models)
 
 The sign-off results of both levels are kept with the run records. At run R12, the release run of version 1.2
-at commit 7d30200, both levels signed off (SIGNOFF PASS in all four configurations). At run R13, after the
-repair of three RTL faults, the partition signed off in both configurations, and the top misses hold in capture
-mode, which ``signoff/pending`` lists with the bad input of the hand-off check that the check's tolerance no
-longer catches.
+at commit 7d30200, both levels signed off (SIGNOFF PASS in all four configurations). At run R14, after the
+repair of four RTL faults, both levels signed off again in all four configurations, and two of the project's
+own checks fail, the top's hold-buffer area and the hand-off timing check, which ``signoff/pending`` lists.
 
 Protocol models
 ---------------

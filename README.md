@@ -7,22 +7,22 @@ levels: `lzs_part`, a partition with two engines and six SRAMs that is placed fo
 context manager with its four SRAMs, about 119,200 cells and 28 SRAMs in all. Both levels are routed to GDS.
 
 **Release 1.2 (commit 7d30200, run R12) is the last release that signed off at both levels.** The work since
-repairs three faults of release 1.2: under CONTROL 0 a job whose every beat had been taken could stop half way
-through its output, a reset of one clock domain alone could corrupt or lose a CONTROL or BASE write in the ring
-exchange, and a core reset during MBIST fired the SRAM wrappers' BIST-edge check. The functional power, static
-drop and electromigration figures of both levels now come from a window of the workload run in which all eight
-engines compress and a history is written back, in place of the whole run's average. Both levels were laid out
-again (run R13, the run record "R13: the three RTL repairs of release 1.2 and the functional peak"). At commit
-a616503 `make signoff` ran from a clean checkout, with ImageMagick's fonts hidden by `scripts/no_fonts.sh`, and
-gave SIGNOFF PASS on `lzs_part` and `lzs_part_shift`. A trial of its top missed capture-mode hold by 0.78 ns, so
-its top runs were stopped; commit 0008cfa changes only the top's clock tree stage, and the top was rebuilt and
-signed off in a build of that commit whose partition is byte-identical to the make's: SIGNOFF FAIL in both configurations, 29 checks passed and only `slack` failed, on capture-mode hold. The
-capture-mode hold miss is listed in `signoff/pending`, so version 1.3 is not released. Release 1.1 was commit
-07916ea (run R10), and release 1.0 commit d81fa34 (run R09).
+repairs four faults of release 1.2 and of its first repair: under CONTROL 0 a job whose every beat had been
+taken could stop half way through its output, a reset of one clock domain alone could corrupt or lose a CONTROL
+or BASE write in the ring exchange, a core reset during MBIST fired the SRAM wrappers' BIST-edge check, and the
+input register's exchange could reject a legal one-beat job as a ninth open job. The functional power, static
+drop and electromigration figures come from a window of the workload run in which all eight engines compress and
+a history is written back. The top's clock tree stage now gives the capture clocks the functional tree's
+arrivals. At commit 1ff80ed `make signoff` ran from a clean checkout, with ImageMagick's fonts hidden by
+`scripts/no_fonts.sh`, and gave SIGNOFF PASS in all four configurations (run R14, the run record "R14: the input
+register's admission order and the capture clocks"). Two of the project's own checks failed in the same make:
+the top's hold buffers take 2.55% of its cell area against the limit of 2%, and the hand-off timing check stops
+on the top's shift and capture runs. Both are listed in `signoff/pending`, so version 1.3 is not released.
+Release 1.1 was commit 07916ea (run R10), and release 1.0 commit d81fa34 (run R09).
 
-<img src="runs/pictures/R13-lzs_top-layout.png" width="480" alt="lzs_top routed, run R13">
+<img src="runs/pictures/R14-lzs_top-layout.png" width="480" alt="lzs_top routed, run R14">
 
-The routed top of run R13, 3.27 x 2.62 mm. Partitions P0 and P2 stand above the street and P1 and P3 below it,
+The routed top of run R14, 3.27 x 2.62 mm. Partitions P0 and P2 stand above the street and P1 and P3 below it,
 each with its four history RAMs and two heads RAMs. The street holds the top's cells, with the tunnel-state and
 descriptor RAMs at its west end and the two staging RAMs at its east end. The AXI spine runs up to the north
 edge between P0 and P2, and the test spine down to the south edge between P1 and P3. Wires, the supply grid and
@@ -43,7 +43,7 @@ asserted and for two cycles after (commit 32435d1), because a core reset during 
 with no quiet cycle before the edge, which the bench run `mbist_reset` showed. The synthesized netlists did not
 change in any of the three.
 
-Three RTL changes have landed since the freeze. The output merger's slot pointers became packed vectors (commit
+Four RTL changes have landed since the freeze. The output merger's slot pointers became packed vectors (commit
 685478c), because the sign-off RTL check paired them with the wrong engine's registers. Both synthesized
 netlists stayed byte-identical, so no layout was rebuilt. The run record "R06: the output merger in the RTL
 check" gives the failing report and the check after the change. The input register lets a skid beat of another
@@ -51,26 +51,30 @@ tunnel change places with a held head beat while the input is closed (commit b84
 every beat had been taken stopped half way through its output under CONTROL 0 (bench run `disable`). The ring
 exchange keeps both of its words out of reset and holds the core's answers for 15 cycles after a core reset
 (commit ceb6988), because a reset of one domain alone could corrupt or lose a CONTROL or BASE write (the ring's
-unit bench). These two change both levels' netlists, and run R13 laid both out again.
+unit bench). These two change both levels' netlists, and run R13 laid both out again. The exchange keeps the pins' order
+wherever the other beat could change a beat's admission (commit 76c4021), because a legal one-beat job was
+rejected with status 3 when a new job's first beat went ahead of it and opened the eighth job (bench run
+`disable`). Run R14 laid both levels out again with it.
 
 ## Targets and results
 
-Figures come from run R13 (the run record "R13: the three RTL repairs of release 1.2 and the functional peak"):
-the partition's from `make signoff` at commit a616503, the top's from the build of commit 0008cfa, whose
-partition is byte-identical to the make's. Where a row names an older run, R13 did not measure it again.
+Rows that name R14 come from `make signoff` at commit 1ff80ed (the run record "R14: the input register's
+admission order and the capture clocks"). Rows that name R13 give that run's figures (the partition's from
+`make signoff` at a616503, the top's from a build at 0008cfa); R14 ran the same checks, whose figures are in its
+sign-off logs and `runs/signoff.csv` and were not copied here.
 Sign-off slack is the sign-off command's, on its own extraction at maximum RC for setup and minimum RC for hold.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock, slow corner with OCV | 8.0 ns, setup slack >= 0 | sign-off: partition +0.450 ns, top +0.610 ns (on a path from `axi_wready` into the write-back channel); flat timing across both levels +0.450 ns | R13 sign-off, `make check-flat-timing` |
-| hold, slow and fast corners | slack >= 0 | sign-off: partition +0.044 ns (fast corner); top: capture mode misses by 0.468 ns at the slow corner and 0.247 ns at the fast (open, listed), the other modes +0.092 ns at the fast corner; flat timing +0.044 ns on register paths in func, shift and mbist, and -0.463 ns in capture (open, listed) | R13 sign-off, `make check-flat-timing` |
+| core clock, slow corner with OCV | 8.0 ns, setup slack >= 0 | sign-off: partition +0.450 ns, top +0.319 ns; flat timing across both levels +0.450 ns | R14 sign-off, `make check-flat-timing` |
+| hold, slow and fast corners | slack >= 0 | sign-off: partition +0.044 ns (fast corner); top +0.093 ns in capture (+0.242 ns slow) and +0.106 ns in the other modes, at the fast corner; flat timing +0.043 ns on register paths (capture, fast) | R14 sign-off, `make check-flat-timing` |
 | ring and scan clocks | 40 ns, five staggered shift edges | both levels timed in every mode; port skew and clock checks pass at both levels | R13 sign-off |
 | scan enable | changes timed at every scan flop and clock gate | window of 0 to 18 ns in the dead cycle and the capture cycle; a buffer tree at both levels, 2.01 to 4.50 ns from the pin to all 32,687 scan flops and clock gates at the slow corner (budget 5 ns); flat timing +16.3 ns setup (slow) and +0.687 ns hold (fast); the top's sign-off times it into the partitions through their views | R13, `make check-flat-timing`, integration notes |
-| capture skew between the five scan clock pins | budget for the chip | 150 ps beyond the 50 ps hold uncertainty; at R13 the top's own capture-mode hold fails inside the block (above) | R13 sign-off; integration notes, trial T10 |
+| capture skew between the five scan clock pins | budget for the chip | 150 ps beyond the 50 ps hold uncertainty, met at R14 with the capture clocks matched to the functional tree; its hold buffers take the top over its area limit (below) | R14 sign-off; integration notes, trial T10 |
 | partition utilization | 66% | 65.7% routed (65.0% at R12) | `make check-floorplan-final`, R13 |
 | outline | about 6.3 mm2, 1.25:1 | partition 1,541 x 979 um (1,508,826 um2, limit 1,510,000 um2); top 3,271 x 2,617 um (8.56 mm2, limit 8,570,000 um2), 1.25:1 | R13 sign-off goals |
 | plain channels | at most 25 um | 24.7 um | `make check-floorplan-final`, R13 |
-| cells | about 124,000 | about 119,200 (4 x 20,260 partition cells, sign-off `synth_cells`, and 38,167 top cells) | R13 sign-off `synth_cells` |
+| cells | about 124,000 | about 119,000 (4 x 20,260 partition cells, sign-off `synth_cells`, and 37,950 top cells) | R14 sign-off `synth_cells` |
 | SRAMs | 28 | 28 | R13 |
 | throughput | 7,960 bytes per 1,000 cycles | 7,997 | bench `test=throughput`, R13 |
 | latency, byte to token output | at most 13 cycles | 11 | `make engine-check`, R06 |
@@ -81,25 +85,26 @@ Sign-off slack is the sign-off command's, on its own extraction at maximum RC fo
 | static IR drop, functional peak | 0.3% partition, 1.3% top | partition 0.038% (VDD) and 0.049% (VSS); top 0.64% (VDD) and 0.84% (VSS); both levels' worst rail 0.89% against the 1.6% at the measured peak from its taps, over the workload's peak window | R13 sign-off |
 | static IR drop, shift | same limits | partition 0.011%; top 0.20% and 0.26% | R13 sign-off |
 | electromigration | within the technology's DC current density | worst 0.36 of the limit at the top (a cell's 0.26 um Metal1 supply pin, and TopMetal2 beside a tap, functional peak at 1.25 times), 0.21 on TopVia2; partition 0.21; shift under 0.1; the contact layer has no limit in the LEF and is not checked | `make check-em`, R13 |
-| power | reported | partition 52.2 mW over the functional peak window, 12.7 mW shift; top with its four partitions 278.4 mW over the peak window, 83.5 mW shift (estimates) | R13 sign-off |
-| hold buffers | under 2% of cell area per level | partition 0.80%, top 1.49% | `make check-hold-area`, R13 |
+| power | reported | partition 52.2 mW over the functional peak window, 12.7 mW shift; top with its four partitions 279.0 mW over the peak window, 85.8 mW shift (estimates) | R14 sign-off (partition R13) |
+| hold buffers | under 2% of cell area per level | partition 0.80%; top 2.55% (3,235 cells), over the limit (open, listed) | `make check-hold-area`, R14 |
 | DRC and LVS | clean | both pass at both levels (the top's DRC with the partitions and the kit's SRAMs as black boxes; density not checked) | R13 sign-off |
 | antennas | clean | pass at both levels | R13 sign-off |
 | coverage | 90% of lines and branches | partition 99.9% and 99.5%, top 99.9% and 99.1% | R13 sign-off |
 | mutants | 26 of 30 and 14 of 20 | partition 27 of 30 by its own bench with mutant 23 set aside by the sign-off's rule, and 19 of 20; top 28 of 30 and 17 of 20 of its control logic | R13 sign-off |
 | gate-level runs | every run passes on both netlists | partition 24 of 24, top 22 of 22, in both configurations | R13 sign-off |
-| hand-off views | stand alone and agree with sign-off | not checked at R13: the top's hand-off views had not finished when this was written (R11: the partition's 24 figures within 0.000001 ns and its 6 `scan_en` checks within 0.0097 ns; the top's 24 within 0.000001 ns) | `make check-handoff`, R13 |
-| sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS in both configurations (29 checks each, `make signoff` at a616503); top SIGNOFF FAIL in both configurations at 0008cfa, 29 checks passed and capture-mode hold failed; with the open items as they landed the same result reads SIGNOFF OPEN, since the runs read `signoff/pending` before its rows were written | R13 |
+| hand-off views | stand alone and agree with sign-off | fails at R14 (open, listed): the top's func and mbist figures agree within 0.000001 ns, its shift and capture runs stop on two clocks at each partition's `clk` pin, and the partition's capture `scan_en` hold at the slow corner is 0.011 ns apart (tolerance 0.010 ns) with its other figures within 0.000001 ns | `make check-handoff`, R14 |
+| sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS in all four configurations (partition 29 checks, top 30 checks each), `make signoff` at 1ff80ed | R14 |
 
 Open, not checked, or met without margin:
 
-- The top's capture-mode hold misses by 0.468 ns at the slow corner (99 endpoints) and 0.247 ns at the fast
-  corner, worst from the swap unit's write data into partition 2, and flat timing reads the same paths at
-  -0.463 ns. In capture each partition takes its clock from its scan clock pin through buffers that the
-  functional-mode repair placed as for data, so that clock is not balanced against the top's own tree, and the
-  hold ECO cannot add the delay because the same paths are setup-critical in functional mode. Holding those
-  buffers at the tree's root size (commit 0008cfa) brought the miss from 0.78 ns to 0.47 ns; a step that
-  balances the capture clocks is not written. Both items are listed in `signoff/pending`.
+- The top's hold buffers take 2.55% of its cell area at R14, over the limit of 2%: capture mode's routed repair
+  added 1,034 buffers on paths between the top and the partitions, which keep the 0.15 ns skew budget between
+  the scan clock pins and share no clock path, and the repairs in shift about 1,800. A trial with the capture
+  repair aiming 0.05 ns past the check gave 2.22%. Listed in `signoff/pending`.
+- The hand-off timing check fails at R14: the top's shift and capture runs stop on two clocks at each
+  partition's `clk` pin, since the tree stage hung the partitions on the core clock mux's output, and the
+  partition's capture `scan_en` hold at the slow corner lies 0.011 ns from the sign-off's. Listed in
+  `signoff/pending`.
 - The functional peak window holds 512 cycles with one write-back and no history read, since an engine that
   loads a history does not compress.
 - The latest `scan_en` arrival is 4.50 ns at the slow corner, inside the 5 ns budget by 0.50 ns.
@@ -109,8 +114,8 @@ Open, not checked, or met without margin:
   the reset falls inside that flop's setup or hold window at the very edge where the word loads; the qualifier
   can then show a short pulse. The 15-cycle hold after a core reset assumes a ring clock of at least about
   16 MHz.
-- While disabled, a new one-beat job's first beat that waits behind the last beat of one of eight open jobs is
-  taken only after CONTROL 1, as the interface states.
+- While disabled, a job that has not reached its engine and whose swap has not started waits for CONTROL 1, as
+  the interface states. The exchange's rule for a rejected first beat at the head has no directed test.
 - The integration notes' pin and tap tables and their scan_en, hand-off and checked-figure tables are still
   those of R11; their drop and current figures are those of a peak-window trial on the R12 layout.
 - Metal density and fill are not checked (TopMetal2 is 17% covered by the top's straps, under the 25% minimum,
@@ -122,10 +127,11 @@ Open, not checked, or met without margin:
   copy that the sign-off reads, the other arcs from the kit's later revision that the layout reads (about 20 ps
   pessimistic). The top's own hand-off models still carry no `scan_en` checks.
 - Survivors 6, 19 and 21 of the partition's mutants were each tried with a test at R11 and cannot be shown at
-  the top's ports; mutant 23 is set aside by the sign-off's own rule.
+  the top's ports; mutant 23 is set aside by the sign-off's own rule. The top's survivors 26 and 32 (SRAM
+  wrappers) and 91, 93 and 98 of its control logic (tunnel state and engine) have no better test yet.
 - The electrical repair's noise estimate still flags a few reset tree nets as nets that switching neighbours
   could flip; the sign-off does not judge that.
-- The release bars (`signoff run --release`) were not run at R13.
+- The release bars (`signoff run --release`) were not run at R14.
 
 The run record gives the reasons.
 
