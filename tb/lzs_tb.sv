@@ -1597,6 +1597,16 @@ module lzs_tb;
       wait_drained(20000, "bursts of short jobs");
     end
 
+    // The same bursts of random bytes with the output mostly held. A job's first byte then waits for token
+    // room, the last byte of the job before it leaves alone as a literal, and the end marker comes from the
+    // first byte's slot by itself.
+    u_sink.ready_percent = 10;
+    for (int t = 0; t < ENGINE_COUNT; t++)
+      for (int j = 0; j < 24; j++)
+        void'(add_job(140 + t, random_data(stimulus.range(1, 4))));
+    wait_drained(20000, "bursts of short jobs behind a held output");
+    u_sink.ready_percent = 90;
+
     // Repeats at 1,027 to 1,030 bytes, broken every few dozen bytes so that matches restart often. Once the
     // stream wraps into the lower half of the history, a restart's candidate word differs from the word
     // being written only in its top address bit.
