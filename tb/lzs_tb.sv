@@ -1094,6 +1094,8 @@ module lzs_tb;
   task automatic test_sequence();
     bytes_t empty;
     Job job;
+    Job held;
+    longint start;
     int sequence_errors = 0;
     int rule_errors = 0;
     u_axi.latency_max = 32;
@@ -1179,6 +1181,49 @@ module lzs_tb;
       rule_errors++;
       wait_drained(20000, "second open job");
     end
+
+    // A record freed from behind its tunnel's open job while a job of a tunnel in no engine waits for one.
+    // With every engine busy the waiting job reserves the least recently used engine, which is the one that
+    // holds the record's tunnel, so the record binds only once the reservation is dropped.
+    u_sink.ready_percent = 100;
+    for (int t = 70; t < 78; t++) begin
+      void'(add_job(t, random_data(40)));
+      wait_drained(20000, "engines in a known order of use");
+    end
+
+    // Tunnel 80 opens on the least recently used engine and holds its last beat
+    held = add_job(80, random_data(12));
+    held.hold_last = 1;
+    start = board.cycle;
+    while (held.beats_sent < held.beats() - 1 && board.cycle - start < 10000)
+      @(posedge clk);
+    cycles(100);
+
+    // Every other engine busy behind the held output, then the rejected second job of tunnel 80 and a job
+    // of tunnel 81, which waits for an engine
+    u_sink.ready_percent = 0;
+    for (int t = 71; t < 78; t++)
+      void'(add_job(t, random_data(24)));
+    while ((u_source.waiting.size() != 0 || u_source.open_jobs.size() > 1) && board.cycle - start < 10000)
+      @(posedge clk);
+    job = u_source.add(80, random_data(20), board.tunnels[80].source_seq, 0);
+    job.second_open = 1;
+    rule_errors++;
+    while ((u_source.waiting.size() != 0 || u_source.open_jobs.size() > 1) && board.cycle - start < 10000)
+      @(posedge clk);
+    job = add_job(81, random_data(40));
+    while ((u_source.waiting.size() != 0 || u_source.open_jobs.size() > 1) && board.cycle - start < 10000)
+      @(posedge clk);
+    cycles(50);
+    if (job.beats_sent != job.beats() || job.done_cycle != 0 || held.beats_sent != held.beats() - 1)
+      board.fail($sformatf("bench: no job of tunnel 81 waits for an engine (sent %0d of %0d beats, done at %0d)",
+                           job.beats_sent, job.beats(), job.done_cycle));
+
+    // Closing the job of tunnel 80 frees its record ahead of the waiting job
+    held.hold_last = 0;
+    cycles(200);
+    u_sink.ready_percent = 60;
+    wait_drained(20000, "record on the reserved engine");
 
     // Zero length
     void'(u_source.add(4, empty, board.tunnels[4].source_seq, 0));
