@@ -127,8 +127,11 @@ Open, not checked, or met without margin:
   copy that the sign-off reads, the other arcs from the kit's later revision that the layout reads (about 20 ps
   pessimistic). The top's own hand-off models still carry no `scan_en` checks.
 - Survivors 6, 19 and 21 of the partition's mutants were each tried with a test at R11 and cannot be shown at
-  the top's ports; mutant 23 is set aside by the sign-off's own rule. The top's survivors 26 and 32 (SRAM
-  wrappers) and 91, 93 and 98 of its control logic (tunnel state and engine) have no better test yet.
+  the top's ports; mutant 23 is set aside by the sign-off's own rule. The top's survivors 91 and 93 of run R14
+  got bench cases after that run (commits cd68e16 and 0bda0f3), and the sign-off's mutants group alone then read
+  19 of 20 of the control logic. Survivors 26 and 32 (an SRAM wrapper's read enable held high) and 98 (a
+  redundant term of the idle flag) change nothing that the ports or the bench's checks can see, by a reading of
+  the RTL and the kit's RAM model that no simulation confirmed.
 - The electrical repair's noise estimate still flags a few reset tree nets as nets that switching neighbours
   could flip; the sign-off does not judge that.
 - The release bars (`signoff run --release`) were not run at R14.
