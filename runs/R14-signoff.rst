@@ -115,4 +115,6 @@ Not run or open
 
 - The top's hold-buffer area and the hand-off timing check (above), listed in ``signoff/pending``.
 - The release bars (``signoff run --release``) were not run, and ``make doc-tables`` was not run for R14.
-- The landing checks ran at commit f0cbb89, which holds this layout's flow.
+- ``.ci/run`` with an empty ``HOME`` in a clean clone at commit f0cbb89, which holds this layout's flow, ended
+  ``ci: 34 passed, 0 failed`` with one open item, the top's hold-buffer area. The two bench cases that came
+  after it (commits cd68e16 and 0bda0f3) passed the bench, coverage and mutants groups of both levels.
