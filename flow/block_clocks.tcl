@@ -1,9 +1,9 @@
 # Clock pins of hardened blocks, each driven early by the block's own insertion delay
 #
-# The clock mux in front of a block's pin takes its functional input from the tap of the level's
-# tree whose arrival, with the wire to the mux, comes nearest the level's mean register arrival
-# less the block's insertion delay. The port's own net stands in when even the tree's root is too
-# late. Taps come from the SRAMs' early branches (clock_taps, rise_arrival, center_of).
+# The clock mux in front of a block's pin takes its functional input from the tap of a tree, named
+# by its root cell or port, whose arrival, with the wire to the mux, comes nearest the level's mean
+# register arrival less the block's insertion delay. The mux's present input stands in when no tap
+# comes nearer. Taps come from the SRAMs' early branches (clock_taps, rise_arrival, center_of).
 
 # Insertion delay of a block's clock pin at the slow corner, from its timing view
 proc block_insertion {library pin} {
@@ -24,14 +24,21 @@ proc block_insertion {library pin} {
 proc drive_blocks {master pin clock root views buffer} {
   set block [ord::get_db_block]
   set cell [[ord::get_db] findMaster $buffer]
-  set delay_cell [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
-  set delay_tolerance 0.15
+  set delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
+  set delay_tolerance 0.05
+  # The wire estimate below holds for a short hop: a tap further from the mux is left out, since its
+  # buffer would drive the long wire alone.
+  set reach 300.0
   set buffer_delay 0.15
   set delay_per_um 0.0006
   set index 0
   set mean [mean_register_arrival $clock]
   set insertion [block_insertion $views/${master}_slow.lib $pin]
-  set taps [clock_taps [[[[$block findInst $root] findITerm X] getNet] getName]]
+  if {[set root_inst [$block findInst $root]] ne "NULL"} {
+    set taps [clock_taps [[[$root_inst findITerm X] getNet] getName]]
+  } else {
+    set taps [clock_taps [[[$block findBTerm $root] getNet] getName]]
+  }
   foreach inst [instances_of $master] {
     set iterm [$inst findITerm $pin]
     set driver ""
@@ -48,6 +55,7 @@ proc drive_blocks {master pin clock root views buffer} {
     foreach tap $taps {
       lassign $tap net time place
       set far [expr {(abs([lindex $place 0] - [lindex $here 0]) + abs([lindex $place 1] - [lindex $here 1])) / 1000.0}]
+      if {$far > $reach} continue
       set cost [expr {abs($time + $buffer_delay + $far * $delay_per_um - $target)}]
       if {$cost < [lindex $best 0]} {
         set best [list $cost $net $place]
@@ -71,14 +79,15 @@ proc drive_blocks {master pin clock root views buffer} {
     puts [format "block clock: %s/%s from %s, aimed at %.3f ns for an insertion of %.3f ns and registers at %.3f ns" \
       [$inst getName] $pin [$net getName] [expr {$target + $pass}] $insertion $mean]
 
-    # Where no tap comes late enough, delay cells in front of the mux make up the rest.
+    # Where no tap comes late enough, delay cells in front of the mux make up the rest, largest
+    # first; a cell that takes the pin past the aim is swapped for the next smaller one.
     set aim [expr {$target + $pass}]
     for {set cells 0} {$cells < 8} {incr cells} {
       estimate_parasitics -placement
       set time [rise_arrival [get_pins "[$inst getName]/$pin"]]
       if {$time > $aim - $delay_tolerance} break
       set feed [$input getNet]
-      set delay [odb::dbInst_create $block $delay_cell "block_delay_${index}_$cells"]
+      set delay [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $delay_cells 0]] "block_delay_${index}_$cells"]
       set delayed [odb::dbNet_create $block "block_delayed_${index}_$cells"]
       lassign [center_of $driver] x y
       $delay setLocation $x $y
@@ -87,6 +96,11 @@ proc drive_blocks {master pin clock root views buffer} {
       [$delay findITerm X] connect $delayed
       $input disconnect
       $input connect $delayed
+      foreach smaller [lrange $delay_cells 1 end] {
+        estimate_parasitics -placement
+        if {[rise_arrival [get_pins "[$inst getName]/$pin"]] < $aim + $delay_tolerance} break
+        $delay swapMaster [[ord::get_db] findMaster $smaller]
+      }
     }
     if {$cells} {
       puts [format "block clock: %s/%s delayed by %d cells to %.3f ns" [$inst getName] $pin $cells $time]

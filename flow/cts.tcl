@@ -19,6 +19,33 @@ foreach inst [instances_of RM_*] {
   }
 }
 
+# A root cell that a level names stands at the centre of its sinks before its tree is built. The
+# placer leaves a clock mux beside the ports that feed it, since the clock net it drives counts for
+# nothing there, and the tree must then climb from the die's edge to its registers.
+source $flow_dir/early_branch.tcl
+if {[info exists centred_roots]} {
+  foreach name $centred_roots {
+    set inst [[ord::get_db_block] findInst $name]
+    set sum_x 0.0
+    set sum_y 0.0
+    set sinks 0
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+      if {![$iterm isInputSignal]} continue
+      lassign [center_of [$iterm getInst]] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      incr sinks
+    }
+    set from [center_of $inst]
+    set x [expr {round($sum_x / $sinks)}]
+    set y [expr {round($sum_y / $sinks)}]
+    $inst setLocation $x $y
+    puts [format "centred root: %s from (%.1f, %.1f) to (%.1f, %.1f) um, the centre of %d sinks" $name \
+      [um [lindex $from 0]] [um [lindex $from 1]] [um $x] [um $y] $sinks]
+  }
+  detailed_placement
+}
+
 # Trees on the named roots alone, where a level sets them: the nets behind them stay as they are.
 set roots {}
 if {[info exists tree_roots]} {
@@ -35,7 +62,6 @@ clock_tree_synthesis -sink_clustering_size $cts_cluster_size -sink_clustering_ma
   -buf_list $cts_buffers -root_buf $cts_root_buffer -apply_ndr none {*}$roots {*}[tree_options]
 
 estimate_parasitics -placement
-source $flow_dir/early_branch.tcl
 source $flow_dir/block_clocks.tcl
 set sram_target [hang_early $sram_clocks $sram_clock $sram_lead $early_buffer]
 trim_early $sram_clocks $sram_target

@@ -75,11 +75,15 @@ set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set cts_root_buffer sg13g2_buf_16
 # The scan clocks reach only the clock muxes, two for each, where the tree builder may build no tree
 set clock_port_buffers {scan_clk_top scan_clk_p0 scan_clk_p1 scan_clk_p2 scan_clk_p3}
-# Trees grow from the ports and from the muxes that give the top's own flops their clock. Each
-# partition's clock pin hangs on a tap of the top's tree chosen from its insertion delay.
+# Trees grow from the ports and from the muxes that give the top's own flops their clock, which
+# stand at the centre of their flops. Each partition's clock pin hangs on a tap of the clk port's
+# tree, ahead of the core clock mux, chosen from its insertion delay: behind that mux the tree
+# carries scan_clk_top in test, and a timer that lists a pin's clocks without the select of the
+# partition's own clock mux then finds two clocks on the partition's pin.
 set tree_roots {clk ring_clk scan_clk_top scan_clk_p0 scan_clk_p1 scan_clk_p2 scan_clk_p3
   u_core_clock_mux.u_cell u_ring_clock_mux.u_cell}
-set block_clocks {lzs_part clk clk u_core_clock_mux.u_cell}
+set centred_roots {u_core_clock_mux.u_cell u_ring_clock_mux.u_cell}
+set block_clocks {lzs_part clk clk clk}
 set block_buffer sg13g2_buf_8
 set early_buffer sg13g2_buf_4
 set sram_clock clk
