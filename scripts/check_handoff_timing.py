@@ -41,6 +41,8 @@ def main():
     parser.add_argument("--corners", nargs="+", required=True)
     parser.add_argument("--tolerance-ns", type=float, required=True)
     parser.add_argument("--scan-en", help="SCAN_EN lines of the partition's views timed in capture mode")
+    parser.add_argument("--scan-en-pessimism-ns", type=float, default=0.0,
+                        help="how far the views' scan_en slack may lie under the reference (at least the tolerance)")
     args = parser.parse_args()
 
     label = f"handoff timing {args.level}"
@@ -133,7 +135,7 @@ def main():
                     continue
                 difference = result[check] - figures[key]
                 rows.append(("capture", corner, f"scan_en {check}", figures[key], result[check], difference))
-                if abs(difference) > args.tolerance_ns:
+                if difference > args.tolerance_ns or -difference > max(args.tolerance_ns, args.scan_en_pessimism_ns):
                     problems.append(f"capture/{corner} scan_en {check} slack {result[check]:.3f} ns on the views against "
                                     f"{figures[key]:.3f} {where}, {difference:+.3f} ns apart")
 
@@ -144,9 +146,11 @@ def main():
         for problem in problems:
             print(f"FAIL {label}: {problem}")
         return 1
-    largest = max((abs(row[5]) for row in rows), default=0)
+    largest = max((abs(row[5]) for row in rows if not row[2].startswith("scan_en")), default=0)
     print(f"PASS {label}: {len(rows)} figures agree with those {where} within {args.tolerance_ns:.3f} ns "
-          f"(largest {largest:.6f})")
+          f"(largest {largest:.6f})"
+          + (f", the views' scan_en checks within {args.tolerance_ns:.3f} ns above and "
+             f"{max(args.tolerance_ns, args.scan_en_pessimism_ns):.3f} ns under them" if args.scan_en else ""))
     return 0
 
 
