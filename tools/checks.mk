@@ -344,9 +344,14 @@ HANDOFF_TIMER = sta -no_init -no_splash -threads $(CHECKS_THREADS) -exit
 HANDOFF_PART_MODEL ?= $(HANDOFF)/lzs_part
 # In capture mode the partition's Liberty views are also timed alone from scan_en, with scan_en
 # arriving where the netlist's run found it, and their worst scan_en setup and hold are held to the
-# sign-off's paths from scan_en (timing/capture/CORNER/sta.tsv of the sign-off run) with the same
-# tolerance. HANDOFF_SCAN_EN_VIEWS=build/lzs_part/views checks the views that the top was built on.
+# sign-off's paths from scan_en (timing/capture/CORNER/sta.tsv of the sign-off run): no more than the
+# tolerance above them, and no more than HANDOFF_SCAN_EN_PESSIMISM under them. Those checks are tables
+# over the slews at scan_en and clk, and scan_en's pin capacitance stands in for its wire: on the layout
+# of run R14 they read the worst hold at the slow corner 0.011 ns under the sign-off's, 0.008 ns from the
+# table and 0.003 ns from the input's slew, on the same path. HANDOFF_SCAN_EN_VIEWS=build/lzs_part/views
+# checks the views that the top was built on.
 HANDOFF_SCAN_EN_VIEWS ?= $(HANDOFF)/lzs_part
+HANDOFF_SCAN_EN_PESSIMISM ?= 0.025
 HANDOFF_REPORTS ?= $(CHECKS)/handoff
 
 # The partition's scan_en runs, one for each corner, after the netlist's capture runs
@@ -383,7 +388,7 @@ define handoff_timing
 	done; \
 	$(if $(call handoff_scan_en,$(1)),$(call handoff_scan_en_runs,$(2))) \
 	python3 scripts/check_handoff_timing.py --level $(1) --results $(HANDOFF_REPORTS)/$(2)/results.txt \
-	  $(if $(call handoff_scan_en,$(1)),--scan-en $(HANDOFF_REPORTS)/$(2)/scan_en.txt) \
+	  $(if $(call handoff_scan_en,$(1)),--scan-en $(HANDOFF_REPORTS)/$(2)/scan_en.txt --scan-en-pessimism-ns $(HANDOFF_SCAN_EN_PESSIMISM)) \
 	  $(if $(HANDOFF_REFERENCE),--reference $(HANDOFF_REFERENCE),--report $(HANDOFF_SIGNOFF)/$(1)/report.json \
 	  --layout $(BUILD)/$(1)/final/$(1).def --constraints $(foreach mode,$(HANDOFF_CHECK_MODES),constraints/$(1).$(mode).sdc)) \
 	  --modes $(HANDOFF_CHECK_MODES) --corners $(HANDOFF_CHECK_CORNERS) --tolerance-ns $(HANDOFF_TOLERANCE) \
@@ -459,12 +464,14 @@ $(HANDOFF_BAD)/reference.txt: $(HANDOFF)/lzs_part/lzs_part_slow.func.sdc $(HANDO
 	  || { tail -5 $(@D)/reference_scan_en_slow.log; exit 1; }
 	grep -h -e '^RESULT' -e '^SCAN_EN ' $(@D)/reference_func_slow.log $(@D)/reference_shift_slow.log \
 	  $(@D)/reference_capture_slow.log $(@D)/reference_scan_en_slow.log > $@
+	awk '$$1 == "SCAN_EN" { $$8 = sprintf("%.6f", $$8 + 0.030) } { print }' $@ > $(@D)/reference_scan_en_higher.txt
+	! cmp -s $@ $(@D)/reference_scan_en_higher.txt
 
 # $(1) run name, $(2) what its failure must say, $(3) the SDC, $(4) mode and $(5) corner of the run,
 # $(6) other variables of the run
 define handoff_timing_bad
-	@$(MAKE) --no-print-directory check-handoff-run HANDOFF_CHECK_MODES=$(4) HANDOFF_CHECK_CORNERS=$(5) $(6) \
-	  HANDOFF_RUN=$(1) HANDOFF_RUN_SDC=$(3) HANDOFF_REFERENCE=$(HANDOFF_BAD)/reference.txt > $(HANDOFF_BAD)/$(1).txt 2>&1; status=$$?; \
+	@$(MAKE) --no-print-directory check-handoff-run HANDOFF_CHECK_MODES=$(4) HANDOFF_CHECK_CORNERS=$(5) \
+	  HANDOFF_RUN=$(1) HANDOFF_RUN_SDC=$(3) HANDOFF_REFERENCE=$(HANDOFF_BAD)/reference.txt $(6) > $(HANDOFF_BAD)/$(1).txt 2>&1; status=$$?; \
 	grep -h '^FAIL' $(HANDOFF_BAD)/$(1).txt | head -3; \
 	if [ $$status -eq 0 ] || ! grep -q '^FAIL handoff timing lzs_part.*$(2)' $(HANDOFF_BAD)/$(1).txt; then \
 	  echo "FAIL check-handoff-bad: $(1) did not fail as it should, see $(HANDOFF_BAD)/$(1).txt"; exit 1; fi
@@ -478,6 +485,7 @@ check-handoff-bad: $(HANDOFF_BAD)/lzs_part_slow.func.sdc $(HANDOFF_BAD)/referenc
 	$(call handoff_timing_bad,corner_swapped,shift/slow setup slack .* apart,$(HANDOFF)/lzs_part/lzs_part_fast.shift.sdc,shift,slow)
 	$(call handoff_timing_bad,scan_en_removed,no scan_en check against clk,$(HANDOFF)/lzs_part/lzs_part_slow.capture.sdc,capture,slow,HANDOFF_SCAN_EN_VIEWS=$(HANDOFF_BAD)/scan_en)
 	$(call handoff_timing_bad,scan_en_setup_removed,scan_en setup slack .* apart,$(HANDOFF)/lzs_part/lzs_part_slow.capture.sdc,capture,slow,HANDOFF_SCAN_EN_VIEWS=$(HANDOFF_BAD)/scan_en_setup)
+	$(call handoff_timing_bad,scan_en_pessimistic,scan_en hold slack .* -0.030 ns apart,$(HANDOFF)/lzs_part/lzs_part_slow.capture.sdc,capture,slow,HANDOFF_REFERENCE=$(HANDOFF_BAD)/reference_scan_en_higher.txt)
 	$(call handoff_pins,lzs_part,$(HANDOFF_BAD)/lzs_part.lef) > $(HANDOFF_BAD)/pins.txt 2>&1; status=$$?; \
 	grep -h '^FAIL' $(HANDOFF_BAD)/pins.txt; \
 	if [ $$status -eq 0 ] || ! grep -q 'gives clk as output' $(HANDOFF_BAD)/pins.txt; then \
@@ -504,7 +512,7 @@ check-handoff-bad: $(HANDOFF_BAD)/lzs_part_slow.func.sdc $(HANDOFF_BAD)/referenc
 	  --out $(HANDOFF_BAD)/taps_laid.txt > $(HANDOFF_BAD)/taps_laid.log 2>&1; status=$$?; grep -h '^FAIL' $(HANDOFF_BAD)/taps_laid.log; \
 	if [ $$status -eq 0 ] || ! grep -q 'differ from the taps' $(HANDOFF_BAD)/taps_laid.log; then \
 	  echo "FAIL check-handoff-bad: the tap table passed sources that miss a tap of the layout"; exit 1; fi
-	@echo "PASS check-handoff-bad: the checks failed an unmatched name, a missing budget, a faster clock, the fast corner's SDC at the slow corner, views without scan_en checks or without its setup check against clk, a turned pin, a crossed chain, a tap off the grid and sources beside the laid-out taps"
+	@echo "PASS check-handoff-bad: the checks failed an unmatched name, a missing budget, a faster clock, the fast corner's SDC at the slow corner, views without scan_en checks or without its setup check against clk, views whose scan_en hold lies 0.030 ns under the reference, a turned pin, a crossed chain, a tap off the grid and sources beside the laid-out taps"
 
 # One hand-off timing run of the partition on an SDC given by variable
 HANDOFF_RUN ?= run
