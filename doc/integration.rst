@@ -103,7 +103,8 @@ Clocks
 No clock is divided inside the block, and no clock leaves it. Setup uncertainty is 240 ps on ``clk`` and 1 ns
 on the ring and scan clocks, and hold uncertainty is 50 ps on all of them. Each partition's ``clk`` pin is
 driven early by the insertion delay in the partition's timing view, so the partitions' flops line up with the
-top's.
+top's. Its functional input comes from the ``clk`` port's own tree, ahead of the core clock mux, so that in
+test the pin sees ``scan_clk_pk`` alone. The core and ring clock muxes stand at the centre of their flops.
 
 Every port budget below counts from the mean arrival of the port's clock at the block's port registers, not
 from the clock pin. The chip's registers on these interfaces should therefore be clocked that much after the

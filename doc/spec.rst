@@ -702,7 +702,10 @@ inputs per partition need a delay cell each, about 10,800 um2 against a hold-buf
 The budget is 2% of each level's cell area, about 8,400 um2 in the partition and 6,600 um2 in the top at their
 planned sizes, and one delay cell is about 19 um2. With the early branch, the hold-buffer area at run R06 is
 0.68% of the cell area in the partition and 1.22% in the top. The top drives each partition's ``clk`` pin early by
-the insertion delay in the partition's timing view, so that the partition's flops line up with the top's.
+the insertion delay in the partition's timing view, so that the partition's flops line up with the top's. Its
+tap lies on the ``clk`` port's own tree, ahead of the core clock mux, so that in test only ``scan_clk_pk``
+reaches the pin. The core and ring clock muxes, the roots of the top's two trees, stand at the centre of their
+flops.
 
 Sign-off plan
 -------------
