@@ -36,6 +36,8 @@ R13    a616503    lzs_part    GDS          +0.647      0           +0.256       
 R13    a616503    lzs_top     GDS          +0.631      0           +0.261       7           0      3271 x 2617    38,175
 R14    1ff80ed    lzs_part    GDS          +0.647      0           +0.256       166         0      1541 x 979     20,260
 R14    1ff80ed    lzs_top     GDS          +0.626      0           +0.268       48          0      3271 x 2617    37,950
+R15    afe0c60    lzs_part    GDS          +0.647      0           +0.256       166         0      1541 x 979     20,260
+R15    afe0c60    lzs_top     GDS          +0.360      0           +0.276       22          0      3271 x 2617    37,950
 =====  =========  ==========  ===========  ==========  ==========  ===========  ==========  =====  =============  ========
 
 Records: R02-first-placement.rst (R01 and R02), R03-outline-scan-partition-route.rst,
@@ -65,4 +67,7 @@ functional peak, and four flow changes that the new layout needed, with both lev
 checkout with no fonts).
 R14-signoff.rst (the input register's admission order and the top's capture clocks matched to its functional
 tree, with both levels rebuilt from a clean checkout and signed off in all four configurations).
+R15-signoff.rst (the top's clock roots at the centre of their flops and the partitions' clock taps on the clk
+port's tree, with both levels rebuilt from a clean checkout, signed off in all four configurations, and every
+one of the project's own checks passing).
 The sign-off command's recorded figures are in signoff.csv, written by its ``--record`` runs.

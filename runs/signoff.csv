@@ -55,19 +55,19 @@ lzs_top,bench_peak_history_writes,1
 lzs_top,bench_peak_to_ns,29696
 lzs_top,bench_workload_end_ns,98852
 lzs_top,bench_workload_start_ns,2614
-lzs_top,cell_area_um2,966502
+lzs_top,cell_area_um2,877910
 lzs_top,core_area_um2,8.51191e+06
 lzs_top,die_area_um2,8.56118e+06
 lzs_top,excepted_endpoints,2120
 lzs_top,exceptions,22
-lzs_top,hold_slack_ns,0.092608
+lzs_top,hold_slack_ns,0.093353
 lzs_top,max_delays_ns,28
 lzs_top,period_ns,8
-lzs_top,power_mw,278.981
-lzs_top,setup_slack_ns,0.31899
+lzs_top,power_mw,277.087
+lzs_top,setup_slack_ns,0.615386
 lzs_top,synth_cells,37950
 lzs_top,timed_endpoints,84771
-lzs_top,wire_length_um,5.93479e+06
+lzs_top,wire_length_um,5.7847e+06
 lzs_top-shift,bench_bytes_per_kcycle,7997
 lzs_top-shift,bench_cycles,1327
 lzs_top-shift,bench_peak_busy_engines,8
@@ -78,16 +78,16 @@ lzs_top-shift,bench_peak_history_writes,1
 lzs_top-shift,bench_peak_to_ns,29696
 lzs_top-shift,bench_workload_end_ns,98852
 lzs_top-shift,bench_workload_start_ns,2614
-lzs_top-shift,cell_area_um2,966502
+lzs_top-shift,cell_area_um2,877910
 lzs_top-shift,core_area_um2,8.51191e+06
 lzs_top-shift,die_area_um2,8.56118e+06
 lzs_top-shift,excepted_endpoints,2120
 lzs_top-shift,exceptions,22
-lzs_top-shift,hold_slack_ns,0.092608
+lzs_top-shift,hold_slack_ns,0.093353
 lzs_top-shift,max_delays_ns,28
 lzs_top-shift,period_ns,8
-lzs_top-shift,power_mw,85.7964
-lzs_top-shift,setup_slack_ns,0.31899
+lzs_top-shift,power_mw,85.1122
+lzs_top-shift,setup_slack_ns,0.615386
 lzs_top-shift,synth_cells,37950
 lzs_top-shift,timed_endpoints,84771
-lzs_top-shift,wire_length_um,5.93479e+06
+lzs_top-shift,wire_length_um,5.7847e+06
