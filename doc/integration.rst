@@ -346,7 +346,7 @@ and resets on the south edge. Every signal pin is 0.2 x 1.0 um and reaches the d
 edge holds two pins, one on each of the interface's two layers. The table is written from
 the final DEF by ``make doc-tables``.
 
-.. Written by scripts/pin_table.py from the final DEF of run R11. Do not edit.
+.. Written by scripts/pin_table.py from the final DEF of run R15. Do not edit.
 
 Positions are pin centres along the edge, x from the west edge for the north and south edges, and y from
 the south edge for the west and east edges.
@@ -408,38 +408,37 @@ own rail, so no via falls in a gap. The chip therefore reaches each tap on TopMe
 without crossing the other rail. The VDD and VSS taps of a pair stand 30 um apart, centre to centre. The abstract
 gives the twelve tap pins as VDD and VSS pin shapes at the edge, and its TopMetal2 obstruction leaves them open
 with 5 um of space toward the block. The straps of both layers remain pins of the block, listed with the signal
-pins, but the abstract covers them, so the taps are the only place to connect. A tap carries at most 55 mA at
-1.25 times the functional peak (44.0 mA measured over the peak window, in a trial on the layout of run R12), and
-the technology LEF allows 16 mA per um of TopMetal2 width, 320 mA for a stub.
+pins, but the abstract covers them, so the taps are the only place to connect. A tap carries at most 56 mA at
+1.25 times the functional peak (44.4 mA over the peak window on the layout of run R15), and the technology LEF
+allows 16 mA per um of TopMetal2 width, 320 mA for a stub.
 
 The drop analysis feeds each tap as an ideal source at the middle of its pin, 2.5 um inside the edge. A chip
 grid that feeds the taps unequally moves current between them. The currents below are the sign-off's static
-drop runs at the typical corner, with the bench's whole workload run (258.6 mW, four partitions at 48.2 mW each)
-and its shift run at 40 ns (85.9 mW, partitions at 13.0 mW). They are estimates, because the activity comes from
-a run without cell delays and the partitions are counted at their own measured power. Over the workload's peak
-window, which the specification takes as the functional peak, the trial on the layout of run R12 gives 275.2 mW
-(partitions at 51.9 mW) and 32.0 to 44.0 mA per VDD tap and 35.5 to 42.2 mA per VSS tap, the most at the north
-taps near x 540 um.
+drop runs of run R15 at the typical corner, over the workload's peak window, which the specification takes as
+the functional peak (277.1 mW, four partitions at 52.2 mW each), and over the shift run at 40 ns (85.1 mW,
+partitions at 12.7 mW). They are estimates, because the activity comes from a run without cell delays and the
+partitions are counted at their own measured power. The north taps carry the most, up to 44.4 mA near x 2,700
+um.
 
-.. Written by scripts/tap_currents.py from the static drop runs of run R11. Do not edit.
+.. Written by scripts/tap_currents.py from the static drop runs of run R15. Do not edit.
 
 ====  =======  ========  ========  =========  ===============  ==========
 rail  edge     x (um)    y (um)    layer      functional (mA)  shift (mA)
 ====  =======  ========  ========  =========  ===============  ==========
-VDD   north    540.60    2,614.54  TopMetal2  40.9             13.6
-VDD   north    1,620.60  2,614.54  TopMetal2  36.5             12.1
-VDD   north    2,700.60  2,614.54  TopMetal2  41.6             13.8
-VDD   south    540.60    2.50      TopMetal2  32.7             10.9
-VDD   south    1,620.60  2.50      TopMetal2  30.0             10.0
-VDD   south    2,700.60  2.50      TopMetal2  33.5             11.1
-VDD   all six                                 215.3            71.5
-VSS   north    570.60    2,614.54  TopMetal2  39.4             13.1
-VSS   north    1,650.60  2,614.54  TopMetal2  35.9             11.9
-VSS   north    2,730.60  2,614.54  TopMetal2  38.0             12.7
-VSS   south    570.60    2.50      TopMetal2  34.8             11.5
-VSS   south    1,650.60  2.50      TopMetal2  33.7             11.1
-VSS   south    2,730.60  2.50      TopMetal2  33.5             11.0
-VSS   all six                                 215.3            71.5
+VDD   north    540.60    2,614.54  TopMetal2  44.2             13.6
+VDD   north    1,620.60  2,614.54  TopMetal2  39.1             12.0
+VDD   north    2,700.60  2,614.54  TopMetal2  44.4             13.5
+VDD   south    540.60    2.50      TopMetal2  35.3             11.0
+VDD   south    1,620.60  2.50      TopMetal2  32.1             9.9
+VDD   south    2,700.60  2.50      TopMetal2  35.7             10.8
+VDD   all six                                 230.9            70.9
+VSS   north    570.60    2,614.54  TopMetal2  42.4             13.1
+VSS   north    1,650.60  2,614.54  TopMetal2  38.5             11.8
+VSS   north    2,730.60  2,614.54  TopMetal2  40.6             12.5
+VSS   south    570.60    2.50      TopMetal2  37.5             11.5
+VSS   south    1,650.60  2.50      TopMetal2  36.2             11.1
+VSS   south    2,730.60  2.50      TopMetal2  35.8             10.9
+VSS   all six                                 230.9            70.9
 ====  =======  ========  ========  =========  ===============  ==========
 
 .. End of the written table.

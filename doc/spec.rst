@@ -751,12 +751,12 @@ each on its bad input (``make checks-bad``), and the equivalence of each level's
      - passes: partition utilization 65.7% after routing at run R13; widest plain channel 24.7 um
    * - hold buffers under 2% of cell area per level
      - hold-buffer area of each routed level (``check-hold-area``)
-     - fails at run R14: partition 0.80%, top 2.55%, open
+     - passes at run R15: partition 0.80%, top 1.51%
    * - timing across the hierarchy
      - flat timing of both routed netlists with each instance's SPEF, every mode, slow and fast
        (``check-flat-timing``)
-     - passes at run R14: worst setup +0.450 ns (``func``, slow) and worst hold +0.043 ns (``capture``,
-       fast) on register paths; ``scan_en`` in capture at 32,687 endpoints, its tree at most 4.48 ns against a
+     - passes at run R15: worst setup +0.450 ns (``func``, slow) and worst hold +0.044 ns (``capture``,
+       fast) on register paths; ``scan_en`` in capture at 32,687 endpoints, its tree at most 4.41 ns against a
        budget of 5 ns
    * - supply current within the technology's DC current density
      - every supply wire and via array of both levels' drop runs, functional at 1.25 times
@@ -778,7 +778,9 @@ each on its bad input (``make checks-bad``), and the equivalence of each level's
 The sign-off results of both levels are kept with the run records. At run R12, the release run of version 1.2
 at commit 7d30200, both levels signed off (SIGNOFF PASS in all four configurations). At run R14, after the
 repair of four RTL faults, both levels signed off again in all four configurations, and two of the project's
-own checks fail, the top's hold-buffer area and the hand-off timing check, which ``signoff/pending`` lists.
+own checks failed, the top's hold-buffer area and the hand-off timing check. At run R15, with the top's clock
+roots at the centre of their flops and the partitions' clock taps on the ``clk`` port's tree, both levels signed
+off in all four configurations and every one of the project's own checks passed.
 
 Protocol models
 ---------------

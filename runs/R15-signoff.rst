@@ -118,7 +118,8 @@ drawn by ``make run-pictures RUN=R15`` from the make's final databases.
 Not run or open
 ---------------
 
-- ``make doc-tables`` was not run for R15: the integration notes' pin, tap and checked-figure tables are
-  still those of R11.
+- ``make doc-tables RUN=R15`` wrote the integration notes' pin table (unchanged but for its run) and tap
+  currents (up to 44.4 mA a tap over the peak window); their ``scan_en``, hand-off and checked-figure tables
+  are still those of R11.
 - ``.ci/run`` with an empty ``HOME`` in a clean clone at commit afe0c60 ended ``ci: 35 passed, 0 failed`` in
   43 minutes, with no open item; its hand-off check's bad inputs include the new one.
