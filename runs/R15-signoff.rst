@@ -1,7 +1,7 @@
 R15: the top's clock roots and the partitions' clock taps
 =========================================================
 
-This run lays out both levels with the repair of the input register's exchange (commit 76c4021) and the
+This run, release 1.3, lays out both levels with the repair of the input register's exchange (commit 76c4021) and the
 earlier repairs of release 1.2's faults, after two changes to the top's clock tree stage. ``make signoff`` at
 commit afe0c60 gave SIGNOFF PASS in all four configurations, and every one of the project's own checks in the
 same make passed, among them the top's hold-buffer area and the hand-off timing check, which had failed at R14.
@@ -95,6 +95,19 @@ at the slow corner. The partitions' registers come at 3.68 to 3.78 ns, and the t
 clock muxes were brought within 0.07 ns of their aims. The top's hold repair added, stage by stage: 523 at
 the tree, 338 in shift before routing, 137 at routing, 430 in shift and 12 in function after routing, then at
 the fast corner 404 in shift, 171 in capture, 2 in mbist and none in function.
+
+Release bars
+------------
+
+``make -j4 release`` on the same build, at commit f33764c (afe0c60 with ``signoff/pending`` emptied), in 34
+minutes::
+
+    lzs_part         SIGNOFF PASS lzs_part: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    lzs_part_shift   SIGNOFF PASS lzs_part-shift: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    lzs_top          SIGNOFF PASS lzs_top: 31 passed; not applicable: frozen, rebuilt, faults
+    lzs_top_shift    SIGNOFF PASS lzs_top-shift: 31 passed; not applicable: frozen, rebuilt, faults
+
+This run is release 1.3.
 
 Results against R14
 -------------------
