@@ -105,7 +105,7 @@ Open, not checked, or met without margin:
   at most, on the safe side.
 - The functional peak window holds 512 cycles with one write-back and no history read, since an engine that
   loads a history does not compress.
-- The latest `scan_en` arrival is 4.50 ns at the slow corner, inside the 5 ns budget by 0.50 ns.
+- The latest `scan_en` arrival is 4.41 ns at the slow corner (R15), inside the 5 ns budget by 0.59 ns.
 - The routed ECO's buffering of SRAM outputs near their capacitance limit and of SRAM inputs on long nets, and
   its upsizing of clock buffers on long clock wires, run in the partition only.
 - A flop at the instant a reset asserts can still take a word's load enable mid-change in the ring exchange, if
@@ -126,11 +126,12 @@ Open, not checked, or met without margin:
   copy that the sign-off reads, the other arcs from the kit's later revision that the layout reads (about 20 ps
   pessimistic). The top's own hand-off models still carry no `scan_en` checks.
 - Survivors 6, 19 and 21 of the partition's mutants were each tried with a test at R11 and cannot be shown at
-  the top's ports; mutant 23 is set aside by the sign-off's own rule. Its survivor 102 at R15 (101 at R14) is the
-  engine's `word_write` left without a reset. The top's survivors 91 and 93 of run R14 got bench cases after that
-  run (commits cd68e16 and 0bda0f3), and at R15 the top's survivors are 26, 32 and 98. Survivors 26 and 32 (an SRAM wrapper's read enable held high) and 98 (a
-  redundant term of the idle flag) change nothing that the ports or the bench's checks can see, by a reading of
-  the RTL and the kit's RAM model that no simulation confirmed.
+  the top's ports; mutant 23 is set aside by the sign-off's own rule. Its survivor 102 at R15 (101 at R14), the
+  engine's `word_write` left without a reset, has no test written for it. The top's survivors 91 and 93 of run
+  R14 got bench cases after that run (commits cd68e16 and 0bda0f3), and at R15 the top's survivors are 26, 32
+  and 98. Survivors 26 and 32 (an SRAM wrapper's read enable held high) and 98 (a redundant term of the idle
+  flag) change nothing that the ports or the bench's checks can see, by a reading of the RTL and the kit's RAM
+  model that no simulation confirmed.
 - The electrical repair's noise estimate still flags a few reset tree nets as nets that switching neighbours
   could flip; the sign-off does not judge that.
 
