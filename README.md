@@ -127,7 +127,9 @@ Open, not checked, or met without margin:
   pessimistic). The top's own hand-off models still carry no `scan_en` checks.
 - Survivors 6, 19 and 21 of the partition's mutants were each tried with a test at R11 and cannot be shown at
   the top's ports; mutant 23 is set aside by the sign-off's own rule. Its survivor 102 at R15 (101 at R14), the
-  engine's `word_write` left without a reset, has no test written for it. The top's survivors 91 and 93 of run
+  engine's `word_write` left without a reset, has no test: it can only write one history word while the reset
+  is held, and a core reset empties every history (interface, section Output), by a reading of the RTL that
+  no simulation confirmed. The top's survivors 91 and 93 of run
   R14 got bench cases after that run (commits cd68e16 and 0bda0f3), and at R15 the top's survivors are 26, 32
   and 98. Survivors 26 and 32 (an SRAM wrapper's read enable held high) and 98 (a redundant term of the idle
   flag) change nothing that the ports or the bench's checks can see, by a reading of the RTL and the kit's RAM
